@@ -1,0 +1,505 @@
+Image-formation array: specification
+=====================================
+
+The image-formation array runs the range-Doppler and chirp-scaling steps of
+a SAR payload processor on lines of up to 1,024 complex samples. Four
+identical transform tiles (``ifp_tile``, instances ``u_tile0`` to
+``u_tile3``) compute one line each in lockstep. An always-on top
+(``ifp_array``) holds the clocks and resets, the power sequencer and clamps,
+the AXI4-Lite register file, the step sequencer, the twiddle and reference
+tables, the input distribution, the corner-turn buffer and the output
+stream. The tiles sit on VDD_ARRAY, which the payload switches off between
+imaging passes. The top sits on VDD_AON.
+
+What software and the neighbouring blocks see at the ports is specified in
+the interface notes (*Image-formation array: interface*). This document
+covers the function, the arithmetic that the reference model reproduces bit
+for bit, the schedule, the power and test plan, and the floorplan with its
+derived sizes.
+
+The step order follows the multidimensional DFT dissertation (*Multidimensional
+DFT and transpose-free SAR imaging*, Chapter 5, Section 5.2). The bank division
+and the shared multiplier array follow the SAR 3D-integration dissertation
+(*Three-dimensional integration of SAR processors*, Chapter 5, Section 5.1 and
+Chapter 6, Section 6.1.6).
+
+Data flow
+---------
+
+A group is four lines of ``L`` samples, one per tile, with ``L`` = 64, 256
+or 1,024 (register ``LINE_LEN``). The input stream interleaves the four
+lines beat by beat: beat ``4i + t`` of a group carries samples ``2i`` and
+``2i + 1`` of line ``t``, which goes to tile ``t``. Each tile therefore
+loads at most half a sample per cycle, which is the rate at which the
+corner turn unloads it, so loading can follow unloading in every tile.
+
+Every tile holds two line buffers. One is the compute buffer, on which the
+step program runs. The other is the I/O buffer, which first unloads the
+results of the previous group and then loads the next line. A load may
+write a word only after the result in that word has been unloaded. When the
+program has finished and the I/O buffer is either fully loaded or not yet
+touched by the next group, the sequencer swaps the two buffers in all four
+tiles at once. Results therefore leave as soon as their program is done,
+and do not wait for the next group.
+
+The unload side runs through the corner turn. One half fills from the four
+tiles while the other drains to the output stream, which carries, for each
+sample index ``n``, one beat with sample ``n`` of lines 0 and 1 followed by
+one beat with sample ``n`` of lines 2 and 3.
+
+Number formats
+--------------
+
+* A sample is ``{I[15:0], Q[15:0]}``, each a two's-complement integer. In a
+  32-bit word, I is in bits 31 to 16 and Q in bits 15 to 0. A 64-bit beat
+  or coefficient word holds element 0 in bits 31 to 0 and element 1 in bits
+  63 to 32.
+* A line carries one block exponent ``e`` (8-bit two's complement). The
+  value of sample ``x`` is ``x * 2**e``. Exponent sums saturate at +127.
+* Twiddles and reference values use the sample format as Q1.15 fractions.
+  Tables written by software should keep every component in -32767 to
+  +32767. Twiddle values are ``round(32767 cos a)`` and ``round(-32767 sin a)``
+  for ``W = exp(-j a)``.
+* Kernel coefficients are 12-bit two's-complement Q1.11 values.
+
+Arithmetic
+----------
+
+The reference model (``model/ifp_model.py``) implements this section bit
+for bit, and the RTL must match it on every output sample and exponent.
+
+Signed width
+  The signed width ``w`` of a set of samples is the smallest ``w`` for
+  which every I and Q component ``v`` satisfies ``-2**(w-1) <= v <
+  2**(w-1)``. An all-zero set has ``w = 1``.
+
+Block scaling
+  Every transform stage and every multiply pass first shifts each input
+  component right by ``sh = max(0, w - 13)``, where ``w`` is the signed
+  width of the whole line as written by the previous pass (or by the load).
+  The shift rounds half up: ``(v + 2**(sh-1)) >> sh`` for ``sh > 0``, an
+  arithmetic shift. The line exponent grows by ``sh``. Thirteen bits leave
+  two bits for the radix-4 sum and half a bit for the complex product, so
+  no stage output can overflow. An interpolation pass does not shift.
+
+Radix-4 butterfly
+  With inputs ``x0`` to ``x3`` (after the shift), the forward butterfly is::
+
+      y0 = x0 +   x1 + x2 +   x3
+      y1 = x0 - j*x1 - x2 + j*x3
+      y2 = x0 -   x1 + x2 -   x3
+      y3 = x0 + j*x1 - x2 - j*x3
+
+  and the inverse butterfly swaps the signs of ``j`` (``y1`` and ``y3``
+  change places). The sums are exact.
+
+Complex product
+  A product ``(a + jb)(c + jd)`` is formed exactly and then rounded::
+
+      re = sat16((a*c - b*d + 2**14) >> 15)
+      im = sat16((a*d + b*c + 2**14) >> 15)
+
+  ``>>`` is an arithmetic shift and ``sat16`` clamps to -32768 to +32767.
+  The hardware forms it with three real multiplies,
+  ``k1 = c(a + b)``, ``k2 = a(d - c)``, ``k3 = b(c + d)``,
+  ``re = k1 - k3``, ``im = k1 + k2``, which is exact and so gives the same
+  result. The inverse transform uses the conjugate twiddle ``c - jd``.
+  Saturation can act only in a reference or phase multiply, whose values
+  can exceed unit magnitude.
+
+Forward transform (decimation in frequency)
+  ``L = 4**D`` (``D`` = 3, 4 or 5). The line is in natural order. Stage
+  ``s`` = 1 to ``D`` uses ``M = L / 4**(s-1)``. Butterfly ``(b, k)``, with
+  ``b`` from 0 to ``4**(s-1) - 1`` and ``k`` from 0 to ``M/4 - 1``, reads
+  and writes positions ``p_i = b*M + i*M/4 + k`` for ``i`` = 0 to 3. Output
+  ``y_j`` is multiplied by the twiddle ``W_M**(j*k)`` for ``j`` = 1 to 3
+  and written to ``p_j``. Stage ``D`` has ``M = 4`` and no twiddle product.
+  The result ``X[f]`` ends at position ``rev(f)``, where ``rev`` reverses
+  the ``D`` base-4 digits.
+
+Reference multiply
+  When the forward step has its reference option, every output of stage
+  ``D`` at position ``p`` is multiplied by reference entry ``R + p``, where
+  ``R`` is the step's reference base in entries. The reference table is
+  therefore written in digit-reversed order.
+
+Inverse transform (decimation in time)
+  The line is in digit-reversed order and leaves in natural order. Stage
+  ``s`` = 1 to ``D`` uses the same ``M``, butterfly indices and twiddle
+  indices as the forward stage ``s``, with the conjugate twiddle and the
+  inverse butterfly, at positions::
+
+      p_i = rev_(D-s)(k) * 4**s + i * 4**(s-1) + rev_(s-1)(b)
+
+  where ``rev_n`` reverses ``n`` base-4 digits. This is the
+  decimation-in-time graph with the twiddles of each stage applied at the
+  write-back of the stage before it, so every pass in the tile is a
+  butterfly followed by its products. The adder-only pass of the inverse is
+  therefore its last stage in the order of computation. The inverse is not
+  divided by ``L``: the output is ``x[t] = sum_f X[f] W_L**(-f*t)`` times
+  ``2**e``.
+
+Multiply pass
+  Every position ``p`` is multiplied by reference entry ``R + p``, in
+  groups of four positions ``4m`` to ``4m + 3`` that lie in four banks.
+  There is no butterfly.
+
+Interpolation
+  An 8-tap resampler with a linear position ramp. With the tile's offset
+  ``O`` (unsigned, 10 integer and 16 fraction bits) and step excess ``S``
+  (unsigned, 16 fraction bits), output ``n`` = 0 to ``L - 1`` uses::
+
+      pos = O + n * (65536 + S)          (exact, 28 bits)
+      q   = pos >> 16
+      ph  = (pos >> 13) & 7
+      out[n] = sat16((sum_t K[ph][t] * x[q + t - 3] + 2**10) >> 11)
+
+  for I and Q separately, with ``t`` from 0 to 7 and ``x[m] = 0`` outside
+  0 to ``L - 1``. ``K[ph][t]`` is the tile's kernel table. Because
+  ``O >= 0`` and the step is at least one sample, every position is read
+  before it is overwritten and the pass runs in place. The exponent does
+  not change.
+
+Width tracking
+  Every pass records the signed width of everything it writes, and the
+  load records the width of the loaded line. Together with the exponent,
+  this width travels with the buffer through a swap.
+
+Tables
+------
+
+The twiddle table holds the 1,023 twiddles of a 1,024-point transform in
+the order in which the stages use them, two per 64-bit word. The segment
+for ``M`` holds, for ``k`` from 0 to ``M/4 - 1`` and ``j`` from 1 to 3,
+entry ``3k + j - 1`` = ``W_M**(j*k)``. A shorter transform uses the
+segments of its own values of ``M``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment ``M``
+     - words
+     - entries
+   * - 1,024
+     - 0 to 383
+     - 768
+   * - 256
+     - 384 to 479
+     - 192
+   * - 64
+     - 480 to 503
+     - 48
+   * - 16
+     - 504 to 509
+     - 12
+   * - 4 (unity, never read)
+     - 510 to 511
+     - 3
+
+The reference table holds 1,024 entries, two per word. A step names its
+base as a word address (``R`` in entries is twice that), so a shorter line
+can keep several phase functions in the table.
+
+Coefficient broadcast
+---------------------
+
+The top reads one 64-bit coefficient word per request and sends it to all
+four tiles at once. A tile raises ``coef_req`` for one cycle for each word
+it needs, and the word is on its ``coef_data`` port exactly five cycles
+later. Between the top's SRAM read edge and the tile's multiplier operand
+register there are exactly five registers in every tile: the SRAM output
+register, the fork register, the strip register at the tile, the tile's
+input register and the operand register.
+
+The sequencer hands out words in a fixed order, so tiles need not send an
+address. For every transform stage that has twiddle products, the segment
+of that stage's ``M`` is read from its first to its last word once for
+each value of ``b`` (``4**(s-1)`` times). This order is the same for the
+forward and the inverse transform, which is why the inverse visits its
+butterflies in the ``(b, k)`` order given above. A stage with the
+reference multiply reads reference words ``base`` to ``base + L/2 - 1``,
+two per butterfly. A multiply pass reads the same words. Adder-only stages
+and interpolation read nothing.
+
+Butterfly loop and schedule
+---------------------------
+
+The multiplier array has ``MULTS`` real 16 by 18 multipliers (parameter of
+``ifp_mult_array`` and ``ifp_tile``, 6 by default, 4 to 8 allowed), so it
+completes ``MULTS / 3`` complex products a cycle. A butterfly with
+twiddles needs three complex products, which is nine real multiplies.
+Interpolation needs 16 real multiplies an output.
+
+The loop from bank read to write-back is at most 11 cycles:
+
+#. address register
+#. SRAM read
+#. DOUT register
+#. read crossbar, block shift and first adder level
+#. second adder level and the multiplier pre-add
+#. multiplier stage 1
+#. multiplier stage 2
+#. product spread (up to two cycles, three at 4 or 5 multipliers)
+#. combine and round
+#. write crossbar register, which drives the SRAM write
+
+A stage cannot start before the last write of the stage before it, so each
+stage ends with a drain of at most 12 cycles. Adder-only stages issue two
+butterflies in three cycles, the same rate as a stage with twiddles at
+``MULTS`` = 6, so that load and unload keep free bank slots in every stage.
+
+.. list-table:: Cycle budget for one group of 1,024-point lines
+   :header-rows: 1
+
+   * - step
+     - ``MULTS`` = 6
+     - ``MULTS`` = 4
+   * - forward stages 1 to 4, 256 butterflies with three products each
+     - 4 x 384
+     - 4 x 576
+   * - forward stage 5 with the reference multiply, 1,024 products
+     - 512
+     - 768
+   * - inverse stages 1 to 4
+     - 4 x 384
+     - 4 x 576
+   * - inverse stage 5, adders only, two butterflies in three cycles
+     - 384
+     - 384
+   * - ten stage drains of at most 12 cycles, two swaps
+     - about 130
+     - about 130
+   * - group of four lines
+     - about 4,100
+     - about 5,900
+
+The target is 5,900 cycles a group, so ``MULTS`` = 6 leaves about 30% of
+margin and ``MULTS`` = 4 leaves none. The coefficient bus gives two
+coefficients a cycle, exactly what stages with twiddles use at ``MULTS`` =
+6, so more multipliers gain nothing on the transform.
+
+Memories and bank map
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - use
+   * - tile banks
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 4 a tile, 16
+     - two line buffers, 256 words a line in each bank
+   * - twiddles
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - twiddle table
+   * - reference
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - reference and phase functions
+   * - corner turn
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - ping-pong halves
+
+Sample ``n`` of a line lives in bank ``(sum of the base-4 digits of n) mod
+4`` at word ``256 * buffer + (n >> 2)``. The four samples of every
+butterfly differ in one digit, so they lie in four different banks, and so
+do positions ``4m`` to ``4m + 3``. Both ports of every bank can read and
+write. The computing line has priority on both ports. Load and unload take
+free slots through small FIFOs. At two butterflies in three cycles each bank
+sees two reads and two writes in every three cycles, which leaves two slots
+for load and unload.
+
+A corner-turn half holds ``min(L, 128)`` samples of each of the four lines,
+at word ``4n + t`` for sample ``n`` of line ``t``. It fills on both ports
+from the four tiles (two samples a cycle) and drains on both ports (two
+words a cycle, one output beat).
+
+SRAM timing sets the pipeline. At the slow corner the clock-to-output of
+the macros is about 6.6 ns of the 8.695 ns period, so every DOUT goes into
+a register at the macro's pin edge with no logic in between. Input hold
+reaches 1.4 ns at the slow corner and 0.4 ns at the fast one. ``A_DLY``
+and ``B_DLY`` are tied to 1.
+
+Step program
+------------
+
+The program is up to eight steps in registers ``STEP0`` to ``STEP7``, run
+in order for every group. A step is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - input order
+     - output order
+     - coefficients
+   * - forward transform, with or without the reference multiply
+     - natural
+     - digit-reversed
+     - twiddles, reference
+   * - inverse transform
+     - digit-reversed
+     - natural
+     - twiddles
+   * - multiply by a phase function
+     - any
+     - same
+     - reference
+   * - interpolation
+     - natural
+     - natural
+     - kernel table
+
+Range compression is a forward transform with the reference multiply
+followed by an inverse transform. Chirp scaling in the range-Doppler
+domain is a phase multiply, a forward transform with the reference multiply
+and an inverse transform, followed by a phase multiply for the residual
+phase. Range-migration correction is an interpolation on natural-order
+lines. A program must end in natural order. The sequencer does not check
+the order.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock, 115 MHz (8.695 ns). ``clk_axil`` is ``clk``
+divided by two (17.39 ns). It is made by a divider flop, clocked from the
+clock trunk about one leaf level early, followed by a clock buffer, and is
+forwarded unchanged on the output port ``axil_aclk``. The AXI4-Lite master
+uses ``axil_aclk``, so the AXI4-Lite port is timed at the pin. No clock is
+asynchronous. In test mode a clock mux replaces ``clk_axil`` by ``clk``.
+
+``rst_n`` is sampled by two flops on ``clk`` with no asynchronous clear, so
+both of its edges are synchronous. When the synchronized reset falls, the
+divider first stops with ``clk_axil`` low, and the core reset is asserted
+on the next ``clk`` edge after that. On release the core reset is
+released first and the divider restarts two cycles later. The divider's
+data input therefore never sees an asynchronous edge, and ``clk_axil``
+never carries a short pulse. The core reset drives the asynchronous clear
+of the core registers from a register on ``clk``, so its assertion and
+release are timed as recovery and removal.
+
+``s_axil_aresetn`` is synchronous to ``axil_aclk`` and resets only the
+AXI4-Lite handshake. The interface notes give what each reset does alone.
+
+Power, clamps and test
+----------------------
+
+The UPF (``upf/ifp_array.upf``) has two domains. PD_ARRAY holds the four
+tiles on VDD_ARRAY. PD_TOP holds the rest on VDD_AON, with VSS shared. One
+isolation strategy clamps every tile output to 0 in PD_TOP, controlled by
+the power sequencer's isolation enable. The clamps are AND gates of the
+library (``sg13g2_and2_1``) in ``ifp_clamp``. There are no level shifters,
+because both rails are at 1.2 V, and no switch, because the regulator is
+outside.
+
+The power sequencer (``ifp_power_ctrl``) turns the array off in this order:
+
+#. On ``pwr_off_req`` the input stream stops at once and ``CTRL.RUN`` is
+   cleared. A partly loaded group is discarded, and the number of its beats
+   is kept in ``STATUS``.
+#. Every fully loaded group runs its program and is unloaded through the
+   corner turn. This waits on ``m_axis_tready``.
+#. The clamps close, the tile reset is asserted on the next cycle, the tile
+   clock gate closes on the cycle after, and ``pwr_off_ack`` rises on the
+   cycle after that.
+
+When ``pwr_off_req`` falls (once VDD_ARRAY is back), the tile clock gate
+opens with the tiles still in reset, the reset is released four cycles
+later, the clamps open two cycles after that, and ``pwr_off_ack`` falls on
+the next cycle. The tiles then hold cleared kernel tables, and the input
+stream stays stopped until software sets ``CTRL.RUN`` after rewriting them.
+
+The core reset puts the sequencer in the off state: clamps closed, tiles in
+reset, tile clock gated and ``pwr_off_ack`` high. After the reset it stays
+there while ``pwr_off_req`` is 1, and otherwise runs the power-up order
+above. The clamps therefore stay closed when the payload boots, or resets
+the core, with VDD_ARRAY still off.
+
+While ``test_mode`` is 1 the sequencer holds the clamps open, the tile
+reset released and the tile clock gate open, so that its own scan flops
+cannot cut or clear the tile chains.
+
+The design has full scan: four chains in each tile and four in the top, 20
+in all, each at most about 1,000 flops, each within one rail. Tile scan
+outputs pass the clamps. The scan ports stand in the RTL with their outputs
+tied low, and the flow stitches the chains by location. Clock gates use
+``sg13g2_slgcp_1`` with the test enable driven by ``test_mode``.
+
+Every SRAM is tested by a March C- controller (``ifp_mbist``) on its BIST
+port: one in each tile for its four banks and one in the top for its four
+SRAMs. Software starts them and reads the result through registers.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle of about 3,550 by 2,370 um. The four tiles form
+a 2 by 2 cluster in the north and centre with 30 um channels. The top fills
+a U around them: a west strip, a south strip and an east strip.
+
+Tile
+  About 1,420 by 960 um. The banks (685.5 by 219.8 um each) sit in two
+  rows: the north pair in R0 and the south pair in MX, with their pin edges
+  facing a central logic band of about 500 um that spans the tile. The
+  datapath sits in the middle of the band and the pins on its west end,
+  at the band's height. Tile utilization is standard-cell area (fill,
+  decap and taps left out) over the core area less the macros and their
+  halos, 52% at the final stage.
+
+Cluster
+  The west tiles (``u_tile0`` north, ``u_tile2`` south) are placed R0 and
+  the east tiles (``u_tile1``, ``u_tile3``) MY, so that every tile's pin
+  edge faces a strip of the top.
+
+West strip
+  Input stream and AXI4-Lite pins, register file, sequencer, input
+  distribution and the load and command drivers of tiles 0 and 2. The
+  southwest corner holds the clock entry, reset and power control.
+
+South strip
+  The four top SRAMs in one row of about 2,940 um, in the order corner
+  turn 0, twiddles, reference, corner turn 1. The coefficient pair stays at
+  the centre, so the broadcast legs to the west and east are alike.
+
+East strip
+  Output stream, corner-turn control, and the drivers of tiles 1 and 3.
+  Clamps sit in the strip next to each tile's pins.
+
+Derived sizes
+  * Tile: two bank rows of 2 x 219.8 um leave 960 - 440 = 520 um for the
+    band, of which about 20 um go to macro halos. Two banks side by side
+    need 1,371 um, which leaves about 25 um at each end for halos and
+    taps in 1,420 um.
+  * Die: tiles 2 x 1,420 + 30 = 2,870 um wide and 2 x 960 + 30 = 1,950 um
+    tall. A 340 um west strip and a 340 um east strip give 3,550 um; a 420
+    um south strip gives 2,370 um. The south row of 2,940 um fits the
+    3,550 um die with 300 um at each end.
+  * Utilization: 17,000 cells of about 12 um2 each is about 0.2 mm2 in a
+    tile; the band is about 1,360 by 500 um = 0.68 mm2, less halos, so the
+    planned 52% holds with margin for the multipliers' size.
+  * IR drop: the 2% limit at 1.25 times the peak power is 1.6% at the peak
+    power itself, shared as 0.5% in the tile and 1.1% in the top.
+  * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat
+    over every register and SRAM clock pin at each corner, planned as
+    about 2.5 ns in the top and 2 ns in the tile. The divider flop's own
+    clock pin is the one sink left out of the skew figure, because it is
+    early by design.
+
+Clock plan
+  The clock enters at the southwest corner and runs as a trunk along the
+  south strip to a central branch point, then to the west and east strips,
+  the tiles' clock pins and the SRAM clock pins. Each 2P macro has two
+  functional clock pins and two BIST clock pins.
+
+Power grid
+  Tiles build their grid on Metal1 rails, Metal5 straps and TopMetal1
+  straps, with their supply pins on TopMetal1. The top carries VDD_AON,
+  VDD_ARRAY and VSS on TopMetal1 and TopMetal2 in the strips and channels,
+  on TopMetal2 alone over the tiles, and on Metal5 over its own SRAMs.
+  VDD_ARRAY and VSS drop onto the tile pins where the top's straps cross
+  them. Each rail has five taps on TopMetal2 along the north and south
+  edges. Signals route on Metal1 to Metal5.
