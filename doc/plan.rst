@@ -78,7 +78,9 @@ Block scaling
   component right by ``sh = max(0, w - 13)``, where ``w`` is the signed
   width of the whole line as written by the previous pass (or by the load).
   The shift rounds half up: ``(v + 2**(sh-1)) >> sh`` for ``sh > 0``, an
-  arithmetic shift. The line exponent grows by ``sh``. Thirteen bits leave
+  arithmetic shift, so a shifted component lies in -4096 to +4096. The
+  line exponent grows by ``sh`` (the data is shifted even where the
+  exponent has saturated). Thirteen bits leave
   two bits for the radix-4 sum and half a bit for the complex product, so
   no stage output can overflow. An interpolation pass does not shift.
 
@@ -113,15 +115,18 @@ Forward transform (decimation in frequency)
   ``b`` from 0 to ``4**(s-1) - 1`` and ``k`` from 0 to ``M/4 - 1``, reads
   and writes positions ``p_i = b*M + i*M/4 + k`` for ``i`` = 0 to 3. Output
   ``y_j`` is multiplied by the twiddle ``W_M**(j*k)`` for ``j`` = 1 to 3
-  and written to ``p_j``. Stage ``D`` has ``M = 4`` and no twiddle product.
+  and written to ``p_j``. All three legs are multiplied in every butterfly
+  of such a stage, also where ``k = 0`` and the twiddle is 32767, which
+  is why those products change a value of -16384 to -16383. Stage ``D``
+  has ``M = 4`` and no twiddle product.
   The result ``X[f]`` ends at position ``rev(f)``, where ``rev`` reverses
   the ``D`` base-4 digits.
 
 Reference multiply
   When the forward step has its reference option, every output of stage
   ``D`` at position ``p`` is multiplied by reference entry ``R + p``, where
-  ``R`` is the step's reference base in entries. The reference table is
-  therefore written in digit-reversed order.
+  ``R`` is the step's reference base in entries, taken modulo 1,024. The
+  reference table is therefore written in digit-reversed order.
 
 Inverse transform (decimation in time)
   The line is in digit-reversed order and leaves in natural order. Stage

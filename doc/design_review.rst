@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan of the array was reviewed twice before design work, each time by
+readers who had no part in it and who were given only the requirements and
+the plan. They worked concrete cases through it and reported faults that
+they could show. The table keeps the result: the failing case, its
+severity, the fix taken into the specification (or the reason for none)
+and the test or run that covers it. Bench runs are named as in the
+testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With the coefficient pair centred and both corner-turn SRAMs east of
+       it, the south SRAM row ends at x = 3,930 um on a 3,550 um die.
+     - serious
+     - Row order corner turn 0, twiddles, reference, corner turn 1, about
+       2,940 um, coefficient pair at the centre.
+     - Floorplan check script at the top's placement, and sign-off
+       ``macros``.
+   * - 2
+     - With loads on port B only a tile takes at most 1.33 samples a cycle
+       during a transform, and a line-by-line output through a 32-bit
+       unload port averages half rate, so the peak workload cannot run.
+     - serious
+     - Load and unload use free slots on either bank port. The corner turn
+       fills from all four tiles on both ports and drains on both. The
+       output stream is the corner-turned group.
+     - Bench run ``workload``: both streams at one beat a cycle through the
+       inverse-transform window, asserted.
+   * - 3
+     - A shifted 1 in the clamp-enable flop forces the tile ``scan_out``
+       pins, and the tile-reset flop clears tile flops during shift, which
+       breaks the 16 tile chains.
+     - serious
+     - In test mode the power sequencer holds the clamps open and the tile
+       reset released.
+     - Scan shift simulation through all 20 chains on the final netlists
+       (first full pass).
+   * - 4
+     - Nine real multiplies spread over two or three cycles do not fit an
+       11-cycle loop with the stages first planned (12 or 13 cycles).
+     - serious
+     - The read crossbar is merged with the block shift and the first adder
+       level, and the second adder level with the pre-add, which frees two
+       cycles for the spread.
+     - Bit-exact results of every step in the bench runs, the cycle figure
+       of ``workload``, and placed timing of the merged stages at the slow
+       corner. The bench cannot see the bank ports, so the read-to-write
+       spacing is asserted in the tile's unit testbench.
+   * - 5
+     - At ``MULTS`` = 4 a group takes about 6,650 cycles against 5,900,
+       because unit twiddles are multiplied and the reference multiply is a
+       pass of its own.
+     - serious
+     - Unit-twiddle products are skipped and the reference multiply is
+       folded into the last forward stage.
+     - Locked goal on ``bench_range_cycles``; workload at ``MULTS`` = 4 and
+       8 in the tile's unit testbench, outside sign-off.
+   * - 6
+     - Power-down loses a group in flight, or never acknowledges while a
+       partial group waits for lines that will not come.
+     - serious
+     - Drain by groups: every fully loaded group is run and unloaded
+       (the acknowledge waits on ``m_axis_tready``), a partial group is
+       discarded and its size kept in ``STATUS``.
+     - Bench run ``power``: ``pwr_off_req`` mid-transform and with a
+       partial group, checking results, the status count and the
+       acknowledge.
+   * - 7
+     - An asynchronous clear of the divider ends a high phase of
+       ``clk_axil`` at any time, below the flops' minimum pulse width.
+     - serious
+     - The divider stops low, under a synchronous reset, while the core is
+       in reset (refined by case 4 of the second review).
+     - Bench run ``resets``: ``rst_n`` alone at random phases with an
+       assertion on the high and low time of ``axil_aclk``.
+   * - 8
+     - Kernel-table writes are accepted while the tiles are off or in reset,
+       and the tiles come back with empty tables and no error.
+     - serious
+     - From the start of the drain until the clamps open, kernel-table and
+       tile MBIST writes end with SLVERR and change nothing.
+     - Bench run ``kernel``: writes while off expect SLVERR, then rewrite
+       and check an interpolation.
+   * - 9
+     - Scan capture is timed in no mode, so hold on the ``clk_axil`` to
+       ``clk`` paths with the test bypass is never checked.
+     - minor
+     - The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en``
+       free, so it times shift and capture at 40 ns.
+     - Sign-off timing in ``shift`` at both corners.
+   * - 10
+     - The ``clk_axil`` registers sit behind the divider's clock-to-output
+       and gate (at least 1.1 ns), which breaks the 0.7 ns skew limit.
+     - serious
+     - The divider flop is clocked about one leaf level early from the
+       trunk; its clock pin is the one sink left out of the skew figure.
+     - Flat insertion and skew script at every corner (first full pass).
+   * - 11
+     - The top cannot lay TopMetal1 over the tiles, whose TopMetal1 straps
+       are their pins, so the planned IR split does not hold for the south
+       tiles.
+     - serious
+     - TopMetal2 alone over the tiles; the split is 0.5% in the tile and
+       1.1% in the top, and the taps follow a first drop estimate.
+     - Sign-off ``ir`` at both levels with five ``power.sources`` a rail
+       (first full pass).
+   * - 12
+     - Sign-off's utilization counts the macros, so a tile at 52% of its
+       free area reads about 73%.
+     - minor
+     - The project's floorplan check measures standard-cell area over the
+       core less macros and halos.
+     - Floorplan check script in CI, and its figure in the README.
+   * - 13
+     - Only a figure named ``cycles`` was thought to be read from the
+       bench.
+     - minor
+     - None needed: ``FIGURE range_cycles N`` becomes
+       ``bench_range_cycles``, the name of the locked goal.
+     - Goal check of the first whole sign-off run, which fails if the
+       figure is missing; ``workload`` prints it.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - The plan gave no reset state for the power sequencer. A core reset
+       while the array is off (or a boot with VDD_ARRAY down) would open
+       the clamps onto unpowered tile outputs and start a drain on unknown
+       signals.
+     - serious
+     - The power sequencer resets to the off state (clamps closed, tiles in
+       reset, clock gated, ``pwr_off_ack`` high) and leaves it only when
+       ``pwr_off_req`` is 0.
+     - Bench run ``power``: ``rst_n`` pulsed while off, the acknowledge
+       stays high and no stream moves.
+   * - 15
+     - With line-by-line input, a load into a tile whose buffer still holds
+       1,024 results can only follow the unload at half a sample a cycle,
+       so a group needs about 3,584 stream cycles instead of 2,048 and the
+       peak workload cannot be reached.
+     - serious
+     - The input stream interleaves the four lines beat by beat, so every
+       tile loads at the rate at which it unloads. ``tlast`` now ends a
+       group and the drain stops the input at once.
+     - Bench run ``workload``: both streams at one beat a cycle, asserted.
+   * - 16
+     - After power-up the input stream restarts before software has
+       rewritten the kernel tables, so a group can be interpolated with
+       cleared coefficients and leave as valid data.
+     - serious
+     - ``s_axis_tready`` stays 0 until software sets ``CTRL.RUN``, which
+       resets to 0 and is cleared when a drain starts.
+     - Bench run ``power``: ``tready`` stays 0 after power-up until
+       ``RUN`` is set.
+   * - 17
+     - The core reset, asserted asynchronously, also cleared the divider
+       synchronously, so ``rst_n`` could fall inside the divider flop's
+       setup window and leave a short or late pulse on ``clk_axil``.
+     - serious
+     - Both edges of ``rst_n`` are synchronized by flops without an
+       asynchronous clear. The divider stops low before the core reset is
+       asserted and restarts after it is released.
+     - Bench run ``resets`` (pulse width of ``axil_aclk``), and sign-off
+       ``crossings`` on the final netlist (first full pass).
+   * - 18
+     - An adder-only stage at one butterfly a cycle takes all eight bank
+       slots of a tile for 256 cycles, which stops both streams during the
+       inverse transform.
+     - serious
+     - Adder-only stages issue two butterflies in three cycles (384
+       cycles). A group takes about 4,100 cycles at ``MULTS`` = 6 and
+       5,900 at 4.
+     - Bench run ``workload``: one beat a cycle on both streams through the
+       inverse window, and the cycle figure.
