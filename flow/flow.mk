@@ -1,0 +1,43 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TILE_WORK ?= $(PROJECT_DIR)/build/ifp_tile
+TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/base
+TILE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ifp_tile/config.mk WORK_HOME=$(TILE_WORK)
+TILE_FAULTS = unmatched unconstrained macro supply
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clean
+.PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-image
+
+# TILE FLOW
+tile-synth:
+	$(TILE_ORFS) synth
+
+tile-floorplan:
+	$(TILE_ORFS) floorplan
+
+tile-global-place:
+	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-place:
+	$(TILE_ORFS) place
+
+tile-clean:
+	rm -rf $(TILE_WORK)
+
+# TILE CHECKS
+tile-check-global-place: tile-global-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_global_place.tcl RUN_LOG_NAME_STEM=check_global_place
+
+tile-check-faults: tile-global-place
+	set -e; for fault in $(TILE_FAULTS); do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/check_global_place.tcl \
+	    RUN_LOG_NAME_STEM=check_fault_$$fault PLANT_FAULT=$$fault; \
+	done
+
+tile-check-floorplan: tile-place
+	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+	  --odb $(TILE_RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60
+
+tile-image: tile-place
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/3_place.odb IMAGE_WIDTH=800 \
+	  IMAGE_FILE=$(PROJECT_DIR)/runs/img/ifp_tile_place.png openroad -no_splash -gui $(PROJECT_DIR)/flow/scripts/save_layout_image.tcl

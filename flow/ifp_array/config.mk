@@ -1,0 +1,75 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ifp_array
+export DESIGN_NICKNAME = ifp_array
+export NUM_CORES = 4
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PROJECT_FLOW = $(PROJECT_DIR)/flow/scripts
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# The tile enters as a hardened block. Its views come from the placed tile unless TILE_VIEWS names others.
+TILE_VIEWS ?= $(PROJECT_DIR)/build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base
+
+# SOURCES AND CONSTRAINTS
+# The tile's own RTL stays out, so its Liberty view makes it a black box.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out %/ifp_tile.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(CONSTRAINTS_DIR)/ifp_array_flow.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_VIEWS)/ifp_tile.lef
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(TILE_VIEWS)/ifp_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(TILE_VIEWS)/ifp_tile_fast.lib
+
+# CORNERS
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(PROJECT_FLOW)/synthesis.tcl
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+# ABC aims at the period less the setup uncertainty and the 0.18 ns that the scan mux adds later.
+export ABC_CLOCK_PERIOD_IN_PS = 8250
+export CLOCK_GATE_CELL = sg13g2_slgcp_1 GATE:CLK:GCLK
+export CLOCK_GATE_TEST_PIN = SCE
+export CLOCK_GATE_MIN_FLOPS = 4
+export TEST_MODE_PORT = test_mode
+
+# FLOORPLAN
+# Tiles of 1,420 x 960 um in a 2 x 2 cluster with 30 um channels, strips of 340 um west and east and 420 um south.
+export DIE_AREA = 0 0 3550 2370
+export CORE_AREA = 4.8 3.78 3545.28 2366.22
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(PROJECT_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_FLOW)/routing_layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN = SCE
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+
+# MACROS, PINS AND GRID
+# Row pieces narrower than ROW_MIN_WIDTH are dropped, which empties the channel between the west and east tiles.
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/array_macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/array_pins.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_FLOW)/cut_rows.tcl
+export ROW_MIN_WIDTH = 50.4
+export PDN_TCL = $(PROJECT_FLOW)/array_pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/array_place_repair.tcl

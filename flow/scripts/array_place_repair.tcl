@@ -1,0 +1,11 @@
+# SETUP REPAIR
+# Setup is repaired on the legal placement, so that the placed top meets the clock before the tree is built. Hold
+# waits for the tree, because with ideal clocks it would pad every SRAM input for nothing.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+utl::info FLW 903 "Placement violations after setup repair: [check_placement -verbose]."
+estimate_parasitics -placement
+report_tns
+report_wns

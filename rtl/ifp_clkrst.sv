@@ -1,0 +1,59 @@
+// Core reset sequencing and the divided AXI4-Lite clock.
+module ifp_clkrst (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic clk_axil,
+  output logic core_rst_n,
+  output logic reset_pending      // the core reset follows on the next edge
+);
+
+  logic reset_sync_n;
+  logic reset_delay_n;
+  logic core_reset;
+  logic restart_n;
+  logic divider;
+  logic divided_clock;
+
+  // RESET CHAIN
+  ifp_sync u_reset_sync (
+    .clk(clk),
+    .data_in(rst_n),
+    .data_out(reset_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    reset_delay_n <= reset_sync_n;
+    core_reset <= ~reset_delay_n;
+    restart_n <= ~core_reset;
+  end
+
+  // DIVIDER
+  // The divider runs only while every stage of the chain is released, so it
+  // stops low one edge before the core reset and restarts two edges after
+  // the release, whatever the length of the reset pulse.
+  always_ff @(posedge clk) begin
+    divider <= reset_sync_n & reset_delay_n & ~core_reset & restart_n & ~divider;
+  end
+
+  assign reset_pending = ~reset_sync_n;
+
+  ifp_clock_buffer u_divider_buffer (
+    .clock_in(divider),
+    .clock_out(divided_clock)
+  );
+
+  ifp_clock_mux u_test_mux (
+    .clock0(divided_clock),
+    .clock1(clk),
+    .select(test_mode),
+    .clock_out(clk_axil)
+  );
+
+  // The reset register holds the active-high level, so the core reset falls
+  // as an edge even from a register that starts at 0. Scan shift would fire
+  // this register into every asynchronous clear, so the tester drives the
+  // core reset from the pin in test mode.
+  assign core_rst_n = test_mode ? rst_n : ~core_reset;
+
+endmodule

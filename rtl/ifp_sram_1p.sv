@@ -1,0 +1,38 @@
+// Single-port 512x64 SRAM with its BIST port brought out.
+module ifp_sram_1p (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write,
+  input  logic        read,
+  input  logic [8:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_select,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [8:0]  bist_address,
+  input  logic [63:0] bist_write_data
+);
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(select),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(read_data),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_enable),
+    .A_BIST_MEN(bist_select),
+    .A_BIST_WEN(bist_write),
+    .A_BIST_REN(bist_read),
+    .A_BIST_ADDR(bist_address),
+    .A_BIST_DIN(bist_write_data),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+endmodule

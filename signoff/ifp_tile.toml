@@ -1,0 +1,31 @@
+include = "signoff/ifp_tile.limits.toml"
+design = "designs/ifp_tile.json"
+
+[files]
+synth = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/1_2_yosys.v"
+odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.odb"
+gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ifp_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifp_tile_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The top's coefficient SRAMs take part in the bench only.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low"
