@@ -4,9 +4,13 @@ TILE_WORK ?= $(PROJECT_DIR)/build/ifp_tile
 TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/base
 TILE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ifp_tile/config.mk WORK_HOME=$(TILE_WORK)
 TILE_FAULTS = unmatched unconstrained macro supply
+TILE_FLOORPLAN_FAULTS = turned_macro routing_layer open_halo east_pin plain_flop
+TILE_CHECK_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+  --odb $(TILE_RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clean
-.PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-image
+.PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-check-floorplan-faults
+.PHONY: tile-report-paths tile-image
 
 # TILE FLOW
 tile-synth:
@@ -35,8 +39,15 @@ tile-check-faults: tile-global-place
 	done
 
 tile-check-floorplan: tile-place
-	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-	  --odb $(TILE_RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60
+	$(TILE_CHECK_FLOORPLAN)
+
+tile-check-floorplan-faults: tile-place
+	set -e; for fault in $(TILE_FLOORPLAN_FAULTS); do $(TILE_CHECK_FLOORPLAN) --plant $$fault; done
+
+# TILE REPORTS
+tile-report-paths: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
+	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc REPORT_PATHS=20
 
 tile-image: tile-place
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/3_place.odb IMAGE_WIDTH=800 \

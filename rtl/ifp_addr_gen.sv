@@ -115,13 +115,15 @@ module ifp_addr_gen
   end
 
   // WRITE POSITIONS
+  // Registered next to the result, from the position the result is loaded with.
   logic [2:0] write_digit;
 
-  always_comb begin
-    write_digit = varying_digit(pass_class, pass_stage, pass_inverse, line_digits);
-    write_bank  = bank_of(write_position);
+  assign write_digit = varying_digit(pass_class, pass_stage, pass_inverse, line_digits);
+
+  always_ff @(posedge clk) begin
+    write_bank <= bank_of(write_position);
     for (int i = 0; i < 4; i++) begin
-      write_word[i] = {compute_buffer, 8'((write_position | (10'(i) << (2 * write_digit))) >> 2)};
+      write_word[i] <= {compute_buffer, 8'((write_position | (10'(i) << (2 * write_digit))) >> 2)};
     end
   end
 

@@ -326,7 +326,7 @@ module ifp_array (
     .coef_table(coef_table),
     .cmd_done(clamp_cmd_done),
     .ld_full(clamp_ld_full),
-    .coef_req(clamp_coef_req),
+    .coef_req(clamp_coef_req[0]),
     .mbist_done(clamp_mbist_done),
     .mbist_fail(clamp_mbist_fail),
     .cmd_valid(cmd_valid),

@@ -182,6 +182,8 @@ module ifp_axil_regs (
   end
 
   // READ CHANNELS
+  // Every read ends with OKAY, unmapped addresses included.
+  assign s_axil_rresp = OKAY;
   assign read_coef = (ar_address == ADDR_COEF_RLO);
   assign read_go = ar_full & ~s_axil_rvalid & ~read_wait & ~write_go & ~(read_coef & coef_busy);
   assign read_done = read_wait & ~coef_busy;
@@ -204,13 +206,11 @@ module ifp_axil_regs (
       ar_full <= 1'b0;
       read_wait <= 1'b0;
       s_axil_rvalid <= 1'b0;
-      s_axil_rresp <= OKAY;
     end else begin
       if (s_axil_arvalid & s_axil_arready) begin
         ar_full <= 1'b1;
       end
       s_axil_arready <= ~ar_full & ~(s_axil_arvalid & s_axil_arready);
-      s_axil_rresp <= OKAY;
       if (read_go & read_coef) begin
         read_wait <= 1'b1;
       end

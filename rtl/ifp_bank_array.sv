@@ -59,6 +59,11 @@ module ifp_bank_array (
   localparam int LOAD_DEPTH   = 6;
   localparam int UNLOAD_DEPTH = 6;
 
+  // Every read, of the computation or the unload, uses port A and every write,
+  // of the computation or the load, uses port B. Loads and unloads each take
+  // up to two samples a cycle in natural order, because the slots that the
+  // computation leaves free come bunched in a few cycles of each group.
+
   // COMPUTE PORT CLAIMS
   logic [3:0] compute_read;
   logic [3:0] compute_write;
@@ -80,15 +85,11 @@ module ifp_bank_array (
     end
   end
 
-  // Loads and unloads each take up to two samples a cycle, in natural order,
-  // because the free port slots of a stage come bunched in a few cycles.
-
   // LOAD QUEUE
   logic [31:0] load_queue [LOAD_DEPTH];
   logic [3:0]  load_count;
   logic [1:0]  load_want;
   logic [1:0]  load_grant;
-  logic [1:0]  load_on_b;
   logic [1:0]  load_pops;
   logic        line_received;
   logic        load_take;
@@ -177,16 +178,14 @@ module ifp_bank_array (
   logic [2:0]  unload_flight;
   logic [1:0]  unload_want;
   logic [1:0]  unload_grant;
-  logic [1:0]  unload_on_b;
   logic        unload_pop;
   logic [1:0]  unload_push;
   logic [32:0] unload_entry [2];
 
   assign unload_index = unload_issued[9:0];
 
-  // Tags of unload reads by pipeline stage: valid, port, bank and last.
+  // Tags of unload reads by pipeline stage: valid, bank and last.
   logic [1:0] unload_tag_valid [3];
-  logic [1:0] unload_tag_port  [3];
   logic [1:0] unload_tag_bank  [3][2];
   logic [1:0] unload_tag_last  [3];
 
@@ -213,13 +212,11 @@ module ifp_bank_array (
   end
 
   always_ff @(posedge clk) begin
-    unload_tag_port[0] <= unload_on_b;
     for (int j = 0; j < 2; j++) begin
       unload_tag_bank[0][j] <= unload_bank[j];
       unload_tag_last[0][j] <= (unload_issued + 11'(j) == line_length - 11'd1);
     end
     for (int k = 1; k < 3; k++) begin
-      unload_tag_port[k] <= unload_tag_port[k-1];
       unload_tag_last[k] <= unload_tag_last[k-1];
       for (int j = 0; j < 2; j++) begin
         unload_tag_bank[k][j] <= unload_tag_bank[k-1][j];
@@ -232,8 +229,7 @@ module ifp_bank_array (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      unload_entry[j] = {unload_tag_last[2][j], unload_tag_port[2][j] ? dout_b[unload_tag_bank[2][j]]
-                                                                     : dout_a[unload_tag_bank[2][j]]};
+      unload_entry[j] = {unload_tag_last[2][j], dout_a[unload_tag_bank[2][j]]};
     end
   end
 
@@ -288,69 +284,33 @@ module ifp_bank_array (
   end
 
   // PORT ARBITRATION
-  // Compute reads own port A and compute writes own port B. Unload reads take
-  // the free ports first, preferring A, and load writes take what is left,
-  // preferring B. A second sample goes only together with the first.
+  // The computation owns the ports it uses. A second load or unload sample
+  // goes only together with the first and to another bank.
   always_comb begin
-    logic [3:0] a_taken;
-    logic [3:0] b_taken;
-    a_taken = compute_read;
-    b_taken = compute_write;
-
-    for (int j = 0; j < 2; j++) begin
-      unload_grant[j] = 1'b0;
-      unload_on_b[j]  = 1'b0;
-      if (unload_want[j] && (j == 0 || unload_grant[0])) begin
-        if (!a_taken[unload_bank[j]]) begin
-          unload_grant[j]          = 1'b1;
-          a_taken[unload_bank[j]]  = 1'b1;
-        end else if (!b_taken[unload_bank[j]]) begin
-          unload_grant[j]          = 1'b1;
-          unload_on_b[j]           = 1'b1;
-          b_taken[unload_bank[j]]  = 1'b1;
-        end
-      end
-    end
-
-    for (int j = 0; j < 2; j++) begin
-      load_grant[j] = 1'b0;
-      load_on_b[j]  = 1'b0;
-      if (load_want[j] && (j == 0 || load_grant[0])) begin
-        if (!b_taken[load_bank[j]]) begin
-          load_grant[j]          = 1'b1;
-          load_on_b[j]           = 1'b1;
-          b_taken[load_bank[j]]  = 1'b1;
-        end else if (!a_taken[load_bank[j]]) begin
-          load_grant[j]          = 1'b1;
-          a_taken[load_bank[j]]  = 1'b1;
-        end
-      end
-    end
+    unload_grant[0] = unload_want[0] && !compute_read[unload_bank[0]];
+    unload_grant[1] = unload_want[1] && unload_grant[0] && !compute_read[unload_bank[1]] &&
+                      (unload_bank[1] != unload_bank[0]);
+    load_grant[0]   = load_want[0] && !compute_write[load_bank[0]];
+    load_grant[1]   = load_want[1] && load_grant[0] && !compute_write[load_bank[1]] &&
+                      (load_bank[1] != load_bank[0]);
   end
 
   // PORT REGISTERS
   logic        port_a_select [4];
-  logic        port_a_write  [4];
   logic [8:0]  port_a_address [4];
-  logic [31:0] port_a_data [4];
   logic        port_b_select [4];
-  logic        port_b_write  [4];
   logic [8:0]  port_b_address [4];
   logic [31:0] port_b_data [4];
 
-  // Which load and unload samples use each port of each bank this cycle.
-  logic [3:0] unload_a [2];
-  logic [3:0] unload_b [2];
-  logic [3:0] load_a [2];
-  logic [3:0] load_b [2];
+  // Which unload and load samples use each bank this cycle.
+  logic [3:0] unload_here [2];
+  logic [3:0] load_here [2];
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       for (int b = 0; b < 4; b++) begin
-        unload_a[j][b] = unload_grant[j] && !unload_on_b[j] && unload_bank[j] == 2'(b);
-        unload_b[j][b] = unload_grant[j] && unload_on_b[j] && unload_bank[j] == 2'(b);
-        load_a[j][b]   = load_grant[j] && !load_on_b[j] && load_bank[j] == 2'(b);
-        load_b[j][b]   = load_grant[j] && load_on_b[j] && load_bank[j] == 2'(b);
+        unload_here[j][b] = unload_grant[j] && unload_bank[j] == 2'(b);
+        load_here[j][b]   = load_grant[j] && load_bank[j] == 2'(b);
       end
     end
   end
@@ -359,16 +319,12 @@ module ifp_bank_array (
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         port_a_select[b] <= 1'b0;
-        port_a_write[b]  <= 1'b0;
         port_b_select[b] <= 1'b0;
-        port_b_write[b]  <= 1'b0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
-        port_a_select[b] <= compute_read[b] || unload_a[0][b] || unload_a[1][b] || load_a[0][b] || load_a[1][b];
-        port_a_write[b]  <= load_a[0][b] || load_a[1][b];
-        port_b_select[b] <= compute_write[b] || unload_b[0][b] || unload_b[1][b] || load_b[0][b] || load_b[1][b];
-        port_b_write[b]  <= compute_write[b] || load_b[0][b] || load_b[1][b];
+        port_a_select[b] <= compute_read[b] || unload_here[0][b] || unload_here[1][b];
+        port_b_select[b] <= compute_write[b] || load_here[0][b] || load_here[1][b];
       end
     end
   end
@@ -377,27 +333,16 @@ module ifp_bank_array (
     for (int b = 0; b < 4; b++) begin
       if (compute_read[b]) begin
         port_a_address[b] <= compute_read_word[b];
-      end else if (unload_a[0][b]) begin
-        port_a_address[b] <= unload_word[0];
-      end else if (unload_a[1][b]) begin
+      end else if (unload_here[1][b]) begin
         port_a_address[b] <= unload_word[1];
-      end else if (load_a[1][b]) begin
-        port_a_address[b] <= load_word[1];
       end else begin
-        port_a_address[b] <= load_word[0];
+        port_a_address[b] <= unload_word[0];
       end
-      port_a_data[b] <= load_a[1][b] ? load_queue[1] : load_queue[0];
 
       if (compute_write[b]) begin
         port_b_address[b] <= compute_write_word[b];
         port_b_data[b]    <= compute_write_data[b];
-      end else if (unload_b[0][b]) begin
-        port_b_address[b] <= unload_word[0];
-        port_b_data[b]    <= load_queue[0];
-      end else if (unload_b[1][b]) begin
-        port_b_address[b] <= unload_word[1];
-        port_b_data[b]    <= load_queue[0];
-      end else if (load_b[1][b]) begin
+      end else if (load_here[1][b]) begin
         port_b_address[b] <= load_word[1];
         port_b_data[b]    <= load_queue[1];
       end else begin
@@ -415,14 +360,14 @@ module ifp_bank_array (
     ifp_sram_2p u_bank (
       .clk               (clk),
       .a_select          (port_a_select[b]),
-      .a_write           (port_a_write[b]),
-      .a_read            (!port_a_write[b]),
+      .a_write           (1'b0),
+      .a_read            (1'b1),
       .a_address         (port_a_address[b]),
-      .a_write_data      (port_a_data[b]),
+      .a_write_data      (32'd0),
       .a_read_data       (macro_a_data[b]),
       .b_select          (port_b_select[b]),
-      .b_write           (port_b_write[b]),
-      .b_read            (!port_b_write[b]),
+      .b_write           (1'b1),
+      .b_read            (1'b0),
       .b_address         (port_b_address[b]),
       .b_write_data      (port_b_data[b]),
       .b_read_data       (macro_b_data[b]),

@@ -44,7 +44,7 @@ module ifp_butterfly
   // results
   output logic         result_valid,
   output logic         result_single,
-  output logic [9:0]   result_position,
+  output logic [9:0]   result_position_next,
   output logic [31:0]  result_value [4],
   output logic [14:0]  result_magnitude
 );
@@ -109,7 +109,7 @@ module ifp_butterfly
   // A shifted component lies in -4096 to 4096, and an unshifted one in 13 bits.
   function automatic logic signed [13:0] block_shift(input logic signed [15:0] value, input logic [1:0] shift);
     logic signed [16:0] rounded;
-    rounded = (17'(value) + 17'((3'd1 << shift) >> 1)) >>> shift;
+    rounded = (17'(value) + (17'd1 << shift >> 1)) >>> shift;
     return rounded[13:0];
   endfunction
 
@@ -129,12 +129,12 @@ module ifp_butterfly
   logic signed [14:0] level_im [4];
 
   always_ff @(posedge clk) begin
-    if (pass_class == CLASS_MULTIPLY) begin
+    if (tag_valid[3] && pass_class == CLASS_MULTIPLY) begin
       for (int i = 0; i < 4; i++) begin
         level_re[i] <= 15'(shifted_re[i]);
         level_im[i] <= 15'(shifted_im[i]);
       end
-    end else begin
+    end else if (tag_valid[3]) begin
       level_re[0] <= 15'(shifted_re[0]) + 15'(shifted_re[2]);
       level_im[0] <= 15'(shifted_im[0]) + 15'(shifted_im[2]);
       level_re[1] <= 15'(shifted_re[0]) - 15'(shifted_re[2]);
@@ -253,18 +253,19 @@ module ifp_butterfly
     end
   end
 
+  // The position goes out ahead of the result, so that the address
+  // generator registers its banks and words alongside.
+  assign result_position_next = adder_result ? slot_position[push_slot] : pass_queue[0][41:32];
+
   always_ff @(posedge clk) begin
     result_single <= interp_result_valid;
     if (adder_result) begin
-      result_position <= slot_position[push_slot];
       for (int i = 0; i < 4; i++) begin
         result_value[i] <= slot_data[push_slot][i*49 +: 32];
       end
     end else if (interp_result_valid) begin
-      result_position <= pass_queue[0][41:32];
       result_value[0] <= interp_result;
-    end else begin
-      result_position <= pass_queue[0][41:32];
+    end else if (combine_valid) begin
       for (int i = 0; i < 4; i++) begin
         result_value[i] <= combine_value[i];
       end

@@ -39,7 +39,7 @@ module ifp_coef_store (
   logic [1:0]       sram_write;
   logic [1:0][8:0]  sram_address;
   logic [1:0][63:0] sram_read_data;
-  logic [1:0][63:0] sram_out;
+  logic [63:0]      sram_out [2];
   logic             table_delay1;
   logic             table_delay2;
   logic [63:0]      fork_west;
@@ -104,9 +104,10 @@ module ifp_coef_store (
     always_ff @(posedge clk) begin
       sram_out[i] <= sram_read_data[i];
     end
+
+    assign bist_read_data[i] = sram_out[i];
   end
 
-  assign bist_read_data = sram_out;
 
   // BROADCAST PIPELINE
   // SRAM output register, fork register and strip register give the word

@@ -43,21 +43,21 @@ module ifp_corner_turn (
   logic [3:0]             ready_delay;
   logic [3:0]             accept;
 
-  logic [3:0][DEPTH-1:0][ENTRY-1:0] fifo;
+  logic [ENTRY-1:0]       fifo [4][DEPTH];
   logic [3:0][POINTER-1:0] fifo_read;
   logic [3:0][POINTER-1:0] fifo_write;
   logic [3:0][POINTER:0]  fifo_count;
   logic [3:0][ENTRY-1:0]  head;
   logic [3:0]             line_start;
-  logic [3:0][1:0][7:0]   line_exp;
+  logic [7:0]             line_exp [4][2];
   logic [3:0]             exp_write;
   logic [3:0]             exp_read;
 
   logic [6:0]             chunk_last;
   logic [3:0][6:0]        write_offset;
   logic [3:0]             write_half;
-  logic [1:0][3:0]        filled;
-  logic [1:0][3:0][7:0]   half_exp;
+  logic [3:0]             filled [2];
+  logic [7:0]             half_exp [2][4];
   logic [1:0]             half_line_end;
   logic [3:0]             can_write;
   logic [3:0]             grant;
@@ -79,7 +79,7 @@ module ifp_corner_turn (
   logic [1:0][1:0][8:0]   port_address;
   logic [1:0][1:0][31:0]  port_data;
   logic [1:0][1:0][31:0]  sram_read_data;
-  logic [1:0][1:0][31:0]  sram_out;
+  logic [31:0]            sram_out [2][2];
 
   assign chunk_last = (line_len == 2'd0) ? 7'd63 : 7'd127;
 
@@ -183,12 +183,14 @@ module ifp_corner_turn (
     if (!rst_n) begin
       prefer_even <= 1'b1;
       prefer_odd <= 1'b1;
-      filled <= '0;
+      filled[0] <= 4'd0;
+      filled[1] <= 4'd0;
       half_line_end <= 2'b00;
     end else if (tile_hold) begin
       prefer_even <= 1'b1;
       prefer_odd <= 1'b1;
-      filled <= '0;
+      filled[0] <= 4'd0;
+      filled[1] <= 4'd0;
       half_line_end <= 2'b00;
     end else begin
       if (grant[0] | grant[2]) begin
@@ -284,6 +286,8 @@ module ifp_corner_turn (
       always_ff @(posedge clk) begin
         sram_out[h][p] <= sram_read_data[h][p];
       end
+
+      assign bist_read_data[h][p] = sram_out[h][p];
     end
 
     ifp_sram_2p u_sram (
@@ -315,7 +319,6 @@ module ifp_corner_turn (
     );
   end
 
-  assign bist_read_data = sram_out;
 
   // OUTPUT BEAT
   assign beat_valid = meta_valid[2];
@@ -323,6 +326,6 @@ module ifp_corner_turn (
   assign beat_user = meta_user[2];
   assign beat_last = meta_last[2];
 
-  assign idle = (fifo_count == '0) & (capture_valid == 4'd0) & (filled == '0) & (meta_valid == 3'd0) & (port_enable == '0);
+  assign idle = (fifo_count == '0) & (capture_valid == 4'd0) & (filled[0] == 4'd0) & (filled[1] == 4'd0) & (meta_valid == 3'd0) & (port_enable == '0);
 
 endmodule

@@ -47,7 +47,7 @@ module ifp_mult_array
   // c, a or b and the 18-bit operand is a + b, d - c or c + d, for
   // k1 = c(a + b), k2 = a(d - c) and k3 = b(c + d). Coefficient word t / 6
   // arrives in the phase of its first job and is held one more phase.
-  function automatic int job_of(input int pass, input int phase, input int lane);
+  function automatic int job_of(input logic [2:0] pass, input int phase, input int lane);
     int t;
     if (pass == CLASS_INTERP) begin
       t = phase * MULTS + lane;
@@ -67,7 +67,7 @@ module ifp_mult_array
     return ((phase == (6 * word) / RATE) ? 0 : 2) + (t / 3) % 2;
   endfunction
 
-  function automatic int x_source(input int pass, input int phase, input int lane);
+  function automatic int x_source(input logic [2:0] pass, input int phase, input int lane);
     int t;
     int slot;
     int position;
@@ -91,7 +91,7 @@ module ifp_mult_array
     return (slot * 4 + position) * 2 + (part - 1);
   endfunction
 
-  function automatic int y_source(input int pass, input int phase, input int lane);
+  function automatic int y_source(input logic [2:0] pass, input int phase, input int lane);
     int t;
     int slot;
     int position;
@@ -119,7 +119,7 @@ module ifp_mult_array
     bits = '0;
     for (int c = 0; c < CLASSES; c++) begin
       for (int f = 0; f < PHASES; f++) begin
-        bits[(c*PHASES + f)*ENTRY +: ENTRY] = ENTRY'(x_source(c, f, lane) + 1);
+        bits[(c*PHASES + f)*ENTRY +: ENTRY] = ENTRY'(x_source(3'(c), f, lane) + 1);
       end
     end
     return bits;
@@ -130,7 +130,7 @@ module ifp_mult_array
     bits = '0;
     for (int c = 0; c < CLASSES; c++) begin
       for (int f = 0; f < PHASES; f++) begin
-        bits[(c*PHASES + f)*ENTRY +: ENTRY] = ENTRY'(y_source(c, f, lane) + 1);
+        bits[(c*PHASES + f)*ENTRY +: ENTRY] = ENTRY'(y_source(3'(c), f, lane) + 1);
       end
     end
     return bits;
@@ -199,16 +199,41 @@ module ifp_mult_array
     endcase
   end
 
+  logic                  active_next;
+  logic [PHASE_BITS-1:0] phase_next;
+
+  always_comb begin
+    active_next = phase_active;
+    phase_next  = phase;
+    if (unit_start) begin
+      active_next = 1'b1;
+      phase_next  = '0;
+    end else if (phase_active) begin
+      active_next = (phase != phase_last);
+      phase_next  = phase + 1'b1;
+    end
+  end
+
+  // The operand selects of each class and phase are decoded a cycle ahead,
+  // which keeps the decode out of the multiplier stage.
+  logic [CLASSES*PHASES-1:0] phase_select;
+  logic                      partial_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_active <= 1'b0;
-      phase        <= '0;
-    end else if (unit_start) begin
-      phase_active <= 1'b1;
-      phase        <= '0;
-    end else if (phase_active) begin
-      phase        <= phase + 1'b1;
-      phase_active <= (phase != phase_last);
+      phase_active  <= 1'b0;
+      phase         <= '0;
+      phase_select  <= '0;
+      partial_valid <= 1'b0;
+    end else begin
+      phase_active  <= active_next;
+      phase         <= phase_next;
+      partial_valid <= phase_active;
+      for (int c = 0; c < CLASSES; c++) begin
+        for (int f = 0; f < PHASES; f++) begin
+          phase_select[c*PHASES + f] <= active_next && (pass_class == 3'(c)) && (phase_next == PHASE_BITS'(f));
+        end
+      end
     end
   end
 
@@ -231,30 +256,55 @@ module ifp_mult_array
       operand_y = '0;
       for (int c = 0; c < CLASSES; c++) begin
         for (int f = 0; f < PHASES; f++) begin
-          if (pass_class == 3'(c) && phase == PHASE_BITS'(f)) begin
-            if (X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
-              operand_x = x_sources[X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1];
-            end
-            if (Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
-              operand_y = y_sources[Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1];
-            end
+          if (X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
+            operand_x |= phase_select[c*PHASES + f] ? x_sources[X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
+          end
+          if (Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
+            operand_y |= phase_select[c*PHASES + f] ? y_sources[Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
           end
         end
       end
     end
 
-    // The 16 x 18 product is split at bit 9 of the 18-bit operand. The first
-    // cycle forms both partial products side by side and the second adds them.
+    // The 18-bit operand is recoded into nine radix-4 Booth digits. The first
+    // cycle sums the partial products of digits 0 to 4 and of digits 5 to 8
+    // in two carry-save trees, and the second cycle adds the two sums.
     logic signed [25:0] partial_low;
-    logic signed [24:0] partial_high;
+    logic signed [23:0] partial_high;
 
     always_ff @(posedge clk) begin
-      partial_low  <= operand_x * signed'({1'b0, operand_y[8:0]});
-      partial_high <= operand_x * signed'(operand_y[17:9]);
+      if (phase_active) begin
+        logic [18:0]        recoded;
+        logic signed [25:0] sum_low;
+        logic signed [23:0] sum_high;
+        recoded  = {operand_y, 1'b0};
+        sum_low  = '0;
+        sum_high = '0;
+        for (int k = 0; k < 9; k++) begin
+          logic [2:0]         digit;
+          logic               negative;
+          logic signed [16:0] magnitude;
+          logic signed [16:0] term;
+          digit     = recoded[2*k +: 3];
+          negative  = digit[2] && !(digit[1] && digit[0]);
+          magnitude = (digit == 3'b011 || digit == 3'b100) ? 17'(operand_x) <<< 1 :
+                      (digit[1] ^ digit[0])                ? 17'(operand_x) : 17'sd0;
+          term      = negative ? ~magnitude : magnitude;
+          if (k < 5) begin
+            sum_low  += (26'(term) <<< (2 * k)) + (26'(negative) << (2 * k));
+          end else begin
+            sum_high += (24'(term) <<< (2 * (k - 5))) + (24'(negative) << (2 * (k - 5)));
+          end
+        end
+        partial_low  <= sum_low;
+        partial_high <= sum_high;
+      end
     end
 
     always_ff @(posedge clk) begin
-      lane_product[lane] <= PRODUCT_WIDTH'((34'(partial_high) <<< 9) + 34'(partial_low));
+      if (partial_valid) begin
+        lane_product[lane] <= PRODUCT_WIDTH'((34'(partial_high) <<< 10) + 34'(partial_low));
+      end
     end
   end
 
@@ -326,7 +376,7 @@ module ifp_mult_array
   endfunction
 
   // History entry of multiply r of product p for the twiddle butterfly index or a group.
-  function automatic int job_depth(input int pass, input int index, input int p, input int r);
+  function automatic int job_depth(input logic [2:0] pass, input int index, input int p, input int r);
     int t;
     if (pass == CLASS_TWIDDLE) begin
       t = 9 * index + 3 * p + r;
@@ -336,7 +386,7 @@ module ifp_mult_array
     return PRODUCT_PHASES - 1 - t / RATE;
   endfunction
 
-  function automatic int job_lane(input int pass, input int index, input int p, input int r);
+  function automatic int job_lane(input logic [2:0] pass, input int index, input int p, input int r);
     if (pass == CLASS_TWIDDLE) return (9 * index + 3 * p + r) % RATE;
     return (3 * p + r) % RATE;
   endfunction

@@ -53,7 +53,7 @@ module ifp_sequencer (
   // TILE OUTPUTS AFTER THE CLAMPS
   input  logic [3:0]       cmd_done,
   input  logic [3:0]       ld_full,
-  input  logic [3:0]       coef_req,
+  input  logic             coef_req,          // tile 0
   input  logic [3:0]       mbist_done,
   input  logic [3:0]       mbist_fail,
 
@@ -101,7 +101,7 @@ module ifp_sequencer (
 
   logic [3:0]  done_in;
   logic [3:0]  full_in;
-  logic [3:0]  request_in;
+  logic        request_in;
   logic [3:0]  tile_mbist_done;
   logic [3:0]  tile_mbist_fail;
 
@@ -131,7 +131,7 @@ module ifp_sequencer (
     if (!rst_n) begin
       done_in <= 4'd0;
       full_in <= 4'd0;
-      request_in <= 4'd0;
+      request_in <= 1'b0;
       tile_mbist_done <= 4'd0;
       tile_mbist_fail <= 4'd0;
     end else begin
@@ -220,7 +220,11 @@ module ifp_sequencer (
             load_hold <= 1'b0;
             io_release <= ~swap_loaded;
             step_index <= 3'd0;
-            state <= swap_loaded ? STEP : IDLE;
+            if (swap_loaded) begin
+              state <= STEP;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         STEP: begin
@@ -345,7 +349,11 @@ module ifp_sequencer (
             if (repeat_count == repeat_last) begin
               repeat_count <= 7'd0;
               if (segment == 3'd2) begin
-                phase <= reference_next ? COEF_REFERENCE : COEF_NONE;
+                if (reference_next) begin
+                  phase <= COEF_REFERENCE;
+                end else begin
+                  phase <= COEF_NONE;
+                end
                 coef_address <= reference_base;
               end else begin
                 segment <= segment - 3'd1;
@@ -366,7 +374,9 @@ module ifp_sequencer (
     end
   end
 
-  assign coef_request = |request_in;
+  // The tiles run in lockstep and ask for every word together, so tile 0
+  // alone paces the coefficient order.
+  assign coef_request = request_in;
   assign coef_table = (phase == COEF_REFERENCE);
 
   // CONTROL WINDOW

@@ -51,7 +51,7 @@ module ifp_stream_in (
   logic [1:0]            tlast_pulse;
 
   logic [3:0]            ready_seen;
-  logic [3:0][DEPTH-1:0][ENTRY-1:0] fifo;
+  logic [ENTRY-1:0]      fifo [4][DEPTH];
   logic [3:0][1:0]       fifo_read;
   logic [3:0][1:0]       fifo_write;
   logic [3:0][2:0]       fifo_count;
@@ -83,7 +83,7 @@ module ifp_stream_in (
       pin_ready <= 1'b0;
       pin_valid <= 1'b0;
     end else begin
-      pin_ready <= enable & ~draining & space;
+      pin_ready <= enable & space;
       pin_valid <= s_axis_tvalid & pin_ready;
     end
   end

@@ -23,7 +23,7 @@ module ifp_stream_out (
 
   localparam int ENTRY = 81;
 
-  logic [7:0][ENTRY-1:0] fifo;
+  logic [ENTRY-1:0]      fifo [8];
   logic [2:0]            fifo_read;
   logic [2:0]            fifo_write;
   logic [3:0]            fifo_count;
@@ -54,7 +54,7 @@ module ifp_stream_out (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= fifo[fifo_read];
+      {m_axis_tuser, m_axis_tdata} <= fifo[fifo_read][79:0];
     end
   end
 
@@ -65,6 +65,7 @@ module ifp_stream_out (
       fifo_count <= 4'd0;
       in_flight <= 3'd0;
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast <= 1'b0;
       groups <= 32'd0;
       group_pulse <= 2'b00;
     end else begin
@@ -75,6 +76,7 @@ module ifp_stream_out (
       end
       if (pop) begin
         fifo_read <= fifo_read + 3'd1;
+        m_axis_tlast <= fifo[fifo_read][80];
       end
       if (load | stop) begin
         m_axis_tvalid <= (fifo_count != 4'd0) & ~stop;

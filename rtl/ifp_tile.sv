@@ -178,7 +178,7 @@ module ifp_tile
   logic       tag_zero;
   logic       tag_capture;
   logic [2:0] tag_phase;
-  logic [9:0] result_position;
+  logic [9:0] result_position_next;
   logic [1:0] write_bank;
   logic [8:0] write_word [4];
   logic [9:0] load_index;
@@ -221,7 +221,7 @@ module ifp_tile
     .pass_class       (pass_class),
     .pass_stage       (pass_stage),
     .pass_inverse     (pass_inverse),
-    .write_position   (result_position),
+    .write_position   (result_position_next),
     .write_bank       (write_bank),
     .write_word       (write_word),
     .load_index       (load_index),
@@ -326,7 +326,7 @@ module ifp_tile
     .interp_result       (interp_result),
     .result_valid        (result_valid),
     .result_single       (result_single),
-    .result_position     (result_position),
+    .result_position_next (result_position_next),
     .result_value        (result_value),
     .result_magnitude    (result_magnitude)
   );

@@ -36,6 +36,6 @@ add_power_state SS_ARRAY -state OFF {-supply_expr {power == OFF && ground == {FU
 # library, enabled by the power sequencer while the array is off.
 set_isolation iso_array_outputs -domain PD_ARRAY -applies_to outputs \
     -isolation_supply SS_TOP -clamp_value 0 \
-    -isolation_signal u_power_ctrl/iso_enable -isolation_sense high \
+    -isolation_signal u_power_ctrl/clamp_pass -isolation_sense low \
     -location parent
 map_isolation_cell iso_array_outputs -domain PD_ARRAY -lib_cells {sg13g2_and2_1}

@@ -32,6 +32,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(PROJECT_FLOW)/synthesis.tcl
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_FLOW)/array_tile_drivers.tcl
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 # ABC aims at the period less the setup uncertainty and the 0.18 ns that the scan mux adds later.

@@ -47,7 +47,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal2}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -spacing 4.0 -pitch 90.0 -offset $channel_offset \
   -nets {VDD_AON VSS VDD_ARRAY} -extend_to_boundary
-add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 22.0 -pitch 90.0 -offset 12.0 \
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 22.0 -pitch 90.0 -offset 0.0 \
   -nets {VDD_AON VSS VDD_ARRAY} -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}

@@ -22,14 +22,13 @@ proc unit_of {pin} {
 
 set seen {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack] {
-  set path [$path_end path]
-  set pins [lreverse [$path pins]]
-  set start [lindex $pins 0]
-  set end [lindex $pins end]
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
   set key "[unit_of $start] [unit_of $end]"
   if {[dict exists $seen $key] || [dict size $seen] >= 12} continue
   set cells {}
-  foreach pin [lrange $pins 1 end] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     if {[$pin instance] eq [$start instance]} continue
     lappend cells [get_property [$pin instance] ref_name]

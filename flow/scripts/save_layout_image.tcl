@@ -3,14 +3,9 @@ set die [[ord::get_db_block] getDieArea]
 set microns [[ord::get_db_block] getDbUnitsPerMicron]
 
 # VIEW
-# Cells, macros, pins and the supply straps only; signal layers would hide the placement.
+# Cells, macros and pins only, because the supply straps would hide the placement.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 

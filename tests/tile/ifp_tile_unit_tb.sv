@@ -192,14 +192,13 @@ module ifp_tile_unit_tb #(
   end
 
   // PORT COLLISIONS
-  // A read on one port and a write on the other to one word in one cycle
-  // would return the word before the write, so it never may happen.
+  // Port A reads and port B writes. A read and a write of one word in one
+  // cycle would return the word before the write, so it never may happen.
   always @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (dut.u_banks.port_a_select[b] && dut.u_banks.port_b_select[b] &&
-          dut.u_banks.port_a_address[b] == dut.u_banks.port_b_address[b] &&
-          (dut.u_banks.port_a_write[b] || dut.u_banks.port_b_write[b])) begin
-        fail($sformatf("bank %0d word %0d accessed on both ports with a write", b, dut.u_banks.port_a_address[b]));
+          dut.u_banks.port_a_address[b] == dut.u_banks.port_b_address[b]) begin
+        fail($sformatf("bank %0d word %0d read and written in one cycle", b, dut.u_banks.port_a_address[b]));
       end
     end
   end

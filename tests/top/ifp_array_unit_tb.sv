@@ -1,4 +1,4 @@
-// Unit bench of the array top: resets, clocks, registers, power sequence, broadcast and stream order.
+// Unit bench of the array top.
 `timescale 1ns / 1ps
 
 module ifp_array_unit_tb;
@@ -201,9 +201,9 @@ module ifp_array_unit_tb;
   int          beats_sent = 0;
   int          groups_sent = 0;
   int          send_target = 0;
+  int          wrong_tlast_beat = -1;
   int          discarded_group = -1;
 
-  logic [7:0]  group_exponent [4];
 
   function automatic logic [63:0] input_beat(input int group, input int beat);
     return {8'(group), 8'(beat), 16'(beat * 3), 8'(group + 1), 8'(beat), 16'(beat * 5)};
@@ -219,7 +219,7 @@ module ifp_array_unit_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = input_beat(groups_sent, index);
       s_axis_tuser = 8'(groups_sent * 4 + index % 4);
-      s_axis_tlast = (index == 2 * LENGTH - 1);
+      s_axis_tlast = (index == 2 * LENGTH - 1) ^ (beats_sent == wrong_tlast_beat);
     end else begin
       s_axis_tvalid = 1'b0;
     end
@@ -244,7 +244,6 @@ module ifp_array_unit_tb;
   } sample_t;
 
   sample_t     unload_queue [4][$];
-  int          load_errors = 0;
   int          interp_active [4] = '{0, 0, 0, 0};
   int          kernel_in_interp = 0;
   int          kernel_writes_seen = 0;
@@ -304,7 +303,6 @@ module ifp_array_unit_tb;
   int          output_groups = 0;
   int          group_first_cycle = 0;
   int          group_span [$];
-  bit          stub_data = 0;
 
   always @(negedge clk) begin
     int          beat;
@@ -345,8 +343,6 @@ module ifp_array_unit_tb;
   int          coef_latency = -1;
   int          latency_probe = -1;
   int          latency_word = 0;
-  logic [1:0]  program_op [8];
-  bit          program_ref [8];
   int          program_base [8];
 
   function automatic void push_order(input int op, input bit with_reference, input int base);
@@ -404,9 +400,9 @@ module ifp_array_unit_tb;
   end
 
   // RESET SEQUENCE
-  // rst_n falls at an arbitrary point of the cycle; the divider must stop
-  // low two edges after it is sampled and the core reset follow one edge
-  // later, and on release the divider restarts two cycles after the core.
+  // rst_n falls at an arbitrary point of the cycle. The divider must stop
+  // low two edges after it is sampled and the core reset must follow one
+  // edge later. On release the divider restarts two cycles after the core.
   task automatic reset_pulse(input int low_cycles, input real phase);
     int sample_edge;
     #(phase);
@@ -457,11 +453,8 @@ module ifp_array_unit_tb;
   logic [31:0] data;
   logic [1:0]  response;
   int          mark;
-  int          stall_cycles;
 
   initial begin
-    if ($test$plusargs("stub")) stub_data = 1;
-
     // reset and power-up from cold
     pwr_off_req = 1'b0;
     rst_n = 1'b0;
@@ -532,7 +525,7 @@ module ifp_array_unit_tb;
     s_axil_bready = 1'b0;
     s_axil_rready = 1'b0;
 
-    // interrupt status: the power-up events are pending, write 1 clears
+    // interrupt status after power-up, cleared by writing 1
     read_expect(12'h064, 32'h10, 32'h10);
     write_ok(12'h060, 32'h10);
     cycles(4);
@@ -543,7 +536,7 @@ module ifp_array_unit_tb;
     check(!s_axil_irq, "irq still raised after the clear");
     write_ok(12'h060, 32'h0);
 
-    // s_axil_aresetn alone: handshakes drop, registers stay, next access served
+    // s_axil_aresetn alone
     write_ok(12'h050, 32'h0000_ABCD);
     @(negedge axil_aclk);
     s_axil_aresetn = 1'b0;
@@ -628,11 +621,14 @@ module ifp_array_unit_tb;
     foreach (group_span[i]) check(group_span[i] == 2 * LENGTH, $sformatf("output group %0d spread over %0d cycles", i, group_span[i]));
     $display("output group spans %p", group_span);
     read_expect(12'h014, 32'd5, '1);
-    read_expect(12'h008, 32'h0, 32'h0000_0007);
+    read_expect(12'h008, 32'h0, 32'h0000_000F);
+    read_expect(12'h064, 32'h1, 32'h1);
     check(coef_latency == 5, $sformatf("broadcast latency %0d cycles", coef_latency));
     check(coef_requests > 0, "no coefficient request seen");
 
-    // output back-pressure: tready toggling must not lose or repeat a beat
+    // output back-pressure: tready toggling must not lose or repeat a beat,
+    // and a tlast in the wrong place is reported but changes nothing
+    wrong_tlast_beat = 5 * 2 * LENGTH + 17;
     send_target = 7 * 2 * LENGTH;
     while (beats_sent < send_target) begin
       @(posedge clk);
@@ -649,6 +645,10 @@ module ifp_array_unit_tb;
     #1;
     m_axis_tready = 1'b1;
     check(output_groups == 7, $sformatf("%0d of 7 groups came out under back-pressure", output_groups));
+    read_expect(12'h008, 32'h8, 32'h8);
+    read_expect(12'h064, 32'h8, 32'h8);
+    write_ok(12'h064, 32'h8);
+    read_expect(12'h008, 32'h0, 32'h8);
 
     // MBIST start with a partly loaded group answers SLVERR
     send_target = beats_sent + 20;
@@ -658,8 +658,8 @@ module ifp_array_unit_tb;
     check(response == 2'b10, "MBIST start accepted with a partly loaded group");
 
     // POWER-OFF DRAIN
-    // Raised in the middle of a group: the partial group is discarded, the
-    // complete ones leave, then clamps, tile reset, gate and acknowledge.
+    // The request comes in the middle of a group, so that group is
+    // discarded while the complete ones still leave.
     send_target = beats_sent + 3 * 2 * LENGTH;
     while (beats_sent % (2 * LENGTH) != 2 * LENGTH - 40) @(negedge clk);
     pwr_off_req = 1'b1;
@@ -683,7 +683,7 @@ module ifp_array_unit_tb;
     read_expect(12'h008, {16'(mark), 16'h0001}, 32'hFFFF_0007);
     read_expect(12'h064, 32'h2, 32'h2);
 
-    // while off: tile outputs are unknown, every clamp output must stay 0
+    // tile outputs unknown while off
     force u_dut.tile_ul_valid = 4'hF;
     force u_dut.tile_coef_req = 4'hF;
     force u_dut.tile_cmd_done = 4'hF;
@@ -700,7 +700,7 @@ module ifp_array_unit_tb;
     check(response == 2'b10, "tile MBIST start accepted while off");
     read_expect(12'h000, 32'h1F90_0100, '1);
 
-    // reset while off: clamps stay closed
+    // reset while off
     clamp_open_cycles = 0;
     reset_pulse(5, 2.0);
     cycles(30);

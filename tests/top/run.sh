@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds and runs the unit bench of the array top with Verilator.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
