@@ -442,18 +442,18 @@ SRAMs. Software starts them and reads the result through registers.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle of about 3,550 by 2,370 um. The four tiles form
-a 2 by 2 cluster in the north and centre with 30 um channels. The top fills
-a U around them: a west strip, a south strip and an east strip.
+The die is a 3:2 rectangle of 4,310 by 2,874 um. The four tiles form a 2 by
+2 cluster in the north and centre with 30 um channels. The top fills a U
+around them: a west strip, a south strip and an east strip.
 
 Tile
-  About 1,420 by 960 um. The banks (685.5 by 219.8 um each) sit in two
-  rows: the north pair in R0 and the south pair in MX, with their pin edges
-  facing a central logic band of about 500 um that spans the tile. The
-  datapath sits in the middle of the band and the pins on its west end,
-  at the band's height. Tile utilization is standard-cell area (fill,
-  decap and taps left out) over the core area less the macros and their
-  halos, 52% at the final stage.
+  1,800 by 1,200 um. The banks (685.5 by 219.8 um each) sit in two rows,
+  the north pair in R0 and the south pair in MX, with their pin edges
+  facing a central logic band of about 720 um that spans the tile. The
+  datapath sits in the middle of the band and the pins on its west end, at
+  the band's height. Tile utilization is standard-cell area (fill, decap
+  and taps left out) over the core area less the macros and their halos,
+  52% at the final stage.
 
 Cluster
   The west tiles (``u_tile0`` north, ``u_tile2`` south) are placed R0 and
@@ -475,17 +475,22 @@ East strip
   Clamps sit in the strip next to each tile's pins.
 
 Derived sizes
-  * Tile: two bank rows of 2 x 219.8 um leave 960 - 440 = 520 um for the
-    band, of which about 20 um go to macro halos. Two banks side by side
-    need 1,371 um, which leaves about 25 um at each end for halos and
-    taps in 1,420 um.
-  * Die: tiles 2 x 1,420 + 30 = 2,870 um wide and 2 x 960 + 30 = 1,950 um
-    tall. A 340 um west strip and a 340 um east strip give 3,550 um; a 420
-    um south strip gives 2,370 um. The south row of 2,940 um fits the
-    3,550 um die with 300 um at each end.
-  * Utilization: 17,000 cells of about 12 um2 each is about 0.2 mm2 in a
-    tile; the band is about 1,360 by 500 um = 0.68 mm2, less halos, so the
-    planned 52% holds with margin for the multipliers' size.
+  * Tile area. The first synthesis gave about 34,000 cells a tile at
+    ``MULTS`` = 4 and 37,000 at 6 (runs/tile_cells.rst), twice the
+    estimate of 17,000, and most of the difference lies outside the
+    multipliers. After scan replacement and placement repair the standard
+    cells cover about 0.70 mm2, and the tree and timing repair are expected
+    to add about 5%. At 52% that needs about 1.42 mm2 of free core. The
+    four banks and their 10 um halos take 0.67 mm2, so the core needs about
+    2.1 mm2.
+  * Tile outline. Two banks side by side take 1,371 um, and a band of 720
+    um between the rows gives 1,800 by 1,200 um, whose free core is about
+    1.46 mm2. A taller tile of the first width (1,420 um) would have needed
+    1,480 um and made the die 5,130 by 3,420 um to stay at 3:2.
+  * Die. Tiles 2 x 1,800 + 30 = 3,630 um wide and 2 x 1,200 + 30 = 2,430 um
+    tall. Strips of 340 um west and east give 4,310 um, and 3:2 then sets
+    the height at 2,874 um, which leaves 444 um for the south strip. The
+    south row of 2,940 um fits with 685 um at each end.
   * IR drop: the 2% limit at 1.25 times the peak power is 1.6% at the peak
     power itself, shared as 0.5% in the tile and 1.1% in the top.
   * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat

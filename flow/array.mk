@@ -12,8 +12,8 @@ ARRAY_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_array/c
 TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_tile/config.mk \
                      WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=3_place
 
-.PHONY: array-tile-abstract array-synth array-floorplan array-global-place array-place array-place-report \
-        array-image array-early array-clean
+.PHONY: array-tile-abstract array-synth array-floorplan array-global-place array-place array-report-paths \
+        array-report-congestion array-image array-early array-clean
 
 # TILE ABSTRACT
 # Views of the placed tile, written in one session per corner so that the fast view keeps its own clock-to-output.
@@ -25,6 +25,7 @@ array-tile-abstract:
 	sed '/set_driving_cell.*get_ports {clk}\]/d' $(TILE_PLACED)/3_place.sdc > $(TILE_VIEWS)/3_place.sdc
 	echo 'set_clock_latency 2.0 [get_clocks clk]' >> $(TILE_VIEWS)/3_place.sdc
 	$(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
+	$(TILE_ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
 	$(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
 
 # TOP FLOW
@@ -40,13 +41,17 @@ array-global-place:
 array-place:
 	$(ARRAY_ORFS) place
 
-array-place-report:
-	$(ARRAY_ORFS) run ARRAY_STAGE=3_place RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_report.tcl \
-	  RUN_LOG_NAME_STEM=array_place_report
+array-report-paths:
+	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_report.tcl RUN_LOG_NAME_STEM=array_paths \
+	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc REPORT_PATHS=15
+
+array-report-congestion:
+	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc
 
 array-image:
-	ARRAY_RESULTS=$(ARRAY_RESULTS) ARRAY_STAGE=3_place ARRAY_IMAGE=$(ARRAY_DIR)/runs/img/ifp_array_place.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(ARRAY_DIR)/flow/scripts/array_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/3_place.odb IMAGE_WIDTH=800 \
+	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_place.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
 
 array-early:
 	cd $(ARRAY_DIR) && signoff run signoff/ifp_array.toml --early $(ARRAY_RESULTS)/3_place.odb

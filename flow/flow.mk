@@ -10,7 +10,7 @@ TILE_CHECK_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_floor
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clean
 .PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-check-floorplan-faults
-.PHONY: tile-report-paths tile-image
+.PHONY: tile-report-paths tile-report-congestion tile-image
 
 # TILE FLOW
 tile-synth:
@@ -48,6 +48,10 @@ tile-check-floorplan-faults: tile-place
 tile-report-paths: tile-place
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths \
 	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc REPORT_PATHS=20
+
+tile-report-congestion: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc
 
 tile-image: tile-place
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/3_place.odb IMAGE_WIDTH=800 \

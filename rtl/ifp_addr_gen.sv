@@ -46,11 +46,11 @@ module ifp_addr_gen
 
   // load and unload
   input  logic [9:0] load_index,
-  output logic [1:0] load_bank [2],
   output logic [8:0] load_word [2],
+  output logic [1:0] load_bank_ahead [2],
   input  logic [9:0] unload_index,
-  output logic [1:0] unload_bank [2],
-  output logic [8:0] unload_word [2]
+  output logic [8:0] unload_word [2],
+  output logic [1:0] unload_bank_ahead [2]
 );
 
   // Digit of the position that a butterfly or group varies over.
@@ -128,17 +128,18 @@ module ifp_addr_gen
   end
 
   // LOAD AND UNLOAD
-  // Samples n and n + 1 of the line in the I/O buffer.
+  // Words of samples n and n + 1 of the line in the I/O buffer, and banks of
+  // samples n + 2 and n + 3, which the bank array registers ahead of use.
   always_comb begin
     for (int j = 0; j < 2; j++) begin
       logic [9:0] load_sample;
       logic [9:0] unload_sample;
-      load_sample    = load_index + 10'(j);
-      unload_sample  = unload_index + 10'(j);
-      load_bank[j]   = bank_of(load_sample);
-      load_word[j]   = {!compute_buffer, load_sample[9:2]};
-      unload_bank[j] = bank_of(unload_sample);
-      unload_word[j] = {!compute_buffer, unload_sample[9:2]};
+      load_sample          = load_index + 10'(j);
+      unload_sample        = unload_index + 10'(j);
+      load_word[j]         = {!compute_buffer, load_sample[9:2]};
+      unload_word[j]       = {!compute_buffer, unload_sample[9:2]};
+      load_bank_ahead[j]   = bank_of(load_index + 10'(j + 2));
+      unload_bank_ahead[j] = bank_of(unload_index + 10'(j + 2));
     end
   end
 

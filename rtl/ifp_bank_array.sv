@@ -27,8 +27,8 @@ module ifp_bank_array (
   input  logic         ld_last,
   output logic         ld_full,
   output logic [9:0]   load_index,
-  input  logic [1:0]   load_bank [2],
   input  logic [8:0]   load_word [2],
+  input  logic [1:0]   load_bank_ahead [2],
   output logic         load_valid,
   output logic [14:0]  load_magnitude,
   output logic         load_exp_valid,
@@ -40,8 +40,8 @@ module ifp_bank_array (
   output logic [31:0]  ul_data,
   output logic         ul_last,
   output logic [9:0]   unload_index,
-  input  logic [1:0]   unload_bank [2],
   input  logic [8:0]   unload_word [2],
+  input  logic [1:0]   unload_bank_ahead [2],
 
   input  logic         swap,
   input  logic         swap_unload,
@@ -183,6 +183,44 @@ module ifp_bank_array (
   logic [32:0] unload_entry [2];
 
   assign unload_index = unload_issued[9:0];
+
+  // BANKS OF THE NEXT SAMPLES
+  // The banks of samples n and n + 1 are kept in registers and advance with
+  // the samples taken, which keeps the digit sums out of the arbitration.
+  logic [1:0] load_bank [2];
+  logic [1:0] unload_bank [2];
+  logic [1:0] unload_pops;
+
+  assign unload_pops = {1'b0, unload_grant[0]} + {1'b0, unload_grant[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_bank[0]   <= 2'd0;
+      load_bank[1]   <= 2'd1;
+      unload_bank[0] <= 2'd0;
+      unload_bank[1] <= 2'd1;
+    end else if (swap) begin
+      load_bank[0]   <= 2'd0;
+      load_bank[1]   <= 2'd1;
+      unload_bank[0] <= 2'd0;
+      unload_bank[1] <= 2'd1;
+    end else begin
+      if (load_pops == 2'd2) begin
+        load_bank[0] <= load_bank_ahead[0];
+        load_bank[1] <= load_bank_ahead[1];
+      end else if (load_pops == 2'd1) begin
+        load_bank[0] <= load_bank[1];
+        load_bank[1] <= load_bank_ahead[0];
+      end
+      if (unload_pops == 2'd2) begin
+        unload_bank[0] <= unload_bank_ahead[0];
+        unload_bank[1] <= unload_bank_ahead[1];
+      end else if (unload_pops == 2'd1) begin
+        unload_bank[0] <= unload_bank[1];
+        unload_bank[1] <= unload_bank_ahead[0];
+      end
+    end
+  end
 
   // Tags of unload reads by pipeline stage: valid, bank and last.
   logic [1:0] unload_tag_valid [3];

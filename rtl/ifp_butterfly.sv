@@ -2,7 +2,7 @@
 module ifp_butterfly
   import ifp_tile_pkg::*;
 #(
-  parameter  int MULTS = 6,
+  parameter  int MULTS = 4,
   localparam int SLOTS = twiddle_group(MULTS)
 ) (
   input  logic         clk,
@@ -50,7 +50,7 @@ module ifp_butterfly
 );
 
   localparam int SLOT_INDEX = $clog2(SLOTS);
-  localparam int PASS_DEPTH = 4;
+  localparam int PASS_DEPTH = 5;
 
   // TAG PIPELINE
   logic       tag_valid   [1:5];

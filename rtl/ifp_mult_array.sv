@@ -2,7 +2,7 @@
 module ifp_mult_array
   import ifp_tile_pkg::*;
 #(
-  parameter  int MULTS   = 6,
+  parameter  int MULTS   = 4,
   localparam int SLOTS   = twiddle_group(MULTS),
   localparam int HISTORY = history_depth(MULTS),
   localparam int PRODUCT_WIDTH = 32
@@ -217,6 +217,7 @@ module ifp_mult_array
   // The operand selects of each class and phase are decoded a cycle ahead,
   // which keeps the decode out of the multiplier stage.
   logic [CLASSES*PHASES-1:0] phase_select;
+  logic                      operand_valid;
   logic                      partial_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,11 +225,13 @@ module ifp_mult_array
       phase_active  <= 1'b0;
       phase         <= '0;
       phase_select  <= '0;
+      operand_valid <= 1'b0;
       partial_valid <= 1'b0;
     end else begin
       phase_active  <= active_next;
       phase         <= phase_next;
-      partial_valid <= phase_active;
+      operand_valid <= phase_active;
+      partial_valid <= operand_valid;
       for (int c = 0; c < CLASSES; c++) begin
         for (int f = 0; f < PHASES; f++) begin
           phase_select[c*PHASES + f] <= active_next && (pass_class == 3'(c)) && (phase_next == PHASE_BITS'(f));
@@ -248,21 +251,32 @@ module ifp_mult_array
     localparam logic [CLASSES*PHASES*ENTRY-1:0] X_TABLE = x_table(lane);
     localparam logic [CLASSES*PHASES*ENTRY-1:0] Y_TABLE = y_table(lane);
 
-    logic signed [15:0] operand_x;
-    logic signed [17:0] operand_y;
+    logic signed [15:0] select_x;
+    logic signed [17:0] select_y;
 
     always_comb begin
-      operand_x = '0;
-      operand_y = '0;
+      select_x = '0;
+      select_y = '0;
       for (int c = 0; c < CLASSES; c++) begin
         for (int f = 0; f < PHASES; f++) begin
           if (X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
-            operand_x |= phase_select[c*PHASES + f] ? x_sources[X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
+            select_x |= phase_select[c*PHASES + f] ? x_sources[X_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
           end
           if (Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] != '0) begin
-            operand_y |= phase_select[c*PHASES + f] ? y_sources[Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
+            select_y |= phase_select[c*PHASES + f] ? y_sources[Y_TABLE[(c*PHASES + f)*ENTRY +: ENTRY] - 1] : '0;
           end
         end
+      end
+    end
+
+    // OPERAND REGISTERS
+    logic signed [15:0] operand_x;
+    logic signed [17:0] operand_y;
+
+    always_ff @(posedge clk) begin
+      if (phase_active) begin
+        operand_x <= select_x;
+        operand_y <= select_y;
       end
     end
 
@@ -273,7 +287,7 @@ module ifp_mult_array
     logic signed [23:0] partial_high;
 
     always_ff @(posedge clk) begin
-      if (phase_active) begin
+      if (operand_valid) begin
         logic [18:0]        recoded;
         logic signed [25:0] sum_low;
         logic signed [23:0] sum_high;
@@ -331,7 +345,18 @@ module ifp_mult_array
   end
 
   // COMBINE EVENTS
-  localparam int EVENT_SPAN = PHASES + 3;
+  localparam int EVENT_SPAN = PHASES + 4;
+
+  function automatic logic [EVENT_SPAN-1:0] twiddle_events();
+    logic [EVENT_SPAN-1:0] events;
+    events = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      events[twiddle_last_phase(MULTS, i) + 2] = 1'b1;
+    end
+    return events;
+  endfunction
+
+  localparam logic [EVENT_SPAN-1:0] TWIDDLE_EVENTS = twiddle_events();
 
   logic [EVENT_SPAN-1:0] unit_delay;
 
@@ -343,35 +368,46 @@ module ifp_mult_array
     end
   end
 
-  // unit_delay[k] is high k cycles after the first multiplier phase of a unit.
+  // unit_delay[k] is high k cycles after the first multiplier phase of a
+  // unit, whose products come out of the lanes three cycles later. The events
+  // are decoded one cycle ahead into registers, because their selects fan out
+  // over every combiner input.
   logic [SLOTS-1:0] twiddle_event;
-  logic             product_event;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      twiddle_event[i] = (pass_class == CLASS_TWIDDLE) && unit_delay[twiddle_last_phase(MULTS, i) + 2];
-    end
-    product_event = (pass_class == CLASS_REFERENCE || pass_class == CLASS_MULTIPLY) &&
-                    unit_delay[PRODUCT_PHASES + 1];
-    interp_valid = 1'b0;
-    interp_phase = '0;
-    for (int k = 0; k < INTERP_PHASES; k++) begin
-      if (unit_delay[k + 2]) begin
-        interp_valid = (pass_class == CLASS_INTERP);
-        interp_phase = ($bits(interp_phase))'(k);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_event <= '0;
+      combine_valid <= 1'b0;
+      interp_valid  <= 1'b0;
+      interp_first  <= 1'b0;
+      interp_last   <= 1'b0;
+      interp_phase  <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        twiddle_event[i] <= (pass_class == CLASS_TWIDDLE) && unit_delay[twiddle_last_phase(MULTS, i) + 2];
+      end
+      combine_valid <= ((pass_class == CLASS_TWIDDLE) && (unit_delay & TWIDDLE_EVENTS) != '0) ||
+                       ((pass_class == CLASS_REFERENCE || pass_class == CLASS_MULTIPLY) &&
+                        unit_delay[PRODUCT_PHASES + 1]);
+      interp_valid <= (pass_class == CLASS_INTERP) && (unit_delay[INTERP_PHASES + 1:2] != '0);
+      interp_first <= (pass_class == CLASS_INTERP) && unit_delay[2];
+      interp_last  <= (pass_class == CLASS_INTERP) && unit_delay[INTERP_PHASES + 1];
+      for (int k = 0; k < INTERP_PHASES; k++) begin
+        if (unit_delay[k + 2]) begin
+          interp_phase <= ($bits(interp_phase))'(k);
+        end
       end
     end
-    interp_first = (pass_class == CLASS_INTERP) && unit_delay[2];
-    interp_last  = (pass_class == CLASS_INTERP) && unit_delay[INTERP_PHASES + 1];
-    combine_valid = (twiddle_event != '0) || product_event;
   end
 
   // COMBINERS
+  // (x + 2**14) >> 15 is taken as (x >> 15) plus bit 14, so that the sum and
+  // the rounding map onto two fast carry chains.
   function automatic logic [15:0] round_product(input logic signed [PRODUCT_WIDTH:0] sum);
-    logic signed [PRODUCT_WIDTH:0] rounded;
-    rounded = (sum + (PRODUCT_WIDTH+1)'(16384)) >>> 15;
-    if (rounded > (PRODUCT_WIDTH+1)'(32767)) return 16'h7FFF;
-    if (rounded < -(PRODUCT_WIDTH+1)'(32768)) return 16'h8000;
+    logic signed [PRODUCT_WIDTH-14:0] rounded;
+    rounded = (PRODUCT_WIDTH-13)'(signed'(sum[PRODUCT_WIDTH:15])) + (PRODUCT_WIDTH-13)'({1'b0, sum[14]});
+    if (rounded > (PRODUCT_WIDTH-13)'(32767)) return 16'h7FFF;
+    if (rounded < -(PRODUCT_WIDTH-13)'(32768)) return 16'h8000;
     return rounded[15:0];
   endfunction
 

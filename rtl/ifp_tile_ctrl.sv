@@ -2,7 +2,7 @@
 module ifp_tile_ctrl
   import ifp_tile_pkg::*;
 #(
-  parameter int MULTS = 6
+  parameter int MULTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -130,8 +130,8 @@ module ifp_tile_ctrl
     endcase
   endfunction
 
-  // A coefficient word is requested seven cycles before the multiplier phase
-  // of its first job, which is phase 6w / RATE for word w of a group.
+  // Word w of a group is first used in phase 6w / RATE. It is requested
+  // seven cycles before its operands are selected in that phase.
   function automatic logic request_phase_of(input logic [2:0] pass, input logic [3:0] phase);
     for (int w = 0; w < TWIDDLE_WORDS; w++) begin
       if (w < int'(words_of(pass)) && phase == 4'((6 * w) / RATE)) return 1'b1;
@@ -143,7 +143,7 @@ module ifp_tile_ctrl
   // write, following the pipeline of the bank array, butterfly and multipliers.
   function automatic int unsigned drain_of(input logic [2:0] pass);
     if (pass == CLASS_ADDER) return 11;
-    return phases_of(pass) + 11;
+    return phases_of(pass) + 12;
   endfunction
 
   logic [2:0] current_class;
@@ -204,9 +204,9 @@ module ifp_tile_ctrl
     end
   end
 
-  // The issue counter trails the request counter by one cycle, so that a
-  // word requested in phase p reaches the operand register in phase p of the
-  // multipliers, behind the issue and address registers and five stages more.
+  // The issue counter trails the request counter by one cycle. A group then
+  // reaches its first operand select seven cycles after its first request,
+  // when the requested word has just been pre-added into its word register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_wait   <= 1'b0;

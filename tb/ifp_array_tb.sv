@@ -45,7 +45,7 @@ module ifp_array_tb;
   localparam int MAX_GROUPS       = 64;
   localparam int WINDOW_CYCLES    = 8192;
   localparam int AXIL_TIMEOUT     = 20000;      // axil_aclk cycles, longer than a held kernel-table write
-  localparam int WATCHDOG_CYCLES  = 800000;
+  localparam int WATCHDOG_CYCLES  = 300000;
   localparam int NEVER            = 32'h7FFF_FFFF;
 
   // SETTINGS
@@ -1165,6 +1165,8 @@ module ifp_array_tb;
     end
     $display("cycles between last output beats: %0d, %0d", group_last_cycle[1] - group_last_cycle[0],
              group_last_cycle[2] - group_last_cycle[1]);
+    // The bench cannot see the banks. A butterfly that read a word again before its write-back would break the
+    // bit-exact results, and a longer butterfly loop would show in this figure.
     $display("FIGURE range_cycles %0d", group_last_cycle[2] - group_last_cycle[1]);
 
     expect_register(ADDR_GROUPS, groups);
@@ -1418,6 +1420,17 @@ module ifp_array_tb;
                       "after six window reads");
     end
 
+    // other writes between the two halves leave the stored word alone
+    write_register(ADDR_COEF_ADDR, 32'h0000_0030);
+    write_register(ADDR_COEF_WLO, 32'h5555_0001);
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0000);
+    write_register(ADDR_KT_ADDR, 32'h0000_0321);
+    write_register(ADDR_COEF_WHI, 32'h6666_0002);
+    write_register(ADDR_INTERP_OFFSET0, 32'h0000_0000);
+    write_register(ADDR_COEF_ADDR, 32'h0000_0030);
+    expect_register(ADDR_COEF_RLO, 32'h5555_0001, 32'hFFFF_FFFF, "with writes between the halves");
+    expect_register(ADDR_COEF_RHI, 32'h6666_0002, 32'hFFFF_FFFF, "with writes between the halves");
+
     // STREAM WITH A TLAST ERROR
     load_case("range1024");
     reset_array(1'b0);
@@ -1546,7 +1559,7 @@ module ifp_array_tb;
       while (axil_aclk != iteration[0])
         @(clk_tick);
       random_value = next_random(random_value);
-      low_cycles = 4 + int'(random_value % 20);
+      low_cycles = 4 + int'((random_value >> 9) % 20);
       random_value = next_random(random_value);
       pulse_core_reset(random_value, low_cycles);
       $display("rst_n pulse %0d: low for %0d cycles from axil_aclk %0d", iteration, low_cycles, iteration % 2);

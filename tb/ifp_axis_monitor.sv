@@ -27,9 +27,11 @@ module ifp_axis_monitor #(
   always @(negedge clk) begin
     if (check && stalled && !(valid && {last, user, data} == held)) begin
       failures = failures + 1;
-      if (failures <= 10)
-        $display("ERROR %s: stalled beat %s at %0t (valid %b, tlast %b, tuser %h, tdata %h, held %h)",
-                 NAME, valid ? "changed" : "withdrawn", $realtime, valid, last, user, data, held);
+      if (failures <= 10 && valid)
+        $display("ERROR %s: stalled beat changed at %0.1f ns (tlast %b, tuser %h, tdata %h, held %h)",
+                 NAME, $realtime, last, user, data, held);
+      else if (failures <= 10)
+        $display("ERROR %s: stalled beat withdrawn at %0.1f ns", NAME, $realtime);
     end
     stalled = check && valid && !ready;
     held = {last, user, data};

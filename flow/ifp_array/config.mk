@@ -43,9 +43,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-# Tiles of 1,420 x 960 um in a 2 x 2 cluster with 30 um channels, strips of 340 um west and east and 420 um south.
-export DIE_AREA = 0 0 3550 2370
-export CORE_AREA = 4.8 3.78 3545.28 2366.22
+# Tiles of 1,800 x 1,200 um in a 2 x 2 cluster with 30 um channels, strips of 340 um west and east and 444 um south.
+export DIE_AREA = 0 0 4310 2874
+export CORE_AREA = 4.8 3.78 4305.12 2872.8
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PROJECT_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW)/routing_layers.tcl
@@ -70,7 +70,12 @@ export ROW_MIN_WIDTH = 50.4
 export PDN_TCL = $(PROJECT_FLOW)/array_pdn.tcl
 
 # PLACEMENT
+# The tiles cover two thirds of the die, so the placer's routability estimate reads them as congestion and only
+# inflates cells. It is left out, and routability is judged by global routing instead.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/array_drivers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/array_drivers_release.tcl
+export PRE_RESIZE_TCL = $(PROJECT_FLOW)/array_test_mode.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/array_place_repair.tcl

@@ -10,7 +10,6 @@ export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 # SOURCES AND CONSTRAINTS
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export VERILOG_TOP_PARAMS = MULTS 6
 export SDC_FILE = $(CONSTRAINTS_DIR)/ifp_tile_flow.sdc
 
 # BANKS
@@ -28,6 +27,8 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(PROJECT_FLOW)/synthesis.tcl
+# Flat synthesis: the inferred clock gates take their test enable from the top-level port, and flattened register
+# names keep the unit they came from.
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
 # ABC aims at the period less the setup uncertainty and the 0.18 ns that the scan mux adds later.
@@ -38,8 +39,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1420 960
-export CORE_AREA = 4.8 3.78 1415.04 956.22
+export DIE_AREA = 0 0 1800 1200
+export CORE_AREA = 4.8 3.78 1795.2 1198.26
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 export TIE_MAX_FANOUT = 8

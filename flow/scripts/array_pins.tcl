@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+
 proc ports {args} {
   set names {}
   foreach pattern $args {
@@ -28,33 +29,23 @@ proc place_along {names edge start pitch} {
   return $position
 }
 
-proc macro_box {name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-}
-
 # CLOCK, RESET AND POWER CONTROL
-# These enter at the southwest corner, below the AXI4-Lite group, next to the clock root and the power sequencer.
+# These enter at the southwest corner, next to the clock root and the power sequencer.
 place_along [ports clk rst_n pwr_off_req pwr_off_ack] west 20.0 4.0
 
-# AXI4-LITE
-# The register file sits in the lower west strip, between the coefficient window in the south and the tile commands.
-place_along [ports axil_aclk s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq] west 250.0 2.0
-
 # INPUT STREAM
-# Centred on the channel between u_tile2 and u_tile0, halfway between the load ports of the two west tiles.
-lassign [macro_box u_tile2] - - - south_tile_top
-lassign [macro_box u_tile0] - north_tile_bottom - -
-set stream_in [ports s_axis_*]
-set channel_centre [expr {($south_tile_top + $north_tile_bottom) / 2}]
-place_along $stream_in west [expr {$channel_centre - [llength $stream_in] * 1.0}] 2.0
+# Lowest on the west edge, level with the south strip: the loads for the east tiles cross the die there, because
+# the channel between the tile rows has room for few wires.
+set next [place_along [ports s_axis_*] west 250.0 2.0]
+
+# AXI4-LITE
+# Above the input stream, between the coefficient window in the south and the commands of the west tiles.
+place_along [ports axil_aclk s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq] west \
+  [expr {$next + 20.0}] 2.0
 
 # OUTPUT STREAM
 # In the lower east strip, beside corner turn 1 and above the end of the SRAM row.
-set stream_out [ports m_axis_*]
-place_along $stream_out east 240.0 2.0
+place_along [ports m_axis_*] east 240.0 2.0
 
 # TEST
 # Scan and test controls use the south edge west of corner turn 0.

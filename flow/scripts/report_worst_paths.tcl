@@ -15,11 +15,13 @@ report_tns -digits 3
 report_wns -digits 3
 set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
 puts "violating setup endpoints: [llength $failing]"
+set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1]
+set worst [lrange [lsort -real -index 0 [lmap path $worst {list [get_property $path slack] $path}]] 0 $::env(REPORT_PATHS)-1]
 
 # UNITS
-# Violating endpoints by the units that launch and capture them.
+# The worst endpoints by the units that launch and capture them.
 set pairs {}
-foreach path $failing {
+foreach path [lmap entry $worst {lindex $entry 1}] {
   dict incr pairs "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
 }
 foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
@@ -29,13 +31,12 @@ foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
 # WORST PATHS
 # Stages are all cells between the registers, levels leave out buffers and inverters.
 puts [format "%8s %6s %6s  %s" slack stages levels "startpoint -> endpoint"]
-foreach path [lrange [lsort -real -index 0 [lmap path $failing {list [get_property $path slack] $path}]] 0 $::env(REPORT_PATHS)-1] {
+foreach path $worst {
   lassign $path slack path
   set cells {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port]} continue
-    set instance [get_property $pin full_name]
     set cell [get_cells -of_objects $pin]
     dict set cells [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] name]
   }

@@ -14,7 +14,7 @@ if {$scan_enable eq "NULL"} {
 
 # FLOP SWAP
 # Each flop is rebuilt under its own name as the scan flop of the same drive, with its nets moved across and its
-# scan enable on the port. This must run before the power grid, because scan_replace crashes on IHP once the grid exists.
+# scan enable on the port. This runs before the power grid, whose global connection then reaches the new flops.
 set scan_masters {}
 foreach {flop scan_flop} $::env(SCAN_FLOP_MAP) {
   dict set scan_masters $flop [$db findMaster $scan_flop]

@@ -4,13 +4,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # GENERIC SYNTHESIS
 set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-if {$::env(SYNTH_HIERARCHICAL)} {
-  synth -run :fine
-  keep_hierarchy
-  synth -flatten -run coarse:fine {*}$synth_args
-} else {
-  synth -flatten -run :fine {*}$synth_args
-}
+synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print

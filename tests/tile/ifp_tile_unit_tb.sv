@@ -205,7 +205,7 @@ module ifp_tile_unit_tb #(
 
   // QUEUE BOUNDS
   always @(posedge clk) begin
-    if (dut.u_butterfly.pass_count > 4) fail($sformatf("pass-through queue holds %0d", dut.u_butterfly.pass_count));
+    if (dut.u_butterfly.pass_count > 5) fail($sformatf("pass-through queue holds %0d", dut.u_butterfly.pass_count));
     if (dut.u_banks.load_count > 6) fail($sformatf("load queue holds %0d", dut.u_banks.load_count));
     if (dut.u_banks.unload_count > 6) fail($sformatf("unload queue holds %0d", dut.u_banks.unload_count));
   end

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the stimulus and expected results of the tile unit testbench."""
 import argparse
 import math
 import os
@@ -153,7 +152,7 @@ def cases(outdir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Stimulus and expected results of the tile unit testbench")
     parser.add_argument("outdir")
     arguments = parser.parse_args()
     cases(arguments.outdir)

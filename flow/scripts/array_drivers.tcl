@@ -1,0 +1,64 @@
+# TILE DRIVERS
+# Each tile input comes from a register of its own, placed here in the strip beside that tile's pins, level with the
+# pin it drives. Left to the global placer, the registers of the east tiles follow the sequencer into the west strip
+# and their wires cross the die over the tiles. They stay fixed while the placer works around them.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_bottom [[$block getCoreArea] yMin]
+
+set row_orient {}
+set row_spans {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  dict set row_orient $y [$row getOrient]
+  dict lappend row_spans $y [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
+}
+
+set placed 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set box [$tile getBBox]
+  set east [expr {[$tile getOrient] eq "MY"}]
+
+  set drivers {}
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
+        lappend drivers [list [lindex [$iterm getAvgXY] 2] [$load getInst]]
+      }
+    }
+  }
+
+  set next {}
+  foreach driver [lsort -integer -index 0 $drivers] {
+    lassign $driver y inst
+    set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
+    set width [[$inst getMaster] getWidth]
+    if {![dict exists $next $y]} {
+      set ends {}
+      foreach span [dict get $row_spans $y] {
+        lassign $span left right
+        if {$east && $left >= [$box xMax]} {
+          lappend ends $left
+        } elseif {!$east && $right <= [$box xMin]} {
+          lappend ends $right
+        }
+      }
+      dict set next $y [expr {$east ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
+    }
+    set x [dict get $next $y]
+    if {$east} {
+      dict set next $y [expr {$x + $width}]
+    } else {
+      set x [expr {$x - $width}]
+      dict set next $y $x
+    }
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+}
+utl::info FLW 904 "Placed $placed tile drivers beside the tile pins."

@@ -1,0 +1,5 @@
+# TEST MODE NET
+# The flow's constraints hold test_mode low, and the repair skips a constant net, which would leave the port driving
+# every clock gate's test enable across the die unbuffered. It is freed for this repair only, so that the net gets
+# its buffer tree like any other.
+unset_case_analysis [get_ports test_mode]
