@@ -64,7 +64,9 @@
       "+test=resets +seed=5",
       "+test=power",
       "+test=kernel",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=backpressure +seed=11",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -370,22 +370,27 @@ module ifp_tile
 
   // BANK TEST
   logic       mbist_request;
+  logic       mbist_reset_hold;
   logic       mbist_clk;
   logic [3:0] mbist_bank_fail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mbist_request <= 1'b0;
-      mbist_fail    <= 1'b0;
+      mbist_request    <= 1'b0;
+      mbist_reset_hold <= 1'b1;
+      mbist_fail       <= 1'b0;
     end else begin
-      mbist_request <= mbist_start;
-      mbist_fail    <= (mbist_bank_fail != 4'd0);
+      mbist_request    <= mbist_start;
+      mbist_reset_hold <= 1'b0;
+      mbist_fail       <= (mbist_bank_fail != 4'd0);
     end
   end
 
+  // The controller's clock also runs while the tile is in reset, so that a
+  // reset level that never shows an edge still clears it at a clock edge.
   ifp_clock_gate u_mbist_gate (
     .clk       (clk),
-    .enable    (mbist_request || bist_enable),
+    .enable    (mbist_request || bist_enable || mbist_reset_hold),
     .test_mode (test_mode),
     .gated_clk (mbist_clk)
   );

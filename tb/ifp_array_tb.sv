@@ -992,19 +992,23 @@ module ifp_array_tb;
     end
   endtask
 
-  // Every case starts from reset, since its register writes assume the reset values
-  task automatic run_case(string name, int groups, int timeout_cycles);
+  // Every case starts from reset, since its register writes assume the reset values. Groups beyond those of the
+  // case repeat them, and a count of 0 runs the case's own groups.
+  task automatic run_case(string name, int groups);
     load_case(name);
+    if (groups == 0)
+      groups = case_groups;
     reset_array(1'b0);
     configure_case();
     start_stream(groups);
-    finish_stream(timeout_cycles);
+    finish_stream(groups * group_cycles_estimate() + 4000);
     wait_until_idle(1000);
     expect_register(ADDR_GROUPS, groups);
   endtask
 
+  // A generous bound on one group for the time-outs, with every step under five cycles a sample at any MULTS
   function automatic int group_cycles_estimate();
-    return 8 * case_length + 2000;
+    return program_length * (5 * case_length + 500) + 2 * group_beats + 2000;
   endfunction
 
   // INTERPOLATION MODEL
@@ -1104,7 +1108,7 @@ module ifp_array_tb;
     // The sequencer runs the same step in all four tiles, and STATUS shows it. A read returns a value sampled
     // between its address and its response, so the inverse runs from the response of the first read that shows it
     // to the address of the last one, and we release both streams at that first response.
-    wait_for_step(inverse_step, 4000, inverse_seen);
+    wait_for_step(inverse_step, group_cycles_estimate(), inverse_seen);
     window_base = cycle;
     window_base_ns = edge_ns;
     for (int i = 0; i < WINDOW_CYCLES; i++) begin
@@ -1114,7 +1118,7 @@ module ifp_array_tb;
     window_record = 1'b1;
     sink_hold = NEVER;
     source_hold = source_limit;
-    wait_for_step_end(inverse_step, 4000, inverse_last);
+    wait_for_step_end(inverse_step, group_cycles_estimate(), inverse_last);
 
     finish_stream(6 * group_cycles_estimate());
     window_record = 1'b0;
@@ -1175,16 +1179,16 @@ module ifp_array_tb;
 
   // TEST: AZIMUTH AND CHIRP SCALING
   task automatic test_azimuth();
-    run_case("azimuth1024", case_groups, case_groups * group_cycles_estimate() + 20000);
+    run_case("azimuth1024", 0);
     if (find_step(OP_INTERPOLATION) < 0)
       fail("azimuth1024 has no interpolation step");
-    run_case("chirp256", case_groups, case_groups * group_cycles_estimate() + 10000);
+    run_case("chirp256", 0);
   endtask
 
   // TEST: LINE LENGTHS
   task automatic test_lengths();
-    run_case("range256", 3, 3 * group_cycles_estimate() + 10000);
-    run_case("range64", 4, 4 * group_cycles_estimate() + 10000);
+    run_case("range256", 3);
+    run_case("range64", 4);
   endtask
 
   // TEST: BACK-PRESSURE
