@@ -38,3 +38,17 @@ ci: model-check function flow-ci early-tile early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array
+
+# OWN CHECKS
+.PHONY: reset-sim power-sim clamp-check own-checks-rtl
+
+reset-sim:
+	tests/reset/run.sh
+
+power-sim:
+	tests/power/run.sh
+
+clamp-check: array-synth
+	$(PYTHON) scripts/check_clamps.py $(ARRAY_RESULTS)/1_2_yosys.v
+
+own-checks-rtl: reset-sim power-sim

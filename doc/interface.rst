@@ -371,7 +371,11 @@ Load and unload of one bank word
   While it is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and
   ``rvalid`` are 0, and a transfer in progress is dropped without a
   response. Registers keep their values and the array goes on. The first
-  access in the cycle after the reset ends is accepted.
+  access in the cycle after the reset ends is accepted. At power-on the
+  handshake holds random values until it is cleared, and ``axil_aclk``
+  runs only once the core has left reset, so ``s_axil_aresetn`` must be
+  low at the first two rising edges of ``axil_aclk``. No register changes
+  while ``s_axil_aresetn`` is low.
 
 No port accepts a transfer while the logic behind it is in reset, and none
 does while its clock is stopped.

@@ -132,7 +132,9 @@ module ifp_axil_regs (
   assign control_busy = control_request ^ control_ack;
   assign write_coef = (aw_address == ADDR_COEF_WHI);
   assign write_control = (aw_address == ADDR_KT_DATA) | (aw_address == ADDR_MBIST_CTRL);
-  assign write_go = aw_full & w_full & ~s_axil_bvalid & ~write_wait & ~(write_coef & coef_busy) & ~(write_control & control_busy);
+  // Effects wait for s_axil_aresetn, because the handshake flops hold their
+  // power-on values until the first edge of the restarted clock clears them.
+  assign write_go = s_axil_aresetn & aw_full & w_full & ~s_axil_bvalid & ~write_wait & ~(write_coef & coef_busy) & ~(write_control & control_busy);
   assign write_register = write_go & ~write_coef & ~write_control;
   assign write_done = write_wait & ~(write_coef ? coef_busy : control_busy);
 
@@ -185,7 +187,7 @@ module ifp_axil_regs (
   // Every read ends with OKAY, unmapped addresses included.
   assign s_axil_rresp = OKAY;
   assign read_coef = (ar_address == ADDR_COEF_RLO);
-  assign read_go = ar_full & ~s_axil_rvalid & ~read_wait & ~write_go & ~(read_coef & coef_busy);
+  assign read_go = s_axil_aresetn & ar_full & ~s_axil_rvalid & ~read_wait & ~write_go & ~(read_coef & coef_busy);
   assign read_done = read_wait & ~coef_busy;
 
   always_ff @(posedge clk_axil) begin
