@@ -442,12 +442,12 @@ SRAMs. Software starts them and reads the result through registers.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle of 4,310 by 2,874 um. The four tiles form a 2 by
+The die is a 3:2 rectangle of 4,275 by 2,850 um. The four tiles form a 2 by
 2 cluster in the north and centre with 30 um channels. The top fills a U
 around them: a west strip, a south strip and an east strip.
 
 Tile
-  1,800 by 1,200 um. The banks (685.5 by 219.8 um each) sit in two rows,
+  1,600 by 1,200 um. The banks (685.5 by 219.8 um each) sit in two rows,
   the north pair in R0 and the south pair in MX, with their pin edges
   facing a central logic band of about 720 um that spans the tile. The
   datapath sits in the middle of the band and the pins on its west end, at
@@ -475,22 +475,23 @@ East strip
   Clamps sit in the strip next to each tile's pins.
 
 Derived sizes
-  * Tile area. The first synthesis gave about 34,000 cells a tile at
-    ``MULTS`` = 4 and 37,000 at 6 (runs/tile_cells.rst), twice the
-    estimate of 17,000, and most of the difference lies outside the
-    multipliers. After scan replacement and placement repair the standard
-    cells cover about 0.70 mm2, and the tree and timing repair are expected
-    to add about 5%. At 52% that needs about 1.42 mm2 of free core. The
-    four banks and their 10 um halos take 0.67 mm2, so the core needs about
-    2.1 mm2.
-  * Tile outline. Two banks side by side take 1,371 um, and a band of 720
-    um between the rows gives 1,800 by 1,200 um, whose free core is about
-    1.46 mm2. A taller tile of the first width (1,420 um) would have needed
-    1,480 um and made the die 5,130 by 3,420 um to stay at 3:2.
-  * Die. Tiles 2 x 1,800 + 30 = 3,630 um wide and 2 x 1,200 + 30 = 2,430 um
-    tall. Strips of 340 um west and east give 4,310 um, and 3:2 then sets
-    the height at 2,874 um, which leaves 444 um for the south strip. The
-    south row of 2,940 um fits with 685 um at each end.
+  * Tile area. The first synthesis gave about 31,000 cells a tile without
+    buffers at ``MULTS`` = 4 and 32,000 at 6 (*Tile cell count* in runs/),
+    about twice the estimate of 17,000, and most of the difference lies
+    outside the multipliers. After scan replacement and placement repair
+    the standard cells cover about 0.60 mm2, and the tree and timing repair
+    are expected to add about 7%. At 52% that needs about 1.23 mm2 of free
+    core. The four banks and their 10 um halos take 0.67 mm2, so the core
+    needs about 1.9 mm2.
+  * Tile outline. Two banks side by side take 1,371 um, and with the band
+    of 720 um between the rows a tile of 1,600 by 1,200 um has 1.23 mm2 of
+    free core. A first outline of 1,800 by 1,200 um placed at 40% (*Tile
+    placement* in runs/), too far below the target.
+  * Die. Tiles 2 x 1,600 + 30 = 3,230 um wide and 2 x 1,200 + 30 = 2,430 um
+    tall. The south strip needs about 420 um for the SRAM row and its
+    logic, which makes the die 2,850 um tall, and 3:2 then sets the width
+    at 4,275 um, so the west and east strips are 522 um wide. The south row
+    of 2,940 um fits with 667 um at each end.
   * IR drop: the 2% limit at 1.25 times the peak power is 1.6% at the peak
     power itself, shared as 0.5% in the tile and 1.1% in the top.
   * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat

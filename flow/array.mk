@@ -49,8 +49,9 @@ array-report-congestion:
 	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=congestion \
 	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc
 
+# The picture is 1,200 pixels wide, because at 800 the viewer leaves out every standard cell of this die.
 array-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/3_place.odb IMAGE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/3_place.odb IMAGE_WIDTH=1200 \
 	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_place.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
 
 array-early:

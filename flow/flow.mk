@@ -3,13 +3,14 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TILE_WORK ?= $(PROJECT_DIR)/build/ifp_tile
 TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/base
 TILE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ifp_tile/config.mk WORK_HOME=$(TILE_WORK)
-TILE_FAULTS = unmatched unconstrained macro supply
+TILE_FAULTS = unmatched unconstrained macro supply grid
 TILE_FLOORPLAN_FAULTS = turned_macro routing_layer open_halo east_pin plain_flop
 TILE_CHECK_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
   --odb $(TILE_RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clean
 .PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-check-floorplan-faults
+.PHONY: tile-check-floorplan-global-place
 .PHONY: tile-report-paths tile-report-congestion tile-image
 
 # TILE FLOW
@@ -41,6 +42,10 @@ tile-check-faults: tile-global-place
 tile-check-floorplan: tile-place
 	$(TILE_CHECK_FLOORPLAN)
 
+tile-check-floorplan-global-place: tile-global-place
+	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py --odb $(TILE_RESULTS)/3_3_place_gp.odb \
+	  --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60 --global-placement
+
 tile-check-floorplan-faults: tile-place
 	set -e; for fault in $(TILE_FLOORPLAN_FAULTS); do $(TILE_CHECK_FLOORPLAN) --plant $$fault; done
 
@@ -56,3 +61,4 @@ tile-report-congestion: tile-place
 tile-image: tile-place
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/3_place.odb IMAGE_WIDTH=800 \
 	  IMAGE_FILE=$(PROJECT_DIR)/runs/img/ifp_tile_place.png openroad -no_splash -gui $(PROJECT_DIR)/flow/scripts/save_layout_image.tcl
+	convert $(PROJECT_DIR)/runs/img/ifp_tile_place.png -colors 16 -strip $(PROJECT_DIR)/runs/img/ifp_tile_place.png

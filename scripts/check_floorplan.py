@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--max-utilization", type=float, required=True)
     parser.add_argument("--plant", choices=sorted(FAULTS))
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is not legalized yet, so cells in keep-outs are not judged")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -160,6 +162,8 @@ def main():
         rows = [row.getName() for row in block.getRows() if overlaps(as_box(row.getBBox()), keep_out)]
         if rows:
             failures.append(f"keep-out of {inst.getName()} holds {len(rows)} rows")
+        if args.global_placement:
+            continue
         inside = [cell.getName() for cell in cells if cell.isPlaced() and overlaps(as_box(cell.getBBox()), keep_out)]
         if inside:
             failures.append(f"keep-out of {inst.getName()} holds {len(inside)} cells")

@@ -1,6 +1,23 @@
 include = "signoff/ifp_tile.limits.toml"
 design = "designs/ifp_tile.json"
 
+# PORT BUDGETS
+# Tile ports are registered on both sides: inputs leave 2.2 ns for the top's
+# strip register and the clock skew, outputs 2.6 ns for the clamp and wire.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 2.2]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [files]
 synth = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/1_2_yosys.v"
 odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.odb"

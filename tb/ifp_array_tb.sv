@@ -163,6 +163,7 @@ module ifp_array_tb;
 
   // PROTOCOL MONITORS
   logic stream_rules_on = 1'b0;
+  logic clock_rules_on = 1'b1;
   int   output_rule_failures;
   int   clock_rule_failures;
 
@@ -185,6 +186,7 @@ module ifp_array_tb;
     .NAME ("axil_aclk")
   ) u_clock_monitor (
     .clk      (clk),
+    .check    (clock_rules_on),
     .divided  (axil_aclk),
     .failures (clock_rule_failures)
   );
@@ -1673,6 +1675,32 @@ module ifp_array_tb;
     start_stream(case_groups);
     finish_stream(case_groups * group_cycles_estimate() + 4000);
     wait_until_idle(1000);
+
+    // TEST MODE WITHOUT SHIFT
+    // The mux is switched while its two clocks agree, high on the way in and low on the way out, so axil_aclk gets
+    // no extra edge. The pulse-width rules are off meanwhile, because in test mode the clock runs at the clk rate.
+    clock_rules_on = 1'b0;
+    while (!axil_aclk)
+      @(clk_tick);
+    test_mode = 1'b1;
+
+    // an odd count of cycles ends in a period in which the divider is low
+    repeat (15) begin
+      @(clk_tick);
+      if (!axil_aclk)
+        fail("axil_aclk is low while clk is high in test mode");
+      @(negedge clk);
+      #(drive_ns);
+      if (axil_aclk)
+        fail("axil_aclk is high while clk is low in test mode");
+    end
+    test_mode = 1'b0;
+
+    wait_cycles(8);
+    clock_rules_on = 1'b1;
+    wait_cycles(32);
+    expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "after test mode");
+    expect_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "after test mode");
   endtask
 
   // TEST: POWER

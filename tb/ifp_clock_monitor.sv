@@ -3,6 +3,7 @@ module ifp_clock_monitor #(
   parameter string NAME = "divided clock"
 ) (
   input  logic clk,
+  input  logic check,
   input  logic divided,
   output int   failures
 );
@@ -33,7 +34,7 @@ module ifp_clock_monitor #(
     real     edges;
     phase = $realtime - divided_change;
     changes = changes + 1;
-    if (changes > 2 && clock_period > 0.0) begin
+    if (check && changes > 2 && clock_period > 0.0) begin
       edges = ($realtime - first_rise) / clock_period;
       if (edges - $floor(edges + 0.5) > 0.001 || edges - $floor(edges + 0.5) < -0.001)
         report($sformatf("edge at %0.3f ns is not on a rising edge of clk", $realtime));

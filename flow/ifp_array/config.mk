@@ -43,9 +43,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-# Tiles of 1,800 x 1,200 um in a 2 x 2 cluster with 30 um channels, strips of 340 um west and east and 444 um south.
-export DIE_AREA = 0 0 4310 2874
-export CORE_AREA = 4.8 3.78 4305.12 2872.8
+# Tiles of 1,600 x 1,200 um in a 2 x 2 cluster with 30 um channels, strips of 522 um west and east and 420 um south.
+export DIE_AREA = 0 0 4275 2850
+export CORE_AREA = 4.8 3.78 4270.08 2846.34
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PROJECT_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW)/routing_layers.tcl
@@ -61,7 +61,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
                        sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 
 # MACROS, PINS AND GRID
-# Row pieces narrower than ROW_MIN_WIDTH are dropped, which empties the channel between the west and east tiles.
+# Row pieces narrower than ROW_MIN_WIDTH are dropped, which empties the channel between the tile columns.
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/array_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/array_pins.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -5,8 +5,6 @@ set core_left [expr {[$core xMin] / double($microns)}]
 set core_bottom [expr {[$core yMin] / double($microns)}]
 set core_right [expr {[$core xMax] / double($microns)}]
 set core_top [expr {[$core yMax] / double($microns)}]
-set site_width 0.48
-set row_height 3.78
 
 # BANKS BY MASTER
 set banks {}
@@ -25,6 +23,7 @@ set bank_height [expr {[$master getHeight] / double($microns)}]
 
 # COLUMNS
 # Each row holds two banks side by side, centred on the core, on the site grid.
+set site_width 0.48
 set centre [expr {($core_left + $core_right) / 2}]
 set west_x [expr {round(($centre - $bank_width) / $site_width) * $site_width}]
 set east_x [expr {ceil(($west_x + $bank_width) / $site_width) * $site_width}]
@@ -32,6 +31,7 @@ set east_x [expr {ceil(($west_x + $bank_width) / $site_width) * $site_width}]
 # ROWS
 # The north pair stays upright with its pins on the south edge, and the south pair is mirrored so that its pins
 # face north. Both pin edges then face the logic band between the rows.
+set row_height 3.78
 set north_y [expr {$core_bottom + floor(($core_top - $bank_height - $core_bottom) / $row_height) * $row_height}]
 set south_y $core_bottom
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $north_y] -orientation R0

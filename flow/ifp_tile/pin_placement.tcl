@@ -1,6 +1,4 @@
 set block [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
-set track 0.42
 
 # PIN GROUPS
 # All signal pins sit on the west edge, centred on the logic band, one interface after the other from south to north.
@@ -41,6 +39,8 @@ if {$placed != $signals} {
 
 # POSITIONS
 # Pins take every second Metal3 track, with ten tracks between groups.
+set microns [$block getDbUnitsPerMicron]
+set track 0.42
 set pitch [expr {2 * $track}]
 set gap [expr {10 * $track}]
 set span [expr {($placed - 1) * $pitch + ([llength $ordered] - 1) * $gap}]

@@ -1,7 +1,8 @@
 # TILE DRIVERS
 # Each tile input comes from a register of its own, placed here in the strip beside that tile's pins, level with the
 # pin it drives. Left to the global placer, the registers of the east tiles follow the sequencer into the west strip
-# and their wires cross the die over the tiles. They stay fixed while the placer works around them.
+# and their wires cross the die over the tiles. They stay fixed while the placer works around them. A register that
+# also feeds top logic is left to the placer, which puts it between the tile and its other loads.
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -24,6 +25,7 @@ foreach tile [$block getInsts] {
   set drivers {}
   foreach iterm [$tile getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] != 2 || [llength [[$iterm getNet] getBTerms]] != 0} continue
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isOutputSignal] && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
         lappend drivers [list [lindex [$iterm getAvgXY] 2] [$load getInst]]

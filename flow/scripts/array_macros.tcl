@@ -33,13 +33,14 @@ proc find_instance {master pattern} {
 }
 
 # TILE CLUSTER
-# The west tiles stay R0 and the east tiles are mirrored, so every tile's pin edge faces its strip.
+# The west tiles stay R0 and the east tiles are mirrored, so every tile's pin edge faces its strip. The channels are
+# at least 30 um once the tiles stand on the row and site grid.
 set channel 30.0
 lassign [master_size ifp_tile] tile_width tile_height
 set cluster_left [snap [expr {($core_left + $core_right - 2 * $tile_width - $channel) / 2}] $core_left $site_width]
-set east_left [snap [expr {$cluster_left + $tile_width + $channel}] $core_left $site_width]
+set east_left [expr {$core_left + ceil(($cluster_left + $tile_width + $channel - $core_left) / $site_width) * $site_width}]
 set north_bottom [expr {$core_bottom + floor(($core_top - $tile_height - $core_bottom) / $row_height) * $row_height}]
-set south_bottom [snap [expr {$north_bottom - $channel - $tile_height}] $core_bottom $row_height]
+set south_bottom [expr {$core_bottom + floor(($north_bottom - $channel - $tile_height - $core_bottom) / $row_height) * $row_height}]
 
 place_macro -macro_name [find_instance ifp_tile {^u_tile0$}] -location [list $cluster_left $north_bottom] -orientation R0 -exact
 place_macro -macro_name [find_instance ifp_tile {^u_tile1$}] -location [list $east_left $north_bottom] -orientation MY -exact

@@ -26,8 +26,8 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_AR
 
 # TOP GRID
 # Three rails share each TopMetal1 and TopMetal2 pitch. TopMetal1 stops at the tiles, whose own TopMetal1 straps are
-# their supply pins, so only TopMetal2 crosses them. One TopMetal1 group is centred in the 30 um channel between the
-# west and east tiles, because the channel's rows have no other way up.
+# their supply pins, so only TopMetal2 crosses them. The TopMetal1 pitch is aligned so that one group of all three
+# rails fits the 30 um channel between the tile columns; at another offset the tiles would cut it.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set west_edge 0.0

@@ -1,4 +1,5 @@
-# DESIGN WITHOUT THE FLOW'S CONSTRAINTS
+# PLACED DESIGN
+# The flow's own copy of the constraints is not read, so that only the committed files are judged.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
@@ -38,10 +39,11 @@ set expected [dict get {
   unconstrained "unconstrained endpoint"
   macro "overlaps"
   supply "is unconnected"
+  grid "does not reach"
 } $fault]
 
 # CONSTRAINTS THAT MATCH NOTHING
-# The committed constraints are read again with every object query wrapped, so that an empty match is recorded.
+# The committed constraints are read with every object query wrapped, so that an empty match is recorded.
 set ::unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query unchecked_$query
@@ -146,6 +148,14 @@ if {$fault eq "supply"} {
       if {[string match "*ARRAY*" [[$iterm getMTerm] getName]]} {
         $iterm disconnect
       }
+    }
+  }
+}
+if {$fault eq "grid"} {
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || ![overlaps $sbox [[lindex $macros 0] getBBox]]} continue
+      odb::dbSBox_destroy $sbox
     }
   }
 }

@@ -13,6 +13,7 @@ proc unit_of {pin} {
 # SUMMARY
 report_tns -digits 3
 report_wns -digits 3
+report_worst_slack -min -digits 3
 set failing [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
 puts "violating setup endpoints: [llength $failing]"
 set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1]
