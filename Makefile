@@ -6,7 +6,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/array.mk
 
-.PHONY: ci model-check vectors function mutants early-tile early-array flow-ci signoff-function clean
+.PHONY: ci model-check vectors function mutants early-tile early-array flow-ci tile-check-floorplan-global-place-faults clean
 
 # MODEL
 model-check:
@@ -31,10 +31,27 @@ early-tile: tile-global-place
 early-array: array-synth
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --early $(ARRAY_RESULTS)/1_synth.v
 
-# CI
-flow-ci: tile-check-global-place tile-check-faults
+# STAGE STAMPS
+TILE_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/scripts/synthesis.tcl "flow/ifp_tile/config.mk:\# FLOORPLAN"
+TILE_REST_INPUTS = "flow/ifp_tile/config.mk:\# CLOCK TREE" $(sort $(wildcard flow/ifp_tile/*.tcl constraints/ifp_tile*.sdc)) \
+  $(addprefix flow/scripts/,post_floorplan.tcl scan_replace.tcl cut_rows.tcl tracks.tcl routing_layers.tcl)
 
-ci: model-check function flow-ci early-tile early-array
+.PHONY: tile-stamp
+tile-stamp:
+	scripts/stage_stamp.sh build/ifp_tile ihp-sg13g2/ifp_tile/base --synth $(TILE_SYNTH_INPUTS) --rest $(TILE_REST_INPUTS)
+
+tile-synth tile-floorplan tile-global-place tile-place: tile-stamp
+
+# CI
+tile-check-floorplan-global-place-faults: tile-global-place
+	set -e; for fault in $(TILE_FLOORPLAN_FAULTS); do \
+	  openroad -python -exit scripts/check_floorplan.py --odb $(TILE_RESULTS)/3_3_place_gp.odb \
+	    --config flow/ifp_tile/config.mk --max-utilization 60 --global-placement --plant $$fault; \
+	done
+
+flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
+
+ci: model-check function mutants flow-ci early-tile early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array

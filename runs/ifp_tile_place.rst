@@ -69,12 +69,29 @@ areas compare.
      - legal
      - 0.000
      - 0.000
+   * - 1,600 x 1,200
+     - 4
+     - one per eight pins
+     - 597,188
+     - 47.6%
+     - legal
+     - 0.000
+     - 0.000
 
 Utilization is the specification's figure, from ``scripts/check_floorplan.py``:
 standard-cell area over the core less the banks and their 10 um halos.
 
 Placed tile
 -----------
+
+At 1,800 by 1,200 um the tile placed at 40.1%, too far below the 52%
+specified for the final stage, so the specification moved it to 1,600 by
+1,200 um. That run placed at 47.6% with no failing setup endpoint (least
+slack +0.275 ns, ``u_banks.load_written[4]`` into the load queue, 24 logic
+levels) and a global route without overflow (Metal3 at 51%, Metal2 at
+41%). The figures below are from the 1,800 um run, whose paths were the
+same in kind.
+
 
 At 1,800 by 1,200 um no setup endpoint fails. The least slack is on the
 read path of the south-west bank, which is the macro's clock-to-output and

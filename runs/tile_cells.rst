@@ -81,6 +81,16 @@ units (``MULTS`` = 4):
    * - tile top
      - 3
 
+Choice
+------
+
+``MULTS`` is set to 4, the default of ``ifp_tile``, because it comes nearest
+the estimate. The price is throughput: the workload run of the testbench
+measures 5,874 cycles a group at 4 against 4,073 to 4,082 at 6, and the
+specification's target is 5,900. The tile's unit testbench also runs the
+range program at 4 to 8 outside sign-off (5,860 cycles a program at 4,
+4,068 at 6, 8).
+
 Commands
 --------
 

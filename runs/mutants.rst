@@ -1,0 +1,61 @@
+Testbench mutants
+=================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic from the RTL and runs the testbench on each. The bars are 26
+of 30 and 14 of 20 caught.
+
+::
+
+    signoff run signoff/ifp_array.toml -j 4 --only mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - all modules
+     - control logic
+     - survivors
+     - run time
+   * - ``MULTS`` = 6, first bench
+     - 26 of 30
+     - 16 of 20
+     - 
+     - 1,342 s on 2 cores
+   * - ``MULTS`` = 4
+     - 26 of 30
+     - 18 of 20
+     - 6, 10, 15, 24, 99, 110
+     - 767 s on 4 cores
+   * - ``MULTS`` = 4, test-mode clock check added
+     - 27 of 30 (2 proved equal)
+     - 18 of 20 (3 proved equal, 2 set aside)
+     - 6, 10, 15, 99, 110
+     - 828 s on 4 cores
+
+Mutant 24 inverted the ``clk`` input of the test-mode clock mux in
+``ifp_clkrst``. The ``resets`` run now holds ``test_mode`` at 1 with
+``scan_en`` at 0 for 15 cycles once the array is idle and checks that
+``axil_aclk`` follows ``clk`` in both phases, which catches it.
+
+The other survivors change nothing at the ports. We checked each with a
+probe bench that watches the inner signals, outside the repository, over
+all runs of the testbench:
+
+* 6 holds the read enable of one bank's port A at 1. That port never
+  writes, and every user of its data samples it a fixed number of cycles
+  after its own read, so the extra reads change only data that nothing
+  samples.
+* 10 holds the MBIST compare at "equal". Only a faulty SRAM could show it,
+  and the testbench has no way to make one. The tile's unit testbench
+  catches a planted bit flip in the same compare.
+* 15 lets the corner turn report idle while its second half is full. Every
+  place that reads that flag also needs the output stream and the unload to
+  be idle, which they never are while the half is full.
+* 99 loads the coefficient write register on every edge. The value can
+  only differ if the data register changes between the write's acceptance
+  and the SRAM write, which takes at least eight cycles, while the write
+  lands within two.
+* 110 clears the result flag early in the sequencer's swap wait. The flag
+  is read only in the idle state, which the wait always leaves with the
+  same value.
