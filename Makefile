@@ -6,7 +6,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/array.mk
 
-.PHONY: ci model-check vectors function mutants early-tile early-array flow-ci tile-check-floorplan-global-place-faults clean
+.PHONY: ci model-check vectors function mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
 
 # MODEL
 model-check:
@@ -28,8 +28,12 @@ mutants:
 early-tile: tile-global-place
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS) --early $(TILE_RESULTS)/3_3_place_gp.odb
 
-early-array: array-synth
-	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --early $(ARRAY_RESULTS)/1_synth.v
+# The top's synthesis reads the views of the placed tile.
+array-views: tile-place
+	$(MAKE) array-tile-abstract
+
+early-array:
+	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --early $(ARRAY_RESULTS)/1_2_yosys.v
 
 # STAGE STAMPS
 TILE_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/scripts/synthesis.tcl "flow/ifp_tile/config.mk:\# FLOORPLAN"
@@ -51,7 +55,7 @@ tile-check-floorplan-global-place-faults: tile-global-place
 
 flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
 
-ci: model-check function mutants flow-ci early-tile early-array
+ci: model-check function mutants flow-ci early-tile array-views array-synth early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array

@@ -62,3 +62,43 @@ tile-image: tile-place
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/3_place.odb IMAGE_WIDTH=800 \
 	  IMAGE_FILE=$(PROJECT_DIR)/runs/img/ifp_tile_place.png openroad -no_splash -gui $(PROJECT_DIR)/flow/scripts/save_layout_image.tcl
 	convert $(PROJECT_DIR)/runs/img/ifp_tile_place.png -colors 16 -strip $(PROJECT_DIR)/runs/img/ifp_tile_place.png
+
+# TILE BACK END
+# The back end runs on six threads from the placed database. Placement keeps the thread count of its configuration.
+TILE_BACKEND = $(TILE_ORFS) NUM_CORES=6
+TILE_STAGE_REPORT = $(TILE_BACKEND) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/report_stage.tcl
+
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-report-cts tile-report-grt tile-report-route tile-route-image
+
+tile-cts: tile-place
+	$(TILE_BACKEND) cts
+
+tile-report-cts: tile-cts
+	$(TILE_STAGE_REPORT) RUN_LOG_NAME_STEM=report_cts REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc \
+	  REPORT_PARASITICS=placement
+
+tile-grt: tile-cts
+	$(TILE_BACKEND) grt
+
+tile-report-grt: tile-grt
+	$(TILE_STAGE_REPORT) RUN_LOG_NAME_STEM=report_grt REPORT_DATABASE=5_1_grt.odb REPORT_SDC=5_1_grt.sdc \
+	  REPORT_PARASITICS=global_route
+
+tile-route: tile-grt
+	$(TILE_BACKEND) route
+
+tile-report-route: tile-route
+	$(TILE_STAGE_REPORT) RUN_LOG_NAME_STEM=report_route REPORT_DATABASE=5_route.odb REPORT_SDC=5_route.sdc \
+	  REPORT_PARASITICS=extracted
+
+tile-final: tile-route
+	$(TILE_BACKEND) finish
+
+tile-gds: tile-final
+	$(TILE_BACKEND) gds
+
+tile-route-image: tile-final
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/6_final.odb IMAGE_WIDTH=800 IMAGE_ROUTING=1 \
+	  IMAGE_FILE=$(PROJECT_DIR)/runs/img/ifp_tile_route.png openroad -no_splash -gui $(PROJECT_DIR)/flow/scripts/save_layout_image.tcl
+	convert $(PROJECT_DIR)/runs/img/ifp_tile_route.png -colors 16 -strip $(PROJECT_DIR)/runs/img/ifp_tile_route.png

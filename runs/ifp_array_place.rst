@@ -18,17 +18,17 @@ Floorplan
    * - item
      - figure
    * - die
-     - 4,310 x 2,874 um, core inset by one row and ten sites
-   * - tiles (1,800 x 1,200 um)
-     - ``u_tile0`` R0 and ``u_tile1`` MY at y = 1,670.8 um, ``u_tile2`` R0
-       and ``u_tile3`` MY at y = 438.5 um, west column at x = 339.8 um
+     - 4,275 x 2,850 um, core inset by one row and ten sites
+   * - tiles (1,600 x 1,200 um)
+     - ``u_tile0`` R0 and ``u_tile1`` MY at y = 1,644.3 um, ``u_tile2`` R0
+       and ``u_tile3`` MY at y = 412.0 um, west column at x = 522.2 um
    * - channels
-     - 30.2 um between the columns, 32.3 um between the rows
+     - 30.1 um between the columns, 32.3 um between the rows
    * - strips
-     - west 339.8 um, east 339.9 um, south 438.5 um
+     - west 522.2 um, east 522.7 um, south 412.0 um
    * - south SRAM row, MX on the core's south edge
-     - corner turn 0 at x = 654.7 um, twiddles 1,360.3, reference 2,164.8,
-       corner turn 1 2,969.3, 20 um apart, 655 um from either die edge
+     - corner turn 0 at x = 637.4 um, twiddles 1,343.0, reference 2,147.5,
+       corner turn 1 2,952.0, 20 um apart, 637 um from either die edge
    * - pins
      - ``clk``, ``rst_n``, ``pwr_*`` at y = 20 to 32 um on the west edge,
        ``s_axis_*`` at 250 to 398, AXI4-Lite at 420 to 650, ``m_axis_*`` at
@@ -38,9 +38,9 @@ Floorplan
 Results
 -------
 
-The last run used the tile placed at 19:13. The top has 26,563 placed cells
-(5,178 of them buffers from repair, 6,314 scan flops, 154 clock gates) and
-0.58 mm2 of cell area, 21% of its rows.
+The last run used the placed tile of 1,600 x 1,200 um. The top has 26,414
+placed cells (5,029 of them buffers from repair, 6,314 scan flops, 154
+clock gates) and 0.58 mm2 of cell area, 16% of its rows.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +49,17 @@ The last run used the tile placed at 19:13. The top has 26,563 placed cells
      - after detailed placement
      - after setup repair (``3_place.odb``)
    * - setup WNS
-     - -0.22 ns
-     - 0.000 ns (worst +0.024 ns)
+     - -0.27 ns
+     - 0.000 ns
    * - setup TNS
-     - -0.56 ns
+     - -0.65 ns
      - 0
    * - hold WNS, ideal clocks
      - 
-     - -0.68 ns, 226 endpoints, all SRAM inputs
+     - -0.70 ns, 224 endpoints, all SRAM inputs
    * - global-route overflow
      - 
-     - GLOBAL_ROUTE_OVERFLOW
+     - 3,767 (Metal3 2,516), 5.41 m of wire
 
 The worst setup paths after repair, with stages between the registers and
 logic levels without buffers:
@@ -70,21 +70,32 @@ logic levels without buffers:
    * - slack (ns)
      - stages, levels
      - path
-   * - 0.024
-     - 2, 0
-     - corner turn 0 ``B_DOUT`` to ``u_corner_turn.sram_out``
-   * - 0.029
+   * - 0.000
+     - 19, 8
+     - ``u_stream_in.fifo_read[7]`` to itself: the pointer of tile 3's
+       load FIFO sits in the east strip, and its ``present`` and ``drop``
+       terms compare against ``discard_tag`` and ``load_hold`` in the
+       southwest, about 7 mm there and back
+   * - 0.016
      - 18, 7
-     - ``ld_valid[1]`` (driver of ``u_tile1``) through ``u_stream_in``
-       ``idle`` and ``u_sequencer`` ``pipeline_empty`` and
-       ``mbist_refused`` to ``mbist_start[1]``
-   * - 0.035
-     - 18, 8
-     - ``u_stream_in.fifo_read[2]`` to ``u_stream_in.fifo_read[3]``
+     - ``u_sequencer.unload_pending[1]`` through ``pipeline_empty`` and
+       ``mbist_refused`` to ``mbist_start[1]``, the driver of ``u_tile1``
+   * - 0.514
+     - 17, 5
+     - ``u_stream_in.fifo_read[7]`` to the enable of a clock gate
+   * - 0.543
+     - 10, 1
+     - ``tile_hold`` in the power sequencer to ``u_tile1/rst_n``
 
 Hold is not repaired before the clock tree. The SRAM inputs need up to
 0.93 ns of hold at the slow corner, which the placed design cannot show
 with ideal clocks.
+
+The global route of the placed database (``make array-report-congestion``,
+fifty iterations, 31 minutes) still overflows. 84% of the overflow lies
+over the tiles, where no signal layer has room (``capacity:0``), nearly all
+at the channel between the tile rows above ``u_tile3``: wires to and from
+the east tiles still take that 30 um channel rather than the south strip.
 
 Decisions
 ---------
@@ -121,7 +132,7 @@ iterations, the others from fifty, so only figures of one kind compare.
      - -3.63 / -1.43
      - not run
    * - 2
-     - new outline, tile placed at 18:20
+     - tile of 1,800 x 1,200 um, die of 4,310 x 2,874 um
      - -0.55 / -0.43
      - 878
    * - 3
@@ -129,9 +140,13 @@ iterations, the others from fifty, so only figures of one kind compare.
      - -0.68 / 0.00
      - 1,746
    * - 4
-     - tile placed at 19:13
+     - the same, tile placed again
      - -0.22 / 0.00
-     - GLOBAL_ROUTE_OVERFLOW
+     - not run
+   * - 5
+     - tile of 1,600 x 1,200 um, die of 4,275 x 2,850 um
+     - -0.27 / 0.00
+     - 3,767
 
 * Yosys merged the four tiles' equal command, kernel-table and MBIST
   registers into one, which then drove all four tiles from the west strip.
@@ -147,20 +162,22 @@ iterations, the others from fifty, so only figures of one kind compare.
   The pins now sit low on the west edge, so those wires take the south
   strip.
 * The placer's routability mode reads the tiles, two thirds of the die, as
-  congestion. It inflated cells for 7.5 minutes and left 60% of its tiles
-  over the limit, so it is off, and global routing judges routability.
+  congestion: 58% of its bins stayed over the limit whatever it did, and
+  global placement took 9.2 minutes against 6.6 without it (runs a and b).
+  It is off, and global routing judges routability.
 * ``test_mode`` is held low in the flow's constraints, and repair skips the
   constant net, which left a 14.7 ns slew on the clock gates' test enables.
   It is freed for the repair step only (``array_test_mode.tcl``).
 * Removing the rows of the channel between the tile rows kept buffers out of
   it but left the wires that still cross there unbuffered: -1.43 ns after
   repair. We kept the rows.
-* On the new outline the MBIST refusal path ran from ``ld_valid[1]`` beside
-  ``u_tile1`` to the sequencer in the southwest and back to
+* On the 1,800 um outline the MBIST refusal path ran from ``ld_valid[1]``
+  beside ``u_tile1`` to the sequencer in the southwest and back to
   ``mbist_start[1]``, about 7 mm in one cycle (-0.43 ns after repair). A
   register that also feeds top logic is now left to the placer, which fixed
-  it, but the path stays among the worst three: the RTL should take the
-  refusal from a register of its own.
+  it, but two such round trips remain the worst paths, with no margin: the
+  RTL should take the MBIST refusal and the FIFO discard terms from
+  registers of their own near the east tiles.
 
 Not checked
 -----------

@@ -74,12 +74,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_layers.tcl
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # CHECKS
 export CHECK_SDC_FILES = $(CONSTRAINTS_DIR)/ifp_tile_shift.sdc $(CONSTRAINTS_DIR)/ifp_tile_flow.sdc

@@ -5,6 +5,5 @@ yosys proc
 flatten
 opt_clean
 select -set tile_drivers t:ifp_tile %ci2 t:\$*dff* %i
-log "Tile drivers kept apart: [llength [tee -q -s result.string select -list @tile_drivers]]"
 setattr -set keep 1 @tile_drivers
 select -clear

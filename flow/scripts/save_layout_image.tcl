@@ -9,6 +9,14 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# SIGNAL ROUTING
+if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
+
 # IMAGE
 # The area must be given: without it the offscreen view has no size and nothing is written.
 set area [list [expr {[$die xMin] / double($microns)}] [expr {[$die yMin] / double($microns)}] \
