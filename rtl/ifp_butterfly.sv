@@ -2,7 +2,7 @@
 module ifp_butterfly
   import ifp_tile_pkg::*;
 #(
-  parameter  int MULTS = 4,
+  parameter  int MULTS = 5,
   localparam int SLOTS = twiddle_group(MULTS)
 ) (
   input  logic         clk,

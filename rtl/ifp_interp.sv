@@ -2,7 +2,7 @@
 module ifp_interp
   import ifp_tile_pkg::*;
 #(
-  parameter  int MULTS   = 4,
+  parameter  int MULTS   = 5,
   localparam int PRODUCT_WIDTH = 32,
   localparam int PHASE_BITS    = $clog2(interp_phases(MULTS) + 1)
 ) (

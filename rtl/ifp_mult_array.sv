@@ -2,7 +2,7 @@
 module ifp_mult_array
   import ifp_tile_pkg::*;
 #(
-  parameter  int MULTS   = 4,
+  parameter  int MULTS   = 5,
   localparam int SLOTS   = twiddle_group(MULTS),
   localparam int HISTORY = history_depth(MULTS),
   localparam int PRODUCT_WIDTH = 32

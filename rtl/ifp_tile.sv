@@ -2,7 +2,7 @@
 module ifp_tile
   import ifp_tile_pkg::*;
 #(
-  parameter int MULTS = 4
+  parameter int MULTS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -84,12 +84,55 @@ units (``MULTS`` = 4):
 Choice
 ------
 
-``MULTS`` is set to 4, the default of ``ifp_tile``, because it comes nearest
-the estimate. The price is throughput: the workload run of the testbench
-measures 5,874 cycles a group at 4 against 4,073 to 4,082 at 6, and the
-specification's target is 5,900. The tile's unit testbench also runs the
-range program at 4 to 8 outside sign-off (5,860 cycles a program at 4,
-4,068 at 6, 8).
+We first set ``MULTS`` to 4, the value nearest the estimate. The tile's unit
+testbench then gained a check of the butterfly loop: every word that a
+transform or multiply pass reads must be written back within 11 cycles and
+not be read before. At 4 the loop reached 14 cycles, because four
+multipliers take butterflies in groups of four and spread their products
+over more cycles. At 5 it is 11 cycles, at 6 and 8 it is 10::
+
+    MULTS 4: LOOP longest read to write-back 14 cycles   (range cases fail the check)
+    MULTS 5: LOOP longest read to write-back 11 cycles
+    MULTS 6: LOOP longest read to write-back 10 cycles
+
+So ``MULTS`` is 5, the value nearest the estimate that keeps the loop the
+specification asks for. Counted again on one and the same RTL, with the
+macros left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MULTS``
+     - cells
+     - without buffers and ties
+     - flops
+     - area without buffers (um2)
+     - loop (cycles)
+     - ``bench_range_cycles``
+   * - 4
+     - 40,120
+     - 31,286
+     - 4,880
+     - 483,973
+     - 14
+     - 5,874
+   * - 5
+     - 40,349
+     - 31,479
+     - 4,650
+     - 479,759
+     - 11
+     - 5,362
+   * - 6
+     - 41,171
+     - 31,995
+     - 4,576
+     - 483,330
+     - 10
+     - 4,073
+
+The last column is the workload run of the top-level testbench at each
+value, against the specification's 5,900 cycles.
 
 Commands
 --------

@@ -203,6 +203,39 @@ module ifp_tile_unit_tb #(
     end
   end
 
+  // BUTTERFLY LOOP
+  // A word that a transform or multiply pass reads is written back within 11
+  // cycles and is not read again before. Interpolation writes elsewhere, so
+  // it is left out.
+  int  read_cycle [4][512];
+  bit  read_open [4][512];
+  int  longest_loop = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_ctrl.pass_class == 3'd4) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 512; w++) read_open[b][w] = 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (dut.u_banks.compute_write[b] && read_open[b][dut.u_banks.compute_write_word[b]]) begin
+          if (cycle - read_cycle[b][dut.u_banks.compute_write_word[b]] > longest_loop)
+            longest_loop = cycle - read_cycle[b][dut.u_banks.compute_write_word[b]];
+          if (cycle - read_cycle[b][dut.u_banks.compute_write_word[b]] > 11)
+            fail($sformatf("bank %0d word %0d written back %0d cycles after its read", b,
+                           dut.u_banks.compute_write_word[b], cycle - read_cycle[b][dut.u_banks.compute_write_word[b]]));
+          read_open[b][dut.u_banks.compute_write_word[b]] = 1'b0;
+        end
+        if (dut.u_banks.compute_read[b]) begin
+          if (read_open[b][dut.u_banks.compute_read_word[b]])
+            fail($sformatf("bank %0d word %0d read again before its write-back", b, dut.u_banks.compute_read_word[b]));
+          read_open[b][dut.u_banks.compute_read_word[b]] = 1'b1;
+          read_cycle[b][dut.u_banks.compute_read_word[b]] = cycle;
+        end
+      end
+    end
+  end
+
   // QUEUE BOUNDS
   always @(posedge clk) begin
     if (dut.u_butterfly.pass_count > 5) fail($sformatf("pass-through queue holds %0d", dut.u_butterfly.pass_count));
@@ -361,6 +394,7 @@ module ifp_tile_unit_tb #(
                load_last[g] - load_first[g] + 1, load_first[g], unload_last[g] - unload_first[g] + 1,
                unload_first[g], line_length);
     end
+    $display("LOOP longest read to write-back %0d cycles", longest_loop);
     if (errors == 0) $display("PASS %s MULTS %0d", case_dir, MULTS);
     else $display("FAIL %s MULTS %0d errors %0d", case_dir, MULTS, errors);
     $finish;
