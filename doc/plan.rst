@@ -283,6 +283,11 @@ margin and ``MULTS`` = 4 leaves none. The coefficient bus gives two
 coefficients a cycle, exactly what stages with twiddles use at ``MULTS`` =
 6, so more multipliers gain nothing on the transform.
 
+At ``MULTS`` = 4 the products of a group of butterflies spread far enough
+that the loop grows to 14 cycles, so 4 does not keep the loop. ``MULTS`` is
+5 (a loop of 11 cycles and about 5,360 cycles a group), the value nearest
+the cell estimate that does.
+
 Memories and bank map
 ---------------------
 
@@ -476,7 +481,7 @@ East strip
 
 Derived sizes
   * Tile area. The first synthesis gave about 31,000 cells a tile without
-    buffers at ``MULTS`` = 4 and 32,000 at 6 (*Tile cell count* in runs/),
+    buffers at ``MULTS`` = 4 and 5 and 32,000 at 6 (*Tile cell count* in runs/),
     about twice the estimate of 17,000, and most of the difference lies
     outside the multipliers. After scan replacement and placement repair
     the standard cells cover about 0.60 mm2, and the tree and timing repair

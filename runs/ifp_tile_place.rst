@@ -77,6 +77,14 @@ areas compare.
      - legal
      - 0.000
      - 0.000
+   * - 1,600 x 1,200
+     - 5
+     - one per eight pins
+     - 585,465
+     - 46.6%
+     - legal
+     - 0.000
+     - 0.000
 
 Utilization is the specification's figure, from ``scripts/check_floorplan.py``:
 standard-cell area over the core less the banks and their 10 um halos.
@@ -91,6 +99,15 @@ slack +0.275 ns, ``u_banks.load_written[4]`` into the load queue, 24 logic
 levels) and a global route without overflow (Metal3 at 51%, Metal2 at
 41%). The figures below are from the 1,800 um run, whose paths were the
 same in kind.
+
+With ``MULTS`` set to 5 (*Tile cell count*) the tile placed again at 46.6%
+with no failing setup endpoint. The least slack, +0.042 ns, is now from the
+pass-class register of the tile control into the butterfly's operand slots,
+22 logic levels::
+
+       0.042     30     22  u_ctrl.pass_class[0]$_DFFE_PN0P_/Q -> u_butterfly.slot_data[1][97]$_SDFFCE_PN0P_/D
+       0.189     28     21  u_banks.load_written[2]$_DFF_PN0_/Q -> u_banks.load_queue[2][6]$_DFFE_PP_/D
+    violating setup endpoints: 0
 
 
 At 1,800 by 1,200 um no setup endpoint fails. The least slack is on the

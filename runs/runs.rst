@@ -69,7 +69,28 @@ Physical runs
      - 597,188
      - 47.6%
      - *Tile placement*
-ARRAY_ROWS
+   * - tile-5
+     - tile, 1,600 x 1,200, ``MULTS`` = 5
+     - detailed placement
+     - 0.000
+     - 0.000
+     - not repaired
+     - 
+     - 
+     - 585,465
+     - 46.6%
+     - *Tile placement*
+   * - top-1
+     - top, 4,275 x 2,850, tiles 1,600 x 1,200 as abstracts
+     - detailed placement and setup repair, trial global route
+     - 0.000 (-0.27 before repair)
+     - 0 (-0.65 before repair)
+     - -0.70 (not repaired)
+     - 3,767
+     - 
+     - about 580,000
+     - 
+     - *Top placement with the tile abstract*
 
 Function runs
 -------------
@@ -83,7 +104,7 @@ Function runs
      - record
    * - bench
      - ``signoff run signoff/ifp_array.toml --only lock,design,bench`` (and the tile's)
-     - PASS at both levels, 11 runs, ``bench_range_cycles`` = 5,874
+     - PASS at both levels, 11 runs, ``bench_range_cycles`` = 5,362 at ``MULTS`` = 5 (5,874 at 4)
      - 
    * - mutants
      - ``signoff run signoff/ifp_array.toml --only mutants``
@@ -94,6 +115,6 @@ Function runs
      - PASS, 99.7% of lines and 99.2% of branches
      - 
    * - cell count
-     - ORFS synthesis of ``ifp_tile`` at ``MULTS`` = 4, 6 and 8
-     - about 31,000 cells without buffers at 4, chosen
+     - ORFS synthesis of ``ifp_tile`` at ``MULTS`` = 4, 5, 6 and 8
+     - about 31,500 cells without buffers at 5, chosen because 4 breaks the 11-cycle loop
      - *Tile cell count*

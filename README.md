@@ -24,7 +24,24 @@ come next.
 
 ## Targets and results
 
-STATUS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
+| function | bit-exact with the model | all 11 bench runs pass at both levels | `make function` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | *Testbench mutants* |
+| tile size | about 17,000 cells (estimate) | about 31,000 cells without buffers | *Tile cell count* |
+| top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS 0.000 ns at both levels (ideal clocks; the top's tile paths rest on the placed tile's abstract, an estimate) | tile-4, top-1 |
+| tile utilization | 52% at the final stage | 46.6% at placement | tile-5 |
+| tile outline | (derived) | 1,600 x 1,200 um | tile-5 |
+| die outline | 3:2 | 4,275 x 2,850 um | top-1 |
+| channels between tiles | at most 40 um | 30.1 um between columns, 32.3 um between rows | top-1 |
+| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | in the SDC; timed at the pins only after the tree | not yet measured |
+| clock insertion and skew | at most 5.1 ns and 0.7 ns | no tree yet | not yet measured |
+| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | no grid analysis yet | not yet measured |
+
+Runs are listed in runs/runs.rst with a record of each. Every figure above comes from the run named beside it; none comes from a routed layout yet.
 
 ## Building and testing
 
@@ -45,4 +62,37 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 
 ## Open items
 
-OPEN_ITEMS
+- Not signed off. Neither level has a clock tree, a routed layout or a GDS
+  yet, and `signoff run` has been run only with `--only` and `--early`.
+- The tile comes to about 31,000 cells without buffers against the estimate
+  of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
+  die are therefore larger than first planned (1,600 x 1,200 um against
+  1,420 x 960 um, and 4,275 x 2,850 um against 3,550 x 2,370 um).
+- `MULTS` = 4 comes nearest the cell estimate but stretches the butterfly
+  loop to 14 cycles against 11, so `MULTS` is 5 (*Tile cell count*).
+- A trial global route of the placed top overflows by 3,767, mostly in the
+  channel between the tile rows above `u_tile3` (*Top placement with the
+  tile abstract*).
+- Hold is not repaired before the tree. The SRAM inputs need up to 0.93 ns
+  at the slow corner.
+- Each tile has 4,880 flops and the top 6,314, so four chains each come to
+  about 1,220 and 1,580 flops, above the specification's "about 1,000".
+- The top's timing through the tiles rests on the abstract of the placed
+  tile, with a planned 2 ns of clock insertion in place of its tree.
+- Five mutants survive that no port can show (*Testbench mutants*).
+
+## Project scripts
+
+Sign-off does not trace scan chains, simulate a power-down or check the
+clamps, so the project has its own short scripts for these. Each ends in a
+PASS or FAIL line and has a `--negative` run on a damaged copy, which was
+seen to fail.
+
+| script | checks | run so far |
+|---|---|---|
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp | synthesized and placed top: pass |
+| `tests/reset/run.sh` | four-state reset simulation in Icarus: no control output unknown after reset | RTL: pass |
+| `tests/power/run.sh` | power-down and power-up with the tile outputs unknown while off: no top register or output goes unknown | RTL: pass |
+| `tests/scan/run.sh` | shift through every chain of a netlist | hand-stitched placed tile: pass; the flow's chains are not stitched yet |
+| `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
+| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
