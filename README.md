@@ -80,6 +80,10 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 - The top's timing through the tiles rests on the abstract of the placed
   tile, with a planned 2 ns of clock insertion in place of its tree.
 - Five mutants survive that no port can show (*Testbench mutants*).
+- The early sign-off of the top is open on its scan ports (signoff/pending):
+  the tile's views come from its placed database before its chains are
+  stitched, so its scan pins carry no arcs, and the functional modes give
+  `scan_in` a delay for which the limits give a budget only in shift.
 
 ## Project scripts
 
