@@ -97,6 +97,19 @@ over the tiles, where no signal layer has room (``capacity:0``), nearly all
 at the channel between the tile rows above ``u_tile3``: wires to and from
 the east tiles still take that 30 um channel rather than the south strip.
 
+With ``MULTS`` = 5
+------------------
+
+After ``MULTS`` moved to 5 the top was placed again with the abstract of
+the new placed tile (tile-5). Detailed placement left -0.12 ns of WNS and
+-0.19 ns of TNS at the slow corner, and the setup repair that follows it
+closed both::
+
+    detailed place: tns max -0.19, wns max -0.12
+    array_place_repair.tcl: wns max 0.00
+
+The global route was not repeated for this run.
+
 Decisions
 ---------
 

@@ -48,8 +48,14 @@ built clock, and the post-tree repair fixed 16 setup endpoints by sizing and
 Insertion delay and skew over the register and bank clock pins, with
 placement parasitics (``report_clock_latency``)::
 
-    corner slow   rise  2.332 .. 2.979 latency  0.647 skew
-    corner fast   rise  1.080 .. 1.441 latency  0.362 skew
+    corner slow
+      2.332         network latency u_banks.port_a_select[1]$_DFF_PN0_/CLK
+              2.979 network latency u_banks.g_bank[3].u_bank.u_macro/A_CLK
+              0.647 skew
+    corner fast
+      1.080         network latency u_banks.port_b_select[1]$_DFF_PN0_/CLK
+              1.441 network latency u_banks.g_bank[3].u_bank.u_macro/A_CLK
+              0.362 skew
 
 The latest sinks are the bank clock pins. The slow corner's 2.98 ns is
 about 1 ns above the 2 ns planned for the tile, and its 0.65 ns of skew
@@ -82,4 +88,110 @@ after its iterations::
     [INFO GRT-0012] Found 61 antenna violations.
     [INFO GRT-0012] Found 0 antenna violations.
 
-DETAILED_ROUTE_PLACEHOLDER
+Detailed route and finish
+-------------------------
+
+The router converged in five iterations and took 26 minutes. One round of
+antenna repair then put in 4 diodes, and the second route ended clean::
+
+    [INFO DRT-0199]   Number of violations = 9826.
+    [INFO DRT-0199]   Number of violations = 2089.
+    [INFO DRT-0199]   Number of violations = 1623.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO GRT-0015] Inserted 4 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+
+Fill uses filler cells only (61,049 placed). The final report extracts
+the routed tile and reads no setup miss, 5 hold misses, 2 slew, 7 fanout
+and 1 capacitance violations. ``6_final.odb`` and ``6_final.gds`` were
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS slow (ns)
+     - hold WNS slow (ns)
+     - hold WNS fast (ns)
+     - overflow
+     - DRC
+     - antenna
+     - run time
+   * - after the tree, placement parasitics
+     - +0.001
+     - +0.073
+     - +0.051
+     -
+     -
+     -
+     - 2 min 8 s
+   * - global route, repaired, reported from the guides
+     - +0.188
+     - -0.022 (4 endpoints)
+     - -0.080 (33 endpoints)
+     - 0
+     -
+     - 61 to 0
+     - 7 min 41 s
+   * - detailed route, sign-off extraction
+     - +0.169
+     - met
+     - -0.057 (10 endpoints, -0.129 in all)
+     -
+     - 0
+     - 4 to 0
+     - 37 min 43 s
+   * - fill, final report and GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 3 min 50 s
+
+Setup TNS was 0 at every stage once repaired. The global-route hold figures come from
+a separate session that reads the route guides. The repair inside the
+global-route step measured +0.050 on the same database, so the two
+sessions disagree by about 0.13 ns on the bank inputs, and this was not
+resolved.
+
+Sign-off
+--------
+
+``signoff run signoff/ifp_tile.toml -j 6 --only placement,macros,grid,routing,antenna,slack,clocks,electrical``
+passed placement, macros, grid, routing (no router marker, 2,364,140 um of
+wire), antenna and clocks (latency 2.58 ns, skew 0.31 ns, clock slew 89 ps, on
+extracted parasitics and by its own measure, which differs from the
+rise-edge spread above).
+It failed two checks::
+
+    fail hold/func/fast_1p32V_m40C: -0.057465 ns (at least 0), u_mbist.fail[3]$_DFFE_PN0P_/Q to u_mult.coef_word[0][121]$_DFF_P_/SCD; 10 of 10441 endpoints miss, by 0.1286 ns in all
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_banks.g_bank[3].u_bank.u_macro/B_BIST_WEN 0.831 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_banks.g_bank[3].u_bank.u_macro/A_DOUT[30] 82.14 fF (at most 64)
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__34733_/X 16 (at most 8)
+
+* Hold at the fast corner with minimum RC misses on 10 endpoints, shift
+  paths into scan data pins among them. The flow repairs hold with the
+  platform's one RC set, while sign-off reads minimum RC at the fast corner,
+  so a larger hold margin or a repair after extraction is needed.
+* The slew and capacitance misses are all on bank 3 (south-east), whose
+  BIST and DOUT nets run long.
+* One tree buffer on a gated branch (``clkbuf_0__34733_``) drives 16 sinks
+  against the limit of 8. The cause was not looked into.
+
+Not checked
+-----------
+
+* DRC, LVS, IR drop, power, equivalence and the scan shift simulation were
+  not run.
+* The RTL moved to ``MULTS`` = 5 after this run's placement, so this
+  layout belongs to the ``MULTS`` = 4 netlist, and the tile must be taken
+  through the tree and routing again.
+
+Commands::
+
+    make -f flow/flow.mk tile-cts tile-report-cts tile-grt tile-route tile-final tile-route-image
+    signoff run signoff/ifp_tile.toml -j 6 --only placement,macros,grid,routing,antenna,slack,clocks,electrical --out build/signoff/ifp_tile.backend

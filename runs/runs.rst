@@ -80,6 +80,17 @@ Physical runs
      - 585,465
      - 46.6%
      - *Tile placement*
+   * - tile-r1
+     - tile, 1,600 x 1,200, ``MULTS`` = 4
+     - scan stitching, tree, routing, fill and GDS
+     - +0.169
+     - 0
+     - -0.057 at fast (10 endpoints)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - *Tile route, first pass*
    * - top-1
      - top, 4,275 x 2,850, tiles 1,600 x 1,200 as abstracts
      - detailed placement and setup repair, trial global route
@@ -91,6 +102,18 @@ Physical runs
      - about 580,000
      - 
      - *Top placement with the tile abstract*
+   * - top-2
+     - top, 4,275 x 2,850, tile abstract of tile-5 (``MULTS`` = 5)
+     - detailed placement and setup repair
+     - 0.000 (-0.12 before repair)
+     - 0 (-0.19 before repair)
+     - not repaired
+     - 
+     - 
+     - 
+     - 
+     - *Top placement with the tile abstract*
+
 
 Function runs
 -------------

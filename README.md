@@ -32,7 +32,7 @@ come next.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | *Testbench mutants* |
 | tile size | about 17,000 cells (estimate) | about 31,000 cells without buffers | *Tile cell count* |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS 0.000 ns at both levels (ideal clocks; the top's tile paths rest on the placed tile's abstract, an estimate) | tile-4, top-1 |
+| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS 0.000 ns at both levels (ideal clocks; the top's tile paths rest on the placed tile's abstract, an estimate) | tile-5, top-2 |
 | tile utilization | 52% at the final stage | 46.6% at placement | tile-5 |
 | tile outline | (derived) | 1,600 x 1,200 um | tile-5 |
 | die outline | 3:2 | 4,275 x 2,850 um | top-1 |
@@ -62,8 +62,11 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 
 ## Open items
 
-- Not signed off. Neither level has a clock tree, a routed layout or a GDS
-  yet, and `signoff run` has been run only with `--only` and `--early`.
+- Not signed off. A first pass took the tile at `MULTS` = 4 through the
+  tree, routing and GDS (*Tile route, first pass*: router clean, hold -0.057
+  ns at the fast corner, slew and capacitance misses on one bank), but that
+  layout is older than the RTL. The top has no tree or route, and `signoff
+  run` has been run only in parts.
 - The tile comes to about 31,000 cells without buffers against the estimate
   of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
   die are therefore larger than first planned (1,600 x 1,200 um against
