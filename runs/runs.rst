@@ -92,7 +92,7 @@ Physical runs
      - 
      - *Tile route, first pass*
    * - top-1
-     - top, 4,275 x 2,850, tiles 1,600 x 1,200 as abstracts
+     - top, 4,275 x 2,850, abstract of the ``MULTS`` = 4 tile (tile-4)
      - detailed placement and setup repair, trial global route
      - 0.000 (-0.27 before repair)
      - 0 (-0.65 before repair)

@@ -19,8 +19,8 @@ doc/interface.rst, and the review of the plan is in doc/design_review.rst.
 
 The design is at its trial netlist: full-size RTL, a bit-exact model, the
 self-checking testbench, constraints by mode, and both levels placed. It is
-not signed off. Routing, the clock trees, GDS and the whole sign-off run
-come next.
+not signed off. The clock trees, routing, GDS and the whole sign-off run at
+both levels come next.
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ come next.
 | function | bit-exact with the model | all 11 bench runs pass at both levels | `make function` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | *Testbench mutants* |
-| tile size | about 17,000 cells (estimate) | about 31,000 cells without buffers | *Tile cell count* |
+| tile size | about 17,000 cells (estimate) | 31,479 cells without buffers at `MULTS` = 5 | *Tile cell count* |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
 | clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS 0.000 ns at both levels (ideal clocks; the top's tile paths rest on the placed tile's abstract, an estimate) | tile-5, top-2 |
 | tile utilization | 52% at the final stage | 46.6% at placement | tile-5 |
@@ -67,19 +67,20 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
   ns at the fast corner, slew and capacitance misses on one bank), but that
   layout is older than the RTL. The top has no tree or route, and `signoff
   run` has been run only in parts.
-- The tile comes to about 31,000 cells without buffers against the estimate
+- The tile comes to about 31,500 cells without buffers against the estimate
   of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
   die are therefore larger than first planned (1,600 x 1,200 um against
   1,420 x 960 um, and 4,275 x 2,850 um against 3,550 x 2,370 um).
 - `MULTS` = 4 comes nearest the cell estimate but stretches the butterfly
   loop to 14 cycles against 11, so `MULTS` is 5 (*Tile cell count*).
-- A trial global route of the placed top overflows by 3,767, mostly in the
+- A trial global route of the top, placed with the `MULTS` = 4 tile,
+  overflowed by 3,767, mostly in the
   channel between the tile rows above `u_tile3` (*Top placement with the
   tile abstract*).
 - Hold is not repaired before the tree. The SRAM inputs need up to 0.93 ns
   at the slow corner.
-- Each tile has 4,880 flops and the top 6,314, so four chains each come to
-  about 1,220 and 1,580 flops, above the specification's "about 1,000".
+- Each tile has 4,650 flops and the top 6,314, so four chains each come to
+  about 1,160 and 1,580 flops, above the specification's "about 1,000".
 - The top's timing through the tiles rests on the abstract of the placed
   tile, with a planned 2 ns of clock insertion in place of its tree.
 - Five mutants survive that no port can show (*Testbench mutants*).
