@@ -12,8 +12,9 @@ ports.
 
 ![placed tile](runs/img/ifp_tile_place.png)
 
-The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst, and the review of the plan is in doc/design_review.rst.
+The specification (*Image-formation array: specification*), the ports and
+registers (*Image-formation array: interface*) and the review of the plan
+(*Design review*) are in doc/.
 
 ## Status
 
@@ -41,7 +42,7 @@ both levels come next.
 | clock insertion and skew | at most 5.1 ns and 0.7 ns | no tree yet | not yet measured |
 | static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | no grid analysis yet | not yet measured |
 
-Runs are listed in runs/runs.rst with a record of each. Every figure above comes from the run named beside it; none comes from a routed layout yet.
+Runs are listed in the run table (*Runs*, in runs/) with a record of each. Every figure above comes from the run named beside it; none comes from a routed layout yet.
 
 ## Building and testing
 
