@@ -26,12 +26,18 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/ifp_array_ports.sdc
-source $constraints/ifp_array_scan.sdc
 
 # SCAN PORTS IN USE
-# The chains do not shift in use, so nothing outside samples or drives the scan ports. Their paths are cut here and
-# timed in the shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
+# The chip holds scan_in low while test_mode is 0, and scan_in reaches only scan data pins that scan_en = 0
+# deselects. The constant leaves them without a path here, and the limits give the scan ports a budget only in shift.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# The last flop of a chain is a mission register, so scan_out toggles in use, but nothing outside samples it. It keeps
+# the tester's shift budget and the path is cut here.
+set outside [at_mean_arrival clk]
+set scan_budget [expr {0.25 * 40.0}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # CORE RESET

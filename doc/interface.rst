@@ -133,7 +133,7 @@ Top ports
      - in, out
      - 20, 20
      - ``clk``
-     - scan chains: bits 4t to 4t + 3 are tile t's, bits 16 to 19 the top's
+     - scan chains: bits 4t to 4t + 3 are tile t's, bits 16 to 19 the top's, held low while ``test_mode`` is 0
 
 Input stream
 ------------

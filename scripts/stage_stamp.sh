@@ -59,7 +59,9 @@ fi
 if [ -d "$results" ]; then
     now=$(date +%s)
     index=0
-    for file in $(ls "$results" | sort); do
+    # clock_period.txt is a synthesis input that ORFS writes into results.
+    for file in $(ls "$results" | sort | sed '/^clock_period.txt$/d;1i clock_period.txt'); do
+        [ -e "$results/$file" ] || continue
         index=$((index + 1))
         touch -d "@$((now + index))" "$results/$file"
     done

@@ -38,3 +38,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low"
+
+# CROSSINGS
+# rst_n is asynchronous and reaches only the two-flop synchronizer in u_clkrst. In test mode the reset bypass takes
+# rst_n straight to the clears, which the shift mode bounds as a scan input.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "off"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the tester moves rst_n only between shifts, through the reset bypass of test mode"
+
+# POWER
+# The inverse transform in all four tiles with both streams at one beat per cycle.
+[power]
+workload = "test=workload"
+from_ns = "inv_window_start_ns"
+to_ns = "inv_window_end_ns"

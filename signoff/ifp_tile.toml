@@ -46,3 +46,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low"
+
+# POWER
+# The inverse transform with both streams at one beat per cycle.
+[power]
+workload = "test=workload"
+from_ns = "inv_window_start_ns"
+to_ns = "inv_window_end_ns"

@@ -80,7 +80,7 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_layers.tcl
@@ -92,3 +92,16 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export CHECK_SDC_FILES = $(CONSTRAINTS_DIR)/ifp_tile_shift.sdc $(CONSTRAINTS_DIR)/ifp_tile_flow.sdc
 export FAULT_PORT_SDC = ifp_tile_ports.sdc
 export FAULT_PORT = cmd_done
+
+# ECO
+export ECO_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_layers.tcl
+# Sign-off extracts the slow corner with maximum and the fast corner with minimum capacitance, 12% either side of
+# the rules' figure, so the ECO repairs against the same figures.
+export ECO_CAPACITANCE_SCALE = slow 1.12 fast 0.88
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.0
+export ECO_HOLD_MARGIN = 0.05
+export ECO_DRIVE_CELL = sg13g2_buf_4
+export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export ECO_ANTENNA_ROUNDS = 3
