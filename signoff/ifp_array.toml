@@ -1,9 +1,13 @@
 include = "signoff/ifp_array.limits.toml"
 design = "design.json"
 
+# A stage's database can stand in for the final one: signoff run ... -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/1_2_yosys.v"
-odb = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/6_final.odb"
+odb = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/$stage.odb"
 gds = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/6_final.gds"
 
 # MODES

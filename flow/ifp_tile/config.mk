@@ -87,6 +87,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/global_route_layers.tcl
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/final_names.tcl
 
 # CHECKS
 export CHECK_SDC_FILES = $(CONSTRAINTS_DIR)/ifp_tile_shift.sdc $(CONSTRAINTS_DIR)/ifp_tile_flow.sdc
