@@ -18,8 +18,8 @@ vectors:
 
 # FUNCTION
 function:
-	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ifp_array.function
-	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS) --only lock,design,bench --out build/signoff/ifp_tile.function
+	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_array.function
+	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_tile.function
 
 mutants:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only mutants --out build/signoff/ifp_array.mutants
@@ -42,7 +42,7 @@ TILE_REST_INPUTS = "flow/ifp_tile/config.mk:\# CLOCK TREE" $(sort $(wildcard flo
 
 .PHONY: tile-stamp
 tile-stamp:
-	scripts/stage_stamp.sh build/ifp_tile ihp-sg13g2/ifp_tile/base --synth $(TILE_SYNTH_INPUTS) --rest $(TILE_REST_INPUTS)
+	scripts/stage_stamp.sh $(TILE_WORK) ihp-sg13g2/ifp_tile/base --synth $(TILE_SYNTH_INPUTS) --rest $(TILE_REST_INPUTS)
 
 tile-synth tile-floorplan tile-global-place tile-place: tile-stamp
 
@@ -61,7 +61,13 @@ clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array
 
 # OWN CHECKS
+# The checks that sign-off does not make. The RTL runs need no layout. The final runs read the views that sign-off
+# wrote of each level (its netlist with the antenna diodes and its SPEF per corner), so they follow make signoff-tile
+# and signoff-array. Each negative run damages a copy and must fail, and waits for the intact run, so that a failure
+# on the intact design is never taken for the expected one.
 .PHONY: reset-sim power-sim clamp-check own-checks-rtl
+.PHONY: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
+.PHONY: own-checks-final own-checks-final-negative
 
 reset-sim:
 	tests/reset/run.sh
@@ -73,3 +79,44 @@ clamp-check: array-synth
 	$(PYTHON) scripts/check_clamps.py $(ARRAY_RESULTS)/1_2_yosys.v
 
 own-checks-rtl: reset-sim power-sim
+
+SIGNOFF_TOP = build/signoff/ifp_array
+SIGNOFF_TILE = build/signoff/ifp_tile
+FINAL_TOP = $(SIGNOFF_TOP)/layout/final.v
+FINAL_TILE = $(SIGNOFF_TILE)/layout/final.v
+FLAT_VIEWS = --top-netlist $(FINAL_TOP) --tile-netlist $(FINAL_TILE) \
+             --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --tile-spef '$(SIGNOFF_TILE)/parasitics/{corner}.spef'
+CHECKS = $(CURDIR)/build/own_checks
+
+scan-sim-final:
+	BUILD_DIR=$(CHECKS)/scan tests/scan/run.sh $(FINAL_TOP) $(FINAL_TILE)
+
+reset-sim-final:
+	BUILD_DIR=$(CHECKS)/reset tests/reset/run.sh $(FINAL_TOP) $(FINAL_TILE)
+
+power-sim-final:
+	BUILD_DIR=$(CHECKS)/power tests/power/run.sh $(FINAL_TOP) $(FINAL_TILE)
+
+clamp-check-final:
+	$(PYTHON) scripts/check_clamps.py --work $(CHECKS)/clamps $(FINAL_TOP)
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py slow func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_slow
+	$(PYTHON) scripts/flat_timing.py fast func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_fast
+
+flat-clock:
+	$(PYTHON) scripts/clock_tree.py $(FLAT_VIEWS) --work $(CHECKS)/clock
+
+outline-check:
+	openroad -python -exit scripts/check_outline.py
+
+own-checks-final: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
+
+own-checks-final-negative: own-checks-final
+	! BUILD_DIR=$(CHECKS)/scan_negative tests/scan/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
+	! BUILD_DIR=$(CHECKS)/reset_negative tests/reset/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
+	! BUILD_DIR=$(CHECKS)/power_negative tests/power/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
+	! $(PYTHON) scripts/check_clamps.py --negative --work $(CHECKS)/clamps_negative $(FINAL_TOP)
+	! $(PYTHON) scripts/flat_timing.py slow func $(FLAT_VIEWS) --work $(CHECKS)/flat_negative --negative
+	! $(PYTHON) scripts/clock_tree.py slow $(FLAT_VIEWS) --work $(CHECKS)/clock_negative --negative
+	! openroad -python -exit scripts/check_outline.py --negative

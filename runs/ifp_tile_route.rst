@@ -1,197 +1,185 @@
-Tile route, first pass
-======================
+Tile route
+==========
 
-The placed tile (1,600 by 1,200 um, ``MULTS`` = 4) was taken through scan
-stitching, the clock tree, global and detailed routing, fill and GDS with
-six threads. Both corners (slow 1.08 V 125 C, fast 1.32 V -40 C) are
-loaded in every step, with 5% OCV derates, 0.26 ns of setup uncertainty and
-50 ps of hold uncertainty. The flow SDC leaves ``scan_en`` and ``test_mode``
-free, so shift and capture paths are repaired along with mission paths.
+The placed tile (1,600 by 1,200 um, ``MULTS`` = 5, run tile-5) was taken
+through scan stitching, the clock tree, global and detailed routing, fill
+and GDS with six threads (run tile-r2), and sign-off was run on the result
+in full. Both corners (slow 1.08 V 125 C, fast 1.32 V -40 C) are loaded in
+every step, with 5% OCV derates, 0.26 ns of setup uncertainty and 50 ps of
+hold uncertainty. The flow SDC leaves ``scan_en`` and ``test_mode`` free,
+so shift and capture paths are repaired along with mission paths.
 
 .. image:: img/ifp_tile_route.png
 
 Scan chains
 -----------
 
-All 4,880 flops are scan flops on ``clk``, directly or behind one or two
-clock gates, so the four chains need no lockup latch and the tile has no
-synchronizer for a chain to end on. The stitch runs ahead of the tree on
-the placed cells. The flops are cut into four horizontal bands of equal
-count, and each chain runs east through the lower half of its band and back
-west through the upper half, so that both ends sit near the scan pins::
+All 4,650 flops are scan flops on ``clk``, directly or behind one or two
+clock gates, so the chains need no lockup latch, and the tile has no
+synchronizer for a chain to end on. The stitch (``scan_stitch.tcl``, ahead
+of the tree) cuts the flops into four bands of equal count and snakes each
+chain through its band::
 
-    Scan: 4880 flops in 4 chains
-    Scan chain 0: 1220 flops, u_mbist.cursor\[3\]$_DFFE_PN0P_ to u_ctrl.unload_exp\[7\]$_DFFE_PN0P_, 20998 um between cells
-    Scan chain 1: 1220 flops, u_ctrl.unload_exp\[3\]$_DFFE_PN0P_ to u_ctrl.interp_offset\[8\]$_DFF_P_, 20016 um between cells
-    Scan chain 2: 1220 flops, u_ctrl.interp_step\[9\]$_DFF_P_ to u_kernel.g_row\[4\].row_value\[41\]$_DFFE_PN0P_, 17862 um between cells
-    Scan chain 3: 1220 flops, u_kernel.g_row\[4\].row_value\[46\]$_DFFE_PN0P_ to u_kernel.g_row\[3\].row_value\[84\]$_DFFE_PN0P_, 16968 um between cells
+    Scan: 4650 flops in 4 chains
+    Scan chain 0: 1162 flops, u_mbist.cursor\[3\]$_DFFE_PN0P_ to u_mult.coef_input\[45\]$_DFF_P_, 19152 um between cells
+    Scan chain 1: 1163 flops, u_mult.coef_input\[38\]$_DFF_P_ to u_banks.ul_data\[10\]$_DFFE_PP_, 18260 um between cells
+    Scan chain 2: 1162 flops, u_ctrl.interp_offset\[8\]$_DFF_P_ to u_kernel.write_address\[0\]$_DFF_P_, 16820 um between cells
+    Scan chain 3: 1163 flops, u_kernel.g_row\[7\].row_value\[14\]$_DFFE_PN0P_ to u_kernel.g_row\[1\].row_value\[22\]$_DFFE_PN0P_, 16515 um between cells
 
-The four ``scan_out`` ports shared one tie-low net with eight unused bank
-data inputs. They now leave that net and take the last Q of their chain,
-and the tie keeps the bank inputs. Each chain is 1,220 flops long, which is
-above the "about 1,000" of the specification for four chains a tile.
+The chains are 16% longer than the specification's "about 1,000", since
+the tile has four scan ports and 4,650 flops.
 
-Clock tree
-----------
+Clock tree and repair
+---------------------
 
-The tree uses clusters of 8 and a buffer every 100 um. The tool built a
-macro tree for the bank clock pins and the clock gates (73 sinks, depth 6
-to 7) and a register tree (1,488 sinks, depth 10 to 11), and added 115 delay
-buffers to balance them. After the tree the SDC was read again with the
-built clock, and the post-tree repair fixed 16 setup endpoints by sizing and
-476 hold endpoints with 536 buffers::
+The tree uses clusters of 8 and a buffer every 100 um. The tool builds a
+macro tree for the 8 bank clock pins and the 63 clock gates, and a register
+tree for the 1,415 ungated flops, then a tree below each gate, and balances
+them with 119 delay buffers. The hold margin is 0.1 ns, after the tile's
+first pass at ``MULTS`` = 4 missed hold by 0.057 ns at the fast corner with
+0.05. The post-tree repair inserted 834 hold buffers. Latency and skew over
+the register and bank clock pins, with placement parasitics
+(``make tile-report-cts``)::
 
-    [INFO CTS-0037] Total number of delay buffers: 115
-        final |       0 |       2 |        0 |      0 |     0 |    +0.0% |    0.001 |        0.0 |        0.0 |      0 | u_butterfly.slot_data\[0\]\[47\]$_SDFFCE_PN0P_/D
-    [INFO RSZ-0032] Inserted 536 hold buffers.
+    corner slow   2.171 (u_ctrl.stage[2]) to 2.823 (u_kernel.g_row[6].row_value[51]), skew 0.652
+                  fall edge: skew 0.695, latest u_banks.g_bank[0].u_bank.u_macro/B_CLK at 2.904
+    corner fast   1.014 to 1.343, skew 0.328
 
-Insertion delay and skew over the register and bank clock pins, with
-placement parasitics (``report_clock_latency``)::
+The latest sinks sit behind the two clock gates in series of the kernel
+rows, and the banks' clock pins come close behind. The skew takes nearly
+all of the 0.7 ns that the array allows flat. On the routed tile with
+extracted parasitics the spread fell to 0.562 ns at the slow corner (2.089
+to 2.651 ns), and sign-off's own measure, over the registers on port paths,
+reads 0.316 ns with a mean latency of 2.395 ns. A trial with the tree
+builder's ``-balance_levels`` gave the same tree, since the option is now
+ignored (CTS-0132).
 
-    corner slow
-      2.332         network latency u_banks.port_a_select[1]$_DFF_PN0_/CLK
-              2.979 network latency u_banks.g_bank[3].u_bank.u_macro/A_CLK
-              0.647 skew
-    corner fast
-      1.080         network latency u_banks.port_b_select[1]$_DFF_PN0_/CLK
-              1.441 network latency u_banks.g_bank[3].u_bank.u_macro/A_CLK
-              0.362 skew
-
-The latest sinks are the bank clock pins. The slow corner's 2.98 ns is
-about 1 ns above the 2 ns planned for the tile, and its 0.65 ns of skew
-takes nearly all of the 0.7 ns allowed flat. ``report_clock_skew`` reads
-1.86 ns, but that figure is the MBIST clock gate's own clock pin (1.14 ns,
-near the root) against a register on the gated branch, not a spread
-between registers.
-
-Global route
-------------
-
-Layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and
-Metal5 are set just before global routing, so the placer still sees the
-configuration's 0.3. The route had no overflow::
-
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    Metal2          109638         62002           56.55%             0 /  0 /  0
-    Metal3          203189        122059           60.07%             0 /  0 /  0
-    Metal4          277730         59711           21.50%             0 /  0 /  0
-    Metal5          355539         80963           22.77%             0 /  0 /  0
-    Total           946096        324735           34.32%             0 /  0 /  0
-
-With global-route parasitics setup started at -0.84 ns on 233 endpoints
-(butterfly result registers) and the repair closed it with 100 resized
-cells and 51 buffers. Antenna repair found 61 violations and ended at none
-after its iterations::
-
-         0* | ... |   -0.840 |      -13.2 |      -92.3 |    233 | u_butterfly.result_value\[62\]$_DFFE_PP_/D
-      final | ... |    0.001 |        0.0 |        0.0 |      0 | u_butterfly.result_value\[94\]$_DFFE_PP_/D
-    [INFO GRT-0012] Found 61 antenna violations.
-    [INFO GRT-0012] Found 0 antenna violations.
-
-Detailed route and finish
+Global and detailed route
 -------------------------
 
-The router converged in five iterations and took 26 minutes. One round of
-antenna repair then put in 4 diodes, and the second route ended clean::
+Layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and
+Metal5 are set just before global routing. The first pass of the global
+router overflowed and its extra iterations cleared it::
 
-    [INFO DRT-0199]   Number of violations = 9826.
-    [INFO DRT-0199]   Number of violations = 2089.
-    [INFO DRT-0199]   Number of violations = 1623.
-    [INFO DRT-0199]   Number of violations = 8.
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO GRT-0015] Inserted 4 diodes.
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO ANT-0001] Found 0 pin violations.
+    Metal2          109638         62302           56.82%             0 /  0 /  0
+    Metal3          203189        117562           57.86%             0 /  0 /  0
+    Total           946096        314286           33.22%             0 /  0 /  0
 
-Fill uses filler cells only (61,049 placed). The final report extracts
-the routed tile and reads no setup miss, 5 hold misses, 2 slew, 7 fanout
-and 1 capacitance violations. ``6_final.odb`` and ``6_final.gds`` were
-written.
+With global-route parasitics 299 endpoints missed setup, and the repair
+left -0.009 ns on 3 of them, read as -0.042 ns at the end of the step.
+Antenna repair went from 54 violations to none with 70 diodes and 11
+jumpers. The detailed router converged in six iterations (9,594, 1,871,
+1,677, 16, then 0 violations) and one more repair round added 3 diodes.
+Fill uses filler cells only.
+
+The flow's final report, with its nominal RC, reads setup +0.232 ns and
+hold +0.114 ns at the slow corner and +0.011 ns hold at the fast one, with
+4 fanout and 2 capacitance violations.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - setup WNS slow (ns)
-     - hold WNS slow (ns)
      - hold WNS fast (ns)
      - overflow
-     - DRC
+     - DRC (router)
      - antenna
      - run time
-   * - after the tree, placement parasitics
-     - +0.001
-     - +0.073
-     - +0.051
+   * - tree and repair, placement parasitics
+     - +0.010
+     - +0.100
      -
      -
      -
-     - 2 min 8 s
-   * - global route, repaired, reported from the guides
-     - +0.188
-     - -0.022 (4 endpoints)
-     - -0.080 (33 endpoints)
-     - 0
-     -
-     - 61 to 0
-     - 7 min 41 s
-   * - detailed route, sign-off extraction
-     - +0.169
-     - met
-     - -0.057 (10 endpoints, -0.129 in all)
+     - 2 min 52 s
+   * - global route and repair
+     - -0.042
      -
      - 0
-     - 4 to 0
-     - 37 min 43 s
-   * - fill, final report and GDS
+     -
+     - 54 to 0
+     - 8 min 18 s
+   * - detailed route
      -
      -
      -
+     - 0
+     - 0
+     - 39 min 55 s
+   * - final report, nominal RC
+     - +0.232
+     - +0.011
      -
      -
      -
-     - 3 min 50 s
-
-Setup TNS was 0 at every stage once repaired. The global-route hold figures come from
-a separate session that reads the route guides. The repair inside the
-global-route step measured +0.050 on the same database, so the two
-sessions disagree by about 0.13 ns on the bank inputs, and this was not
-resolved.
+     - 3 min 42 s
+   * - sign-off, max and min RC
+     - -0.089 (3 endpoints)
+     - +0.003
+     -
+     - 0
+     - 0
+     -
 
 Sign-off
 --------
 
-``signoff run signoff/ifp_tile.toml -j 6 --only placement,macros,grid,routing,antenna,slack,clocks,electrical``
-passed placement, macros, grid, routing (no router marker, 2,364,140 um of
-wire), antenna and clocks (latency 2.58 ns, skew 0.31 ns, clock slew 89 ps, on
-extracted parasitics and by its own measure, which differs from the
-rise-edge spread above).
-It failed two checks::
+``signoff run signoff/ifp_tile.toml -j 6`` (53 minutes) passed 24 checks:
+design, bench, coverage (99.5% of lines, 97.9% of branches), mutants (93%),
+gatesim on both netlists, size, structure, equiv, crossings, placement,
+macros, grid, routing (no marker, 2,285,218 um of wire), antenna, lvs,
+power (77.5 mW over the inverse-transform window), ir (0.09% against
+0.5%), parasitics, corners, clocks, sdc, constrained and exceptions. It
+failed five::
 
-    fail hold/func/fast_1p32V_m40C: -0.057465 ns (at least 0), u_mbist.fail[3]$_DFFE_PN0P_/Q to u_mult.coef_word[0][121]$_DFF_P_/SCD; 10 of 10441 endpoints miss, by 0.1286 ns in all
-    fail slew/func/slow_1p08V_125C: 4 pins over; worst u_banks.g_bank[3].u_bank.u_macro/B_BIST_WEN 0.831 ns (at most 0.5952)
-    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_banks.g_bank[3].u_bank.u_macro/A_DOUT[30] 82.14 fF (at most 64)
-    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__34733_/X 16 (at most 8)
+    fail setup/func/slow_1p08V_125C: -0.088565 ns (at least 0), u_ctrl.pass_class[2]$_DFFE_PN0P_/Q to u_butterfly.slot_data[0][194]$_SDFFCE_PN0P_/D; 3 of 9979 endpoints miss, by 0.1835 ns in all
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_banks.g_bank[1].u_bank.u_macro/A_ADDR[1] 0.6066 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_banks.g_bank[0].u_bank.u_macro/A_DOUT[1] 83.87 fF (at most 64)
+    fail slew/func/fast_1p32V_m40C: 4 pins over; worst u_banks.g_bank[2].u_bank.u_macro/A_DIN[0] 0.4717 ns (at most 0.38)
+    fail rule/NBL.c: 8 of '5.3.NBL.c : Min. PWell width between nBuLay regions (different net) is 3.2 um' at (800.02, 1016.30) in ifp_tile
+    fail rule/NW.b1: 4 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (800.02, 1111.82) in ifp_tile
+    fail registers: 235 of 4572 registers' next states differ from the RTL
+    fail macros: 256 of 1248 macro inputs differ from the RTL
+    error run: runs/signoff.csv has no row for ifp_tile: run once with --record, and commit it
 
-* Hold at the fast corner with minimum RC misses on 10 endpoints, shift
-  paths into scan data pins among them. The flow repairs hold with the
-  platform's one RC set, while sign-off reads minimum RC at the fast corner,
-  so a larger hold margin or a repair after extraction is needed.
-* The slew and capacitance misses are all on bank 3 (south-east), whose
-  BIST and DOUT nets run long.
-* One tree buffer on a gated branch (``clkbuf_0__34733_``) drives 16 sinks
-  against the limit of 8. The cause was not looked into.
+* Setup misses by 0.089 ns at the slow corner with maximum RC, on three
+  paths from the pass class into the butterfly's slot registers, which the
+  flow, with nominal RC, saw at +0.232 ns.
+* The slew and capacitance misses are all on bank pins: long address,
+  data-in and data-out nets between the banks and the logic band.
+* DRC: the two banks of each row abutted (799.81 and 800.24 um), and their
+  wells and buried layers break the spacing rules across the seam
+  (NBL.c, NBL.d, NW.b1, 20 markers, all at x = 800.02 um).
+* rtl: Yosys's ``memory_share`` widened pairs of words of register arrays
+  (``u_banks.unload_queue`` among them) into one word, so the netlist's
+  flops were named ``unload_queue[0][33]`` where the RTL has
+  ``unload_queue[1][0]``. 280 registers found no partner, and the registers
+  they feed then read as different. The same netlist is proved equal to
+  the synthesized one (equiv), and every bench run passes on it (gatesim),
+  so this is a naming fault, not a functional one.
+
+Fixes for the next tile run (tile-r3): the banks of a row stand one halo
+(10 um) apart in ``macro_placement.tcl``, and register arrays are mapped
+word by word with ``memory -nowiden`` ahead of generic synthesis, which in
+a trial kept ``unload_queue[0]`` to ``unload_queue[5]`` as the RTL's words.
+The setup and electrical misses are for the ECO stage on the routed
+database.
 
 Not checked
 -----------
 
-* DRC, LVS, IR drop, power, equivalence and the scan shift simulation were
-  not run.
-* The RTL moved to ``MULTS`` = 5 after this run's placement, so this
-  layout belongs to the ``MULTS`` = 4 netlist, and the tile must be taken
-  through the tree and routing again.
+* The run was not recorded with ``--record``, so ``record`` failed.
+* The route picture is drawn from sign-off's copy of the final database,
+  because the flow's own results of this run were cleared when the
+  synthesis script changed.
 
-Commands::
+First pass at ``MULTS`` = 4
+---------------------------
 
-    make -f flow/flow.mk tile-cts tile-report-cts tile-grt tile-route tile-final tile-route-image
-    signoff run signoff/ifp_tile.toml -j 6 --only placement,macros,grid,routing,antenna,slack,clocks,electrical --out build/signoff/ifp_tile.backend
+An earlier pass (tile-r1) took the ``MULTS`` = 4 tile to GDS with a hold
+margin of 0.05 ns. Its router ended clean, but sign-off's parts that were
+run found hold at -0.057 ns on 10 endpoints at the fast corner with minimum
+RC (shift paths into scan data pins among them), slew and capacitance
+misses on bank 3, and one tree buffer with a fanout of 16. That layout
+belongs to an older RTL and was not carried on.

@@ -141,3 +141,7 @@ Function runs
      - ORFS synthesis of ``ifp_tile`` at ``MULTS`` = 4, 5, 6 and 8
      - about 31,500 cells without buffers at 5, chosen because 4 breaks the 11-cycle loop
      - *Tile cell count*
+   * - netlist checks
+     - ``tests/scan/run.sh``, ``tests/reset/run.sh``, ``tests/power/run.sh`` on the placed top and the routed tile, ``scripts/check_clamps.py``
+     - scan (a copy of the placed top stitched for the trial), reset and power pass; clamps fail on the placed top, 5 to 16 outputs buffered ahead of their clamps
+     - *Own checks on netlists*

@@ -2,6 +2,7 @@ import json
 import os
 import re
 import subprocess
+import sys
 import tempfile
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -27,6 +28,12 @@ def blackbox_stub(source):
 CONSTANT = re.compile(r"\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+")
 IDENTIFIER = re.compile(r"(\\\S+|(?<![\w$.])[A-Za-z_][\w$]*)")
 DECLARATION = re.compile(r"\b(?:wire|input|output|inout)\b(?:\s*\[[^\]]*\])?([^;]*);")
+
+
+# Both levels of a flow end in 6_final.v, so a copy takes the name of its first module.
+def copy_name(workdir, prefix, text, path):
+    first = re.search(r"\bmodule\s+(\S+?)\s*\(", text)
+    return os.path.join(workdir, f"{prefix}_{first.group(1) if first else os.path.basename(path)[:-2]}.v")
 
 
 # OpenROAD names some tie cells after their own output net, which Yosys then
@@ -69,7 +76,7 @@ def readable_copy(path, workdir):
         modules[number] = body
     if not changed:
         return path
-    copy = os.path.join(workdir, "readable_" + os.path.basename(path))
+    copy = copy_name(workdir, "readable", text, path)
     with open(copy, "w") as handle:
         handle.write("".join(modules))
     return copy
@@ -157,3 +164,64 @@ def load(netlists, top, blackboxes=(), workdir=None, flatten=False):
     graph = Netlist(design["modules"][top])
     graph.sources = sources
     return graph, design
+
+
+STATEMENT = re.compile(r"^\s*(sg13g2_\w+|RM_IHP\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+FLOP = re.compile(r"sg13g2_s?df\w+$")
+CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
+
+
+# A flop whose output is a clock (the clock divider) is renamed to the
+# cell's clock-source model, which has no Q delay. With the delay, its clock
+# would reach the registers behind it together with their new data.
+def clock_source_copy(path, workdir):
+    with open(path) as handle:
+        text = handle.read()
+    cells = []
+    loads = {}
+    for match in STATEMENT.finditer(text):
+        pins = dict((pin, net.strip()) for pin, net in PIN.findall(match.group(3)))
+        cells.append((match, pins))
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((len(cells) - 1, pin))
+    sources = []
+    for number, (match, pins) in enumerate(cells):
+        if not FLOP.match(match.group(1)):
+            continue
+        pending = [(pins.get("Q"), 0), (pins.get("Q_N"), 0)]
+        seen = set()
+        while pending:
+            net, depth = pending.pop()
+            if not net or net in seen or depth > 8:
+                continue
+            seen.add(net)
+            for load, pin in loads.get(net, []):
+                kind = cells[load][0].group(1)
+                load_pins = cells[load][1]
+                if FLOP.match(kind) or "lgcp" in kind or re.match(r"sg13g2_dl[hl]", kind) or kind.startswith("RM_IHP"):
+                    if pin in CLOCK_PINS and not ("lgcp" in kind and pin == "GATE"):
+                        sources.append(match)
+                        pending = []
+                        break
+                    if "lgcp" in kind and pin == "CLK":
+                        pending.append((load_pins.get("GCLK"), depth + 1))
+                    continue
+                for output in ("X", "Y"):
+                    if output in load_pins:
+                        pending.append((load_pins[output], depth + 1))
+    if not sources:
+        return path
+    for match in reversed(sources):
+        text = text[: match.start(1)] + match.group(1) + "_clock_source" + text[match.end(1):]
+    copy = copy_name(workdir, "clock_source", text, path)
+    with open(copy, "w") as handle:
+        handle.write(text)
+    print("clock-source flops: " + " ".join(match.group(2).strip() for match in sources), file=sys.stderr)
+    return copy
+
+
+# Readable copies for a simulator: netlist.py WORKDIR NETLIST...
+if __name__ == "__main__":
+    os.makedirs(sys.argv[1], exist_ok=True)
+    print(" ".join(clock_source_copy(readable_copy(path, sys.argv[1]), sys.argv[1]) for path in sys.argv[2:]))

@@ -64,3 +64,5 @@ foreach tile [$block getInsts] {
   }
 }
 utl::info FLW 904 "Placed $placed tile drivers beside the tile pins."
+
+source $::env(PROJECT_FLOW)/array_clamp_nets.tcl

@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_rtlil $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Arrays of registers are mapped to flops word by word before generic synthesis. Left to synth, memory_share
+# widened pairs of words into one, and the flops' names then no longer matched the RTL's words.
+yosys proc
+flatten
+memory -nowiden
+
 # GENERIC SYNTHESIS
 set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args

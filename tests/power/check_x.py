@@ -40,7 +40,8 @@ def rtl_registers(top, block_rtl, workdir):
         if REGISTER.match(cell["type"]):
             for bit in cell["connections"].get("Q", []):
                 registers.update(names.get(bit, ()))
-    return registers
+    outputs = {port for port, info in module["ports"].items() if info["direction"] == "output"}
+    return registers, outputs
 
 
 def netlist_registers(files, top, block_rtl, workdir):
@@ -52,16 +53,27 @@ def netlist_registers(files, top, block_rtl, workdir):
                 bit = graph.pin_bit(cell, pin) if pin in info["connections"] else None
                 if bit is not None:
                     registers.update(name for hidden, name in graph.names.get(bit, []) if not hidden)
-    return registers
+    outputs = {port for port, info in graph.ports.items() if info["direction"] == "output"}
+    return registers, outputs
 
 
 def normal(name):
     return name.replace("\\", "").strip()
 
 
-# unknowns at every falling clock edge
+def bits_of(value, width):
+    value = value.lower()
+    if len(value) < width:
+        value = (value[0] if value[0] in "xz" else "0") * (width - len(value)) + value
+    return value[::-1]
+
+
+# Unknown bits at every falling clock edge. A bit that is unknown when the
+# power-down starts is left out, because registers without a reset stay
+# unknown until they are written.
 def scan_vcd(path, watched_names, clock, phase):
     codes = {}
+    widths = {}
     scope = []
     clock_code = phase_code = None
     unit = None
@@ -86,6 +98,7 @@ def scan_vcd(path, watched_names, clock, phase):
                     phase_code = words[3]
                 if full in watched_names:
                     codes.setdefault(words[3], []).append(full)
+                    widths[words[3]] = int(words[2])
             elif words[0] == "$enddefinitions":
                 break
         if clock_code is None or phase_code is None:
@@ -95,7 +108,6 @@ def scan_vcd(path, watched_names, clock, phase):
         unknown = set()
         baseline = None
         first_seen = {}
-        current_phase = 0
         time = 0
         for line in handle:
             if line[0] == "#":
@@ -112,18 +124,24 @@ def scan_vcd(path, watched_names, clock, phase):
                 if current_phase >= 1 and baseline is None:
                     baseline = set(unknown)
             elif code == clock_code and value == "0" and baseline is not None:
-                for name in unknown - baseline:
-                    first_seen.setdefault(name, time)
+                for bit in unknown - baseline:
+                    first_seen.setdefault(bit, time)
             if code in codes:
-                if re.search("[xz]", value, re.I):
-                    unknown.add(code)
-                else:
-                    unknown.discard(code)
+                for index, state in enumerate(bits_of(value, widths[code])):
+                    if state in "xz":
+                        unknown.add((code, index))
+                    else:
+                        unknown.discard((code, index))
     scale = {"1ps": 1e-3, "1ns": 1.0, "1fs": 1e-6, "10ps": 1e-2, "100ps": 1e-1}.get(unit, None)
     if scale is None:
         raise SystemExit(f"FAIL unknown VCD time unit {unit}")
-    first_seen = {code: time * scale for code, time in first_seen.items()}
-    return codes, found, baseline or set(), first_seen
+    first_seen = {bit: time * scale for bit, time in first_seen.items()}
+    return codes, widths, found, baseline or set(), first_seen
+
+
+def bit_names(codes, widths, bit):
+    code, index = bit
+    return [name if widths[code] == 1 else f"{name}[{index}]" for name in codes[code]]
 
 
 def main():
@@ -139,31 +157,32 @@ def main():
 
     workdir = os.path.dirname(os.path.abspath(args.vcd))
     if args.netlist:
-        registers = netlist_registers(args.netlist, args.top, args.block_rtl, workdir)
+        registers, outputs = netlist_registers(args.netlist, args.top, args.block_rtl, workdir)
     else:
-        registers = rtl_registers(args.top, args.block_rtl, workdir)
-    watched = {f"{args.scope}.{normal(name)}" for name in registers}
-    codes, found, baseline, first_seen = scan_vcd(args.vcd, watched, args.clock, args.phase)
+        registers, outputs = rtl_registers(args.top, args.block_rtl, workdir)
+    watched = {f"{args.scope}.{normal(name)}" for name in registers | outputs}
+    codes, widths, found, baseline, first_seen = scan_vcd(args.vcd, watched, args.clock, args.phase)
 
     missing = sorted(watched - found)
-    print(f"{len(registers)} top registers, {len(found)} of them in the VCD")
+    print(f"{len(registers)} top registers and {len(outputs)} outputs, {len(found)} of them in the VCD")
     for name in missing[:10]:
         print(f"not in the VCD: {name}")
-    unknown_before = sorted(name for code in baseline for name in codes[code])
-    print(f"{len(unknown_before)} registers already unknown before the power-down (never written since reset):")
+    missing_outputs = sorted(f"{args.scope}.{name}" for name in outputs if f"{args.scope}.{name}" not in found)
+    unknown_before = sorted(name for bit in baseline for name in bit_names(codes, widths, bit))
+    print(f"{len(unknown_before)} register or output bits already unknown before the power-down (never written since reset):")
     for name in unknown_before:
         print(f"  {name}")
-    failures = sorted((time, name) for code, time in first_seen.items() for name in codes[code])
+    failures = sorted((time, name) for bit, time in first_seen.items() for name in bit_names(codes, widths, bit))
     for time, name in failures[:40]:
         print(f"UNKNOWN at {time:.1f} ns: {name}")
 
-    if missing and len(missing) > len(watched) // 20:
-        print(f"FAIL {len(missing)} registers cannot be found in the VCD")
+    if missing_outputs or (missing and len(missing) > len(watched) // 20):
+        print(f"FAIL {len(missing)} registers or outputs cannot be found in the VCD")
         sys.exit(1)
     if failures:
-        print(f"FAIL {len(failures)} top registers went unknown over the power cycle")
+        print(f"FAIL {len(failures)} top register or output bits went unknown over the power cycle")
         sys.exit(1)
-    print(f"PASS no top register went unknown over the power cycle ({len(found)} watched)")
+    print(f"PASS no top register or output went unknown over the power cycle ({len(found)} watched)")
 
 
 if __name__ == "__main__":

@@ -173,13 +173,17 @@ module ifp_power_tb;
 
   // OUTPUT CHECKS
   // Unknowns are found by XOR reduction, because Icarus misreads $isunknown
-  // of a concatenation.
+  // of a concatenation. A netlist's scan outputs carry the last flop of each
+  // chain, which may have no reset, so check_x.py judges them against their
+  // state before the power-down.
   bit check_outputs = 0;
   always @(negedge clk) begin
     if (check_outputs) begin
-      if ((^{pwr_off_ack, s_axis_tready, m_axis_tvalid, m_axis_tlast, axil_aclk, scan_out,
+      if ((^{pwr_off_ack, s_axis_tready, m_axis_tvalid, m_axis_tlast, axil_aclk,
              s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_irq}) === 1'bx)
-        fail("unknown control output");
+        fail($sformatf("unknown control output {ack, tready, tvalid, tlast, aclk, awready, wready, bvalid, arready, rvalid, irq} = %b",
+                       {pwr_off_ack, s_axis_tready, m_axis_tvalid, m_axis_tlast, axil_aclk,
+                        s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_irq}));
       if (m_axis_tvalid === 1'b1 && (^{m_axis_tdata, m_axis_tuser}) === 1'bx)
         fail("unknown output beat");
       if (s_axil_rvalid === 1'b1 && (^{s_axil_rdata, s_axil_rresp}) === 1'bx)

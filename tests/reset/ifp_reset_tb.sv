@@ -91,7 +91,9 @@ module ifp_reset_tb;
   );
 
   // CONTROL OUTPUTS
-  wire [6:0] stream_controls = {pwr_off_ack, s_axis_tready, m_axis_tvalid, m_axis_tlast, axil_aclk, scan_out[0], scan_out[16]};
+  // A netlist's scan outputs carry the last flop of each chain, which may have
+  // no reset, so they are reported and not counted.
+  wire [4:0] stream_controls = {pwr_off_ack, s_axis_tready, m_axis_tvalid, m_axis_tlast, axil_aclk};
   wire [5:0] axil_controls = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, s_axil_irq};
 
   // ul_last has no reset in the tile and counts only with ul_valid.
@@ -120,7 +122,7 @@ module ifp_reset_tb;
   always @(negedge clk) begin
     if (check_core && (^stream_controls) === 1'bx) begin
       errors++;
-      if (errors <= 10) $display("%t unknown control output {ack, tready, tvalid, tlast, aclk, scan_out[0], scan_out[16]} = %b", $realtime, stream_controls);
+      if (errors <= 10) $display("%t unknown control output {ack, tready, tvalid, tlast, aclk} = %b", $realtime, stream_controls);
     end
     if (check_core) begin
       for (int t = 0; t < 4; t++) begin
@@ -194,6 +196,7 @@ module ifp_reset_tb;
       $display("the array did not power up after the reset (pwr_off_ack %b)", pwr_off_ack);
     end
 
+    if ((^scan_out) === 1'bx) $display("note: scan_out is %b at the end", scan_out);
     if (errors == 0) $display("PASS no unknown control output after the reset");
     else $display("FAIL %0d unknown or wrong control outputs after the reset", errors);
     $finish;

@@ -25,6 +25,8 @@ module ifp_scan_tb;
   int unsigned        seed = 1;
   int                 errors = 0;
   int                 compared = 0;
+  int                 wrong [CHAINS];
+  int                 unknown [CHAINS];
 
   always #(PERIOD / 2.0) clk = ~clk;
 
@@ -43,27 +45,32 @@ module ifp_scan_tb;
     void'($urandom(seed));
 
     // SHIFT
-    // Inputs change at the falling edge, outputs are compared just before
-    // the rising edge, when a chain of length L shows the bit driven L
-    // edges earlier.
+    // Inputs change at the falling edge. Outputs are sampled at the rising
+    // edge, before any flop or lockup latch has moved, when a chain of length
+    // L shows the bit driven L edges earlier.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
+      shifted[cycle] = $urandom;
+      scan_in = shifted[cycle];
+      @(posedge clk);
       for (int k = 0; k < CHAINS; k++) begin
         if (cycle >= length(k)) begin
           compared++;
+          if (scan_out[k] !== 1'b0 && scan_out[k] !== 1'b1) unknown[k]++;
           if (scan_out[k] !== (shifted[cycle - length(k)][k] ^ INVERTED[k])) begin
+            wrong[k]++;
             errors++;
             if (errors <= 10)
               $display("chain %0d cycle %0d: scan_out %b, expected %b", k, cycle, scan_out[k], shifted[cycle - length(k)][k] ^ INVERTED[k]);
           end
         end
       end
-      shifted[cycle] = $urandom;
-      scan_in = shifted[cycle];
     end
 
-    for (int k = 0; k < CHAINS; k++) $display("chain %0d: %0d flops, %0d bits compared", k, length(k), CYCLES - length(k));
-    if (errors == 0 && compared > 0) $display("PASS %0d chains shift random patterns, %0d bits compared", CHAINS, compared);
+    // VERDICT
+    for (int k = 0; k < CHAINS; k++)
+      $display("chain %0d: %0d flops, %0d bits compared, %0d wrong, %0d unknown", k, length(k), CYCLES - length(k), wrong[k], unknown[k]);
+    if (errors == 0 && compared > 0) $display("PASS %0d chains shift random patterns, %0d bits compared, none unknown", CHAINS, compared);
     else $display("FAIL %0d of %0d shifted bits wrong", errors, compared);
     $finish;
   end
