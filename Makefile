@@ -120,3 +120,53 @@ own-checks-final-negative: own-checks-final
 	! $(PYTHON) scripts/flat_timing.py slow func $(FLAT_VIEWS) --work $(CHECKS)/flat_negative --negative
 	! $(PYTHON) scripts/clock_tree.py slow $(FLAT_VIEWS) --work $(CHECKS)/clock_negative --negative
 	! openroad -python -exit scripts/check_outline.py --negative
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, sign-off on each and the project's own checks. The tile goes first,
+# because the top's views and its levels check come from the routed tile. A failing step does not stop the rest,
+# and the target fails at the end if any step failed.
+.PHONY: signoff signoff-tile signoff-array array-views-final tile-final-eco
+
+tile-final-eco: tile-gds
+	$(MAKE) tile-eco
+
+signoff-tile: tile-final-eco
+	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS)
+
+array-views-final: tile-final-eco
+	$(MAKE) array-tile-abstract
+
+signoff-array: array-views-final
+	$(MAKE) array-gds
+	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-array || status=1; \
+	$(MAKE) own-checks-final-negative || status=1; \
+	exit $$status
+
+# HAND-OFF
+# The views that chip integration takes: GDS, LEF, Liberty at each corner (one session a corner), netlists and
+# SPEF of both levels, SDC by mode and the UPF.
+HANDOFF = build/handoff
+.PHONY: handoff array-abstract
+
+array-abstract:
+	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
+	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
+	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
+
+handoff: array-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ifp_array $(HANDOFF)/ifp_tile
+	cp $(ARRAY_RESULTS)/6_final.gds $(ARRAY_RESULTS)/6_final.v $(ARRAY_RESULTS)/6_final.spef $(HANDOFF)/ifp_array/
+	cp $(ARRAY_RESULTS)/ifp_array.lef $(ARRAY_RESULTS)/ifp_array_*.lib $(HANDOFF)/ifp_array/
+	cp constraints/ifp_array.sdc constraints/ifp_array_off.sdc constraints/ifp_array_shift.sdc \
+	  constraints/ifp_array_ports.sdc constraints/ifp_array_scan.sdc upf/ifp_array.upf $(HANDOFF)/ifp_array/
+	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/ifp_tile/
+	cp $(TILE_VIEWS)/ifp_tile.lef $(TILE_VIEWS)/ifp_tile_*.lib $(HANDOFF)/ifp_tile/
+	cp constraints/ifp_tile.sdc constraints/ifp_tile_shift.sdc constraints/ifp_tile_ports.sdc \
+	  constraints/ifp_tile_scan.sdc $(HANDOFF)/ifp_tile/
+	ls -l $(HANDOFF)/ifp_array $(HANDOFF)/ifp_tile

@@ -448,8 +448,9 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle of 4,275 by 2,850 um. The four tiles form a 2 by
-2 cluster in the north and centre with 30 um channels. The top fills a U
-around them: a west strip, a south strip and an east strip.
+2 cluster in the north and centre, with a 30 um channel between the columns
+and a 40 um channel between the rows. The top fills a U around them: a west
+strip, a south strip and an east strip.
 
 Tile
   1,600 by 1,200 um. The banks (685.5 by 219.8 um each) sit in two rows,
@@ -492,9 +493,12 @@ Derived sizes
     of 720 um between the rows a tile of 1,600 by 1,200 um has 1.23 mm2 of
     free core. A first outline of 1,800 by 1,200 um placed at 40% (*Tile
     placement* in runs/), too far below the target.
-  * Die. Tiles 2 x 1,600 + 30 = 3,230 um wide and 2 x 1,200 + 30 = 2,430 um
-    tall. The south strip needs about 420 um for the SRAM row and its
-    logic, which makes the die 2,850 um tall, and 3:2 then sets the width
+  * Die. Tiles 2 x 1,600 + 30 = 3,230 um wide and 2 x 1,200 + 40 = 2,440 um
+    tall. The channel between the rows is the widest that the requirements
+    allow, because every wire between the west and east strips that does not
+    take the south strip crosses there (*Top route, first pass* in runs/).
+    The south strip needs about 400 um for the SRAM row and its logic, which
+    makes the die 2,850 um tall, and 3:2 then sets the width
     at 4,275 um, so the west and east strips are 522 um wide. The south row
     of 2,940 um fits with 667 um at each end.
   * IR drop: the 2% limit at 1.25 times the peak power is 1.6% at the peak

@@ -4,26 +4,35 @@ ARRAY_WORK ?= $(ARRAY_DIR)/build/ifp_array
 ARRAY_RESULTS = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/base
 
 TILE_PLACED ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/base
+TILE_FINAL ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco
 TILE_ABSTRACT_WORK = $(ARRAY_WORK)/tile_abstract
 TILE_VIEWS ?= $(TILE_ABSTRACT_WORK)/results/ihp-sg13g2/ifp_tile/base
+# The routed tile after its ECO gives the views once it exists, the placed tile until then (as in CI, which does not
+# route it).
+TILE_ABSTRACT_DIR ?= $(if $(wildcard $(TILE_FINAL)/6_final.odb),$(TILE_FINAL),$(TILE_PLACED))
+TILE_ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE_FINAL)/6_final.odb),6_final,3_place)
 
 ARRAY_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_array/config.mk WORK_HOME=$(ARRAY_WORK) \
              TILE_VIEWS=$(TILE_VIEWS)
 TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_tile/config.mk \
-                     WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=3_place
+                     WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
 
 .PHONY: array-tile-abstract array-synth array-floorplan array-global-place array-place array-report-paths \
         array-report-congestion array-image array-early array-clean
 
 # TILE ABSTRACT
-# Views of the placed tile, written in one session per corner so that the fast view keeps its own clock-to-output.
-# The clock port's driving cell is left out, because the timing model would count it into every arc. The placed
-# tile has no clock tree yet, so its planned 2 ns insertion delay stands in for one.
+# Views of the tile, written in one session per corner so that the fast view keeps its own clock-to-output. The
+# clock port's driving cell is left out, because the timing model would count it into every arc. The routed tile's
+# views propagate its own clock tree. The placed tile has none yet, so its planned 2 ns insertion delay stands in.
 array-tile-abstract:
+	rm -rf $(TILE_VIEWS)
 	mkdir -p $(TILE_VIEWS)
-	cp $(TILE_PLACED)/3_place.odb $(TILE_VIEWS)/3_place.odb
-	sed '/set_driving_cell.*get_ports {clk}\]/d' $(TILE_PLACED)/3_place.sdc > $(TILE_VIEWS)/3_place.sdc
-	echo 'set_clock_latency 2.0 [get_clocks clk]' >> $(TILE_VIEWS)/3_place.sdc
+	cp $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).odb
+	sed '/set_driving_cell.*get_ports {clk}\]/d' $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).sdc > $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).sdc
+	if [ -f $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).spef ]; then \
+	  cp $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).spef $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).spef; fi
+	if [ $(TILE_ABSTRACT_SOURCE) = 3_place ]; then \
+	  echo 'set_clock_latency 2.0 [get_clocks clk]' >> $(TILE_VIEWS)/3_place.sdc; fi
 	$(TILE_ABSTRACT_ORFS) CORNERS=fast do-generate_abstract
 	$(TILE_ABSTRACT_ORFS) CORNERS=typ do-generate_abstract
 	$(TILE_ABSTRACT_ORFS) CORNERS=slow do-generate_abstract
@@ -59,3 +68,54 @@ array-early:
 
 array-clean:
 	rm -rf $(ARRAY_WORK)/results $(ARRAY_WORK)/logs $(ARRAY_WORK)/objects $(ARRAY_WORK)/reports
+
+# TOP BACK END
+# Scan stitching and the tree, global and detailed routing, fill and GDS, on the configuration's four threads.
+ARRAY_STAGE_REPORT = $(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_stage.tcl
+
+.PHONY: array-cts array-report-cts array-grt array-report-grt array-route array-report-route array-final array-gds \
+        array-cts-image array-route-image array-report-clock
+
+array-cts:
+	$(ARRAY_ORFS) cts
+
+array-report-cts:
+	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_cts REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc \
+	  REPORT_PARASITICS=placement
+
+array-grt: array-cts
+	$(ARRAY_ORFS) grt
+
+array-report-grt:
+	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_grt REPORT_DATABASE=5_1_grt.odb REPORT_SDC=5_1_grt.sdc \
+	  REPORT_PARASITICS=global_route
+
+array-route: array-grt
+	$(ARRAY_ORFS) route
+
+array-report-route:
+	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_route REPORT_DATABASE=5_route.odb REPORT_SDC=5_route.sdc \
+	  REPORT_PARASITICS=extracted
+
+array-final: array-route
+	$(ARRAY_ORFS) finish
+
+array-gds: array-final
+	$(ARRAY_ORFS) gds
+
+array-cts-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/4_cts.odb IMAGE_WIDTH=1200 \
+	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_cts.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
+	convert $(ARRAY_DIR)/runs/img/ifp_array_cts.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_cts.png
+
+array-route-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/6_final.odb IMAGE_WIDTH=1200 IMAGE_ROUTING=1 \
+	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_route.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
+	convert $(ARRAY_DIR)/runs/img/ifp_array_route.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_route.png
+
+# Flat insertion delay and skew from the built tree, one corner a session so that each corner keeps its own latency.
+array-report-clock:
+	$(ARRAY_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_slow REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc
+	$(ARRAY_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_fast REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc

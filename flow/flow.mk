@@ -102,3 +102,39 @@ tile-route-image: tile-final
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/6_final.odb IMAGE_WIDTH=800 IMAGE_ROUTING=1 \
 	  IMAGE_FILE=$(PROJECT_DIR)/runs/img/ifp_tile_route.png openroad -no_splash -gui $(PROJECT_DIR)/flow/scripts/save_layout_image.tcl
 	convert $(PROJECT_DIR)/runs/img/ifp_tile_route.png -colors 16 -strip $(PROJECT_DIR)/runs/img/ifp_tile_route.png
+
+# TILE ECO
+# The ECO runs on a copy of a routed variant and leaves its result in a variant of its own, where the flow's final
+# report and GDS steps run unchanged. The top runs it with ECO_CONFIG, ECO_DESIGN and ECO_WORK of its own.
+# ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for each corner, in place of
+# the ECO's own extraction.
+ECO_CONFIG ?= $(PROJECT_DIR)/flow/ifp_tile/config.mk
+ECO_DESIGN ?= ifp_tile
+ECO_WORK ?= $(TILE_WORK)
+ECO_SOURCE_VARIANT ?= base
+ECO_VARIANT ?= eco
+ECO_CORNERS ?= slow fast
+ECO_SPEF_DIR ?=
+ECO_SOURCE = $(ECO_WORK)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_SOURCE_VARIANT)
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT)
+ECO_FOLDERS = $(foreach kind,results logs reports objects,$(ECO_WORK)/$(kind)/ihp-sg13g2/$(ECO_DESIGN)/$(ECO_VARIANT))
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+           NUM_CORES=4
+
+.PHONY: tile-eco
+
+tile-eco:
+	test -n "$(ECO_VARIANT)" -a "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)"
+	test -f $(ECO_SOURCE)/6_final.odb
+	rm -rf $(ECO_FOLDERS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_routed.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
+ifeq ($(ECO_SPEF_DIR),)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
+else
+	for corner in $(ECO_CORNERS); do cp $(ECO_SPEF_DIR)/$${corner}_*.spef $(ECO_RESULTS)/6_routed_$$corner.spef; done
+endif
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds

@@ -166,6 +166,29 @@ a trial kept ``unload_queue[0]`` to ``unload_queue[5]`` as the RTL's words.
 The setup and electrical misses are for the ECO stage on the routed
 database.
 
+Second run with the fixes
+-------------------------
+
+Run tile-r3 took the tile from synthesis to GDS again with both fixes
+(1 h 29 min on six threads, placement on four). The banks now stand at
+x = 109.52 and 805.04 um, 10 um apart. In the new netlist the words of
+``u_banks.unload_queue`` keep the RTL's names (198 flops,
+``unload_queue[0][0]`` to ``unload_queue[5][32]``). The chains are again
+1,162 and 1,163 flops long. The tree and repair inserted 896 hold buffers,
+global routing ended without overflow at -0.030 ns, the detailed router
+converged in seven iterations, and two antenna rounds added 6 diodes.
+
+Sign-off found a worse setup slack than on tile-r2::
+
+    fail setup/func/slow_1p08V_125C: -0.45647 ns (at least 0), u_mult.g_lane[2].operand_y[7]$_DFFE_PP_/Q to u_mult.g_lane[2].partial_low[23]$_DFFE_PP_/D; 7 of 9979 endpoints miss, by 1.498 ns in all
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_banks.g_bank[3].u_bank.u_macro/B_DIN[28] 0.9237 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_banks.g_bank[3].u_bank.u_macro/A_DOUT[28] 85.02 fF (at most 64)
+
+The flow's own report, with nominal RC, had read -0.09 ns. The run was
+stopped after 23 checks had passed, since the ECO below (*Tile ECO*)
+superseded its layout, so its ``drc`` and ``rtl`` results come from the ECO
+variant's run instead.
+
 Not checked
 -----------
 

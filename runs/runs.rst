@@ -91,6 +91,50 @@ Physical runs
      - 
      - 
      - *Tile route, first pass*
+   * - tile-r2
+     - tile, 1,600 x 1,200, ``MULTS`` = 5 (tile-5)
+     - scan stitching, tree, routing, fill, GDS, whole sign-off run
+     - -0.089 (3 endpoints, sign-off)
+     - -0.184
+     - +0.003 at fast
+     - 0
+     - 0 (router), 20 DRC markers at the abutted banks
+     - 666,235
+     - 53.1%
+     - *Tile route*
+   * - tile-r3
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, banks one halo apart, register arrays mapped word by word
+     - synthesis to GDS, sign-off run stopped after 17 checks
+     - -0.456 (7 endpoints, sign-off)
+     - -1.498
+     - +0.019 at fast
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - *Tile route*
+   * - tile-r1-eco
+     - tile, 1,600 x 1,200, ``MULTS`` = 4, ECO on tile-r1
+     - ECO repairs, three detailed routes, fill, final report and GDS
+     - -0.026 (2 endpoints)
+     - -0.044
+     - +0.045
+     - 
+     - 0 (router)
+     - 680,032
+     - 
+     - *Tile ECO*
+   * - tile-r3-eco
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, ECO on tile-r3, second version
+     - ECO repairs, one detailed route, no antenna round, fill, final report and GDS
+     - -0.008 (2 endpoints, sign-off)
+     - -0.013
+     - +0.053 at fast
+     - 
+     - 0 (sign-off routing), 2 antenna nets
+     - 673,010
+     - 
+     - *Tile ECO*
    * - top-1
      - top, 4,275 x 2,850, abstract of the ``MULTS`` = 4 tile (tile-4)
      - detailed placement and setup repair, trial global route
@@ -113,6 +157,17 @@ Physical runs
      - 
      - 
      - *Top placement with the tile abstract*
+   * - top-3
+     - top, 4,275 x 2,850, 40 um channel between the tile rows, views of the routed tile (``MULTS`` = 5)
+     - scan stitching, clock tree, global route (repair stopped)
+     - -1.699 at global route (-0.794 after the tree)
+     - -5.5 at global route
+     - -5.75 (2,034 endpoints, flat skew 4.1 ns)
+     - 0
+     - not routed
+     - 
+     - 
+     - *Top route, first pass*
 
 
 Function runs

@@ -33,7 +33,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ifp_tile"
 lef = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile.lef"
-gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.gds"
+gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco/6_final.gds"
 lib = { slow = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_slow.lib", typical = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_typ.lib", fast = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_fast.lib" }
 
 # SCAN
@@ -58,9 +58,22 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the tester moves rst_n only between shifts, through the reset bypass of test mode"
 
+# SCAN LOCKUP
+[[allow]]
+what = "latch"
+names = ["scan_lockup_16"]
+reason = "lockup latch where scan chain 16 passes from the clk_axil flops to the clk flops"
+
 # POWER
-# The inverse transform in all four tiles with both streams at one beat per cycle.
+# The inverse transform in all four tiles with both streams at one beat per cycle. Each rail has five taps from
+# the chip grid on its outermost TopMetal2 strap, along the north and south edges.
 [power]
 workload = "test=workload"
 from_ns = "inv_window_start_ns"
 to_ns = "inv_window_end_ns"
+sources.VDD_ARRAY = [["TopMetal2", 1322.2, 2763.78], ["TopMetal2", 2137.3, 2763.78], ["TopMetal2", 2952.3, 2763.78],
+                     ["TopMetal2", 1322.2, 63.78], ["TopMetal2", 2952.3, 63.78]]
+sources.VDD_AON = [["TopMetal2", 261.1, 2793.78], ["TopMetal2", 4013.7, 2793.78],
+                   ["TopMetal2", 261.1, 93.78], ["TopMetal2", 2137.3, 93.78], ["TopMetal2", 4013.7, 93.78]]
+sources.VSS = [["TopMetal2", 1322.2, 2823.78], ["TopMetal2", 2952.3, 2823.78],
+               ["TopMetal2", 261.1, 33.78], ["TopMetal2", 2137.3, 33.78], ["TopMetal2", 4013.7, 33.78]]

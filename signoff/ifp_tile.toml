@@ -18,10 +18,11 @@ output_ns = [0.0, 2.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The final layout is the ECO variant, the routed tile after its scripted repairs.
 [files]
 synth = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/1_2_yosys.v"
-odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.odb"
-gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/6_final.gds"
+odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco/6_final.odb"
+gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -20,7 +20,9 @@ export SDC_FILE = $(CONSTRAINTS_DIR)/ifp_array_flow.sdc
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_VIEWS)/ifp_tile.lef
-export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+# The routed tile's own GDS is merged at the end of the flow.
+TILE_GDS ?= $(PROJECT_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(TILE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(TILE_VIEWS)/ifp_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
@@ -43,7 +45,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-# Tiles of 1,600 x 1,200 um in a 2 x 2 cluster with 30 um channels, strips of 522 um west and east and 420 um south.
+# Tiles of 1,600 x 1,200 um in a 2 x 2 cluster with a 30 um channel between the columns and 40 um between the rows,
+# strips of 522 um west and east and 404 um south.
 export DIE_AREA = 0 0 4275 2850
 export CORE_AREA = 4.8 3.78 4270.08 2846.34
 export REMOVE_ABC_BUFFERS = 1
@@ -62,10 +65,11 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
 
 # MACROS, PINS AND GRID
 # Row pieces narrower than ROW_MIN_WIDTH are dropped, which empties the channel between the tile columns.
+# array_cut_rows.tcl keeps the global placer out of most of the channel between the tile rows.
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/array_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/array_pins.tcl
 export MACRO_PLACE_HALO = 10 10
-export TAPCELL_TCL = $(PROJECT_FLOW)/cut_rows.tcl
+export TAPCELL_TCL = $(PROJECT_FLOW)/array_cut_rows.tcl
 export ROW_MIN_WIDTH = 50.4
 export PDN_TCL = $(PROJECT_FLOW)/array_pdn.tcl
 
@@ -79,3 +83,38 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/array_drivers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/array_drivers_release.tcl
 export PRE_RESIZE_TCL = $(PROJECT_FLOW)/array_test_mode.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/array_place_repair.tcl
+# Before legalization, repair buffers over the tiles move onto routes around them, and the channel between the tile
+# rows becomes a fence for the buffers of wires that cross there.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/array_place_buffers.tcl
+# Repair buffers on wires that cross the tiles start far from any row, so legalization may move a cell up to 1.5 mm.
+# The later stages drop DETAIL_PLACEMENT_ARGS, so their hooks take the same reach from ARRAY_LEGALIZE_ARGS.
+export DETAIL_PLACEMENT_ARGS = -max_displacement 1500
+export ARRAY_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
+
+# SCAN AND CLOCK TREE
+# The top's own flops form chains 16 to 19. A lockup latch joins the clk_axil flops to the clk flops. The tree's
+# buffers stand 300 um apart, because at 100 um the tile clock pins were reached only at 5.5 to 5.8 ns at the slow
+# corner.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/array_pre_cts.tcl
+export SCAN_CHAIN_PORTS = 16 17 18 19
+export SCAN_DATA_PIN = SCD
+export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+export SCAN_LOCKUP_TIE = sg13g2_tiehi L_HI
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/array_post_cts.tcl
+export ARRAY_SDC = $(SDC_FILE)
+export DIVIDER_BUFFER = u_clkrst.u_divider_buffer.u_cell
+export HOLD_SLACK_MARGIN = 0.1
+# The nets from the tile outputs to the clamps are dont_touch, and a pin swap on a clamp stops repair (ODB-0372).
+export SKIP_PIN_SWAP = 1
+
+# ROUTING
+# Diodes at the tile pins are placed just before global routing, and the layer adjustments are set there too, so
+# that the placer still sees the configuration's 0.3.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
+export ARRAY_DIODE = sg13g2_antennanp A
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

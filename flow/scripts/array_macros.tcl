@@ -33,14 +33,17 @@ proc find_instance {master pattern} {
 }
 
 # TILE CLUSTER
-# The west tiles stay R0 and the east tiles are mirrored, so every tile's pin edge faces its strip. The channels are
-# at least 30 um once the tiles stand on the row and site grid.
+# The west tiles stay R0 and the east tiles are mirrored, so every tile's pin edge faces its strip. The channel between
+# the columns is at least 30 um once the tiles stand on the site grid. The channel between the rows carries every wire
+# from the west strip to the east strip that does not take the south strip, so it gets the largest whole number of
+# rows within the 40 um that the requirements allow.
 set channel 30.0
+set row_channel 40.0
 lassign [master_size ifp_tile] tile_width tile_height
 set cluster_left [snap [expr {($core_left + $core_right - 2 * $tile_width - $channel) / 2}] $core_left $site_width]
 set east_left [expr {$core_left + ceil(($cluster_left + $tile_width + $channel - $core_left) / $site_width) * $site_width}]
 set north_bottom [expr {$core_bottom + floor(($core_top - $tile_height - $core_bottom) / $row_height) * $row_height}]
-set south_bottom [expr {$core_bottom + floor(($north_bottom - $channel - $tile_height - $core_bottom) / $row_height) * $row_height}]
+set south_bottom [expr {$core_bottom + ceil(($north_bottom - $row_channel - $tile_height - $core_bottom) / $row_height) * $row_height}]
 
 place_macro -macro_name [find_instance ifp_tile {^u_tile0$}] -location [list $cluster_left $north_bottom] -orientation R0 -exact
 place_macro -macro_name [find_instance ifp_tile {^u_tile1$}] -location [list $east_left $north_bottom] -orientation MY -exact

@@ -1,0 +1,68 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_DATABASE) $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_wns
+
+# TILE LATENCY
+# Each tile view gives the tile's own tree from its clk pin as min_clock_tree_path and max_clock_tree_path.
+proc tree_path {lib type} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk")} $text]
+  set at [string first "timing_type : $type" $text $start]
+  regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
+  return $value
+}
+
+# FLAT INSERTION AND SKEW
+# Every register, latch, SRAM clock pin and tile register counts at the rising edge, with the tiles' own trees
+# from their views. The divider flop is left out, because it is clocked early by design.
+set divider_pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(DIVIDER_BUFFER)/A]] \
+  -filter "direction == output"]
+set divider [get_full_name [get_cells -of_objects $divider_pin]]
+set sinks [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*"] -filter "name == CLK"]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"] {
+  lappend sinks $pin
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_dl*"] -filter "name == GATE_N"] {
+  lappend sinks $pin
+}
+foreach corner $::env(CORNERS) {
+  set lib [lindex [glob $::env(TILE_VIEWS)/ifp_tile_$corner.lib] 0]
+  set tile_min [tree_path $lib min_clock_tree_path]
+  set tile_max [tree_path $lib max_clock_tree_path]
+  set early 1e9
+  set late -1e9
+  foreach pin $sinks {
+    if {[get_full_name [get_cells -of_objects $pin]] eq $divider} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $early} {
+      set early $arrival
+      set early_pin [get_full_name $pin]
+    }
+    if {$arrival > $late} {
+      set late $arrival
+      set late_pin [get_full_name $pin]
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == ifp_tile" *] -filter "name == clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival + $tile_min < $early} {
+      set early [expr {$arrival + $tile_min}]
+      set early_pin "[get_full_name $pin] + $tile_min"
+    }
+    if {$arrival + $tile_max > $late} {
+      set late [expr {$arrival + $tile_max}]
+      set late_pin "[get_full_name $pin] + $tile_max"
+    }
+    puts [format "corner %-5s tile pin %-14s %6.3f ns, tile registers %6.3f to %6.3f ns" $corner [get_full_name $pin] \
+      $arrival [expr {$arrival + $tile_min}] [expr {$arrival + $tile_max}]]
+  }
+  set divider_arrival [get_property [get_pins $divider/CLK] arrival_max_rise]
+  puts [format "corner %-5s earliest %6.3f ns at %s" $corner $early $early_pin]
+  puts [format "corner %-5s latest   %6.3f ns at %s" $corner $late $late_pin]
+  puts [format "corner %-5s insertion %6.3f ns, skew %6.3f ns, divider flop %6.3f ns" $corner $late \
+    [expr {$late - $early}] $divider_arrival]
+}

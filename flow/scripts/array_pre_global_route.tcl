@@ -1,0 +1,54 @@
+source $::env(PROJECT_FLOW)/array_legalize.tcl
+
+# TILE PIN ANTENNAS
+# The tile's abstract carries no antenna values, so a net that crosses its edge can break the rule in the GDS while
+# check_antennas passes. Every tile input gets a diode beside its pin, and every gate that a tile output drives gets
+# one beside it.
+set block [ord::get_db_block]
+lassign $::env(ARRAY_DIODE) ::diode_cell ::diode_pin
+set ::diode_count 0
+proc add_diode {net x y} {
+  incr ::diode_count
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set inst [odb::dbInst_create [ord::get_db_block] $master "tile_antenna_$::diode_count"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  # The nets from the tile outputs to the clamps are dont_touch to keep repair buffers off them. A diode is no
+  # buffer, so the flag is lifted for its connection only.
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm $::diode_pin] connect $net
+  $net setDoNotTouch $kept
+}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $tile || ![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 913 "Placed $::diode_count antenna diodes at the tile pins and the gates that the tiles drive."
+global_connect
+detailed_placement
+check_placement -verbose
+
+# LAYER ADJUSTMENTS
+# Lighter than the tile's, because every wire between the strips squeezes through the south strip and the channel
+# between the tile rows. With the tile's 0.65, 0.5 and 0.15 the placed top still overflowed by 12,360 after twenty
+# iterations. After the tree, 0.3 on Metal3 left 131 overflows in the south strip that thirty iterations did not
+# clear, and the overflow is all horizontal, so Metal3 takes 0.2. The top's rows are only 16% used, so detailed
+# routing keeps room for pin access.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.1

@@ -58,6 +58,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
+| `make tile-eco` | repairs on the routed tile (slew, capacitance, fanout, hold and setup), routes the changes, and writes the final report and GDS of the `eco` variant |
 
 `build/` holds every result and is not committed.
 
@@ -99,9 +100,15 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp | synthesized and placed top: pass |
-| `tests/reset/run.sh` | four-state reset simulation in Icarus: no control output unknown after reset | RTL: pass |
-| `tests/power/run.sh` | power-down and power-up with the tile outputs unknown while off: no top register or output goes unknown | RTL: pass |
-| `tests/scan/run.sh` | shift through every chain of a netlist | hand-stitched placed tile: pass; the flow's chains are not stitched yet |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | synthesized top: pass; placed top: fail, 5 to 16 outputs of `u_tile0` and `u_tile1` pass a placement buffer before their clamp |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL: pass; placed top with the routed tile: pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL: pass; placed top with the routed tile: pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | routed tile: pass; routed tile in a copy of the placed top stitched by `array_scan_stitch.tcl`: all 20 chains pass in 4 minutes |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
+
+The scan bench simulates the scan cone of the netlists: every cell that
+drives a scan output, or a scan data, scan enable, clock or reset pin of a
+cell in that cone. Flop D pins and clock-gate enables are left unknown, so a
+flop that does not shift in test mode turns its chain unknown. `--whole`
+simulates every cell instead, in 9 to 11 minutes on the array against 4.
