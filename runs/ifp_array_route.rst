@@ -350,17 +350,54 @@ not place two repair buffers that it had put over the tiles. We stopped the
 step there, so no ``5_1_grt.odb`` was written, and antenna repair after
 global routing did not run. ``4_cts.odb`` is the last database.
 
+Detailed route without timing repair
+------------------------------------
+
+A tree of this skew cannot be repaired, and the next pass replaces it, so
+we took ``4_cts.odb`` on to a GDS without timing repair, for a sign-off run
+of every check on a complete layout (six threads, ORFS's ``do-route``,
+``do-finish`` and ``do-gds`` with ``SKIP_INCREMENTAL_REPAIR=1``). The tile
+views were made again from the final tile (its ECO variant), whose LEF
+equals the one the top was placed with.
+
+* The first attempt stopped in the third antenna round after global
+  routing, where the legalizer inside ``repair_antennas`` could not place a
+  diode within its stock reach (``DPL-0036`` on ``ANTENNA_539``). The
+  second ran two rounds (``MAX_REPAIR_ANTENNAS_ITER_GRT=2``: 623, then 79
+  violations, 612 diodes and 340 jumpers) and no round after detailed
+  routing (``SKIP_ANTENNA_REPAIR_POST_DRT=1``), so that no such stop could
+  end the run. Antennas are left to sign-off's check.
+* Global routing ended without overflow (5.91 m of wire) in 13 minutes.
+  The detailed router took 74 minutes and nine iterations: 24,215, 5,814,
+  5,239, 370, 59, 31, 17, 17 and 0 violations.
+* The final report stopped on its drop analysis, which looks for the
+  platform's one supply ``VDD`` (``PSM-0028``). It is now skipped
+  (``PWR_NETS_VOLTAGES`` empty), and sign-off's ``ir`` judges the three
+  rails at their taps.
+* The lockup latch and its net shared the name ``scan_lockup_16``, so the
+  SPEF reader lost the net (``STA-1652``) and a Verilog reader would refuse
+  the netlist. The top now runs ``final_names.tcl`` before its final
+  database, as the tile does (one net renamed).
+
+The flow's final report, nominal RC and both corners, confirms the timing
+picture of the tree::
+
+    worst slack max -2.40
+    setup violation count 235
+    hold violation count 1209
+    max slew violation count 218
+    max fanout violation count 56
+    max cap violation count 25
+
+.. image:: img/ifp_array_route.png
+
 Not checked
 -----------
 
-* Detailed routing, antenna repair after it, fill, ``6_final.odb`` and the
-  GDS merge with the SRAMs and the tile were not run, because timing after
-  the tree is far from met (hold -5.59 ns, skew 4.1 ns). ``make
-  array-route``, ``array-final``, ``array-gds`` and ``array-route-image``
-  exist but have not been run, so ``runs/img/ifp_array_route.png`` does not
-  exist yet. The picture is the database after the tree.
-* Antennas in the GDS, DRC, LVS, IR drop, power and every sign-off check.
-  The power taps are an estimate that sign-off has not judged.
+* Timing repair after the tree and after global routing, and antenna
+  repair after detailed routing, were not run on the routed layout.
+* The power taps are an estimate from where each rail draws current; the
+  whole sign-off run judges them (*Sign-off of the first pass*).
 * The scan shift simulation through the four top chains, and timing of the
   lockup latch in the shift mode.
 * Timing in the ``off`` and ``shift`` modes. The flow times the functional
@@ -374,3 +411,9 @@ Commands, four threads::
     make -f flow/array.mk array-place
     make -f flow/array.mk array-cts array-report-clock array-cts-image
     make -f flow/array.mk array-grt
+
+and for the route without repair, six threads, in ORFS's own folder::
+
+    make DESIGN_CONFIG=flow/ifp_array/config.mk WORK_HOME=build/ifp_array NUM_CORES=6 \
+      SKIP_INCREMENTAL_REPAIR=1 MAX_REPAIR_ANTENNAS_ITER_GRT=2 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+      do-route do-finish do-gds

@@ -291,10 +291,33 @@ What still fails
   (three, each a further detailed route of 18 to 25 minutes on the first
   route) were off for this run.
 
-Not checked on tile-r3
-~~~~~~~~~~~~~~~~~~~~~~
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
 
-* Sign-off ran only ``parasitics``, ``slack``, ``electrical``,
-  ``routing`` and ``antenna`` on the ECO result. DRC, LVS, equivalence,
-  the grid, IR drop and the gate-level bench were not run on it.
+The ECO variant is the tile's final layout, so sign-off's ``[files]`` name
+it, and ``signoff run signoff/ifp_tile.toml -j 5 --record`` ran every check
+on it (52 minutes, next to the top's detailed route). 25 checks passed,
+among them drc (the banks one halo apart leave no marker), lvs, equiv,
+gatesim on both netlists, mutants, coverage, electrical, clocks, grid, ir
+and power. Three failed, each listed in signoff/pending::
+
+    fail setup/func/slow_1p08V_125C: -0.007564 ns (at least 0), u_mult.g_lane[2].operand_y[7]$_DFFE_PP_/Q to u_mult.g_lane[2].partial_low[23]$_DFFE_PP_/D; 2 of 9979 endpoints miss, by 0.01252 ns in all
+    fail nets: 2 nets break an antenna rule: net14815 on Metal3 at place12688/A (ratio 214.50, at most 200.00), net14813 on Metal3 at _71939_/SCE (ratio 315.78, at most 200.00)
+    fail registers: 135 of 4657 registers' next states differ from the RTL
+    fail macros: 256 of 1248 macro inputs differ from the RTL
+
+Mapping register arrays word by word took the ``rtl`` check from 235
+differing registers on tile-r2 to 135. The others hang on 106 RTL registers
+that synthesis merged or renamed (``u_ctrl.request_unit`` and
+``issue_unit``, ``bist_write_data``, ``u_addr.write_word``) and that the
+check pairs with none. The final netlist is proved equal to the synthesized
+one, and every bench run passes on both, so we read this as a naming fault
+that is not resolved yet.
+
+Not checked
+~~~~~~~~~~~
+
 * The fallback for DRT-1231 did not trigger here either.
+* ``make tile-eco`` rebuilds with three antenna rounds, as configured,
+  where this run had none, so a rebuild will differ from this layout in
+  the antenna repair.

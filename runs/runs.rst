@@ -125,15 +125,15 @@ Physical runs
      - 
      - *Tile ECO*
    * - tile-r3-eco
-     - tile, 1,600 x 1,200, ``MULTS`` = 5, ECO on tile-r3, second version
-     - ECO repairs, one detailed route, no antenna round, fill, final report and GDS
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, ECO on tile-r3, second version (final tile)
+     - ECO repairs, one detailed route, no antenna round, fill, final report and GDS, whole sign-off run
      - -0.008 (2 endpoints, sign-off)
      - -0.013
      - +0.053 at fast
      - 
-     - 0 (sign-off routing), 2 antenna nets
+     - 0 (sign-off drc and routing), 2 antenna nets
      - 673,010
-     - 
+     - 53.8%
      - *Tile ECO*
    * - top-1
      - top, 4,275 x 2,850, abstract of the ``MULTS`` = 4 tile (tile-4)
@@ -165,6 +165,17 @@ Physical runs
      - -5.75 (2,034 endpoints, flat skew 4.1 ns)
      - 0
      - not routed
+     - 
+     - 
+     - *Top route, first pass*
+   * - top-3r
+     - top-3's tree, views of the final tile
+     - global and detailed route without timing repair, fill, GDS, whole sign-off run
+     - -2.40 (flow's report, nominal RC)
+     - 
+     - 1,209 endpoints miss (flow's report)
+     - 0
+     - 0 (router)
      - 
      - 
      - *Top route, first pass*

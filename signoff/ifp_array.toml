@@ -1,5 +1,7 @@
 include = "signoff/ifp_array.limits.toml"
 design = "design.json"
+# The array is four tiles flat in the layout checks, so every tool gets three times its time-out.
+patience = 3
 
 # A stage's database can stand in for the final one: signoff run ... -D stage=3_place
 [vars]
@@ -57,6 +59,17 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the tester moves rst_n only between shifts, through the reset bypass of test mode"
+
+# AXI4-LITE
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb"]
+reason = "registers are whole 32-bit words, so the byte offset, the protection bits and the strobes are ignored, as the interface notes specify"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp"]
+reason = "writes end with OKAY or SLVERR and reads always with OKAY, so these response bits are 0"
 
 # SCAN LOCKUP
 [[allow]]

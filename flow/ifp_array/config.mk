@@ -118,3 +118,7 @@ export ARRAY_DIODE = sg13g2_antennanp A
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/final_names.tcl
+# The final report's drop analysis looks for the platform's one supply, VDD, which the top does not have. Sign-off
+# judges the three rails from their taps instead.
+export PWR_NETS_VOLTAGES =

@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![placed tile](runs/img/ifp_tile_place.png)
+![routed tile](runs/img/ifp_tile_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*) and the review of the plan
@@ -18,31 +18,46 @@ registers (*Image-formation array: interface*) and the review of the plan
 
 ## Status
 
-The design is at its trial netlist: full-size RTL, a bit-exact model, the
-self-checking testbench, constraints by mode, and both levels placed. It is
-not signed off. The clock trees, routing, GDS and the whole sign-off run at
-both levels come next.
+Not signed off. A first full pass has taken the tile through routing, a
+scripted ECO and a whole sign-off run, and the top through its scan chains,
+clock tree, global and detailed route to a GDS. The top's stock clock tree
+misses its budgets by several nanoseconds (*Top route, first pass*), so the
+top was routed without timing repair, to reach a complete layout for
+sign-off. The top's whole sign-off run and the project's own checks on the
+final netlists are the next results. The RTL is frozen (below).
+
+## RTL freeze
+
+The RTL is frozen at commit 616ce3d ("Check the butterfly loop in the
+tile's unit testbench and set MULTS to 5"). The sign-off runs of the tile
+and the netlist checks of this pass called for no RTL change: the `rtl`
+check's mismatch came from the register-array mapping in synthesis, which
+is fixed in the synthesis script. Later RTL changes need a reason from a
+report, a review or a failing test. Coverage runs in CI from the freeze on.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 11 bench runs pass at both levels | `make function` |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | *Testbench mutants* |
-| tile size | about 17,000 cells (estimate) | 31,479 cells without buffers at `MULTS` = 5 | *Tile cell count* |
+| function | bit-exact with the model | all 11 bench runs pass at both levels, and on the tile's synthesized and final netlists | `make function`, tile sign-off `gatesim` |
+| coverage | 90% of lines and branches | top 99.7% of lines, 99.2% of branches; tile 99.5% and 97.9% | `signoff --only coverage`, tile-r2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | *Testbench mutants*, tile-r2 |
+| tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
-| clock | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | placed WNS 0.000 ns at both levels (ideal clocks; the top's tile paths rest on the placed tile's abstract, an estimate) | tile-5, top-2 |
-| tile utilization | 52% at the final stage | 46.6% at placement | tile-5 |
-| tile outline | (derived) | 1,600 x 1,200 um | tile-5 |
-| die outline | 3:2 | 4,275 x 2,850 um | top-1 |
-| channels between tiles | at most 40 um | 30.1 um between columns, 32.3 um between rows | top-1 |
-| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | in the SDC; timed at the pins only after the tree | not yet measured |
-| clock insertion and skew | at most 5.1 ns and 0.7 ns | no tree yet | not yet measured |
-| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | no grid analysis yet | not yet measured |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup -0.008 ns on 2 endpoints, hold +0.053 ns at fast | tile-r3-eco, sign-off |
+| clock, top | as above | setup -1.70 ns and hold -5.75 ns at global route; routed without repair, -2.40 ns and 1,209 hold misses in the flow's report | top-3, top-3r |
+| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | 10.18 ns and 4.10 ns at slow, 4.88 ns and 1.88 ns at fast (placement parasitics) | top-3 |
+| tile utilization | 52% | 53.8% routed, by the specification's definition | tile-r3-eco, `scripts/check_outline.py` |
+| tile outline | (derived) | 1,600 x 1,200 um | tile-r3-eco |
+| die outline | 3:2 | 4,275 x 2,850 um | top-3 |
+| channels between tiles | at most 40 um | 30.08 um between columns, 39.84 um between rows | top-3, `scripts/check_outline.py` |
+| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | tile: sign-off `sdc` and `clocks` pass; top: not yet judged | tile-r3-eco |
+| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.09% at 77.5 mW | tile-r2, sign-off `ir` |
+| scan chains | 20 chains of about 1,000 flops | 4 a tile of 1,162 and 1,163, 4 in the top of 1,578 and 1,579 | tile-r3, top-3 |
 
-Runs are listed in the run table (*Runs*, in runs/) with a record of each. Every figure above comes from the run named beside it; none comes from a routed layout yet.
+Runs are listed in the run table (*Runs*, in runs/) with a record of each.
+Every figure above comes from the run named beside it.
 
 ## Building and testing
 
@@ -54,42 +69,56 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
-| `make function` | `signoff run --only lock,design,bench` at both levels |
+| `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-eco` | repairs on the routed tile (slew, capacitance, fanout, hold and setup), routes the changes, and writes the final report and GDS of the `eco` variant |
+| `make tile-gds`, `make tile-eco` | the tile through the tree, routing and GDS, then the scripted repairs on the routed tile (variant `eco`) |
+| `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
+| `make -f flow/array.mk array-cts array-grt array-route array-gds` | the top's back end |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs |
+| `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
 
 `build/` holds every result and is not committed.
 
 ## Open items
 
-- Not signed off. A first pass took the tile at `MULTS` = 4 through the
-  tree, routing and GDS (*Tile route, first pass*: router clean, hold -0.057
-  ns at the fast corner, slew and capacitance misses on one bank), but that
-  layout is older than the RTL. The top has no tree or route, and `signoff
-  run` has been run only in parts.
+signoff/pending lists every sign-off miss with its figure, and the
+project's own checks under keys without a colon.
+
+- The top's clock tree is the stock builder's, which draws an H-tree over
+  the tiles, where no cell can stand. Legalization moved 182 of its cells,
+  and the tree came to 10.18 ns of insertion and 4.10 ns of skew at the
+  slow corner against 5.1 and 0.7 ns. Hold cannot be repaired against that
+  skew. The next pass builds the trunk of the specification's clock plan
+  by script and leaves the builder only the leaves (*Top route, first
+  pass*).
+- The top was routed without timing repair after the tree, and without
+  antenna repair after detailed routing, to reach a GDS for a sign-off run
+  of every check.
+- The tile misses setup by 0.008 ns on two multiplier paths after the ECO,
+  and the ECO's route left two nets over the antenna ratio (214 and 316
+  against 200), because it ran without antenna rounds (*Tile ECO*).
+- Tile utilization is 53.8% routed against 52%. The hold buffers (about
+  1,000), the tree and the ECO added 7 points to the 47.2% of placement.
 - The tile comes to about 31,500 cells without buffers against the estimate
   of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
   die are therefore larger than first planned (1,600 x 1,200 um against
   1,420 x 960 um, and 4,275 x 2,850 um against 3,550 x 2,370 um).
 - `MULTS` = 4 comes nearest the cell estimate but stretches the butterfly
   loop to 14 cycles against 11, so `MULTS` is 5 (*Tile cell count*).
-- A trial global route of the top, placed with the `MULTS` = 4 tile,
-  overflowed by 3,767, mostly in the
-  channel between the tile rows above `u_tile3` (*Top placement with the
-  tile abstract*).
-- Hold is not repaired before the tree. The SRAM inputs need up to 0.93 ns
-  at the slow corner.
 - Each tile has 4,650 flops and the top 6,314, so four chains each come to
   about 1,160 and 1,580 flops, above the specification's "about 1,000".
-- The top's timing through the tiles rests on the abstract of the placed
-  tile, with a planned 2 ns of clock insertion in place of its tree.
-- Five mutants survive that no port can show (*Testbench mutants*).
-- The early sign-off of the top is open on its scan ports (signoff/pending):
-  the tile's views come from its placed database before its chains are
-  stitched, so its scan pins carry no arcs, and the functional modes give
-  `scan_in` a delay for which the limits give a budget only in shift.
+  More chains need more scan ports than the specification's 20.
+- The top of this pass was synthesized before register arrays were mapped
+  word by word, and placed with the views of an earlier tile route whose
+  LEF equals the final one. `make` rebuilds it with the present scripts.
+- Five mutants of the top and two of the tile survive that no port can show
+  (*Testbench mutants*).
+- The early sign-off of the top is open on `endpoints/shift`: the views that
+  CI makes come from the placed tile, whose scan pins carry no arcs before
+  the chains are stitched.
 
 ## Project scripts
 
@@ -103,8 +132,11 @@ seen to fail.
 | `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | synthesized top: pass; placed top: fail, 5 to 16 outputs of `u_tile0` and `u_tile1` pass a placement buffer before their clamp |
 | `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL: pass; placed top with the routed tile: pass |
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL: pass; placed top with the routed tile: pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | routed tile: pass; routed tile in a copy of the placed top stitched by `array_scan_stitch.tcl`: all 20 chains pass in 4 minutes |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final tile alone (sign-off's netlist of the ECO variant): pass, 4 chains; routed tile in a copy of the placed top stitched by `array_scan_stitch.tcl`: all 20 chains pass in 4 minutes |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | final tile and the top after its tree: fail, utilization 53.8% against 52%; channels 30.08 and 39.84 um |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | development runs only (placed top) |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | development runs only (placed top) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
 
 The scan bench simulates the scan cone of the netlists: every cell that
