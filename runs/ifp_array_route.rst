@@ -397,7 +397,7 @@ Not checked
 * Timing repair after the tree and after global routing, and antenna
   repair after detailed routing, were not run on the routed layout.
 * The power taps are an estimate from where each rail draws current; the
-  whole sign-off run judges them (*Sign-off of the first pass*).
+  top's sign-off run judges them in its ``ir`` check.
 * The scan shift simulation through the four top chains, and timing of the
   lockup latch in the shift mode.
 * Timing in the ``off`` and ``shift`` modes. The flow times the functional
