@@ -101,8 +101,10 @@ clamp-check-final:
 	$(PYTHON) scripts/check_clamps.py --work $(CHECKS)/clamps $(FINAL_TOP)
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py slow func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_slow
-	$(PYTHON) scripts/flat_timing.py fast func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_fast
+	status=0; \
+	$(PYTHON) scripts/flat_timing.py slow func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_slow || status=1; \
+	$(PYTHON) scripts/flat_timing.py fast func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_fast || status=1; \
+	exit $$status
 
 flat-clock:
 	$(PYTHON) scripts/clock_tree.py $(FLAT_VIEWS) --work $(CHECKS)/clock

@@ -71,11 +71,26 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp"]
 reason = "writes end with OKAY or SLVERR and reads always with OKAY, so these response bits are 0"
 
+# MERGED REGISTERS
+# Bit 0 of each corner-turn half's port B address is 1 on every write of the register, so synthesis keeps no flop
+# for it and ties the SRAM pin high.
+[[retimed]]
+registers = ["u_corner_turn.g_half[0].u_sram.b_address[0]", "u_corner_turn.g_half[1].u_sram.b_address[0]"]
+reason = "a register that only ever takes the value 1 becomes a tie cell in synthesis"
+
 # SCAN LOCKUP
 [[allow]]
 what = "latch"
 names = ["scan_lockup_16"]
 reason = "lockup latch where scan chain 16 passes from the clk_axil flops to the clk flops"
+
+# The tester drives only the scan ports and rst_n, so the shift mode cuts the functional ports' paths, which the
+# functional modes time.
+[[crossing]]
+scheme = "other"
+from = ["s_axis_*", "m_axis_tready", "pwr_off_req", "s_axil_*"]
+modes = ["shift"]
+reason = "functional ports idle in test; timed in the functional modes"
 
 # POWER
 # The inverse transform in all four tiles with both streams at one beat per cycle. Each rail has five taps from

@@ -18,13 +18,15 @@ registers (*Image-formation array: interface*) and the review of the plan
 
 ## Status
 
-Not signed off. A first full pass has taken the tile through routing, a
-scripted ECO and a whole sign-off run, and the top through its scan chains,
-clock tree, global and detailed route to a GDS. The top's stock clock tree
-misses its budgets by several nanoseconds (*Top route, first pass*), so the
-top was routed without timing repair, to reach a complete layout for
-sign-off. The top's whole sign-off run and the project's own checks on the
-final netlists are the next results. The RTL is frozen (below).
+Not signed off. A first full pass has taken both levels to GDS and through
+a whole sign-off run each, and the project's own checks have run on the
+final netlists (*Sign-off of the first pass*). The tile fails setup by
+0.008 ns, two antenna nets and the `rtl` check's register pairing. The
+top's stock clock tree misses its budgets by several nanoseconds (*Top
+route, first pass*), so the top was routed without timing repair, and its
+run fails on timing, electrical, clocks, antennas and IR drop. The top's
+gate-level run of the bench's `registers` test fails on both netlists,
+which is not explained yet. The RTL is frozen (below).
 
 ## RTL freeze
 
@@ -33,27 +35,29 @@ tile's unit testbench and set MULTS to 5"). The sign-off runs of the tile
 and the netlist checks of this pass called for no RTL change: the `rtl`
 check's mismatch came from the register-array mapping in synthesis, which
 is fixed in the synthesis script. Later RTL changes need a reason from a
-report, a review or a failing test. Coverage runs in CI from the freeze on.
+report, a review or a failing test, and the top's failing gate-level run
+of `registers` may be such a reason once its cause is known. Coverage runs
+in CI from the freeze on.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 11 bench runs pass at both levels, and on the tile's synthesized and final netlists | `make function`, tile sign-off `gatesim` |
+| function | bit-exact with the model | all 11 bench runs pass on the RTL at both levels and on the tile's netlists; 10 of 11 on the top's netlists (`registers` fails) | `make function`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | top 99.7% of lines, 99.2% of branches; tile 99.5% and 97.9% | `signoff --only coverage`, tile-r2 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | *Testbench mutants*, tile-r2 |
 | tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup -0.008 ns on 2 endpoints, hold +0.053 ns at fast | tile-r3-eco, sign-off |
 | clock, top | as above | setup -1.70 ns and hold -5.75 ns at global route; routed without repair, -2.40 ns and 1,209 hold misses in the flow's report | top-3, top-3r |
-| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | 10.18 ns and 4.10 ns at slow, 4.88 ns and 1.88 ns at fast (placement parasitics) | top-3 |
+| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | `clk` 7.21 ns and 1.79 ns at slow, 1.08 ns of skew at fast; `clk_axil` 9.74 ns and 1.38 ns at slow | top-3r, `scripts/clock_tree.py` |
 | tile utilization | 52% | 53.8% routed, by the specification's definition | tile-r3-eco, `scripts/check_outline.py` |
 | tile outline | (derived) | 1,600 x 1,200 um | tile-r3-eco |
 | die outline | 3:2 | 4,275 x 2,850 um | top-3 |
 | channels between tiles | at most 40 um | 30.08 um between columns, 39.84 um between rows | top-3, `scripts/check_outline.py` |
 | port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | tile: sign-off `sdc` and `clocks` pass; top: not yet judged | tile-r3-eco |
-| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.09% at 77.5 mW | tile-r2, sign-off `ir` |
+| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.09% at 77.5 mW; top 2.88% on VSS and 2.84% on VDD_ARRAY | tile-r2, top-3r, sign-off `ir` |
 | scan chains | 20 chains of about 1,000 flops | 4 a tile of 1,162 and 1,163, 4 in the top of 1,578 and 1,579 | tile-r3, top-3 |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
@@ -129,14 +133,14 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | synthesized top: pass; placed top: fail, 5 to 16 outputs of `u_tile0` and `u_tile1` pass a placement buffer before their clamp |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL: pass; placed top with the routed tile: pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL: pass; placed top with the routed tile: pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final tile alone (sign-off's netlist of the ECO variant): pass, 4 chains; routed tile in a copy of the placed top stitched by `array_scan_stitch.tcl`: all 20 chains pass in 4 minutes |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | final top: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and final netlists: pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists: pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of both levels: all 20 chains pass in 265 s |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | final tile and the top after its tree: fail, utilization 53.8% against 52%; channels 30.08 and 39.84 um |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | development runs only (placed top) |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | development runs only (placed top) |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | final layouts: fail, utilization 53.8% against 52%; channels 30.08 and 39.84 um |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | final views: fail, setup -2.769 ns and hold -1.605 ns at slow, hold -0.610 ns at fast |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | final views: fail at every corner (1.79 ns of skew at slow) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
 
 The scan bench simulates the scan cone of the netlists: every cell that
