@@ -57,7 +57,7 @@ was written; drc and lvs were still running.
      - the shift mode's cut functional ports had no ``[[crossing]]`` entry; with it the same run passed
    * - rtl
      - fail
-     - 2 SRAM address pins, fed by a register that is 1 on every write and that synthesis replaced by a tie; now under ``[[retimed]]``, not yet run again
+     - 2 SRAM address pins, fed by a register that is 1 on every write and that synthesis replaced by a tie; a ``[[retimed]]`` entry was tried and refused, since the tie never moves in the random runs
    * - slack
      - fail
      - setup -2.769 ns (284 endpoints) and hold -1.605 ns in func at slow, hold -6.77 ns in shift at slow and -2.85 ns at fast, removal -0.444 ns

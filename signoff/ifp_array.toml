@@ -71,13 +71,6 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp"]
 reason = "writes end with OKAY or SLVERR and reads always with OKAY, so these response bits are 0"
 
-# MERGED REGISTERS
-# Bit 0 of each corner-turn half's port B address is 1 on every write of the register, so synthesis keeps no flop
-# for it and ties the SRAM pin high.
-[[retimed]]
-registers = ["u_corner_turn.g_half[0].u_sram.b_address[0]", "u_corner_turn.g_half[1].u_sram.b_address[0]"]
-reason = "a register that only ever takes the value 1 becomes a tie cell in synthesis"
-
 # SCAN LOCKUP
 [[allow]]
 what = "latch"
