@@ -81,6 +81,62 @@ The gatesim failure is the only one that is not a consequence of the clock
 tree or of the route without repair. Every RTL run passes, and the other
 ten runs pass at gate level.
 
+Gate-level ``registers`` run
+----------------------------
+
+We rebuilt sign-off's gate-level run from its command files in a folder of
+our own, traced it against the RTL run with the same start, and compared
+the top's outputs at every ``clk`` edge. The first 1,628 changes agree, and
+the first difference is the read data at 15,161.5 ns.
+
+``clk_axil`` comes from the divider flop, so in a zero-delay simulation it
+rises one step after ``clk``, once the ``clk`` flops have changed. The
+window acknowledge (``u_coef_store.window_ack``) and the read data toggle
+on a ``clk`` edge at which ``clk_axil`` also rises. In the RTL every
+``clk_axil`` register then sees the new acknowledge. In the netlist,
+synthesis put clock gates on parts of the register file, and a gate's
+latch keeps its enable from before the edge::
+
+    RTL  15152.8 clk_axil ack=1 read_wait=1 read_done=1 rvalid=0 read_data=2000000010000000
+    RTL  15161.5 clk      ack=1 read_wait=0 rvalid=1 rdata=10000000 coef_high=20000000
+    GATE 15152.8 clk_axil ack=1 read_wait=1 read_done=1 en_rdata=0 en_high=0
+    GATE 15161.5 clk      ack=1 read_wait=0 rvalid=1 rdata=00000216 en_rdata=0
+
+``read_wait`` and ``s_axil_rvalid`` (ungated) take the acknowledge, and
+``s_axil_rdata`` and ``coef_high`` (behind gates whose enables depend on
+it) do not, so the read returns the earlier ``COEF_ADDR`` value. Every
+idle window read lands its acknowledge on such a shared edge, which is why
+the run fails from every start. A register without reset or a synthesis
+fault would not fail identically from four starts, and the netlists are
+proved equal.
+
+Static timing times ``clk`` to ``clk_axil`` as one synchronous clock, so
+hold at the shared edge makes silicon capture the old value. An OpenSTA run
+on the final top at the fast corner met hold on ``coef_ack`` to
+``read_wait`` by 0.28 ns and on the two gate enables by 0.18 and 0.17 ns.
+The same netlist with 0.1 ns of clock-to-output on every flop but the
+divider passes all 11 runs (22 of 22 from two starts), as does the RTL with
+a clock model in which ``clk_axil`` rises in the same step as ``clk``. So
+silicon reads the right data, one ``clk_axil`` cycle later than the
+zero-delay RTL.
+
+The fix is in the RTL: the answers of the ``clk`` domain to the register
+file (window and control acknowledges, control error) pass through ``clk``
+registers that load only when ``clk_axil`` falls at the next edge, so they
+are stable at every rising edge of ``clk_axil``. The proposed change is
+runs/axil_answers.patch. Every RTL run passes with it under both edge
+orders, and the port traces of ``registers`` under the two orders agree.
+It was not synthesized, and coverage, mutants and the crossings check were
+not run on it.
+
+The same trace showed a second fault. ``read_done`` and ``write_done`` in
+``ifp_axil_regs.sv`` are not qualified by ``s_axil_aresetn``, so at the
+first ``clk_axil`` edge after power-on ``coef_high`` loads the window's
+unreset read data while ``s_axil_aresetn`` is low (``COEF_RHI`` reads
+ffffffff in the RTL from an all-ones start), and ``COEF_ADDR`` can step the
+same way. The interface notes allow no register change while
+``s_axil_aresetn`` is low.
+
 Own checks
 ----------
 

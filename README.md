@@ -26,18 +26,32 @@ top's stock clock tree misses its budgets by several nanoseconds (*Top
 route, first pass*), so the top was routed without timing repair, and its
 run fails on timing, electrical, clocks, antennas and IR drop. The top's
 gate-level run of the bench's `registers` test fails on both netlists,
-which is not explained yet. The RTL is frozen (below).
+which calls for two RTL changes before the RTL freeze (below).
 
 ## RTL freeze
 
-The RTL is frozen at commit 616ce3d ("Check the butterfly loop in the
-tile's unit testbench and set MULTS to 5"). The sign-off runs of the tile
-and the netlist checks of this pass called for no RTL change: the `rtl`
-check's mismatch came from the register-array mapping in synthesis, which
-is fixed in the synthesis script. Later RTL changes need a reason from a
-report, a review or a failing test, and the top's failing gate-level run
-of `registers` may be such a reason once its cause is known. Coverage runs
-in CI from the freeze on.
+RTL freeze is not declared yet. The top's gate-level run of the bench's
+`registers` test found two faults that need RTL changes (*Sign-off of the
+first pass*):
+
+- The register file on `clk_axil` samples the window acknowledge of the
+  `clk` domain at edges where both clocks rise. With a clock gate on part
+  of the register file, a zero-delay simulation takes the acknowledge on
+  one half and misses it on the other. Static timing times the path as
+  synchronous and meets hold, so silicon reads the right data one cycle
+  later, but the behaviour must not rest on the order at a shared edge.
+  The answers of the `clk` domain are to change only on edges where
+  `clk_axil` falls (a proposed change, not applied, is in
+  runs/axil_answers.patch; every RTL run passes with it under both edge
+  orders).
+- `read_done` and `write_done` in the register file are not qualified by
+  `s_axil_aresetn`, so `COEF_RHI` and `COEF_ADDR` can change while it is
+  low, against the interface notes.
+
+The RTL has been unchanged since commit 616ce3d ("Check the butterfly loop
+in the tile's unit testbench and set MULTS to 5"). Once these two changes
+are in and both levels are rebuilt, the freeze is declared here with its
+commit. Coverage already runs in CI.
 
 ## Targets and results
 
@@ -98,6 +112,10 @@ project's own checks under keys without a colon.
   skew. The next pass builds the trunk of the specification's clock plan
   by script and leaves the builder only the leaves (*Top route, first
   pass*).
+- The top's gate-level `registers` run fails from a zero-delay order at
+  edges shared by `clk` and `clk_axil`, and the register file lets two
+  registers change while `s_axil_aresetn` is low. Both need RTL changes
+  (*RTL freeze*, above).
 - The top was routed without timing repair after the tree, and without
   antenna repair after detailed routing, to reach a GDS for a sign-off run
   of every check.
