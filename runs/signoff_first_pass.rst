@@ -37,8 +37,9 @@ Top
 ---
 
 ``signoff run signoff/ifp_array.toml -j 12 --record`` with three times the
-tools' time-outs (``patience``). The checks below had ended when this record
-was written; drc and lvs were still running.
+tools' time-outs (``patience``). lvs passed (12 items), and the checks below
+had ended when this record was written; drc was still running after 75
+minutes.
 
 .. list-table::
    :header-rows: 1
