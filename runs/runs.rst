@@ -211,3 +211,11 @@ Function runs
      - ``tests/scan/run.sh``, ``tests/reset/run.sh``, ``tests/power/run.sh`` on the placed top and the routed tile, ``scripts/check_clamps.py``
      - scan (a copy of the placed top stitched for the trial), reset and power pass; clamps fail on the placed top, 5 to 16 outputs buffered ahead of their clamps
      - *Own checks on netlists*
+   * - final checks
+     - ``make -k own-checks-final`` on sign-off's final netlists and SPEFs of tile-r3-eco and top-3r
+     - scan (20 chains), reset, power and clamps pass; flat timing, flat clock tree and outline fail
+     - *Sign-off of the first pass*
+   * - gate-level registers
+     - sign-off ``gatesim`` on the top, traced against the RTL in a copy of its build
+     - fails on both netlists from a zero-delay order at shared ``clk`` and ``clk_axil`` edges; an RTL change is proposed
+     - *Sign-off of the first pass*
