@@ -37,9 +37,9 @@ Top
 ---
 
 ``signoff run signoff/ifp_array.toml -j 12 --record`` with three times the
-tools' time-outs (``patience``). lvs passed (12 items), and the checks below
-had ended when this record was written; drc was still running after 75
-minutes.
+tools' time-outs (``patience``), 95 minutes. 20 checks passed, lvs (12
+items) and drc (3 items, the four tiles flat in the die) among them, and
+``goals``. ``levels`` fails because the tile's own run fails.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ minutes.
    * - check
      - result
      - figure or cause
-   * - lock, design, size, placement, bench, equiv, parasitics, grid, corners, coverage, macros, exceptions, constrained, sdc, power, routing, mutants
+   * - lock, design, size, placement, bench, equiv, parasitics, grid, corners, coverage, macros, exceptions, constrained, sdc, power, routing, mutants, lvs, drc, goals
      - pass
      -
    * - structure
@@ -74,6 +74,9 @@ minutes.
    * - ir
      - fail
      - VSS 2.88% and VDD_ARRAY 2.84% at the south tiles' centres against 1.1%
+   * - levels
+     - fail
+     - the tile's own run fails
    * - gatesim
      - fail
      - run ``registers`` on both netlists, from every start: the window read-back of ``COEF_RLO`` returns 0x00000216 for 0x10000000

@@ -24,7 +24,8 @@ final netlists (*Sign-off of the first pass*). The tile fails setup by
 0.008 ns, two antenna nets and the `rtl` check's register pairing. The
 top's stock clock tree misses its budgets by several nanoseconds (*Top
 route, first pass*), so the top was routed without timing repair, and its
-run fails on timing, electrical, clocks, antennas and IR drop. The top's
+run passes drc and lvs but fails on timing, electrical, clocks, antennas
+and IR drop. The top's
 gate-level run of the bench's `registers` test fails on both netlists,
 which calls for two RTL changes before the RTL freeze (below).
 
