@@ -50,6 +50,7 @@ module ifp_array (
   logic             clk_axil;
   logic             core_rst_n;
   logic             reset_pending;
+  logic             axil_high;
   logic             array_on;
   logic             input_open;
   logic             draining;
@@ -85,6 +86,9 @@ module ifp_array (
   logic [11:0]      control_data;
   logic             control_ack;
   logic             control_error;
+  logic             window_ack_axil;
+  logic             control_ack_axil;
+  logic             control_error_axil;
 
   // SEQUENCER
   logic             busy;
@@ -196,10 +200,28 @@ module ifp_array (
     .test_mode(test_mode),
     .clk_axil(clk_axil),
     .core_rst_n(core_rst_n),
-    .reset_pending(reset_pending)
+    .reset_pending(reset_pending),
+    .axil_high(axil_high)
   );
 
   assign axil_aclk = clk_axil;
+
+  // WINDOW ANSWERS TO CLK_AXIL
+  // The answers change only at a clk edge on which clk_axil falls. At a rising
+  // edge of clk_axil they are then stable, so the register file sees the same
+  // value whichever way the launch and capture order at that edge goes, and
+  // the read data, loaded with or before the answer, is stable as well.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_ack_axil <= 1'b0;
+      control_ack_axil <= 1'b0;
+      control_error_axil <= 1'b0;
+    end else if (axil_high) begin
+      window_ack_axil <= window_ack;
+      control_ack_axil <= control_ack;
+      control_error_axil <= control_error;
+    end
+  end
 
   // POWER SEQUENCER
   ifp_power_ctrl u_power_ctrl (
@@ -259,15 +281,15 @@ module ifp_array (
     .coef_table(window_table),
     .coef_word(window_word),
     .coef_data(window_data),
-    .coef_ack(window_ack),
+    .coef_ack(window_ack_axil),
     .coef_read_data(window_read_data),
     .control_request(control_request),
     .control_kind(control_kind),
     .control_tile(control_tile),
     .control_entry(control_entry),
     .control_data(control_data),
-    .control_ack(control_ack),
-    .control_error(control_error),
+    .control_ack(control_ack_axil),
+    .control_error(control_error_axil),
     .status_off(pwr_off_ack),
     .status_drain(draining),
     .status_busy(busy),

@@ -136,7 +136,7 @@ module ifp_axil_regs (
   // power-on values until the first edge of the restarted clock clears them.
   assign write_go = s_axil_aresetn & aw_full & w_full & ~s_axil_bvalid & ~write_wait & ~(write_coef & coef_busy) & ~(write_control & control_busy);
   assign write_register = write_go & ~write_coef & ~write_control;
-  assign write_done = write_wait & ~(write_coef ? coef_busy : control_busy);
+  assign write_done = s_axil_aresetn & write_wait & ~(write_coef ? coef_busy : control_busy);
 
   always_ff @(posedge clk_axil) begin
     if (s_axil_awvalid & s_axil_awready) begin
@@ -188,7 +188,7 @@ module ifp_axil_regs (
   assign s_axil_rresp = OKAY;
   assign read_coef = (ar_address == ADDR_COEF_RLO);
   assign read_go = s_axil_aresetn & ar_full & ~s_axil_rvalid & ~read_wait & ~write_go & ~(read_coef & coef_busy);
-  assign read_done = read_wait & ~coef_busy;
+  assign read_done = s_axil_aresetn & read_wait & ~coef_busy;
 
   always_ff @(posedge clk_axil) begin
     if (s_axil_arvalid & s_axil_arready) begin

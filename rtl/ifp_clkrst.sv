@@ -5,7 +5,8 @@ module ifp_clkrst (
   input  logic test_mode,
   output logic clk_axil,
   output logic core_rst_n,
-  output logic reset_pending      // the core reset follows on the next edge
+  output logic reset_pending,     // the core reset follows on the next edge
+  output logic axil_high          // clk_axil falls at the next clk edge
 );
 
   logic reset_sync_n;
@@ -14,6 +15,7 @@ module ifp_clkrst (
   logic restart_n;
   logic divider;
   logic divided_clock;
+  logic axil_low;
 
   // RESET CHAIN
   ifp_sync u_reset_sync (
@@ -36,6 +38,13 @@ module ifp_clkrst (
     divider <= reset_sync_n & reset_delay_n & ~core_reset & restart_n & ~divider;
   end
 
+  // The phase register holds the inverse of the divider, so that synthesis
+  // cannot merge it into the divider and the clock net drives no data pin.
+  always_ff @(posedge clk) begin
+    axil_low <= ~(reset_sync_n & reset_delay_n & ~core_reset & restart_n & ~divider);
+  end
+
+  assign axil_high = ~axil_low;
   assign reset_pending = ~reset_sync_n;
 
   ifp_clock_buffer u_divider_buffer (

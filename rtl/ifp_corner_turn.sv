@@ -76,7 +76,7 @@ module ifp_corner_turn (
 
   logic [1:0][1:0]        port_enable;
   logic [1:0][1:0]        port_write;
-  logic [1:0][1:0][8:0]   port_address;
+  logic [1:0][1:0][7:0]   port_row;         // SRAM word address above the port bit
   logic [1:0][1:0][31:0]  port_data;
   logic [1:0][1:0][31:0]  sram_read_data;
   logic [31:0]            sram_out [2][2];
@@ -273,12 +273,12 @@ module ifp_corner_turn (
 
       always_ff @(posedge clk) begin
         if (issue & (drain_half == h)) begin
-          port_address[h][p] <= {drain_index, 1'(p)};
+          port_row[h][p] <= drain_index;
         end else if (grant[p] & (write_half[p] == h)) begin
-          port_address[h][p] <= {write_offset[p], 2'(p)};
+          port_row[h][p] <= {write_offset[p], 1'b0};
           port_data[h][p] <= head[p][31:0];
         end else if (grant[p + 2] & (write_half[p + 2] == h)) begin
-          port_address[h][p] <= {write_offset[p + 2], 2'(p + 2)};
+          port_row[h][p] <= {write_offset[p + 2], 1'b1};
           port_data[h][p] <= head[p + 2][31:0];
         end
       end
@@ -295,13 +295,13 @@ module ifp_corner_turn (
       .a_select(port_enable[h][0]),
       .a_write(port_write[h][0]),
       .a_read(~port_write[h][0]),
-      .a_address(port_address[h][0]),
+      .a_address({port_row[h][0], 1'b0}),
       .a_write_data(port_data[h][0]),
       .a_read_data(sram_read_data[h][0]),
       .b_select(port_enable[h][1]),
       .b_write(port_write[h][1]),
       .b_read(~port_write[h][1]),
-      .b_address(port_address[h][1]),
+      .b_address({port_row[h][1], 1'b1}),
       .b_write_data(port_data[h][1]),
       .b_read_data(sram_read_data[h][1]),
       .bist_a_enable(bist_enable),
