@@ -66,7 +66,8 @@
       "+test=kernel",
       "+test=mbist",
       "+test=backpressure +seed=11",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=swap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -170,7 +170,6 @@ module ifp_tile_ctrl
   logic [3:0] request_phase;
   logic [9:0] request_unit;
   logic       issue_wait;
-  logic [3:0] issue_delay;
   logic       issue_active;
   logic [3:0] issue_phase;
   logic [9:0] issue_unit;
@@ -210,22 +209,17 @@ module ifp_tile_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_wait   <= 1'b0;
-      issue_delay  <= '0;
       issue_active <= 1'b0;
       issue_phase  <= '0;
       issue_unit   <= '0;
     end else begin
       if (stage_go && current_class != CLASS_INTERP) begin
-        issue_wait  <= 1'b1;
-        issue_delay <= 4'd1;
+        issue_wait <= 1'b1;
       end else if (issue_wait) begin
-        issue_delay <= issue_delay - 4'd1;
-        if (issue_delay == 4'd1) begin
-          issue_wait   <= 1'b0;
-          issue_active <= 1'b1;
-          issue_phase  <= '0;
-          issue_unit   <= '0;
-        end
+        issue_wait   <= 1'b0;
+        issue_active <= 1'b1;
+        issue_phase  <= '0;
+        issue_unit   <= '0;
       end
 
       if (issue_active) begin

@@ -37,6 +37,11 @@ of 30 and 14 of 20 caught.
      - 18 of 20
      - 5, 10, 15, 99, 110 (5 is the former 6)
      - 544 s on 8 cores
+   * - ``MULTS`` = 5, window answers registered on ``clk_axil``'s falling phase
+     - 28 of 30 (1 proved equal, 1 set aside)
+     - 18 of 20 (3 proved equal, 2 set aside)
+     - 5, 10, 99, 110
+     - 881 s on 4 cores
 
 Mutant 24 inverted the ``clk`` input of the test-mode clock mux in
 ``ifp_clkrst``. The ``resets`` run now holds ``test_mode`` at 1 with

@@ -193,7 +193,7 @@ Function runs
      - record
    * - bench
      - ``signoff run signoff/ifp_array.toml --only lock,design,bench`` (and the tile's)
-     - PASS at both levels, 11 runs, ``bench_range_cycles`` = 5,362 at ``MULTS`` = 5 (5,874 at 4)
+     - PASS at both levels, 12 runs, ``bench_range_cycles`` = 5,362 at ``MULTS`` = 5 (5,874 at 4)
      - 
    * - mutants
      - ``signoff run signoff/ifp_array.toml --only mutants``
@@ -201,8 +201,8 @@ Function runs
      - *Testbench mutants*
    * - coverage
      - ``signoff run signoff/ifp_array.toml --only coverage``
-     - PASS, 99.7% of lines and 99.2% of branches
-     - 
+     - PASS, 100% of lines and branches at both levels, five points excluded with reasons
+     - *Coverage closure*
    * - cell count
      - ORFS synthesis of ``ifp_tile`` at ``MULTS`` = 4, 5, 6 and 8
      - about 31,500 cells without buffers at 5, chosen because 4 breaks the 11-cycle loop

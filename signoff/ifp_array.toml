@@ -85,6 +85,23 @@ from = ["s_axis_*", "m_axis_tready", "pwr_off_req", "s_axil_*"]
 modes = ["shift"]
 reason = "functional ports idle in test; timed in the functional modes"
 
+# COVERAGE
+# Points that no input reaches at MULTS = 5 or with fault-free SRAMs.
+[[coverage.exclude]]
+module = "ifp_interp"
+text = ["if (mask_i != '0) begin", "if (mask_q != '0) begin"]
+reason = "at MULTS = 5 every multiplier lane carries taps of both I and Q, so both lane masks are nonzero constants and the guards act only at an even MULTS"
+
+[[coverage.exclude]]
+module = "ifp_tile_ctrl"
+text = ["stage_units <= 10'(line_length >> 4)", "issue_number <= {issue_unit[7:0], issue_phase[1:0]}"]
+reason = "a schedule group of four butterflies exists only at MULTS = 4, and at MULTS = 5 a group holds one or two"
+
+[[coverage.exclude]]
+module = "ifp_mbist"
+text = ["!= {DATA_WIDTH{expect_value[READ_LATENCY]}}"]
+reason = "the March compare fails only on a faulty SRAM, and the macro models keep every word written"
+
 # POWER
 # The inverse transform in all four tiles with both streams at one beat per cycle. Each rail has five taps from
 # the chip grid on its outermost TopMetal2 strap, along the north and south edges.

@@ -1962,6 +1962,94 @@ module ifp_array_tb;
     wait_until_idle(1000);
   endtask
 
+  // TEST: EARLY SWAP AGAINST THE NEXT GROUP
+  // Group A is sent, then the first beat of group B after a delay, and then B pauses. If that beat reached its tile
+  // before A's program ended, it holds the I/O buffer, and A may leave only after B is fully loaded. Otherwise A is
+  // swapped out at once and leaves during the pause. Returns 1 when A left during the pause.
+  localparam int SWAP_PAUSE_CYCLES = 1200;
+
+  task automatic swap_trial(int delay, output logic left_early);
+    longint input_end;
+    longint output_start;
+    longint timeout;
+    start_stream(2);
+    source_hold = group_beats;
+    timeout = cycle + group_cycles_estimate();
+    while (source_sent < group_beats && cycle < timeout)
+      @(clk_tick);
+    wait_cycles(delay);
+    source_hold = group_beats + 1;
+    wait_cycles(SWAP_PAUSE_CYCLES);
+    left_early = sink_received == group_beats;
+    if (sink_received != 0 && sink_received != group_beats)
+      fail($sformatf("delay %0d: %0d beats of group A left during the pause, expected none or all %0d", delay,
+                     sink_received, group_beats));
+    if (source_sent != group_beats + 1)
+      fail($sformatf("delay %0d: %0d input beats taken before the pause ended, expected %0d", delay, source_sent,
+                     group_beats + 1));
+
+    // a group that waits leaves only once the next one is complete
+    source_hold = source_limit;
+    input_end = -1;
+    output_start = -1;
+    timeout = cycle + 2 * group_cycles_estimate();
+    while (sink_received < sink_limit && cycle < timeout) begin
+      @(clk_tick);
+      if (input_end < 0 && source_sent == source_limit)
+        input_end = cycle;
+      if (output_start < 0 && sink_received > 0)
+        output_start = cycle;
+    end
+    if (!left_early && output_start <= input_end)
+      fail($sformatf("delay %0d: group A left at cycle %0d, before group B was complete at %0d", delay, output_start,
+                     input_end));
+    finish_stream(4000);
+  endtask
+
+  task automatic test_swap();
+    int     trials;
+    int     waits;
+    int     leaves;
+    logic   left_early;
+    logic [31:0] status;
+
+    load_case("range64");
+    reset_array(1'b0);
+    configure_case();
+
+    // The outcome turns from waiting to leaving at one delay, which the search finds. At the last delay that waits,
+    // B's first beat reaches its tile in the cycle in which A's program is seen finished.
+    trials = 0;
+    waits = 0;
+    leaves = group_cycles_estimate();
+    swap_trial(waits, left_early);
+    trials = trials + 1;
+    if (left_early)
+      fail("group A left before group B, whose first beat followed A's last");
+    swap_trial(leaves, left_early);
+    trials = trials + 1;
+    if (!left_early)
+      fail($sformatf("group A waited for group B, whose first beat came %0d cycles after A's last", leaves));
+    while (leaves - waits > 1 && failures == 0) begin
+      int delay;
+      delay = (waits + leaves) / 2;
+      swap_trial(delay, left_early);
+      trials = trials + 1;
+      if (left_early)
+        leaves = delay;
+      else
+        waits = delay;
+    end
+    $display("group A waits for group B up to a delay of %0d cycles and leaves first from %0d (%0d trials)", waits,
+             leaves, trials);
+
+    wait_until_idle(1000);
+    expect_register(ADDR_GROUPS, 2 * trials);
+    read_status(status);
+    if (status[15:0] != 16'h0)
+      fail($sformatf("STATUS %h after the trials, expected idle", status));
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1980,6 +2068,7 @@ module ifp_array_tb;
       "power":        test_power();
       "kernel":       test_kernel();
       "mbist":        test_mbist();
+      "swap":         test_swap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s ended at cycle %0d", test_name, cycle);

@@ -59,8 +59,8 @@ commit. Coverage already runs in CI.
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 11 bench runs pass on the RTL at both levels and on the tile's netlists; 10 of 11 on the top's netlists (`registers` fails) | `make function`, sign-off `gatesim` |
-| coverage | 90% of lines and branches | top 99.7% of lines, 99.2% of branches; tile 99.5% and 97.9% | `signoff --only coverage`, tile-r2 |
+| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels; before the `swap` run was added, 11 of 11 passed on the tile's netlists and 10 of 11 on the top's (`registers` fails) | `make function`, sign-off `gatesim` |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, five points excluded that no input reaches at `MULTS` = 5 | `signoff --only coverage`, *Coverage closure* |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | *Testbench mutants*, tile-r2 |
 | tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
