@@ -42,6 +42,11 @@ of 30 and 14 of 20 caught.
      - 18 of 20 (3 proved equal, 2 set aside)
      - 5, 10, 99, 110
      - 881 s on 4 cores
+   * - ``MULTS`` = 5, frozen RTL (tile controller's issue delay counter removed)
+     - 27 of 30 (1 proved equal, 1 set aside)
+     - 18 of 20 (3 proved equal, 2 set aside)
+     - 2, 5, 10, 99, 110
+     - 874 s on 4 cores
 
 Mutant 24 inverted the ``clk`` input of the test-mode clock mux in
 ``ifp_clkrst``. The ``resets`` run now holds ``test_mode`` at 1 with

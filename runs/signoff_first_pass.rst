@@ -127,8 +127,8 @@ zero-delay RTL.
 The fix is in the RTL: the answers of the ``clk`` domain to the register
 file (window and control acknowledges, control error) pass through ``clk``
 registers that load only when ``clk_axil`` falls at the next edge, so they
-are stable at every rising edge of ``clk_axil``. The proposed change is
-runs/axil_answers.patch. Every RTL run passes with it under both edge
+are stable at every rising edge of ``clk_axil``. We first kept the change
+as a patch beside this record (*RTL changes*, below). Every RTL run passes with it under both edge
 orders, and the port traces of ``registers`` under the two orders agree.
 It was not synthesized, and coverage, mutants and the crossings check were
 not run on it.
@@ -177,6 +177,32 @@ Own checks
 
 The negative runs of these scripts were made while they were written
 (*Own checks on netlists*, README), not on the final netlists.
+
+RTL changes
+-----------
+
+The change above went into the RTL as proposed, with ``read_done`` and
+``write_done`` now waiting for ``s_axil_aresetn``. The top's ``rtl`` check
+had also read the corner turn's ``B_ADDR[0]`` as different: the RTL kept
+that bit in a register without reset, which is 1 after every write and
+unknown before the first, and synthesis tied it to 1. The bit is the port's
+own number, so the RTL now drives it as a constant and registers only the
+bits above it.
+
+The top was synthesized again from these changes (four threads, its own
+work folder, views of the final tile) and judged by sign-off's ``gatesim``,
+``rtl`` and ``equiv`` checks, with the synthesized netlist and the
+netlist of ``1_synth.odb`` standing in for the final one::
+
+    pass synth/test=registers passes from seed1, seed2, seed3, ones
+    pass final/test=registers passes from seed1, seed2, seed3, ones
+    gatesim: 22 of 22 runs pass (11 bench runs on each netlist)
+    rtl:   6484 of 6484 registers, 2068 of 2068 macro inputs proved equal to the RTL
+    equiv: 6322 of 6322 registers, 2068 of 2068 macro inputs proved equal to the synthesized netlist
+
+This top has not been placed or routed. The bench had 11 runs then; the
+``swap`` run came later (*Coverage closure*), as did the removal of the tile
+controller's dead counter, which changed no top module.
 
 Runs named by the design review
 -------------------------------

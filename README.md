@@ -25,43 +25,45 @@ final netlists (*Sign-off of the first pass*). The tile fails setup by
 top's stock clock tree misses its budgets by several nanoseconds (*Top
 route, first pass*), so the top was routed without timing repair, and its
 run passes drc and lvs but fails on timing, electrical, clocks, antennas
-and IR drop. The top's
-gate-level run of the bench's `registers` test fails on both netlists,
-which calls for two RTL changes before the RTL freeze (below).
+and IR drop. The RTL changes that the first pass called for are in, and the
+RTL is frozen (below). Both layouts are older than the frozen RTL.
 
 ## RTL freeze
 
-RTL freeze is not declared yet. The top's gate-level run of the bench's
-`registers` test found two faults that need RTL changes (*Sign-off of the
-first pass*):
+The RTL is frozen at commit f415208 ("Add the swap bench run, exclude the
+points no input reaches at MULTS = 5, and drop the tile controller's dead
+issue delay counter"). A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
-- The register file on `clk_axil` samples the window acknowledge of the
-  `clk` domain at edges where both clocks rise. With a clock gate on part
-  of the register file, a zero-delay simulation takes the acknowledge on
-  one half and misses it on the other. Static timing times the path as
-  synchronous and meets hold, so silicon reads the right data one cycle
-  later, but the behaviour must not rest on the order at a shared edge.
-  The answers of the `clk` domain are to change only on edges where
-  `clk_axil` falls (a proposed change, not applied, is in
-  runs/axil_answers.patch; every RTL run passes with it under both edge
-  orders).
-- `read_done` and `write_done` in the register file are not qualified by
-  `s_axil_aresetn`, so `COEF_RHI` and `COEF_ADDR` can change while it is
-  low, against the interface notes.
+The first pass called for four changes, which are in:
 
-The RTL has been unchanged since commit 616ce3d ("Check the butterfly loop
-in the tile's unit testbench and set MULTS to 5"). Once these two changes
-are in and both levels are rebuilt, the freeze is declared here with its
-commit. Coverage already runs in CI.
+| change | reason |
+|---|---|
+| The `clk` domain's answers to the register file (window and control acknowledge, control error) are registered and change only on a `clk` edge at which `clk_axil` falls. | The top's gate-level `registers` run failed on both netlists from a zero-delay order at edges shared by `clk` and `clk_axil` (*Sign-off of the first pass*). |
+| `read_done` and `write_done` wait for `s_axil_aresetn`. | The same trace found `COEF_RHI` and `COEF_ADDR` changing while `s_axil_aresetn` was low, against the interface notes. |
+| Bit 0 of each corner-turn SRAM address is the port's own number, no longer a register bit. | The top's `rtl` check read the tie that synthesis made of it as a change. |
+| The tile controller's issue delay counter is gone. | It only ever held 0 and 1, so coverage found a branch that could never be taken (*Coverage closure*). |
+
+On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
+100% of lines and branches at both levels with five points excluded that no
+input reaches at `MULTS` = 5, and the top's mutants reach 27 of 30 and 18 of
+20. A new survivor (2, the issue wait flag of the tile controller without
+its reset) has no test yet. The top was synthesized again from the RTL before the counter change,
+which touched only the tile. Its gate-level runs then passed all 11 bench
+runs of the time on that netlist, and its `rtl` and `equiv` checks passed
+(*Sign-off of the first pass*, RTL changes).
+
+Neither routed layout has been rebuilt from the frozen RTL yet. The routed
+tile and top of the first pass are older than it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels; before the `swap` run was added, 11 of 11 passed on the tile's netlists and 10 of 11 on the top's (`registers` fails) | `make function`, sign-off `gatesim` |
+| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels; the 11 runs before `swap` pass on the tile's final netlists and on the top synthesized from the frozen RTL (10 of 11 on the routed top, which is older) | `make function`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, five points excluded that no input reaches at `MULTS` = 5 | `signoff --only coverage`, *Coverage closure* |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | *Testbench mutants*, tile-r2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top, frozen RTL); 28 of 30, 16 of 20 (tile, tile-r2) | *Testbench mutants*, tile-r2 |
 | tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup -0.008 ns on 2 endpoints, hold +0.053 ns at fast | tile-r3-eco, sign-off |
@@ -113,10 +115,9 @@ project's own checks under keys without a colon.
   skew. The next pass builds the trunk of the specification's clock plan
   by script and leaves the builder only the leaves (*Top route, first
   pass*).
-- The top's gate-level `registers` run fails from a zero-delay order at
-  edges shared by `clk` and `clk_axil`, and the register file lets two
-  registers change while `s_axil_aresetn` is low. Both need RTL changes
-  (*RTL freeze*, above).
+- The routed tile and top are older than the frozen RTL. The top's
+  gate-level `registers` run, which failed on them, passes on the top
+  synthesized from the frozen RTL's top modules (*RTL freeze*, above).
 - The top was routed without timing repair after the tree, and without
   antenna repair after detailed routing, to reach a GDS for a sign-off run
   of every check.
