@@ -193,6 +193,10 @@ rail draws its current:
 This is a first estimate from the current split only. No drop was computed,
 and sign-off's ``ir`` check has not been run on it.
 
+Sign-off's ``ir`` check later found 2.88% on ``VSS`` and 2.84% on
+``VDD_ARRAY`` with these taps. The grid and the taps that replace them are
+in *Top power grid*.
+
 Clock tree
 ----------
 

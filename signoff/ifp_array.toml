@@ -104,14 +104,15 @@ reason = "the March compare fails only on a faulty SRAM, and the macro models ke
 
 # POWER
 # The inverse transform in all four tiles with both streams at one beat per cycle. Each rail has five taps from
-# the chip grid on its outermost TopMetal2 strap, along the north and south edges.
+# the chip grid on its outermost TopMetal2 strap, along the north and south edges, where a TopMetal1 strap or a tile
+# pin crosses it.
 [power]
 workload = "test=workload"
 from_ns = "inv_window_start_ns"
 to_ns = "inv_window_end_ns"
-sources.VDD_ARRAY = [["TopMetal2", 1322.2, 2763.78], ["TopMetal2", 2137.3, 2763.78], ["TopMetal2", 2952.3, 2763.78],
-                     ["TopMetal2", 1322.2, 63.78], ["TopMetal2", 2952.3, 63.78]]
-sources.VDD_AON = [["TopMetal2", 261.1, 2793.78], ["TopMetal2", 4013.7, 2793.78],
-                   ["TopMetal2", 261.1, 93.78], ["TopMetal2", 2137.3, 93.78], ["TopMetal2", 4013.7, 93.78]]
-sources.VSS = [["TopMetal2", 1322.2, 2823.78], ["TopMetal2", 2952.3, 2823.78],
-               ["TopMetal2", 261.1, 33.78], ["TopMetal2", 2137.3, 33.78], ["TopMetal2", 4013.7, 33.78]]
+sources.VDD_ARRAY = [["TopMetal2", 268.28, 2752.21], ["TopMetal2", 1320.84, 2752.21], ["TopMetal2", 2953.72, 2752.21],
+                     ["TopMetal2", 268.28, 79.86], ["TopMetal2", 3988.28, 79.86]]
+sources.VDD_AON = [["TopMetal2", 286.28, 2822.36], ["TopMetal2", 4006.28, 2822.36],
+                   ["TopMetal2", 286.28, 57.86], ["TopMetal2", 2126.28, 57.86], ["TopMetal2", 4006.28, 57.86]]
+sources.VSS = [["TopMetal2", 257.28, 2800.36], ["TopMetal2", 2137.28, 2800.36], ["TopMetal2", 4017.28, 2800.36],
+               ["TopMetal2", 1337.28, 35.86], ["TopMetal2", 2937.28, 35.86]]
