@@ -129,8 +129,10 @@ own-checks-final-negative: own-checks-final
 # and the target fails at the end if any step failed.
 .PHONY: signoff signoff-tile signoff-array array-views-final tile-final-eco
 
+# Two ECO rounds: the first from the routed tile, the second from the first with a setup margin that covers routing.
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
+	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6
 
 signoff-tile: tile-final-eco
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS)

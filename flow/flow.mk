@@ -107,7 +107,8 @@ tile-route-image: tile-final
 # The ECO runs on a copy of a routed variant and leaves its result in a variant of its own, where the flow's final
 # report and GDS steps run unchanged. The top runs it with ECO_CONFIG, ECO_DESIGN and ECO_WORK of its own.
 # ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for each corner, in place of
-# the ECO's own extraction.
+# the ECO's own extraction. ECO_SETUP_BUFFER_SLEW (ns), when given, buffers the slowest driver on each path that setup
+# repair leaves under its margin.
 ECO_CONFIG ?= $(PROJECT_DIR)/flow/ifp_tile/config.mk
 ECO_DESIGN ?= ifp_tile
 ECO_WORK ?= $(TILE_WORK)

@@ -30,7 +30,9 @@ A repair pass is ``repair_design`` (10% slew and capacitance margin), a
 buffer right beside any pin still over its slew or capacitance limit, new
 buffers on nets of more than four loads sized up to ``sg13g2_buf_4``,
 ``repair_timing`` for setup (0.02 ns margin) and then for hold (0.05 ns),
-and a delay cell at any hold endpoint still failing.
+and a delay cell at any hold endpoint still failing. When
+``ECO_SETUP_BUFFER_SLEW`` is given, setup repair is followed by a buffer
+at the slowest driver of each path still under the setup margin.
 
 First version, on the first route
 ---------------------------------
@@ -321,3 +323,182 @@ Not checked
 * ``make tile-eco`` rebuilds with three antenna rounds, as configured,
   where this run had none, so a rebuild will differ from this layout in
   the antenna repair.
+
+Second round on the final tile
+------------------------------
+
+The whole sign-off run on the ``eco`` variant left two misses in the
+layout: setup at the slow corner (-0.0076 ns on two endpoints) and two
+antenna nets. We ran the stage again with that variant as its source and
+sign-off's parasitics of it, into a new variant ``eco2``. The antenna
+rounds kept their configured three::
+
+    make tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SPEF_DIR=build/signoff/ifp_tile/parasitics \
+      ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6
+
+Setup margin
+~~~~~~~~~~~~
+
+In the first round the ECO ended its repairs at +0.023 ns, with the 122
+rerouted nets timed on placement estimates, and sign-off read -0.008 ns
+on the routed result. The routed wires therefore cost about 0.03 ns more
+than their estimates. Where the ECO reads sign-off's SPEF it agrees with
+sign-off, and this round started from exactly sign-off's figures::
+
+    eco start      slow  max worst  -0.008 ns, 2 endpoints below 0
+    eco start      fast  min worst   0.053 ns, 0 endpoints below 0
+
+A margin of 0.07 ns should leave about +0.04 ns at sign-off. Only the
+worst endpoint lies in the multiplier. The second is
+``u_butterfly.slot_data[0][96]`` (-0.005 ns, from ``u_ctrl.pass_class[2]``).
+
+Script changes
+~~~~~~~~~~~~~~
+
+Setup repair at the new margin found three endpoints but could not insert
+a buffer, because every rebuffering move failed on the routed nets. It
+resized four cells, swapped pins on three and stopped at +0.028 ns on
+``partial_low[23]``::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver _38419_/Y
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place9528/X
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The last stage of that path is an ``sg13g2_xor2_1`` that drives its flop
+290 um away. The kit has no stronger XOR, and the slow edge also lengthens
+the flop's setup time::
+
+     1    0.0853    1.1138    0.9015   10.2734 ^ _60638_/X (sg13g2_xor2_1)
+                    1.1141    0.0179   10.2913 ^ u_mult.g_lane[2].partial_low[23]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                             -0.5829   10.2837   library setup time
+
+We changed ``flow/scripts/eco.tcl`` in two places.
+
+* When ``ECO_SETUP_BUFFER_SLEW`` is given, a new step follows setup
+  repair in each pass. On the worst path of every endpoint still under
+  the setup margin, the driver with the slowest transition above that
+  limit gets an ``sg13g2_buf_4`` at its pin. Both nets of the buffer are
+  estimated at once, because ``insert_buffer`` leaves the load side
+  without a wire. With a limit of 0.6 ns it found only ``_60638_``
+  (1.114 ns). Without the setting the step does not run, so the stage
+  from ``base`` to ``eco`` is unchanged.
+* ``repair_design`` in the second pass stopped a trial of the repairs on
+  a copy of the layout::
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place9482/X' and net 'net9482' at grid (1062000, 493200): found route to 1 pins, expected 8
+
+  The global route of that net, loaded from the source database, reaches
+  only one of its eight pins. The script now reports the error and goes
+  on, and the pin buffers that follow still take every net over its
+  limit. The second pass found none. The first round never met this
+  error, so it runs as before.
+
+Run
+~~~
+
+::
+
+    eco: driver _60638_/X (transition 1.114 ns) gets a buffer at its pin
+    eco first      slow  max worst   0.154 ns, 0 endpoints below 0
+    eco: repair_design stopped (RSZ-0074)
+    eco second     slow  max worst   0.154 ns, 0 endpoints below 0
+    eco second     fast  min worst   0.053 ns, 0 endpoints below 0
+    eco second     slew 0, capacitance 0, fanout 0
+    eco: 19 nets to route again
+
+The buffer took ``partial_low[23]`` to +0.88 ns on estimates, and the
+worst endpoint is now ``slot_data[0][96]``, which setup repair had
+resized. Hold repair found nothing to do.
+
+The detailed route went from 325 violations to none in four iterations
+and left sign-off's two antenna nets. The first antenna round put in two
+diodes and routed again (27 violations to none), after which no antenna
+violation was left, so the other two rounds did not run::
+
+    [INFO GRT-0015] Inserted 2 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+
+The whole target took 48 minutes 25 seconds on four threads: about 3
+minutes of loading and repairs, 23 minutes for the first route (7.5 of
+them pin access), 18.5 minutes for the antenna round (7 of them pin
+access) and 4 minutes of final report and GDS.
+
+The flow's final report (one nominal SPEF) reads setup +0.337 ns and hold
++0.054 ns, and one fanout violation. ``fanout14817`` drives seven
+clock-gate test enables and two diodes on ``net14813``, 9 against 8.
+Sign-off's fanout report does not list it (its largest fanout is 8, on
+``_35975_/Y``), and its electrical check passes.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+We ran every check on ``eco2`` with a copy of ``signoff/ifp_tile.toml``
+whose ``[files]`` name that variant, in 49 minutes 38 seconds on four
+threads::
+
+    signoff run build/eco2_signoff/ifp_tile.toml -j 4 --out build/signoff/ifp_tile.eco2
+
+A quicker run of ``parasitics``, ``slack``, ``electrical`` and ``antenna``
+alone had read the same setup and hold figures. Sign-off figures, mode
+``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco``
+     - ``eco2``
+   * - setup WNS at slow (ns), endpoints, TNS
+     - -0.0076, 2, -0.0125
+     - +0.148, 0, 0
+   * - hold WNS at slow, typical, fast (ns)
+     - 0.1217, 0.0987, 0.0534
+     - 0.1220, 0.0989, 0.0532
+   * - antenna
+     - fail, 2 nets
+     - pass
+   * - electrical, routing, drc, lvs
+     - pass
+     - pass
+   * - clock skew, port skew (ns)
+     - 0.399, 0.201
+     - 0.398, 0.199
+   * - power (mW)
+     - 78.33
+     - 78.33
+   * - placed cells, cell area (um2)
+     - 39,515, 673,010
+     - 39,518, 673,052
+   * - utilization (``scripts/check_outline.py``)
+     - 53.8%
+     - 53.8%
+
+Every check that passed on ``eco`` passes on ``eco2``. Hold at the fast
+corner is 0.2 ps lower, and the other figures that got worse (setup in
+mode ``shift``, clock slew, power) moved by less than 0.2 ps or 0.001 mW.
+The run ends in SIGNOFF FAIL for reasons outside the layout:
+
+* ``slack`` and ``antenna`` fail only on their rows in signoff/pending,
+  under which nothing fails any more::
+
+      fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ifp_tile:slack:setup/func/slow_1p08V_125C: remove the row
+      fail pending/nets: nothing fails under the pending row ifp_tile:antenna:nets: remove the row
+
+* ``record`` fails on the bench's inverse-transform window, which moved
+  from 386,507 to 408,769 ns (start) and from 404,183 to 426,445 ns
+  (end). The recorded figures came from the whole run on ``eco``, and the
+  RTL and testbench changed after it (the top's register answers, the
+  tile controller's issue delay and a new bench run). The window comes
+  from the RTL simulation, so the layout plays no part in it.
+* ``rtl`` stays open under its pending row, at 113 of 4,662 registers
+  (135 of 4,657 before). The tile's netlist was synthesized before the
+  freeze and still has ``u_ctrl.issue_delay``, which the frozen RTL no
+  longer has, so those registers find no partner either. ``equiv`` passes.
+
+Not checked
+~~~~~~~~~~~
+
+* A rebuild from a clean checkout runs this round with the ECO's own
+  extraction in place of sign-off's SPEF. That was not run.
+* The fallback for DRT-1231 did not trigger.
+* The top was not built again with the views of ``eco2``.

@@ -196,10 +196,63 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] gets a buffer of its own"
 }
 
+# SLOW DRIVERS
+# repair_timing cannot rebuffer a routed net (RSZ-0075 makeBufferedNet failed), so a small gate that drives a long
+# routed wire stays on its path. On the worst path of every endpoint still under the setup margin, the driver with
+# the slowest transition above the given limit gets a buffer at its pin. insert_buffer leaves the load side without
+# a wire, so both nets of the buffer are estimated again at once.
+proc buffer_slow_drivers { slew_limit } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_SETUP_MARGIN)] {
+    set slowest ""
+    set slowest_slew $slew_limit
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" || [get_property $pin is_port] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $slowest_slew } {
+        set slowest $pin
+        set slowest_slew $slew
+      }
+    }
+    if { $slowest ne "" && [[[sta::sta_to_db_pin $slowest] getNet] getSigType] ne "CLOCK" } {
+      dict set drivers [get_full_name $slowest] $slowest
+    }
+  }
+
+  dict for {name pin} $drivers {
+    set slew [get_property $pin slew_max]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_CELL) -net [get_nets -of_objects $pin] -location $location \
+      -buffer_name eco_setup -net_name eco_setup_net
+    set driver_net [[sta::sta_to_db_pin $pin] getNet]
+    set nets [list $driver_net]
+    foreach iterm [$driver_net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend nets [[[$iterm getInst] getFirstOutput] getNet]
+      }
+    }
+    foreach net $nets {
+      est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    puts [format "eco: driver %s (transition %.3f ns) gets a buffer at its pin" $name $slew]
+  }
+}
+
 # REPAIR PASS
 # The repairs run twice, before the first legalization and after it.
 proc repair_pass { placed } {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  # repair_design buffers a net along its global route, and a route that misses a resized or moved pin stops it
+  # (RSZ-0074). The run then goes on, and the pin buffers below take any net still over its limit.
+  if { [catch { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose } \
+          message] } {
+    puts "eco: repair_design stopped ($message)"
+  }
 
   # repair_design judges a net by its own wire estimate, which falls short of the routed figure on a detoured net,
   # and then leaves the violation (bank pins). Such a pin gets a buffer right beside it: a driver's buffer takes
@@ -261,6 +314,9 @@ proc repair_pass { placed } {
 
   # Setup repair runs first and removes no buffer, so that the hold buffers that follow stay in place.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  if { [env_var_exists_and_non_empty ECO_SETUP_BUFFER_SLEW] } {
+    buffer_slow_drivers $::env(ECO_SETUP_BUFFER_SLEW)
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
   # repair_timing can leave a few hold endpoints behind (RSZ-0064). Each gets a delay cell right at its pin.
