@@ -4,7 +4,7 @@ ARRAY_WORK ?= $(ARRAY_DIR)/build/ifp_array
 ARRAY_RESULTS = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/base
 
 TILE_PLACED ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/base
-TILE_FINAL ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco
+TILE_FINAL ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco2
 TILE_ABSTRACT_WORK = $(ARRAY_WORK)/tile_abstract
 TILE_VIEWS ?= $(TILE_ABSTRACT_WORK)/results/ihp-sg13g2/ifp_tile/base
 # The routed tile after its ECO gives the views once it exists, the placed tile until then (as in CI, which does not
@@ -119,3 +119,5 @@ array-report-clock:
 	  RUN_LOG_NAME_STEM=clock_slow REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc
 	$(ARRAY_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_fast REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc
+	$(ARRAY_ORFS) CORNERS=typ run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_typ REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc

@@ -125,7 +125,7 @@ Physical runs
      - 
      - *Tile ECO*
    * - tile-r3-eco
-     - tile, 1,600 x 1,200, ``MULTS`` = 5, ECO on tile-r3, second version (final tile)
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, ECO on tile-r3, second version
      - ECO repairs, one detailed route, no antenna round, fill, final report and GDS, whole sign-off run
      - -0.008 (2 endpoints, sign-off)
      - -0.013
@@ -133,6 +133,17 @@ Physical runs
      - 
      - 0 (sign-off drc and routing), 2 antenna nets
      - 673,010
+     - 53.8%
+     - *Tile ECO*
+   * - tile-r3-eco2
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, second ECO round on tile-r3-eco (final tile)
+     - ECO repairs, one detailed route, one antenna round, fill, final report and GDS, whole sign-off run
+     - +0.148 (sign-off)
+     - 0
+     - +0.053 at fast
+     - 
+     - 0 (sign-off drc and routing), no antenna net
+     - 673,052
      - 53.8%
      - *Tile ECO*
    * - top-1
@@ -169,7 +180,7 @@ Physical runs
      - 
      - *Top route, first pass*
    * - top-3r
-     - top-3's tree, views of the final tile
+     - top-3's tree, views of tile-r3-eco
      - global and detailed route without timing repair, fill, GDS, whole sign-off run
      - -2.40 (flow's report, nominal RC)
      - 
@@ -179,6 +190,17 @@ Physical runs
      - 
      - 
      - *Top route, first pass*
+   * - top-4
+     - top-3's placement, own clock trunk
+     - scan stitching, clock tree, timing repair
+     - -0.275 after repair (-3.89 before)
+     - -0.7 after repair
+     - met with the 0.1 ns margin
+     - 
+     - not routed
+     - 
+     - 
+     - *Top clock trunk*
 
 
 Function runs

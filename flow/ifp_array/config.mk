@@ -21,12 +21,15 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_VIEWS)/ifp_tile.lef
 # The routed tile's own GDS is merged at the end of the flow.
-TILE_GDS ?= $(PROJECT_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco2/6_final.gds
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(TILE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(TILE_VIEWS)/ifp_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
                               $(TILE_VIEWS)/ifp_tile_fast.lib
+# The typical views serve the clock report only.
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(TILE_VIEWS)/ifp_tile_typ.lib
 
 # CORNERS
 export CORNERS = slow fast
@@ -91,17 +94,21 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/array_place_buffers.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement 1500
 export ARRAY_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
-# SCAN AND CLOCK TREE
-# The top's own flops form chains 16 to 19. A lockup latch joins the clk_axil flops to the clk flops. The tree's
-# buffers stand 300 um apart, because at 100 um the tile clock pins were reached only at 5.5 to 5.8 ns at the slow
-# corner.
+# SCAN
+# The top's own flops form chains 16 to 19. A lockup latch joins the clk_axil flops to the clk flops.
 export PRE_CTS_TCL = $(PROJECT_FLOW)/array_pre_cts.tcl
 export SCAN_CHAIN_PORTS = 16 17 18 19
 export SCAN_DATA_PIN = SCD
 export SCAN_LOCKUP_CELL = sg13g2_dllrq_1
 export SCAN_LOCKUP_TIE = sg13g2_tiehi L_HI
+
+# CLOCK TREE
+# array_clock_trunk.tcl lays the trunk, the tile branches and the region taps ahead of the tree builder and hands it
+# only the nets below the taps (CTS_ARGS, which replaces the two settings here). Below a tap the builder's buffers
+# stand 100 um apart: at 300 um the roots of 39 gated trees drove 16 buffers each, above the fanout limit of 8.
+# array_clock_balance.tcl then sets every tap back to the latest one by delay cells, measured at the slow corner.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/array_post_cts.tcl
 export ARRAY_SDC = $(SDC_FILE)
@@ -115,6 +122,11 @@ export SKIP_PIN_SWAP = 1
 # that the placer still sees the configuration's 0.3.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
 export ARRAY_DIODE = sg13g2_antennanp A
+# A third antenna round after global routing stopped on a diode that legalization could not place (DPL-0036), and a
+# round after detailed routing could stop the same way after the long route. The last antennas are left to the
+# scripted ECO on the routed top.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

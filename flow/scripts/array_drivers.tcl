@@ -16,6 +16,59 @@ foreach row [$block getRows] {
   dict lappend row_spans $y [list [[$row getBBox] xMin] [[$row getBBox] xMax]]
 }
 
+# TILE RESET COPIES
+# The tile reset leaves one register through an inverter and the test-mode gate to all four tiles, 6 mm across the
+# die, and missed setup at the far tile by 1.6 ns after the tree. Each tile gets its own copy of that cone, register
+# included, placed beside its reset pin. A copy keeps the register's inputs, so it holds the same value.
+proc copy_cone {block net suffix depth} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || $depth == 0 || [[$driver getMaster] isBlock]} {
+    return $net
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_$suffix"]
+  lappend ::tile_reset_cells $copy
+  set output {}
+  foreach iterm [$driver getITerms] {
+    set source [$iterm getNet]
+    if {$source eq "NULL" || [$source getSigType] in {POWER GROUND}} continue
+    set pin [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      set output [odb::dbNet_create $block "[$source getName]_$suffix"]
+      $pin connect $output
+    } elseif {[regexp {^sg13g2_s?df} [[$driver getMaster] getName]]} {
+      $pin connect $source
+    } else {
+      $pin connect [copy_cone $block $source $suffix [expr {$depth - 1}]]
+    }
+  }
+  return $output
+}
+
+set ::tile_reset_cells {}
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set pin [$tile findITerm rst_n]
+  set shared [$pin getNet]
+  set ::tile_reset_cells {}
+  set own [copy_cone $block $shared [$tile getName] 3]
+  $pin disconnect
+  $pin connect $own
+  lassign [$pin getAvgXY] found x y
+  set box [$tile getBBox]
+  set x [expr {[$tile getOrient] eq "MY" ? [$box xMax] + 10 * $site_width : [$box xMin] - 40 * $site_width}]
+  foreach inst $::tile_reset_cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  utl::info FLW 915 "[$tile getName] reset from its own copies: [lmap inst $::tile_reset_cells {$inst getName}]."
+}
+global_connect
+
 set placed 0
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "ifp_tile"} continue

@@ -200,7 +200,13 @@ foreach inst [$block getInsts] {
   set sink_y [expr {$sink_y / [llength $sinks]}]
   lassign $source source_x source_y
   set points [route $source_x $source_y $sink_x $sink_y]
-  if {$points eq {}} continue
+  # A tile pin at the corner where the two channels meet has no route of these shapes. Its buffer goes into the
+  # channel between the tile rows, beside the loads.
+  if {$points eq {}} {
+    set channel_x [expr {max($::left + $margin, min($::right - $margin, $sink_x))}]
+    lappend moves [list $inst $channel_x $::channel_y]
+    continue
+  }
   set span [expr {abs($sink_x - $source_x) + abs($sink_y - $source_y)}]
   set fraction [expr {$span > 0 ? (abs($x - $source_x) + abs($y - $source_y)) / double($span) : 0.5}]
   set fraction [expr {min(0.95, max(0.05, $fraction))}]

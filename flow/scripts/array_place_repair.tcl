@@ -1,6 +1,8 @@
 # SETUP REPAIR
 # Setup is repaired on the legal placement, so that the placed top meets the clock before the tree is built. Hold
 # waits for the tree, because with ideal clocks it would pad every SRAM input for nothing.
+# Repair may put new buffers over the tiles, so the legalization after it takes the reach of placement.
+source $::env(PROJECT_FLOW)/array_legalize.tcl
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
