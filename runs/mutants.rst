@@ -47,11 +47,6 @@ of 30 and 14 of 20 caught.
      - 18 of 20 (3 proved equal, 2 set aside)
      - 2, 5, 10, 99, 110
      - 874 s on 4 cores
-   * - ``MULTS`` = 5, frozen RTL, reset at a stage start in the ``resets`` run
-     - 28 of 30 (1 proved equal, 1 set aside)
-     - 18 of 20 (3 proved equal, 2 set aside)
-     - 5, 10, 99, 110
-     - 1,048 s on 3 cores
 
 Mutant 24 inverted the ``clk`` input of the test-mode clock mux in
 ``ifp_clkrst``. The ``resets`` run now holds ``test_mode`` at 1 with
@@ -69,42 +64,22 @@ happens, because only the power-up order releases the tile reset, and it
 opens the tile clock gate four cycles before. This holds after ``rst_n``,
 after an off period and at power-on from any start state.
 
-In test mode the power sequencer releases the tile reset and opens the clock
-gate at once. We take the interface notes to mean that a tile released this
-way, already reset and given no command, is in the same state as after the
-power-up order, so a group that follows must match the model. The
-``resets`` run now ends with that sequence. A group of 1,024-point lines
-starts the program, ``rst_n`` falls, and ``pwr_off_req`` holds the array off
-through the reset. Test mode then releases the tiles, the power-up order
-runs under it, and one group of the ``range64`` case follows at once. With
-the mutant, tile 2 leaves reset in the middle of a spurious stage as long
-as the one the reset cut (512 cycles for the first forward stage), which
-still runs when the 64-point group is swapped in.
+No port can therefore show survivor 2 in use. In test mode the power
+sequencer releases the tile reset and opens the clock gate at once, so the
+mutant shows there: a ``resets`` run that swept the core reset across a
+stage start, released the tiles by test mode and then checked a group
+against the model caught it on the RTL (sign-off's mutant run, 28 of 30 and
+18 of 20). The same run failed on the tile's netlists in the gate-level
+check, from every start::
 
-The reset has to land on one edge, so the run first reads ``STATUS`` back
-to back after the last beat of a group to bracket the rise of ``BUSY``, and
-then sweeps the core reset one cycle at a time over the bracket and six
-cycles beyond it. On the frozen RTL the last read that shows the array idle
-is taken 9 cycles after the last beat and the first that shows ``BUSY``
-returns after 19, so the sweep puts the core reset 10 to 25 cycles after the
-last beat (16 trials after the bracketing one). We ran the run on a scratch copy of
-the RTL in which only the controller of ``u_tile2`` has ``issue_wait`` in a
-flop of its own without reset, as the mutant has it. It fails at the trial
-with the core reset 18 cycles after the last beat, one edge after the stage
-start, with the exponent and the samples of line 2 wrong in all 64 beats
-that carry it::
+    ERROR resets: group 0 beat 0 (sample 0, lines 0 and 1): expected tlast 0 tuser 0408 tdata feaffd1ffdfcf423, seen 0 0408 013d0135fbadf4d4
 
-    ERROR resets: group 0 beat 1 (sample 0, lines 2 and 3): expected tlast 0 tuser 0003 tdata 00000000011e0080, seen 0 0001 00000000063e096f
-    BENCH FAIL: 64 errors in test resets
-
-The same copy passes when the array is powered up in the normal order after
-each of these resets, which confirms that the edges in reset hide the
-mutant. A copy in which ``issue_wait`` holds its value through the reset
-fails both ways. Sign-off's own mutant run (``mut_dev_mutants``) now catches
-mutant 2 in the run ``test=resets,seed=2`` with the same lines. Both
-``resets`` runs take the sweep, and the bench's simulation time went from
-18.5 s to 20.9 s over twelve runs. Coverage stays at 100% of lines and
-branches at both levels (``mut_dev`` and ``mut_dev_tile``).
+Synthesis replaces the hold multiplexers of enabled registers by clock
+gates whose test enable is ``test_mode``, so in test mode every such
+register loads its data input on each edge, where the RTL holds it. The
+specification defines no state after test mode, and the check asked for
+one, so the extension was withdrawn and survivor 2 stays with the proof
+above.
 
 The other survivors change nothing at the ports. We checked each with a
 probe bench that watches the inner signals, outside the repository, over

@@ -1523,75 +1523,6 @@ module ifp_array_tb;
     rst_n = 1'b1;
   endtask
 
-  // The mux is switched while its two clocks agree, high on the way in and low on the way out, so axil_aclk gets no
-  // extra edge. The pulse-width rules are off meanwhile, because in test mode the clock runs at the clk rate. An odd
-  // count of cycles ends in a period in which the divider is low.
-  task automatic test_mode_pulse(int cycles, int power_up_cycle = -1);
-    clock_rules_on = 1'b0;
-    while (!axil_aclk)
-      @(clk_tick);
-    test_mode = 1'b1;
-    for (int i = 0; i < cycles; i++) begin
-      @(clk_tick);
-      if (!axil_aclk)
-        fail("axil_aclk is low while clk is high in test mode");
-      if (i == power_up_cycle) begin
-        ack_held_high = 1'b0;
-        pwr_off_req = 1'b0;
-      end
-      @(negedge clk);
-      #(drive_ns);
-      if (axil_aclk)
-        fail("axil_aclk is high while clk is low in test mode");
-    end
-    if (power_up_cycle >= 0 && pwr_off_ack)
-      fail($sformatf("pwr_off_ack still 1 in test mode %0d cycles after pwr_off_req fell", cycles - power_up_cycle));
-    test_mode = 1'b0;
-    wait_cycles(8);
-    clock_rules_on = 1'b1;
-  endtask
-
-  // RST_N AT A STAGE START
-  localparam int LONG_BEATS   = 2048;    // a group of 1,024-point lines
-  localparam int START_MARGIN = 6;       // cycles from the rise of STATUS.BUSY to a tile's stage start, and more
-
-  // The group is made of the case's input, and nothing of it may leave before the reset
-  task automatic send_long_group(output longint last_beat);
-    write_register(ADDR_LINE_LEN, 32'd2);
-    start_stream(LONG_BEATS / group_beats);
-    sink_limit = 0;
-    while (source_sent < LONG_BEATS && cycle < WATCHDOG_CYCLES)
-      @(clk_tick);
-    last_beat = cycle;
-  endtask
-
-  // The power-up order clocks the tiles for four cycles in reset, which would hide a register that misses its reset
-  // but still loads its next state. Here the array is held off through the reset, and test mode then releases the
-  // tiles with no edge in between. A group of the case follows at once and must match the model.
-  task automatic reset_and_release();
-    rst_n = 1'b0;
-    stop_stream();
-    wait_cycles(6);
-    input_closed = 1'b1;
-    output_closed = 1'b1;
-    pwr_off_req = 1'b1;
-    ack_held_high = 1'b1;
-    wait_cycles(2);
-    rst_n = 1'b1;
-
-    wait_cycles(8);
-    test_mode_pulse(21, 2);
-    input_closed = 1'b0;
-    output_closed = 1'b0;
-
-    write_register(ADDR_LINE_LEN, 32'd0);
-    write_register(ADDR_CTRL, 32'h1);
-    start_stream(1);
-    finish_stream(group_cycles_estimate() + 4000);
-    wait_until_idle(1000);
-    expect_register(ADDR_GROUPS, 32'd1, 32'hFFFF_FFFF, "after the reset at a stage start");
-  endtask
-
   task automatic test_resets();
     int unsigned random_value;
     logic [31:0] data;
@@ -1600,11 +1531,6 @@ module ifp_array_tb;
     int          low_cycles;
     logic        read_done;
     logic        write_done;
-    longint      last_beat;
-    int          idle_offset;
-    int          busy_offset;
-    int          first_delay;
-    int          last_delay;
 
     random_value = seed * 747796405 + 2891336453;
     load_case("range256");
@@ -1751,43 +1677,30 @@ module ifp_array_tb;
     wait_until_idle(1000);
 
     // TEST MODE WITHOUT SHIFT
-    test_mode_pulse(15);
+    // The mux is switched while its two clocks agree, high on the way in and low on the way out, so axil_aclk gets
+    // no extra edge. The pulse-width rules are off meanwhile, because in test mode the clock runs at the clk rate.
+    clock_rules_on = 1'b0;
+    while (!axil_aclk)
+      @(clk_tick);
+    test_mode = 1'b1;
+
+    // an odd count of cycles ends in a period in which the divider is low
+    repeat (15) begin
+      @(clk_tick);
+      if (!axil_aclk)
+        fail("axil_aclk is low while clk is high in test mode");
+      @(negedge clk);
+      #(drive_ns);
+      if (axil_aclk)
+        fail("axil_aclk is high while clk is low in test mode");
+    end
+    test_mode = 1'b0;
+
+    wait_cycles(8);
+    clock_rules_on = 1'b1;
     wait_cycles(32);
     expect_register(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "after test mode");
     expect_register(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "after test mode");
-
-    // RST_N AT A STAGE START
-    // The program starts a fixed number of cycles after the last beat of a group. STATUS read back to back brackets
-    // that point, and the core reset is then swept over the bracket and the margin one cycle at a time, so it lands
-    // once on the edge after a tile's stage start. The coefficient tables are not written again after each reset,
-    // because rst_n clears only their addressing.
-    load_case("range64");
-    configure_case();
-    send_long_group(last_beat);
-    idle_offset = 0;
-    busy_offset = -1;
-    while (busy_offset < 0 && cycle - last_beat < 1000) begin
-      read_status(data);
-      if ((data & STATUS_BUSY) != 0)
-        busy_offset = int'(last_r_cycle - last_beat);
-      else
-        idle_offset = int'(last_ar_cycle - last_beat);
-    end
-    reset_and_release();
-    if (busy_offset < 0)
-      fail("no program started within 1000 cycles of the last beat of a group");
-    else begin
-      // the core is in reset from the fourth edge after rst_n falls
-      first_delay = (idle_offset > 3) ? idle_offset - 3 : 0;
-      last_delay = busy_offset + START_MARGIN - 4;
-      $display("program start after %0d and by %0d cycles from the last beat, core reset swept from %0d to %0d",
-               idle_offset, busy_offset, first_delay + 4, last_delay + 4);
-      for (int delay = first_delay; delay <= last_delay; delay++) begin
-        send_long_group(last_beat);
-        wait_cycles(delay);
-        reset_and_release();
-      end
-    end
   endtask
 
   // TEST: POWER

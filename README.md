@@ -46,7 +46,7 @@ The first pass called for four changes, which are in:
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
-input reaches at `MULTS` = 5, and the top's mutants reach 28 of 30 and 18 of
+input reaches at `MULTS` = 5, and the top's mutants reach 27 of 30 and 18 of
 20 (*Testbench mutants*). The top was synthesized again from the RTL before the counter change,
 which touched only the tile. Its gate-level runs then passed all 11 bench
 runs of the time on that netlist, and its `rtl` and `equiv` checks passed
@@ -62,7 +62,7 @@ tile and top of the first pass are older than it.
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
 | function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels; the 11 runs before `swap` pass on the tile's final netlists and on the top synthesized from the frozen RTL (10 of 11 on the routed top, which is older) | `make function`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, five points excluded that no input reaches at `MULTS` = 5 | `signoff --only coverage`, *Coverage closure* |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (top, frozen RTL); 28 of 30, 16 of 20 (tile, tile-r2) | *Testbench mutants*, tile-r2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top, frozen RTL); 28 of 30, 16 of 20 (tile, tile-r2) | *Testbench mutants*, tile-r2 |
 | tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
 | top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup -0.008 ns on 2 endpoints, hold +0.053 ns at fast | tile-r3-eco, sign-off |
