@@ -15,18 +15,18 @@ ifp_array,setup_slack_ns,-2.76898
 ifp_array,synth_cells,16491
 ifp_array,timed_endpoints,51565
 ifp_array,wire_length_um,5.24836e+06
-ifp_tile,bench_inv_window_end_ns,404183
-ifp_tile,bench_inv_window_start_ns,386507
+ifp_tile,bench_inv_window_end_ns,426445
+ifp_tile,bench_inv_window_start_ns,408769
 ifp_tile,bench_range_cycles,5362
-ifp_tile,cell_area_um2,673010
+ifp_tile,cell_area_um2,673052
 ifp_tile,core_area_um2,1.89951e+06
 ifp_tile,die_area_um2,1.92e+06
 ifp_tile,excepted_endpoints,0
 ifp_tile,exceptions,3
-ifp_tile,hold_slack_ns,0.053376
+ifp_tile,hold_slack_ns,0.053142
 ifp_tile,period_ns,8.695
-ifp_tile,power_mw,78.3319
-ifp_tile,setup_slack_ns,-0.007564
+ifp_tile,power_mw,78.3324
+ifp_tile,setup_slack_ns,0.148106
 ifp_tile,synth_cells,40835
 ifp_tile,timed_endpoints,26906
-ifp_tile,wire_length_um,2.33128e+06
+ifp_tile,wire_length_um,2.3312e+06
