@@ -6,7 +6,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/array.mk
 
-.PHONY: ci model-check vectors function mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
+.PHONY: ci model-check vectors function proofs mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
 
 # MODEL
 model-check:
@@ -20,6 +20,10 @@ vectors:
 function:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_array.function
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_tile.function
+
+# The proof behind the hold exception on the window answers, with its negative task.
+proofs:
+	tests/formal/run.sh
 
 mutants:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only mutants --out build/signoff/ifp_array.mutants
@@ -55,7 +59,7 @@ tile-check-floorplan-global-place-faults: tile-global-place
 
 flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
 
-ci: model-check function mutants flow-ci early-tile array-views array-synth early-array
+ci: model-check function proofs mutants flow-ci early-tile array-views array-synth early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array

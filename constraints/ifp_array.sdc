@@ -45,3 +45,13 @@ set_false_path -to [get_ports {scan_out[*]}]
 # instead of timed against clk, and it has no hold requirement.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# WINDOW ANSWERS
+# The window acknowledge, control acknowledge and control error reach the clk_axil register file from three clk
+# registers that load only at a clk edge where clk_axil falls, and clear only with the core reset, while the divider
+# stands low. They never change at a rising edge of clk_axil, so the hold check at the rising edge that clk and
+# clk_axil share cannot occur. Setup keeps its half period of clk_axil. tests/formal/axil_answers.sby proves this on
+# ifp_clkrst. In test mode clk_axil is clk, and the shift mode keeps the check.
+# The registers are named by their output nets, since scan insertion builds the flops anew.
+set_false_path -hold -through [get_nets {u_axil_regs.coef_ack control_ack_axil control_error_axil}] \
+  -to [get_clocks clk_axil]
