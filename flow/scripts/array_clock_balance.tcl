@@ -283,3 +283,26 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_placement
 }
 estimate_parasitics -placement
+
+# TEST CLOCK
+# In test mode the test clock mux hands clk itself to the clk_axil registers, past the divider. On a region tap its
+# clk input reached them about 1 ns after the other registers (the mux, the clk_axil tap and their tree come on top
+# of a leaf's arrival), which broke hold from scan_en in shift. It now takes the divider's balanced clock net behind
+# delay cells worth the divider's clock-to-output and buffer, so that the clk_axil registers keep their place in the
+# tree in both modes.
+foreach iterm [$axil_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    set test_mux [$iterm getInst]
+  }
+}
+set mux_clock [$test_mux findITerm A1]
+$mux_clock disconnect
+$mux_clock connect [[$::divider findITerm CLK] getNet]
+estimate_parasitics -placement
+set lag [expr {[get_property [sta::find_pin [[$test_mux findITerm A0] getName]] arrival_max_rise] -\
+  [get_property [sta::find_pin [$mux_clock getName]] arrival_max_rise]}]
+lassign [pad $block $mux_clock $lag] added applied
+utl::info FLW 927 "Test clock: [$mux_clock getName] on the divider's clock net, [format %.3f $lag] ns behind the\
+  divided clock at the slow corner, $added delay cells."
+detailed_placement
+estimate_parasitics -placement
