@@ -145,6 +145,7 @@ module ifp_array (
   logic [3:0][5:0]  kt_addr;
   logic [3:0][11:0] kt_data;
   logic [3:0]       mbist_start;
+  logic [3:0]       tile_mbist_start;
 
   // TILE OUTPUTS
   logic [3:0][3:0]  tile_scan_out;
@@ -364,6 +365,18 @@ module ifp_array (
     .mbist_start(mbist_start)
   );
 
+  // TILE MBIST START
+  // The start passes one more register on its way to the tiles. That register
+  // stands beside the tile's pins, so the wire to the east tiles no longer
+  // shares a cycle with the sequencer's refusal logic.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tile_mbist_start <= 4'd0;
+    end else begin
+      tile_mbist_start <= mbist_start;
+    end
+  end
+
   // COEFFICIENT STORE
   ifp_coef_store u_coef_store (
     .clk(clk),
@@ -502,7 +515,7 @@ module ifp_array (
     .kt_valid(kt_valid[0]),
     .kt_addr(kt_addr[0]),
     .kt_data(kt_data[0]),
-    .mbist_start(mbist_start[0]),
+    .mbist_start(tile_mbist_start[0]),
     .mbist_done(tile_mbist_done[0]),
     .mbist_fail(tile_mbist_fail[0])
   );
@@ -546,7 +559,7 @@ module ifp_array (
     .kt_valid(kt_valid[1]),
     .kt_addr(kt_addr[1]),
     .kt_data(kt_data[1]),
-    .mbist_start(mbist_start[1]),
+    .mbist_start(tile_mbist_start[1]),
     .mbist_done(tile_mbist_done[1]),
     .mbist_fail(tile_mbist_fail[1])
   );
@@ -590,7 +603,7 @@ module ifp_array (
     .kt_valid(kt_valid[2]),
     .kt_addr(kt_addr[2]),
     .kt_data(kt_data[2]),
-    .mbist_start(mbist_start[2]),
+    .mbist_start(tile_mbist_start[2]),
     .mbist_done(tile_mbist_done[2]),
     .mbist_fail(tile_mbist_fail[2])
   );
@@ -634,7 +647,7 @@ module ifp_array (
     .kt_valid(kt_valid[3]),
     .kt_addr(kt_addr[3]),
     .kt_data(kt_data[3]),
-    .mbist_start(mbist_start[3]),
+    .mbist_start(tile_mbist_start[3]),
     .mbist_done(tile_mbist_done[3]),
     .mbist_fail(tile_mbist_fail[3])
   );

@@ -44,6 +44,12 @@ The first pass called for four changes, which are in:
 | Bit 0 of each corner-turn SRAM address is the port's own number, no longer a register bit. | The top's `rtl` check read the tie that synthesis made of it as a change. |
 | The tile controller's issue delay counter is gone. | It only ever held 0 and 1, so coverage found a branch that could never be taken (*Coverage closure*). |
 
+Changes after the freeze:
+
+| change | reason |
+|---|---|
+| `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree and 0.57 ns after routing (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
+
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
 input reaches at `MULTS` = 5, and the top's mutants reach 27 of 30 and 18 of
