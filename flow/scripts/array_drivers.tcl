@@ -70,7 +70,6 @@ foreach tile [$block getInsts] {
 global_connect
 
 set placed 0
-set clamps 0
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "ifp_tile"} continue
   set box [$tile getBBox]
@@ -83,19 +82,6 @@ foreach tile [$block getInsts] {
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isOutputSignal] && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
         lappend drivers [list [lindex [$iterm getAvgXY] 2] [$load getInst]]
-      }
-    }
-  }
-
-  # Each tile output's clamp goes beside its pin too, as the floorplan has it. Left to the placer, the clamps of the
-  # east tiles followed their loads into the west strip, so that a tile output drove 4.6 mm of wire that repair may
-  # not buffer.
-  foreach iterm [$tile getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal] && [string match *.u_clamp.u_cell [[$load getInst] getName]]} {
-        lappend drivers [list [lindex [$iterm getAvgXY] 2] [$load getInst]]
-        incr clamps
       }
     }
   }
@@ -130,6 +116,6 @@ foreach tile [$block getInsts] {
     incr placed
   }
 }
-utl::info FLW 904 "Placed [expr {$placed - $clamps}] tile drivers and $clamps clamps beside the tile pins."
+utl::info FLW 904 "Placed $placed tile drivers beside the tile pins."
 
 source $::env(PROJECT_FLOW)/array_clamp_nets.tcl
