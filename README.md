@@ -88,7 +88,7 @@ Every figure above comes from the run named beside it.
 ## Building and testing
 
 Tools needed on the machine: the `signoff` command (the project's sign-off),
-Verilator 5, Yosys with read_slang, OpenROAD-flow-scripts in `$FLOW_HOME`,
+Verilator 5, Yosys with read_slang, SymbiYosys with Yices, OpenROAD-flow-scripts in `$FLOW_HOME`,
 the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 
 | command | what it does |
@@ -96,6 +96,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
 | `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
+| `make proofs` | the proof behind the hold exception on the window answers, and its negative task |
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
@@ -166,6 +167,7 @@ seen to fail.
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | final layouts: fail, utilization 53.8% against 52%; channels 30.08 and 39.84 um |
 | `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | final views: fail, setup -2.769 ns and hold -1.605 ns at slow, hold -0.610 ns at fast |
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | final views: fail at every corner (1.79 ns of skew at slow) |
+| `tests/formal/run.sh` | k-induction proof (SymbiYosys) that the window answers never change at a rising edge of `clk_axil`, on `ifp_clkrst` with the answer registers' enable and clear; the negative task drops the enable | proof passes in about a second, negative task fails (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
 
 The scan bench simulates the scan cone of the netlists: every cell that
