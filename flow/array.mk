@@ -70,7 +70,8 @@ array-clean:
 	rm -rf $(ARRAY_WORK)/results $(ARRAY_WORK)/logs $(ARRAY_WORK)/objects $(ARRAY_WORK)/reports
 
 # TOP BACK END
-# Scan stitching and the tree, global and detailed routing, fill and GDS, on the configuration's four threads.
+# Scan stitching, the tree and global routing on the configuration's four threads. Detailed routing, fill and GDS
+# run on eight, since the router takes most of the back end's time.
 ARRAY_STAGE_REPORT = $(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_stage.tcl
 
 .PHONY: array-cts array-report-cts array-grt array-report-grt array-route array-report-route array-final array-gds \
@@ -91,17 +92,17 @@ array-report-grt:
 	  REPORT_PARASITICS=global_route
 
 array-route: array-grt
-	$(ARRAY_ORFS) route
+	$(ARRAY_ORFS) NUM_CORES=8 route
 
 array-report-route:
 	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_route REPORT_DATABASE=5_route.odb REPORT_SDC=5_route.sdc \
 	  REPORT_PARASITICS=extracted
 
 array-final: array-route
-	$(ARRAY_ORFS) finish
+	$(ARRAY_ORFS) NUM_CORES=8 finish
 
 array-gds: array-final
-	$(ARRAY_ORFS) gds
+	$(ARRAY_ORFS) NUM_CORES=8 gds
 
 array-cts-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/4_cts.odb IMAGE_WIDTH=1200 \

@@ -122,10 +122,11 @@ export SKIP_PIN_SWAP = 1
 # that the placer still sees the configuration's 0.3.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
 export ARRAY_DIODE = sg13g2_antennanp A
-# A second antenna round after global routing stopped on diodes that legalization could not place (DPL-0036), and a
-# round after detailed routing could stop the same way after the long route. The last antennas are left to the
-# scripted ECO on the routed top.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+# The flow's antenna round after global routing stopped on diodes that legalization could not place (DPL-0036), so
+# array_post_global_route.tcl runs it with the top's legalization, and a round after detailed routing could stop the
+# same way after the long route. The last antennas are left to the scripted ECO on the routed top.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_post_global_route.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
