@@ -146,6 +146,17 @@ Physical runs
      - 673,052
      - 53.8%
      - *Tile ECO*
+   * - tile-r4
+     - tile, 1,600 x 1,200, ``MULTS`` = 5, frozen RTL, ``make tile-final-eco`` from a clean checkout (final tile)
+     - synthesis to GDS, two ECO rounds, whole sign-off run
+     - +0.220 (sign-off)
+     - 0
+     - +0.053 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 671,938
+     - 
+     - *Tile from a clean checkout*
    * - top-1
      - top, 4,275 x 2,850, abstract of the ``MULTS`` = 4 tile (tile-4)
      - detailed placement and setup repair, trial global route
@@ -201,6 +212,17 @@ Physical runs
      - 
      - 
      - *Top clock trunk*
+   * - top-5
+     - top, frozen RTL, new power grid, clock trunk, a reset copy for each tile, views of tile-r3-eco2
+     - synthesis to GDS, sign-off run cut short by the machine's replacement
+     - -1.75 (flow's report), -1.345 at sign-off on 41 endpoints
+     - 
+     - -0.093 at fast (7 endpoints, sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - *Top, second pass*
 
 
 Function runs
