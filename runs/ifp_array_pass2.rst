@@ -101,3 +101,25 @@ rising edge of ``clk_axil``, and the hold check there cannot occur. The
 constraints do not say so yet.
 
 .. image:: img/ifp_array_route.png
+
+Sign-off, cut short
+-------------------
+
+The whole sign-off run of this top (``signoff run signoff/ifp_array.toml -j
+14``) stopped with the machine before ``drc``, ``lvs``, ``ir``, ``rtl`` and
+``levels`` had reported, and its report was lost with the build folder.
+Before that, these passed: ``lock``, ``design``, ``size``, ``structure``,
+``placement``, ``bench``, ``grid``, ``parasitics``, ``crossings``,
+``corners``, ``coverage``, ``macros``, ``exceptions``, ``constrained``,
+``sdc``, ``power`` and ``equiv``. ``antenna``, ``electrical`` (9 of 28
+items failing) and ``clocks`` (3 of 21) were open, and ``gatesim`` failed
+only on the pending row for the ``registers`` run, under which nothing
+failed any more. ``slack`` read:
+
+* setup -1.345 ns on 41 endpoints in ``func`` and ``off`` at the slow
+  corner, all on the answer path above;
+* hold -0.093 ns on 7 endpoints at the fast corner, from ``cmd_op`` to
+  ``u_tile1``;
+* hold in ``shift`` of -0.93, -0.61 and -0.45 ns at the slow, typical and
+  fast corners, from ``scan_en`` to the scan enables of the ``clk_axil``
+  registers (``u_axil_regs.ar_full``).
