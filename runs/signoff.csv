@@ -18,15 +18,15 @@ ifp_array,wire_length_um,5.24836e+06
 ifp_tile,bench_inv_window_end_ns,426445
 ifp_tile,bench_inv_window_start_ns,408769
 ifp_tile,bench_range_cycles,5362
-ifp_tile,cell_area_um2,673052
+ifp_tile,cell_area_um2,671938
 ifp_tile,core_area_um2,1.89951e+06
 ifp_tile,die_area_um2,1.92e+06
 ifp_tile,excepted_endpoints,0
 ifp_tile,exceptions,3
-ifp_tile,hold_slack_ns,0.053142
+ifp_tile,hold_slack_ns,0.053417
 ifp_tile,period_ns,8.695
-ifp_tile,power_mw,78.3324
-ifp_tile,setup_slack_ns,0.148106
-ifp_tile,synth_cells,40835
-ifp_tile,timed_endpoints,26906
-ifp_tile,wire_length_um,2.3312e+06
+ifp_tile,power_mw,79.3924
+ifp_tile,setup_slack_ns,0.219856
+ifp_tile,synth_cells,40624
+ifp_tile,timed_endpoints,26874
+ifp_tile,wire_length_um,2.30221e+06
