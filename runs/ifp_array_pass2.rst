@@ -112,7 +112,7 @@ Before that, these passed: ``lock``, ``design``, ``size``, ``structure``,
 ``placement``, ``bench``, ``grid``, ``parasitics``, ``crossings``,
 ``corners``, ``coverage``, ``macros``, ``exceptions``, ``constrained``,
 ``sdc``, ``power`` and ``equiv``. ``antenna``, ``electrical`` (9 of 28
-items failing) and ``clocks`` (3 of 21) were open, and ``gatesim`` failed
+items passed) and ``clocks`` (18 of 21 passed) were open, and ``gatesim`` failed
 only on the pending row for the ``registers`` run, under which nothing
 failed any more. ``slack`` read:
 

@@ -223,6 +223,17 @@ Physical runs
      - 
      - 
      - *Top, second pass*
+   * - top-6
+     - top, top-5 with the answers' hold exception, the test clock on the divider's net, a register for each tile's MBIST start, antenna round by script, views of tile-r4
+     - synthesis to GDS, whole sign-off run
+     - -0.943 (sign-off, 103 endpoints)
+     - -37.3
+     - -0.017 at fast (3 endpoints, sign-off)
+     - 0
+     - 0 (router), 138 antenna nets
+     - 
+     - 53.7% (tile)
+     - *Top, third pass*
 
 
 Function runs

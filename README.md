@@ -18,15 +18,17 @@ registers (*Image-formation array: interface*) and the review of the plan
 
 ## Status
 
-Not signed off. A first full pass has taken both levels to GDS and through
-a whole sign-off run each, and the project's own checks have run on the
-final netlists (*Sign-off of the first pass*). The tile fails setup by
-0.008 ns, two antenna nets and the `rtl` check's register pairing. The
-top's stock clock tree misses its budgets by several nanoseconds (*Top
-route, first pass*), so the top was routed without timing repair, and its
-run passes drc and lvs but fails on timing, electrical, clocks, antennas
-and IR drop. The RTL changes that the first pass called for are in, and the
-RTL is frozen (below). Both layouts are older than the frozen RTL.
+Not signed off. Both levels were rebuilt from a clean checkout with `make`,
+from the frozen RTL, and each had a whole sign-off run. The tile (tile-r4)
+gives SIGNOFF PASS: setup +0.220 ns at the slow corner, hold +0.053 ns at the
+fast corner (*Tile from a clean checkout*). The top (top-6) passes drc, lvs,
+ir, rtl, equiv, gatesim, power and the shift mode's timing, and is open on
+setup (-0.943 ns on 103 endpoints), recovery, a small hold miss at the fast
+corner, electrical limits, clock slew and the divider's port skew in shift,
+and 138 antenna nets (*Top, third pass*). No ECO has run on the top yet. Of
+the project's own checks on the final netlists, reset, power and clamps
+pass, and scan shift (one chain of 20), flat timing, flat clock skew at slow
+and tile utilization fail, each with its figure in signoff/pending.
 
 ## RTL freeze
 
@@ -48,7 +50,7 @@ Changes after the freeze:
 
 | change | reason |
 |---|---|
-| `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree and 0.57 ns after routing (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
+| `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
@@ -58,29 +60,29 @@ which touched only the tile. Its gate-level runs then passed all 11 bench
 runs of the time on that netlist, and its `rtl` and `equiv` checks passed
 (*Sign-off of the first pass*, RTL changes).
 
-Neither routed layout has been rebuilt from the frozen RTL yet. The routed
-tile and top of the first pass are older than it.
+Both routed layouts (tile-r4 and top-6) are built from the frozen RTL, the
+top with the change above.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels; the 11 runs before `swap` pass on the tile's final netlists and on the top synthesized from the frozen RTL (10 of 11 on the routed top, which is older) | `make function`, sign-off `gatesim` |
+| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r4 and top-6 | `make function`, sign-off `gatesim` |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, five points excluded that no input reaches at `MULTS` = 5 | `signoff --only coverage`, *Coverage closure* |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top, frozen RTL); 28 of 30, 16 of 20 (tile, tile-r2) | *Testbench mutants*, tile-r2 |
-| tile size | about 17,000 cells (estimate) | 31,475 cells without buffers at `MULTS` = 5 | tile-r2 |
-| top size | about 14,000 cells (estimate) | 15,366 cells without buffers | top-1 synthesis |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup -0.008 ns on 2 endpoints, hold +0.053 ns at fast | tile-r3-eco, sign-off |
-| clock, top | as above | setup -1.70 ns and hold -5.75 ns at global route; routed without repair, -2.40 ns and 1,209 hold misses in the flow's report | top-3, top-3r |
-| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | `clk` 7.21 ns and 1.79 ns at slow, 1.08 ns of skew at fast; `clk_axil` 9.74 ns and 1.38 ns at slow | top-3r, `scripts/clock_tree.py` |
-| tile utilization | 52% | 53.8% routed, by the specification's definition | tile-r3-eco, `scripts/check_outline.py` |
-| tile outline | (derived) | 1,600 x 1,200 um | tile-r3-eco |
-| die outline | 3:2 | 4,275 x 2,850 um | top-3 |
-| channels between tiles | at most 40 um | 30.08 um between columns, 39.84 um between rows | top-3, `scripts/check_outline.py` |
-| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | tile: sign-off `sdc` and `clocks` pass; top: not yet judged | tile-r3-eco |
-| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.09% at 77.5 mW; top 2.88% on VSS and 2.84% on VDD_ARRAY | tile-r2, top-3r, sign-off `ir` |
-| scan chains | 20 chains of about 1,000 flops | 4 a tile of 1,162 and 1,163, 4 in the top of 1,578 and 1,579 | tile-r3, top-3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | sign-off `mutants` on tile-r4 and top-6 |
+| tile size | about 17,000 cells (estimate) | 31,589 cells without buffers and ties at `MULTS` = 5 | tile-r4, sign-off `size` |
+| top size | about 14,000 cells (estimate) | 16,646 cells from synthesis | top-6 |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.220 ns, hold +0.053 ns at fast | tile-r4, sign-off |
+| clock, top | as above | setup -0.943 ns on 103 endpoints, recovery -0.066 ns, hold -0.017 ns at fast; shift passes | top-6, sign-off |
+| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | `clk` at most 4.70 ns, skew 0.773 ns at slow, 0.576 at typ, 0.469 at fast; `clk_axil` skew 0.21 ns | top-6, `scripts/clock_tree.py` |
+| tile utilization | 52% | 53.7% routed, by the specification's definition | tile-r4, `scripts/check_outline.py` |
+| tile outline | (derived) | 1,600 x 1,200 um | tile-r4 |
+| die outline | 3:2 | 4,275 x 2,850 um | top-6 |
+| channels between tiles | at most 40 um | 30.08 um between columns, 39.84 um between rows | top-6, `scripts/check_outline.py` |
+| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | tile: sign-off `sdc` and `clocks` pass; top: `sdc` passes, `clocks` fails on the divider's skew in shift | tile-r4, top-6 |
+| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.078% at 79.4 mW; top 0.85% on VDD_ARRAY, 0.80% on VSS, 0.25% on VDD_AON | tile-r4, top-6, sign-off `ir` |
+| scan chains | 20 chains of about 1,000 flops | 4 a tile of 1,161 and 1,162, 4 in the top of 1,580 and 1,581 | tile-r4, top-6 |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
@@ -114,36 +116,53 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- The top's clock tree is the stock builder's, which draws an H-tree over
-  the tiles, where no cell can stand. Legalization moved 182 of its cells,
-  and the tree came to 10.18 ns of insertion and 4.10 ns of skew at the
-  slow corner against 5.1 and 0.7 ns. Hold cannot be repaired against that
-  skew. The next pass builds the trunk of the specification's clock plan
-  by script and leaves the builder only the leaves (*Top route, first
-  pass*).
-- The routed tile and top are older than the frozen RTL. The top's
-  gate-level `registers` run, which failed on them, passes on the top
-  synthesized from the frozen RTL's top modules (*RTL freeze*, above).
-- The top was routed without timing repair after the tree, and without
-  antenna repair after detailed routing, to reach a GDS for a sign-off run
-  of every check.
-- The tile misses setup by 0.008 ns on two multiplier paths after the ECO,
-  and the ECO's route left two nets over the antenna ratio (214 and 316
-  against 200), because it ran without antenna rounds (*Tile ECO*).
-- Tile utilization is 53.8% routed against 52%. The hold buffers (about
-  1,000), the tree and the ECO added 7 points to the 47.2% of placement.
+- No ECO has run on the routed top yet. It is the next step for the
+  antenna nets (138), the electrical misses and the small hold and recovery
+  misses, with the scripted ECO that closed the tile.
+- The top misses setup by up to 0.943 ns on 103 endpoints. Most are wires
+  across the die to the east tiles' drivers and through the sequencer.
+  Others carry hold delay cells that the flow added at the AXI4-Lite ports:
+  with both corners in one session, the flow gives `clk_axil` the slow
+  corner's latency at the fast corner too and mends hold misses that
+  sign-off, one corner at a time, does not see (4.35 ns of them on
+  `s_axil_aresetn`). The flow's hold repair for those ports needs a session
+  of one corner.
+- The `test_mode` net reaches the test enables of the copied clock gates
+  unbuffered, because the flow holds it constant, and breaks the slew limit
+  (11.09 ns at the slow corner).
+- In the shift mode the divider flop counts as a port register, since
+  `scan_en` reaches it, and it is clocked about 2.8 ns early by design, so
+  sign-off's port skew fails there. Taking it out of the chains would end
+  that.
+- Chain 17 of the top fails the scan shift simulation by one bit position
+  on the final netlists, while sign-off's shift timing passes. The cause
+  has not been found.
+- Flat clock skew is 0.773 ns at the slow corner against 0.7 ns (0.576 and
+  0.469 ns at typ and fast). The taps are balanced at the slow corner.
+- The east tiles' outputs reach their clamps over unbuffered nets across
+  the die. Clamps beside the pins, as the floorplan has them, split the
+  logic that reads them and overflowed the channel between the tile rows
+  in a trial (*Top, third pass*).
+- Tile utilization is 53.7% routed against 52%. The hold buffers, the tree
+  and the ECO add about 7 points to placement's figure.
 - The tile comes to about 31,500 cells without buffers against the estimate
   of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
   die are therefore larger than first planned (1,600 x 1,200 um against
   1,420 x 960 um, and 4,275 x 2,850 um against 3,550 x 2,370 um).
 - `MULTS` = 4 comes nearest the cell estimate but stretches the butterfly
   loop to 14 cycles against 11, so `MULTS` is 5 (*Tile cell count*).
-- Each tile has 4,650 flops and the top 6,314, so four chains each come to
-  about 1,160 and 1,580 flops, above the specification's "about 1,000".
-  More chains need more scan ports than the specification's 20.
-- The top of this pass was synthesized before register arrays were mapped
-  word by word, and placed with the views of an earlier tile route whose
-  LEF equals the final one. `make` rebuilds it with the present scripts.
+- Each tile has 4,646 flops and the top 6,323 (scan stitching counts
+  24,907 in all), so four chains each come to about 1,160 and 1,580 flops,
+  above the specification's "about 1,000". More chains need more scan
+  ports than the specification's 20.
+- The tile's `rtl` check lists under `[[retimed]]` the registers that
+  synthesis rebuilds or drops (the request and issue counters of the tile
+  controller, and address and BIST registers that repeat others). What
+  they feed rests on the check's random runs: 84 of 15,473 compare points
+  (*Tile from a clean checkout*).
+- The tile from the frozen RTL differs from the earlier pass's, which was
+  older than the freeze (setup +0.220 ns against +0.148 ns, 40,624
+  synthesized cells against 40,835).
 - Five mutants of the top and two of the tile survive that no port can show
   (*Testbench mutants*).
 - The early sign-off of the top is open on `endpoints/shift`: the views that
@@ -159,14 +178,14 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | final top: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and final netlists: pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists: pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of both levels: all 20 chains pass in 265 s |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | final top (top-6): pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and final netlists (tile-r4, top-6): pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists (tile-r4, top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of tile-r4 and top-6: 19 of 20 chains pass, chain 17 fails (118 of 256 bits) in 260 s; first pass: all 20 passed |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | final layouts: fail, utilization 53.8% against 52%; channels 30.08 and 39.84 um |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | final views: fail, setup -2.769 ns and hold -1.605 ns at slow, hold -0.610 ns at fast |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | final views: fail at every corner (1.79 ns of skew at slow) |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r4 and top-6: fail, utilization 53.7% against 52%; channels 30.08 and 39.84 um |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r4 and top-6: fail, setup -0.943 ns at slow, hold -0.022 ns at fast (3 endpoints) |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r4 and top-6: fail at slow (0.773 ns of skew), pass at typ and fast |
 | `tests/formal/run.sh` | k-induction proof (SymbiYosys) that the window answers never change at a rising edge of `clk_axil`, on `ifp_clkrst` with the answer registers' enable and clear; the negative task drops the enable | proof passes in about a second, negative task fails (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
 
