@@ -140,11 +140,15 @@ Own checks
 this top:
 
 * reset, power and clamps pass (205 clamps);
-* scan shift passes 19 chains and fails chain 17, whose 256 compared bits
-  come out 118 wrong from the first one, as if the chain were one flop
-  shorter or longer than traced. Sign-off's shift timing passes on the same
-  layout, and the chain has no clock change in it that the tracer reports;
-  the cause is open;
+* scan shift first failed chain 17, whose 256 compared bits came out 118
+  wrong, and a copy of the bench showed the chain shifting as 1,580 flops
+  against the 1,581 traced (no mismatch at that length). The divider flop
+  is the chain's 691st, and the bench gives a flop that drives a clock the
+  kit's model without its Q delay, so it raced the next flop. In test mode
+  the test clock mux passes ``clk`` and the divider drives no clock, so the
+  scan bench now keeps the Q delay for it (``CLOCK_SOURCE_MODELS=0``). All
+  20 chains then pass in 212 s, and the negative run fails with 2,704 of
+  11,833 bits wrong;
 * flat timing: setup -0.943 ns (110 endpoints) at slow, hold -0.022 ns on 3
   endpoints into ``u_tile3`` at fast;
 * flat clock tree: ``clk`` 3.92 to 4.70 ns of insertion and 0.773 ns of skew
@@ -156,6 +160,7 @@ Not run
 -------
 
 * No ECO ran on the routed top, for antennas, electrical limits or timing.
-* The negative runs of the own checks were not repeated on these netlists.
+* The negative runs of the own checks, other than the scan shift's, were not
+  repeated on these netlists.
 
 .. image:: img/ifp_array_route.png

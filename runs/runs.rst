@@ -270,6 +270,10 @@ Function runs
      - ``make -k own-checks-final`` on sign-off's final netlists and SPEFs of tile-r3-eco and top-3r
      - scan (20 chains), reset, power and clamps pass; flat timing, flat clock tree and outline fail
      - *Sign-off of the first pass*
+   * - final checks, third pass
+     - ``make -k own-checks-final`` on sign-off's final netlists and SPEFs of tile-r4 and top-6
+     - scan (20 chains, after the bench kept the divider's Q delay in test mode), reset, power and clamps pass; flat timing, flat clock skew at slow and outline fail
+     - *Top, third pass*
    * - gate-level registers
      - sign-off ``gatesim`` on the top, traced against the RTL in a copy of its build
      - fails on both netlists from a zero-delay order at shared ``clk`` and ``clk_axil`` edges; an RTL change is proposed

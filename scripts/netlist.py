@@ -174,8 +174,13 @@ CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
 
 # A flop whose output is a clock (the clock divider) is renamed to the
 # cell's clock-source model, which has no Q delay. With the delay, its clock
-# would reach the registers behind it together with their new data.
+# would reach the registers behind it together with their new data. A bench
+# in test mode sets CLOCK_SOURCE_MODELS=0: the test clock mux then passes clk,
+# the divider is only a scan flop, and without its Q delay it would race the
+# next flop of its chain.
 def clock_source_copy(path, workdir):
+    if os.environ.get("CLOCK_SOURCE_MODELS", "1") == "0":
+        return path
     with open(path) as handle:
         text = handle.read()
     cells = []

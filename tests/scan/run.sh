@@ -60,7 +60,7 @@ fi
 
 # BUILD AND RUN
 iverilog -g2012 -DFUNCTIONAL -DSCAN_TOP="$top" -I "$build" -s ifp_scan_tb -o "$build/scan.vvp" \
-  $(DESIGN_SOURCES="$simulated" "$root/scripts/sim_sources.sh" "$build") "$root/tests/scan/ifp_scan_tb.sv" > "$build/build.log" 2>&1 \
+  $(CLOCK_SOURCE_MODELS=0 DESIGN_SOURCES="$simulated" "$root/scripts/sim_sources.sh" "$build") "$root/tests/scan/ifp_scan_tb.sv" > "$build/build.log" 2>&1 \
   || { grep -v 'sorry: ifnone' "$build/build.log" | tail -20; echo "FAIL the scan bench does not build"; exit 1; }
 vvp -n "$build/scan.vvp" > "$build/run.log" 2>&1 || true
 grep -v 'finish called' "$build/run.log" | tail -32

@@ -26,9 +26,9 @@ ir, rtl, equiv, gatesim, power and the shift mode's timing, and is open on
 setup (-0.943 ns on 103 endpoints), recovery, a small hold miss at the fast
 corner, electrical limits, clock slew and the divider's port skew in shift,
 and 138 antenna nets (*Top, third pass*). No ECO has run on the top yet. Of
-the project's own checks on the final netlists, reset, power and clamps
-pass, and scan shift (one chain of 20), flat timing, flat clock skew at slow
-and tile utilization fail, each with its figure in signoff/pending.
+the project's own checks on the final netlists, scan shift (20 chains),
+reset, power and clamps pass, and flat timing, flat clock skew at slow and
+tile utilization fail, each with its figure in signoff/pending.
 
 ## RTL freeze
 
@@ -134,9 +134,6 @@ project's own checks under keys without a colon.
   `scan_en` reaches it, and it is clocked about 2.8 ns early by design, so
   sign-off's port skew fails there. Taking it out of the chains would end
   that.
-- Chain 17 of the top fails the scan shift simulation by one bit position
-  on the final netlists, while sign-off's shift timing passes. The cause
-  has not been found.
 - Flat clock skew is 0.773 ns at the slow corner against 0.7 ns (0.576 and
   0.469 ns at typ and fast). The taps are balanced at the slow corner.
 - The east tiles' outputs reach their clamps over unbuffered nets across
@@ -181,7 +178,7 @@ seen to fail.
 | `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | final top (top-6): pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
 | `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and final netlists (tile-r4, top-6): pass |
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists (tile-r4, top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of tile-r4 and top-6: 19 of 20 chains pass, chain 17 fails (118 of 256 bits) in 260 s; first pass: all 20 passed |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of tile-r4 and top-6: all 20 chains pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r4 and top-6: fail, utilization 53.7% against 52%; channels 30.08 and 39.84 um |
 | `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r4 and top-6: fail, setup -0.943 ns at slow, hold -0.022 ns at fast (3 endpoints) |
