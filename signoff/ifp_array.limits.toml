@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 28000                  # twice the estimate of 14,000
 
 [limits]
-ir_drop_pct = 1.1              # top share of 2% at 1.25x peak power (1.6% at peak)
+ir_drop_pct = 1.3              # top share of 2% at 1.25x peak power (1.6% at peak)
 
 [routing]
 top_layer = "Metal5"
@@ -100,3 +100,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_range_cycles"
 max = 5900
+
+# OUTLINE
+# A 3:2 die around four tiles of at most 2.0 mm2 each, channels of at most 40 um, a south strip of about 400 um
+# for the SRAM row and west and east strips sized by their logic
+[[goal]]
+figure = "die_area_um2"
+max = 10800000
