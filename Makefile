@@ -40,7 +40,8 @@ early-array:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --early $(ARRAY_RESULTS)/1_2_yosys.v
 
 # STAGE STAMPS
-TILE_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/scripts/synthesis.tcl "flow/ifp_tile/config.mk:\# FLOORPLAN"
+include flow/ifp_tile/rtl.mk
+TILE_SYNTH_INPUTS = $(foreach unit,$(TILE_RTL),rtl/$(unit).sv) flow/ifp_tile/rtl.mk flow/scripts/synthesis.tcl "flow/ifp_tile/config.mk:\# FLOORPLAN"
 TILE_REST_INPUTS = "flow/ifp_tile/config.mk:\# CLOCK TREE" $(sort $(wildcard flow/ifp_tile/*.tcl constraints/ifp_tile*.sdc)) \
   $(addprefix flow/scripts/,post_floorplan.tcl scan_replace.tcl cut_rows.tcl tracks.tcl routing_layers.tcl)
 

@@ -9,7 +9,8 @@ export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 # SOURCES AND CONSTRAINTS
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+include $(PROJECT_DIR)/flow/ifp_tile/rtl.mk
+export VERILOG_FILES = $(foreach unit,$(TILE_RTL),$(PROJECT_DIR)/rtl/$(unit).sv)
 export SDC_FILE = $(CONSTRAINTS_DIR)/ifp_tile_flow.sdc
 
 # BANKS
@@ -39,8 +40,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1600 1200
-export CORE_AREA = 4.8 3.78 1595.04 1198.26
+export DIE_AREA = 0 0 1790.4 1107.54
+export CORE_AREA = 4.8 3.78 1785.6 1103.76
 export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 export TIE_MAX_FANOUT = 8

@@ -22,13 +22,14 @@ set bank_width [expr {[$master getWidth] / double($microns)}]
 set bank_height [expr {[$master getHeight] / double($microns)}]
 
 # COLUMNS
-# Each row holds two banks side by side, centred on the core, on the site grid. The pair stands one halo apart,
+# Each row holds two banks side by side, on the site grid, with the east margin of the first outline (about 105 um).
+# The rest of the width goes to the pin end in the west, for the port registers. The pair stands one halo apart,
 # because abutted banks break the kit's well and buried-layer spacing (NW.b1, NBL.c, NBL.d) across the seam.
 set site_width 0.48
 set gap [lindex $::env(MACRO_PLACE_HALO) 0]
-set centre [expr {($core_left + $core_right) / 2}]
-set west_x [expr {round(($centre - $bank_width - $gap / 2.0) / $site_width) * $site_width}]
-set east_x [expr {ceil(($west_x + $bank_width + $gap) / $site_width) * $site_width}]
+set east_margin 105.0
+set east_x [expr {floor(($core_right - $east_margin - $bank_width) / $site_width) * $site_width}]
+set west_x [expr {floor(($east_x - $gap - $bank_width) / $site_width) * $site_width}]
 
 # ROWS
 # The north pair stays upright with its pins on the south edge, and the south pair is mirrored so that its pins
