@@ -435,8 +435,14 @@ reset released and the tile clock gate open, so that its own scan flops
 cannot cut or clear the tile chains.
 
 The design has full scan: four chains in each tile and four in the top, 20
-in all, each at most about 1,000 flops, each within one rail. Tile scan
-outputs pass the clamps. The scan ports stand in the RTL with their outputs
+in all, one for each pair of scan ports, each within one rail. The chain
+length follows from the flop count and the 20 ports. The first full pass
+had 4,645 flops in each tile and 6,322 in the top (runs tile-r4 and top-6),
+so the chains are about 1,160 flops in a tile and 1,580 in the top,
+balanced within one flop at each level. The longest chain shifts in about
+63 us at 25 MHz. The divider flop stays out of the chains, because the test
+clock mux passes ``clk`` around it in test mode. Tile scan outputs pass the
+clamps. The scan ports stand in the RTL with their outputs
 tied low, and the flow stitches the chains by location. Clock gates use
 ``sg13g2_slgcp_1`` with the test enable driven by ``test_mode``.
 
@@ -447,19 +453,21 @@ SRAMs. Software starts them and reads the result through registers.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle of 4,275 by 2,850 um. The four tiles form a 2 by
-2 cluster in the north and centre, with a 30 um channel between the columns
-and a 40 um channel between the rows. The top fills a U around them: a west
-strip, a south strip and an east strip.
+The die is a 3:2 rectangle of 4,005 by 2,670 um (10.69 mm2). The four tiles
+form a 2 by 2 cluster in the north and centre, with a 36 um channel between
+the columns and a 40 um channel between the rows. The top fills a U around
+them: a west strip, a south strip and an east strip.
 
 Tile
-  1,600 by 1,200 um. The banks (685.5 by 219.8 um each) sit in two rows,
-  the north pair in R0 and the south pair in MX, with their pin edges
-  facing a central logic band of about 720 um that spans the tile. The
-  datapath sits in the middle of the band and the pins on its west end, at
-  the band's height. Tile utilization is standard-cell area (fill, decap
-  and taps left out) over the core area less the macros and their halos,
-  52% at the final stage.
+  1,790.4 by 1,107.54 um, wider than tall. The banks (685.5 by 219.8 um
+  each) sit in two rows, the north pair in R0 and the south pair in MX,
+  with their pin edges facing a central logic band of about 637 um that
+  spans the tile. The bank pairs keep an east margin of about 105 um, and
+  the rest of the width lies at the pin end in the west, for the port
+  registers. The datapath sits in the middle of the band and the pins on its
+  west end, at the band's height. Tile utilization is standard-cell area
+  (fill, decap and taps left out) over the core area less the macros and
+  their halos, at most 52% at the final stage.
 
 Cluster
   The west tiles (``u_tile0`` north, ``u_tile2`` south) are placed R0 and
@@ -478,36 +486,43 @@ South strip
 
 East strip
   Output stream, corner-turn control, and the drivers of tiles 1 and 3.
-  Clamps sit in the strip next to each tile's pins.
+  Clamps sit in the strip next to each tile's pins, and every clamped
+  output is registered right after its clamp.
 
 Derived sizes
-  * Tile area. The first synthesis gave about 31,000 cells a tile without
-    buffers at ``MULTS`` = 4 and 5 and 32,000 at 6 (*Tile cell count* in runs/),
-    about twice the estimate of 17,000, and most of the difference lies
-    outside the multipliers. After scan replacement and placement repair
-    the standard cells cover about 0.60 mm2, and the tree and timing repair
-    are expected to add about 7%. At 52% that needs about 1.23 mm2 of free
-    core. The four banks and their 10 um halos take 0.67 mm2, so the core
-    needs about 1.9 mm2.
-  * Tile outline. Two banks side by side take 1,371 um, and with the band
-    of 720 um between the rows a tile of 1,600 by 1,200 um has 1.23 mm2 of
-    free core. A first outline of 1,800 by 1,200 um placed at 40% (*Tile
-    placement* in runs/), too far below the target.
-  * Die. Tiles 2 x 1,600 + 30 = 3,230 um wide and 2 x 1,200 + 40 = 2,440 um
-    tall. The channel between the rows is the widest that the requirements
-    allow, because every wire between the west and east strips that does not
-    take the south strip crosses there (*Top route, first pass* in runs/).
-    The south strip needs about 400 um for the SRAM row and its logic, which
-    makes the die 2,850 um tall, and 3:2 then sets the width
-    at 4,275 um, so the west and east strips are 522 um wide. The south row
-    of 2,940 um fits with 667 um at each end.
+  * Tile area. The routed tile of the first full pass (run tile-r4) has
+    671,938 um2 of standard cells. At 52% that needs 1.29 mm2 of free core.
+    The four banks with their 10 um halos take about 648,000 um2 (two pairs
+    of 1,401 by about 231 um), so the core needs about 1.94 mm2.
+  * Tile outline. The bank pair is 1,381 um wide with its gap, and the
+    band between the rows must hold the 269 tile pins (about 250 um at
+    every second Metal3 track) and the datapath. A core of 1,780.8 by
+    1,099.98 um (291 rows) has 1.31 mm2 free, which puts the routed cells
+    of tile-r4 at 51.2%. With a 4.8 um margin at the west and east edges and
+    one row at the south and north, the tile is 1,790.4 by 1,107.54 um
+    (1.98 mm2).
+  * Die. Tiles 2 x 1,790.4 + 36 = 3,617 um wide and 2 x 1,107.54 + 40 =
+    2,255 um tall. The channel between the columns holds one group of the
+    strips' TopMetal1 straps (32 um), and the channel between the rows is the
+    widest that the requirements allow, because every wire between the west
+    and east strips that does not take the south strip crosses there. The
+    south strip needs about 400 um for the SRAM row and its logic, which
+    makes the die 2,670 um tall, and 3:2 then sets the width at 4,005 um.
+    The west and east strips are therefore about 194 um wide. The top's
+    routed cells of the first full pass (about 0.74 mm2) fill about 40% of
+    the strips' rows. The south row of 2,940 um fits with about 530 um at
+    each end.
   * IR drop: the 2% limit at 1.25 times the peak power is 1.6% at the peak
-    power itself, shared as 0.5% in the tile and 1.1% in the top.
+    power itself, shared as 0.3% in the tile and 1.3% in the top. The tile's
+    own grid measured 0.078% (run tile-r4), and the top's north-south
+    current has only the strips' TopMetal1 and the tiles' own straps.
   * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat
     over every register and SRAM clock pin at each corner, planned as
-    about 2.5 ns in the top and 2 ns in the tile. The divider flop's own
-    clock pin is the one sink left out of the skew figure, because it is
-    early by design.
+    about 2.5 ns in the top and 2 ns in the tile. The tile's own skew, from
+    its clock pin to its registers and bank clock pins, is budgeted at
+    0.35 ns at each corner, and the top balances its registers against the
+    tiles' mean insertion. The divider flop's own clock pin is the one sink
+    left out of the skew figure, because it is early by design.
 
 Clock plan
   The clock enters at the southwest corner and runs as a trunk along the
@@ -517,9 +532,15 @@ Clock plan
 
 Power grid
   Tiles build their grid on Metal1 rails, Metal5 straps and TopMetal1
-  straps, with their supply pins on TopMetal1. The top carries VDD_AON,
-  VDD_ARRAY and VSS on TopMetal1 and TopMetal2 in the strips and channels,
-  on TopMetal2 alone over the tiles, and on Metal5 over its own SRAMs.
+  straps, with their supply pins on TopMetal1. The tile's TopMetal1 straps
+  are 6 um wide at a 50.4 um pitch, while each stack from the Metal1 rails
+  stays six cuts wide, so that the stacks take no more Metal2 to Metal5
+  tracks than narrow straps would. The top carries VDD_AON, VDD_ARRAY and
+  VSS on TopMetal1 and TopMetal2 in the strips and channels, on TopMetal2
+  alone over the tiles, and on Metal5 over its own SRAMs. In the strips the
+  VDD_ARRAY and VSS straps on TopMetal1 are 11 um wide and VDD_AON 6 um, at
+  a 40 um pitch, because VDD_ARRAY and VSS carry the tiles' current.
   VDD_ARRAY and VSS drop onto the tile pins where the top's straps cross
   them. Each rail has five taps on TopMetal2 along the north and south
-  edges. Signals route on Metal1 to Metal5.
+  edges, placed from a drop map of the placed top. Signals route on Metal1
+  to Metal5.

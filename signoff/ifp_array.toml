@@ -110,9 +110,9 @@ reason = "the March compare fails only on a faulty SRAM, and the macro models ke
 workload = "test=workload"
 from_ns = "inv_window_start_ns"
 to_ns = "inv_window_end_ns"
-sources.VDD_ARRAY = [["TopMetal2", 268.28, 2752.21], ["TopMetal2", 1320.84, 2752.21], ["TopMetal2", 2953.72, 2752.21],
-                     ["TopMetal2", 268.28, 79.86], ["TopMetal2", 3988.28, 79.86]]
-sources.VDD_AON = [["TopMetal2", 286.28, 2822.36], ["TopMetal2", 4006.28, 2822.36],
-                   ["TopMetal2", 286.28, 57.86], ["TopMetal2", 2126.28, 57.86], ["TopMetal2", 4006.28, 57.86]]
-sources.VSS = [["TopMetal2", 257.28, 2800.36], ["TopMetal2", 2137.28, 2800.36], ["TopMetal2", 4017.28, 2800.36],
-               ["TopMetal2", 1337.28, 35.86], ["TopMetal2", 2937.28, 35.86]]
+sources.VDD_ARRAY = [["TopMetal2", 387.72, 2572.94], ["TopMetal2", 2013.06, 2572.94], ["TopMetal2", 3617.40, 2572.94],
+                     ["TopMetal2", 133.06, 87.86], ["TopMetal2", 3893.06, 87.86]]
+sources.VDD_AON = [["TopMetal2", 109.56, 2642.98], ["TopMetal2", 3869.56, 2642.98],
+                   ["TopMetal2", 109.56, 65.86], ["TopMetal2", 1989.56, 65.86], ["TopMetal2", 3869.56, 65.86]]
+sources.VSS = [["TopMetal2", 211.32, 2620.98], ["TopMetal2", 1975.32, 2620.98], ["TopMetal2", 3840.98, 2620.98],
+               ["TopMetal2", 19.70, 43.86], ["TopMetal2", 3519.50, 43.86]]

@@ -48,10 +48,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 export TEST_MODE_PORT = test_mode
 
 # FLOORPLAN
-# Tiles of 1,600 x 1,200 um in a 2 x 2 cluster with a 30 um channel between the columns and 40 um between the rows,
-# strips of 522 um west and east and 404 um south.
-export DIE_AREA = 0 0 4275 2850
-export CORE_AREA = 4.8 3.78 4270.08 2846.34
+# Tiles of 1,790.4 x 1,107.54 um in a 2 x 2 cluster with a 36 um channel between the columns and 40 um between the
+# rows, strips of about 194 um west and east and 404 um south.
+export DIE_AREA = 0 0 4005 2670
+export CORE_AREA = 4.8 3.78 3999.84 2664.9
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(PROJECT_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_FLOW)/routing_layers.tcl
@@ -60,7 +60,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # SCAN
-export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/array_scan_replace.tcl
+export SCAN_EXCLUDE = u_clkrst.divider*
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_ENABLE_PIN = SCE
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
@@ -135,3 +136,16 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/final_names.tcl
 # The final report's drop analysis looks for the platform's one supply, VDD, which the top does not have. Sign-off
 # judges the three rails from their taps instead.
 export PWR_NETS_VOLTAGES =
+
+# ECO
+# The ECO on the routed top (array-eco in flow/array.mk) repairs in sessions of one corner each. Sign-off extracts
+# the slow corner with maximum and the fast corner with minimum capacitance, 12% either side of the rules' figure, so
+# the ECO's estimates are scaled the same way.
+export ECO_CAPACITANCE_SCALE = slow 1.12 fast 0.88
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN = 0.05
+export ECO_DRIVE_CELL = sg13g2_buf_4
+export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export ECO_ANTENNA_ROUNDS = 3

@@ -34,10 +34,11 @@ proc find_instance {master pattern} {
 
 # TILE CLUSTER
 # The west tiles stay R0 and the east tiles are mirrored, so every tile's pin edge faces its strip. The channel between
-# the columns is at least 30 um once the tiles stand on the site grid. The channel between the rows carries every wire
+# the columns is at least 36 um once the tiles stand on the site grid, room for one group of the strips' TopMetal1
+# straps. The channel between the rows carries every wire
 # from the west strip to the east strip that does not take the south strip, so it gets the largest whole number of
 # rows within the 40 um that the requirements allow.
-set channel 30.0
+set channel 36.0
 set row_channel 40.0
 lassign [master_size ifp_tile] tile_width tile_height
 set cluster_left [snap [expr {($core_left + $core_right - 2 * $tile_width - $channel) / 2}] $core_left $site_width]
