@@ -77,8 +77,13 @@ ARRAY_STAGE_REPORT = $(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/repo
 .PHONY: array-cts array-report-cts array-grt array-report-grt array-route array-report-route array-final array-gds \
         array-cts-image array-route-image array-report-clock
 
+# Hold is repaired after the tree in one session per corner, so that clk_axil keeps each corner's own latency.
 array-cts:
 	$(ARRAY_ORFS) cts
+	if [ ! -f $(ARRAY_RESULTS)/4_cts.hold ] || [ $(ARRAY_RESULTS)/4_cts.odb -nt $(ARRAY_RESULTS)/4_cts.hold ]; then \
+	  $(ARRAY_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_fast && \
+	  $(ARRAY_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow && \
+	  touch $(ARRAY_RESULTS)/4_cts.hold; fi
 
 array-report-cts:
 	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_cts REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc \
@@ -122,3 +127,41 @@ array-report-clock:
 	  RUN_LOG_NAME_STEM=clock_fast REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc
 	$(ARRAY_ORFS) CORNERS=typ run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_typ REPORT_DATABASE=4_cts.odb REPORT_SDC=4_cts.sdc
+
+# TOP ECO
+# The ECO runs on a copy of the routed top and leaves its result in a variant of its own, where the flow's final
+# report and GDS steps run unchanged. Its repairs run in sessions of one corner each, because with both corners
+# loaded clk_axil takes the slow corner's latency up to its divider at the fast corner too. ARRAY_ECO_SPEF_DIR may
+# name sign-off's parasitics of the same database, one CORNER_*.spef for each corner, in place of the ECO's own
+# extraction.
+ARRAY_ECO_SOURCE_VARIANT ?= base
+ARRAY_ECO_VARIANT ?= eco
+ARRAY_ECO_SPEF_DIR ?=
+ARRAY_ECO_SOURCE = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_ECO_SOURCE_VARIANT)
+ARRAY_ECO_RESULTS = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_ECO_VARIANT)
+ARRAY_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(ARRAY_WORK)/$(kind)/ihp-sg13g2/ifp_array/$(ARRAY_ECO_VARIANT))
+ARRAY_ECO_ORFS = $(ARRAY_ORFS) FLOW_VARIANT=$(ARRAY_ECO_VARIANT)
+ARRAY_ECO_RUN = $(ARRAY_ECO_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts
+
+.PHONY: array-eco
+
+array-eco:
+	test -n "$(ARRAY_ECO_VARIANT)" -a "$(ARRAY_ECO_VARIANT)" != "$(ARRAY_ECO_SOURCE_VARIANT)"
+	test -f $(ARRAY_ECO_SOURCE)/6_final.odb
+	rm -rf $(ARRAY_ECO_FOLDERS)
+	mkdir -p $(ARRAY_ECO_RESULTS)
+	cp $(ARRAY_ECO_SOURCE)/6_final.odb $(ARRAY_ECO_RESULTS)/6_routed.odb
+	cp $(ARRAY_ECO_SOURCE)/6_final.sdc $(ARRAY_ECO_RESULTS)/6_routed.sdc
+ifeq ($(ARRAY_ECO_SPEF_DIR),)
+	$(ARRAY_ECO_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_0_extract
+else
+	for corner in slow fast; do cp $(ARRAY_ECO_SPEF_DIR)/$${corner}_*.spef $(ARRAY_ECO_RESULTS)/6_routed_$$corner.spef; done
+endif
+	$(ARRAY_ECO_RUN)/array_eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_1_repair CORNERS=slow
+	$(ARRAY_ECO_RUN)/array_eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_2_hold_fast CORNERS=fast \
+	  ECO_INPUT=6_eco_1_repair.odb ECO_OUTPUT=6_eco_2_hold_fast.odb
+	$(ARRAY_ECO_RUN)/array_eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_3_hold_slow CORNERS=slow \
+	  ECO_INPUT=6_eco_2_hold_fast.odb ECO_OUTPUT=6_eco_3_hold_slow.odb
+	$(ARRAY_ECO_RUN)/array_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_4_route CORNERS=slow NUM_CORES=8
+	cp $(ARRAY_ECO_RESULTS)/6_1_fill.sdc $(ARRAY_ECO_RESULTS)/6_final.sdc
+	$(ARRAY_ECO_ORFS) NUM_CORES=8 do-6_report do-gds

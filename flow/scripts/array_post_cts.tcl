@@ -7,7 +7,8 @@ read_sdc $::env(ARRAY_SDC)
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
-# TIMING REPAIR
-repair_timing_helper
+# SETUP REPAIR
+# Hold waits for the sessions of one corner each that follow this step (array_hold.tcl).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -9,3 +9,13 @@ foreach region [[ord::get_db_block] getRegions] {
 
 source $::env(PROJECT_FLOW)/array_legalize.tcl
 source $::env(PROJECT_FLOW)/array_clock_trunk.tcl
+
+# TEST MODE AND COPIED ENABLES
+# The gate copies share their originals' enable and test enable nets, which then reach across regions. test_mode is
+# held low by the flow's constraints, so the placement repair never sees its nets: it is freed for one more repair,
+# ahead of the tree, and held again.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement

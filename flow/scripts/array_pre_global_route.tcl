@@ -52,3 +52,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.1
+
+# SETUP REPAIR ONLY
+# The flow's repair after global routing holds both corners, where clk_axil reads the slow corner's latency up to its
+# divider at the fast corner too, so its hold repair would pad paths that meet hold there. It repairs setup only, and
+# hold misses are left to the ECO on the routed top, which takes one corner a session.
+rename ::repair_timing_helper ::repair_timing_helper_stock
+proc ::repair_timing_helper {args} {
+  ::repair_timing_helper_stock -setup {*}$args
+}
