@@ -87,6 +87,13 @@ module ifp_addr_gen
   end
 
   // ADDRESS REGISTER
+  // Lane i sets the varying digit of the position to i. The words of lanes 0 and 3 are registered, and lanes 1
+  // and 2 take the low and high bit of each digit from one or the other. Four full words would repeat bits, which
+  // synthesis merges so that the RTL comparison cannot pair them.
+  logic       word_buffer;
+  logic [7:0] read_low;
+  logic [7:0] read_high;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid  <= 1'b0;
@@ -104,9 +111,9 @@ module ifp_addr_gen
   always_ff @(posedge clk) begin
     read_single    <= interp_shift;
     read_bank      <= bank_of(position);
-    for (int i = 0; i < 4; i++) begin
-      read_word[i] <= {compute_buffer, 8'((position | (10'(i) << (2 * read_digit))) >> 2)};
-    end
+    word_buffer    <= compute_buffer;
+    read_low       <= 8'(position >> 2);
+    read_high      <= 8'((position | (10'd3 << (2 * read_digit))) >> 2);
     tag_unit_start <= issue_unit_start;
     tag_index      <= issue_index;
     tag_position   <= interp_shift ? interp_number : position;
@@ -114,16 +121,29 @@ module ifp_addr_gen
     tag_phase      <= interp_phase;
   end
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_word[i] = {word_buffer, (read_high & {4{2'(i)}}) | (read_low & ~{4{2'(i)}})};
+    end
+  end
+
   // WRITE POSITIONS
   // Registered next to the result, from the position the result is loaded with.
   logic [2:0] write_digit;
+  logic [7:0] write_low;
+  logic [7:0] write_high;
 
   assign write_digit = varying_digit(pass_class, pass_stage, pass_inverse, line_digits);
 
   always_ff @(posedge clk) begin
     write_bank <= bank_of(write_position);
+    write_low  <= 8'(write_position >> 2);
+    write_high <= 8'((write_position | (10'd3 << (2 * write_digit))) >> 2);
+  end
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      write_word[i] <= {compute_buffer, 8'((write_position | (10'(i) << (2 * write_digit))) >> 2)};
+      write_word[i] = {word_buffer, (write_high & {4{2'(i)}}) | (write_low & ~{4{2'(i)}})};
     end
   end
 

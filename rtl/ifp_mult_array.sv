@@ -143,17 +143,25 @@ module ifp_mult_array
     coef_input <= coef_data;
   end
 
-  // An entry keeps c, d - c and c + d, with d negated for the inverse.
-  logic [103:0] coef_fresh;
-  logic [103:0] coef_word [2];
+  // An entry keeps c, d - c and c + d, with d negated for the inverse. Because c and d are at most 2^15 in
+  // magnitude, the sum fits 17 bits, and the difference has the sum's lowest bit, so neither bit is stored twice.
+  // Synthesis merges such copies, which leaves the RTL's registers without a partner in the netlist.
+  localparam int COEF_ENTRY = 50;
+
+  logic [2*COEF_ENTRY-1:0] coef_fresh;
+  logic [2*COEF_ENTRY-1:0] coef_word [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic signed [15:0] real_part;
       logic signed [16:0] imag_part;
-      real_part = coef_input[32*h + 16 +: 16];
-      imag_part = step_conjugate ? -17'(signed'(coef_input[32*h +: 16])) : 17'(signed'(coef_input[32*h +: 16]));
-      coef_fresh[52*h +: 52] = {real_part, 18'(imag_part) - 18'(real_part), 18'(real_part) + 18'(imag_part)};
+      logic        [17:0] difference;
+      logic        [16:0] sum;
+      real_part  = coef_input[32*h + 16 +: 16];
+      imag_part  = step_conjugate ? -17'(signed'(coef_input[32*h +: 16])) : 17'(signed'(coef_input[32*h +: 16]));
+      difference = 18'(imag_part) - 18'(real_part);
+      sum        = 17'(real_part) + imag_part;
+      coef_fresh[COEF_ENTRY*h +: COEF_ENTRY] = {real_part, difference[17:1], sum};
     end
   end
 
@@ -176,9 +184,9 @@ module ifp_mult_array
     end
     for (int w = 0; w < 2; w++) begin
       for (int h = 0; h < 2; h++) begin
-        x_sources[X_COEF + w*2 + h]         = coef_word[w][52*h + 36 +: 16];
-        y_sources[Y_COEF + (w*2 + h)*2]     = coef_word[w][52*h + 18 +: 18];
-        y_sources[Y_COEF + (w*2 + h)*2 + 1] = coef_word[w][52*h +: 18];
+        x_sources[X_COEF + w*2 + h]         = coef_word[w][COEF_ENTRY*h + 34 +: 16];
+        y_sources[Y_COEF + (w*2 + h)*2]     = {coef_word[w][COEF_ENTRY*h + 17 +: 17], coef_word[w][COEF_ENTRY*h]};
+        y_sources[Y_COEF + (w*2 + h)*2 + 1] = 18'(signed'(coef_word[w][COEF_ENTRY*h +: 17]));
       end
     end
     for (int tap = 0; tap < 8; tap++) begin

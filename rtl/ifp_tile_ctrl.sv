@@ -150,14 +150,17 @@ module ifp_tile_ctrl
   assign current_class = class_of(step_op, step_ref, stage, line_digits);
 
   // STAGE COUNTERS
+  // The phase count is decoded from issue_class, which loads the same class on stage_go. A register of its own
+  // would repeat that class, and synthesis recodes it as a state machine that the RTL comparison cannot pair.
   logic [3:0] stage_phases;
   logic [2:0] stage_group;
   logic [9:0] stage_units;
 
+  assign stage_phases = 4'(phases_of(issue_class));
+
   always_ff @(posedge clk) begin
     if (stage_go) begin
-      stage_phases <= 4'(phases_of(current_class));
-      stage_group  <= 3'(group_of(current_class));
+      stage_group <= 3'(group_of(current_class));
       case (group_of(current_class))
         4:       stage_units <= 10'(line_length >> 4);
         2:       stage_units <= 10'(line_length >> 3);

@@ -48,15 +48,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow; the RTL ties scan_out low"
 
-# REGISTERS THAT SYNTHESIS MOVED
-# Synthesis rebuilds the issue counter from the request counter, which runs one cycle ahead of it, and drops address
-# and BIST registers whose values other registers or constants already hold. The rtl check finds no partner for them.
-[[retimed]]
-registers = ["u_ctrl.request_phase*", "u_ctrl.request_unit*", "u_ctrl.issue_phase*", "u_ctrl.issue_unit*",
-             "u_ctrl.stage_phases*", "u_addr.write_word*", "u_mult.coef_word*", "bist_write_data*", "bist_read*",
-             "read_word*"]
-reason = "synthesis merges the issue and request counters and drops registers that repeat other registers or constants"
-
 # COVERAGE
 # Points that no input reaches at MULTS = 5 or with fault-free SRAMs.
 [[coverage.exclude]]
