@@ -218,7 +218,8 @@ Registers
      - ``LINE_LEN``
      - RW
      - 2
-     - bits 1 to 0: 0 for 64, 1 for 256, 2 for 1,024 samples (3 reads as 2)
+     - bits 1 to 0: 0 for 64, 1 for 256, 2 for 1,024 samples (3 reads as 2).
+       Written only while no group is in the array (see below).
    * - 0x010
      - ``PROG_LEN``
      - RW
@@ -317,6 +318,13 @@ AXI4-Lite read and write of one register in one cycle
   Both are accepted; the write takes effect first and the read returns the
   new value. For ``IRQ_STATUS`` the read returns the value after the
   write's clearing and after any event of that cycle.
+
+``LINE_LEN`` write while groups are in the array
+  ``LINE_LEN`` may be written while the array is off (``STATUS.OFF`` is 1),
+  or while ``CTRL.RUN`` is 0, the input stream has taken only whole groups
+  and ``GROUPS`` has counted every one of them on the output. A write at any
+  other time leaves the groups then in the array undefined. Groups that
+  enter after the write use the new length.
 
 Coefficient window while a step runs
   The broadcast has priority on the coefficient SRAMs. A window access

@@ -33,6 +33,61 @@ lines beat by beat: beat ``4i + t`` of a group carries samples ``2i`` and
 loads at most half a sample per cycle, which is the rate at which the
 corner turn unloads it, so loading can follow unloading in every tile.
 
+The beats reach the tiles through load queues, one beside each tile's
+pins. The pin stage at the west edge registers every beat taken at the
+port together with its tile (the beat index modulo 4), the tag bit of its
+group and whether it ends its line. This entry is copied every cycle into a
+register between the pins of tiles 0 and 2 and into one between the pins of
+tiles 1 and 3, and each queue is written from the copy on its side. A beat
+taken at the port is offered to its tile on ``ld_valid`` three cycles later
+at the earliest, in every tile alike. A queue offers its head for one cycle
+and reads ``ld_ready`` back through a register, so it passes at most one
+beat in three cycles, against one beat in four cycles that a tile receives
+at full rate.
+
+The queues are too far away for ``s_axis_tready`` to follow their fill, so
+the pin stage keeps a credit count for each queue. A credit is taken in the
+cycle after the pin stage and comes back through a flag register beside the
+queue and its copy in the west strip, two cycles after the beat has left.
+The port is ready only while every count is below the queue depth of five,
+because ``tready`` is a register and three beats can still be taken before
+it falls, each for a different tile. A beat holds its credit for at least
+six cycles, so at full rate one or two places of a queue are in use and the
+others cover the cycles in which a tile holds ``ld_ready`` low.
+
+The sequencer's load controls (``load_hold``, ``io_release``, the discard of
+a partial group and the tile hold) reach the queues through one copy on each
+side, and every queue reports its flags (line done, touched, beat offered,
+beat sent, place freed) through one register in the west strip, so every
+wire between the west strip and an east queue runs from a register to a
+register. A queue therefore acts on a control one cycle after the sequencer
+sets it, and the sequencer sees a queue's state one cycle after the queue
+does (see Command timing for the hold before an early swap). At power-down
+a partly loaded group is dropped from the queues by its tag, and the input
+counts as flushed only once every credit has come back.
+
+.. list-table:: Registers of the input distribution
+   :header-rows: 1
+
+   * - registers
+     - placed
+   * - pin stage (``pin_*``), ``credit``, group count and discard
+     - beside the ``s_axis_*`` pins
+   * - ``entry_west``, ``push_west``, ``load_hold_west``,
+       ``io_release_west``, ``discard_valid_west``, ``discard_tag_west``,
+       ``tile_hold_west``
+     - west strip, between the pins of tiles 0 and 2
+   * - ``entry_east``, ``push_east``, ``load_hold_east``,
+       ``io_release_east``, ``discard_valid_east``, ``discard_tag_east``,
+       ``tile_hold_east``
+     - east strip, between the pins of tiles 1 and 3
+   * - load queue ``g_tile[t]`` (entries, ``ready_seen``, ``load_*`` drivers,
+       ``sent``, ``line_done``, ``touched``, ``freed``)
+     - beside the pins of tile ``t``
+   * - ``line_done_west``, ``touched_west``, ``ld_valid_west``,
+       ``sent_west``, ``freed_west``
+     - west strip, at the sequencer
+
 Every tile holds two line buffers. One is the compute buffer, on which the
 step program runs. The other is the I/O buffer, which first unloads the
 results of the previous group and then loads the next line. A load may
@@ -285,7 +340,7 @@ coefficients a cycle, exactly what stages with twiddles use at ``MULTS`` =
 
 At ``MULTS`` = 4 the products of a group of butterflies spread far enough
 that the loop grows to 14 cycles, so 4 does not keep the loop. ``MULTS`` is
-5 (a loop of 11 cycles and about 5,360 cycles a group), the value nearest
+5 (a loop of 11 cycles and about 5,370 cycles a group), the value nearest
 the cell estimate that does.
 
 Memories and bank map
@@ -373,6 +428,28 @@ phase. Range-migration correction is an interpolation on natural-order
 lines. A program must end in natural order. The sequencer does not check
 the order.
 
+Command timing
+  The sequencer issues a command (a swap or a step) from one set of issue
+  registers in the west strip, at the west end of the channel between the
+  tile rows. Each tile's own driver register copies the set on the next
+  edge, so all four tiles see the command in the same cycle, two cycles
+  after the sequencer enters state SWAP or STEP. Kernel-table writes leave
+  through issue registers of the same depth, so they reach the tiles in the
+  order in which the sequencer decided them. On the way back, ``cmd_done``,
+  ``ld_full``, ``mbist_done`` and ``mbist_fail`` pass the clamp, a strip
+  register beside the clamp and the sequencer's input register, and reach
+  the sequencer's logic two cycles after the tile pin.
+
+  A command therefore costs four cycles outside the tile, two more than with
+  one register each way. The range program has three commands a group (a
+  swap, the forward transform and the inverse), so a group takes about six
+  cycles more. The bench's ``workload`` run measures 5,368 cycles a group.
+
+  A drain that swaps out results early first holds the loads (state HOLD).
+  The load queues beside the tiles see the hold one cycle late and report
+  their state one cycle late, so the sequencer ignores the first two cycles
+  of HOLD and reads ``load_quiet`` and ``io_touched`` from the third.
+
 Clocks and resets
 -----------------
 
@@ -389,9 +466,57 @@ divider first stops with ``clk_axil`` low, and the core reset is asserted
 on the next ``clk`` edge after that. On release the core reset is
 released first and the divider restarts two cycles later. The divider's
 data input therefore never sees an asynchronous edge, and ``clk_axil``
-never carries a short pulse. The core reset drives the asynchronous clear
-of the core registers from a register on ``clk``, so its assertion and
-release are timed as recovery and removal.
+never carries a short pulse.
+
+The core reset leaves the chain through three equal registers on ``clk``,
+one for each region of the floorplan (see Crossings). All three load from
+the same stage and so assert and release at the same edge. Each drives the
+asynchronous clears of its own region through a test-mode bypass, so its
+assertion and release are timed as recovery and removal over one region
+only. Synthesis keeps the three registers apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - units and registers
+   * - ``u_clkrst.core_reset_west``
+     - ``core_rst_west_n``
+     - register file, sequencer with the drivers of tiles 0 and 2, power
+       sequencer, window answer registers, input pin stage and the load
+       queues of tiles 0 and 2, strip registers and MBIST start of tiles 0
+       and 2
+   * - ``u_clkrst.core_reset_south``
+     - ``core_rst_south_n``
+     - coefficient store, top MBIST controllers
+   * - ``u_clkrst.core_reset_east``
+     - ``core_rst_east_n``
+     - corner turn, output stream, load queues of tiles 1 and 3, drivers,
+       strip registers and MBIST start of tiles 1 and 3
+
+The corner turn takes the east reset as one unit, although its capture
+registers and queues for tiles 0 and 2 and the port registers of
+corner-turn SRAM 0 lie in the west region. These clears are reached from
+the east copy over about 4 mm with no logic, which the placed timing must
+show closing. Otherwise they get the west reset.
+
+The sequencer reads ``LINE_LEN``, ``PROG_LEN`` and every field of ``STEP0``
+to ``STEP7`` through copies on ``clk`` in the west strip. The copies load
+every cycle and take the registers' reset values with the west core reset.
+A register changes only at a rising edge of ``clk_axil``, which is also a
+``clk`` edge, and its copy follows at the next ``clk`` edge, at which
+``clk_axil`` falls. At the next rising edge of ``clk_axil``, the first at
+which the master can see the write response, the copy therefore equals the
+register. A step issued in the one cycle between the write and the copy
+uses the whole old value of its ``STEPk``, because operation, reference
+option and base are copied at the same edge. The input stream's group count
+reads the sequencer's copy of ``LINE_LEN``. The tile drivers (``cmd_len``)
+and the corner turn (``u_corner_turn.line_len_east``) hold a further copy,
+two cycles behind the register. The interface notes restrict writes of
+``LINE_LEN`` to times when no group is in the array, which covers both.
+``INTERP_OFFSETt`` and ``INTERP_STEPt`` are sampled into the issue registers
+when a step is issued and need no copy.
 
 ``s_axil_aresetn`` is synchronous to ``axil_aclk`` and resets only the
 AXI4-Lite handshake. The interface notes give what each reset does alone.
@@ -488,6 +613,91 @@ East strip
   Output stream, corner-turn control, and the drivers of tiles 1 and 3.
   Clamps sit in the strip next to each tile's pins, and every clamped
   output is registered right after its clamp.
+
+Crossings
+  The top is divided into three regions, and every register belongs to the
+  region in which it is placed.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - region
+       - contents
+       - extent on the outline
+     * - west
+       - west strip, southwest corner, south strip under the west tiles
+         (corner-turn SRAM 0)
+       - x below 194 um, and x below about 1,200 um in the south strip
+     * - south
+       - coefficient SRAM pair and the logic at its pin edges
+       - about 1,200 to 2,800 um in the south strip
+     * - east
+       - east strip, south strip under the east tiles (corner-turn SRAM 1)
+       - x above 3,811 um, and x above about 2,800 um in the south strip
+
+  Tiles 0 and 2 face the west region, tiles 1 and 3 the east. A net crosses
+  when its driver and a load lie in different regions, and a tile pin
+  belongs to the region that it faces. A crossing runs from a register in
+  the source region through wire and buffers only to a register in the
+  destination region. The placement script fixes the register at each end
+  of the wire and leaves the logic on either side to the placer.
+
+  The wire budget of a crossing at the slow corner is the period of 8.695 ns
+  less 0.26 ns of uncertainty, about 0.9 ns of skew between the west and
+  east clock taps (top-6), 0.45 ns clock-to-output and 0.58 ns setup of a
+  scan flop, which leaves about 6.5 ns. The longest crossing, from the
+  issue registers at the west end of the row channel to the drivers of
+  tiles 1 and 3, is about 4.2 mm, so it needs about 1.5 ns/mm. A 5.04 mm
+  register-to-register crossing of top-6 met setup with 1.9 ns to spare.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - crossing
+       - source register
+       - destination register
+     * - commands, kernel writes
+       - ``u_sequencer.issue_*``, ``kernel_valid``, ``kernel_entry``,
+         ``kernel_data`` (west)
+       - drivers of tiles 1 and 3 (east)
+     * - line length
+       - ``u_sequencer.config_line_len`` (west)
+       - ``cmd_len`` drivers of tiles 1 and 3, ``u_corner_turn.line_len_east``
+         (east)
+     * - tile status
+       - strip registers beside the clamps of tiles 1 and 3 (east)
+       - ``u_sequencer.done_in``, ``full_in``, ``tile_mbist_done``,
+         ``tile_mbist_fail`` (west)
+     * - tile MBIST start
+       - ``u_sequencer.mbist_start`` (west)
+       - ``tile_mbist_start`` of tiles 1 and 3 (east)
+     * - coefficient words
+       - ``u_coef_store.fork_west``, ``fork_east`` (south)
+       - ``coef_data`` drivers (west, east)
+     * - core reset
+       - ``u_clkrst.reset_delay`` (west)
+       - ``core_reset_south``, ``core_reset_east``
+     * - input beats and load controls
+       - input pin stage and its copies (west)
+       - load queues of tiles 1 and 3 and their copies (east), and back
+
+  The following crossings still carry logic on the wire and are open
+  items, because no failing path of top-6 lies on them or because their
+  registered form needs more design:
+
+  * the corner turn, whose fill and drain muxes, ``filled`` flags and
+    output half mux span both corner-turn SRAMs, whose west queues read
+    ``line_len_east``, and whose line-done and idle signals reach the
+    sequencer through logic;
+  * the coefficient order from the sequencer to the coefficient SRAMs
+    (address and enable, which met timing on top-6);
+  * the coefficient window request and answers between the register file
+    and the coefficient store;
+  * ``GROUPS`` and the group event, read in the west from the output stream;
+  * the pending reset into the output stream, and the top MBIST start,
+    done and fail between the sequencer and the three SRAM controllers;
+  * the clamp enable, tile reset and tile clock enable from the power
+    sequencer, whose tile reset cone the flow copies beside each tile.
 
 Derived sizes
   * Tile area. The routed tile of the first full pass (run tile-r4) has

@@ -48,7 +48,10 @@ module ifp_array (
 
   // CLOCKS, RESET AND POWER
   logic             clk_axil;
-  logic             core_rst_n;
+  logic             core_rst_west_n;
+  logic             core_rst_south_n;
+  logic             core_rst_east_n;
+  logic [3:0]       tile_region_rst_n;
   logic             reset_pending;
   logic             axil_high;
   logic             array_on;
@@ -91,6 +94,7 @@ module ifp_array (
   logic             control_error_axil;
 
   // SEQUENCER
+  logic [1:0]       config_line_len;
   logic             busy;
   logic [2:0]       step_index;
   logic             load_hold;
@@ -173,6 +177,12 @@ module ifp_array (
   logic [3:0]       clamp_mbist_done;
   logic [3:0]       clamp_mbist_fail;
 
+  // STRIP REGISTERS
+  logic [3:0]       done_strip;
+  logic [3:0]       full_strip;
+  logic [3:0]       mbist_done_strip;
+  logic [3:0]       mbist_fail_strip;
+
   // TOP MBIST
   logic                  coef_bist_enable;
   logic                  coef_bist_select;
@@ -200,20 +210,25 @@ module ifp_array (
     .rst_n(rst_n),
     .test_mode(test_mode),
     .clk_axil(clk_axil),
-    .core_rst_n(core_rst_n),
+    .core_rst_west_n(core_rst_west_n),
+    .core_rst_south_n(core_rst_south_n),
+    .core_rst_east_n(core_rst_east_n),
     .reset_pending(reset_pending),
     .axil_high(axil_high)
   );
 
   assign axil_aclk = clk_axil;
 
+  // Tiles 0 and 2 face the west strip, tiles 1 and 3 the east strip.
+  assign tile_region_rst_n = {core_rst_east_n, core_rst_west_n, core_rst_east_n, core_rst_west_n};
+
   // WINDOW ANSWERS TO CLK_AXIL
   // The answers change only at a clk edge on which clk_axil falls. At a rising
   // edge of clk_axil they are then stable, so the register file sees the same
   // value whichever way the launch and capture order at that edge goes, and
   // the read data, loaded with or before the answer, is stable as well.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_west_n) begin
+    if (!core_rst_west_n) begin
       window_ack_axil <= 1'b0;
       control_ack_axil <= 1'b0;
       control_error_axil <= 1'b0;
@@ -227,7 +242,7 @@ module ifp_array (
   // POWER SEQUENCER
   ifp_power_ctrl u_power_ctrl (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_west_n),
     .test_mode(test_mode),
     .pwr_off_req(pwr_off_req),
     .pwr_off_ack(pwr_off_ack),
@@ -247,7 +262,7 @@ module ifp_array (
   // REGISTER FILE
   ifp_axil_regs u_axil_regs (
     .clk_axil(clk_axil),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_west_n),
     .s_axil_aresetn(s_axil_aresetn),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awprot(s_axil_awprot),
@@ -309,7 +324,8 @@ module ifp_array (
   // SEQUENCER
   ifp_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_west_n(core_rst_west_n),
+    .rst_east_n(core_rst_east_n),
     .tile_hold(tile_hold),
     .array_on(array_on),
     .line_len(line_len),
@@ -319,6 +335,7 @@ module ifp_array (
     .step_base(step_base),
     .interp_offset(interp_offset),
     .interp_step(interp_step),
+    .config_line_len(config_line_len),
     .busy(busy),
     .step_index(step_index),
     .io_loaded(io_loaded),
@@ -347,11 +364,11 @@ module ifp_array (
     .coef_request(coef_request),
     .coef_address(coef_address),
     .coef_table(coef_table),
-    .cmd_done(clamp_cmd_done),
-    .ld_full(clamp_ld_full),
+    .cmd_done(done_strip),
+    .ld_full(full_strip),
     .coef_req(clamp_coef_req[0]),
-    .mbist_done(clamp_mbist_done),
-    .mbist_fail(clamp_mbist_fail),
+    .mbist_done(mbist_done_strip),
+    .mbist_fail(mbist_fail_strip),
     .cmd_valid(cmd_valid),
     .cmd_op(cmd_op),
     .cmd_ref(cmd_ref),
@@ -369,18 +386,51 @@ module ifp_array (
   // The start passes one more register on its way to the tiles. That register
   // stands beside the tile's pins, so the wire to the east tiles no longer
   // shares a cycle with the sequencer's refusal logic.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      tile_mbist_start <= 4'd0;
-    end else begin
-      tile_mbist_start <= mbist_start;
+  for (genvar t = 0; t < 4; t++) begin : g_mbist_start
+    always_ff @(posedge clk or negedge tile_region_rst_n[t]) begin
+      if (!tile_region_rst_n[t]) begin
+        tile_mbist_start[t] <= 1'b0;
+      end else begin
+        tile_mbist_start[t] <= mbist_start[t];
+      end
     end
+  end
+
+  // STRIP REGISTERS
+  // Every clamped output that the sequencer reads is registered beside its
+  // clamp, so that no reader is pulled across the die to the east tiles.
+  // Each tile's registers sit in a block of their own, because the four take
+  // two different resets and the buses are read whole.
+  for (genvar t = 0; t < 4; t++) begin : g_strip
+    logic done;
+    logic full;
+    logic mbist_done;
+    logic mbist_fail;
+
+    always_ff @(posedge clk or negedge tile_region_rst_n[t]) begin
+      if (!tile_region_rst_n[t]) begin
+        done <= 1'b0;
+        full <= 1'b0;
+        mbist_done <= 1'b0;
+        mbist_fail <= 1'b0;
+      end else begin
+        done <= clamp_cmd_done[t];
+        full <= clamp_ld_full[t];
+        mbist_done <= clamp_mbist_done[t];
+        mbist_fail <= clamp_mbist_fail[t];
+      end
+    end
+
+    assign done_strip[t] = done;
+    assign full_strip[t] = full;
+    assign mbist_done_strip[t] = mbist_done;
+    assign mbist_fail_strip[t] = mbist_fail;
   end
 
   // COEFFICIENT STORE
   ifp_coef_store u_coef_store (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_south_n),
     .coef_request(coef_request),
     .coef_address(coef_address),
     .coef_table(coef_table),
@@ -406,7 +456,8 @@ module ifp_array (
 
   ifp_stream_in u_stream_in (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_west_n(core_rst_west_n),
+    .rst_east_n(core_rst_east_n),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
@@ -415,7 +466,7 @@ module ifp_array (
     .enable(input_enable),
     .draining(draining),
     .tile_hold(tile_hold),
-    .line_len(line_len),
+    .line_len(config_line_len),
     .load_hold(load_hold),
     .io_release(io_release),
     .io_loaded(io_loaded),
@@ -435,9 +486,9 @@ module ifp_array (
   // CORNER TURN
   ifp_corner_turn u_corner_turn (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_east_n),
     .tile_hold(tile_hold),
-    .line_len(line_len),
+    .line_len(config_line_len),
     .ul_valid(clamp_ul_valid),
     .ul_data(clamp_ul_data),
     .ul_last(clamp_ul_last),
@@ -463,7 +514,7 @@ module ifp_array (
   // OUTPUT STREAM
   ifp_stream_out u_stream_out (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_east_n),
     .stop(reset_pending),
     .issue(issue),
     .issue_ok(issue_ok),
@@ -671,7 +722,7 @@ module ifp_array (
     .READ_LATENCY(2)
   ) u_mbist_coef (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_south_n),
     .start(top_mbist_start),
     .test_enable(coef_bist_enable),
     .select(coef_bist_select),
@@ -692,7 +743,7 @@ module ifp_array (
     .READ_LATENCY(2)
   ) u_mbist_turn (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_south_n),
     .start(top_mbist_start),
     .test_enable(turn_bist_enable),
     .select(turn_bist_select),

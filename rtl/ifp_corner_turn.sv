@@ -3,7 +3,7 @@ module ifp_corner_turn (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             tile_hold,
-  input  logic [1:0]       line_len,
+  input  logic [1:0]       line_len,          // sequencer copy, one cycle behind LINE_LEN
 
   // TILE UNLOAD
   input  logic [3:0]       ul_valid,
@@ -36,6 +36,7 @@ module ifp_corner_turn (
   localparam int DEPTH = 12;
   localparam int POINTER = $clog2(DEPTH);
 
+  logic [1:0]             line_len_east;
   logic [3:0]             capture_valid;
   logic [3:0][31:0]       capture_data;
   logic [3:0]             capture_last;
@@ -81,7 +82,19 @@ module ifp_corner_turn (
   logic [1:0][1:0][31:0]  sram_read_data;
   logic [31:0]            sram_out [2][2];
 
-  assign chunk_last = (line_len == 2'd0) ? 7'd63 : 7'd127;
+  // LINE LENGTH
+  // The east copy of the sequencer's length register, placed in the east
+  // strip, so that no wire from the west strip reaches the chunk logic in
+  // the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_len_east <= 2'd2;
+    end else begin
+      line_len_east <= line_len;
+    end
+  end
+
+  assign chunk_last = (line_len_east == 2'd0) ? 7'd63 : 7'd127;
 
   // TILE OUTPUT REGISTERS
   always_ff @(posedge clk) begin

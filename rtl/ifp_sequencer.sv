@@ -1,7 +1,8 @@
 // Step program, lockstep tile commands, buffer swaps and coefficient order.
 module ifp_sequencer (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             rst_west_n,
+  input  logic             rst_east_n,        // drivers of tiles 1 and 3
   input  logic             tile_hold,
   input  logic             array_on,
 
@@ -13,6 +14,7 @@ module ifp_sequencer (
   input  logic [7:0][8:0]  step_base,
   input  logic [3:0][25:0] interp_offset,
   input  logic [3:0][15:0] interp_step,
+  output logic [1:0]       config_line_len,
   output logic             busy,
   output logic [2:0]       step_index,
 
@@ -50,12 +52,12 @@ module ifp_sequencer (
   output logic [8:0]       coef_address,
   output logic             coef_table,
 
-  // TILE OUTPUTS AFTER THE CLAMPS
-  input  logic [3:0]       cmd_done,
-  input  logic [3:0]       ld_full,
-  input  logic             coef_req,          // tile 0
-  input  logic [3:0]       mbist_done,
-  input  logic [3:0]       mbist_fail,
+  // TILE OUTPUTS
+  input  logic [3:0]       cmd_done,          // strip registers
+  input  logic [3:0]       ld_full,           // strip registers
+  input  logic             coef_req,          // tile 0 after its clamp
+  input  logic [3:0]       mbist_done,        // strip registers
+  input  logic [3:0]       mbist_fail,        // strip registers
 
   // TILE INPUTS
   output logic [3:0]       cmd_valid,
@@ -98,6 +100,23 @@ module ifp_sequencer (
   logic [1:0]  op;
   logic        sequence_idle;
   logic        pipeline_empty;
+  logic [1:0]  hold_settle;
+
+  logic [3:0]       config_prog_len;
+  logic [7:0][1:0]  config_step_op;
+  logic [7:0]       config_step_ref;
+  logic [7:0][8:0]  config_step_base;
+
+  logic             issue_valid;
+  logic [2:0]       issue_op;
+  logic             issue_ref;
+  logic             issue_unload;
+  logic [3:0][25:0] issue_offset;
+  logic [3:0][15:0] issue_step;
+  logic [3:0]       kernel_valid;
+  logic [5:0]       kernel_entry;
+  logic [11:0]      kernel_data;
+  logic [3:0]       driver_rst_n;
 
   logic [3:0]  done_in;
   logic [3:0]  full_in;
@@ -126,9 +145,30 @@ module ifp_sequencer (
   logic        top_done_last;
   logic [1:0]  mbist_pulse;
 
+  // CONFIGURATION COPIES
+  // The sequencer reads the register file through copies on clk. A register
+  // changes at a rising edge of clk_axil and its copy follows one clk edge
+  // later, before the next rising edge of clk_axil at which the master can
+  // see the write response.
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
+      config_line_len <= 2'd2;
+      config_prog_len <= 4'd2;
+      config_step_op <= {12'd0, 2'd1, 2'd0};
+      config_step_ref <= 8'b0000_0001;
+      config_step_base <= '0;
+    end else begin
+      config_line_len <= line_len;
+      config_prog_len <= prog_len;
+      config_step_op <= step_op;
+      config_step_ref <= step_ref;
+      config_step_base <= step_base;
+    end
+  end
+
   // TILE OUTPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
       done_in <= 4'd0;
       full_in <= 4'd0;
       request_in <= 1'b0;
@@ -144,12 +184,12 @@ module ifp_sequencer (
   end
 
   // PROGRAM CONTROL
-  assign op = step_op[step_index];
-  assign last_step = ({1'b0, step_index} == prog_len - 4'd1);
+  assign op = config_step_op[step_index];
+  assign last_step = ({1'b0, step_index} == config_prog_len - 4'd1);
   assign all_done = &(done_seen | done_in);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
       state <= IDLE;
       results <= 1'b0;
       swap_unload <= 1'b0;
@@ -160,6 +200,7 @@ module ifp_sequencer (
       interp_running <= 1'b0;
       load_hold <= 1'b0;
       io_release <= 1'b0;
+      hold_settle <= 2'd0;
     end else if (tile_hold) begin
       state <= IDLE;
       results <= 1'b0;
@@ -171,6 +212,7 @@ module ifp_sequencer (
       interp_running <= 1'b0;
       load_hold <= 1'b0;
       io_release <= 1'b0;
+      hold_settle <= 2'd0;
     end else begin
       io_release <= 1'b0;
       done_seen <= done_seen | done_in;
@@ -189,11 +231,17 @@ module ifp_sequencer (
             swap_unload <= 1'b1;
             swap_loaded <= 1'b0;
             load_hold <= 1'b1;
+            hold_settle <= 2'd2;
             state <= HOLD;
           end
         end
+        // The load queues see load_hold a cycle late and report back a cycle
+        // late, so a beat presented in the first cycle of HOLD shows in
+        // load_quiet and io_touched only in the third.
         HOLD: begin
-          if (load_quiet) begin
+          if (hold_settle != 2'd0) begin
+            hold_settle <= hold_settle - 2'd1;
+          end else if (load_quiet) begin
             if (io_touched & ~input_flushed) begin
               load_hold <= 1'b0;
               state <= IDLE;
@@ -253,29 +301,63 @@ module ifp_sequencer (
   assign array_empty = sequence_idle & input_flushed & output_idle;
   assign pipeline_empty = sequence_idle & input_idle & ~io_touched & output_idle;
 
-  // COMMAND STRIP REGISTERS
+  // ISSUE REGISTERS
+  // One set at the west mouth of the row channel feeds the drivers of all
+  // four tiles, so every tile sees a command in the same cycle.
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= (state == SWAP) | (state == STEP);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SWAP) begin
+      issue_op <= 3'd4;
+      issue_ref <= 1'b0;
+      issue_unload <= swap_unload;
+    end else if (state == STEP) begin
+      issue_op <= {1'b0, op};
+      issue_ref <= config_step_ref[step_index] & (op == 2'd0);
+      issue_unload <= 1'b0;
+      issue_offset <= interp_offset;
+      issue_step <= interp_step;
+    end
+  end
+
+  // TILE DRIVERS
+  // The drivers of tiles 1 and 3 stand in the east strip and take the east
+  // reset. The valid drivers are kept in the tile's own block, so that no
+  // bus is cleared by two resets.
+  assign driver_rst_n = {rst_east_n, rst_west_n, rst_east_n, rst_west_n};
+
   for (genvar t = 0; t < 4; t++) begin : g_command
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        cmd_valid[t] <= 1'b0;
+    logic cmd_valid_driver;
+    logic kt_valid_driver;
+
+    always_ff @(posedge clk or negedge driver_rst_n[t]) begin
+      if (!driver_rst_n[t]) begin
+        cmd_valid_driver <= 1'b0;
+        kt_valid_driver <= 1'b0;
       end else begin
-        cmd_valid[t] <= (state == SWAP) | (state == STEP);
+        cmd_valid_driver <= issue_valid;
+        kt_valid_driver <= kernel_valid[t];
       end
     end
 
+    assign cmd_valid[t] = cmd_valid_driver;
+    assign kt_valid[t] = kt_valid_driver;
+
     always_ff @(posedge clk) begin
-      cmd_len[t] <= line_len;
-      if (state == SWAP) begin
-        cmd_op[t] <= 3'd4;
-        cmd_ref[t] <= 1'b0;
-        cmd_unload[t] <= swap_unload;
-      end else if (state == STEP) begin
-        cmd_op[t] <= {1'b0, op};
-        cmd_ref[t] <= step_ref[step_index] & (op == 2'd0);
-        cmd_unload[t] <= 1'b0;
-        cmd_offset[t] <= interp_offset[t];
-        cmd_step[t] <= interp_step[t];
-      end
+      cmd_op[t] <= issue_op;
+      cmd_ref[t] <= issue_ref;
+      cmd_unload[t] <= issue_unload;
+      cmd_len[t] <= config_line_len;
+      cmd_offset[t] <= issue_offset[t];
+      cmd_step[t] <= issue_step[t];
+      kt_addr[t] <= kernel_entry;
+      kt_data[t] <= kernel_data;
     end
   end
 
@@ -301,7 +383,7 @@ module ifp_sequencer (
   end
 
   always_comb begin
-    case ({1'b0, line_len} + 3'd3 - segment)
+    case ({1'b0, config_line_len} + 3'd3 - segment)
       3'd0: repeat_last = 7'd0;
       3'd1: repeat_last = 7'd3;
       3'd2: repeat_last = 7'd15;
@@ -309,8 +391,8 @@ module ifp_sequencer (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
       phase <= COEF_NONE;
       segment <= 3'd5;
       word <= 9'd0;
@@ -320,15 +402,15 @@ module ifp_sequencer (
       reference_base <= 9'd0;
     end else begin
       if (state == STEP) begin
-        segment <= {1'b0, line_len} + 3'd3;
+        segment <= {1'b0, config_line_len} + 3'd3;
         word <= 9'd0;
         repeat_count <= 7'd0;
-        reference_next <= step_ref[step_index] & (op == 2'd0);
-        reference_base <= step_base[step_index];
+        reference_next <= config_step_ref[step_index] & (op == 2'd0);
+        reference_base <= config_step_base[step_index];
         case (op)
           2'd0, 2'd1: begin
             phase <= COEF_TWIDDLE;
-            case (line_len)
+            case (config_line_len)
               2'd0: coef_address <= 9'd480;
               2'd1: coef_address <= 9'd384;
               default: coef_address <= 9'd0;
@@ -336,7 +418,7 @@ module ifp_sequencer (
           end
           2'd2: begin
             phase <= COEF_REFERENCE;
-            coef_address <= step_base[step_index];
+            coef_address <= config_step_base[step_index];
           end
           default: begin
             phase <= COEF_NONE;
@@ -386,17 +468,17 @@ module ifp_sequencer (
   assign kernel_blocked = interp_running | ((state == STEP) & (op == 2'd3));
   assign mbist_refused = ~pipeline_empty | mbist_active | (control_data[1] & ~array_on);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
       control_seen <= 1'b0;
       control_ack <= 1'b0;
       control_error <= 1'b0;
-      kt_valid <= 4'd0;
+      kernel_valid <= 4'd0;
       mbist_start <= 4'd0;
       top_mbist_start <= 1'b0;
     end else begin
       control_seen <= control_request;
-      kt_valid <= 4'd0;
+      kernel_valid <= 4'd0;
       mbist_start <= 4'd0;
       top_mbist_start <= 1'b0;
       if (control_pending & ~control_kind) begin
@@ -404,7 +486,7 @@ module ifp_sequencer (
           control_error <= 1'b1;
           control_ack <= ~control_ack;
         end else if (~kernel_blocked) begin
-          kt_valid[control_tile] <= 1'b1;
+          kernel_valid[control_tile] <= 1'b1;
           control_error <= 1'b0;
           control_ack <= ~control_ack;
         end
@@ -422,11 +504,9 @@ module ifp_sequencer (
     end
   end
 
-  for (genvar t = 0; t < 4; t++) begin : g_kernel
-    always_ff @(posedge clk) begin
-      kt_addr[t] <= control_entry;
-      kt_data[t] <= control_data;
-    end
+  always_ff @(posedge clk) begin
+    kernel_entry <= control_entry;
+    kernel_data <= control_data;
   end
 
   // MBIST STATUS
@@ -434,8 +514,8 @@ module ifp_sequencer (
   assign mbist_active = top_running | tiles_running;
   assign mbist_status = {tile_mbist_fail, tile_mbist_done, 2'b00, top_mbist_fail, top_mbist_done};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
       top_running <= 1'b0;
       tiles_running <= 1'b0;
       tiles_done_last <= 1'b0;
