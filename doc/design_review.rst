@@ -195,3 +195,58 @@ Second review
        5,900 at 4.
      - Bench run ``workload``: one beat a cycle on both streams through the
        inverse window, and the cycle figure.
+
+Review of the outline change
+----------------------------
+
+After the first full pass the outline was derived again from the measured
+areas (*Image-formation array: specification*, Floorplan). One reader who
+had no part in the change read the requirements, the changed plan and the
+first pass's results, and worked a tile of about 1,780 by 1,110 um and a
+die of about 4.0 by 2.67 mm through the budgets. Nothing was run for the
+review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - Clamps beside the east tiles' pins still pull their readers east.
+       In the first pass this gave placement at -1.90 ns (TNS -526 ns) and
+       an overflow of 271 in the channel between the tile rows, and the
+       narrower east strip leaves less room for the pulled logic.
+     - serious
+     - Every clamped tile output is registered beside its clamp, and the
+       placement script fixes the clamp and its register beside the tile
+       pin. ``cmd_done``, ``ld_full``, ``mbist_done`` and ``mbist_fail`` get
+       one strip register each, one more cycle on the done path.
+     - Placement and trial global route of the top on the new outline,
+       sign-off timing, and the clamp script on the final netlist.
+   * - 20
+     - The VDD_ARRAY drop at the south tiles exceeds the top's share. They
+       are fed only through the side strips' TopMetal1 and the column
+       channel, and at about 200 um a strip carries about 5 strap groups
+       against 13, so the drop at ``u_tile3`` scales from 0.84% to about
+       1.3 to 1.4% against 1.1%.
+     - serious
+     - The VDD_ARRAY and VSS straps in the strips are 11 um wide against
+       6 um for VDD_AON, the tile's TopMetal1 straps are 6 um wide, and the
+       drop is shared as 0.3% in the tile and 1.3% in the top.
+     - Sign-off ``ir`` on all three rails of the routed top on the new
+       outline. Sign-off's ``ir`` needs a routed database (its extraction
+       found no routed net on the placed top), so the drop is judged from
+       the first routed top.
+   * - 21
+     - The die's TopMetal1 density falls to about 21.5% against the kit's
+       25%, because the tiles (8.7% TopMetal1) cover 74% of the die instead
+       of 63%.
+     - minor
+     - The array is a block, and density is judged after chip fill. The
+       tile's TopMetal1 straps are widened to 6 um (23.8% in the tile) and
+       the integration notes give the block's density by layer.
+     - Density by layer from the final GDS in the integration notes.

@@ -69,29 +69,65 @@ foreach tile [$block getInsts] {
 }
 global_connect
 
+# PIN CELLS
+# Beside each tile pin, level with it: the register that drives an input, and for an output the clamp with the one
+# register that reads it. A clamp cannot take a buffer ahead of it, whose input would float while the array is off,
+# so it stands at the pin, and its reader stands beside it so that the placer has nothing to pull across the die.
+proc flop_on {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    if {$direction eq "driver" && [$iterm isOutputSignal]} {
+      return $inst
+    }
+    if {$direction eq "reader" && [[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+  }
+  return {}
+}
+
 set placed 0
+set clamps 0
+set next_free {}
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "ifp_tile"} continue
   set box [$tile getBBox]
   set east [expr {[$tile getOrient] eq "MY"}]
 
-  set drivers {}
+  set pin_cells {}
   foreach iterm [$tile getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[llength [[$iterm getNet] getITerms]] != 2 || [llength [[$iterm getNet] getBTerms]] != 0} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isOutputSignal] && [regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} {
-        lappend drivers [list [lindex [$iterm getAvgXY] 2] [$load getInst]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set y [lindex [$iterm getAvgXY] 2]
+    if {[$iterm isInputSignal]} {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      set driver [flop_on $net driver]
+      if {$driver ne {}} {
+        lappend pin_cells [list $y $driver]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set clamp [$load getInst]
+        if {$clamp eq $tile || ![string match u_clamp* [$clamp getName]]} continue
+        set cells [list $clamp]
+        set output [[$clamp getFirstOutput] getNet]
+        if {[llength [$output getITerms]] == 2 && [llength [$output getBTerms]] == 0} {
+          set reader [flop_on $output reader]
+          if {$reader ne {}} {
+            lappend cells $reader
+          }
+        }
+        lappend pin_cells [list $y {*}$cells]
+        incr clamps
       }
     }
   }
 
-  set next {}
-  foreach driver [lsort -integer -index 0 $drivers] {
-    lassign $driver y inst
+  foreach entry [lsort -integer -index 0 $pin_cells] {
+    set y [lindex $entry 0]
     set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
-    set width [[$inst getMaster] getWidth]
-    if {![dict exists $next $y]} {
+    if {![dict exists $next_free [list $east $y]]} {
       set ends {}
       foreach span [dict get $row_spans $y] {
         lassign $span left right
@@ -101,21 +137,152 @@ foreach tile [$block getInsts] {
           lappend ends $right
         }
       }
-      dict set next $y [expr {$east ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
+      dict set next_free [list $east $y] [expr {$east ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
     }
-    set x [dict get $next $y]
+    foreach inst [lrange $entry 1 end] {
+      set width [[$inst getMaster] getWidth]
+      set x [dict get $next_free [list $east $y]]
+      if {$east} {
+        dict set next_free [list $east $y] [expr {$x + $width}]
+      } else {
+        set x [expr {$x - $width}]
+        dict set next_free [list $east $y] $x
+      }
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr placed
+    }
+  }
+}
+utl::info FLW 904 "Placed $placed cells beside the tile pins, $clamps of them clamps."
+
+# CROSSING REGISTERS
+# Both ends of every wire between the west and east strips are registers, and both are fixed: the issue registers and
+# the west copies at the west mouth of the channel between the tile rows, the east copies at its east mouth, and each
+# load queue's status registers level with its tile's load pins. A free end would be pulled across the die with its
+# logic. Rows are filled outward from the tile edge, alternately above and below the channel's middle.
+set cluster_left 1e12
+set cluster_right 0
+set channel_low 1e12
+set channel_high 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set box [$tile getBBox]
+  set cluster_left [expr {min($cluster_left, [$box xMin])}]
+  set cluster_right [expr {max($cluster_right, [$box xMax])}]
+  set channel_low [expr {min($channel_low, [$box yMax])}]
+  set channel_high [expr {max($channel_high, [$box yMin])}]
+}
+
+proc matching_flops {block patterns} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $found]
+}
+
+proc stack_cells {insts edge y_middle east} {
+  upvar row_spans row_spans row_orient row_orient next_free next_free
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core_bottom [[$block getCoreArea] yMin]
+  set middle [expr {$core_bottom + (($y_middle - $core_bottom) / $row_height) * $row_height}]
+  set offsets {0}
+  for {set step 1} {$step < 200} {incr step} {
+    lappend offsets $step [expr {-$step}]
+  }
+  set index 0
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    while {1} {
+      set y [expr {$middle + [lindex $offsets $index] * $row_height}]
+      if {![dict exists $row_spans $y]} {
+        incr index
+        continue
+      }
+      if {![dict exists $next_free [list $east $y]]} {
+        set ends {}
+        foreach span [dict get $row_spans $y] {
+          lassign $span left right
+          if {$east && $left >= $edge} {
+            lappend ends $left
+          } elseif {!$east && $right <= $edge} {
+            lappend ends $right
+          }
+        }
+        if {$ends eq {}} {
+          incr index
+          continue
+        }
+        dict set next_free [list $east $y] [expr {$east ? [tcl::mathfunc::min {*}$ends] : [tcl::mathfunc::max {*}$ends]}]
+      }
+      set x [dict get $next_free [list $east $y]]
+      if {abs($x - $edge) + $width > 150000} {
+        incr index
+        continue
+      }
+      break
+    }
     if {$east} {
-      dict set next $y [expr {$x + $width}]
+      dict set next_free [list $east $y] [expr {$x + $width}]
     } else {
       set x [expr {$x - $width}]
-      dict set next $y $x
+      dict set next_free [list $east $y] $x
     }
     $inst setOrient [dict get $row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    incr placed
+  }
+  return [llength $insts]
+}
+
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
+set west [matching_flops $block {u_sequencer.issue_* u_sequencer.kernel_* config_line_len*
+  u_sequencer.done_in* u_sequencer.full_in* u_sequencer.tile_mbist_done* u_sequencer.tile_mbist_fail*
+  u_stream_in.*_west*}]
+set east [matching_flops $block {u_stream_in.*_east* u_corner_turn.line_len_east* u_clkrst.core_reset_east*}]
+set crossing [stack_cells $west $cluster_left $channel_middle 0]
+incr crossing [stack_cells $east $cluster_right $channel_middle 1]
+
+# The south strip's reset copy stands above the middle of the SRAM row, at the coefficient pair's pin edge.
+set sram_top 0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
   }
 }
-utl::info FLW 904 "Placed $placed tile drivers beside the tile pins."
+set centre [expr {($cluster_left + $cluster_right) / 2}]
+set y [expr {$core_bottom + (($sram_top - $core_bottom) / $row_height + 4) * $row_height}]
+set x [expr {[[$block getCoreArea] xMin] + (($centre - [[$block getCoreArea] xMin]) / $site_width) * $site_width}]
+foreach inst [matching_flops $block {u_clkrst.core_reset_south*}] {
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+  incr crossing
+}
+
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set index [string range [$tile getName] end end]
+  # Names from a generate block carry escaped brackets (g_tile\[1\]), which the patterns take as any characters.
+  set queue [matching_flops $block [lmap name {freed sent line_done touched} {
+    string cat "u_stream_in.g_tile*" $index "*." $name "*"
+  }]]
+  set east_tile [expr {[$tile getOrient] eq "MY"}]
+  set edge [expr {$east_tile ? [[$tile getBBox] xMax] : [[$tile getBBox] xMin]}]
+  lassign [[$tile findITerm ld_valid] getAvgXY] found x y
+  incr crossing [stack_cells $queue $edge $y $east_tile]
+}
+utl::info FLW 916 "Placed $crossing crossing registers at the mouths of the channel between the tile rows and beside\
+  the load pins."
 
 source $::env(PROJECT_FLOW)/array_clamp_nets.tcl
