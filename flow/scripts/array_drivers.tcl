@@ -186,7 +186,7 @@ proc matching_flops {block patterns} {
       }
     }
   }
-  return [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $found]
+  return [lmap pair [lsort -dictionary -index 0 [lmap inst $found {list [$inst getName] $inst}]] {lindex $pair 1}]
 }
 
 proc stack_cells {insts edge y_middle east} {
