@@ -21,7 +21,8 @@ function:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_array.function
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS) --only lock,design,bench,coverage --out build/signoff/ifp_tile.function
 
-# The proof behind the hold exception on the window answers, with its negative task.
+# The proofs behind the hold exception on the window answers and the clk copies of the configuration registers,
+# each with its negative task.
 proofs:
 	tests/formal/run.sh
 

@@ -18,12 +18,15 @@ module axil_answers_proof #(
   logic axil_high;
   logic answer;
 
+  // The answer registers sit in the west strip and take the west core reset.
   ifp_clkrst u_clkrst (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(1'b0),
     .clk_axil(clk_axil),
-    .core_rst_n(core_rst_n),
+    .core_rst_west_n(core_rst_n),
+    .core_rst_south_n(),
+    .core_rst_east_n(),
     .reset_pending(reset_pending),
     .axil_high(axil_high)
   );
@@ -53,13 +56,4 @@ module axil_answers_proof #(
     end
   end
 
-endmodule
-
-// Models of the two library cells that ifp_clkrst instantiates on the clock path.
-module sg13g2_buf_4 (input logic A, output logic X);
-  assign X = A;
-endmodule
-
-module sg13g2_mux2_2 (input logic A0, input logic A1, input logic S, output logic X);
-  assign X = S ? A1 : A0;
 endmodule

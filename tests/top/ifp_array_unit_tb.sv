@@ -68,9 +68,128 @@ module ifp_array_unit_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // ASSERTIONS
+  // Each assertion keeps its own counts, so that a negative run can show which one it tripped.
+  typedef enum int {
+    REGIONS,
+    LOCKSTEP,
+    LATENCY,
+    BROADCAST,
+    CONFIG_COPY,
+    LINE_LEN,
+    HOLD_WINDOW,
+    DONE_IN,
+    CREDIT,
+    ASSERTIONS
+  } assertion_t;
+
+  string assertion_name [ASSERTIONS] = '{"regions", "lockstep", "latency", "broadcast", "config_copy", "line_len",
+                                         "hold_window", "done_in", "credit"};
+  int    assertion_checks [ASSERTIONS] = '{default: 0};
+  int    assertion_errors [ASSERTIONS] = '{default: 0};
+
+  task automatic verify(input assertion_t id, input bit condition, input string message);
+    assertion_checks[id]++;
+    if (!condition) begin
+      assertion_errors[id]++;
+      if (assertion_errors[id] <= 5) $display("FAIL at cycle %0d: %s: %s", cycle, assertion_name[id], message);
+    end
+  endtask
+
+  // NEGATIVE RUNS
+  // +negative=NAME breaks the design from the bench, by forcing one of its signals or by a LINE_LEN write in
+  // mid-group, which software must not make. The run ends soon after its assertion has tripped.
+  string      negative = "";
+  assertion_t negative_target = ASSERTIONS;
+
+  initial begin
+    if ($value$plusargs("negative=%s", negative)) begin
+      case (negative)
+        "regions": negative_target = REGIONS;
+        "lockstep": negative_target = LOCKSTEP;
+        "latency": negative_target = LATENCY;
+        "broadcast": negative_target = BROADCAST;
+        "config_copy": negative_target = CONFIG_COPY;
+        "line_len": negative_target = LINE_LEN;
+        "hold_settle": negative_target = HOLD_WINDOW;
+        "done_twice", "done_state": negative_target = DONE_IN;
+        "credit": negative_target = CREDIT;
+        default: begin
+          $display("BENCH FAIL: unknown negative run %s", negative);
+          $finish;
+        end
+      endcase
+      $display("negative run %s, aimed at assertion %s", negative, assertion_name[negative_target]);
+    end
+  end
+
   task automatic cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
+
+  // INTERNAL SIGNALS
+  // The assertions read these registers of the top by name.
+  localparam int DEPTH = 5;                 // load queue places a tile
+  localparam int IDLE = 0;                  // sequencer states
+  localparam int HOLD = 1;
+  localparam int SWAP = 2;
+  localparam int SWAP_WAIT = 3;
+  localparam int STEP = 4;
+  localparam int STEP_WAIT = 5;
+
+  logic             core_rst_west_n;
+  logic             core_rst_south_n;
+  logic             core_rst_east_n;
+  logic             core_rst_n;
+  int               sequencer_state;
+  logic             sequencer_issue;
+  logic [3:0]       done_in;
+  logic [3:0]       full_in;
+  logic [3:0]       mbist_done_in;
+  logic [3:0]       mbist_fail_in;
+  logic [3:0]       done_strip;
+  logic [1:0]       config_line_len;
+  logic [3:0]       config_prog_len;
+  logic [7:0][1:0]  config_step_op;
+  logic [7:0]       config_step_ref;
+  logic [7:0][8:0]  config_step_base;
+  logic [1:0]       line_len_east;
+  logic [3:0][2:0]  credit;
+  logic [3:0]       queue_push;
+  logic [3:0][2:0]  queue_count;
+
+  assign core_rst_west_n = u_dut.core_rst_west_n;
+  assign core_rst_south_n = u_dut.core_rst_south_n;
+  assign core_rst_east_n = u_dut.core_rst_east_n;
+  assign core_rst_n = core_rst_west_n;
+  assign sequencer_state = int'(u_dut.u_sequencer.state);
+  assign sequencer_issue = (sequencer_state == SWAP) | (sequencer_state == STEP);
+  assign done_in = u_dut.u_sequencer.done_in;
+  assign full_in = u_dut.u_sequencer.full_in;
+  assign mbist_done_in = u_dut.u_sequencer.tile_mbist_done;
+  assign mbist_fail_in = u_dut.u_sequencer.tile_mbist_fail;
+  assign done_strip = u_dut.done_strip;
+  assign config_line_len = u_dut.u_sequencer.config_line_len;
+  assign config_prog_len = u_dut.u_sequencer.config_prog_len;
+  assign config_step_op = u_dut.u_sequencer.config_step_op;
+  assign config_step_ref = u_dut.u_sequencer.config_step_ref;
+  assign config_step_base = u_dut.u_sequencer.config_step_base;
+  assign line_len_east = u_dut.u_corner_turn.line_len_east;
+  assign credit = u_dut.u_stream_in.credit;
+  assign queue_push = u_dut.u_stream_in.queue_push;
+  assign queue_count = {u_dut.u_stream_in.g_tile[3].fifo_count, u_dut.u_stream_in.g_tile[2].fifo_count,
+                        u_dut.u_stream_in.g_tile[1].fifo_count, u_dut.u_stream_in.g_tile[0].fifo_count};
+
+  // Cycles since the core reset was released, so that checks over a few cycles of history start clean.
+  int settled = 0;
+
+  always @(negedge clk) begin
+    if (!core_rst_n) begin
+      settled = 0;
+    end else if (settled < 1000) begin
+      settled++;
+    end
+  end
 
   // CLOCK PHASES
   // Every phase of the divided clock must last at least one clk period.
@@ -103,8 +222,8 @@ module ifp_array_unit_tb;
   int clamp_open_cycles = 0;
 
   always @(negedge clk) begin
-    if ($fell(u_dut.core_rst_n)) core_reset_fall = cycle;
-    if ($rose(u_dut.core_rst_n)) core_reset_rise = cycle;
+    if ($fell(core_rst_n)) core_reset_fall = cycle;
+    if ($rose(core_rst_n)) core_reset_rise = cycle;
     if ($rose(u_dut.u_power_ctrl.clock_enable)) gate_rise = cycle;
     if ($fell(u_dut.u_power_ctrl.clock_enable)) gate_fall = cycle;
     if ($rose(u_dut.tile_rst_n)) tile_reset_rise = cycle;
@@ -333,16 +452,227 @@ module ifp_array_unit_tb;
     end
   end
 
+  // REGIONAL RESETS
+  always @(negedge clk) begin
+    verify(REGIONS, core_rst_west_n == core_rst_south_n && core_rst_west_n == core_rst_east_n,
+           $sformatf("core resets west %b, south %b, east %b", core_rst_west_n, core_rst_south_n, core_rst_east_n));
+  end
+
+  // LOCKSTEP
+  // Every tile gets the same command in the same cycle and answers in the same cycle. The offset and step of an
+  // interpolation and the kernel-table target differ between tiles by design.
+  always @(negedge clk) begin
+    for (int t = 1; t < 4; t++) begin
+      verify(LOCKSTEP, u_dut.cmd_valid[t] == u_dut.cmd_valid[0] && u_dut.cmd_op[t] == u_dut.cmd_op[0] &&
+                       u_dut.cmd_ref[t] == u_dut.cmd_ref[0] && u_dut.cmd_unload[t] == u_dut.cmd_unload[0] &&
+                       u_dut.cmd_len[t] == u_dut.cmd_len[0],
+             $sformatf("tile %0d command (%b, %0d, %b, %b, %0d) against tile 0 (%b, %0d, %b, %b, %0d)", t,
+                       u_dut.cmd_valid[t], u_dut.cmd_op[t], u_dut.cmd_ref[t], u_dut.cmd_unload[t], u_dut.cmd_len[t],
+                       u_dut.cmd_valid[0], u_dut.cmd_op[0], u_dut.cmd_ref[0], u_dut.cmd_unload[0], u_dut.cmd_len[0]));
+      verify(LOCKSTEP, u_dut.tile_cmd_done[t] == u_dut.tile_cmd_done[0] && u_dut.tile_coef_req[t] == u_dut.tile_coef_req[0],
+             $sformatf("tile %0d cmd_done %b coef_req %b against tile 0 %b %b", t, u_dut.tile_cmd_done[t],
+                       u_dut.tile_coef_req[t], u_dut.tile_cmd_done[0], u_dut.tile_coef_req[0]));
+      verify(LOCKSTEP, u_dut.coef_data[t] == u_dut.coef_data[0], $sformatf("tile %0d coef_data differs from tile 0", t));
+    end
+  end
+
+  // LATENCY OF COMMANDS AND ANSWERS
+  // A command leaves the sequencer through its issue register and the tile driver, two cycles after SWAP or STEP.
+  // A tile's done, full and MBIST outputs reach the sequencer through the strip register and the sequencer's own
+  // register, two cycles after the clamp.
+  logic [1:0]       issue_history;
+  logic [1:0][3:0]  done_history;
+  logic [1:0][3:0]  full_history;
+  logic [1:0][3:0]  mbist_done_history;
+  logic [1:0][3:0]  mbist_fail_history;
+
+  always @(negedge clk) begin
+    if (settled >= 3) begin
+      for (int t = 0; t < 4; t++) begin
+        verify(LATENCY, u_dut.cmd_valid[t] == issue_history[1],
+               $sformatf("tile %0d cmd_valid %b, sequencer issued %b two cycles before", t, u_dut.cmd_valid[t], issue_history[1]));
+      end
+      verify(LATENCY, done_in == done_history[1] && full_in == full_history[1],
+             $sformatf("sequencer done_in %b full_in %b, clamps gave %b %b two cycles before", done_in, full_in, done_history[1], full_history[1]));
+      verify(LATENCY, mbist_done_in == mbist_done_history[1] && mbist_fail_in == mbist_fail_history[1],
+             $sformatf("sequencer MBIST done %b fail %b, clamps gave %b %b two cycles before", mbist_done_in, mbist_fail_in,
+                       mbist_done_history[1], mbist_fail_history[1]));
+    end
+    issue_history = {issue_history[0], sequencer_issue};
+    done_history = {done_history[0], u_dut.clamp_cmd_done};
+    full_history = {full_history[0], u_dut.clamp_ld_full};
+    mbist_done_history = {mbist_done_history[0], u_dut.clamp_mbist_done};
+    mbist_fail_history = {mbist_fail_history[0], u_dut.clamp_mbist_fail};
+  end
+
+  // CONFIGURATION COPIES
+  // The copies on clk must equal the register file at every rising edge of axil_aclk, the edge at which a write
+  // lands and after which its response can be taken. Values are sampled at the falling edge of clk before it.
+  typedef struct packed {
+    logic [1:0]      line_len;
+    logic [3:0]      prog_len;
+    logic [7:0][1:0] step_op;
+    logic [7:0]      step_ref;
+    logic [7:0][8:0] step_base;
+  } config_t;
+
+  config_t register_sample;
+  config_t copy_sample;
+  config_t register_last;
+  int      config_edges = 0;
+  int      config_changes [5] = '{default: 0};
+  int      config_mismatches [5] = '{default: 0};
+  string   config_field [5] = '{"LINE_LEN", "PROG_LEN", "STEPk_op", "STEPk_ref", "STEPk_base"};
+
+  always @(negedge clk) begin
+    register_sample = {u_dut.u_axil_regs.line_len, u_dut.u_axil_regs.prog_len, u_dut.u_axil_regs.step_op,
+                       u_dut.u_axil_regs.step_ref, u_dut.u_axil_regs.step_base};
+    copy_sample = {config_line_len, config_prog_len, config_step_op, config_step_ref, config_step_base};
+  end
+
+  always @(posedge axil_aclk) begin
+    if (settled >= 2) begin
+      config_edges++;
+      verify(CONFIG_COPY, copy_sample.line_len == register_sample.line_len,
+             $sformatf("config_line_len %0d, LINE_LEN %0d", copy_sample.line_len, register_sample.line_len));
+      verify(CONFIG_COPY, copy_sample.prog_len == register_sample.prog_len,
+             $sformatf("config_prog_len %0d, PROG_LEN %0d", copy_sample.prog_len, register_sample.prog_len));
+      verify(CONFIG_COPY, copy_sample.step_op == register_sample.step_op,
+             $sformatf("config_step_op 0x%04h, STEPk op 0x%04h", copy_sample.step_op, register_sample.step_op));
+      verify(CONFIG_COPY, copy_sample.step_ref == register_sample.step_ref,
+             $sformatf("config_step_ref 0x%02h, STEPk ref 0x%02h", copy_sample.step_ref, register_sample.step_ref));
+      verify(CONFIG_COPY, copy_sample.step_base == register_sample.step_base,
+             $sformatf("config_step_base 0x%018h, STEPk base 0x%018h", copy_sample.step_base, register_sample.step_base));
+      if (copy_sample.line_len != register_sample.line_len) config_mismatches[0]++;
+      if (copy_sample.prog_len != register_sample.prog_len) config_mismatches[1]++;
+      if (copy_sample.step_op != register_sample.step_op) config_mismatches[2]++;
+      if (copy_sample.step_ref != register_sample.step_ref) config_mismatches[3]++;
+      if (copy_sample.step_base != register_sample.step_base) config_mismatches[4]++;
+      if (config_edges > 1) begin
+        if (register_sample.line_len != register_last.line_len) config_changes[0]++;
+        if (register_sample.prog_len != register_last.prog_len) config_changes[1]++;
+        if (register_sample.step_op != register_last.step_op) config_changes[2]++;
+        if (register_sample.step_ref != register_last.step_ref) config_changes[3]++;
+        if (register_sample.step_base != register_last.step_base) config_changes[4]++;
+      end
+    end
+    register_last = register_sample;
+  end
+
+  // LINE_LEN WHILE A GROUP IS IN THE ARRAY
+  // A group is in the array from the edge that takes its first input beat until the edge that takes its last
+  // output beat. Groups still inside when the array is off or the core is reset have been discarded or lost.
+  int port_beat = 0;
+  int groups_entered = 0;
+  int groups_left = 0;
+  int line_len_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n || pwr_off_ack) begin
+      port_beat = 0;
+      groups_left = groups_entered;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (port_beat == 0) groups_entered++;
+        port_beat = (port_beat + 1) % (2 * LENGTH);
+      end
+      if (m_axis_tvalid && m_axis_tready && m_axis_tlast) groups_left++;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (core_rst_n && groups_entered > groups_left) begin
+      line_len_cycles++;
+      verify(LINE_LEN, config_line_len == u_dut.u_axil_regs.line_len && line_len_east == u_dut.u_axil_regs.line_len,
+             $sformatf("LINE_LEN %0d with a group inside, config_line_len %0d, line_len_east %0d", u_dut.u_axil_regs.line_len,
+                       config_line_len, line_len_east));
+      for (int t = 0; t < 4; t++) begin
+        verify(LINE_LEN, u_dut.cmd_len[t] == u_dut.u_axil_regs.line_len,
+               $sformatf("LINE_LEN %0d with a group inside, cmd_len[%0d] %0d", u_dut.u_axil_regs.line_len, t, u_dut.cmd_len[t]));
+      end
+    end
+  end
+
+  // NO LOAD ACROSS AN EARLY SWAP
+  // From the last HOLD cycle, in which the sequencer decides to swap, until the swap is at the tile pins, no tile
+  // may see a load beat, because a beat taken then would land in the buffer that the swap takes away.
+  int         previous_state = IDLE;
+  logic [3:0] previous_ld_valid = 4'b0000;
+  bit         hold_window = 1'b0;
+  int         hold_swaps = 0;
+  int         hold_returns = 0;
+
+  always @(negedge clk) begin
+    if (!core_rst_n) hold_window = 1'b0;
+    if (previous_state == HOLD && sequencer_state == SWAP) begin
+      hold_window = 1'b1;
+      hold_swaps++;
+      verify(HOLD_WINDOW, previous_ld_valid == 4'b0000, $sformatf("ld_valid %b in the last cycle of HOLD", previous_ld_valid));
+    end
+    if (previous_state == HOLD && sequencer_state == IDLE) hold_returns++;
+    if (hold_window) begin
+      verify(HOLD_WINDOW, u_dut.ld_valid == 4'b0000, $sformatf("ld_valid %b before the swap reached the tiles", u_dut.ld_valid));
+      if (u_dut.cmd_valid[0] && u_dut.cmd_op[0] == 3'd4) hold_window = 1'b0;
+    end
+    previous_state = sequencer_state;
+    previous_ld_valid = u_dut.ld_valid;
+  end
+
+  // DONE ONCE PER COMMAND
+  int done_count [4] = '{0, 0, 0, 0};
+  int done_pulses = 0;
+  int wait_state = IDLE;
+
+  always @(negedge clk) begin
+    if (settled < 3 || u_dut.tile_hold) begin
+      done_count = '{0, 0, 0, 0};
+    end else begin
+      if ((wait_state == SWAP_WAIT || wait_state == STEP_WAIT) && sequencer_state != wait_state) begin
+        for (int t = 0; t < 4; t++) begin
+          verify(DONE_IN, done_count[t] == 1, $sformatf("tile %0d gave %0d done pulses for one command", t, done_count[t]));
+        end
+      end
+      if (sequencer_issue) done_count = '{0, 0, 0, 0};
+      for (int t = 0; t < 4; t++) begin
+        if (done_in[t]) begin
+          done_pulses++;
+          done_count[t]++;
+          verify(DONE_IN, sequencer_state == SWAP_WAIT || sequencer_state == STEP_WAIT,
+                 $sformatf("done_in[%0d] in sequencer state %0d", t, sequencer_state));
+          verify(DONE_IN, done_count[t] == 1, $sformatf("second done_in[%0d] for one command", t));
+        end
+      end
+    end
+    wait_state = sequencer_state;
+  end
+
+  // INPUT CREDITS
+  int credit_highest = 0;
+
+  always @(negedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      verify(CREDIT, credit[t] <= 3'(DEPTH), $sformatf("credit[%0d] is %0d", t, credit[t]));
+      verify(CREDIT, !(queue_push[t] && queue_count[t] >= 3'(DEPTH)), $sformatf("push into the full queue of tile %0d", t));
+      if (int'(credit[t]) > credit_highest) credit_highest = int'(credit[t]);
+    end
+  end
+
   // COEFFICIENT BROADCAST CHECK
   // Each request of tile 0 takes the next word of the order that the step
   // defines, and that word must be on coef_data of every tile five cycles on.
+  // The first request of a step whose word is not yet on the bus also
+  // measures the latency at each tile, so that a word that arrives early is
+  // caught as well as one that arrives late.
   int          coef_expected [$];
   int          coef_due [$];
   int          coef_word [$];
   int          coef_requests = 0;
-  int          coef_latency = -1;
+  int          latency_shortest [4] = '{99, 99, 99, 99};
+  int          latency_longest [4] = '{-1, -1, -1, -1};
+  int          latency_probes = 0;
   int          latency_probe = -1;
   int          latency_word = 0;
+  bit [3:0]    latency_found;
   int          program_base [8];
 
   function automatic void push_order(input int op, input bit with_reference, input int base);
@@ -381,19 +711,30 @@ module ifp_array_unit_tb;
         if (latency_probe == -2 && u_dut.coef_data[0] != table_word(coef_word[$])) begin
           latency_probe = cycle;
           latency_word = coef_word[$];
+          latency_found = 4'b0000;
+          latency_probes++;
         end
       end
     end
-    if (latency_probe >= 0 && cycle > latency_probe && cycle <= latency_probe + 8) begin
-      if (u_dut.coef_data[0] == table_word(latency_word) && (coef_latency < 0 || cycle - latency_probe < coef_latency)) begin
-        coef_latency = cycle - latency_probe;
+    if (latency_probe >= 0 && cycle > latency_probe) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!latency_found[t] && u_dut.coef_data[t] == table_word(latency_word)) begin
+          latency_found[t] = 1'b1;
+          if (cycle - latency_probe < latency_shortest[t]) latency_shortest[t] = cycle - latency_probe;
+          if (cycle - latency_probe > latency_longest[t]) latency_longest[t] = cycle - latency_probe;
+        end
+      end
+      if (latency_found == 4'b1111) begin
+        latency_probe = -1;
+      end else if (cycle - latency_probe == 8) begin
+        for (int t = 0; t < 4; t++) verify(BROADCAST, latency_found[t], $sformatf("tile %0d never saw word %0d within 8 cycles", t, latency_word));
         latency_probe = -1;
       end
     end
     while (coef_due.size() > 0 && coef_due[0] == cycle) begin
       void'(coef_due.pop_front());
       for (int t = 0; t < 4; t++) begin
-        check(u_dut.coef_data[t] == table_word(coef_word[0]), $sformatf("tile %0d coef_data 0x%016h, expected word %0d", t, u_dut.coef_data[t], coef_word[0]));
+        verify(BROADCAST, u_dut.coef_data[t] == table_word(coef_word[0]), $sformatf("tile %0d coef_data 0x%016h five cycles after the request of word %0d", t, u_dut.coef_data[t], coef_word[0]));
       end
       void'(coef_word.pop_front());
     end
@@ -410,14 +751,14 @@ module ifp_array_unit_tb;
     @(posedge clk);
     sample_edge = cycle;
     @(negedge clk);
-    check(u_dut.core_rst_n, "core reset asserted too early");
+    check(core_rst_n, "core reset asserted too early");
     @(negedge clk);
     @(negedge clk);
     check(!axil_aclk, "axil_aclk not stopped low two edges after rst_n was sampled");
-    check(u_dut.core_rst_n, "core reset asserted before the divider stopped");
+    check(core_rst_n, "core reset asserted before the divider stopped");
     check(!s_axis_tready && !m_axis_tvalid, "a stream port is still active as the core reset comes");
     @(negedge clk);
-    check(!u_dut.core_rst_n, "core reset not asserted on the edge after the divider stopped");
+    check(!core_rst_n, "core reset not asserted on the edge after the divider stopped");
     repeat (low_cycles) begin
       @(negedge clk);
       check(!axil_aclk, "axil_aclk ran during the core reset");
@@ -425,7 +766,7 @@ module ifp_array_unit_tb;
     end
     #(phase);
     rst_n = 1'b1;
-    while (!u_dut.core_rst_n) begin
+    while (!core_rst_n) begin
       @(negedge clk);
       check(!axil_aclk, "axil_aclk ran before the core reset was released");
     end
@@ -449,10 +790,100 @@ module ifp_array_unit_tb;
     check(ack_rise - gate_fall == 1, $sformatf("%s: pwr_off_ack rose %0d cycles after the gate closed", label, ack_rise - gate_fall));
   endtask
 
+  // END OF A RUN
+  task automatic finish_run();
+    bit failed;
+    failed = (errors != 0);
+    for (int id = 0; id < ASSERTIONS; id++) begin
+      $display("ASSERTION %s: %0d checks, %0d failed", assertion_name[id], assertion_checks[id], assertion_errors[id]);
+      if (assertion_errors[id] != 0) failed = 1'b1;
+    end
+    for (int field = 0; field < 5; field++) begin
+      $display("COPY %s: %0d changes, %0d edges with the copy behind", config_field[field], config_changes[field], config_mismatches[field]);
+    end
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (failed) begin
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // FAULTS OF THE NEGATIVE RUNS
+  // Each fault makes one copy late, adds a pulse, or holds a counter at 0.
+  logic        east_reset_late;
+  logic        valid_late;
+  logic [3:0]  done_strip_late;
+  logic [3:0]  done_strip_later;
+  logic [63:0] coef_late;
+  config_t     register_late;
+  config_t     register_later;
+
+  always @(posedge clk) begin
+    east_reset_late <= core_rst_west_n;
+    valid_late <= u_dut.cmd_valid[0];
+    done_strip_late <= done_strip;
+    done_strip_later <= done_strip_late;
+    coef_late <= u_dut.coef_data[1];
+    register_late <= register_sample;
+    register_later <= register_late;
+  end
+
+  initial begin
+    #1;
+    case (negative)
+      "regions": begin
+        while (!u_dut.clamp_pass) @(negedge clk);
+        force u_dut.core_rst_east_n = east_reset_late;
+      end
+      "lockstep": force u_dut.cmd_valid[1] = valid_late;
+      "latency": force u_dut.u_sequencer.done_in = done_strip_later;
+      "broadcast": force u_dut.coef_data[3] = coef_late;
+      "config_copy": begin
+        force u_dut.u_sequencer.config_line_len = register_later.line_len;
+        force u_dut.u_sequencer.config_prog_len = register_later.prog_len;
+        force u_dut.u_sequencer.config_step_op = register_later.step_op;
+        force u_dut.u_sequencer.config_step_ref = register_later.step_ref;
+        force u_dut.u_sequencer.config_step_base = register_later.step_base;
+      end
+      "done_twice": begin
+        while (sequencer_state != STEP_WAIT) @(negedge clk);
+        cycles(20);
+        force u_dut.tile_cmd_done[3] = 1'b1;
+        @(negedge clk);
+        release u_dut.tile_cmd_done[3];
+      end
+      default: ;
+    endcase
+  end
+
+  // A late copy of the configuration breaks nothing else, so that run goes on to the end and shows every field behind.
+  initial begin
+    if (negative_target != ASSERTIONS && negative_target != CONFIG_COPY) begin
+      while (assertion_errors[negative_target] == 0) @(negedge clk);
+      cycles(20);
+      finish_run();
+    end
+  end
+
   // TESTS
   logic [31:0] data;
   logic [1:0]  response;
   int          mark;
+  int          hold_delay;
+  int          inverse_at;
+  int          swaps;
+  int          returns;
+
+  task automatic wait_inverse(output int at);
+    int start;
+    start = cycle;
+    @(negedge clk);
+    while (!(u_dut.cmd_valid[0] && u_dut.cmd_op[0] == 3'd1) && cycle - start < 20000) @(negedge clk);
+    check(cycle - start < 20000, "no inverse step reached the tiles");
+    at = cycle;
+  endtask
 
   initial begin
     // reset and power-up from cold
@@ -460,7 +891,7 @@ module ifp_array_unit_tb;
     rst_n = 1'b0;
     cycles(20);
     rst_n = 1'b1;
-    while (!u_dut.core_rst_n) @(negedge clk);
+    while (!core_rst_n) @(negedge clk);
     mark = cycle;
     check_power_up("cold start");
     check(gate_rise - mark <= 3, "power-up did not start right after the core reset");
@@ -609,9 +1040,19 @@ module ifp_array_unit_tb;
     write_ok(12'h024, 32'h0000_0001);
     program_base[0] = 32'h40;
     program_base[1] = 0;
+    if (negative == "done_state") begin
+      force u_dut.tile_cmd_done[0] = 1'b1;
+      @(negedge clk);
+      release u_dut.tile_cmd_done[0];
+    end
     write_ok(12'h004, 32'h1);
+    if (negative == "credit") force u_dut.u_stream_in.space = 1'b1;
     send_target = 5 * 2 * LENGTH;
     mark = cycle;
+    if (negative == "line_len") begin
+      while (beats_sent < LENGTH) @(negedge clk);
+      write_ok(12'h00C, 32'((LENGTH_CODE + 1) % 3));
+    end
     while (beats_sent < 2 * LENGTH) @(negedge clk);
     check(cycle - mark <= 2 * LENGTH + 4, $sformatf("first group took %0d cycles to enter", cycle - mark));
     while (beats_sent < send_target) @(negedge clk);
@@ -623,8 +1064,6 @@ module ifp_array_unit_tb;
     read_expect(12'h014, 32'd5, '1);
     read_expect(12'h008, 32'h0, 32'h0000_000F);
     read_expect(12'h064, 32'h1, 32'h1);
-    check(coef_latency == 5, $sformatf("broadcast latency %0d cycles", coef_latency));
-    check(coef_requests > 0, "no coefficient request seen");
 
     // output back-pressure: tready toggling must not lose or repeat a beat,
     // and a tlast in the wrong place is reported but changes nothing
@@ -649,6 +1088,33 @@ module ifp_array_unit_tb;
     read_expect(12'h064, 32'h8, 32'h8);
     write_ok(12'h064, 32'h8);
     read_expect(12'h008, 32'h0, 32'h8);
+
+    // SWAP RACE
+    // A group alone in the array ends its program with nothing loaded behind
+    // it, so its results leave by an early swap through HOLD. The next group
+    // is then offered at offsets around that point, so that in some runs its
+    // first beats reach the queues in the first cycles of HOLD and the
+    // sequencer must give the early swap up.
+    if (negative == "hold_settle") force u_dut.u_sequencer.hold_settle = '0;
+    send_target = beats_sent + 2 * LENGTH;
+    wait_inverse(mark);
+    swaps = hold_swaps;
+    while (hold_swaps == swaps && cycle - mark < 5000) @(negedge clk);
+    check(hold_swaps > swaps, "a group alone in the array was not swapped out early");
+    hold_delay = cycle - mark;
+    send_target = beats_sent + 2 * LENGTH;
+    swaps = hold_swaps;
+    returns = hold_returns;
+    for (int offset = hold_delay - 12; offset <= hold_delay + 2; offset++) begin
+      wait_inverse(inverse_at);
+      while (cycle < inverse_at + offset) @(negedge clk);
+      send_target = send_target + 2 * LENGTH;
+    end
+    mark = cycle;
+    while (output_groups < groups_sent && cycle - mark < 40000) @(negedge clk);
+    check(output_groups == groups_sent, $sformatf("%0d of %0d groups came out of the swap race", output_groups, groups_sent));
+    $display("swap race: early swap %0d cycles after the inverse step, %0d early swaps, %0d given up", hold_delay, hold_swaps - swaps, hold_returns - returns);
+    check(hold_swaps > swaps && hold_returns > returns, "the swap race did not reach both outcomes of HOLD");
 
     // MBIST start with a partly loaded group answers SLVERR
     send_target = beats_sent + 20;
@@ -774,16 +1240,27 @@ module ifp_array_unit_tb;
     // SUMMARY
     check(shortest_high >= PERIOD - 0.01, $sformatf("axil_aclk high phase of %0.3f ns", shortest_high));
     check(shortest_low >= PERIOD - 0.01, $sformatf("axil_aclk low phase of %0.3f ns", shortest_low));
-    $display("broadcast latency %0d cycles, %0d coefficient requests checked", coef_latency, coef_requests);
-    $display("%0d passed, %0d failed", checks - errors, errors);
-    $finish;
+    for (int t = 0; t < 4; t++) begin
+      verify(BROADCAST, latency_shortest[t] == 5 && latency_longest[t] == 5, $sformatf("tile %0d broadcast latency from %0d to %0d cycles", t, latency_shortest[t], latency_longest[t]));
+    end
+    check(coef_requests > 0 && latency_probes > 0, "no coefficient request seen");
+    $display("broadcast latency %0d to %0d cycles at tile 0, %0d coefficient requests checked", latency_shortest[0], latency_longest[0], coef_requests);
+
+    // every assertion must have had something to judge
+    for (int field = 0; field < 5; field++) begin
+      check(config_changes[field] > 0, $sformatf("%s never changed, so its copy was never checked after a write", config_field[field]));
+    end
+    check(config_edges > 0 && line_len_cycles > 0 && done_pulses > 0, "a copy or done check never ran");
+    check(credit_highest == DEPTH, $sformatf("the credits reached %0d, never the queue depth of %0d", credit_highest, DEPTH));
+    for (int id = 0; id < ASSERTIONS; id++) check(assertion_checks[id] > 0, $sformatf("assertion %s never ran", assertion_name[id]));
+    finish_run();
   end
 
   initial begin
-    #50ms;
+    #5ms;
     $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", checks - errors, errors + 1);
-    $finish;
+    errors++;
+    finish_run();
   end
 
 endmodule
