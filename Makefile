@@ -6,7 +6,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/array.mk
 
-.PHONY: ci model-check vectors function proofs mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
+.PHONY: ci model-check vectors function proofs unit-bench mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
 
 # MODEL
 model-check:
@@ -28,6 +28,10 @@ proofs:
 
 mutants:
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS) --only mutants --out build/signoff/ifp_array.mutants
+
+# The top's unit bench: internal timing of the crossings, each assertion with its negative run.
+unit-bench:
+	tests/top/run.sh
 
 # EARLY SIGN-OFF
 early-tile: tile-global-place
@@ -61,7 +65,7 @@ tile-check-floorplan-global-place-faults: tile-global-place
 
 flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
 
-ci: model-check function proofs mutants flow-ci early-tile array-views array-synth early-array
+ci: model-check function proofs unit-bench mutants flow-ci early-tile array-views array-synth early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array
