@@ -6,3 +6,9 @@ source [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 source [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]/ifp_array_scan.sdc
+
+# The tester shifts at 40 ns, where sign-off's shift mode times these ports. At the mission period the hold delay
+# that the fast corner needs on scan_en would miss setup at the slow corner, and the hold repair runs one corner a
+# session, so the flow gives the scan inputs four mission periods for setup and keeps hold at the launch edge.
+set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in[*]}]
