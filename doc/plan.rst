@@ -728,10 +728,11 @@ Derived sizes
     current has only the strips' TopMetal1 and the tiles' own straps.
   * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat
     over every register and SRAM clock pin at each corner, planned as
-    about 2.5 ns in the top and 2 ns in the tile. The tile's own skew, from
-    its clock pin to its registers and bank clock pins, is budgeted at
-    0.35 ns at each corner, and the top balances its registers against the
-    tiles' mean insertion. The divider flop's own clock pin is the one sink
+    about 2.5 ns in the top and 2 ns in the tile. The 0.7 ns of skew are
+    shared as 0.4 ns inside the tile, from its clock pin to its registers
+    and bank clock pins (sign-off's ``clock_skew_ns`` of the tile), and
+    0.3 ns between the top's registers and the tiles' mean insertion, which
+    the top's tree balances. The divider flop's own clock pin is the one sink
     left out of the skew figure, because it is early by design.
 
 Clock plan

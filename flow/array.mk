@@ -131,9 +131,10 @@ array-report-clock:
 # TOP ECO
 # The ECO runs on a copy of the routed top and leaves its result in a variant of its own, where the flow's final
 # report and GDS steps run unchanged. Its repairs run in sessions of one corner each, because with both corners
-# loaded clk_axil takes the slow corner's latency up to its divider at the fast corner too. ARRAY_ECO_SPEF_DIR may
-# name sign-off's parasitics of the same database, one CORNER_*.spef for each corner, in place of the ECO's own
-# extraction.
+# loaded clk_axil takes the slow corner's latency up to its divider at the fast corner too: electrical limits and
+# setup at the slow corner, then hold at the fast and at the slow corner. Detailed routing and the antenna rounds run
+# on eight threads. ARRAY_ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for
+# each corner, in place of the ECO's own extraction.
 ARRAY_ECO_SOURCE_VARIANT ?= base
 ARRAY_ECO_VARIANT ?= eco
 ARRAY_ECO_SPEF_DIR ?=
@@ -141,7 +142,7 @@ ARRAY_ECO_SOURCE = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_ECO_SOURCE
 ARRAY_ECO_RESULTS = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_ECO_VARIANT)
 ARRAY_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(ARRAY_WORK)/$(kind)/ihp-sg13g2/ifp_array/$(ARRAY_ECO_VARIANT))
 ARRAY_ECO_ORFS = $(ARRAY_ORFS) FLOW_VARIANT=$(ARRAY_ECO_VARIANT)
-ARRAY_ECO_RUN = $(ARRAY_ECO_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts
+ARRAY_ECO_SCRIPTS = $(ARRAY_DIR)/flow/scripts
 
 .PHONY: array-eco
 
@@ -153,15 +154,17 @@ array-eco:
 	cp $(ARRAY_ECO_SOURCE)/6_final.odb $(ARRAY_ECO_RESULTS)/6_routed.odb
 	cp $(ARRAY_ECO_SOURCE)/6_final.sdc $(ARRAY_ECO_RESULTS)/6_routed.sdc
 ifeq ($(ARRAY_ECO_SPEF_DIR),)
-	$(ARRAY_ECO_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_0_extract
+	$(ARRAY_ECO_ORFS) run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_0_extract
 else
 	for corner in slow fast; do cp $(ARRAY_ECO_SPEF_DIR)/$${corner}_*.spef $(ARRAY_ECO_RESULTS)/6_routed_$$corner.spef; done
 endif
-	$(ARRAY_ECO_RUN)/array_eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_1_repair CORNERS=slow
-	$(ARRAY_ECO_RUN)/array_eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_2_hold_fast CORNERS=fast \
-	  ECO_INPUT=6_eco_1_repair.odb ECO_OUTPUT=6_eco_2_hold_fast.odb
-	$(ARRAY_ECO_RUN)/array_eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_3_hold_slow CORNERS=slow \
-	  ECO_INPUT=6_eco_2_hold_fast.odb ECO_OUTPUT=6_eco_3_hold_slow.odb
-	$(ARRAY_ECO_RUN)/array_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_4_route CORNERS=slow NUM_CORES=8
+	$(ARRAY_ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_1_repair
+	$(ARRAY_ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_2_hold_fast ECO_INPUT=6_eco_1_repair.odb ECO_OUTPUT=6_eco_2_hold_fast.odb
+	$(ARRAY_ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_3_hold_slow ECO_INPUT=6_eco_2_hold_fast.odb ECO_OUTPUT=6_eco_3_hold_slow.odb
+	$(ARRAY_ECO_ORFS) CORNERS=slow NUM_CORES=8 run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_4_route
 	cp $(ARRAY_ECO_RESULTS)/6_1_fill.sdc $(ARRAY_ECO_RESULTS)/6_final.sdc
 	$(ARRAY_ECO_ORFS) NUM_CORES=8 do-6_report do-gds

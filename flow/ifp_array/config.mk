@@ -142,10 +142,13 @@ export PWR_NETS_VOLTAGES =
 # the slow corner with maximum and the fast corner with minimum capacitance, 12% either side of the rules' figure, so
 # the ECO's estimates are scaled the same way.
 export ECO_CAPACITANCE_SCALE = slow 1.12 fast 0.88
-export ECO_SLEW_MARGIN = 10
-export ECO_CAP_MARGIN = 10
+# The diodes and new routes of the antenna rounds come after the repairs and add to the nets' load, so the margins
+# are twice the tile's.
+export ECO_SLEW_MARGIN = 20
+export ECO_CAP_MARGIN = 20
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN = 0.05
 export ECO_DRIVE_CELL = sg13g2_buf_4
+export ECO_WIDE_NET_LOADS = 4
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
-export ECO_ANTENNA_ROUNDS = 3
+export ECO_ANTENNA_ROUNDS = 4
