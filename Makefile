@@ -140,13 +140,13 @@ own-checks-final-negative: own-checks-final
 .PHONY: signoff signoff-tile signoff-array array-views-final tile-final-eco
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
-# third with a 20% capacitance margin, because a bank output that the ECO's estimate put under its 64 fF limit read
-# 64.56 fF at sign-off (tile-r5).
+# third for a bank output that the ECO's own figures put under its 64 fF limit and sign-off read at 64.56 fF
+# (tile-r5).
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco2 ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6 \
-	  ECO_CAP_MARGIN=20
+	  'ECO_BUFFER_PINS=u_banks.g_bank*0*.u_bank.u_macro/A_DOUT?25?'
 
 signoff-tile: tile-final-eco
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS)

@@ -196,6 +196,25 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] gets a buffer of its own"
 }
 
+# NAMED PINS
+# ECO_BUFFER_PINS names driver pins, by patterns that match one pin each, that sign-off found over a limit while the
+# ECO's own figures stayed under it. Each gets a buffer at the pin, which takes the routed wire.
+if { [env_var_exists_and_non_empty ECO_BUFFER_PINS] } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach pattern $::env(ECO_BUFFER_PINS) {
+    set pin [get_pins $pattern]
+    if { [llength $pin] != 1 } {
+      error "eco: ECO_BUFFER_PINS pattern $pattern matches [llength $pin] pins"
+    }
+    set name [get_full_name $pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_CELL) -net [get_nets -of_objects $pin] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] -buffer_name eco_named \
+      -net_name eco_named_net
+    puts "eco: named driver $name gets a buffer at its pin"
+  }
+}
+
 # SLOW DRIVERS
 # repair_timing cannot rebuffer a routed net (RSZ-0075 makeBufferedNet failed), so a small gate that drives a long
 # routed wire stays on its path. On the worst path of every endpoint still under the setup margin, the driver with
