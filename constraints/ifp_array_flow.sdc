@@ -9,6 +9,7 @@ source [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "
 
 # The tester shifts at 40 ns, where sign-off's shift mode times these ports. At the mission period the hold delay
 # that the fast corner needs on scan_en would miss setup at the slow corner, and the hold repair runs one corner a
-# session, so the flow gives the scan inputs four mission periods for setup and keeps hold at the launch edge.
-set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in[*]}]
-set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in[*]}]
+# session, so the flow gives the scan inputs four mission periods for setup and keeps hold at the launch edge. Both
+# count capture cycles (-end), which on clk_axil registers are two clk periods each.
+set_multicycle_path -setup -end 4 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -hold -end 3 -from [get_ports {scan_en scan_in[*]}]
