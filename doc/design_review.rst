@@ -3,7 +3,8 @@ Design review
 
 The plan of the array was reviewed twice before design work, each time by
 readers who had no part in it and who were given only the requirements and
-the plan. They worked concrete cases through it and reported faults that
+the plan. The outline change after the first full pass and the registered
+crossings were reviewed the same way before they were built. They worked concrete cases through it and reported faults that
 they could show. The table keeps the result: the failing case, its
 severity, the fix taken into the specification (or the reason for none)
 and the test or run that covers it. Bench runs are named as in the
@@ -250,3 +251,105 @@ review itself.
        tile's TopMetal1 straps are widened to 6 um (23.8% in the tile) and
        the integration notes give the block's density by layer.
      - Density by layer from the final GDS in the integration notes.
+
+Review of the registered crossings
+----------------------------------
+
+The top of the third pass missed setup on wires that crossed the die with
+logic on them. A change that registers every crossing was written up
+before any RTL, and one reader who had no part in it read it against the
+specification, the interface notes and the RTL. One finding (22) was
+checked by a simulation of the added latencies on a copy of the RTL, the
+others by reading. Only part of the change was built: the commands, the
+configuration copies, the strip registers after the clamps, the regional
+core resets and the input distribution.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - Registering the corner turn's half switch (the drained half's flags,
+       their clear and the drain start in different strips) leaves
+       two-cycle output gaps about every 514 cycles at the peak: 8 gap
+       cycles in the burst against 4, and 8 or 9 stall cycles a group.
+     - serious
+     - The corner turn keeps its map, fill and drain in this change. Its
+       crossings keep their logic and stay an open item.
+     - Bench run ``workload`` on the changed RTL (no stall in a group).
+   * - 23
+     - With both halves of a pair in one SRAM behind one port, the
+       existing arbiter grants two tiles at once and loses a sample.
+     - serious
+     - Not built (the map is unchanged).
+     - None needed in this change.
+   * - 24
+     - A STEPk write in the cycle before a step issues the old op and ref
+       with the new base, because only op and ref were to be copied.
+     - serious
+     - Every field of STEPk is copied on ``clk`` and sampled at the same
+       edge.
+     - Proof ``config_copy`` (a ``clk`` copy equals its ``clk_axil``
+       register at every ``clk_axil`` edge) and the unit bench's
+       ``config_copy`` assertion on every field, each with a negative run.
+   * - 25
+     - Per-tile copies of the clamp enable leave the UPF and two scripts
+       naming one isolation signal.
+     - serious
+     - Not built: the clamp enable, tile reset and clock enable keep one
+       register each.
+     - None needed in this change.
+   * - 26
+     - Tile 2's unregistered ``coef_req`` to a request register at the
+       coefficient pair needs more than the tile's 2.6 ns output budget.
+     - serious
+     - Not built: tile 0 still paces the broadcast through today's
+       request register.
+     - Unit bench ``broadcast``: exactly five cycles at every tile.
+   * - 27
+     - The drain's idle path has no spare cycle for another register.
+     - minor
+     - No register is added to the idle path in this change.
+     - Bench runs ``power`` and ``workload``.
+   * - 28
+     - Software cannot see when LINE_LEN may change.
+     - minor
+     - The interface notes give the rule in visible terms (array off, or
+       ``CTRL.RUN`` at 0 and every group counted).
+     - Unit bench ``line_len`` with a negative mid-group write.
+   * - 29
+     - The reset values of per-tile power copies were not given.
+     - minor
+     - Not built.
+     - None needed in this change.
+   * - 30
+     - A kernel-table write can be answered one cycle before the tile
+       applies it, which the master cannot observe.
+     - minor
+     - Left as it is. The master samples the response one ``axil_aclk``
+       edge later, after the write.
+     - Not covered by a test.
+   * - 31
+     - Three statements of the write-up were wrong (early swap and
+       ``io_loaded``, a bubble after a stall, today's fill order).
+     - minor
+     - Corrected before the specification was changed.
+     - Reading of the documents.
+   * - 32
+     - Fixing both ends of every crossing makes 2.5 mm logic paths inside
+       a region.
+     - minor
+     - Only the registers at the ends of west-east wires, the clamps and
+       their readers are fixed. Queue bodies are left to the placer.
+     - Placement of top-8.
+   * - 33
+     - The top's chains grow with the new registers.
+     - minor
+     - The chain plan follows the flop count (*Image-formation array:
+       specification*, Power, clamps and test).
+     - ``tests/scan`` trace of the final top.

@@ -1,0 +1,63 @@
+Top on the new outline
+======================
+
+The die went from 4,275 by 2,850 um to 4,005 by 2,670 um (10.69 mm2), with
+west and east strips of 189 um, a 36 um channel between the tile columns
+and a 37.8 um channel between the rows (*Image-formation array:
+specification*, Floorplan). Two runs decided the top's RTL and flow on it.
+
+Trial placement with the frozen RTL (top-7)
+-------------------------------------------
+
+Run top-7 placed the top of the third pass, unchanged in RTL, on the new
+outline with the placed tile of tile-r5 as its view. Placement missed by far
+(``3_detailed_place.rpt`` and the setup repair's report)::
+
+    wns max -12.68   tns max -482.08     (before setup repair)
+    wns max  -8.05   tns max -176.98     (after setup repair)
+
+The worst path ran from ``u_stream_in.fifo_read[2]`` at x = 3,850 um to
+``u_stream_in.fifo_count[5]``, through cells at x = 410 to 2,010 um in the
+channel between the tile rows and back, with slews up to 2.9 ns at the
+repair buffers. With 189 um strips the global placer put the logic that
+feeds both strips into the channel, and legalization moved cells by up to
+2,859 um. The paths that had crossed the die with logic on them in top-6
+(``line_len[1]`` to ``cmd_len[3]``, the done and full flags of the east
+tiles) had the same cause with more room.
+
+Registered crossings (top-8)
+----------------------------
+
+The RTL change registers every wire between the west and east strips of the
+command, configuration, done and input paths (*Design review*, fourth
+section): one issue set drives the four tile drivers, the sequencer reads
+``clk`` copies of the configuration registers, strip registers read the
+``cmd_done``, ``ld_full`` and MBIST clamps, each region takes its own copy
+of the core reset, and the load queues sit beside their tiles behind
+credits. ``flow/scripts/array_drivers.tcl`` fixes both ends of each crossing
+and every clamp with its reader beside the tile pins, before global
+placement::
+
+    [INFO FLW-0904] Placed 1214 cells beside the tile pins, 205 of them clamps.
+    [INFO FLW-0916] Placed 416 crossing registers at the mouths of the channel
+                    between the tile rows and beside the load pins.
+
+Placement then met the clock after setup repair, with the planned 2 ns tile
+insertion in the placed tile's view::
+
+    wns max -0.22    tns max -4.61       (before setup repair)
+    wns max  0.00    tns max  0.00       (after setup repair)
+
+Hold after the tree
+-------------------
+
+Hold is now repaired after the tree in one session per corner
+(``flow/scripts/array_hold.tcl``). The first such run padded ``scan_en``
+for hold at the fast corner and left 694 flow setup misses at the slow
+corner, all from ``scan_en`` at the mission period (worst -3.388 ns into
+``u_tile1/scan_en``). The scan inputs are timed for setup only in
+sign-off's shift mode, at 40 ns, so the flow's constraints now leave their
+setup out and keep their hold. A multicycle tried first counted the hold of
+the ``clk`` to ``clk_axil`` paths in launch cycles and put their hold check
+three ``clk`` periods late (-27.1 ns at the fast corner), so it was taken
+out again before the flow went on.
