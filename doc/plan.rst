@@ -749,8 +749,10 @@ Power grid
   tracks than narrow straps would. The top carries VDD_AON, VDD_ARRAY and
   VSS on TopMetal1 and TopMetal2 in the strips and channels, on TopMetal2
   alone over the tiles, and on Metal5 over its own SRAMs. In the strips the
-  VDD_ARRAY and VSS straps on TopMetal1 are 11 um wide and VDD_AON 6 um, at
-  a 40 um pitch, because VDD_ARRAY and VSS carry the tiles' current.
+  three rails share each 40 um pitch of TopMetal1 with 10 um straps (8 um
+  in the first pass), because VDD_ARRAY and VSS carry the tiles' current
+  north and south. The grid builder keeps the rails in one stripe command
+  only at one width, so VDD_AON is as wide as the other two.
   VDD_ARRAY and VSS drop onto the tile pins where the top's straps cross
   them. Each rail has five taps on TopMetal2 along the north and south
   edges, placed from a drop map of the placed top. Signals route on Metal1

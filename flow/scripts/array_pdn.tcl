@@ -53,19 +53,15 @@ foreach tile $tiles {
 
 # TOPMETAL1 STRAPS
 # Three rails share each TopMetal1 pitch. TopMetal1 stops at the tiles, whose own TopMetal1 straps are their supply
-# pins, so the strips carry the north-south current on their own and get a 40 um pitch. VDD_ARRAY and VSS carry the
-# tiles' current and are wider than VDD_AON. The group is centred in the 36 um channel between the tile columns, where
-# it fits exactly once.
-set aon_tm1_width 6.0
-set array_tm1_width 11.0
-set vss_tm1_width 11.0
+# pins, so the strips carry the north-south current on their own and get a 40 um pitch. The group of three is centred
+# in the 36 um channel between the tile columns, where it fits exactly once. The rails stay in one stripe command:
+# given VSS in a command of its own, wider than VDD_AON, the grid builder dropped every VSS strap but the row
+# channel's (top-8).
+set tm1_width 10.0
 set tm1_spacing 2.0
 set tm1_pitch 40.0
-set group_width [expr {$aon_tm1_width + $vss_tm1_width + $array_tm1_width + 2 * $tm1_spacing}]
-set group_left [expr {fmod(($west_edge + $east_edge - $group_width) / 2 - $core_left, $tm1_pitch)}]
-set aon_tm1_offset [expr {$group_left + $aon_tm1_width / 2}]
-set vss_tm1_offset [expr {$group_left + $aon_tm1_width + $tm1_spacing + $vss_tm1_width / 2}]
-set array_tm1_offset [expr {$group_left + $aon_tm1_width + $vss_tm1_width + 2 * $tm1_spacing + $array_tm1_width / 2}]
+set group_width [expr {3 * $tm1_width + 2 * $tm1_spacing}]
+set tm1_offset [expr {fmod(($west_edge + $east_edge - $group_width + $tm1_width) / 2 - $core_left, $tm1_pitch)}]
 
 # TOPMETAL2 STRAPS
 # Only TopMetal2 crosses into the tiles, so a strap must straddle a tile edge to join the strips' TopMetal1 to the tile
@@ -87,12 +83,8 @@ set array_offset [expr {fmod($aon_offset + $aon_width / 2 + $tm2_spacing + $arra
 # TOP GRID
 define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal2}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $aon_tm1_width -pitch $tm1_pitch -offset $aon_tm1_offset \
-  -nets {VDD_AON} -extend_to_boundary
-add_pdn_stripe -grid top -layer TopMetal1 -width $vss_tm1_width -pitch $tm1_pitch -offset $vss_tm1_offset \
-  -nets {VSS} -extend_to_boundary
-add_pdn_stripe -grid top -layer TopMetal1 -width $array_tm1_width -pitch $tm1_pitch -offset $array_tm1_offset \
-  -nets {VDD_ARRAY} -extend_to_boundary
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch -offset $tm1_offset \
+  -nets {VDD_AON VSS VDD_ARRAY} -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width $vss_width -pitch $tm2_pitch -offset $vss_offset -nets {VSS} \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width $aon_width -pitch $tm2_pitch -offset $aon_offset -nets {VDD_AON} \
