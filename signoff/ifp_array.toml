@@ -105,14 +105,15 @@ reason = "the March compare fails only on a faulty SRAM, and the macro models ke
 # POWER
 # The inverse transform in all four tiles with both streams at one beat per cycle. Each rail has five taps from
 # the chip grid on its outermost TopMetal2 strap, along the north and south edges, where a TopMetal1 strap or a tile
-# pin crosses it.
+# pin crosses it (scripts/power_taps.py on the floorplan, requests VDD_ARRAY:north:0.10 0.50 0.90 and south 0.03 0.97,
+# VDD_AON:north:0.03 0.97 and south 0.03 0.50 0.97, VSS:north:0.03 0.50 0.97 and south 0.30 0.70).
 [power]
 workload = "test=workload"
 from_ns = "inv_window_start_ns"
 to_ns = "inv_window_end_ns"
-sources.VDD_ARRAY = [["TopMetal2", 387.72, 2572.94], ["TopMetal2", 2013.06, 2572.94], ["TopMetal2", 3617.40, 2572.94],
-                     ["TopMetal2", 133.06, 87.86], ["TopMetal2", 3893.06, 87.86]]
-sources.VDD_AON = [["TopMetal2", 109.56, 2642.98], ["TopMetal2", 3869.56, 2642.98],
-                   ["TopMetal2", 109.56, 65.86], ["TopMetal2", 1989.56, 65.86], ["TopMetal2", 3869.56, 65.86]]
-sources.VSS = [["TopMetal2", 211.32, 2620.98], ["TopMetal2", 1975.32, 2620.98], ["TopMetal2", 3840.98, 2620.98],
-               ["TopMetal2", 19.70, 43.86], ["TopMetal2", 3519.50, 43.86]]
+sources.VDD_ARRAY = [["TopMetal2", 387.72, 2572.94], ["TopMetal2", 2014.56, 2572.94], ["TopMetal2", 3617.40, 2572.94],
+                     ["TopMetal2", 134.56, 87.86], ["TopMetal2", 3894.56, 87.86]]
+sources.VDD_AON = [["TopMetal2", 110.56, 2642.98], ["TopMetal2", 3870.56, 2642.98],
+                   ["TopMetal2", 110.56, 65.86], ["TopMetal2", 1990.56, 65.86], ["TopMetal2", 3870.56, 65.86]]
+sources.VSS = [["TopMetal2", 122.56, 2620.98], ["TopMetal2", 2002.56, 2620.98], ["TopMetal2", 3882.56, 2620.98],
+               ["TopMetal2", 1202.56, 43.86], ["TopMetal2", 2802.56, 43.86]]
