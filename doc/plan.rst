@@ -579,8 +579,8 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle of 4,005 by 2,670 um (10.69 mm2). The four tiles
-form a 2 by 2 cluster in the north and centre, with a 36 um channel between
-the columns and a 40 um channel between the rows. The top fills a U around
+form a 2 by 2 cluster in the north and centre, with a 36.48 um channel
+between the columns and a 37.8 um channel (ten rows) between the rows. The top fills a U around
 them: a west strip, a south strip and an east strip.
 
 Tile
@@ -711,10 +711,11 @@ Derived sizes
     of tile-r4 at 51.2%. With a 4.8 um margin at the west and east edges and
     one row at the south and north, the tile is 1,790.4 by 1,107.54 um
     (1.98 mm2).
-  * Die. Tiles 2 x 1,790.4 + 36 = 3,617 um wide and 2 x 1,107.54 + 40 =
-    2,255 um tall. The channel between the columns holds one group of the
-    strips' TopMetal1 straps (32 um), and the channel between the rows is the
-    widest that the requirements allow, because every wire between the west
+  * Die. Tiles 2 x 1,790.4 + 36.48 = 3,617 um wide and 2 x 1,107.54 +
+    37.8 = 2,253 um tall. The channel between the columns holds one group of
+    the strips' TopMetal1 straps (34 um), and the channel between the rows is
+    the largest whole number of rows within the 40 um that the requirements
+    allow, because every wire between the west
     and east strips that does not take the south strip crosses there. The
     south strip needs about 400 um for the SRAM row and its logic, which
     makes the die 2,670 um tall, and 3:2 then sets the width at 4,005 um.
