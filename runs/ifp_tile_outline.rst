@@ -52,14 +52,23 @@ Sign-off of the second round (``signoff run signoff/ifp_tile.toml -j 6
 
 The ECO's own figures kept that pin under its limit, and a round with a
 20% capacitance margin left it at 64.55 fF. The third round therefore
-buffers that driver pin by name (``ECO_BUFFER_PINS``).
+buffers that driver pin by name (``ECO_BUFFER_PINS``)::
+
+    eco: named driver u_banks.g_bank[0].u_bank.u_macro/A_DOUT[25] gets a buffer at its pin
+    eco second     slow  max worst   0.123 ns, 0 endpoints below 0
+    eco second     fast  min worst   0.051 ns, 0 endpoints below 0
+
+Sign-off of the third round (``eco3``)::
+
+    PASS  electrical   19 of 19 items passed
+    SIGNOFF PASS ifp_tile: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - tile-r4
-     - tile-r5 (second ECO round)
+     - tile-r5 (third ECO round)
    * - outline
      - 1,600 x 1,200 um (1.92 mm2)
      - 1,790.4 x 1,107.54 um (1.98 mm2)
@@ -68,7 +77,7 @@ buffers that driver pin by name (``ECO_BUFFER_PINS``).
      - 51.6%
    * - cell area
      - 671,938 um2
-     - 676,053 um2
+     - 676,067 um2
    * - setup, slow corner (sign-off)
      - +0.220 ns
      - +0.123 ns
@@ -90,6 +99,9 @@ buffers that driver pin by name (``ECO_BUFFER_PINS``).
    * - mutants
      - 28 of 30, 16 of 20
      - 28 of 30, 16 of 20
+   * - sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
 
 The tile's own skew grew from 0.30 to 0.40 ns with the wider tile. The
 specification now gives the tile 0.4 ns of the flat 0.7 ns.

@@ -234,6 +234,28 @@ Physical runs
      - 
      - 53.7% (tile)
      - *Top, third pass*
+   * - tile-r5
+     - tile, 1,790.4 x 1,107.54, banks at the east end, 6 um TopMetal1 straps, RTL without duplicate registers
+     - synthesis to GDS, three ECO rounds, whole sign-off run
+     - +0.123 (sign-off)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 676,067
+     - 51.6%
+     - *Tile on the new outline*
+   * - top-7
+     - top, 4,005 x 2,670, third-pass RTL, placed tile-r5 as view
+     - detailed placement and setup repair
+     - -8.05 (-12.68 before repair)
+     - -177 (-482 before repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Top on the new outline*
 
 
 Function runs
