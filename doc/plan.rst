@@ -561,11 +561,11 @@ cannot cut or clear the tile chains.
 
 The design has full scan: four chains in each tile and four in the top, 20
 in all, one for each pair of scan ports, each within one rail. The chain
-length follows from the flop count and the 20 ports. The first full pass
-had 4,645 flops in each tile and 6,322 in the top (runs tile-r4 and top-6),
-so the chains are about 1,160 flops in a tile and 1,580 in the top,
-balanced within one flop at each level. The longest chain shifts in about
-63 us at 25 MHz. The divider flop stays out of the chains, because the test
+length follows from the flop count and the 20 ports. Each tile has 4,644
+flops (run tile-r5) and the top 7,150 with the registered crossings (run
+top-8), so the chains are 1,161 flops in a tile and 1,787 or 1,788 in the
+top, balanced within one flop at each level. The longest chain shifts in
+about 72 us at 25 MHz. The divider flop stays out of the chains, because the test
 clock mux passes ``clk`` around it in test mode. Tile scan outputs pass the
 clamps. The scan ports stand in the RTL with their outputs
 tied low, and the flow stitches the chains by location. Clock gates use
