@@ -1,0 +1,169 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_routed.odb 6_routed.sdc
+source $::env(PROJECT_FLOW)/array_eco_common.tcl
+
+# STARTING STATE
+# This session holds the slow corner only, which sets the electrical limits and setup.
+puts [format "eco %-14s antennas %d" start [check_antennas]]
+remove_fillers
+
+# The channel between the tile rows is a region whose group holds the flow's buffers there. The legalizer keeps every
+# other cell out of a region, INCLUSIVE or not, so an ECO buffer on a wire along the channel would land at one of its
+# ends, up to 3 mm away. The region is taken off.
+foreach region [[ord::get_db_block] getRegions] {
+  puts "eco: region [$region getName] taken off"
+  odb::dbRegion_destroy $region
+}
+global_route -start_incremental
+eco_snapshot
+eco_parasitics
+eco_report start
+
+# PORT BUFFERS
+# The top's own scan chains are stitched after the flow has buffered the ports, so scan_out[16] and [17] leave
+# straight from their last flop and scan_in[18] reaches its first. Every port that switches and meets other logic
+# than a buffer (the diodes aside) gets a buffer of its own. A port driven by a tie cell does not switch.
+proc is_buffer {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master getType] eq "CORE_ANTENNACELL" ||
+                [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]}]
+}
+proc is_tie {iterm} {
+  foreach pin [[$iterm getInst] getITerms] {
+    if {[$pin isInputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_tie $iterm]} {
+      set unbuffered 0
+      break
+    }
+    if {![is_buffer $iterm]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_CELL) -load_pins [get_ports [$bterm getName]] -buffer_name eco_port \
+      -net_name eco_port_net
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_CELL) -net [get_nets [$net getName]] -buffer_name eco_port \
+      -net_name eco_port_net
+  } else {
+    continue
+  }
+  puts "eco: [$bterm getName] gets a buffer of its own"
+}
+eco_estimate_changed
+
+# FLOW HOLD CELLS
+# The flow's hold repair held both corners, where clk_axil takes the slow corner's clock latency at the fast corner
+# too, and padded paths that meet hold. Its delay cells on paths that miss setup are taken out, and the session at
+# the fast corner puts back what hold needs. remove_buffers merges the two nets, which stops the incremental global
+# route (GRT-0703), so the loads are moved onto the input net by odb instead.
+set_case_analysis 0 [get_ports scan_en]
+set padding {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[string match hold* $name]} {
+      lappend padding $name
+    }
+  }
+}
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set removed 0
+foreach name [lsort -unique $padding] {
+  set cell [$block findInst $name]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  set output [[$cell getFirstOutput] getNet]
+  if {[$output getBTermCount] > 0 || [$input isDoNotTouch] || [$output isDoNotTouch]} continue
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $cell} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "eco: $removed of the flow's hold cells on paths that miss setup are taken out"
+eco_estimate_changed
+eco_report unpadded
+
+# ELECTRICAL LIMITS
+# The flow's constraints hold test_mode low and repair_design skips a constant net, so the test_mode net to the
+# clock gates' test enables is freed for this repair. repair_design buffers along the global route, and a route
+# that misses a moved pin stops it (RSZ-0074), after which the pin buffers take what is left. A new buffer with more
+# than ECO_WIDE_NET_LOADS loads is sized at least as ECO_DRIVE_CELL, because its net is routed only after the repair
+# and tends to run longer than its estimate.
+proc repair_limits {stage} {
+  unset_case_analysis [get_ports test_mode]
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose} \
+         message]} {
+    puts "eco: repair_design stopped ($message)"
+  }
+
+  set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::eco_placed [$inst getName]]} continue
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    if {![get_property $cell is_buffer] || [get_property $cell area] >= [get_property $drive_cell area]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {[$net getSigType] ne "CLOCK" && [$net getITermCount] - 1 > $::env(ECO_WIDE_NET_LOADS)} {
+      replace_cell [get_cells [$inst getName]] $drive_cell
+      incr upsized
+    }
+  }
+  puts "eco: $upsized new buffers on wide nets sized up to $::env(ECO_DRIVE_CELL)"
+  eco_pin_buffers
+  set_case_analysis 0 [get_ports test_mode]
+  eco_report ${stage}_limits
+}
+
+# SETUP AND RECOVERY
+# Repaired as the functional mode times them. The flow's constraints leave scan_en free and would also hold the
+# shift paths to the mission period, where the tester shifts at 40 ns. Buffer removal stays off, because merging
+# two routed nets stops the incremental global route (GRT-0703).
+proc repair_setup {stage} {
+  set_case_analysis 0 [get_ports scan_en]
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+         -verbose} message]} {
+    puts "eco: repair_timing stopped ($message)"
+  }
+  unset_case_analysis [get_ports scan_en]
+  eco_report ${stage}_setup
+}
+
+# PASSES
+# Each pass ends in a legalization, which moves new buffers that landed over the tiles out to a strip, and the next
+# pass repairs on the estimates at the legal places. The passes stop once no pin is left over its limit.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_limits pass_$pass
+  repair_setup pass_$pass
+  eco_legalize
+  eco_estimate_changed
+  eco_report legalized_$pass
+  if {$pass > 1 && [dict size [eco_pins_over_limits]] == 0} break
+}
+
+# OUTPUT
+eco_reroute repair
+write_db $::env(RESULTS_DIR)/6_eco_1_repair.odb

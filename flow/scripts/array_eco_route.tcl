@@ -1,0 +1,150 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_3_hold_slow.odb 6_routed.sdc
+source $::env(PROJECT_FLOW)/array_eco_common.tcl
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The earlier sessions left the changed nets with guides and without wires. The router can stop at pin access on
+# nets that the ECO did not touch (DRT-1231), and every signal net is then routed again along its guides.
+set ::route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+proc route_changed_nets {} {
+  if {[catch {detailed_route {*}$::route_arguments} message]} {
+    puts "eco: detailed_route stopped ($message), every signal net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$::route_arguments
+  }
+}
+route_changed_nets
+
+# ANTENNA VIOLATIONS
+# Nets over an antenna ratio, each with its violating pins, read from check_antennas' report.
+proc antenna_violations {report} {
+  check_antennas -report_file $report
+  set violations [dict create]
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set current_net $net
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set current_pin $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      dict lappend violations $current_net $current_pin
+    }
+  }
+  close $channel
+  dict for {net pins} $violations {
+    dict set violations $net [lsort -unique $pins]
+  }
+  return $violations
+}
+
+# Lifts the dont_touch flag of a clamp input for a diode's connection only, since a diode is no buffer.
+proc connect_diode {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+# ANTENNA ROUNDS
+# Each round puts in diodes and routes their nets again, and runs only while a violation is left. Every placed cell
+# is locked while repair_antennas places its diodes, because a cell that its legalization moved would take its nets
+# into the new route, which can break their ratio or limits in turn. That legalization has the stock reach and stops
+# on a diode that no row reaches (DPL-0036), so the diodes are legalized again as every other cell of the top is. A
+# violating pin whose net got no diode gets one beside it. The new route of a net can move its violation to another
+# of its gates, so a net that violates again in a later round gets a diode beside every gate, and its driver, if a
+# buffer, is sized up to ECO_DRIVE_CELL for the diodes' load. The incremental global route starts only after
+# repair_antennas, as in the flow's round after global routing, and each new diode is connected again so that its
+# net is routed anew.
+lassign $::env(ARRAY_DIODE) diode_cell diode_pin
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
+set scripted 0
+set violated {}
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set violations [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_$round.log]
+  puts "eco antenna round $round: [dict size $violations] nets over the ratio"
+  if {[dict size $violations] == 0} break
+
+  eco_snapshot
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {repair_antennas -diode_only -iterations 1} message]} {
+    puts "eco: repair_antennas stopped ($message)"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -start_incremental
+
+  dict for {name pins} $violations {
+    set net [$block findNet $name]
+    set gates {}
+    if {$name in $violated} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+          lappend gates $iterm
+        }
+      }
+      puts "eco: $name violates again, [llength $gates] diodes placed beside its gates"
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set cell [lindex [get_lib_cells */[[[$driver getInst] getMaster] getName]] 0]
+        if {[get_property $cell is_buffer] && [get_property $cell area] < [get_property $drive_cell area]} {
+          replace_cell [get_cells [[$driver getInst] getName]] $drive_cell
+          puts "eco: [[$driver getInst] getName] sized up to $::env(ECO_DRIVE_CELL) for the diodes' load"
+        }
+      }
+    } elseif {[dict get $::eco_connections $name] eq [eco_pins $net]} {
+      foreach pin $pins {
+        set slash [string last / $pin]
+        lappend gates [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
+          [string range $pin [expr {$slash + 1}] end]]
+      }
+      puts "eco: $name got no diode from repair_antennas, [llength $gates] placed beside its pins"
+    }
+    foreach iterm $gates {
+      lassign [$iterm getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master eco_antenna_[incr scripted]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      connect_diode [$diode findITerm $diode_pin] $net
+    }
+    lappend violated $name
+  }
+
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $::eco_placed [$inst getName]] || [[$inst getMaster] getName] ne $diode_cell} continue
+    set iterm [$inst findITerm $diode_pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      connect_diode $iterm $net
+      incr diodes
+    }
+  }
+  puts "eco antenna round $round: $diodes diodes"
+  eco_legalize
+  eco_reroute antenna_$round
+  route_changed_nets
+}
+set left [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+puts [format "eco %-14s antennas %d" routed $left]
+
+# FILL AND OUTPUT
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
