@@ -61,3 +61,27 @@ setup out and keep their hold. A multicycle tried first counted the hold of
 the ``clk`` to ``clk_axil`` paths in launch cycles and put their hold check
 three ``clk`` periods late (-27.1 ns at the fast corner), so it was taken
 out again before the flow went on.
+
+Global route (top-8)
+--------------------
+
+With the hold sessions in place the tree and hold repair went through::
+
+    [INFO FLW-0932] Hold at fast before repair: -1.385 ns.
+    [INFO FLW-0934] Hold at fast after repair: 0.090 ns, setup 2.165 ns.
+    [INFO FLW-0934] Hold at slow after repair: 0.165 ns, setup -0.267 ns.
+
+Global routing then did not converge. After 30 extra iterations the router
+still reported overflow, took the non-default rules off the clock nets and
+began another 30, and the run was stopped there. The congestion report
+after 20 iterations (``congestion-20.rpt``, whose first 20,000 entries were
+counted) puts the overflow in the west strip between the south strip and
+the channel between the tile rows, all of it vertical (6,307), in the
+channel between the tile rows (1,064), and on routes that the router had
+pushed over the tiles, where they have no capacity at all. The nets named
+most often in the west strip are the configuration registers and the
+issue set (``interp_offset``, ``issue_offset``, ``interp_step``,
+``issue_step``), the input stream's pin stage, entries and queue heads, and
+the corner turn's capture data. The strip is 189 um wide, and its
+Metal2 and Metal4 carry both its own logic and these buses up and down
+beside ``u_tile2``.

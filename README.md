@@ -18,17 +18,17 @@ registers (*Image-formation array: interface*) and the review of the plan
 
 ## Status
 
-Not signed off. Both levels were rebuilt from a clean checkout with `make`,
-from the frozen RTL, and each had a whole sign-off run. The tile (tile-r4)
-gives SIGNOFF PASS: setup +0.220 ns at the slow corner, hold +0.053 ns at the
-fast corner (*Tile from a clean checkout*). The top (top-6) passes drc, lvs,
-ir, rtl, equiv, gatesim, power and the shift mode's timing, and is open on
-setup (-0.943 ns on 103 endpoints), recovery, a small hold miss at the fast
-corner, electrical limits, clock slew and the divider's port skew in shift,
-and 138 antenna nets (*Top, third pass*). No ECO has run on the top yet. Of
-the project's own checks on the final netlists, scan shift (20 chains),
-reset, power and clamps pass, and flat timing, flat clock skew at slow and
-tile utilization fail, each with its figure in signoff/pending.
+Not signed off. The outline was derived again from the first full pass's
+measured areas: a tile of 1,790.4 x 1,107.54 um and a 3:2 die of 4,005 x
+2,670 um (10.69 mm2). The tile on it (tile-r5) gives SIGNOFF PASS, 29
+checks: setup +0.123 ns at the slow corner, hold +0.051 ns at the fast
+corner, utilization 51.6% against 52% (*Tile on the new outline*). The top's
+RTL now registers every wire between the west and east strips of the
+command, configuration, done and input paths, and the top on the new
+outline (top-8) met the clock at placement. Its global route overflowed in
+the west strip (*Top on the new outline*), so no routed top of the new
+outline exists yet, and the top's last sign-off figures are those of top-6
+on the old outline, listed in signoff/pending.
 
 ## RTL freeze
 
@@ -51,6 +51,8 @@ Changes after the freeze:
 | change | reason |
 |---|---|
 | `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
+| The tile controller's `stage_phases` register is gone, and the address and coefficient registers that held equal bits store them once. | The tile's `rtl` check could not pair 135 registers that synthesis recoded or merged, so their cones rested on random runs (*Tile from a clean checkout*). Without them `rtl` passes with no `[[retimed]]` entry (*Tile on the new outline*). |
+| One issue set drives the four tiles' command drivers, the sequencer reads `clk` copies of LINE_LEN, PROG_LEN and STEPk, strip registers read the `cmd_done`, `ld_full` and MBIST clamps, each region takes its own copy of the core reset, and the load queues sit beside their tiles behind credits. Commands and done take two cycles more a swap or step (5,368 cycles a group). | The top of the third pass missed setup by 0.943 ns on wires across the die with logic on them, and the trial placement on the new outline by 8.05 ns (*Top on the new outline*). The change was reviewed before it was written (*Design review*, registered crossings). The bench's 12 runs pass, coverage is 100%, and the unit bench's new assertions and the proof of the configuration copies pass, each seen to fail on its negative run. |
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
@@ -60,29 +62,28 @@ which touched only the tile. Its gate-level runs then passed all 11 bench
 runs of the time on that netlist, and its `rtl` and `equiv` checks passed
 (*Sign-off of the first pass*, RTL changes).
 
-Both routed layouts (tile-r4 and top-6) are built from the frozen RTL, the
-top with the change above.
+The tile of tile-r5 and the top of top-8 are built from the RTL with these
+changes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| range compression throughput | at most 5,900 cycles a group | 5,362 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`) |
-| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r4 and top-6 | `make function`, sign-off `gatesim` |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, five points excluded that no input reaches at `MULTS` = 5 | `signoff --only coverage`, *Coverage closure* |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (top); 28 of 30, 16 of 20 (tile) | sign-off `mutants` on tile-r4 and top-6 |
-| tile size | about 17,000 cells (estimate) | 31,589 cells without buffers and ties at `MULTS` = 5 | tile-r4, sign-off `size` |
-| top size | about 14,000 cells (estimate) | 16,646 cells from synthesis | top-6 |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.220 ns, hold +0.053 ns at fast | tile-r4, sign-off |
-| clock, top | as above | setup -0.943 ns on 103 endpoints, recovery -0.066 ns, hold -0.017 ns at fast; shift passes | top-6, sign-off |
-| clock insertion and skew | at most 5.1 ns and 0.7 ns, flat | `clk` at most 4.70 ns, skew 0.773 ns at slow, 0.576 at typ, 0.469 at fast; `clk_axil` skew 0.21 ns | top-6, `scripts/clock_tree.py` |
-| tile utilization | 52% | 53.7% routed, by the specification's definition | tile-r4, `scripts/check_outline.py` |
-| tile outline | (derived) | 1,600 x 1,200 um | tile-r4 |
-| die outline | 3:2 | 4,275 x 2,850 um | top-6 |
-| channels between tiles | at most 40 um | 30.08 um between columns, 39.84 um between rows | top-6, `scripts/check_outline.py` |
-| port budgets | 3.9 ns streams, 3.1 ns power, 7.0 of 17.39 ns AXI4-Lite | tile: sign-off `sdc` and `clocks` pass; top: `sdc` passes, `clocks` fails on the divider's skew in shift | tile-r4, top-6 |
-| static IR drop | 2% at 1.25x peak (0.5% tile, 1.1% top) | tile 0.078% at 79.4 mW; top 0.85% on VDD_ARRAY, 0.80% on VSS, 0.25% on VDD_AON | tile-r4, top-6, sign-off `ir` |
-| scan chains | 20 chains of about 1,000 flops | 4 a tile of 1,161 and 1,162, 4 in the top of 1,580 and 1,581 | tile-r4, top-6 |
+| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
+| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (top, on the RTL with the registered crossings); 28 of 30, 16 of 20 (tile) | CI dry run at d5af46a (top), tile-r5 sign-off |
+| tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
+| clock, top | as above | placement met the clock (top-8); no routed top of the new outline. The last sign-off (top-6, old outline): setup -0.943 ns, recovery -0.066 ns, hold -0.017 ns at fast | top-8 placement, top-6 sign-off |
+| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not measured on the new outline; top-6: skew 0.773 ns at slow | top-6, `scripts/clock_tree.py` |
+| tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
+| tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), placed only | top-8 |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 floorplan, `scripts/check_outline.py` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top not measured on the new outline | tile-r5, sign-off `ir` |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788 | tile-r5, top-8 scan stitching |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
@@ -98,13 +99,15 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
 | `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
-| `make proofs` | the proof behind the hold exception on the window answers, and its negative task |
+| `make proofs` | the proofs behind the hold exception on the window answers and the `clk` copies of the configuration registers, with their negative tasks |
+| `make unit-bench` | the top's unit bench: latencies and lockstep of the crossings, each assertion with its negative run |
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-gds`, `make tile-eco` | the tile through the tree, routing and GDS, then the scripted repairs on the routed tile (variant `eco`) |
+| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) |
 | `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
-| `make -f flow/array.mk array-cts array-grt array-route array-gds` | the top's back end |
+| `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
+| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs |
 | `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
@@ -116,52 +119,44 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- No ECO has run on the routed top yet. It is the next step for the
-  antenna nets (138), the electrical misses and the small hold and recovery
-  misses, with the scripted ECO that closed the tile.
-- The top misses setup by up to 0.943 ns on 103 endpoints. Most are wires
-  across the die to the east tiles' drivers and through the sequencer.
-  Others carry hold delay cells that the flow added at the AXI4-Lite ports:
-  with both corners in one session, the flow gives `clk_axil` the slow
-  corner's latency at the fast corner too and mends hold misses that
-  sign-off, one corner at a time, does not see (4.35 ns of them on
-  `s_axil_aresetn`). The flow's hold repair for those ports needs a session
-  of one corner.
-- The `test_mode` net reaches the test enables of the copied clock gates
-  unbuffered, because the flow holds it constant, and breaks the slew limit
-  (11.09 ns at the slow corner).
-- In the shift mode the divider flop counts as a port register, since
-  `scan_en` reaches it, and it is clocked about 2.8 ns early by design, so
-  sign-off's port skew fails there. Taking it out of the chains would end
-  that.
-- Flat clock skew is 0.773 ns at the slow corner against 0.7 ns (0.576 and
-  0.469 ns at typ and fast). The taps are balanced at the slow corner.
-- The east tiles' outputs reach their clamps over unbuffered nets across
-  the die. Clamps beside the pins, as the floorplan has them, split the
-  logic that reads them and overflowed the channel between the tile rows
-  in a trial (*Top, third pass*).
-- Tile utilization is 53.7% routed against 52%. The hold buffers, the tree
-  and the ECO add about 7 points to placement's figure.
-- The tile comes to about 31,500 cells without buffers against the estimate
-  of 17,000, at every value of `MULTS` (*Tile cell count*). The tile and the
-  die are therefore larger than first planned (1,600 x 1,200 um against
-  1,420 x 960 um, and 4,275 x 2,850 um against 3,550 x 2,370 um).
-- `MULTS` = 4 comes nearest the cell estimate but stretches the butterfly
-  loop to 14 cycles against 11, so `MULTS` is 5 (*Tile cell count*).
-- Each tile has 4,646 flops and the top 6,323 (scan stitching counts
-  24,907 in all), so four chains each come to about 1,160 and 1,580 flops,
-  above the specification's "about 1,000". More chains need more scan
-  ports than the specification's 20.
-- The tile's `rtl` check lists under `[[retimed]]` the registers that
-  synthesis rebuilds or drops (the request and issue counters of the tile
-  controller, and address and BIST registers that repeat others). What
-  they feed rests on the check's random runs: 84 of 15,473 compare points
-  (*Tile from a clean checkout*).
-- The tile from the frozen RTL differs from the earlier pass's, which was
-  older than the freeze (setup +0.220 ns against +0.148 ns, 40,624
-  synthesized cells against 40,835).
-- Five mutants of the top and two of the tile survive that no port can show
-  (*Testbench mutants*).
+- The top on the new outline (top-8) overflowed global routing, almost all
+  of it vertical in the west strip between the south strip and the channel
+  between the tile rows, and horizontal in that channel (*Top on the new
+  outline*). The 189 um strips carry the configuration, issue and input
+  buses up and down beside the tiles. Trials with lighter layer
+  adjustments, signal routes on the top metals and a lower placement
+  density are in that record. Until the top routes, its sign-off figures
+  are those of top-6 on the old outline: setup -0.943 ns, recovery
+  -0.066 ns, hold -0.017 ns, the electrical and clock misses and 138
+  antenna nets.
+- The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
+  strips at most about 204 um wide.
+- The scripted ECO on the routed top (`make array-eco`) repairs in sessions
+  of one corner each and runs antenna rounds with the top's legalization. It
+  was tried on top-6 (*Top ECO*) and has not run on a top of the new
+  outline.
+- The corner turn's fill and drain, the window requests and answers, the
+  group count and the top MBIST still cross the die with logic on the
+  wires. Registering them needs the corner-turn changes that the review of
+  the registered crossings found faulty (*Design review*, findings 22 and
+  23).
+- `MULTS` = 4 is accepted by the specification, but the tile's unit bench
+  fails at 4 on the transform cases (range64 with 768 wrong words, range256,
+  range1024, chirp256, azimuth1024), while the interpolation cases and
+  MBIST pass (`tests/tile/run_tile_unit.sh 4`). At 5, the built value, all
+  ten cases pass. The cause is not traced.
+- The flat timing and flat clock checks, the scan shift, reset, power and
+  clamp scripts have not run on netlists of the new outline; their last
+  figures are those of tile-r4 and top-6 in signoff/pending.
+- The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
+  uses the tile's whole share of the flat 0.7 ns.
+- Mutants that survive on the RTL with the registered crossings, each owed a
+  better test: `issue_step[38]` stuck at 0 in the sequencer, `all_done`
+  inverted as the condition that records results, the `~sent` term of the
+  input queue's discard, `issue_wait` never reset in a tile controller, a
+  bank port select stuck at 1, the MBIST compare stuck at 0 and the
+  coefficient write condition stuck at 1 (CI dry run at d5af46a). The tile's
+  two survivors are in *Testbench mutants*.
 - The early sign-off of the top is open on `endpoints/shift`: the views that
   CI makes come from the placed tile, whose scan pins carry no arcs before
   the chains are stitched.
@@ -180,11 +175,14 @@ seen to fail.
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists (tile-r4, top-6): pass |
 | `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of tile-r4 and top-6: all 20 chains pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r4 and top-6: fail, utilization 53.7% against 52%; channels 30.08 and 39.84 um |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with the floorplan of top-8: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2; tile-r4 and top-6: fail, 53.7% |
+| `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
+| `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
 | `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r4 and top-6: fail, setup -0.943 ns at slow, hold -0.022 ns at fast (3 endpoints) |
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r4 and top-6: fail at slow (0.773 ns of skew), pass at typ and fast |
-| `tests/formal/run.sh` | k-induction proof (SymbiYosys) that the window answers never change at a rising edge of `clk_axil`, on `ifp_clkrst` with the answer registers' enable and clear; the negative task drops the enable | proof passes in about a second, negative task fails (CI) |
-| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5, 6 and 8; at 4 every step is bit-exact but the loop check fails (14 cycles) |
+| `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
+| `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
+| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail with wrong words |
 
 The scan bench simulates the scan cone of the netlists: every cell that
 drives a scan output, or a scan data, scan enable, clock or reset pin of a
