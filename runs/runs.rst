@@ -256,6 +256,28 @@ Physical runs
      - 
      - 
      - *Top on the new outline*
+   * - top-8
+     - top, 4,005 x 2,670, registered crossings, clamps and crossing registers fixed by script, hold after the tree one corner a session, views of tile-r5
+     - placement, tree and hold repair, global route (stopped, did not converge)
+     - 0.00 after placement repair; -0.267 after the hold sessions (flow, slow)
+     - 0
+     - +0.090 at fast, +0.165 at slow (flow)
+     - over 20,000 congested gcells after 20 iterations, west strip and row channel
+     - not routed
+     - 
+     - 51.6% (tile)
+     - *Top on the new outline*
+   * - top-6-eco
+     - top-6 with the top's scripted ECO (``make array-eco``)
+     - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
+     - -0.339 (sign-off, 5 endpoints)
+     - -0.692
+     - +0.014 at fast
+     - 0
+     - 0 antenna nets
+     - 
+     - 
+     - *Top ECO*
 
 
 Function runs
@@ -296,6 +318,14 @@ Function runs
      - ``make -k own-checks-final`` on sign-off's final netlists and SPEFs of tile-r4 and top-6
      - scan (20 chains, after the bench kept the divider's Q delay in test mode), reset, power and clamps pass; flat timing, flat clock skew at slow and outline fail
      - *Top, third pass*
+   * - unit bench
+     - ``tests/top/run.sh`` on the RTL with the registered crossings
+     - all assertions pass, and each of the 10 negative runs fails its assertion
+     - *Top on the new outline*
+   * - mutants, registered crossings
+     - ``signoff run signoff/ifp_array.toml --only mutants`` in the CI dry run at d5af46a
+     - PASS, 26 of 30 and 17 of 20, seven survivors listed in the README
+     - 
    * - gate-level registers
      - sign-off ``gatesim`` on the top, traced against the RTL in a copy of its build
      - fails on both netlists from a zero-delay order at shared ``clk`` and ``clk_axil`` edges; an RTL change is proposed
