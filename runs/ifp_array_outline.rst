@@ -85,3 +85,11 @@ issue set (``interp_offset``, ``issue_offset``, ``interp_step``,
 the corner turn's capture data. The strip is 189 um wide, and its
 Metal2 and Metal4 carry both its own logic and these buses up and down
 beside ``u_tile2``.
+
+The picture of top-8 after the tree (``runs/img/ifp_array_cts.png``, made by
+``make array-cts-image``) shows the top's cells in the 189 um strips and the
+south strip, the crossing buffers in the channel between the tile rows, and
+the empty north ends of both strips. The clock trunk's cells are among the
+cells; they are not drawn apart.
+
+.. image:: img/ifp_array_cts.png

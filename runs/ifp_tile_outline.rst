@@ -105,3 +105,7 @@ Sign-off of the third round (``eco3``)::
 
 The tile's own skew grew from 0.30 to 0.40 ns with the wider tile. The
 specification now gives the tile 0.4 ns of the flat 0.7 ns.
+
+.. image:: img/ifp_tile_route.png
+
+The routed tile of the third ECO round (``runs/img/ifp_tile_route.png``).
