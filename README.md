@@ -134,7 +134,8 @@ project's own checks under keys without a colon.
 - The scripted ECO on the routed top (`make array-eco`) repairs in sessions
   of one corner each and runs antenna rounds with the top's legalization. It
   was tried on top-6 (*Top ECO*) and has not run on a top of the new
-  outline.
+  outline. `make signoff` does not run it yet, and the top's sign-off
+  configuration still names the routed top without it.
 - The corner turn's fill and drain, the window requests and answers, the
   group count and the top MBIST still cross the die with logic on the
   wires. Registering them needs the corner-turn changes that the review of
