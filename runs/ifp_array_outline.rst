@@ -93,3 +93,27 @@ the empty north ends of both strips. The clock trunk's cells are among the
 cells; they are not drawn apart.
 
 .. image:: img/ifp_array_cts.png
+
+Trials on the overflow
+----------------------
+
+Three trials started from top-8's databases, each judged at global route:
+
+* Lighter layer adjustments (Metal2 0.25, Metal3 0.15, Metal4 0.1, Metal5
+  0.05 against 0.5, 0.2, 0.15 and 0.1) on the tree of top-8: Metal2 kept
+  405,867 of its 556,724 vertical resources instead of 265,998. The first
+  route still overflowed.
+* Signal routing up to TopMetal2 on the same database: the top metals add
+  only 32,598 vertical (TopMetal1) and 21,451 horizontal (TopMetal2)
+  resources, at their 2.28 and 4 um pitches and beside the supply straps.
+  The first route still overflowed.
+* A placement density of 0.35 against 0.55, placed again from the
+  floorplan: placement, the tree and hold repair went through (hold at fast
+  -1.182 ns repaired to +0.070 ns), but after 20 iterations the west strip
+  held more overflow than top-8 did (10,495 in all 18,230 entries of
+  ``congestion-20.rpt``, against 6,307 in the first 20,000 of top-8's).
+
+None of the three had converged after 40 to 60 minutes of extra iterations,
+and they were stopped without a final overflow figure. The overflow follows
+the buses that run along the west strip, so the next step is to move them
+out of it or shorten them, not to route them harder.
