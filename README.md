@@ -123,9 +123,9 @@ project's own checks under keys without a colon.
   of it vertical in the west strip between the south strip and the channel
   between the tile rows, and horizontal in that channel (*Top on the new
   outline*). The 189 um strips carry the configuration, issue and input
-  buses up and down beside the tiles. Trials with lighter layer
-  adjustments, signal routes on the top metals and a lower placement
-  density are in that record. Until the top routes, its sign-off figures
+  buses up and down beside the tiles. Lighter layer adjustments, signal
+  routes on the top metals and a lower placement density all still
+  overflowed (same record). Until the top routes, its sign-off figures
   are those of top-6 on the old outline: setup -0.943 ns, recovery
   -0.066 ns, hold -0.017 ns, the electrical and clock misses and 138
   antenna nets.
