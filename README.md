@@ -13,8 +13,9 @@ ports.
 ![routed tile](runs/img/ifp_tile_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
-registers (*Image-formation array: interface*) and the review of the plan
-(*Design review*) are in doc/.
+registers (*Image-formation array: interface*), the review of the plan
+(*Design review*) and the notes for chip integration (*Image-formation
+array: integration notes*) are in doc/.
 
 ## Status
 
@@ -29,6 +30,9 @@ outline (top-8) met the clock at placement. Its global route overflowed in
 the west strip (*Top on the new outline*), so no routed top of the new
 outline exists yet, and the top's last sign-off figures are those of top-6
 on the old outline, listed in signoff/pending.
+
+The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
+third ECO round ran at 914d639. The top's come from top-8 at 37b08f4.
 
 ## RTL freeze
 
