@@ -245,12 +245,48 @@ proc stack_cells {insts edge y_middle east} {
 }
 
 set channel_middle [expr {($channel_low + $channel_high) / 2}]
-set west [matching_flops $block {u_sequencer.issue_* u_sequencer.kernel_* config_line_len*
+set west [matching_flops $block {u_sequencer.issue_valid* u_sequencer.issue_op* u_sequencer.issue_ref*
+  u_sequencer.issue_unload* u_sequencer.kernel_* config_line_len*
   u_sequencer.done_in* u_sequencer.full_in* u_sequencer.tile_mbist_done* u_sequencer.tile_mbist_fail*
   u_stream_in.*_west*}]
 set east [matching_flops $block {u_stream_in.*_east* u_corner_turn.line_len_east* u_clkrst.core_reset_east*}]
 set crossing [stack_cells $west $cluster_left $channel_middle 0]
 incr crossing [stack_cells $east $cluster_right $channel_middle 1]
+
+# ISSUE LANES
+# The issue set's offset and step hold one lane for each tile (26 and 16 bits), and each lane feeds only its own
+# tile's drivers. The lanes of tiles 0 and 2 stand beside their tile's command pins. Those of tiles 1 and 3 cross
+# the die along the south strip from the register file's INTERP registers and stand at the south end of the east
+# strip: through the channel between the tile rows, with the input beats, they overflowed it in top-8.
+proc lane_of {inst} {
+  if {![regexp {issue_(offset|step)\\?\[([0-9]+)\\?\]} [$inst getName] -> kind bit]} {
+    utl::error FLW 917 "no issue lane in [$inst getName]"
+  }
+  return [expr {$bit / ($kind eq "offset" ? 26 : 16)}]
+}
+set lanes {}
+foreach inst [matching_flops $block {u_sequencer.issue_offset* u_sequencer.issue_step*}] {
+  dict lappend lanes [lane_of $inst] $inst
+}
+if {[lsort [dict keys $lanes]] ne {0 1 2 3} || [llength [concat {*}[dict values $lanes]]] != 168} {
+  utl::error FLW 918 "expected 168 issue lane registers in lanes 0 to 3"
+}
+set tile_bottom 1e12
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set tile_bottom [expr {min($tile_bottom, [[$tile getBBox] yMin])}]
+  set index [string range [$tile getName] end end]
+  if {$index % 2 == 0} {
+    set ys [lmap iterm [$tile getITerms] {
+      if {![string match cmd_offset* [[$iterm getMTerm] getName]]} continue
+      lindex [$iterm getAvgXY] 2
+    }]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    incr crossing [stack_cells [dict get $lanes $index] [[$tile getBBox] xMin] $y 0]
+  }
+}
+set y [expr {$tile_bottom + 20 * $row_height}]
+incr crossing [stack_cells [concat [dict get $lanes 1] [dict get $lanes 3]] $cluster_right $y 1]
 
 # The south strip's reset copy stands above the middle of the SRAM row, at the coefficient pair's pin edge.
 set sram_top 0
@@ -282,7 +318,7 @@ foreach tile [$block getInsts] {
   lassign [[$tile findITerm ld_valid] getAvgXY] found x y
   incr crossing [stack_cells $queue $edge $y $east_tile]
 }
-utl::info FLW 916 "Placed $crossing crossing registers at the mouths of the channel between the tile rows and beside\
-  the load pins."
+utl::info FLW 916 "Placed $crossing crossing and issue lane registers at the mouths of the channel between the tile\
+  rows, beside the load and command pins and at the south end of the east strip."
 
 source $::env(PROJECT_FLOW)/array_clamp_nets.tcl

@@ -34,14 +34,29 @@ proc place_along {names edge start pitch} {
 place_along [ports clk rst_n pwr_off_req pwr_off_ack] west 20.0 4.0
 
 # INPUT STREAM
-# Lowest on the west edge, level with the south strip: the loads for the east tiles cross the die there, because
-# the channel between the tile rows has room for few wires.
-set next [place_along [ports s_axis_*] west 250.0 2.0]
+# Centred on the west mouth of the channel between the tile rows, where the load queues' west and east copies stand:
+# the beats for the east tiles cross the die through that channel, and those for the west tiles run from there
+# straight up to tile 0 and down to tile 2. Lower on the edge, the beats ran up the west strip beside tile 2 first,
+# 64 to 72 of the wires that overflowed it in the global route of top-8.
+set channel_low 1e12
+set channel_high 0
+foreach tile [$block getInsts] {
+  if {[[$tile getMaster] getName] ne "ifp_tile"} continue
+  set box [$tile getBBox]
+  set channel_low [expr {min($channel_low, [$box yMax])}]
+  set channel_high [expr {max($channel_high, [$box yMin])}]
+}
+set stream [ports s_axis_*]
+set dbu [$block getDbUnitsPerMicron]
+set stream_start [expr {round(($channel_low + $channel_high) / 2.0 / $dbu - [llength $stream] + 1.0)}]
+place_along $stream west $stream_start 2.0
 
 # AXI4-LITE
-# Above the input stream, between the coefficient window in the south and the commands of the west tiles.
-place_along [ports axil_aclk s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r* s_axil_irq] west \
-  [expr {$next + 20.0}] 2.0
+# Above the clock and reset pins, beside the register file, whose largest loads (the sequencer and the coefficient
+# window) lie in the southwest. The read-address pattern is spelt out, because s_axil_ar* also matches
+# s_axil_aresetn.
+place_along [ports axil_aclk s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_araddr* s_axil_arprot* \
+  s_axil_arvalid s_axil_arready s_axil_r* s_axil_irq] west 250.0 2.0
 
 # OUTPUT STREAM
 # In the lower east strip, beside corner turn 1 and above the end of the SRAM row.
