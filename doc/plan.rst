@@ -602,7 +602,11 @@ Cluster
 West strip
   Input stream and AXI4-Lite pins, register file, sequencer, input
   distribution and the load and command drivers of tiles 0 and 2. The
-  southwest corner holds the clock entry, reset and power control.
+  southwest corner holds the clock entry, reset and power control, with the
+  AXI4-Lite pins just above it. The input stream's pins are centred on the
+  west mouth of the channel between the tile rows, where the beats fork to
+  the four load queues, so that no beat runs along the strip beside
+  ``u_tile2`` before it forks.
 
 South strip
   The four top SRAMs in one row of about 2,940 um, in the order corner
@@ -657,9 +661,16 @@ Crossings
        - source register
        - destination register
      * - commands, kernel writes
-       - ``u_sequencer.issue_*``, ``kernel_valid``, ``kernel_entry``,
+       - ``u_sequencer.issue_valid``, ``issue_op``, ``issue_ref``,
+         ``issue_unload``, ``kernel_valid``, ``kernel_entry``,
          ``kernel_data`` (west)
        - drivers of tiles 1 and 3 (east)
+     * - interpolation lanes of tiles 1 and 3
+       - ``interp_offset`` and ``interp_step`` of lanes 1 and 3 in the
+         register file (west)
+       - ``u_sequencer.issue_offset`` and ``issue_step`` of lanes 1 and 3,
+         at the south end of the east strip (east), reached along the south
+         strip
      * - line length
        - ``u_sequencer.config_line_len`` (west)
        - ``cmd_len`` drivers of tiles 1 and 3, ``u_corner_turn.line_len_east``
@@ -689,6 +700,8 @@ Crossings
     output half mux span both corner-turn SRAMs, whose west queues read
     ``line_len_east``, and whose line-done and idle signals reach the
     sequencer through logic;
+  * the load enable of the issue lanes of tiles 1 and 3, which the
+    sequencer decodes from its state in the west;
   * the coefficient order from the sequencer to the coefficient SRAMs
     (address and enable, which met timing on top-6);
   * the coefficient window request and answers between the register file

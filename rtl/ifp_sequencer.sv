@@ -302,8 +302,8 @@ module ifp_sequencer (
   assign pipeline_empty = sequence_idle & input_idle & ~io_touched & output_idle;
 
   // ISSUE REGISTERS
-  // One set at the west mouth of the row channel feeds the drivers of all
-  // four tiles, so every tile sees a command in the same cycle.
+  // One set feeds the drivers of all four tiles, so every tile sees a
+  // command in the same cycle.
   always_ff @(posedge clk or negedge rst_west_n) begin
     if (!rst_west_n) begin
       issue_valid <= 1'b0;

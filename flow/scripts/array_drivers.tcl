@@ -288,6 +288,22 @@ foreach tile [$block getInsts] {
 set y [expr {$tile_bottom + 20 * $row_height}]
 incr crossing [stack_cells [concat [dict get $lanes 1] [dict get $lanes 3]] $cluster_right $y 1]
 
+# SEQUENCER
+# The sequencer's state stands in the west strip just north of the channel's mouth. Its refusal and drain logic
+# reads idle flags from both tile columns and drives the MBIST starts of all four tiles in one cycle, so it must lie
+# on the short way between them. Pulled towards the register file in the southwest once the issue lanes left the
+# mouth, that path missed setup by 3.1 ns after placement repair. The configuration copies stay free, between the
+# register file and their readers.
+set sequencer {}
+foreach inst [matching_flops $block {u_sequencer.* step_index* control_ack* control_error* mbist_start* \
+    top_mbist_start* mbist_status* mbist_active* mbist_event*}] {
+  if {![string match u_sequencer.config_* [$inst getName]]} {
+    lappend sequencer $inst
+  }
+}
+set y [expr {$channel_high + 40 * $row_height}]
+incr crossing [stack_cells $sequencer $cluster_left $y 0]
+
 # The south strip's reset copy stands above the middle of the SRAM row, at the coefficient pair's pin edge.
 set sram_top 0
 foreach inst [$block getInsts] {
@@ -318,7 +334,7 @@ foreach tile [$block getInsts] {
   lassign [[$tile findITerm ld_valid] getAvgXY] found x y
   incr crossing [stack_cells $queue $edge $y $east_tile]
 }
-utl::info FLW 916 "Placed $crossing crossing and issue lane registers at the mouths of the channel between the tile\
-  rows, beside the load and command pins and at the south end of the east strip."
+utl::info FLW 916 "Placed $crossing crossing, issue lane and sequencer registers at the mouths of the channel between\
+  the tile rows, beside the load and command pins, at the south end of the east strip and north of the west mouth."
 
 source $::env(PROJECT_FLOW)/array_clamp_nets.tcl
