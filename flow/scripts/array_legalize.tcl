@@ -39,5 +39,76 @@ proc detailed_placement {args} {
     incr moved
   }
   utl::info FLW 914 "Moved $moved cells from over the tiles before legalization."
+
+  # CHANNEL FENCE
+  # Later buffers join no group, so the fence between the tile rows would push them to its ends. A buffer there
+  # joins the fence when its chain runs from one side strip to the other.
+  set group [$block findGroup channel_between_tile_rows]
+  if {$group ne "NULL"} {
+    set joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [$inst getGroup] ne "NULL" || ![buffer_cell $inst]} continue
+      lassign [$inst getLocation] x y
+      if {$x <= $left || $x >= $right || $y < $channel_low || $y > $channel_high - [[$inst getMaster] getHeight]} continue
+      set source [chain_source $inst 0]
+      set sinks [chain_sinks $inst 0]
+      if {$source eq {} || $sinks eq {}} continue
+      set west [expr {$source < $left || [tcl::mathfunc::min {*}$sinks] < $left}]
+      set east [expr {$source > $right || [tcl::mathfunc::max {*}$sinks] > $right}]
+      if {$west && $east} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    utl::info FLW 919 "$joined buffers on wires between the side strips joined the fence between the tile rows."
+  }
   detailed_placement_stock {*}$::env(ARRAY_LEGALIZE_ARGS) {*}$args
+}
+
+proc buffer_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc cell_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+# The x of the first cell upstream that is not a buffer, or of the port.
+proc chain_source {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      if {[buffer_cell [$driver getInst]] && $depth < 100} {
+        return [chain_source [$driver getInst] [expr {$depth + 1}]]
+      }
+      return [cell_x [$driver getInst]]
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      return $x
+    }
+  }
+  return {}
+}
+
+# The x of every cell downstream that is not a buffer, and of the ports.
+proc chain_sinks {inst depth} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[buffer_cell [$load getInst]] && $depth < 100} {
+        lappend xs {*}[chain_sinks [$load getInst] [expr {$depth + 1}]]
+      } else {
+        lappend xs [cell_x [$load getInst]]
+      }
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      lappend xs $x
+    }
+  }
+  return $xs
 }
