@@ -30,10 +30,14 @@ proc detailed_placement {args} {
     if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
     if {$y >= $channel_low && $y <= $channel_high - [[$inst getMaster] getHeight]} continue
     set channel_y [expr {max($channel_low, min($y, $channel_high - [[$inst getMaster] getHeight]))}]
-    set options [list [list [expr {abs($y - $channel_y)}] $x $channel_y] \
-                      [list [expr {$x - $left + $margin}] [expr {$left - $margin}] $y] \
+    # Only a cell on a wire between the side strips may go into the channel. From there any other wire would have
+    # to cross a tile to reach the south strip.
+    set options [list [list [expr {$x - $left + $margin}] [expr {$left - $margin}] $y] \
                       [list [expr {$right - $x + $margin}] [expr {$right + $margin}] $y] \
                       [list [expr {$y - $bottom + $margin}] $x [expr {$bottom - $margin}]]]
+    if {[crosses_strips $inst $left $right]} {
+      lappend options [list [expr {abs($y - $channel_y)}] $x $channel_y]
+    }
     lassign [lindex [lsort -integer -index 0 $options] 0] distance x y
     $inst setLocation $x $y
     incr moved
@@ -50,12 +54,7 @@ proc detailed_placement {args} {
       if {[$inst isFixed] || [$inst getGroup] ne "NULL" || ![buffer_cell $inst]} continue
       lassign [$inst getLocation] x y
       if {$x <= $left || $x >= $right || $y < $channel_low || $y > $channel_high - [[$inst getMaster] getHeight]} continue
-      set source [chain_source $inst 0]
-      set sinks [chain_sinks $inst 0]
-      if {$source eq {} || $sinks eq {}} continue
-      set west [expr {$source < $left || [tcl::mathfunc::min {*}$sinks] < $left}]
-      set east [expr {$source > $right || [tcl::mathfunc::max {*}$sinks] > $right}]
-      if {$west && $east} {
+      if {[crosses_strips $inst $left $right]} {
         $group addInst $inst
         incr joined
       }
@@ -63,6 +62,17 @@ proc detailed_placement {args} {
     utl::info FLW 919 "$joined buffers on wires between the side strips joined the fence between the tile rows."
   }
   detailed_placement_stock {*}$::env(ARRAY_LEGALIZE_ARGS) {*}$args
+}
+
+proc crosses_strips {inst left right} {
+  set source [chain_source $inst 0]
+  set sinks [chain_sinks $inst 0]
+  if {$source eq {} || $sinks eq {}} {
+    return 0
+  }
+  set west [expr {$source < $left || [tcl::mathfunc::min {*}$sinks] < $left}]
+  set east [expr {$source > $right || [tcl::mathfunc::max {*}$sinks] > $right}]
+  return [expr {$west && $east}]
 }
 
 proc buffer_cell {inst} {

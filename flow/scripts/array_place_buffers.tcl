@@ -139,6 +139,9 @@ proc input_net {inst} {
 # The first driver upstream that is not a buffer over the cluster.
 proc source_point {inst} {
   set net [input_net $inst]
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
@@ -231,6 +234,39 @@ foreach move $moves {
   }
 }
 
+# CHANNEL CELLS
+# Only cells on wires between the west and east strips stay in the channel. Any other wire would have to cross a
+# tile from there to reach the south strip (three such nets stood over the tiles at a trial global route of top-12),
+# so its cells go to the nearest strip.
+proc crosses_strips {inst} {
+  set source [source_point $inst]
+  set sinks [sink_points $inst]
+  if {$source eq {} || $sinks eq {}} {
+    return 0
+  }
+  set xs [lmap point $sinks {lindex $point 0}]
+  set source_x [lindex $source 0]
+  return [expr {min($source_x, [tcl::mathfunc::min {*}$xs]) < $::left && \
+                max($source_x, [tcl::mathfunc::max {*}$xs]) > $::right}]
+}
+set kept {}
+set moved_out 0
+foreach inst [lsort -unique $channel_cells] {
+  if {[crosses_strips $inst]} {
+    lappend kept $inst
+    continue
+  }
+  lassign [centre $inst] x y
+  set options [list [list [expr {$x - $::left}] [expr {$::west_x}] $y] \
+                    [list [expr {$::right - $x}] [expr {$::east_x}] $y] \
+                    [list [expr {$y - $::bottom}] $x $::south_y]]
+  lassign [lindex [lsort -integer -index 0 $options] 0] distance x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+  incr moved_out
+}
+set channel_cells $kept
+
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
@@ -248,4 +284,5 @@ foreach inst [lsort -unique $channel_cells] {
   $group addInst $inst
 }
 utl::info FLW 908 "Moved [llength $moves] buffers from over the tiles onto routes around them,\
- $moved_to_channel into the channel, which now holds [llength [lsort -unique $channel_cells]] cells."
+ $moved_to_channel into the channel, and $moved_out cells out of it. The channel now holds\
+ [llength [lsort -unique $channel_cells]] cells."
