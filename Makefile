@@ -156,6 +156,7 @@ array-views-final: tile-final-eco
 
 signoff-array: array-views-final
 	$(MAKE) array-gds
+	$(MAKE) array-eco
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS)
 
 signoff:

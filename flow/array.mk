@@ -18,7 +18,7 @@ TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp
                      WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
 
 .PHONY: array-tile-abstract array-synth array-floorplan array-global-place array-place array-report-paths \
-        array-report-congestion array-image array-early array-clean
+        array-trial-route array-report-congestion array-image array-early array-clean
 
 # TILE ABSTRACT
 # Views of the tile, written in one session per corner so that the fast view keeps its own clock-to-output. The
@@ -53,6 +53,12 @@ array-place:
 array-report-paths:
 	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_report.tcl RUN_LOG_NAME_STEM=array_paths \
 	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc REPORT_PATHS=15
+
+# A global route of the placed top with ten rounds against overflow, summed by region of the floorplan
+# (trial_route.log).
+array-trial-route:
+	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/array_trial_route.tcl RUN_LOG_NAME_STEM=trial_route \
+	  REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc TRIAL_ROUTE_ROUNDS=10
 
 array-report-congestion:
 	$(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_congestion.tcl RUN_LOG_NAME_STEM=congestion \

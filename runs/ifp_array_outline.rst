@@ -117,3 +117,71 @@ None of the three had converged after 40 to 60 minutes of extra iterations,
 and they were stopped without a final overflow figure. The overflow follows
 the buses that run along the west strip, so the next step is to move them
 out of it or shorten them, not to route them harder.
+
+Buses out of the west strip (top-9 to top-12)
+---------------------------------------------
+
+A count of the nets that cross a horizontal line in the west strip on the
+placed top-8 gave about 530 at y = 700 um and 580 at y = 1,300 um (the
+twenty largest groups). The largest were the input beats (``s_axis_tdata``
+from the pins at y = 250 um up to the pin stage and on to the mouth), all
+four issue lanes from the register file up to the mouth
+(``interp_offset``, ``interp_step``, 168 bits), the coefficient words of
+tiles 0 and 2, the corner turn's capture data and the register file's
+local logic. In the channel between the tile rows the issue lanes of tiles
+1 and 3 and the input beats for the east queues overflowed it together.
+Each run below was judged by ``make array-trial-route`` (the top's layer
+settings and ten rounds against overflow on the placed top, summed by region
+of the floorplan; the sums count congested gcells, so they differ from the
+router's own total).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS after placement repair (ns)
+     - trial route overflow
+   * - top-8
+     - (as above)
+     - 0.00
+     - 26,133 (west strip 7,040, over the tiles 18,573, row channel 501)
+   * - top-9
+     - input stream pins at the west mouth; issue lanes of tiles 0 and 2 beside their command pins, of tiles 1 and 3 at the south end of the east strip
+     - -3.119
+     - 40
+   * - top-10
+     - the sequencer's registers north of the west mouth
+     - -4.311
+     - 638 (496 over the tiles)
+   * - top-11
+     - the channel fence taken away before placement repair
+     - -4.30
+     - 636 (491 over the tiles)
+   * - top-12
+     - fence kept; design repair after setup repair; buffers on wires between the side strips join the fence, and other cells leave the channel
+     - 0.00
+     - 174
+
+The stream's pins and the split lanes took the west strip's crossing nets
+to about 346 and 330 at the same two lines, and the trial route of top-9
+to 40. Its placement missed setup on the MBIST refusal path: the idle flags
+of both tile columns reach the sequencer through the corner turn's logic
+in the south strip, and the sequencer, no longer held at the mouth by the
+issue lanes, had followed the register file to the southwest (-3.119 ns
+from ``capture_valid[2]`` to ``mbist_start[2]``). Placing the sequencer's
+registers just north of the west mouth put that path back on the short way
+between the tile columns (-0.337 ns before the later fixes).
+
+Top-10 then showed a status net from ``capture_valid[1]`` that crossed the
+die through the channel from a single ``o21ai_1``, with 9.3 ns of slew.
+Setup repair had taken its buffers off, and the fence, whose members are
+fixed when it is made, pushed every new buffer of that net to its ends.
+Taking the fence away (top-11) changed nothing on that net. The repair now
+runs a design repair after the setup repair, and a later buffer joins the
+fence only when its chain runs from one side strip to the other. The
+overflow over the tiles in top-10 and top-11 came from three nets, each
+from a placement buffer in the channel to a load straight below it in the
+south strip, which the trial route could only take across a tile. Such
+cells now leave the channel for the nearest strip, and the trial route of
+top-12 fell to 174, most of it at the west mouth.

@@ -3,14 +3,16 @@ design = "design.json"
 # The array is four tiles flat in the layout checks, so every tool gets three times its time-out.
 patience = 3
 
-# A stage's database can stand in for the final one: signoff run ... -D stage=3_place
+# The routed top after its ECO is the final one. A stage's database can stand in for it:
+# signoff run ... -D variant=base -D stage=3_place
 [vars]
+variant = "eco"
 stage = "6_final"
 
 [files]
 synth = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/1_2_yosys.v"
-odb = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/$stage.odb"
-gds = "build/ifp_array/results/ihp-sg13g2/ifp_array/base/6_final.gds"
+odb = "build/ifp_array/results/ihp-sg13g2/ifp_array/$variant/$stage.odb"
+gds = "build/ifp_array/results/ihp-sg13g2/ifp_array/$variant/6_final.gds"
 
 # MODES
 [[mode]]
