@@ -181,8 +181,8 @@ proc pad {block iterm delay} {
 # pin, the divider flop's clock pin (for every clk_axil register) and a tile clock gate's clock pin (for that tile's
 # registers, from the view). A group's figure is the latest mid-range arrival of the registers in it, its own or
 # those of the groups below it.
-set divider_net [[[$block findInst $::env(DIVIDER_BUFFER)] findITerm A] getNet]
-set ::divider [[$divider_net getFirstOutput] getInst]
+source $::env(PROJECT_FLOW)/array_divider.tcl
+set ::divider [divider_flop $block]
 set ::mux_net $mux_net
 set tops {}
 foreach inst [$block getInsts] {

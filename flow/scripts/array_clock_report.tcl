@@ -19,9 +19,8 @@ proc tree_path {lib type} {
 # FLAT INSERTION AND SKEW
 # Every register, latch, SRAM clock pin and tile register counts at the rising edge, with the tiles' own trees
 # from their views. The divider flop is left out, because it is clocked early by design.
-set divider_pin [get_pins -of_objects [get_nets -of_objects [get_pins $::env(DIVIDER_BUFFER)/A]] \
-  -filter "direction == output"]
-set divider [get_full_name [get_cells -of_objects $divider_pin]]
+source $::env(PROJECT_FLOW)/array_divider.tcl
+set divider [[divider_flop [ord::get_db_block]] getName]
 set sinks [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*"] -filter "name == CLK"]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_*"] -filter "name =~ *CLK"] {
   lappend sinks $pin

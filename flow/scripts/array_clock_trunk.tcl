@@ -89,19 +89,8 @@ proc lay_chain {block master input corners step prefix {parity 0} {at_start 1}} 
 # SINKS ON CLK
 # The divider flop, the tile clock gates (the gates whose clock reaches a tile) and the SRAMs get taps of their own.
 # The other clock gates, the registers, the latches and the test clock mux hang on the taps of their region.
-# Placement repair may have buffered the divider's output, so the search passes through buffers.
-set divider [$block findInst $::env(DIVIDER_BUFFER)]
-while {$divider eq [$block findInst $::env(DIVIDER_BUFFER)] || [string match sg13g2_buf_* [[$divider getMaster] getName]]} {
-  set divider_net [[$divider findITerm A] getNet]
-  foreach iterm [$divider_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set divider [$iterm getInst]
-    }
-  }
-}
-if {[$divider findITerm CLK] eq "NULL"} {
-  utl::error FLW 922 "the divider buffer is not driven by a flop but by [$divider getName]"
-}
+source $::env(PROJECT_FLOW)/array_divider.tcl
+set divider [divider_flop $block]
 set tile_gates {}
 set srams {}
 set sinks {}
