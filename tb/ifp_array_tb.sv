@@ -1028,7 +1028,8 @@ module ifp_array_tb;
     return (index % 2 == 1) ? beat[63:32] : beat[31:0];
   endfunction
 
-  function automatic logic [31:0] interpolate(int case_group, int line, int index, int tile_entry, logic [11:0] entry_value);
+  function automatic logic [31:0] interpolate(int case_group, int line, int index, logic [25:0] offset,
+                                              logic [15:0] excess, int tile_entry, logic [11:0] entry_value);
     longint position;
     longint base;
     int     phase;
@@ -1036,7 +1037,7 @@ module ifp_array_tb;
     longint sum_q;
     longint coefficient;
     logic [31:0] sample;
-    position = longint'(offset_shadow[line]) + longint'(index) * (64'd65536 + longint'(excess_shadow[line]));
+    position = longint'(offset) + longint'(index) * (64'd65536 + longint'(excess));
     base = position >>> 16;
     phase = int'((position >>> 13) & 7);
     sum_i = 0;
@@ -1065,12 +1066,38 @@ module ifp_array_tb;
       exponent[t] = case_inputs[case_group * group_beats + 4 * (case_length / 2 - 1) + t][71:64];
     for (int n = 0; n < case_length; n++) begin
       for (int t = 0; t < 4; t++)
-        sample[t] = interpolate(case_group, t, n, t == tile ? entry : -1, entry_value);
+        sample[t] = interpolate(case_group, t, n, offset_shadow[t], excess_shadow[t], t == tile ? entry : -1,
+                                entry_value);
       model_outputs[slot * group_beats + 2 * n] = {3'b0, 1'b0, exponent[1], exponent[0], sample[1], sample[0]};
       model_outputs[slot * group_beats + 2 * n + 1] = {3'b0, n == case_length - 1, exponent[3], exponent[2], sample[3],
                                                        sample[2]};
     end
   endtask
+
+  // 1 when flipping any one bit of the step excess, or of the offset from the phase resolution up, alters the line.
+  // Offset bits 12 to 0 lie below an eighth of a sample and act only through carries, so they are left out.
+  function automatic logic every_bit_shows(int case_group, int line, logic [25:0] offset, logic [15:0] excess);
+    logic [31:0] plain [0:1023];
+    for (int n = 0; n < case_length; n++)
+      plain[n] = interpolate(case_group, line, n, offset, excess, -1, '0);
+    for (int b = 41; b >= 13; b--) begin
+      logic [25:0] flipped_offset;
+      logic [15:0] flipped_excess;
+      logic        altered;
+      flipped_offset = offset;
+      flipped_excess = excess;
+      if (b >= 26)
+        flipped_excess[b - 26] = ~excess[b - 26];
+      else
+        flipped_offset[b] = ~offset[b];
+      altered = 1'b0;
+      for (int n = 0; n < case_length && !altered; n++)
+        altered = interpolate(case_group, line, n, flipped_offset, flipped_excess, -1, '0) != plain[n];
+      if (!altered)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // TEST: WORKLOAD
   task automatic test_workload();
@@ -1826,6 +1853,9 @@ module ifp_array_tb;
     longint      running_seen;
     longint      last_running;
     longint      write_presented;
+    int unsigned draw;
+    logic [25:0] drawn_offset [0:3];
+    logic [15:0] drawn_excess [0:3];
 
     load_case("azimuth1024");
     if (find_step(OP_INTERPOLATION) < 0)
@@ -1896,6 +1926,44 @@ module ifp_array_tb;
     source_hold = source_limit;
     finish_stream(3 * group_cycles_estimate() + 4000);
     wait_until_idle(1000);
+    kernel_shadow[tile][entry] = new_value;
+
+    // OFFSETS AND STEPS OVER THEIR WHOLE RANGE
+    // Each tile gets a drawn offset and step excess for one group and their complements for the next, so that every
+    // bit is 1 in one group and 0 in the other. A draw is kept only if the model shows every checked bit of both.
+    draw = seed * 2246822519 + 3266489917;
+    for (int t = 0; t < 4; t++) begin
+      int   attempts;
+      logic found;
+      attempts = 0;
+      found = 1'b0;
+      while (!found && attempts < 64) begin
+        draw = next_random(draw);
+        drawn_offset[t] = 26'(draw);
+        draw = next_random(draw);
+        drawn_excess[t] = 16'(draw);
+        attempts = attempts + 1;
+        found = every_bit_shows(0, t, drawn_offset[t], drawn_excess[t])
+                && every_bit_shows(0, t, ~drawn_offset[t], ~drawn_excess[t]);
+      end
+      if (!found)
+        fail($sformatf("no offset and step for tile %0d in %0d draws whose every bit shows", t, attempts));
+      $display("tile %0d: offset %h and step excess %h, then their complements (draw %0d)", t, drawn_offset[t],
+               drawn_excess[t], attempts);
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < 4; t++) begin
+        offset_shadow[t] = (round == 0) ? drawn_offset[t] : ~drawn_offset[t];
+        excess_shadow[t] = (round == 0) ? drawn_excess[t] : ~drawn_excess[t];
+        write_register(ADDR_INTERP_OFFSET0 + 12'(4 * t), {6'd0, offset_shadow[t]});
+        write_register(ADDR_INTERP_STEP0 + 12'(4 * t), {16'd0, excess_shadow[t]});
+      end
+      model_interpolation(0, 0, -1, -1, '0);
+      model_from_group = 0;
+      start_stream(1);
+      finish_stream(group_cycles_estimate() + 4000);
+      wait_until_idle(1000);
+    end
   endtask
 
   // TEST: MBIST
