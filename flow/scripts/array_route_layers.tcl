@@ -1,10 +1,10 @@
 # LAYER ADJUSTMENTS
-# Lighter than the tile's, because every wire between the strips squeezes through the south strip and the channel
-# between the tile rows. With the tile's 0.65, 0.5 and 0.15 the placed top still overflowed by 12,360 after twenty
-# iterations. After the tree, 0.3 on Metal3 left 131 overflows in the south strip that thirty iterations did not
-# clear, and the overflow is all horizontal, so Metal3 takes 0.2. The top's rows are only 16% used, so detailed
-# routing keeps room for pin access.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+# Lighter than the tile's, because the top's cells fill its rows thinly while every wire between the strips squeezes
+# through the side strips, the south strip and the channel between the tile rows. With 0.5, 0.2, 0.15 and 0.1 the
+# placed top-13 routed with 173 congested gcells after ten rounds, but after the tree and 1,604 hold buffers the same
+# trial left 3,144 in the west strip (clock nets without their non-default rule). With 0.3, 0.15, 0.1 and 0.05 it
+# left 29.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
