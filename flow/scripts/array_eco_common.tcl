@@ -3,13 +3,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_FLOW)/array_legalize.tcl
 
 # GLOBAL ROUTING LAYERS
-# The incremental routes get the layer adjustments of the flow's global route (array_pre_global_route.tcl), which
-# cannot be sourced again here because it also places the tile pin diodes.
+# The incremental routes get the layer adjustments of the flow's global route.
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.1
+source $::env(PROJECT_FLOW)/array_route_layers.tcl
 
 # STARTING STATE
 proc eco_pins {net} {
