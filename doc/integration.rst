@@ -70,76 +70,137 @@ of 1.0 by 0.3 um (x = 0 to 1.0 on the west edge, 4,004 to 4,005 on the
 east). South pins are Metal2 rectangles of 0.3 by 1.0 um (y = 0 to 1.0).
 Bus bits ascend northward on the west and east edges and eastward on the
 south edge, 1.68 to 2.10 um apart on the west and east edges and 3.84 to
-4.32 um apart on the south edge. The table gives pin centres from the placed
-database of top-8, which equal those of its floorplan.
+4.32 um apart on the south edge. The input stream's pins are centred on the
+west mouth of the channel between the tile rows, and the AXI4-Lite pins sit
+just above the clock and reset pins. The table gives pin centres from the
+placed database of top-13, which equal those of its floorplan.
 
-.. list-table:: Signal pins (top-8)
+.. list-table:: Signal pins (top-13, from scripts/pin_table.tcl)
    :header-rows: 1
 
    * - pins
      - edge, layer
      - centre (um)
-   * - ``clk``, ``rst_n``, ``pwr_off_req``, ``pwr_off_ack``
+   * - ``clk``
      - west, Metal3
-     - y = 20.16, 23.94, 28.14, 31.92
-   * - ``s_axis_tdata[0]`` to ``[63]``
+     - y = 20.16
+   * - ``rst_n``
      - west, Metal3
-     - y = 249.90 to 375.90
-   * - ``s_axis_tlast``, ``s_axis_tready``
+     - y = 23.94
+   * - ``pwr_off_req``
      - west, Metal3
-     - y = 378.00, 380.10
-   * - ``s_axis_tuser[0]`` to ``[7]``, ``s_axis_tvalid``
+     - y = 28.14
+   * - ``pwr_off_ack``
      - west, Metal3
-     - y = 382.20 to 396.06, 398.16
+     - y = 31.92
    * - ``axil_aclk``
      - west, Metal3
-     - y = 420.00
-   * - ``s_axil_awaddr[0]`` to ``[11]``, ``s_axil_awprot[0]`` to ``[2]``
+     - y = 249.90
+   * - ``s_axil_aresetn``
      - west, Metal3
-     - y = 424.20 to 446.04, 448.14 to 451.92
-   * - ``s_axil_awready``, ``s_axil_awvalid``
+     - y = 252.00
+   * - ``s_axil_awaddr[0]`` to ``[11]``
      - west, Metal3
-     - y = 454.02, 456.12
-   * - ``s_axil_wdata[0]`` to ``[31]``, ``s_axil_wready``
+     - y = 254.10 to 275.94
+   * - ``s_axil_awprot[0]`` to ``[2]``
      - west, Metal3
-     - y = 457.80 to 519.96, 522.06
-   * - ``s_axil_wstrb[0]`` to ``[3]``, ``s_axil_wvalid``
+     - y = 278.04 to 281.82
+   * - ``s_axil_awready``
      - west, Metal3
-     - y = 524.16 to 530.04, 532.14
-   * - ``s_axil_bready``, ``s_axil_bresp[0]``, ``[1]``, ``s_axil_bvalid``
+     - y = 283.92
+   * - ``s_axil_awvalid``
      - west, Metal3
-     - y = 533.82, 535.92, 538.02, 540.12
-   * - ``s_axil_araddr[0]`` to ``[11]``, ``s_axil_aresetn``
+     - y = 286.02
+   * - ``s_axil_wdata[0]`` to ``[31]``
      - west, Metal3
-     - y = 541.80 to 564.06, 566.16
-   * - ``s_axil_arprot[0]`` to ``[2]``, ``s_axil_arready``,
-       ``s_axil_arvalid``
+     - y = 288.12 to 349.86
+   * - ``s_axil_wready``
      - west, Metal3
-     - y = 567.84 to 572.04, 574.14, 575.82
-   * - ``s_axil_rdata[0]`` to ``[31]``, ``s_axil_rready``
+     - y = 351.96
+   * - ``s_axil_wstrb[0]`` to ``[3]``
      - west, Metal3
-     - y = 577.92 to 640.08, 642.18
-   * - ``s_axil_rresp[0]``, ``[1]``, ``s_axil_rvalid``, ``s_axil_irq``
+     - y = 354.06 to 359.94
+   * - ``s_axil_wvalid``
      - west, Metal3
-     - y = 643.86, 645.96, 648.06, 650.16
-   * - ``m_axis_tdata[0]`` to ``[63]``
-     - east, Metal3
-     - y = 239.82 to 365.82
-   * - ``m_axis_tlast``, ``m_axis_tready``
-     - east, Metal3
-     - y = 367.92, 370.02
-   * - ``m_axis_tuser[0]`` to ``[15]``, ``m_axis_tvalid``
-     - east, Metal3
-     - y = 372.12 to 401.94, 404.04
-   * - ``test_mode``, ``scan_en``
+     - y = 362.04
+   * - ``s_axil_bready``
+     - west, Metal3
+     - y = 364.14
+   * - ``s_axil_bresp[0]`` to ``[1]``
+     - west, Metal3
+     - y = 365.82 to 367.92
+   * - ``s_axil_bvalid``
+     - west, Metal3
+     - y = 370.02
+   * - ``s_axil_araddr[0]`` to ``[11]``
+     - west, Metal3
+     - y = 372.12 to 393.96
+   * - ``s_axil_arprot[0]`` to ``[2]``
+     - west, Metal3
+     - y = 396.06 to 399.84
+   * - ``s_axil_arvalid``
+     - west, Metal3
+     - y = 401.94
+   * - ``s_axil_arready``
+     - west, Metal3
+     - y = 404.04
+   * - ``s_axil_rdata[0]`` to ``[31]``
+     - west, Metal3
+     - y = 406.14 to 467.88
+   * - ``s_axil_rready``
+     - west, Metal3
+     - y = 469.98
+   * - ``s_axil_rresp[0]`` to ``[1]``
+     - west, Metal3
+     - y = 472.08 to 474.18
+   * - ``s_axil_rvalid``
+     - west, Metal3
+     - y = 475.86
+   * - ``s_axil_irq``
+     - west, Metal3
+     - y = 477.96
+   * - ``s_axis_tdata[0]`` to ``[63]``
+     - west, Metal3
+     - y = 1464.12 to 1590.12
+   * - ``s_axis_tlast``
+     - west, Metal3
+     - y = 1591.80
+   * - ``s_axis_tready``
+     - west, Metal3
+     - y = 1593.90
+   * - ``s_axis_tuser[0]`` to ``[7]``
+     - west, Metal3
+     - y = 1596.00 to 1609.86
+   * - ``s_axis_tvalid``
+     - west, Metal3
+     - y = 1611.96
+   * - ``test_mode``
      - south, Metal2
-     - x = 20.16, 24.00
+     - x = 20.16
+   * - ``scan_en``
+     - south, Metal2
+     - x = 24.00
    * - ``scan_in[0]`` to ``[19]``
      - south, Metal2
      - x = 27.84 to 104.16
    * - ``scan_out[0]`` to ``[19]``
      - south, Metal2
      - x = 108.00 to 183.84
+   * - ``m_axis_tdata[0]`` to ``[63]``
+     - east, Metal3
+     - y = 239.82 to 365.82
+   * - ``m_axis_tlast``
+     - east, Metal3
+     - y = 367.92
+   * - ``m_axis_tready``
+     - east, Metal3
+     - y = 370.02
+   * - ``m_axis_tuser[0]`` to ``[15]``
+     - east, Metal3
+     - y = 372.12 to 401.94
+   * - ``m_axis_tvalid``
+     - east, Metal3
+     - y = 404.04
 
 That is 319 signal pins: 4 for clock, reset and power control, 75 for the
 input stream, 115 for AXI4-Lite, 83 for the output stream and 42 for test.

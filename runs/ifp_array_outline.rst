@@ -185,3 +185,48 @@ from a placement buffer in the channel to a load straight below it in the
 south strip, which the trial route could only take across a tile. Such
 cells now leave the channel for the nearest strip, and the trial route of
 top-12 fell to 174, most of it at the west mouth.
+
+Routed top (top-13)
+-------------------
+
+Top-13 ran the flow of top-12 from synthesis (commits 12b3335 to 2277033)
+with the tile views of tile-r5's third ECO round. Placement met the clock
+after repair, and the trial route gave 173. Two scripts then stopped on a
+divider output that design repair had buffered, and now search through
+buffers for the divider flop. The tree and the hold sessions went
+through::
+
+    [INFO FLW-0932] Hold at fast before repair: -0.906 ns.
+    [INFO FLW-0934] Hold at fast after repair: 0.074 ns, setup 2.033 ns.
+    [INFO FLW-0934] Hold at slow after repair: 0.165 ns, setup 0.001 ns.
+
+Hold repair added 1,604 delay cells at the fast corner, 776 of them in the
+west strip, most on the input ports' paths. The clock tree added 30 to 61
+nets to those that cross the west strip (531 at y = 700 um against 435
+after placement), and the same ten-round trial on the tree's database left
+3,144 congested gcells in the west strip even with the clock nets' wide
+rules taken off. The strips' cells are sparse, so the layer adjustments
+came down in two steps, judged by the trial and by the flow's own route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2 to Metal5
+     - trial route after the tree
+     - flow's global route
+   * - 0.5, 0.2, 0.15, 0.1
+     - 3,144 in the west strip
+     - 9,577 after ten rounds (stopped)
+   * - 0.3, 0.15, 0.1, 0.05
+     - 29
+     - 809 after fifteen rounds, at the pin bands of tiles 2 and 3 (stopped)
+   * - 0.2, 0.1, 0.05, 0.05
+     - none
+     - 4 after thirty rounds; none after sixty
+
+The flow's route carries the 1,069 antenna diodes at the tile pins, which
+the trial leaves out, so it stayed above the trial at each setting. With
+sixty rounds it ended without overflow (5.86 m of wire), and the repair
+after it left the flow's setup at +0.014 ns. The antenna round there
+stopped on a diode that legalization could not place (DPL-0036), so the
+antennas are left to the scripted ECO.

@@ -267,6 +267,28 @@ Physical runs
      - 
      - 51.6% (tile)
      - *Top on the new outline*
+   * - top-9
+     - top, as top-8 with the input stream's pins at the west mouth and the issue lanes beside their tiles (tiles 1 and 3 at the south end of the east strip)
+     - placement, trial global route
+     - -3.119 after placement repair (MBIST refusal path)
+     - -7.05
+     - 
+     - 40 congested gcells after ten rounds (``make array-trial-route``)
+     - not routed
+     - 
+     - 
+     - *Top on the new outline*
+   * - top-10 to top-12
+     - top-9 with the sequencer's registers north of the west mouth, then changes to placement repair and the channel fence
+     - placement, trial global route
+     - -4.311 (top-10), 0.00 (top-12)
+     - 
+     - 
+     - 638 (top-10), 636 (top-11), 174 (top-12)
+     - not routed
+     - 
+     - 
+     - *Top on the new outline*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

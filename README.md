@@ -145,11 +145,17 @@ project's own checks under keys without a colon.
   wires. Registering them needs the corner-turn changes that the review of
   the registered crossings found faulty (*Design review*, findings 22 and
   23).
-- `MULTS` = 4 is accepted by the specification, but the tile's unit bench
-  fails at 4 on the transform cases (range64 with 768 wrong words, range256,
-  range1024, chirp256, azimuth1024), while the interpolation cases and
-  MBIST pass (`tests/tile/run_tile_unit.sh 4`). At 5, the built value, all
-  ten cases pass. The cause is not traced.
+- At `MULTS` = 4 the tile's unit bench fails five transform cases (range64,
+  range256, range1024, chirp256, azimuth1024) on its butterfly-loop check
+  alone: every sample and exponent equals the model, but butterflies 1 to 3
+  of a group of four are written back 12 to 14 cycles after their reads, as
+  the specification's choice of `MULTS` says. The tile controller reads the
+  four butterflies on consecutive phases while their products fall in
+  phases 2i to 2i + 2. Reading butterfly i in phase 2i keeps the loop at 11
+  cycles at 4 (all ten cases then pass at 4 to 8), and a Yosys equivalence
+  proof (`equiv_induct`) showed that change leaves `MULTS` = 5 unchanged. It
+  is not applied, because the signed-off tile was built from the RTL
+  without it.
 - The flat timing and flat clock checks, the scan shift, reset, power and
   clamp scripts have not run on netlists of the new outline; their last
   figures are those of tile-r4 and top-6 in signoff/pending.
@@ -187,7 +193,7 @@ seen to fail.
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r4 and top-6: fail at slow (0.773 ns of skew), pass at typ and fast |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
-| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail with wrong words |
+| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail the loop check, with every word right |
 
 The scan bench simulates the scan cone of the netlists: every cell that
 drives a scan output, or a scan data, scan enable, clock or reset pin of a
