@@ -76,7 +76,7 @@ changes.
 | range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
 | function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (top, on the RTL with the registered crossings); 28 of 30, 16 of 20 (tile) | CI dry run at d5af46a (top), tile-r5 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, on the RTL with the registered crossings and the bench of 4021512); 28 of 30, 16 of 20 (tile) | sign-off `--only bench,mutants` on the top's RTL, tile-r5 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
 | clock, top | as above | placement met the clock (top-8); no routed top of the new outline. The last sign-off (top-6, old outline): setup -0.943 ns, recovery -0.066 ns, hold -0.017 ns at fast | top-8 placement, top-6 sign-off |
@@ -161,13 +161,14 @@ project's own checks under keys without a colon.
   figures are those of tile-r4 and top-6 in signoff/pending.
 - The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
   uses the tile's whole share of the flat 0.7 ns.
-- Mutants that survive on the RTL with the registered crossings, each owed a
-  better test: `issue_step[38]` stuck at 0 in the sequencer, `all_done`
-  inverted as the condition that records results, the `~sent` term of the
-  input queue's discard, `issue_wait` never reset in a tile controller, a
-  bank port select stuck at 1, the MBIST compare stuck at 0 and the
-  coefficient write condition stuck at 1 (CI dry run at d5af46a). The tile's
-  two survivors are in *Testbench mutants*.
+- Six mutants survive on the top's RTL with the registered crossings. The
+  record (*Testbench mutants*, registered crossings) gives for each why no
+  port can show it, from port traces of the mutated netlists over 24 runs
+  and probes of the inner signals: the `issue_wait` reset in a tile
+  controller, a bank port select stuck at 1, the MBIST compare stuck at 0,
+  the coefficient write condition stuck at 1, `all_done` inverted as the
+  condition that records results, and the `~sent` term of the input
+  queue's discard. The tile's two survivors are in the same record.
 - The early sign-off of the top is open on `endpoints/shift`: the views that
   CI makes come from the placed tile, whose scan pins carry no arcs before
   the chains are stitched.
