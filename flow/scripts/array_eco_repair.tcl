@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 source $::env(PROJECT_FLOW)/array_eco_common.tcl
 
+# SCAN INPUT BUDGET
+# A top routed before the flow's constraints gave the scan inputs the shift mode's budget carries a false path on
+# their setup, under which design repair left scan_en a chain of 173 buffers (top-13). The budget replaces it here.
+unset_path_exceptions -setup -from [get_ports {scan_en scan_in[*]}]
+set_max_delay 30 -from [get_ports {scan_en scan_in[*]}]
+
 # STARTING STATE
 # This session holds the slow corner only, which sets the electrical limits and setup.
 puts [format "eco %-14s antennas %d" start [check_antennas]]
