@@ -166,26 +166,4 @@ signoff:
 	$(MAKE) own-checks-final-negative || status=1; \
 	exit $$status
 
-# HAND-OFF
-# The views that chip integration takes: GDS, LEF, Liberty at each corner (one session a corner), netlists and
-# SPEF of both levels, SDC by mode and the UPF.
-HANDOFF = build/handoff
-.PHONY: handoff array-abstract
-
-array-abstract:
-	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=fast do-generate_abstract
-	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=typ do-generate_abstract
-	$(ARRAY_ORFS) ABSTRACT_SOURCE=6_final CORNERS=slow do-generate_abstract
-
-handoff: array-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ifp_array $(HANDOFF)/ifp_tile
-	cp $(ARRAY_RESULTS)/6_final.gds $(ARRAY_RESULTS)/6_final.v $(ARRAY_RESULTS)/6_final.spef $(HANDOFF)/ifp_array/
-	cp $(ARRAY_RESULTS)/ifp_array.lef $(ARRAY_RESULTS)/ifp_array_*.lib $(HANDOFF)/ifp_array/
-	cp constraints/ifp_array.sdc constraints/ifp_array_off.sdc constraints/ifp_array_shift.sdc \
-	  constraints/ifp_array_ports.sdc constraints/ifp_array_scan.sdc upf/ifp_array.upf $(HANDOFF)/ifp_array/
-	cp $(TILE_FINAL)/6_final.gds $(TILE_FINAL)/6_final.v $(TILE_FINAL)/6_final.spef $(HANDOFF)/ifp_tile/
-	cp $(TILE_VIEWS)/ifp_tile.lef $(TILE_VIEWS)/ifp_tile_*.lib $(HANDOFF)/ifp_tile/
-	cp constraints/ifp_tile.sdc constraints/ifp_tile_shift.sdc constraints/ifp_tile_ports.sdc \
-	  constraints/ifp_tile_scan.sdc $(HANDOFF)/ifp_tile/
-	ls -l $(HANDOFF)/ifp_array $(HANDOFF)/ifp_tile
+include flow/handoff.mk
