@@ -11,23 +11,22 @@ it, test it and fill it. The ports and registers are specified in
 *Image-formation array: interface*, and the function, floorplan and power
 plan in *Image-formation array: specification*.
 
-The top on the current outline (run top-8) had not been routed when these
-notes were written, so the figures come from several runs, and each figure
-names its run:
+Figures come from several runs, and each figure names its run:
 
-* top-8, the top on the current outline. Pins, grid and taps are read from
-  its placed database.
-* top-6, the last routed top with a whole sign-off run, on the earlier
-  outline of 4,275 by 2,850 um with the 1,600 by 1,200 um tile of tile-r4.
-  Power, drop, clock and timing figures come from it.
+* top-13, the routed top on the current outline, and its scripted ECO
+  (variant ``eco``). Pins, outline, grid and taps are read from its
+  databases.
+* top-6, the last top with a whole sign-off run before top-13, on the
+  earlier outline of 4,275 by 2,850 um with the 1,600 by 1,200 um tile of
+  tile-r4. Figures still taken from it say so.
 * tile-r5, the tile on the current outline (1,790.4 by 1,107.54 um), with
-  its second ECO round (``eco2``, sign-off run) and its third
-  (``eco3``, the tile that the top's flow and sign-off now use).
+  its third ECO round (``eco3``, the tile that the top's flow and sign-off
+  use).
 
 Outline
 -------
 
-.. list-table:: Outline of top-8 (placed database)
+.. list-table:: Outline of top-13 (routed database)
    :header-rows: 1
 
    * - item
@@ -57,10 +56,55 @@ Outline
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
 power grid, and over the tiles the top uses TopMetal2 alone, because the
 tiles' TopMetal1 straps are their supply pins. The block's abstract is
-made like the tile's (``make handoff``, ``write_abstract_lef
--bloat_occupied_layers``), which blocks every layer that the block uses over
-its whole core, up to TopMetal2. The chip should therefore plan no route
-across the block. No hand-off set has been built on the current outline.
+made like the tile's (``make handoff``, ORFS's ``generate_abstract``), which
+blocks every layer that the block uses over its whole core, up to
+TopMetal2. The chip should therefore plan no route across the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``
+from the final databases: GDS (the array's with the tiles and SRAMs
+merged), LEF, Liberty for the functional and shift modes at the slow,
+typical and fast corners (each in an OpenROAD session of its own, with that
+corner's SPEF and the mode's SDC), SPEF at each corner, netlists with and
+without supply pins, the mean ``clk`` arrival by mode and corner, the SDC
+of each mode and the UPF. The slow and fast SPEFs are the extracted
+typical one with its capacitance scaled by 1.12 and 0.88, as sign-off's own
+corners are. The off mode has the functional mode's port budgets and gets
+no views of its own.
+
+``scripts/handoff_check.py`` loads the views as a chip team would: LEF
+against Liberty pin by pin, the GDS's top cell, outline and placed cells,
+and for each mode and corner the block's LEF and Liberty in OpenROAD under a
+one-instance top with the block's SDC, with ``check_setup`` and the setup and
+hold slack of every port against its budget. Its negative run removes one
+pin from a copy of the LEF and must fail.
+
+.. list-table:: Load check of the hand-off views
+   :header-rows: 1
+
+   * - level
+     - result
+   * - tile (tile-r5, ``eco3``)
+     - pass: 269 signal pins, clean ``check_setup`` in all six sessions,
+       worst port setup +1.234 ns (``ul_ready``, slow), worst hold
+       +0.061 ns (``ul_data[20]``, fast); the negative run fails
+   * - array (routed top-13 before its ECO)
+     - fails: every ``clk`` port passes (worst setup +0.994 ns at
+       ``s_axis_tvalid``, slow; worst hold +0.044 ns at
+       ``m_axis_tdata[11]``, fast), but the Liberty has no arcs for the
+       AXI4-Lite ports, shift-mode ``scan_en`` misses setup (-46.2 ns at
+       slow), and five shift-mode endpoints are unconstrained; the negative
+       run fails
+
+The AXI4-Lite gap is a limit of the timing model: ``clk_axil`` is generated
+inside the block, so ``write_timing_model`` writes no arc for the ports that
+it times, and ``axil_aclk`` only an arc to itself. The chip must time the
+AXI4-Lite interface from the block's SDC and the budgets under Port budgets
+below. Checked against the tile's own flat timing, the tile's Liberty read
+inputs up to 0.47 ns optimistic and outputs about 0.1 ns pessimistic,
+because the model carries no OCV derate on the tile's inner clock path.
 
 Pins
 ----

@@ -230,3 +230,59 @@ sixty rounds it ended without overflow (5.86 m of wire), and the repair
 after it left the flow's setup at +0.014 ns. The antenna round there
 stopped on a diode that legalization could not place (DPL-0036), so the
 antennas are left to the scripted ECO.
+
+Detailed routing took 57 minutes on eight threads (about 28,800 violations in
+the first round, 947 after five, none after the last) and left 5.13 m of wire
+and 287,546 vias. The flow's final report read setup -0.80 ns (TNS -13.1 ns)
+with both corners loaded.
+
+Sign-off of the routed top before its ECO
+-----------------------------------------
+
+``signoff run signoff/ifp_array.toml -D variant=base`` on the routed top-13
+took 26 minutes and passed 25 checks, among them ``drc``, ``lvs``,
+``gatesim``, ``equiv``, ``rtl``, ``grid``, ``ir`` and the die area goal
+(10.69 mm2 against 10.8). The classes still open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top-13 before the ECO
+     - cause
+   * - setup, func and off, slow
+     - -1.260 ns, 14 endpoints (``groups[3]`` to ``groups[31]``)
+     - the output stream's group count in the south-east
+   * - recovery, func and off, slow
+     - -1.171 ns, 34 endpoints
+     - ``u_clkrst.core_reset_east`` to the corner turn's queues
+   * - hold, func, fast
+     - -0.010 ns, 1 endpoint
+     - ``u_axil_regs.coef_data[3]`` to a coefficient SRAM input
+   * - setup, shift
+     - -50.25 ns at slow, -20.81 at typ, -2.72 at fast
+     - ``scan_en`` through a chain of 173 buffers that design repair laid
+       from the southwest corner to the north-east tile, because the flow's
+       constraints held no setup check on it
+   * - hold, shift, fast
+     - -0.110 ns, 40 endpoints
+     - the same SRAM inputs
+   * - electrical, slow
+     - 95 slew pins (worst 3.871 ns at ``clk_gate_copy_1/SCE``), 85
+       capacitance pins (worst 870.5 fF)
+     - the ``test_mode`` net and long repair nets
+   * - clocks
+     - ``clk_axil`` port skew 0.942 ns against 0.522 (31 of 115 port
+       registers, slow), clock slew 220.5 ps at typ on
+       ``m_axis_tlast``
+     - the ``clk_axil`` tree's spread and one leaf
+   * - antenna
+     - 409 nets (worst ratio 277 on Metal3)
+     - the flow's only antenna round after global routing places jumpers
+
+Static IR drop was 0.52% on VDD_AON, 0.78% on VDD_ARRAY and 0.63% on VSS, with five
+taps each (limit 1.3%), and power 391.55 mW. The project's own checks on
+sign-off's netlists of this run passed: all 20 scan chains shift (tile
+chains 883 bits compared each, top chains 256 or 257, none wrong or
+unknown), the reset and the power cycle leave no unknown, and every tile
+output passes one of 205 clamps.

@@ -19,20 +19,26 @@ array: integration notes*) are in doc/.
 
 ## Status
 
-Not signed off. The outline was derived again from the first full pass's
-measured areas: a tile of 1,790.4 x 1,107.54 um and a 3:2 die of 4,005 x
-2,670 um (10.69 mm2). The tile on it (tile-r5) gives SIGNOFF PASS, 29
-checks: setup +0.123 ns at the slow corner, hold +0.051 ns at the fast
-corner, utilization 51.6% against 52% (*Tile on the new outline*). The top's
-RTL now registers every wire between the west and east strips of the
-command, configuration, done and input paths, and the top on the new
-outline (top-8) met the clock at placement. Its global route overflowed in
-the west strip (*Top on the new outline*), so no routed top of the new
-outline exists yet, and the top's last sign-off figures are those of top-6
-on the old outline, listed in signoff/pending.
+Not signed off. The tile of tile-r5 gives SIGNOFF PASS, 29 checks, again
+with `signoff` 1.6d at commit af53f1e: setup +0.123 ns at the slow corner,
+hold +0.051 ns at the fast corner, utilization 51.6% (*Tile on the new
+outline*).
+
+The top is now routed on the 4,005 by 2,670 um outline (run top-13). The
+input stream's pins moved to the west mouth of the channel between the tile
+rows, the issue lanes to their tiles, and the east lanes cross along the
+south strip, which took the west strip's trial-route overflow from 26,133
+congested gcells (top-8) to 173 (*Top on the new outline*). Sign-off of the
+routed top before its ECO passes 25 checks, among them `drc`, `lvs`,
+`gatesim`, `ir` (at most 0.78%) and the die area goal (10.69 mm2), and
+leaves setup (-1.260 ns), recovery (-1.171 ns), hold (-0.010 ns at fast),
+the shift mode's `scan_en` (-50.25 ns at slow), electrical limits, the
+`clk_axil` port skew and clock slew, and 409 antenna nets open. The
+scripted ECO on it (`make array-eco`) was running when this was written.
 
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
-third ECO round ran at 914d639. The top's come from top-8 at 37b08f4.
+third ECO round ran at 914d639. The top's come from top-13, run from commits
+12b3335 to cc2831f of the flow, signed off at 70857a1.
 
 ## RTL freeze
 
@@ -79,15 +85,15 @@ changes.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, on the RTL with the registered crossings and the bench of 4021512); 28 of 30, 16 of 20 (tile) | sign-off `--only bench,mutants` on the top's RTL, tile-r5 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | placement met the clock (top-8); no routed top of the new outline. The last sign-off (top-6, old outline): setup -0.943 ns, recovery -0.066 ns, hold -0.017 ns at fast | top-8 placement, top-6 sign-off |
+| clock, top | as above | setup -1.260 ns, recovery -1.171 ns, hold -0.010 ns at fast; shift: `scan_en` setup -50.25 ns at slow | top-13 before its ECO, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not measured on the new outline; top-6: skew 0.773 ns at slow | top-6, `scripts/clock_tree.py` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk`: insertion at most 4.827 ns, skew 0.772 ns at slow (0.539 at typ, 0.457 at fast); `clk_axil`: insertion up to 6.138 ns, skew 1.251 ns at slow | top-13 before its ECO, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
-| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), placed only | top-8 |
-| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 floorplan, `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top not measured on the new outline | tile-r5, sign-off `ir` |
-| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788 | tile-r5, top-8 scan stitching |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-13, sign-off `die_area_um2` |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 and top-13 floorplan, `scripts/check_outline.py` on top-8 |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.52% (VDD_AON), 0.78% (VDD_ARRAY), 0.63% (VSS) at 391.6 mW | tile-r5, top-13 before its ECO, sign-off `ir` |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-13 before its ECO |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
@@ -123,23 +129,27 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- The top on the new outline (top-8) overflowed global routing, almost all
-  of it vertical in the west strip between the south strip and the channel
-  between the tile rows, and horizontal in that channel (*Top on the new
-  outline*). The 189 um strips carry the configuration, issue and input
-  buses up and down beside the tiles. Lighter layer adjustments, signal
-  routes on the top metals and a lower placement density all still
-  overflowed (same record). Until the top routes, its sign-off figures
-  are those of top-6 on the old outline: setup -0.943 ns, recovery
-  -0.066 ns, hold -0.017 ns, the electrical and clock misses and 138
-  antenna nets.
+- The routed top before its ECO (top-13) misses setup, recovery and hold by
+  small margins, the shift mode by 50 ns on `scan_en`, the electrical
+  limits on 95 slew and 85 capacitance pins, the `clk_axil` port skew
+  (0.942 ns against 0.522) and the clock slew on one pin, and has 409
+  antenna nets (*Top on the new outline*, sign-off before the ECO). The
+  flow now gives the scan inputs a 30 ns setup budget in place of a false
+  path, which should keep design repair from laying `scan_en` out as a
+  chain; that has not run yet. The ECO sizes the chain's buffers up.
+- Flat clock figures of top-13 miss the 0.7 ns skew at slow (0.772 ns on
+  `clk`) and the 5.1 ns insertion and 0.7 ns skew on `clk_axil` (6.138 ns
+  and 1.251 ns at slow).
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
-  strips at most about 204 um wide.
+  strips at most about 204 um wide. The top routes in them with light layer
+  adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
+- The array's Liberty views carry no arcs for the AXI4-Lite ports, because
+  `clk_axil` is generated inside the block (*Image-formation array:
+  integration notes*, hand-off views).
 - The scripted ECO on the routed top (`make array-eco`) repairs in sessions
-  of one corner each and runs antenna rounds with the top's legalization. It
-  was tried on top-6 (*Top ECO*) and has not run on a top of the new
-  outline. `make signoff` does not run it yet, and the top's sign-off
-  configuration still names the routed top without it.
+  of one corner each and runs antenna rounds with the top's legalization
+  (*Top ECO*, tried on top-6). `make signoff` now runs it, and the top's
+  sign-off configuration names its result.
 - The corner turn's fill and drain, the window requests and answers, the
   group count and the top MBIST still cross the die with logic on the
   wires. Registering them needs the corner-turn changes that the review of
@@ -156,9 +166,10 @@ project's own checks under keys without a colon.
   proof (`equiv_induct`) showed that change leaves `MULTS` = 5 unchanged. It
   is not applied, because the signed-off tile was built from the RTL
   without it.
-- The flat timing and flat clock checks, the scan shift, reset, power and
-  clamp scripts have not run on netlists of the new outline; their last
-  figures are those of tile-r4 and top-6 in signoff/pending.
+- The project's own checks ran on sign-off's netlists of top-13 before its
+  ECO: scan shift, reset, power cycle and clamps pass, flat timing and the
+  flat clock check fail as above. Their negative runs were not repeated on
+  these netlists.
 - The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
   uses the tile's whole share of the flat 0.7 ns.
 - Six mutants survive on the top's RTL with the registered crossings. The
