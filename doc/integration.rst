@@ -330,15 +330,15 @@ the cause, and the drop on VSS has not been judged on this grid.
 Current
 ~~~~~~~
 
-The only sign-off power figures of the whole block come from top-6. Its
-``power`` check ran the bench's ``workload`` run over the inverse-transform
-window (408,769 to 426,445 ns, all four tiles in an inverse transform with
-both streams at one beat a cycle, which is the specification's peak
-workload) at the typical corner, and gave 386.5 mW. Each tile counts with
-the 79.39 mW of its sign-off run (tile-r4). The rail totals are those of
-the ``ir`` check's solver.
+The block's power figures come from the sign-off of the routed top-13
+before its ECO. Its ``power`` check ran the bench's ``workload`` run over
+the inverse-transform window (408,995 to 426,671 ns, all four tiles in an
+inverse transform with both streams at one beat a cycle, which is the
+specification's peak workload) at the typical corner, and gave 391.55 mW.
+Each tile counts with the 78.91 mW of its sign-off run (tile-r5). The rail
+totals are those of the ``ir`` check's solver.
 
-.. list-table:: Current at the peak workload (top-6, typical corner)
+.. list-table:: Current at the peak workload (top-13 before its ECO, typical corner)
    :header-rows: 1
 
    * - rail
@@ -346,31 +346,29 @@ the ``ir`` check's solver.
      - current at 1.2 V (mA)
      - at 1.25 times (mA)
    * - VDD_ARRAY
-     - 318
-     - 265
-     - 331
+     - 316
+     - 263
+     - 329
    * - VDD_AON
-     - 68.9
-     - 57
-     - 72
+     - 75.9
+     - 63
+     - 79
    * - VSS
-     - 386
-     - 322
-     - 403
+     - 392
+     - 327
+     - 408
 
 These are estimates. They are averages over the window, from activity
 without cell delays (no glitch power), at the typical corner only, and the
-tiles enter as one figure each. The tile of tile-r5 measured 78.91 mW in its
-sign-off run (second ECO round), which puts VDD_ARRAY at about 316 mW
-and 263 mA. No dynamic or peak-cycle current was analyzed, and the current
-through each tap was not read out.
+tiles enter as one figure each. No dynamic or peak-cycle current was
+analyzed, and the current through each tap was not read out.
 
-Sign-off's static drop on top-6 was 0.85% on VDD_ARRAY, 0.80% on VSS and
-0.25% on VDD_AON, the first two at the centre of ``u_tile3``. The
-specification shares the 2% limit at 1.25 times the peak power as 0.3%
-inside the tile and 1.3% in the top. The drop on the current outline and
-grid has not been measured, because sign-off's ``ir`` check needs a routed
-database (its extraction found no routed net on the placed top).
+Sign-off's static drop on top-13 before its ECO was 0.78% on VDD_ARRAY,
+0.63% on VSS and 0.52% on VDD_AON, with the five taps of each rail given
+above. The specification shares the 2% limit at 1.25 times the peak power
+as 0.3% inside the tile (0.071% measured on tile-r5) and 1.3% in the top.
+Sign-off's ``ir`` check needs a routed database, so the drop of the placed
+top was not measured (its extraction found no routed net).
 
 Power-down and power-up
 -----------------------
@@ -453,10 +451,10 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - fast
      - run
    * - mean ``clk`` arrival at the top's registers (ns)
-     - 4.240
-     - 2.744
-     - 1.899
-     - top-6, sign-off
+     - 4.264
+     - 2.749
+     - 1.896
+     - top-13 before its ECO, hand-off views
    * - mean ``clk_axil`` arrival (ns)
      - 4.584
      - 2.851
@@ -468,19 +466,19 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - 1.155
      - top-6, sign-off
    * - ``clk`` insertion, flat over every register and SRAM clock pin (ns)
-     - 3.92 to 4.70
-     - 2.54 to 3.12
-     - 1.77 to 2.24
-     - top-6 with tile-r4, ``scripts/clock_tree.py``
+     - 4.054 to 4.827
+     - 2.668 to 3.208
+     - 1.841 to 2.298
+     - top-13 before its ECO with tile-r5, ``scripts/clock_tree.py``
    * - ``clk`` skew, flat (ns)
-     - 0.773
-     - 0.576
-     - 0.469
+     - 0.772
+     - 0.539
+     - 0.457
      - the same
    * - ``clk_axil`` insertion and skew, flat (ns)
-     - 4.51 to 4.72, 0.212
-     - 2.81 to 2.94, 0.132
-     - 1.85 to 1.97, 0.111
+     - 4.887 to 6.138, 1.251
+     - 2.986 to 3.855, 0.869
+     - 1.889 to 2.525, 0.636
      - the same
    * - port registers from the mean, ``clk`` and ``clk_axil`` (ns)
      - 0.152, 0.050
@@ -494,10 +492,12 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - tile-r5, ``eco2`` abstract
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew,
-flat, of which 0.4 ns belong to the tile. top-6 missed the skew at the slow
-corner. The tile of tile-r5 read 0.396 ns of internal skew at sign-off
-(second ECO round). The divider flop is clocked early by design and is left
-out of the flat figures. The tree of top-8 has not been measured.
+flat, of which 0.4 ns belong to the tile. top-13 misses the ``clk`` skew at
+the slow corner by 0.07 ns, and ``clk_axil`` misses both. The paths of the
+``clk_axil`` tree have not been traced. The tile of tile-r5 read 0.396 ns of
+internal skew at sign-off. The divider flop is clocked early by design and
+is left out of the flat figures. The rows that name top-6 were not measured
+again on top-13.
 
 Port budgets
 ------------
@@ -602,25 +602,25 @@ There are 20 chains, one for each pair of scan ports, each within one rail.
 ``t``, and bits 16 to 19 to the top. Tile scan outputs pass the clamps. The
 shift clock is 25 MHz.
 
-.. list-table:: Chain lengths (trace of tile-r4 and top-6)
+.. list-table:: Chain lengths (trace of tile-r5 and top-13)
    :header-rows: 1
 
    * - chains
      - flops
    * - 0 to 15 (tiles)
-     - 1,161 and 1,162, alternately
+     - 1,161 each
    * - 16
-     - 1,580, with one lockup latch where the ``clk_axil`` flops join the
+     - 1,787, with one lockup latch where the ``clk_axil`` flops join the
        ``clk`` flops
-   * - 17 to 19
-     - 1,581 each
+   * - 17, 18, 19
+     - 1,788, 1,787, 1,788
 
-The longest chain shifts in about 63 us. top-6 still had the divider flop
-on chain 17, which the top's flow now leaves out of the chains, and tile-r5
-has fewer duplicate registers than tile-r4, so the chains of the current
-netlists will differ by a few flops. They have not been traced. The scan
-shift simulation passed on all 20 chains of top-6 with tile-r4. No ATPG
-patterns and no fault coverage exist.
+The longest chain shifts in about 72 us at 25 MHz. The divider flop is left
+out of the chains. The scan shift simulation (``tests/scan/run.sh``) passed
+on all 20 chains of sign-off's netlists of top-13 before its ECO and
+tile-r5. No ATPG patterns and no fault coverage exist. The shift mode's
+``scan_en`` missed setup on that top (-50.25 ns at the slow corner), so
+these netlists do not shift at 25 MHz at the slow corner.
 
 Every SRAM has a March C- controller on its BIST port, one in each tile and
 one in the top. Software starts them through ``MBIST_CTRL`` and reads the
@@ -765,24 +765,25 @@ What was checked and what was not
 We measured or read for these notes:
 
 * Pins, tile and SRAM positions, supply straps and pins, and the top's
-  TopMetal1 and TopMetal2 areas, from top-8's placed database
-  (``3_place.odb``), whose pins equal those of the current floorplan.
-* The power taps, by ``scripts/power_taps.py`` on the same database. They
+  TopMetal1 and TopMetal2 areas, from top-8's placed database, whose
+  floorplan top-13 shares; the signal pin table from top-13's placed
+  database (``scripts/pin_table.tcl``).
+* The power taps, by ``scripts/power_taps.py`` on top-8's database. They
   equal those in ``signoff/ifp_array.toml``.
 * The tile's metal density on the GDS of tile-r5's second and third ECO
   rounds, and the tile's metal against its LEF obstruction.
-* Power, drop, clock and port figures from top-6's sign-off reports, and the
-  flat clock figures of ``scripts/clock_tree.py`` on top-6 and tile-r4.
-* The tile's clock tree path from its ``eco2`` views, and the handshake
-  cycles from ``rtl/ifp_power_ctrl.sv``, against top-6's bench run
-  ``power``.
+* Power, drop, timing and clock figures from the sign-off of top-13 before
+  its ECO, and the flat clock figures of ``scripts/clock_tree.py`` on its
+  netlists with tile-r5. Rows that name top-6 come from top-6's sign-off.
+* The hand-off views of tile-r5 and of top-13 before its ECO, loaded by
+  ``scripts/handoff_check.py``.
+* The tile's clock tree path from its views, and the handshake cycles from
+  ``rtl/ifp_power_ctrl.sv``, against top-6's bench run ``power``.
 
 Not measured, or not yet possible:
 
-* Anything of the routed top on the current outline, that is timing, clock
-  tree, drop, density over the die, DRC and LVS (top-8 was not routed).
+* Anything of top-13 after its scripted ECO.
+* The metal density of the routed top over the die.
 * The cause of the missing VSS TopMetal1 straps.
 * Dynamic or peak-cycle current, and the current through each tap.
-* Scan chain lengths of the current netlists, ATPG and fault coverage.
-* A hand-off set (``make handoff``) on the current outline, and the top's
-  own abstract.
+* ATPG and fault coverage.

@@ -3,9 +3,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_FLOW)/array_legalize.tcl
 
 # GLOBAL ROUTING LAYERS
-# The incremental routes get the layer adjustments of the flow's global route.
+# The incremental routes get the layer adjustments of the flow's global route. The clock nets' non-default rules
+# are taken off first: on top-13 the incremental route after the repair gave them up one net at a time, rerouting
+# after each (three in 17 minutes of 418), and did not end within the session. Routed clock nets keep their wires.
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_FLOW)/array_route_layers.tcl
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # STARTING STATE
 proc eco_pins {net} {
