@@ -289,6 +289,17 @@ Physical runs
      - 
      - 
      - *Top on the new outline*
+   * - top-13
+     - top, 4,005 x 2,670, as top-12 with the divider search, layer adjustments 0.2, 0.1, 0.05, 0.05, sixty global-route rounds and jumpers only after global routing, views of tile-r5 ``eco3``
+     - routed and signed off before its ECO (``-D variant=base``)
+     - -1.260 (func, slow); -50.25 in shift on ``scan_en``
+     - -39.75 (func, flat)
+     - -0.010 at fast (func), -0.110 (shift)
+     - none after sixty rounds
+     - sign-off ``drc`` pass
+     - 786,060
+     - 51.6% (tile)
+     - *Top on the new outline*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
