@@ -692,19 +692,57 @@ minimum of 25% as well. Chip fill must therefore add metal inside the tiles.
 The tiles' abstract blocks Metal1 to TopMetal1 over the whole tile, so that
 fill has to be placed against the tile's GDS.
 
-The top's GDS of the current outline did not exist when we measured, so the
-die as a whole was not measured. TopMetal1 and TopMetal2 carry nothing but
-the grid and the tiles' straps, so their die figures can be estimated now
-from the grid shapes of top-8's placed database and the tile's figure above:
+The whole block was measured on the GDS of the routed top-13 before its
+ECO, with the tiles and SRAMs merged (``6_final.gds``, 10.69 mm2):
 
-* TopMetal2: 7.09 mm2 of the top's straps, 66.3% of the die, under the kit's
-  70%. The tiles add none.
-* TopMetal1: 1.05 mm2 of the top's straps and 1.88 mm2 in the four tiles,
-  27.4% of the die, above the kit's 25%. With the missing VSS straps (see
-  Grid and taps) built like the VDD_ARRAY ones it would be about 33%.
+.. list-table:: Array of top-13 before its ECO (``base/6_final.gds``)
+   :header-rows: 1
 
-These two are estimates until the top's GDS is measured with the same
-script. The earlier estimate of about 21.5% for TopMetal1 (*Design review*,
+   * - layer
+     - area (mm2)
+     - density
+     - 800 um windows
+     - kit, global
+   * - Metal1
+     - 2.988
+     - 27.9%
+     - 22.6 to 31.5%
+     - 35 to 60%
+   * - Metal2
+     - 1.859
+     - 17.4%
+     - 11.4 to 24.8%
+     - 35 to 60%
+   * - Metal3
+     - 2.509
+     - 23.5%
+     - 14.6 to 34.3%
+     - 35 to 60%
+   * - Metal4
+     - 1.925
+     - 18.0%
+     - 9.3 to 27.8%
+     - 35 to 60%
+   * - Metal5
+     - 1.519
+     - 14.2%
+     - 6.6 to 21.3%
+     - 35 to 60%
+   * - TopMetal1
+     - 3.727
+     - 34.9%
+     - 
+     - 25 to 70%
+   * - TopMetal2
+     - 7.089
+     - 66.3%
+     - 
+     - 25 to 70%
+
+Metal1 to Metal5 are under the kit's global minimum over the whole die and
+under the window minimum in places, so chip fill must add metal in the
+strips and inside the tiles. TopMetal1 and TopMetal2 are within the kit's
+range. The earlier estimate of about 21.5% for TopMetal1 (*Design review*,
 review of the outline change) rested on the tile's old 2.2 um straps.
 
 The script fails when the GDS is missing, when the top cell is not unique
