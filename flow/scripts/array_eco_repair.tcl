@@ -2,12 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 source $::env(PROJECT_FLOW)/array_eco_common.tcl
 
-# SCAN INPUT BUDGET
-# A top routed before the flow's constraints gave the scan inputs the shift mode's budget carries a false path on
-# their setup, under which design repair left scan_en a chain of 173 buffers (top-13). The budget replaces it here.
-unset_path_exceptions -setup -from [get_ports {scan_en scan_in[*]}]
-set_max_delay 30 -from [get_ports {scan_en scan_in[*]}]
-
 # STARTING STATE
 # This session holds the slow corner only, which sets the electrical limits and setup.
 puts [format "eco %-14s antennas %d" start [check_antennas]]
@@ -157,34 +151,6 @@ proc repair_setup {stage} {
   unset_case_analysis [get_ports scan_en]
   eco_report ${stage}_setup
 }
-
-# SCAN ENABLE
-# scan_en reaches its thousands of scan flops through a chain of small buffers that design repair laid along the
-# die (173 deep in top-13), which the shift mode times at 40 ns. Setup repair holds scan_en at 0 for the functional
-# mode, so the chain's buffers are sized up here instead, where they stand.
-proc scan_enable_buffers {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || $depth > 400} continue
-    set inst [$iterm getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
-    lappend found $inst
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[scan_enable_buffers [$output getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-set resized 0
-foreach inst [scan_enable_buffers [[[ord::get_db_block] findBTerm scan_en] getNet] 0] {
-  if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
-    replace_cell [$inst getName] sg13g2_buf_8
-    incr resized
-  }
-}
-puts "eco: $resized buffers on scan_en sized up"
 
 # PASSES
 # Each pass ends in a legalization, which moves new buffers that landed over the tiles out to a strip, and the next
