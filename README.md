@@ -33,8 +33,11 @@ routed top before its ECO passes 25 checks, among them `drc`, `lvs`,
 `gatesim`, `ir` (at most 0.78%) and the die area goal (10.69 mm2), and
 leaves setup (-1.260 ns), recovery (-1.171 ns), hold (-0.010 ns at fast),
 the shift mode's `scan_en` (-50.25 ns at slow), electrical limits, the
-`clk_axil` port skew and clock slew, and 409 antenna nets open. The
-scripted ECO on it (`make array-eco`) was running when this was written.
+`clk_axil` port skew and clock slew, and 409 antenna nets open. Its
+`goals` and `record` checks failed only on entries left from top-6: the
+pending row of the die area, now gone, and the recorded figures in
+runs/signoff.csv, which that run was not asked to rewrite. The scripted
+ECO on it (`make array-eco`) was running when this was written.
 
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
 third ECO round ran at 914d639. The top's come from top-13, run from commits
