@@ -290,24 +290,25 @@ output passes one of 205 clamps.
 Scripted ECO on top-13
 ----------------------
 
-The ECO's first session on top-13 repaired setup to +0.072 ns and the
+The ECO's first session on top-13 repaired setup to +0.027 ns and the
 electrical limits to none at its own slow estimate (``6_eco_1_repair.log``),
-with ``scan_en`` held at 0 as the functional mode holds it. Two changes
+with ``scan_en`` held at 0 as the functional mode holds it. Three attempts
 followed from the sign-off above:
 
 * The flow's constraints now give the scan inputs a 30 ns setup budget
-  (``set_max_delay``) in place of a false path on their setup, and the ECO
-  replaces the false path that the routed top carries. Its setup repair
-  still holds ``scan_en`` at 0, so the ECO sizes the chain's buffers up
-  instead: 1,089 buffers on the ``scan_en`` tree went to ``sg13g2_buf_8``,
-  which took the chain's estimate at the slow corner from 57 to 34 ns (a
-  trial on the routed database, both corners loaded). That is still over
-  the 30 ns budget. Only a new placement can give the net a tree instead of
-  a chain.
-* The incremental global route after the repair (1,510 nets to route again)
-  gave up the clock nets' non-default rules one at a time and rerouted
-  after each: three in 17 minutes, of 418 nets with such a rule. It was
-  stopped. The ECO now takes the rules off before its incremental routes.
-  An earlier stage had shown the same: the flow's incremental route after
-  the diode round of global routing ran over twenty minutes, which is why
-  that round is gone.
+  (``set_max_delay``) in place of a false path on their setup, so that the
+  next placement's repairs see the ``scan_en`` chain. That has not run yet.
+* Sizing the 1,089 buffers of the ``scan_en`` tree to ``sg13g2_buf_8`` in
+  the ECO took the chain's estimate at the slow corner from 57 to 34 ns (a
+  trial on the routed database, both corners loaded), still over the
+  budget, and sent 1,510 nets to the incremental route. The incremental
+  route gave up the clock nets' non-default rules one at a time and
+  rerouted after each, three in 17 minutes of 418 nets with such a rule,
+  and was stopped. With the rules taken off first it had still not ended
+  after ten minutes, and was stopped again. The sizing was then taken out.
+* Without it, 421 nets go to the incremental route. That run was still in
+  its incremental route after ten minutes when this record was written.
+
+An earlier stage had shown the same slowness: the flow's incremental route
+after the diode round of global routing ran over twenty minutes, which is
+why that round is gone.

@@ -196,16 +196,16 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | final top (top-6): pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and final netlists (tile-r4, top-6): pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and final netlists (tile-r4, top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | final netlists of tile-r4 and top-6: all 20 chains pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | routed top-13 before its ECO and top-6: pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-13 before its ECO; tile-r4 with top-6): pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and sign-off netlists (tile-r5 with top-13 before its ECO; tile-r4 with top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-13 before its ECO: all 20 chains pass; tile-r4 and top-6: all 20 pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with the floorplan of top-8: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r4 and top-6: fail, setup -0.943 ns at slow, hold -0.022 ns at fast (3 endpoints) |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r4 and top-6: fail at slow (0.773 ns of skew), pass at typ and fast |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-13 before its ECO: fail, setup -1.260 ns in func and -50.62 ns in shift at slow, hold -0.009 ns (func) and -0.110 ns (shift) at fast |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-13 before its ECO: fail, `clk` skew 0.772 ns at slow, `clk_axil` insertion 6.138 ns and skew 1.251 ns at slow and 0.869 ns at typ |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail the loop check, with every word right |
