@@ -312,3 +312,19 @@ followed from the sign-off above:
 An earlier stage had shown the same slowness: the flow's incremental route
 after the diode round of global routing ran over twenty minutes, which is
 why that round is gone.
+
+Own checks on top-13 before its ECO
+-----------------------------------
+
+On sign-off's netlists and SPEFs of the run above, with tile-r5's: the scan
+shift (20 chains, 15,154 bits compared, none unknown), the reset, the
+power cycle (7,169 bits watched), the clamps (205) and the outline check
+(utilization 51.6%, channels of 36.48 and 37.80 um, 3:2) pass. Flat timing
+fails with sign-off's figures, and the flat clock check fails on ``clk``
+skew at slow (0.772 ns) and on ``clk_axil`` (insertion 6.138 ns at
+``interp_offset[57]``, skew 1.251 ns at slow, 0.869 ns at typ). Each
+negative run failed: 3,532 of 15,154 shifted bits wrong, 422 unknown or
+wrong control outputs after the reset, 107 bits unknown over the power
+cycle, ``u_tile0/mbist_fail[0]`` unclamped, flat setup -256 ns, and a channel
+of 56.48 um. The flat clock check's negative run reported the intact run's
+own faults, so it shows nothing here.

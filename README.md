@@ -170,9 +170,13 @@ project's own checks under keys without a colon.
   is not applied, because the signed-off tile was built from the RTL
   without it.
 - The project's own checks ran on sign-off's netlists of top-13 before its
-  ECO: scan shift, reset, power cycle and clamps pass, flat timing and the
-  flat clock check fail as above. Their negative runs were not repeated on
-  these netlists.
+  ECO with tile-r5: scan shift, reset, power cycle, clamps and the outline
+  check pass, flat timing and the flat clock check fail as above. Every
+  negative run on these netlists failed as it must (3,532 shifted bits
+  wrong, 422 unknown control outputs, 107 unknown bits over the power
+  cycle, one unclamped output, -256 ns of flat setup, a 56.48 um channel).
+  The flat clock check's negative run is not conclusive, because the
+  intact run already fails with the same faults.
 - The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
   uses the tile's whole share of the flat 0.7 ns.
 - Six mutants survive on the top's RTL with the registered crossings. The
