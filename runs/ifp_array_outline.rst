@@ -86,13 +86,11 @@ the corner turn's capture data. The strip is 189 um wide, and its
 Metal2 and Metal4 carry both its own logic and these buses up and down
 beside ``u_tile2``.
 
-The picture of top-8 after the tree (``runs/img/ifp_array_cts.png``, made by
-``make array-cts-image``) shows the top's cells in the 189 um strips and the
-south strip, the crossing buffers in the channel between the tile rows, and
-the empty north ends of both strips. The clock trunk's cells are among the
-cells; they are not drawn apart.
-
-.. image:: img/ifp_array_cts.png
+The picture of top-8 after the tree showed the top's cells in the 189 um
+strips and the south strip, the crossing buffers in the channel between the
+tile rows, and the empty north ends of both strips. ``make
+array-cts-image`` has since drawn top-13 over it (below, under the routed
+top).
 
 Trials on the overflow
 ----------------------
@@ -230,6 +228,15 @@ sixty rounds it ended without overflow (5.86 m of wire), and the repair
 after it left the flow's setup at +0.014 ns. The antenna round there
 stopped on a diode that legalization could not place (DPL-0036), so the
 antennas are left to the scripted ECO.
+
+After the tree (``runs/img/ifp_array_cts.png``, made by ``make
+array-cts-image``) the top's cells fill the west strip up to tile 0's pins
+and the whole east strip, with the crossing buffers in the channel between
+the tile rows. The clock trunk's cells are among the cells; they are not
+drawn apart. The routed top is in ``runs/img/ifp_array_route.png`` (``make
+array-route-image``).
+
+.. image:: img/ifp_array_cts.png
 
 Detailed routing took 57 minutes on eight threads (about 28,800 violations in
 the first round, 947 after five, none after the last) and left 5.13 m of wire
