@@ -230,9 +230,9 @@ stopped on a diode that legalization could not place (DPL-0036), so the
 antennas are left to the scripted ECO.
 
 After the tree (``runs/img/ifp_array_cts.png``, made by ``make
-array-cts-image``) the top's cells fill the west strip up to tile 0's pins
-and the whole east strip, with the crossing buffers in the channel between
-the tile rows. The clock trunk's cells are among the cells; they are not
+array-cts-image``) the top's cells fill both side strips from the pins of
+tiles 0 and 1 down to the south strip, the north ends stay empty, and the
+crossing buffers stand in the channel between the tile rows. The clock trunk's cells are among the cells; they are not
 drawn apart. The routed top is in ``runs/img/ifp_array_route.png`` (``make
 array-route-image``).
 
