@@ -37,7 +37,10 @@ the shift mode's `scan_en` (-50.25 ns at slow), electrical limits, the
 `goals` and `record` checks failed only on entries left from top-6: the
 pending row of the die area, now gone, and the recorded figures in
 runs/signoff.csv, which that run was not asked to rewrite. The scripted
-ECO on it (`make array-eco`) was running when this was written.
+ECO on it (`make array-eco`) repaired setup and the electrical limits at its
+own estimate, but its incremental global route did not end within the
+session in three attempts, so no routed ECO result and no sign-off of one
+exist (*Top on the new outline*, scripted ECO on top-13).
 
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
 third ECO round ran at 914d639. The top's come from top-13, run from commits
