@@ -314,7 +314,7 @@ followed from the sign-off above:
   and was stopped. With the rules taken off first it had still not ended
   after ten minutes, and was stopped again. The sizing was then taken out.
 * Without it, 421 nets go to the incremental route. That run was still in
-  its incremental route after 23 minutes, when the session ended its work.
+  its incremental route after 23 minutes and was stopped there.
 
 An earlier stage had shown the same slowness: the flow's incremental route
 after the diode round of global routing ran over twenty minutes, which is
