@@ -159,7 +159,10 @@ proc eco_legalize {} {
 }
 
 # REROUTE
-# Every changed net loses its wires, and the incremental global route lays its guides again.
+# Every changed net loses its wires and is left for the route session. On top-13 the incremental global route of
+# 421 changed nets had not ended after 23 minutes, where the flow's full global route of the top takes about three,
+# so the route session lays every guide again with a full global route, and the detailed router keeps the wires of
+# the nets that still have them.
 proc eco_reroute {stage} {
   set changed [eco_changed_nets]
   dict for {name net} $changed {
@@ -167,9 +170,12 @@ proc eco_reroute {stage} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $changed] nets to route again"
+  puts "eco: [dict size $changed] nets to route again after $stage"
   global_connect
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_${stage}_congestion.rpt
+}
+
+proc eco_global_route {stage} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_${stage}_congestion.rpt
 }
 
 # PINS OVER LIMITS

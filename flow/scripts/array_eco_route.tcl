@@ -4,8 +4,9 @@ source $::env(PROJECT_FLOW)/array_eco_common.tcl
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# The earlier sessions left the changed nets with guides and without wires. The router can stop at pin access on
-# nets that the ECO did not touch (DRT-1231), and every signal net is then routed again along its guides.
+# The earlier sessions left the changed nets without wires, and a full global route lays the guides. The router can
+# stop at pin access on nets that the ECO did not touch (DRT-1231), and every signal net is then routed again along
+# its guides.
 set ::route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 proc route_changed_nets {} {
@@ -19,6 +20,7 @@ proc route_changed_nets {} {
     detailed_route {*}$::route_arguments
   }
 }
+eco_global_route route
 route_changed_nets
 
 # ANTENNA VIOLATIONS
@@ -52,15 +54,11 @@ proc connect_diode {iterm net} {
 }
 
 # ANTENNA ROUNDS
-# Each round puts in diodes and routes their nets again, and runs only while a violation is left. Every placed cell
-# is locked while repair_antennas places its diodes, because a cell that its legalization moved would take its nets
-# into the new route, which can break their ratio or limits in turn. That legalization has the stock reach and stops
-# on a diode that no row reaches (DPL-0036), so the diodes are legalized again as every other cell of the top is. A
-# violating pin whose net got no diode gets one beside it. The new route of a net can move its violation to another
-# of its gates, so a net that violates again in a later round gets a diode beside every gate, and its driver, if a
-# buffer, is sized up to ECO_DRIVE_CELL for the diodes' load. The incremental global route starts only after
-# repair_antennas, as in the flow's round after global routing, and each new diode is connected again so that its
-# net is routed anew.
+# Each round puts a diode beside every violating pin and routes the changed nets again, and runs only while a
+# violation is left. repair_antennas is not used, because it routes the diodes' nets by the incremental global
+# route, which ran over twenty minutes on top-13. The new route of a net can move its violation to another of its gates, so a net that
+# violates again in a later round gets a diode beside every gate, and its driver, if a buffer, is sized up to
+# ECO_DRIVE_CELL for the diodes' load.
 lassign $::env(ARRAY_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
@@ -72,21 +70,7 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   if {[dict size $violations] == 0} break
 
   eco_snapshot
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  if {[catch {repair_antennas -diode_only -iterations 1} message]} {
-    puts "eco: repair_antennas stopped ($message)"
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -start_incremental
-
+  set placed $scripted
   dict for {name pins} $violations {
     set net [$block findNet $name]
     set gates {}
@@ -105,13 +89,12 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
           puts "eco: [[$driver getInst] getName] sized up to $::env(ECO_DRIVE_CELL) for the diodes' load"
         }
       }
-    } elseif {[dict get $::eco_connections $name] eq [eco_pins $net]} {
+    } else {
       foreach pin $pins {
         set slash [string last / $pin]
         lappend gates [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
           [string range $pin [expr {$slash + 1}] end]]
       }
-      puts "eco: $name got no diode from repair_antennas, [llength $gates] placed beside its pins"
     }
     foreach iterm $gates {
       lassign [$iterm getAvgXY] found x y
@@ -122,21 +105,11 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
     }
     lappend violated $name
   }
+  puts "eco antenna round $round: [expr {$scripted - $placed}] diodes"
 
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $::eco_placed [$inst getName]] || [[$inst getMaster] getName] ne $diode_cell} continue
-    set iterm [$inst findITerm $diode_pin]
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      $iterm disconnect
-      connect_diode $iterm $net
-      incr diodes
-    }
-  }
-  puts "eco antenna round $round: $diodes diodes"
   eco_legalize
   eco_reroute antenna_$round
+  eco_global_route antenna_$round
   route_changed_nets
 }
 set left [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
