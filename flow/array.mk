@@ -138,7 +138,8 @@ array-report-clock:
 # The ECO runs on a copy of the routed top and leaves its result in a variant of its own, where the flow's final
 # report and GDS steps run unchanged. Its repairs run in sessions of one corner each, because with both corners
 # loaded clk_axil takes the slow corner's latency up to its divider at the fast corner too: electrical limits and
-# setup at the slow corner, then hold at the fast and at the slow corner. Detailed routing and the antenna rounds run
+# setup at the slow corner, then hold at the fast and at the slow corner, and hold in the shift mode at the fast
+# corner, where the test clock mux hands clk straight to the AXI4-Lite registers. Detailed routing and the antenna rounds run
 # on eight threads. ARRAY_ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for
 # each corner, in place of the ECO's own extraction.
 ARRAY_ECO_SOURCE_VARIANT ?= base
@@ -167,10 +168,16 @@ endif
 	$(ARRAY_ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_1_repair
 	$(ARRAY_ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_2_hold_fast ECO_INPUT=6_eco_1_repair.odb ECO_OUTPUT=6_eco_2_hold_fast.odb
+	  RUN_LOG_NAME_STEM=6_eco_2_hold_fast ECO_INPUT=6_eco_1_repair.odb ECO_OUTPUT=6_eco_2_hold_fast.odb \
+	  ECO_SDC=6_routed.sdc ECO_STAGE=fast
 	$(ARRAY_ECO_ORFS) CORNERS=slow run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_3_hold_slow ECO_INPUT=6_eco_2_hold_fast.odb ECO_OUTPUT=6_eco_3_hold_slow.odb
+	  RUN_LOG_NAME_STEM=6_eco_3_hold_slow ECO_INPUT=6_eco_2_hold_fast.odb ECO_OUTPUT=6_eco_3_hold_slow.odb \
+	  ECO_SDC=6_routed.sdc ECO_STAGE=slow
+	cp $(ARRAY_DIR)/constraints/ifp_array_shift.sdc $(ARRAY_ECO_RESULTS)/6_shift.sdc
+	$(ARRAY_ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_4_hold_shift ECO_INPUT=6_eco_3_hold_slow.odb ECO_OUTPUT=6_eco_4_hold_shift.odb \
+	  ECO_SDC=6_shift.sdc ECO_STAGE=shift
 	$(ARRAY_ECO_ORFS) CORNERS=slow NUM_CORES=8 run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_route.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_4_route
+	  RUN_LOG_NAME_STEM=6_eco_5_route ECO_INPUT=6_eco_4_hold_shift.odb
 	cp $(ARRAY_ECO_RESULTS)/6_1_fill.sdc $(ARRAY_ECO_RESULTS)/6_final.sdc
 	$(ARRAY_ECO_ORFS) NUM_CORES=8 do-6_report do-gds

@@ -152,3 +152,10 @@ export ECO_DRIVE_CELL = sg13g2_buf_4
 export ECO_WIDE_NET_LOADS = 4
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ECO_ANTENNA_ROUNDS = 4
+# scan_en's tree: leaf cell, upper cell and fanout.
+export ECO_SCAN_ENABLE_TREE = sg13g2_buf_4 sg13g2_buf_8 8
+# Delay cells for the clk_axil register tap, each added while the tap is still more than the figure ahead (ns, slow).
+export ECO_AXIL_TAP_DELAYS = sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.12
+# Clock slew at the slow corner above which a clock gate gets a buffer, about 1.4 times the typical corner's limit.
+export ECO_CLOCK_SLEW = 0.2
+export ECO_CLOCK_LEAF_CELL = sg13g2_buf_8

@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) 6_routed.sdc
+# The shift session reads the shift mode's own constraints, whose port delays refer to a register at the tree's mean
+# arrival, so the tree counts as built.
+set ::clock_tree_built 1
+load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 source $::env(PROJECT_FLOW)/array_eco_common.tcl
 
 # STARTING STATE
@@ -22,5 +25,5 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # OUTPUT
-eco_reroute hold_$::env(CORNERS)
+eco_reroute hold_$::env(ECO_STAGE)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

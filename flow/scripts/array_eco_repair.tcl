@@ -63,6 +63,97 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 eco_estimate_changed
 
+# SCAN ENABLE TREE
+# With no setup check on scan_en in the flow's constraints, design repair laid it out as a chain of 173 buffers
+# from the southwest corner to the north-east tile, 79 ns long at the slow corner on top-13. The chain and its hold
+# cells give way to a clustered tree, and the hold sessions put back the delay that hold needs.
+source $::env(PROJECT_FLOW)/array_buffer_tree.tcl
+buffer_tree scan_en {*}$::env(ECO_SCAN_ENABLE_TREE) eco_scan_enable
+eco_estimate_changed
+eco_report scan_enable_tree
+
+# CLK_AXIL PORT REGISTERS
+# The flow balances the clk_axil taps at the taps, but the gated registers stand a clock gate and its tree deeper
+# than the ungated ones on clk_tap_axil_registers, which reached their clock pins 0.6 to 1.3 ns earlier on top-13
+# and set the port skew. Delay cells go between that tap and its tree until the two groups' mean arrivals at the
+# slow corner are closer than the smallest cell's delay.
+proc axil_tap {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[string match clk_tap_axil_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc axil_tap_gap {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk_axil -clock_pins] {
+    dict lappend arrivals [axil_tap $pin] [get_property $pin arrival_max_rise]
+  }
+  foreach tap {clk_tap_axil_registers clk_tap_axil_gates} {
+    set values [dict get $arrivals $tap]
+    set mean($tap) [expr {[tcl::mathfunc::double [join $values +]] / [llength $values]}]
+  }
+  return [expr {$mean(clk_tap_axil_gates) - $mean(clk_tap_axil_registers)}]
+}
+
+set tap [get_cells clk_tap_axil_registers]
+set tap_location [lmap value [lrange [[sta::sta_to_db_inst $tap] getLocation] 0 1] {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}]
+set gap [axil_tap_gap]
+puts [format "eco: clk_axil registers %.3f ns ahead of the gated ones" $gap]
+set added 0
+foreach {cell least} $::env(ECO_AXIL_TAP_DELAYS) {
+  while {$gap > $least && $added < 6} {
+    incr added
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins clk_tap_axil_registers/X]] \
+      -location $tap_location -buffer_name eco_axil_tap -net_name eco_axil_tap_net
+    eco_estimate_changed
+    set gap [axil_tap_gap]
+    puts [format "eco: %s added, clk_axil registers %.3f ns ahead of the gated ones" $cell $gap]
+  }
+}
+
+# CLOCK GATE LEAVES
+# The tree builder gives a clock gate with only a few registers no buffer, and on top-13 the gate of m_axis_tlast
+# drove 240 um of wire, 220 ps of slew at the typical corner against 150. A gate whose registers see more than
+# ECO_CLOCK_SLEW at the slow corner gets a buffer beside it.
+set gate_master [lindex $::env(CLOCK_GATE_CELL) 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $gate_master} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set slew 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max_rise])}]
+    }
+  }
+  if {$slew <= $::env(ECO_CLOCK_SLEW)} continue
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_LEAF_CELL) -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_gate_leaf \
+    -net_name eco_gate_leaf_net
+  puts [format "eco: [$inst getName] drives registers at %.3f ns of slew, buffer added" $slew]
+}
+eco_estimate_changed
+eco_report clock_leaves
+
 # FLOW HOLD CELLS
 # The flow's hold repair held both corners, where clk_axil takes the slow corner's clock latency at the fast corner
 # too, and padded paths that meet hold. Its delay cells on paths that miss setup are taken out, and the session at

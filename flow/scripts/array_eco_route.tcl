@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_3_hold_slow.odb 6_routed.sdc
+load_design $::env(ECO_INPUT) 6_routed.sdc
 source $::env(PROJECT_FLOW)/array_eco_common.tcl
 set block [ord::get_db_block]
 
