@@ -77,8 +77,8 @@ proc buffer_tree {port leaf_cell upper_cell fanout prefix} {
         set x $port_x
         set y $port_y
       } else {
-        set middle_x [expr {([join [lmap item $cluster {lindex $item 0}] +]) / [llength $cluster]}]
-        set middle_y [expr {([join [lmap item $cluster {lindex $item 1}] +]) / [llength $cluster]}]
+        set middle_x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 0}]] / [llength $cluster]}]
+        set middle_y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
         set nearest {}
         foreach item $cluster {
           set distance [expr {abs([lindex $item 0] - $middle_x) + abs([lindex $item 1] - $middle_y)}]

@@ -160,9 +160,8 @@ proc eco_legalize {} {
 
 # REROUTE
 # Every changed net loses its wires and is left for the route session. On top-13 the incremental global route of
-# 421 changed nets had not ended after 23 minutes, where the flow's full global route of the top takes about three,
-# so the route session lays every guide again with a full global route, and the detailed router keeps the wires of
-# the nets that still have them.
+# 421 changed nets had not ended after 23 minutes, so the route session runs a full global route instead, and the
+# detailed router keeps the wires of the nets that still have them.
 proc eco_reroute {stage} {
   set changed [eco_changed_nets]
   dict for {name net} $changed {
@@ -174,8 +173,15 @@ proc eco_reroute {stage} {
   global_connect
 }
 
+# The full route takes the routed nets' wires as blockages and lays only the nets without wires. Their capacity is
+# then counted from the tracks that are really left, so the flow's layer adjustments come off. On top-13 it still
+# ended with 32 gcells over by one track, which detailed routing resolves, so congestion is allowed.
 proc eco_global_route {stage} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_${stage}_congestion.rpt
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_${stage}_congestion.rpt
 }
 
 # PINS OVER LIMITS

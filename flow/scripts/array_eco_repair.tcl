@@ -106,7 +106,7 @@ proc axil_tap_gap {} {
   }
   foreach tap {clk_tap_axil_registers clk_tap_axil_gates} {
     set values [dict get $arrivals $tap]
-    set mean($tap) [expr {[tcl::mathfunc::double [join $values +]] / [llength $values]}]
+    set mean($tap) [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
   }
   return [expr {$mean(clk_tap_axil_gates) - $mean(clk_tap_axil_registers)}]
 }
