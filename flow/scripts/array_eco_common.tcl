@@ -174,13 +174,15 @@ proc eco_reroute {stage} {
 }
 
 # The full route takes the routed nets' wires as blockages and lays only the nets without wires. Their capacity is
-# then counted from the tracks that are really left, so the flow's layer adjustments come off. On top-13 it still
-# ended with 32 gcells over by one track, which detailed routing resolves, so congestion is allowed.
+# then counted from the tracks that are really left, so the flow's layer adjustments come off. Its rounds against
+# overflow send nets round the die: with sixty, 46 nets of top-13's ECO were routed 5 to 9 mm long between pins
+# less than 2 mm apart, up to 2.2 pF, and sign-off read 32 ns of slew. With ECO_GLOBAL_ROUTE_ROUNDS the overflow
+# stays local (196 gcells, the longest detour 1 mm) and is left to the detailed router.
 proc eco_global_route {stage} {
   foreach layer {Metal2 Metal3 Metal4 Metal5} {
     set_global_routing_layer_adjustment $layer 0
   }
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+  global_route -congestion_iterations $::env(ECO_GLOBAL_ROUTE_ROUNDS) -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/6_eco_${stage}_congestion.rpt
 }
 
