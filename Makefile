@@ -157,6 +157,7 @@ array-views-final: tile-final-eco
 signoff-array: array-views-final
 	$(MAKE) array-gds
 	$(MAKE) array-eco
+	$(MAKE) array-eco ARRAY_ECO_SOURCE_VARIANT=eco ARRAY_ECO_VARIANT=eco2
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS)
 
 signoff:

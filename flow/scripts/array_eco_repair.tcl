@@ -67,10 +67,15 @@ eco_estimate_changed
 # With no setup check on scan_en in the flow's constraints, design repair laid it out as a chain of 173 buffers
 # from the southwest corner to the north-east tile, 79 ns long at the slow corner on top-13. The chain and its hold
 # cells give way to a clustered tree, and the hold sessions put back the delay that hold needs.
+# A later round finds the tree in place and keeps it.
 source $::env(PROJECT_FLOW)/array_buffer_tree.tcl
-buffer_tree scan_en {*}$::env(ECO_SCAN_ENABLE_TREE) eco_scan_enable
-eco_estimate_changed
-eco_report scan_enable_tree
+if {[[ord::get_db_block] findInst eco_scan_enable_0_1] eq "NULL"} {
+  buffer_tree scan_en {*}$::env(ECO_SCAN_ENABLE_TREE) eco_scan_enable
+  eco_estimate_changed
+  eco_report scan_enable_tree
+} else {
+  puts "eco: scan_en keeps the tree of an earlier round"
+}
 
 # CLK_AXIL PORT REGISTERS
 # The flow balances the clk_axil taps at the taps, but the gated registers stand a clock gate and its tree deeper
