@@ -62,7 +62,13 @@ proc connect_diode {iterm net} {
 lassign $::env(ARRAY_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
+# Diodes of an earlier round keep their names, so the count goes on from the highest.
 set scripted 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_antenna_([0-9]+)$} [$inst getName] -> index]} {
+    set scripted [expr {max($scripted, $index)}]
+  }
+}
 set violated {}
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set violations [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_$round.log]
