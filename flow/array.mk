@@ -120,8 +120,11 @@ array-cts-image:
 	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_cts.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
 	convert $(ARRAY_DIR)/runs/img/ifp_array_cts.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_cts.png
 
+# The picture of the routed top is drawn from its final ECO round.
+ARRAY_IMAGE_VARIANT ?= eco2
+
 array-route-image:
-	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/6_final.odb IMAGE_WIDTH=1200 IMAGE_ROUTING=1 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_IMAGE_VARIANT)/6_final.odb IMAGE_WIDTH=1200 IMAGE_ROUTING=1 \
 	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_route.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
 	convert $(ARRAY_DIR)/runs/img/ifp_array_route.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_route.png
 

@@ -294,8 +294,8 @@ chains 883 bits compared each, top chains 256 or 257, none wrong or
 unknown), the reset and the power cycle leave no unknown, and every tile
 output passes one of 205 clamps.
 
-Scripted ECO on top-13
-----------------------
+First ECO attempts on top-13
+----------------------------
 
 The ECO's first session on top-13 repaired setup to +0.027 ns and the
 electrical limits to none at its own slow estimate (``6_eco_1_repair.log``),
@@ -335,3 +335,97 @@ wrong control outputs after the reset, 107 bits unknown over the power
 cycle, ``u_tile0/mbist_fail[0]`` unclamped, flat setup -256 ns, and a channel
 of 56.48 um. The flat clock check's negative run reported the intact run's
 own faults, so it shows nothing here.
+
+ECO rounds on top-13
+--------------------
+
+The incremental global route was the step that never ended, so the ECO's
+sessions now leave every changed net without wires, and the route session
+runs a full global route. That route lays only the nets without wires and
+takes the others' wires as blockages, which is why the flow's layer
+adjustments come off for it. Its first run took about two minutes, ended
+with 32 gcells over by one track and stopped on GRT-0116, so congestion is
+now allowed and left to the detailed router. The detailed router kept the
+wires of the untouched nets: its first pass on 472 changed nets began at
+13,849 violations and ended at none in about five minutes. The antenna
+rounds place their own diodes beside the violating pins, because
+``repair_antennas`` routes the diodes' nets by the incremental route.
+
+The repair session gained four steps, each from a class of the sign-off of
+top-13:
+
+* ``scan_en`` is rebuilt as a clustered tree (``array_buffer_tree.tcl``).
+  The 1,097 buffers, delay cells and diodes of the chain go, and 1,024
+  buffers in five levels drive the 7,154 loads
+  (``[INFO FLW-0950]``). The hold sessions then put back the delay that
+  hold needs.
+* The ungated ``clk_axil`` registers stood on ``clk_tap_axil_registers``,
+  1.019 ns ahead of the gated ones at the slow corner, because the flow
+  balances the taps and the gated registers sit a clock gate and its tree
+  deeper. One ``dlygate4sd3`` and one ``dlygate4sd2`` after that tap left
+  them 0.011 ns ahead.
+* Four clock gates whose registers saw more than 0.2 ns of clock slew at
+  the slow corner got a ``buf_8`` beside them, among them the gate of
+  ``m_axis_tlast`` (0.375 ns, 240 um of wire).
+* A fourth session repairs hold at the fast corner under the shift mode's
+  constraints, where the test clock mux hands ``clk`` to the AXI4-Lite
+  registers. It took hold from -0.050 to +0.053 ns at its estimate.
+
+The first complete run of this ECO routed 46 nets 5 to 9 mm long between
+pins less than 2 mm apart, among them ``scan_en`` tree nets and diode nets.
+Their guides ran round the die: the global route's sixty rounds against
+overflow had sent them there. Sign-off read 265 slew pins (up to 32.12 ns)
+and 48 capacitance pins (up to 2,245 fF) at slow, and setup -22.768 ns
+through such a net. A trial global route on the same database gave, with no
+rounds, 1,691 overflowed gcells and no detour, and with eight, 196 gcells
+and a longest detour of 1 mm. The ECO's global route now runs eight rounds
+(``ECO_GLOBAL_ROUTE_ROUNDS``). Shift, hold, the clock checks and the
+antennas already passed in that run.
+
+Round one (``eco``) ran with eight rounds on sign-off's parasitics of
+top-13. It took 77 minutes, most of it in the detailed route and four
+antenna rounds (426, 33, 9 and 2 nets, 500, 68, 14 and 4 diodes), and left
+one net over its antenna ratio by the ECO's own count. No net was routed
+more than three times its span plus 0.5 mm. Its sign-off (``-D
+variant=eco``, 26 minutes) passed ``drc``, ``lvs``, ``gatesim``,
+``equiv``, ``rtl``, ``ir`` (0.78%), the shift mode, hold at every corner,
+and every clock check, and left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - top-13 before the ECO
+     - round one
+   * - setup, func and off, slow
+     - -1.260 ns, 14 endpoints
+     - -1.353 ns, 3 endpoints (``step_index[0]`` to
+       ``u_sequencer.reference_next``)
+   * - recovery, slow
+     - -1.171 ns, 34 endpoints
+     - -0.649 ns, 34 endpoints (``core_reset_east`` to the corner turn)
+   * - removal, slow
+     - passed
+     - -0.120 ns, 2 endpoints (``core_reset_west`` to ``interp_offset``)
+   * - hold, fast
+     - -0.010 ns (func), -0.110 ns (shift)
+     - passed (+0.047 ns func, +0.044 ns shift)
+   * - shift setup, slow
+     - -50.25 ns
+     - +1.554 ns
+   * - slew and capacitance, slow
+     - 95 and 85 pins
+     - 17 and 5 pins (worst 3.242 ns, 353.1 fF)
+   * - ``clk_axil`` port skew, clock slew
+     - 0.942 ns, 220.5 ps
+     - passed
+   * - antenna
+     - 409 nets
+     - 1 net (ratio 404 on Metal4)
+
+Each class left in round one sits on nets that the round routed again, so
+round two (``eco2``) repairs on sign-off's own extraction of round one. At
+its start its estimate matched sign-off's figures (setup -1.353 ns, the
+removal as hold -0.120 ns, 17 slew and 5 capacitance pins), it kept the
+``scan_en`` tree, added no ``clk_axil`` delay (-0.033 ns), and sent 129
+nets to the route.
