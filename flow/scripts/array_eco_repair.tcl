@@ -159,6 +159,53 @@ foreach inst [[ord::get_db_block] getInsts] {
 eco_estimate_changed
 eco_report clock_leaves
 
+# STRAY BUFFERS
+# Placement left some repair buffers far from every pin they connect: on top-13 the core reset's place19965 stood
+# 1.2 mm north of its driver and of all its loads in the south-west, and the recovery paths through it missed by
+# 1.6 ns after two rounds, with its input at 3 ns of slew. A buffer further than ECO_STRAY_DISTANCE (um) from the
+# median of its pins moves to the pin nearest that median. Unset, the step is skipped.
+if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend points [lrange [$other getAvgXY] 1 2]
+        }
+      }
+    }
+    if {[llength $points] < 2} continue
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set middle [expr {[llength $points] / 2}]
+    set median_x [lindex $xs $middle]
+    set median_y [lindex $ys $middle]
+    lassign [$inst getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) <= $::env(ECO_STRAY_DISTANCE) * $dbu} continue
+    set nearest {}
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $median_x) + abs([lindex $point 1] - $median_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance {*}$point]
+      }
+    }
+    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+    puts [format "eco: %s moved %.0f um to its pins" [$inst getName] \
+      [expr {double(abs($x - [lindex $nearest 1]) + abs($y - [lindex $nearest 2])) / $dbu}]]
+    incr moved
+  }
+  puts "eco: $moved stray buffers moved"
+  eco_estimate_changed
+  eco_report stray_buffers
+}
+
 # FLOW HOLD CELLS
 # The flow's hold repair held both corners, where clk_axil takes the slow corner's clock latency at the fast corner
 # too, and padded paths that meet hold. Its delay cells on paths that miss setup are taken out, and the session at
