@@ -159,49 +159,68 @@ foreach inst [[ord::get_db_block] getInsts] {
 eco_estimate_changed
 eco_report clock_leaves
 
-# STRAY BUFFERS
-# Placement left some repair buffers far from every pin they connect: on top-13 the core reset's place19965 stood
-# 1.2 mm north of its driver and of all its loads in the south-west, and the recovery paths through it missed by
-# 1.6 ns after two rounds, with its input at 3 ns of slew. A buffer further than ECO_STRAY_DISTANCE (um) from the
-# median of its pins moves to the pin nearest that median. Unset, the step is skipped.
+# STRAY RESET BUFFERS
+# Placement left some buffers of the core resets far outside the box of the pins they connect: on top-13 the east
+# reset's place19965 stood 1.2 mm north of its driver and of all its loads in the south-west, and the recovery
+# paths through it missed by 1.6 ns after two rounds, with its input at 3 ns of slew. The buffers below the core
+# reset registers (through the test bypass gate) that stand more than ECO_STRAY_DISTANCE (um) outside that box
+# move to the pin nearest the box's middle. Unset, the step is skipped.
 if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clkrst.core_reset_* [$inst getName]]} {
+      lappend queue [[$inst getFirstOutput] getNet]
+    }
+  }
+  set seen [dict create]
   set moved 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || ![get_property $cell is_buffer]} continue
-    set points {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          lappend points [lrange [$other getAvgXY] 1 2]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || [dict exists $seen [$inst getName]] || [get_property $cell is_sequential]} continue
+      dict set seen [$inst getName] 1
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend queue [$output getNet]
+      if {![get_property $cell is_buffer] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set points {}
+      foreach iterm [list $load $output] {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other getInst] ne $inst} {
+            lappend points [lrange [$other getAvgXY] 1 2]
+          }
         }
       }
-    }
-    if {[llength $points] < 2} continue
-    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-    set middle [expr {[llength $points] / 2}]
-    set median_x [lindex $xs $middle]
-    set median_y [lindex $ys $middle]
-    lassign [$inst getLocation] x y
-    if {abs($x - $median_x) + abs($y - $median_y) <= $::env(ECO_STRAY_DISTANCE) * $dbu} continue
-    set nearest {}
-    foreach point $points {
-      set distance [expr {abs([lindex $point 0] - $median_x) + abs([lindex $point 1] - $median_y)}]
-      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance {*}$point]
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set low_x [tcl::mathfunc::min {*}$xs]
+      set high_x [tcl::mathfunc::max {*}$xs]
+      set low_y [tcl::mathfunc::min {*}$ys]
+      set high_y [tcl::mathfunc::max {*}$ys]
+      lassign [$inst getLocation] x y
+      set outside [expr {max(0, $low_x - $x, $x - $high_x) + max(0, $low_y - $y, $y - $high_y)}]
+      if {$outside <= $::env(ECO_STRAY_DISTANCE) * $dbu} continue
+      set middle_x [expr {($low_x + $high_x) / 2}]
+      set middle_y [expr {($low_y + $high_y) / 2}]
+      set nearest {}
+      foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance {*}$point]
+        }
       }
+      $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+      puts [format "eco: %s stood %.0f um outside its pins and moved to them" [$inst getName] \
+        [expr {double($outside) / $dbu}]]
+      incr moved
     }
-    $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
-    puts [format "eco: %s moved %.0f um to its pins" [$inst getName] \
-      [expr {double(abs($x - [lindex $nearest 1]) + abs($y - [lindex $nearest 2])) / $dbu}]]
-    incr moved
   }
-  puts "eco: $moved stray buffers moved"
+  puts "eco: $moved stray reset buffers moved"
   eco_estimate_changed
   eco_report stray_buffers
 }
