@@ -182,7 +182,7 @@ if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""}
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
       set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-      if {$cell eq "" || [dict exists $seen [$inst getName]] || [get_property $cell is_sequential]} continue
+      if {$cell eq "" || [dict exists $seen [$inst getName]] || [[$inst getMaster] isSequential]} continue
       dict set seen [$inst getName] 1
       set output [$inst getFirstOutput]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
