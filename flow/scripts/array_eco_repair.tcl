@@ -161,10 +161,10 @@ eco_report clock_leaves
 
 # STRAY RESET BUFFERS
 # Placement left some buffers of the core resets far outside the box of the pins they connect: on top-13 the east
-# reset's place19965 stood 1.2 mm north of its driver and of all its loads in the south-west, and the recovery
-# paths through it missed by 1.6 ns after two rounds, with its input at 3 ns of slew. The buffers below the core
-# reset registers (through the test bypass gate) that stand more than ECO_STRAY_DISTANCE (um) outside that box
-# move to the pin nearest the box's middle. Unset, the step is skipped.
+# reset's place19965 stood 1.2 mm north of all its loads in the south-west, and the recovery paths through it
+# missed by 1.6 ns after two rounds, with its input at 3 ns of slew. The buffers below the core reset registers
+# (through the test bypass gate) that stand more than ECO_STRAY_DISTANCE (um) outside the box of their loads move
+# to the load nearest the box's middle. Unset, the step is skipped.
 if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set block [ord::get_db_block]
@@ -189,13 +189,12 @@ if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""}
       lappend queue [$output getNet]
       if {![get_property $cell is_buffer] || [$inst getPlacementStatus] ne "PLACED"} continue
       set points {}
-      foreach iterm [list $load $output] {
-        foreach other [[$iterm getNet] getITerms] {
-          if {[$other getInst] ne $inst} {
-            lappend points [lrange [$other getAvgXY] 1 2]
-          }
+      foreach other [[$output getNet] getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend points [lrange [$other getAvgXY] 1 2]
         }
       }
+      if {[llength $points] == 0} continue
       set xs [lmap point $points {lindex $point 0}]
       set ys [lmap point $points {lindex $point 1}]
       set low_x [tcl::mathfunc::min {*}$xs]
@@ -215,7 +214,7 @@ if {[info exists ::env(ECO_STRAY_DISTANCE)] && $::env(ECO_STRAY_DISTANCE) ne ""}
         }
       }
       $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
-      puts [format "eco: %s stood %.0f um outside its pins and moved to them" [$inst getName] \
+      puts [format "eco: %s stood %.0f um outside its loads and moved to them" [$inst getName] \
         [expr {double($outside) / $dbu}]]
       incr moved
     }
