@@ -154,13 +154,10 @@ signoff-tile: tile-final-eco
 array-views-final: tile-final-eco
 	$(MAKE) array-tile-abstract
 
-# Three ECO rounds on the routed top: the first from the flow's parasitics, the next two from the extraction of the
-# round before, the third also moving the core reset buffers that placement left far from their loads.
 signoff-array: array-views-final
 	$(MAKE) array-gds
 	$(MAKE) array-eco
 	$(MAKE) array-eco ARRAY_ECO_SOURCE_VARIANT=eco ARRAY_ECO_VARIANT=eco2
-	$(MAKE) array-eco ARRAY_ECO_SOURCE_VARIANT=eco2 ARRAY_ECO_VARIANT=eco3 ECO_STRAY_DISTANCE=300
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS)
 
 signoff:

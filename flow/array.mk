@@ -121,7 +121,7 @@ array-cts-image:
 	convert $(ARRAY_DIR)/runs/img/ifp_array_cts.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_cts.png
 
 # The picture of the routed top is drawn from its final ECO round.
-ARRAY_IMAGE_VARIANT ?= eco3
+ARRAY_IMAGE_VARIANT ?= eco2
 
 array-route-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_IMAGE_VARIANT)/6_final.odb IMAGE_WIDTH=1200 IMAGE_ROUTING=1 \

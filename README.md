@@ -24,22 +24,27 @@ with `signoff` 1.6d at commit af53f1e: setup +0.123 ns at the slow corner,
 hold +0.051 ns at the fast corner, utilization 51.6% (*Tile on the new
 outline*).
 
-The top is routed on the 4,005 by 2,670 um outline (run top-13) and
-repaired by two scripted ECO rounds (`make array-eco`, variants `eco` and
-`eco2`). Sign-off of the second round passes 26 checks, among them `drc`,
-`lvs`, `gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
-(10.69 mm2), every antenna and clock check, hold at every corner and the
-whole shift mode. It leaves recovery -1.583 ns on 35 endpoints and setup
--0.371 ns on 2 endpoints at the slow corner, and 2 slew and 1 capacitance
-pins at slow, all on the east core reset's buffers, which placement left up
-to 1.5 mm away from their loads (*Top on the new outline*, ECO rounds on
-top-13). The sign-off command reports `antenna` and `clocks` as FAIL only
-because their pending rows still stood when it ran; they are now removed.
+The top is now routed on the 4,005 by 2,670 um outline (run top-13). The
+input stream's pins moved to the west mouth of the channel between the tile
+rows, the issue lanes to their tiles, and the east lanes cross along the
+south strip, which took the west strip's trial-route overflow from 26,133
+congested gcells (top-8) to 173 (*Top on the new outline*). Sign-off of the
+routed top before its ECO passes 25 checks, among them `drc`, `lvs`,
+`gatesim`, `ir` (at most 0.78%) and the die area goal (10.69 mm2), and
+leaves setup (-1.260 ns), recovery (-1.171 ns), hold (-0.010 ns at fast),
+the shift mode's `scan_en` (-50.25 ns at slow), electrical limits, the
+`clk_axil` port skew and clock slew, and 409 antenna nets open. Its
+`goals` and `record` checks failed only on entries left from top-6: the
+pending row of the die area, now gone, and the recorded figures in
+runs/signoff.csv, which that run was not asked to rewrite. The scripted
+ECO on it (`make array-eco`) repaired setup and the electrical limits at its
+own estimate, but its incremental global route did not end within the
+session in three attempts, so no routed ECO result and no sign-off of one
+exist (*Top on the new outline*, scripted ECO on top-13).
 
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
 third ECO round ran at 914d639. The top's come from top-13, run from commits
-12b3335 to cc2831f of the flow, its ECO rounds at e439b3d (`eco`) and
-b728b5f (`eco2`), signed off at b728b5f.
+12b3335 to cc2831f of the flow, signed off at 70857a1.
 
 ## RTL freeze
 
