@@ -429,3 +429,61 @@ its start its estimate matched sign-off's figures (setup -1.353 ns, the
 removal as hold -0.120 ns, 17 slew and 5 capacitance pins), it kept the
 ``scan_en`` tree, added no ``clk_axil`` delay (-0.033 ns), and sent 129
 nets to the route.
+Its route session took an hour: the first detailed route held at 115 violations
+for nine rounds before it closed, and its first antenna round stopped on a
+diode name that round one had given (``odb`` returned no instance), so the
+route session ran again with names that continue from the highest. Three
+antenna rounds (11, 2 and 0 nets) ended at none. Sign-off of round two
+(``signoff run --record``, at b728b5f) passed 26 checks, with shift, hold,
+removal, the clock checks and the antennas clear. Left were recovery
+-1.583 ns on 35 endpoints and setup -0.371 ns on 2 endpoints
+(``step_index[1]`` to ``u_sequencer.reference_next``), 2 slew pins (3.03 ns
+at ``place19965/A``) and one capacitance pin (649.3 fF at
+``place19967/X``) at slow.
+
+The recovery paths all run from ``u_clkrst.core_reset_east`` through the
+test bypass gate and buffers that placement left far from their loads:
+``place19965`` stood at y = 1,584 um in the west strip, while every one of
+its loads lies near y = 400 um, and ``place21646`` 1.5 mm from its loads.
+Repair in place could only size them. Round three (``eco3``) moves every
+buffer below the core reset registers that stands more than 300 um outside
+the box of its loads to the load nearest the box's middle
+(``ECO_STRAY_DISTANCE``). A first form of the step over every buffer, by
+the median of all its pins, moved 1,480 repeaters of long wires and took the
+estimate from -1.583 to -3.892 ns; it was stopped. The second form, by the
+box of all pins, moved nothing, because ``place19965``'s input net also
+reaches a buffer in the north. Judged by the loads alone, eleven buffers
+moved (``place19965`` by 1,159 um), the estimate went from -1.583 to
+-0.371 ns and to one capacitance pin, and repair took setup to +0.021 ns.
+Only 26 nets were routed again, and the antenna rounds (5, 1, 1 and 0
+nets) ended at none. The whole round took about 18 minutes.
+
+Its sign-off (at d967a1c, stopped once the timing and electrical checks had
+reported) made it worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, slow
+     - round two (``eco2``)
+     - round three (``eco3``)
+   * - recovery, func and off
+     - -1.583 ns, 35 endpoints (east reset)
+     - -1.344 ns, 155 endpoints (west reset, to ``u_sequencer.reference_base``)
+   * - recovery, shift
+     - passed
+     - -0.363 ns, 32 endpoints (``rst_n``)
+   * - setup
+     - -0.371 ns, 2 endpoints
+     - -0.159 ns, 2 endpoints
+   * - slew and capacitance
+     - 2 and 1 pins
+     - 1 and 1 pins (``place19966/A`` 3.242 ns, ``place19967/X`` 656.5 fF)
+
+A buffer moved to its loads leaves a long wire at its input instead, and
+the estimate of those rerouted nets fell short of the routed ones. Round
+two stays the final one, and the step is taken out of the ECO again. The
+reset nets need their buffers placed with the tree, not moved after
+routing: the flow's placement repair buffers each core reset like any
+other net and lets the global placer pull the buffers where the net's other
+cells are.

@@ -300,6 +300,39 @@ Physical runs
      - 786,060
      - 51.6% (tile)
      - *Top on the new outline*
+   * - top-13-eco
+     - top-13 with the ECO's first round (``eco``): ``scan_en`` tree, ``clk_axil`` register tap delay, clock gate leaf buffers, shift hold session, full global route of the changed nets with eight rounds
+     - routed, four antenna rounds, GDS, signed off (``-D variant=eco``)
+     - -1.353 (func, slow); recovery -0.649
+     - -16.01 (recovery included)
+     - +0.047 at fast (func), +0.044 (shift); removal -0.120 at slow
+     - 
+     - sign-off ``drc`` pass, 1 antenna net
+     - 803,355
+     - 
+     - *Top on the new outline*, ECO rounds
+   * - top-13-eco2
+     - second round on sign-off's extraction of ``eco``
+     - routed, three antenna rounds, GDS, signed off with ``--record``
+     - -0.371 (func, slow); recovery -1.583
+     - -45.69 (recovery included)
+     - +0.053 at fast
+     - 
+     - sign-off ``drc`` pass, no antenna net
+     - 804,539
+     - 
+     - *Top on the new outline*, ECO rounds
+   * - top-13-eco3
+     - third round on sign-off's extraction of ``eco2``, moving eleven stray core reset buffers to their loads
+     - routed, four antenna rounds, GDS; sign-off stopped after timing (worse than ``eco2``, not used)
+     - -0.159 (func, slow); recovery -1.344 (155 endpoints), -0.363 in shift
+     - 
+     - 
+     - 
+     - no antenna net
+     - 
+     - 
+     - *Top on the new outline*, ECO rounds
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
