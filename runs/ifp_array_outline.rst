@@ -483,7 +483,5 @@ reported) made it worse:
 A buffer moved to its loads leaves a long wire at its input instead, and
 the estimate of those rerouted nets fell short of the routed ones. Round
 two stays the final one, and the step is taken out of the ECO again. The
-reset nets need their buffers placed with the tree, not moved after
-routing: the flow's placement repair buffers each core reset like any
-other net and lets the global placer pull the buffers where the net's other
-cells are.
+reset buffers have to stand right before routing, in the flow's placement,
+and why placement left them so far from their loads was not traced.
