@@ -24,27 +24,23 @@ with `signoff` 1.6d at commit af53f1e: setup +0.123 ns at the slow corner,
 hold +0.051 ns at the fast corner, utilization 51.6% (*Tile on the new
 outline*).
 
-The top is now routed on the 4,005 by 2,670 um outline (run top-13). The
-input stream's pins moved to the west mouth of the channel between the tile
-rows, the issue lanes to their tiles, and the east lanes cross along the
-south strip, which took the west strip's trial-route overflow from 26,133
-congested gcells (top-8) to 173 (*Top on the new outline*). Sign-off of the
-routed top before its ECO passes 25 checks, among them `drc`, `lvs`,
-`gatesim`, `ir` (at most 0.78%) and the die area goal (10.69 mm2), and
-leaves setup (-1.260 ns), recovery (-1.171 ns), hold (-0.010 ns at fast),
-the shift mode's `scan_en` (-50.25 ns at slow), electrical limits, the
-`clk_axil` port skew and clock slew, and 409 antenna nets open. Its
-`goals` and `record` checks failed only on entries left from top-6: the
-pending row of the die area, now gone, and the recorded figures in
-runs/signoff.csv, which that run was not asked to rewrite. The scripted
-ECO on it (`make array-eco`) repaired setup and the electrical limits at its
-own estimate, but its incremental global route did not end within the
-session in three attempts, so no routed ECO result and no sign-off of one
-exist (*Top on the new outline*, scripted ECO on top-13).
+The top is routed on the 4,005 by 2,670 um outline (run top-13) and
+repaired by two scripted ECO rounds (`make array-eco`, variants `eco` and
+`eco2`). Sign-off of the second round passes 26 checks, among them `drc`,
+`lvs`, `gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
+(10.69 mm2), every antenna and clock check, hold at every corner and the
+whole shift mode. It leaves recovery -1.583 ns on 35 endpoints and setup
+-0.371 ns on 2 endpoints at the slow corner, and 2 slew and 1 capacitance
+pins at slow, on the east core reset's buffers, which placement left up to
+1.5 mm away from their loads. A third round that moved those buffers made
+recovery worse and is not used (*Top on the new outline*, ECO rounds on
+top-13). That sign-off run reported `antenna` and `clocks` as FAIL only
+because their pending rows still stood; they are removed.
 
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
 third ECO round ran at 914d639. The top's come from top-13, run from commits
-12b3335 to cc2831f of the flow, signed off at 70857a1.
+12b3335 to cc2831f of the flow, with its first ECO round at e439b3d and its
+second at b0594cb (route session at b728b5f), signed off at fc4bf4c.
 
 ## RTL freeze
 
@@ -91,15 +87,15 @@ changes.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, on the RTL with the registered crossings and the bench of 4021512); 28 of 30, 16 of 20 (tile) | sign-off `--only bench,mutants` on the top's RTL, tile-r5 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | setup -1.260 ns, recovery -1.171 ns, hold -0.010 ns at fast; shift: `scan_en` setup -50.25 ns at slow | top-13 before its ECO, sign-off |
+| clock, top | as above | recovery -1.583 ns (35 endpoints), setup -0.371 ns (2 endpoints) at slow; hold +0.053 ns at fast; the shift mode passes | top-13 after its second ECO round (`eco2`), sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk`: insertion at most 4.827 ns, skew 0.772 ns at slow (0.539 at typ, 0.457 at fast); `clk_axil`: insertion up to 6.138 ns, skew 1.251 ns at slow | top-13 before its ECO, `scripts/clock_tree.py` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk`: insertion at most 4.850 ns, skew 0.782 ns at slow (0.542 at typ, 0.453 at fast); `clk_axil`: insertion up to 6.313 ns at slow, skew 0.696 ns | top-13 after its second ECO round, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-13, sign-off `die_area_um2` |
 | channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 and top-13 floorplan, `scripts/check_outline.py` on top-8 |
 | static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.52% (VDD_AON), 0.78% (VDD_ARRAY), 0.63% (VSS) at 391.6 mW | tile-r5, top-13 before its ECO, sign-off `ir` |
-| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-13 before its ECO |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-13 after its second ECO round |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
@@ -135,27 +131,31 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- The routed top before its ECO (top-13) misses setup, recovery and hold by
-  small margins, the shift mode by 50 ns on `scan_en`, the electrical
-  limits on 95 slew and 85 capacitance pins, the `clk_axil` port skew
-  (0.942 ns against 0.522) and the clock slew on one pin, and has 409
-  antenna nets (*Top on the new outline*, sign-off before the ECO). The
-  flow now gives the scan inputs a 30 ns setup budget in place of a false
-  path, which should keep design repair from laying `scan_en` out as a
-  chain; that has not run yet. The ECO sizes the chain's buffers up.
-- Flat clock figures of top-13 miss the 0.7 ns skew at slow (0.772 ns on
-  `clk`) and the 5.1 ns insertion and 0.7 ns skew on `clk_axil` (6.138 ns
-  and 1.251 ns at slow).
+- The routed top after its second ECO round (top-13, `eco2`) misses
+  recovery by 1.583 ns on 35 endpoints and setup by 0.371 ns on 2, and has
+  2 slew and 1 capacitance pins over at slow. All lie on the east core
+  reset's net through buffers that placement left up to 1.5 mm from their
+  loads (`place19965`, `place21646`). Three ECO rounds have tried: repair in
+  place (rounds one and two) and moving the buffers to their loads (round
+  three, worse, not used). Their placement has to be mended in the flow's
+  placement stage, and the top then run again.
+- Flat clock figures of top-13 after its second round miss the 0.7 ns skew
+  at slow (0.782 ns on `clk`, from tile 3's registers at 4.068 ns to a bank
+  of tile 0 at 4.850 ns, the tile pins arriving 0.28 ns apart) and the
+  5.1 ns insertion on `clk_axil` (6.313 ns at slow, behind the divider and
+  the gated registers' trees).
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
   strips at most about 204 um wide. The top routes in them with light layer
   adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
 - The array's Liberty views carry no arcs for the AXI4-Lite ports, because
   `clk_axil` is generated inside the block (*Image-formation array:
   integration notes*, hand-off views).
-- The scripted ECO on the routed top (`make array-eco`) repairs in sessions
-  of one corner each and runs antenna rounds with the top's legalization
-  (*Top ECO*, tried on top-6). `make signoff` now runs it, and the top's
-  sign-off configuration names its result.
+- The scripted ECO on the routed top (`make array-eco`) runs a full global
+  route of its changed nets with eight rounds against overflow, because the
+  incremental global route did not end on this top and sixty rounds sent 46
+  nets round the die (*Top on the new outline*, ECO rounds on top-13).
+  `make signoff` runs two rounds, the second on the extraction of the
+  first.
 - The corner turn's fill and drain, the window requests and answers, the
   group count and the top MBIST still cross the die with logic on the
   wires. Registering them needs the corner-turn changes that the review of
@@ -172,14 +172,10 @@ project's own checks under keys without a colon.
   proof (`equiv_induct`) showed that change leaves `MULTS` = 5 unchanged. It
   is not applied, because the signed-off tile was built from the RTL
   without it.
-- The project's own checks ran on sign-off's netlists of top-13 before its
-  ECO with tile-r5: scan shift, reset, power cycle, clamps and the outline
-  check pass, flat timing and the flat clock check fail as above. Every
-  negative run on these netlists failed as it must (3,532 shifted bits
-  wrong, 422 unknown control outputs, 107 unknown bits over the power
-  cycle, one unclamped output, -256 ns of flat setup, a 56.48 um channel).
-  The flat clock check's negative run is not conclusive, because the
-  intact run already fails with the same faults.
+- The project's own checks ran on sign-off's netlists of top-13 after its
+  second ECO round with tile-r5: scan shift, reset, power cycle, clamps and
+  the outline check pass, and flat timing and the flat clock check fail as
+  above (*Project scripts*).
 - The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
   uses the tile's whole share of the flat 0.7 ns.
 - Six mutants survive on the top's RTL with the registered crossings. The
@@ -203,16 +199,16 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | routed top-13 before its ECO and top-6: pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-13 before its ECO; tile-r4 with top-6): pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and sign-off netlists (tile-r5 with top-13 before its ECO; tile-r4 with top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-13 before its ECO: all 20 chains pass; tile-r4 and top-6: all 20 pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | routed top-13 after its second ECO round, before its ECO, and top-6: pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and sign-off netlists (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-13 after its second ECO round and before its ECO: all 20 chains pass (15,154 bits); tile-r4 and top-6: all 20 pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with the floorplan of top-8: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-13 before its ECO: fail, setup -1.260 ns in func and -50.62 ns in shift at slow, hold -0.009 ns (func) and -0.110 ns (shift) at fast |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-13 before its ECO: fail, `clk` skew 0.772 ns at slow, `clk_axil` insertion 6.138 ns and skew 1.251 ns at slow and 0.869 ns at typ |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-13 after its second ECO round: fail, recovery -1.583 ns (TNS -45.69 ns, with setup -0.371 ns) in func at slow; shift, and every check at fast, pass. Before its ECO: setup -1.260 ns in func and -50.62 ns in shift at slow |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-13 after its second ECO round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow; `clk_axil` skew 0.696, 0.556 and 0.379 ns at slow, typ and fast (1.251 ns at slow before the ECO) |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail the loop check, with every word right |
