@@ -13,9 +13,9 @@ plan in *Image-formation array: specification*.
 
 Figures come from several runs, and each figure names its run:
 
-* top-13, the routed top on the current outline, and its scripted ECO
-  (variant ``eco``). Pins, outline, grid and taps are read from its
-  databases.
+* top-13, the routed top on the current outline, and its two scripted ECO
+  rounds (variants ``eco`` and ``eco2``, the final one). Pins, outline,
+  grid and taps are read from its databases.
 * top-6, the last top with a whole sign-off run before top-13, on the
   earlier outline of 4,275 by 2,850 um with the 1,600 by 1,200 um tile of
   tile-r4. Figures still taken from it say so.
@@ -451,10 +451,10 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - fast
      - run
    * - mean ``clk`` arrival at the top's registers (ns)
-     - 4.264
-     - 2.749
-     - 1.896
-     - top-13 before its ECO, hand-off views
+     - 4.287
+     - 2.765
+     - 1.908
+     - top-13 after its second ECO round, hand-off views
    * - mean ``clk_axil`` arrival (ns)
      - 4.584
      - 2.851
@@ -466,19 +466,19 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - 1.155
      - top-6, sign-off
    * - ``clk`` insertion, flat over every register and SRAM clock pin (ns)
-     - 4.054 to 4.827
-     - 2.668 to 3.208
-     - 1.841 to 2.298
-     - top-13 before its ECO with tile-r5, ``scripts/clock_tree.py``
+     - 4.068 to 4.850
+     - 2.683 to 3.225
+     - 1.859 to 2.311
+     - top-13 after its second ECO round with tile-r5, ``scripts/clock_tree.py``
    * - ``clk`` skew, flat (ns)
-     - 0.772
-     - 0.539
-     - 0.457
+     - 0.782
+     - 0.542
+     - 0.453
      - the same
    * - ``clk_axil`` insertion and skew, flat (ns)
-     - 4.887 to 6.138, 1.251
-     - 2.986 to 3.855, 0.869
-     - 1.889 to 2.525, 0.636
+     - 5.618 to 6.313, 0.696
+     - 3.405 to 3.960, 0.556
+     - 2.206 to 2.585, 0.379
      - the same
    * - port registers from the mean, ``clk`` and ``clk_axil`` (ns)
      - 0.152, 0.050
@@ -492,9 +492,12 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - tile-r5, ``eco2`` abstract
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew,
-flat, of which 0.4 ns belong to the tile. top-13 misses the ``clk`` skew at
-the slow corner by 0.07 ns, and ``clk_axil`` misses both. The paths of the
-``clk_axil`` tree have not been traced. The tile of tile-r5 read 0.396 ns of
+flat, of which 0.4 ns belong to the tile. After its second ECO round top-13
+misses the ``clk`` skew at the slow corner by 0.082 ns, because the tile
+pins arrive 0.28 ns apart (tile 3 first, tile 0 last), and the ``clk_axil``
+insertion by 1.213 ns. The ECO delayed the ungated ``clk_axil`` registers by
+about 1 ns to the gated ones, which took the ``clk_axil`` skew from 1.251 to
+0.696 ns and its port skew into the limit, and raised the insertion. The tile of tile-r5 read 0.396 ns of
 internal skew at sign-off. The divider flop is clocked early by design and
 is left out of the flat figures. The rows that name top-6 were not measured
 again on top-13.
@@ -811,16 +814,18 @@ We measured or read for these notes:
 * The tile's metal density on the GDS of tile-r5's second and third ECO
   rounds, and the tile's metal against its LEF obstruction.
 * Power, drop, timing and clock figures from the sign-off of top-13 before
-  its ECO, and the flat clock figures of ``scripts/clock_tree.py`` on its
-  netlists with tile-r5. Rows that name top-6 come from top-6's sign-off.
-* The hand-off views of tile-r5 and of top-13 before its ECO, loaded by
-  ``scripts/handoff_check.py``.
+  its ECO and after its second ECO round, and the flat clock figures of
+  ``scripts/clock_tree.py`` on the second round's netlists with tile-r5.
+  Rows that name top-6 come from top-6's sign-off.
+* The hand-off views of tile-r5, of top-13 before its ECO and of its second
+  ECO round, loaded by ``scripts/handoff_check.py``.
 * The tile's clock tree path from its views, and the handshake cycles from
   ``rtl/ifp_power_ctrl.sv``, against top-6's bench run ``power``.
 
 Not measured, or not yet possible:
 
-* Anything of top-13 after its scripted ECO.
+* The pins, grid and metal density of top-13 after its ECO rounds, which
+  add cells but move no pin or strap.
 * The metal density of the routed top over the die.
 * The cause of the missing VSS TopMetal1 straps.
 * Dynamic or peak-cycle current, and the current through each tap.
