@@ -122,9 +122,24 @@ ECO_FOLDERS = $(foreach kind,results logs reports objects,$(ECO_WORK)/$(kind)/ih
 ECO_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ECO_CONFIG) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
            NUM_CORES=4
 
-.PHONY: tile-eco
+.PHONY: tile-eco tile-eco-run
+
+# A round is skipped when its result exists and its stamp matches: the content of its source database, the ECO's
+# scripts and configuration, any given parasitics, and the values of every ECO_ variable.
+ECO_STAMP_INPUTS = $(ECO_SOURCE)/6_final.odb $(sort $(wildcard $(PROJECT_DIR)/flow/scripts/eco*.tcl)) $(ECO_CONFIG) \
+                   $(if $(ECO_SPEF_DIR),$(foreach corner,$(ECO_CORNERS),$(wildcard $(ECO_SPEF_DIR)/$(corner)_*.spef)))
+ECO_STAMP_VALUES = $(foreach var,$(sort $(filter-out ECO_STAMP_%,$(filter ECO_%,$(.VARIABLES)))),$(var)=$($(var)))
 
 tile-eco:
+	test -f $(ECO_SOURCE)/6_final.odb
+	stamp=$$( (sha256sum $(ECO_STAMP_INPUTS) | cut -d' ' -f1; echo '$(ECO_STAMP_VALUES)') | sha256sum | cut -d' ' -f1); \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "tile-eco: $(ECO_VARIANT) stands for its inputs"; \
+	else \
+	  $(MAKE) tile-eco-run && echo $$stamp > $(ECO_RESULTS)/eco_stamp; \
+	fi
+
+tile-eco-run:
 	test -n "$(ECO_VARIANT)" -a "$(ECO_VARIANT)" != "$(ECO_SOURCE_VARIANT)"
 	test -f $(ECO_SOURCE)/6_final.odb
 	rm -rf $(ECO_FOLDERS)
