@@ -109,3 +109,27 @@ specification now gives the tile 0.4 ns of the flat 0.7 ns.
 .. image:: img/ifp_tile_route.png
 
 The routed tile of the third ECO round (``runs/img/ifp_tile_route.png``).
+
+Rebuilt from an empty build folder
+----------------------------------
+
+The build folder of tile-r5 was lost with its machine, so the tile was built
+again with ``make signoff-tile`` from a worktree of commit 750fdb6, with
+nothing in its build folder. Synthesis to GDS took about 65 minutes, and
+the whole target, with the three ECO rounds and the sign-off run, 166
+minutes. Sign-off gave::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=6.7607e+05 ... power_mw=78.909 period_ns=8.695
+      setup_slack_ns=0.12261 hold_slack_ns=0.050717 timed_endpoints=26868
+
+Every figure that the record keeps (``runs/signoff.csv``) is the one of the
+first build. The count of checks is 30 against 29, because ``mutants`` now
+runs at this level (survivors 9, 30, 90, 92, 99 and 100, listed in the
+run's report).
+
+A second target that needed the tile's views ran the three ECO rounds again
+(about 30 minutes), because the ECO target always ran. The third round's
+log of that repeat matches the first line for line except for run times.
+The ECO target now keeps a stamp of each round's inputs and skips a round
+whose result stands for them.

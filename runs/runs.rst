@@ -245,6 +245,17 @@ Physical runs
      - 676,067
      - 51.6%
      - *Tile on the new outline*
+   * - tile-r5 rebuilt
+     - tile-r5 from an empty build folder at 750fdb6 (``make signoff-tile``)
+     - synthesis to GDS, three ECO rounds, whole sign-off run (SIGNOFF PASS, 30 checks)
+     - +0.123 (sign-off)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 676,067
+     - 
+     - *Tile on the new outline*, rebuilt
    * - top-7
      - top, 4,005 x 2,670, third-pass RTL, placed tile-r5 as view
      - detailed placement and setup repair

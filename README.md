@@ -19,10 +19,12 @@ array: integration notes*) are in doc/.
 
 ## Status
 
-Not signed off. The tile of tile-r5 gives SIGNOFF PASS, 29 checks, again
-with `signoff` 1.6d at commit af53f1e: setup +0.123 ns at the slow corner,
-hold +0.051 ns at the fast corner, utilization 51.6% (*Tile on the new
-outline*).
+Not signed off. The tile of tile-r5 gives SIGNOFF PASS with `signoff` 1.6d:
+setup +0.123 ns at the slow corner, hold +0.051 ns at the fast corner,
+utilization 51.6% (*Tile on the new outline*). Built again from an empty
+build folder with `make signoff-tile` at commit 750fdb6, it passed 30
+checks with the same recorded figures (*Tile on the new outline*, Rebuilt
+from an empty build folder).
 
 The top is routed on the 4,005 by 2,670 um outline (run top-13) and
 repaired by two scripted ECO rounds (`make array-eco`, variants `eco` and
@@ -40,7 +42,11 @@ because their pending rows still stood; they are removed.
 The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
 third ECO round ran at 914d639. The top's come from top-13, run from commits
 12b3335 to cc2831f of the flow, with its first ECO round at e439b3d and its
-second at b0594cb (route session at b728b5f), signed off at fc4bf4c.
+second at b0594cb (route session at b728b5f), signed off with `--record`
+at b728b5f. A repeat of that sign-off at fc4bf4c, after the stale pending
+rows were removed, was cut off with its machine, and the top's databases
+were lost with it. The top is being built again from the same flow; until
+it is, its figures rest on that record.
 
 ## RTL freeze
 
