@@ -485,3 +485,19 @@ the estimate of those rerouted nets fell short of the routed ones. Round
 two stays the final one, and the step is taken out of the ECO again. The
 reset buffers have to stand right before routing, in the flow's placement,
 and why placement left them so far from their loads was not traced.
+
+The east core reset at placement
+--------------------------------
+
+The top was placed again from an empty build folder (flow at 750fdb6, views
+of the rebuilt tile-r5), and a probe session on ``3_place.odb`` walked every
+register's ``RESET_B`` back through buffers to the first other cell. The
+east core reset's test bypass gate (``_19772_``) reaches 240 loads spread
+over the whole die (x 22 to 3,948 um, y 255 to 2,225 um), because the east
+copy drives the corner turn and the output stream as well as the east
+queues, and the corner turn's registers reach the south-west corner, about
+4.7 mm from the east copy at the east mouth of the channel. A trial placement
+with the RTL's corner turn and output stream on the south copy (not
+committed) left the east gate 51 loads in the east strip and the south gate
+254, and took the worst reset pin slack at placement, ideal clocks, from
++2.504 to +3.093 ns. The trial was not routed, and the RTL is unchanged.

@@ -45,8 +45,8 @@ third ECO round ran at 914d639. The top's come from top-13, run from commits
 second at b0594cb (route session at b728b5f), signed off with `--record`
 at b728b5f. A repeat of that sign-off at fc4bf4c, after the stale pending
 rows were removed, was cut off with its machine, and the top's databases
-were lost with it. The top is being built again from the same flow; until
-it is, its figures rest on that record.
+were lost with it. The top's rebuild from the same flow reached global
+routing when the session ended; its figures rest on that record.
 
 ## RTL freeze
 
