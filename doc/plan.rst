@@ -489,17 +489,21 @@ only. Synthesis keeps the three registers apart.
        and 2
    * - ``u_clkrst.core_reset_south``
      - ``core_rst_south_n``
-     - coefficient store, top MBIST controllers
+     - coefficient store, top MBIST controllers, corner turn, output stream
    * - ``u_clkrst.core_reset_east``
      - ``core_rst_east_n``
-     - corner turn, output stream, load queues of tiles 1 and 3, drivers,
-       strip registers and MBIST start of tiles 1 and 3
+     - load queues of tiles 1 and 3, drivers, strip registers and MBIST
+       start of tiles 1 and 3
 
-The corner turn takes the east reset as one unit, although its capture
-registers and queues for tiles 0 and 2 and the port registers of
-corner-turn SRAM 0 lie in the west region. These clears are reached from
-the east copy over about 4 mm with no logic, which the placed timing must
-show closing. Otherwise they get the west reset.
+The corner turn and the output stream take the south reset as whole units.
+Their SRAMs and port registers lie along the south strip, and the corner
+turn's capture registers and queues reach from the west strip to the east
+one, so the south copy above the middle of the SRAM row is the nearest to
+all of them. They took the east reset until the routed top-13: there the
+east copy, at the east mouth of the channel between the tile rows, drove
+240 clears spread over the whole die, and sign-off read recovery -1.583 ns
+on 35 of them (runs record *Top on the new outline*, The east core reset
+at placement).
 
 The sequencer reads ``LINE_LEN``, ``PROG_LEN`` and every field of ``STEP0``
 to ``STEP7`` through copies on ``clk`` in the west strip. The copies load

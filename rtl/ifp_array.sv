@@ -486,7 +486,7 @@ module ifp_array (
   // CORNER TURN
   ifp_corner_turn u_corner_turn (
     .clk(clk),
-    .rst_n(core_rst_east_n),
+    .rst_n(core_rst_south_n),
     .tile_hold(tile_hold),
     .line_len(config_line_len),
     .ul_valid(clamp_ul_valid),
@@ -514,7 +514,7 @@ module ifp_array (
   // OUTPUT STREAM
   ifp_stream_out u_stream_out (
     .clk(clk),
-    .rst_n(core_rst_east_n),
+    .rst_n(core_rst_south_n),
     .stop(reset_pending),
     .issue(issue),
     .issue_ok(issue_ok),
