@@ -288,7 +288,8 @@ The multiplier array has ``MULTS`` real 16 by 18 multipliers (parameter of
 ``ifp_mult_array`` and ``ifp_tile``, 6 by default, 4 to 8 allowed), so it
 completes ``MULTS / 3`` complex products a cycle. A butterfly with
 twiddles needs three complex products, which is nine real multiplies.
-Interpolation needs 16 real multiplies an output.
+Interpolation needs 16 real multiplies an output, so at ``MULTS`` = 5 it
+gives an output every four cycles.
 
 The loop from bank read to write-back is at most 11 cycles:
 
@@ -578,6 +579,15 @@ tied low, and the flow stitches the chains by location. Clock gates use
 Every SRAM is tested by a March C- controller (``ifp_mbist``) on its BIST
 port: one in each tile for its four banks and one in the top for its four
 SRAMs. Software starts them and reads the result through registers.
+
+The march writes 0 to every word, then reads 0 and writes 1 word by word
+upwards, reads 1 and writes 0 upwards, reads 0 and writes 1 downwards,
+reads 1 and writes 0 downwards, and finally reads 0 from every word. That
+is ten accesses a word at one access a cycle. A controller tests its
+memories in parallel, and a two-port macro through port A and then port B,
+so a tile's march over 512 words takes 10,240 cycles. The top's march takes
+as long, set by the two-port corner-turn SRAMs, while the single-port
+coefficient SRAMs finish after 5,120 cycles.
 
 Floorplan
 ---------

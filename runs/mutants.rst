@@ -161,3 +161,141 @@ checked the conditions below over the 12 runs.
   queue. Probe runs of 72 power-off requests, each with a partial 64-point
   group queued behind tiles stalled by the output, reached it in 28 cycles,
   and their port traces, ``pwr_off_ack`` included, equal the RTL's.
+
+Tile mutants
+------------
+
+The tile's own mutant check draws from the tile's RTL and runs the array
+testbench on each mutant, placed in ``u_tile0``::
+
+    signoff run signoff/ifp_tile.toml -j 4 --only mutants
+
+On the RTL at 7348db8 it passed its bars with six survivors. The draw
+depends only on the RTL, so the rerun after the bench change below drew
+the same 50 mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - all modules
+     - control logic
+     - survivors
+     - run time
+   * - before
+     - 28 of 30 (5 proved equal)
+     - 16 of 20
+     - 9, 30, 90, 92, 99, 100
+     - 269 s on 4 cores
+   * - MBIST and interpolation timed
+     - 28 of 30 (5 proved equal)
+     - 19 of 20
+     - 9, 30, 92
+     - 194 s on 4 cores
+
+MBIST duration
+~~~~~~~~~~~~~~
+
+Survivor 90 holds the tile controller's second-access flag at 1, so after
+the first write it never reads again and every element takes one cycle a
+word. Survivor 100 steps from the first element straight to the last, so
+the march only writes 0 and reads 0. Either controller still ends with
+``mbist_done`` and no fail. The SRAM models never fail, and the bench may
+not reach inside the array to plant a fault, so the length of the march is
+what the ports can show. The specification now gives the march and its
+length (*Power, clamps and test*): ten accesses a word at one a cycle,
+port A and then port B, 10,240 cycles for a tile and for the top.
+
+The ``mbist`` run now starts the tile MBIST and then the top MBIST alone,
+with only the MBIST interrupt enabled, and counts the cycles from the
+acceptance of the ``MBIST_CTRL`` write to ``s_axil_irq``. It expects 10,240
+to 10,272 cycles, which leaves 32 cycles for the start and done paths
+through the register file and the sequencer::
+
+    tile MBIST: s_axil_irq 10257 cycles after the start was accepted
+    top MBIST: s_axil_irq 10253 cycles after the start was accepted
+
+and on the two mutants::
+
+    ERROR mbist: tile MBIST took 6161 cycles from its start to s_axil_irq, expected 10240 to 10272
+    ERROR mbist: tile MBIST took 2065 cycles from its start to s_axil_irq, expected 10240 to 10272
+
+These are 6,144 and 2,048 cycles of accesses plus the same 17 cycles of
+paths, as the two mutants predict.
+
+Interpolation rate
+~~~~~~~~~~~~~~~~~~
+
+Survivor 99 reloads the interpolator's spacing counter with 7 in place of
+3, so the ramp waits eight cycles between outputs where the multipliers
+need four. The results are unchanged and only the step grows, from 4,123
+cycles to more than 8,210 at 1,024 points. The specification now states
+the rate (*Butterfly loop and schedule*): with 16 real multiplies an output,
+``MULTS`` = 5 gives an output every four cycles. The bench's bound holds at
+any accepted ``MULTS``, since four multipliers also need four cycles.
+
+The ``kernel`` run times three of its interpolation steps in
+``STATUS``, from the first response that shows the step to the address of
+the last read that shows it. That span lies within the step, so it may not
+exceed four cycles an output plus 40 (4,136 cycles at 1,024 points)::
+
+    drawn round 0: interpolation seen running for 4118 cycles
+    ERROR kernel: drawn round 0: interpolation of 1024 outputs ran at least 8216 cycles, expected at most 4136
+
+Survivors that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We checked the other three with a probe bench in the build folder, built
+on sign-off's mutated netlist, that records every top port, inputs and
+outputs, whenever one of them changes at a falling edge of ``clk``. For
+each survivor the traces of the 12 runs, of 8 more (``backpressure`` and
+``resets`` with seeds 1, 4, 6 and 7) and of a reset sweep across a swap
+equal those without a mutant. Probes of inner signals on the RTL checked
+the conditions below over the 12 runs and the sweep.
+
+* 9 also captures a kernel-table row at the start of every twiddle
+  butterfly group. Only the interpolation's operand selects read the row,
+  and every interpolation output captures its own row at its start, one
+  cycle before its first select. A twiddle pass and an interpolation never
+  overlap, since a step starts only after the last write of the one before.
+  The probe counted 23,438 extra captures and 32,768 cycles of row use,
+  none of them after a twiddle capture.
+* 30 writes the I/O buffer's exponent from ``ld_exp`` in every cycle, in
+  place of the cycle after the line's last beat. After that beat the load
+  queue offers the tile nothing until the sequencer releases the line, and
+  the release reaches the tile's ``ld_exp`` register one cycle after the
+  swap. At all 140 swaps of a complete line the two values were equal. They
+  differed at 56 of the 57 swaps of a buffer without a complete line, in
+  which results are swapped out early. Such a buffer's exponent reaches
+  ``ul_exp`` at the next swap, which unloads nothing, and the corner turn
+  takes ``ul_exp`` only with a line's first sample. Since ``tuser`` must be
+  the same on every beat of a line, and the tile keeps the last beat's
+  value either way, no input stream changes this.
+* 92 removes the reset of ``swap_delay``, which turns a swap into
+  ``cmd_done`` a cycle later. The flop loads 0 on every tile clock edge
+  while ``swap`` is held in reset, and the power sequencer opens the tile
+  clock gate four cycles before it releases the tile reset, after ``rst_n``,
+  after an off period and at power-on. Every one of the 45 releases past
+  the first 20 cycles came after four or five tile clock edges in reset.
+  The sweep pulsed ``rst_n`` 0 to 9 cycles after a swap issue, and one of
+  the ten pulses reached the tile with ``swap_delay`` at 1. As with the
+  ``issue_wait`` reset above, only test mode releases the tile reset with
+  no edge in between, and the specification defines no state after test
+  mode.
+
+The array's own check, on the same bench, kept its figures and its six
+survivors (1, 5, 9, 99, 109, 112): 27 of 30 and 17 of 20 in 690 s on 4
+cores. The 12 runs pass on the RTL and took 7.6 s together, and the
+tile's function check (lock, design, bench, coverage) passes with 100% of
+lines and branches.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+* No run plants an SRAM fault, so ``mbist_fail`` is still never 1 in the
+  array bench, and the March compare stays excluded from coverage. The
+  tile's unit bench flips a bit in bank 3 and sees the fail.
+* The MBIST window assumes the top's start and done paths take at most 32
+  cycles. The interpolation bound is exercised only at 1,024 points, since
+  ``azimuth1024`` is the only case with an interpolation.
+* The gate-level runs of the bench were not repeated for this change.

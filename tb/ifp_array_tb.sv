@@ -48,6 +48,14 @@ module ifp_array_tb;
   localparam int WATCHDOG_CYCLES  = 300000;
   localparam int NEVER            = 32'h7FFF_FFFF;
 
+  // March C- over 512 words takes ten accesses a word at one a cycle, on port A and then port B
+  localparam int MARCH_CYCLES     = 2 * 10 * 512;
+  localparam int MBIST_LATENCY    = 32;         // start and done paths through the register file and sequencer
+
+  // An interpolation output takes 16 real multiplies, so at least four multipliers give one every four cycles
+  localparam int INTERP_OUTPUT_CYCLES = 4;
+  localparam int INTERP_DRAIN         = 40;     // pipeline, command and done registers of one step
+
   // SETTINGS
   string       test_name = "workload";
   int unsigned seed = 1;
@@ -1844,6 +1852,19 @@ module ifp_array_tb;
   endtask
 
   // TEST: KERNEL TABLE
+  // STATUS shows the step from the first response that sees it to the address of the last read that sees it, which
+  // lies within the step, so the span can only be shorter than the step.
+  task automatic check_interpolation_time(longint running_seen, longint last_running, string what);
+    longint span;
+    span = last_running - running_seen;
+    $display("%s: interpolation seen running for %0d cycles", what, span);
+    if (running_seen == 0 || last_running == 0)
+      fail($sformatf("%s: the interpolation step was not seen in STATUS", what));
+    else if (span > INTERP_OUTPUT_CYCLES * case_length + INTERP_DRAIN)
+      fail($sformatf("%s: interpolation of %0d outputs ran at least %0d cycles, expected at most %0d", what,
+                     case_length, span, INTERP_OUTPUT_CYCLES * case_length + INTERP_DRAIN));
+  endtask
+
   task automatic test_kernel();
     int          tile;
     int          entry;
@@ -1921,6 +1942,7 @@ module ifp_array_tb;
       fail("the interpolation was not seen running after the kernel write was presented");
     if (last_b_cycle <= last_running)
       fail("the kernel write response came while the interpolation still ran");
+    check_interpolation_time(running_seen, last_running, "held kernel write");
 
     // the first group used the old table from start to end, the second uses the new one
     source_hold = source_limit;
@@ -1961,7 +1983,14 @@ module ifp_array_tb;
       model_interpolation(0, 0, -1, -1, '0);
       model_from_group = 0;
       start_stream(1);
-      finish_stream(group_cycles_estimate() + 4000);
+      fork
+        begin
+          wait_for_step(0, group_cycles_estimate(), running_seen);
+          wait_for_step_end(0, group_cycles_estimate(), last_running);
+        end
+        finish_stream(group_cycles_estimate() + 4000);
+      join
+      check_interpolation_time(running_seen, last_running, $sformatf("drawn round %0d", round));
       wait_until_idle(1000);
     end
   endtask
@@ -1987,6 +2016,34 @@ module ifp_array_tb;
     end
   endtask
 
+  // Starts the MBIST of the top (bit 0) or of the tiles (bit 1) alone and times it from the acceptance of the start
+  // to s_axil_irq
+  task automatic timed_mbist(logic [31:0] start_bits, string what);
+    logic [31:0] status;
+    longint      elapsed;
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0004);
+    write_register(ADDR_MBIST_CTRL, start_bits);
+    elapsed = cycle - last_aw_cycle;
+    while (!seen_irq && elapsed < 4 * MARCH_CYCLES) begin
+      @(clk_tick);
+      elapsed = cycle - last_aw_cycle;
+    end
+    $display("%s MBIST: s_axil_irq %0d cycles after the start was accepted", what, elapsed);
+    if (!seen_irq)
+      fail($sformatf("%s MBIST: no interrupt within %0d cycles", what, elapsed));
+    else if (elapsed < MARCH_CYCLES || elapsed > MARCH_CYCLES + MBIST_LATENCY)
+      fail($sformatf("%s MBIST took %0d cycles from its start to s_axil_irq, expected %0d to %0d", what, elapsed,
+                     MARCH_CYCLES, MARCH_CYCLES + MBIST_LATENCY));
+    read_register(ADDR_MBIST_STATUS, status);
+    if (start_bits[0] && status[1:0] != 2'b01)
+      fail($sformatf("%s MBIST: MBIST_STATUS %h, expected the top done and passed", what, status));
+    if (start_bits[1] && status[11:4] != 8'h0F)
+      fail($sformatf("%s MBIST: MBIST_STATUS %h, expected every tile done and passed", what, status));
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0000);
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
+  endtask
+
   task automatic test_mbist();
     logic [31:0] status;
     longint      running_seen;
@@ -2007,6 +2064,11 @@ module ifp_array_tb;
     expect_register(ADDR_MBIST_STATUS, 32'h0, 32'h0000_00F1, "right after the start");
     wait_for_mbist(400000);
     expect_register(ADDR_IRQ_STATUS, 32'h0000_0004, 32'h0000_0004, "MBIST finished");
+
+    // DURATION OF EACH MARCH
+    // The SRAM models never fail, so only the duration shows at the ports that every read of the march took place.
+    timed_mbist(32'h0000_0002, "tile");
+    timed_mbist(32'h0000_0001, "top");
 
     // STARTS WHILE A GROUP IS IN THE ARRAY
     configure_case();
