@@ -403,6 +403,14 @@ Function runs
      - ``signoff run signoff/ifp_array.toml --only mutants`` in the CI dry run at d5af46a
      - PASS, 26 of 30 and 17 of 20, seven survivors listed in the README
      - 
+   * - tile mutants, MBIST and interpolation timed
+     - ``signoff run signoff/ifp_tile.toml --only mutants`` before and after the bench change of b6ba7f2
+     - PASS, 28 of 30 and 16 of 20 before (six survivors), 28 of 30 and 19 of 20 after (9, 30 and 92 left, none visible at the ports)
+     - *Testbench mutants*, Tile mutants
+   * - top mutants and unit bench, south core reset
+     - ``signoff run signoff/ifp_array.toml --only mutants``, ``--only lock,design,bench,coverage`` and ``tests/top/run.sh`` at 7348db8
+     - PASS, 27 of 30 and 17 of 20 (survivors 1, 5, 9, 99, 109, 112), 12 runs and coverage pass, every unit assertion passes and each negative run fails
+     - *Top on the new outline*, The east core reset at placement
    * - gate-level registers
      - sign-off ``gatesim`` on the top, traced against the RTL in a copy of its build
      - fails on both netlists from a zero-delay order at shared ``clk`` and ``clk_axil`` edges; an RTL change is proposed

@@ -90,7 +90,7 @@ changes.
 | range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
 | function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, on the RTL with the registered crossings and the bench of 4021512); 28 of 30, 16 of 20 (tile) | sign-off `--only bench,mutants` on the top's RTL, tile-r5 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
 | clock, top | as above | recovery -1.583 ns (35 endpoints), setup -0.371 ns (2 endpoints) at slow; hold +0.053 ns at fast; the shift mode passes | top-13 after its second ECO round (`eco2`), sign-off |
@@ -191,7 +191,12 @@ project's own checks under keys without a colon.
   controller, a bank port select stuck at 1, the MBIST compare stuck at 0,
   the coefficient write condition stuck at 1, `all_done` inverted as the
   condition that records results, and the `~sent` term of the input
-  queue's discard. The tile's two survivors are in the same record.
+  queue's discard. The tile's own check leaves three survivors (a kernel
+  row captured in twiddle passes, the I/O buffer's exponent loaded every
+  cycle and `swap_delay` without a reset), which port traces over 21 runs
+  showed no port can see (*Testbench mutants*, Tile mutants). No run plants
+  an SRAM fault, so the MBIST compare is never seen to fail in the array
+  bench.
 - The early sign-off of the top is open on `endpoints/shift`: the views that
   CI makes come from the placed tile, whose scan pins carry no arcs before
   the chains are stitched.
