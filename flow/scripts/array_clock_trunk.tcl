@@ -287,12 +287,41 @@ dict for {sram pins} $srams {
 # DIVIDER FLOP
 # The clk_axil registers come about 3 ns after the divider's clock pin, behind its clock-to-output, the divider
 # buffer, the test clock mux and their own tree. The divider therefore takes the clock from the nearest trunk
-# inverter of true polarity, ahead of every branch, and is set back into place once that tree is known.
+# inverter of true polarity, ahead of every branch. Placement put the divider and its buffer beside the reset
+# registers, 1.7 mm east of the clk_axil registers, and the wire back made them 1.06 ns later than the tiles after
+# the balance. The divider, its buffers and the test clock mux are moved to the middle of the clk_axil registers.
+set axil_cells {}
+set inst [$block findInst $::env(DIVIDER_BUFFER)]
+while {$inst ne $divider} {
+  lappend axil_cells $inst
+  set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+}
+lappend axil_cells $divider
+foreach iterm [[[[$block findInst $::env(DIVIDER_BUFFER)] findITerm X] getNet] getITerms] {
+  if {![$iterm isOutputSignal]} {
+    set test_mux [$iterm getInst]
+  }
+}
+lappend axil_cells $test_mux
+set axil_sinks {}
+foreach iterm [[[$test_mux findITerm X] getNet] getITerms] {
+  set output [[$iterm getInst] findITerm X]
+  if {[$iterm isOutputSignal] || ($output ne "NULL" && [$output getNet] ne "NULL"
+      && [llength [[$output getNet] getBTerms]])} continue
+  lappend axil_sinks $iterm
+}
+lassign [centre $axil_sinks] x y
+foreach inst $axil_cells {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 928 "Divider: [llength $axil_cells] cells moved to ([format %.1f [expr {$x / $dbu}]],\
+  [format %.1f [expr {$y / $dbu}]]), the middle of [llength $axil_sinks] clk_axil sinks."
+
 set true_trunk {}
 for {set index 1} {$index < [llength $trunk]} {incr index 2} {
   lappend true_trunk [lindex $trunk $index]
 }
-lassign [[$divider findITerm CLK] getAvgXY] found x y
 [$divider findITerm CLK] connect [nearest_branch $true_trunk $x $y]
 
 # CLK_AXIL
