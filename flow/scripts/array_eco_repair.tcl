@@ -134,11 +134,61 @@ foreach {cell least} $::env(ECO_AXIL_TAP_DELAYS) {
   }
 }
 
+# TILE CLOCK PINS
+# The balance after the tree evens the tile clock pins at placement parasitics, but routed they spread by 0.28 ns
+# at the slow corner on top-13 (tile 3 first), which set the flat skew. Delay cells go in front of the clock gate
+# of each early tile while its pin is more than half a cell's delay ahead of the latest pin. The gate's clock pin is
+# a light load, so the cells do not add to the slew at the tile.
+proc tile_gate_pin {tile gate_master} {
+  set net [[$tile findITerm clk] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] ne $gate_master} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [[$driver getInst] findITerm CLK]
+}
+
+proc tile_pin_arrivals {tiles} {
+  set arrivals {}
+  foreach tile $tiles {
+    lappend arrivals [get_property [get_pins [$tile getName]/clk] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+set gate_master [lindex $::env(CLOCK_GATE_CELL) 0]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ifp_tile"} {
+    lappend tiles $inst
+  }
+}
+set arrivals [tile_pin_arrivals $tiles]
+puts "eco: tile clock pins at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
+set added 0
+foreach tile $tiles {
+  set gate_pin [tile_gate_pin $tile $gate_master]
+  lassign [[$gate_pin getInst] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  foreach {cell least} $::env(ECO_TILE_CLOCK_DELAYS) {
+    set count 0
+    while {[tcl::mathfunc::max {*}$arrivals] - [get_property [get_pins [$tile getName]/clk] arrival_max_rise] > $least
+           && $count < 4} {
+      incr count
+      incr added
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate_pin getName]] -location $location \
+        -buffer_name eco_tile_clock -net_name eco_tile_clock_net
+      eco_estimate_changed
+    }
+  }
+}
+set arrivals [tile_pin_arrivals $tiles]
+puts "eco: $added delay cells, tile clock pins at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
+
 # CLOCK GATE LEAVES
 # The tree builder gives a clock gate with only a few registers no buffer, and on top-13 the gate of m_axis_tlast
 # drove 240 um of wire, 220 ps of slew at the typical corner against 150. A gate whose registers see more than
 # ECO_CLOCK_SLEW at the slow corner gets a buffer beside it.
-set gate_master [lindex $::env(CLOCK_GATE_CELL) 0]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $gate_master} continue
   set net [[$inst findITerm GCLK] getNet]
