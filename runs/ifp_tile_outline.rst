@@ -133,3 +133,17 @@ A second target that needed the tile's views ran the three ECO rounds again
 log of that repeat matches the first line for line except for run times.
 The ECO target now keeps a stamp of each round's inputs and skips a round
 whose result stands for them.
+
+The build folder was lost with the machine once more. From a worktree of
+51d71e7 with an empty build folder, ``make array-views-final`` (synthesis to
+GDS, the three ECO rounds and the views at each corner) took 72 minutes on
+the new machine. Sign-off, run at b6ba7f2 with the timed MBIST and
+interpolation checks in the bench (the tile's own inputs unchanged), took
+25 minutes and gave the same figures::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=6.7607e+05 ... power_mw=78.909 period_ns=8.695
+      setup_slack_ns=0.12261 hold_slack_ns=0.050717 timed_endpoints=26868
+
+Its ``mutants`` check left survivors 9, 30 and 92 (*Testbench mutants*,
+Tile mutants).

@@ -256,6 +256,17 @@ Physical runs
      - 676,067
      - 
      - *Tile on the new outline*, rebuilt
+   * - tile-r5 rebuilt again
+     - tile-r5 from an empty build folder at 51d71e7 on a new machine (``make array-views-final``), signed off at b6ba7f2
+     - synthesis to GDS, three ECO rounds, views, whole sign-off run (SIGNOFF PASS, 30 checks)
+     - +0.123 (sign-off)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 676,067
+     - 
+     - *Tile on the new outline*, rebuilt
    * - top-7
      - top, 4,005 x 2,670, third-pass RTL, placed tile-r5 as view
      - detailed placement and setup repair
