@@ -4,6 +4,8 @@ module ifp_power_tb;
 
   localparam real PERIOD = 8.695;
   localparam int OFF_CYCLES = 300;
+  localparam int RESET_CYCLES = 12;
+  localparam int STOP_CYCLES = 4;
   localparam int AFTER_CYCLES = 400;
   localparam int TIMEOUT_CYCLES = 5000;
   localparam int AXIL_TIMEOUT = 200;
@@ -98,9 +100,9 @@ module ifp_power_tb;
   // release_tile_outputs, and the macro CLAMP_ENABLE.
   `include "tile_outputs.svh"
 
-  int  errors = 0;
-  bit  negative = 0;
-  int  phase = 0;       // 1 from the power-down request on, read by the unknown-value check
+  int    errors = 0;
+  string negative = "";
+  int    phase = 0;     // 1 from the power-down request on, read by the unknown-value check
 
   task automatic fail(input string message);
     errors++;
@@ -195,17 +197,37 @@ module ifp_power_tb;
     end
   end
 
+  // OFF STATE CHECKS
+  // From the acknowledge until pwr_off_req falls, the core reset included,
+  // the array must stay clamped and acknowledged off.
+  bit check_off = 0;
+  always @(negedge clk) begin
+    if (check_off) begin
+      if (pwr_off_ack !== 1'b1)
+        fail($sformatf("pwr_off_ack %b while the array is off", pwr_off_ack));
+      if (`CLAMP_ENABLE !== 1'b0)
+        fail($sformatf("clamp enable %b while the array is off", `CLAMP_ENABLE));
+    end
+  end
+
   // TILE DOMAIN OFF
   // Tile outputs go unknown from the acknowledge until the clamps open, when
-  // the powered tiles drive their reset values again.
+  // the powered tiles drive their reset values again. The negative runs open
+  // the clamps over the whole off time, or from the core reset on.
   initial begin
-    negative = $test$plusargs("negative");
+    void'($value$plusargs("negative=%s", negative));
     wait (phase == 1);
     @(posedge pwr_off_ack);
     force_tile_outputs();
-    if (negative) force `CLAMP_ENABLE = 1'b1;
+    if (negative == "off") force `CLAMP_ENABLE = 1'b1;
     wait (phase == 2);
-    if (negative) release `CLAMP_ENABLE;
+    if (negative == "reset") begin
+      @(negedge rst_n);
+      repeat (STOP_CYCLES) @(posedge clk);
+      force `CLAMP_ENABLE = 1'b1;
+    end
+    wait (phase == 3);
+    if (negative != "") release `CLAMP_ENABLE;
     @(posedge `CLAMP_ENABLE);
     release_tile_outputs();
   end
@@ -238,6 +260,7 @@ module ifp_power_tb;
     phase = 1;
     pwr_off_req <= 1'b1;
     wait_ack(1'b1);
+    check_off = 1;
     s_axis_tvalid <= 1'b1;
     s_axis_tdata <= 64'h0123_4567_89AB_CDEF;
 
@@ -251,18 +274,56 @@ module ifp_power_tb;
     expect_read(12'h064, 32'h0000_0002, 32'h0000_0002);
     expect_read(12'h074, 32'hFFFF_FFFF, 32'h0000_0000);
     repeat (OFF_CYCLES) @(posedge clk);
+
+    // CORE RESET WHILE OFF
+    // The AXI4-Lite handshake is not part of the core reset, so
+    // s_axil_aresetn stays high.
+    phase = 2;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (STOP_CYCLES) @(posedge clk);
+    repeat (RESET_CYCLES) begin
+      @(negedge clk);
+      if (axil_aclk !== 1'b0) fail($sformatf("axil_aclk %b while the core is in reset", axil_aclk));
+      if (s_axil_irq !== 1'b0) fail($sformatf("s_axil_irq %b while the core is in reset", s_axil_irq));
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+        fail($sformatf("stream tready %b tvalid %b while the core is in reset", s_axis_tready, m_axis_tvalid));
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+
+    // REGISTERS AFTER THE CORE RESET
+    expect_read(12'h008, 32'h0000_0003, 32'h0000_0001);
+    expect_read(12'h000, 32'hFFFF_FFFF, ID_VALUE);
+    expect_read(12'h00C, 32'hFFFF_FFFF, 32'h0000_0002);
+    expect_read(12'h020, 32'hFFFF_FFFF, 32'h0000_0010);
+    expect_read(12'h028, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_read(12'h050, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_read(12'h054, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_read(12'h060, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_read(12'h064, 32'hFFFF_FFFF, 32'h0000_0000);
+    expect_read(12'h0A0, 32'hFFFF_FFFF, 32'h0000_0000);
+    if (s_axil_irq !== 1'b0) fail("s_axil_irq set after the core reset");
+    expect_write(12'h0A4, 32'h0000_0789, SLVERR);
+    expect_write(12'h070, 32'h0000_0002, SLVERR);
+    expect_write(12'h060, 32'h0000_001F, OKAY);
+    expect_write(12'h054, 32'h0000_5678, OKAY);
+    repeat (OFF_CYCLES) @(posedge clk);
+    expect_read(12'h008, 32'h0000_0003, 32'h0000_0001);
     s_axis_tvalid <= 1'b0;
 
     // POWER-UP
-    phase = 2;
+    phase = 3;
+    check_off = 0;
     pwr_off_req <= 1'b0;
     wait_ack(1'b0);
     expect_read(12'h008, 32'h0000_0003, 32'h0000_0000);
     expect_read(12'h064, 32'h0000_0010, 32'h0000_0010);
     expect_write(12'h0A4, 32'h0000_0456, OKAY);
-    expect_read(12'h054, 32'h0000_FFFF, 32'h0000_4321);
+    expect_read(12'h054, 32'h0000_FFFF, 32'h0000_5678);
+    if (s_axil_irq !== 1'b1) fail("s_axil_irq not set by the power-up");
     repeat (AFTER_CYCLES) @(posedge clk);
-    phase = 3;
+    phase = 4;
     @(posedge clk);
 
     if (errors == 0) $display("BENCH PASS");

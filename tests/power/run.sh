@@ -6,8 +6,12 @@ mkdir -p "$build"
 
 plusargs=""
 if [ "${1:-}" = "--negative" ]; then
-  plusargs="+negative"
+  plusargs="+negative=off"
   echo "negative: clamp enable forced open while the array is off"
+  shift
+elif [ "${1:-}" = "--negative-reset" ]; then
+  plusargs="+negative=reset"
+  echo "negative: clamp enable forced open from the core reset while the array is off"
   shift
 fi
 netlist_args=""

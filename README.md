@@ -212,7 +212,7 @@ seen to fail.
 |---|---|---|
 | `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | routed top-13 after its second ECO round, before its ECO, and top-6: pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
 | `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off: no top register or output that was known before goes unknown | RTL and sign-off netlists (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | RTL with the reset pulse: pass, and both negative runs fail. Sign-off netlists before the reset pulse was added (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
 | `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-13 after its second ECO round and before its ECO: all 20 chains pass (15,154 bits); tile-r4 and top-6: all 20 pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with the floorplan of top-8: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2; tile-r4 and top-6: fail, 53.7% |
