@@ -501,3 +501,86 @@ with the RTL's corner turn and output stream on the south copy (not
 committed) left the east gate 51 loads in the east strip and the south gate
 254, and took the worst reset pin slack at placement, ideal clocks, from
 +2.504 to +3.093 ns. The trial was not routed, and the RTL is unchanged.
+
+Top-14: the south core reset and the divider among its registers
+----------------------------------------------------------------
+
+Top-14 is the top rebuilt from an empty build folder on a new machine with
+the corner turn and the output stream on the south core reset copy
+(7348db8), on the views of the rebuilt tile-r5. Synthesis, floorplan and
+placement took 10 minutes, the tree 3.
+
+The tree step warned, as on top-13::
+
+    [WARNING FLW-0926] u_clkrst.divider$_DFF_P_/CLK is 1.066 ns after the tiles.
+    [INFO FLW-0924] Clock balance round 4: target 4.784 ns at the slow corner ...
+
+A probe of ``4_cts.odb`` found the divider flop at (2,357, 352) um, beside
+the reset registers that feed its enable, and the divider buffer and the
+test clock mux at x = 1,814 to 1,837 um, while the two ``clk_axil`` taps
+stand at x = 501 and 741 um by the register file. The divided clock ran
+1.3 to 1.7 mm back west, and the ``clk_axil`` registers reached 4.67 to
+5.84 ns at placement parasitics, against the tiles' target of 4.78 ns.
+The trunk step now moves the divider, its buffer and the test clock mux to
+the middle of the ``clk_axil`` sinks (8d5302d). The tree was built again
+on the same placement::
+
+    [INFO FLW-0928] Divider: 3 cells moved to (373.0, 356.0), the middle of 59 clk_axil sinks.
+    [INFO FLW-0924] Clock balance round 4: target 4.783 ns at the slow corner ...
+
+.. list-table:: After the tree, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - divider left by placement
+     - divider among its registers
+   * - divider clock pin
+     - 1.028 ns
+     - 0.481 ns
+   * - ``clk_axil`` registers
+     - 4.67 to 5.84 ns
+     - 4.24 to 4.37 ns
+   * - latest ``clk`` or ``clk_axil`` sink
+     - 5.84 ns
+     - 4.82 ns
+   * - tile clock pins
+     - 2.49 to 2.62 ns
+     - 2.48 to 2.61 ns
+
+The top with the first tree was stopped in detailed routing, once the
+second one was on its way, so that the two did not share the cores. The
+second went on through global routing (no overflow after the flow's sixty
+rounds, WNS -0.261 ns after its repair) and detailed routing, which took
+85 minutes on eight threads beside other runs and left 295,945 vias and
+457 nets over their antenna ratio for the ECO. The flow's final report
+read WNS -0.63 ns with both corners loaded.
+
+ECO round one
+~~~~~~~~~~~~~
+
+Routed, the tile clock pins spread by 0.337 ns at the slow corner, tile 3
+first, much as on top-13. The repair round now puts delay cells in front of
+each early tile's clock gate (c68041d)::
+
+    eco: tile clock pins at 2.479, 2.380, 2.284, 2.142 ns
+    eco: 5 delay cells, tile clock pins at 2.479, 2.487, 2.478, 2.428 ns
+
+The round's own figures at the slow corner::
+
+    eco start          slow setup  -0.428 ns (TNS   -1.564, 9 endpoints), hold   0.120 ns (0 endpoints)
+    eco start          slew 103, capacitance 76, fanout 0
+    eco pass_1_setup   slow setup   0.022 ns (TNS    0.000, 0 endpoints), hold   0.017 ns (0 endpoints)
+
+The hold session at the fast corner started at -0.017 ns on 2 endpoints
+and ended at +0.051 ns.
+
+Sign-off's timing checks on the routed top before the ECO (``--only
+slack,electrical,clocks -D variant=base``) found no recovery miss at all,
+where top-13 had missed it by up to 1.583 ns on the east core reset::
+
+    fail setup/func/slow_1p08V_125C: -0.42801 ns (at least 0), u_axil_regs.coef_ack$_DFFE_PN0N_/Q to s_axil_rdata[23]$_DFFE_PP_/D; 9 of 15961 endpoints miss, by 1.564 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.01398 ns (at least 0), u_axil_regs.coef_data[60]$_DFFE_PP_/Q to u_coef_store.g_table[1].u_sram.u_macro/A_DIN[60]; 1 of 15959 endpoints miss
+    fail slew/func/typ_1p20V_25C: 192 ps (at most 150), m_axis_tlast$_DFFE_PN0P_/CLK; 1 of 7152 pins over
+
+with 103 slew and 74 capacitance pins over at slow, which the ECO's repair
+round is there to clear, as on top-13.

@@ -147,3 +147,7 @@ interpolation checks in the bench (the tile's own inputs unchanged), took
 
 Its ``mutants`` check left survivors 9, 30 and 92 (*Testbench mutants*,
 Tile mutants).
+
+With nothing pending at this level, ``signoff run signoff/ifp_tile.toml
+--release`` at c68041d (the tile's inputs unchanged) took 15 minutes and
+gave SIGNOFF PASS with 30 checks and the same figures.

@@ -355,6 +355,28 @@ Physical runs
      - 
      - 
      - *Top on the new outline*, ECO rounds
+   * - top-14 first tree
+     - top, RTL of 7348db8 (corner turn and output stream on the south core reset), views of tile-r5 rebuilt, empty build folder on a new machine
+     - synthesis to detailed routing, stopped there once the second tree was on its way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Top on the new outline*, Top-14
+   * - top-14
+     - top-14's placement, tree built again with the divider among the ``clk_axil`` registers (8d5302d)
+     - tree to GDS, ECO round one with the tile clock balance (c68041d) running; sign-off ``--only slack,electrical,clocks`` before the ECO
+     - -0.428 (sign-off, 9 endpoints, no recovery miss)
+     - -1.564
+     - -0.014 at fast (1 endpoint)
+     - 0
+     - 0 (router), 457 antenna nets for the ECO
+     - 
+     - 
+     - *Top on the new outline*, Top-14
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-13](runs/img/ifp_array_route.png)
+![routed array, top-14 before its ECO](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
@@ -21,32 +21,31 @@ array: integration notes*) are in doc/.
 
 Not signed off. The tile of tile-r5 gives SIGNOFF PASS with `signoff` 1.6d:
 setup +0.123 ns at the slow corner, hold +0.051 ns at the fast corner,
-utilization 51.6% (*Tile on the new outline*). Built again from an empty
-build folder with `make signoff-tile` at commit 750fdb6, it passed 30
-checks with the same recorded figures (*Tile on the new outline*, Rebuilt
+utilization 51.6% (*Tile on the new outline*). It was built again from an
+empty build folder on a new machine (from commit 51d71e7) and signed off at
+b6ba7f2, and `signoff run --release` at c68041d gave SIGNOFF PASS with 30
+checks and the same recorded figures (*Tile on the new outline*, Rebuilt
 from an empty build folder).
 
-The top is routed on the 4,005 by 2,670 um outline (run top-13) and
-repaired by two scripted ECO rounds (`make array-eco`, variants `eco` and
-`eco2`). Sign-off of the second round passes 26 checks, among them `drc`,
-`lvs`, `gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
-(10.69 mm2), every antenna and clock check, hold at every corner and the
-whole shift mode. It leaves recovery -1.583 ns on 35 endpoints and setup
--0.371 ns on 2 endpoints at the slow corner, and 2 slew and 1 capacitance
-pins at slow, on the east core reset's buffers, which placement left up to
-1.5 mm away from their loads. A third round that moved those buffers made
-recovery worse and is not used (*Top on the new outline*, ECO rounds on
-top-13). That sign-off run reported `antenna` and `clocks` as FAIL only
-because their pending rows still stood; they are removed.
+The top was rebuilt as top-14 from an empty build folder on the same
+machine, with the corner turn and the output stream on the south core reset
+copy (7348db8), the divider flop among its `clk_axil` registers (8d5302d)
+and the ECO's tile clock balance (c68041d). Sign-off's timing checks on
+the routed top before its ECO found no recovery miss, where top-13 missed
+it by 1.583 ns, and left setup -0.428 ns on 9 endpoints (`s_axil_rdata`),
+hold -0.014 ns on one endpoint at fast, and the slew and capacitance misses
+that the ECO's repair round clears (*Top on the new outline*, Top-14).
+Its ECO rounds (`make array-eco`, variants `eco` and `eco2`) and its whole
+sign-off were still running when this state was recorded, so the top has
+no whole sign-off run on top-14.
 
-The tile's figures come from tile-r5, synthesized at commit f3a725a, whose
-third ECO round ran at 914d639. The top's come from top-13, run from commits
-12b3335 to cc2831f of the flow, with its first ECO round at e439b3d and its
-second at b0594cb (route session at b728b5f), signed off with `--record`
-at b728b5f. A repeat of that sign-off at fc4bf4c, after the stale pending
-rows were removed, was cut off with its machine, and the top's databases
-were lost with it. The top's rebuild from the same flow reached global
-routing when the session ended; its figures rest on that record.
+The last whole sign-off of the top is that of top-13 after its second ECO
+round (at b728b5f), which passed 26 checks, among them `drc`, `lvs`,
+`gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
+(10.69 mm2), every antenna and clock check, hold at every corner and the
+whole shift mode, and left recovery -1.583 ns on 35 endpoints, setup
+-0.371 ns on 2 and 3 electrical pins at slow. The pending rows give the
+figures of the latest run of each check.
 
 ## RTL freeze
 
@@ -93,9 +92,9 @@ changes.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | recovery -1.583 ns (35 endpoints), setup -0.371 ns (2 endpoints) at slow; hold +0.053 ns at fast; the shift mode passes | top-13 after its second ECO round (`eco2`), sign-off |
+| clock, top | as above | routed, before the ECO: setup -0.428 ns (9 endpoints) at slow, no recovery miss, hold -0.014 ns (1 endpoint) at fast. After two ECO rounds of top-13: recovery -1.583 ns (35 endpoints), setup -0.371 ns (2 endpoints), hold +0.053 ns, the shift mode passes | top-14 before its ECO, sign-off `--only slack,electrical,clocks`; top-13 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk`: insertion at most 4.850 ns, skew 0.782 ns at slow (0.542 at typ, 0.453 at fast); `clk_axil`: insertion up to 6.313 ns at slow, skew 0.696 ns | top-13 after its second ECO round, `scripts/clock_tree.py` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-13 after two ECO rounds: `clk` insertion at most 4.850 ns, skew 0.782 ns at slow (0.542 at typ, 0.453 at fast); `clk_axil` insertion up to 6.313 ns, skew 0.696 ns. Top-14 after the tree, at placement parasitics (estimate): latest sink 4.82 ns, `clk_axil` 4.24 to 4.37 ns; routed tile clock pins 0.337 ns apart, 0.059 ns after the ECO's delay cells (its own estimate) | top-13 `eco2`, `scripts/clock_tree.py`; top-14 probe of `4_cts.odb` and ECO round one log |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-13, sign-off `die_area_um2` |
@@ -137,19 +136,19 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- The routed top after its second ECO round (top-13, `eco2`) misses
-  recovery by 1.583 ns on 35 endpoints and setup by 0.371 ns on 2, and has
-  2 slew and 1 capacitance pins over at slow. All lie on the east core
-  reset's net through buffers that placement left up to 1.5 mm from their
-  loads (`place19965`, `place21646`). Three ECO rounds have tried: repair in
-  place (rounds one and two) and moving the buffers to their loads (round
-  three, worse, not used). Their placement has to be mended in the flow's
-  placement stage, and the top then run again.
+- The top of top-14 has no whole sign-off run yet. Its ECO rounds and its
+  sign-off were still running when this state was recorded. Before its
+  ECO it misses setup by 0.428 ns on 9 endpoints from the register file to
+  `s_axil_rdata` and hold by 0.014 ns on one coefficient SRAM input, with
+  103 slew and 74 capacitance pins over at slow and one clock pin over its
+  slew at typical (`m_axis_tlast`). On top-13 the ECO's repair round
+  cleared all of these classes but the east core reset's, which the south
+  reset copy has now removed.
 - Flat clock figures of top-13 after its second round miss the 0.7 ns skew
-  at slow (0.782 ns on `clk`, from tile 3's registers at 4.068 ns to a bank
-  of tile 0 at 4.850 ns, the tile pins arriving 0.28 ns apart) and the
-  5.1 ns insertion on `clk_axil` (6.313 ns at slow, behind the divider and
-  the gated registers' trees).
+  at slow (0.782 ns on `clk`, the tile pins arriving 0.28 ns apart) and the
+  5.1 ns insertion on `clk_axil` (6.313 ns). On top-14 the divider stands
+  among its registers and the ECO evens the tile clock pins, but the flat
+  figures of the routed top-14 are not measured yet.
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
   strips at most about 204 um wide. The top routes in them with light layer
   adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
