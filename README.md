@@ -70,6 +70,7 @@ Changes after the freeze:
 | `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
 | The tile controller's `stage_phases` register is gone, and the address and coefficient registers that held equal bits store them once. | The tile's `rtl` check could not pair 135 registers that synthesis recoded or merged, so their cones rested on random runs (*Tile from a clean checkout*). Without them `rtl` passes with no `[[retimed]]` entry (*Tile on the new outline*). |
 | One issue set drives the four tiles' command drivers, the sequencer reads `clk` copies of LINE_LEN, PROG_LEN and STEPk, strip registers read the `cmd_done`, `ld_full` and MBIST clamps, each region takes its own copy of the core reset, and the load queues sit beside their tiles behind credits. Commands and done take two cycles more a swap or step (5,368 cycles a group). | The top of the third pass missed setup by 0.943 ns on wires across the die with logic on them, and the trial placement on the new outline by 8.05 ns (*Top on the new outline*). The change was reviewed before it was written (*Design review*, registered crossings). The bench's 12 runs pass, coverage is 100%, and the unit bench's new assertions and the proof of the configuration copies pass, each seen to fail on its negative run. |
+| The corner turn and the output stream take the south core reset copy in place of the east one (7348db8). | Sign-off of top-13 after its second ECO round missed recovery by 1.583 ns on 35 endpoints, because the east copy drove 240 clears over the whole die (*Top on the new outline*, The east core reset at placement). The unit bench, the bench's 12 runs, coverage and the mutants pass as before, and the routed top-14 has no recovery miss before its ECO. |
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
