@@ -502,6 +502,14 @@ internal skew at sign-off. The divider flop is clocked early by design and
 is left out of the flat figures. The rows that name top-6 were not measured
 again on top-13.
 
+On top-14 the divider flop, its buffer and the test clock mux stand among
+the ``clk_axil`` registers beside the register file, and the ECO evens the
+tile clock pins with delay cells ahead of the early tiles' clock gates.
+After the tree, at placement parasitics and the slow corner, the
+``clk_axil`` registers reach 4.24 to 4.37 ns and the latest sink 4.82 ns.
+These are estimates. The routed top-14 had no flat clock figures when these
+notes were last revised.
+
 Port budgets
 ------------
 
