@@ -584,3 +584,10 @@ where top-13 had missed it by up to 1.583 ns on the east core reset::
 
 with 103 slew and 74 capacitance pins over at slow, which the ECO's repair
 round is there to clear, as on top-13.
+
+The round's route session then ran the antenna rounds (474 nets and 532
+diodes in the first, 38 nets and 75 diodes in the second, 8 nets and 14
+diodes in the third), each followed by a detailed route of 20 to 40
+minutes beside the other runs. When this record was written the round was
+in its third antenna route, 2 hours 20 minutes after it started, so
+neither ECO round of top-14 has a result or a sign-off here.
