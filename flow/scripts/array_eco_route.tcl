@@ -20,8 +20,6 @@ proc route_changed_nets {} {
     detailed_route {*}$::route_arguments
   }
 }
-eco_global_route route
-route_changed_nets
 
 # ANTENNA VIOLATIONS
 # Nets over an antenna ratio, each with its violating pins, read from check_antennas' report.
@@ -55,10 +53,12 @@ proc connect_diode {iterm net} {
 
 # ANTENNA ROUNDS
 # Each round puts a diode beside every violating pin and routes the changed nets again, and runs only while a
-# violation is left. repair_antennas is not used, because it routes the diodes' nets by the incremental global
-# route, which ran over twenty minutes on top-13. The new route of a net can move its violation to another of its gates, so a net that
-# violates again in a later round gets a diode beside every gate, and its driver, if a buffer, is sized up to
-# ECO_DRIVE_CELL for the diodes' load.
+# violation is left. The first round runs before the first detailed route: the nets that the ECO left routed keep
+# the routed base's antenna violations (457 nets on top-14, which cost a detailed route of their own after the
+# first), so their diodes go in with the ECO's edits and one detailed route lays both. repair_antennas is not used,
+# because it routes the diodes' nets by the incremental global route, which ran over twenty minutes on top-13. The
+# new route of a net can move its violation to another of its gates, so a net that violates again in a later round
+# gets a diode beside every gate, and its driver, if a buffer, is sized up to ECO_DRIVE_CELL for the diodes' load.
 lassign $::env(ARRAY_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
@@ -73,7 +73,7 @@ set violated {}
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set violations [antenna_violations $::env(REPORTS_DIR)/6_eco_antennas_$round.log]
   puts "eco antenna round $round: [dict size $violations] nets over the ratio"
-  if {[dict size $violations] == 0} break
+  if {[dict size $violations] == 0 && $round > 1} break
 
   eco_snapshot
   set placed $scripted
