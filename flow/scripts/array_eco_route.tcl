@@ -57,8 +57,10 @@ proc connect_diode {iterm net} {
 # the routed base's antenna violations (457 nets on top-14, which cost a detailed route of their own after the
 # first), so their diodes go in with the ECO's edits and one detailed route lays both. repair_antennas is not used,
 # because it routes the diodes' nets by the incremental global route, which ran over twenty minutes on top-13. The
-# new route of a net can move its violation to another of its gates, so a net that violates again in a later round
-# gets a diode beside every gate, and its driver, if a buffer, is sized up to ECO_DRIVE_CELL for the diodes' load.
+# new route of a net can move its violation to another of its gates: on top-14, 25 of the 86 nets over the ratio
+# after the first route had a diode beside the gate that violated before and violated at another. So every gate of
+# a violating net gets a diode, and a net that violates again also has its driver, if a buffer, sized up to
+# ECO_DRIVE_CELL for the diodes' load.
 lassign $::env(ARRAY_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
 set drive_cell [lindex [get_lib_cells */$::env(ECO_DRIVE_CELL)] 0]
@@ -77,15 +79,15 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 
   eco_snapshot
   set placed $scripted
-  dict for {name pins} $violations {
+  foreach name [dict keys $violations] {
     set net [$block findNet $name]
     set gates {}
-    if {$name in $violated} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
-          lappend gates $iterm
-        }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+        lappend gates $iterm
       }
+    }
+    if {$name in $violated} {
       puts "eco: $name violates again, [llength $gates] diodes placed beside its gates"
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
@@ -94,12 +96,6 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
           replace_cell [get_cells [[$driver getInst] getName]] $drive_cell
           puts "eco: [[$driver getInst] getName] sized up to $::env(ECO_DRIVE_CELL) for the diodes' load"
         }
-      }
-    } else {
-      foreach pin $pins {
-        set slash [string last / $pin]
-        lappend gates [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
-          [string range $pin [expr {$slash + 1}] end]]
       }
     }
     foreach iterm $gates {
