@@ -152,6 +152,8 @@ export ECO_DRIVE_CELL = sg13g2_buf_4
 export ECO_WIDE_NET_LOADS = 4
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ECO_ANTENNA_ROUNDS = 5
+# Loads a net may have with its diodes: the Liberty's default_max_fanout, which sign-off's electrical check reads.
+export ECO_MAX_FANOUT = 8
 export ECO_GLOBAL_ROUTE_ROUNDS = 8
 # scan_en's tree: leaf cell, upper cell and fanout.
 export ECO_SCAN_ENABLE_TREE = sg13g2_buf_4 sg13g2_buf_8 8

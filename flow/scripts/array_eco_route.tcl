@@ -59,7 +59,8 @@ proc connect_diode {iterm net} {
 # because it routes the diodes' nets by the incremental global route, which ran over twenty minutes on top-13. The
 # new route of a net can move its violation to another of its gates: on top-14, 25 of the 86 nets over the ratio
 # after the first route had a diode beside the gate that violated before and violated at another. So every gate of
-# a violating net gets a diode, and a net that violates again also has its driver, if a buffer, sized up to
+# a violating net gets a diode, unless that takes the net over ECO_MAX_FANOUT loads (each diode counts one), when
+# only the violating gates get one. A net that violates again also has its driver, if a buffer, sized up to
 # ECO_DRIVE_CELL for the diodes' load.
 lassign $::env(ARRAY_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
@@ -79,13 +80,26 @@ for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
 
   eco_snapshot
   set placed $scripted
-  foreach name [dict keys $violations] {
+  dict for {name pins} $violations {
     set net [$block findNet $name]
+    set loads 0
     set gates {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $diode_cell} {
-        lappend gates $iterm
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] ne $diode_cell} {
+          lappend gates $iterm
+        }
       }
+    }
+    if {$loads + [llength $gates] > $::env(ECO_MAX_FANOUT)} {
+      set gates {}
+      foreach pin $pins {
+        set slash [string last / $pin]
+        lappend gates [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm \
+          [string range $pin [expr {$slash + 1}] end]]
+      }
+      puts "eco: $name has $loads loads, so only its [llength $gates] violating gates get a diode"
     }
     if {$name in $violated} {
       puts "eco: $name violates again, [llength $gates] diodes placed beside its gates"
