@@ -152,7 +152,9 @@ export ECO_DRIVE_CELL = sg13g2_buf_4
 export ECO_WIDE_NET_LOADS = 4
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ECO_ANTENNA_ROUNDS = 5
-# Loads a net may have with its diodes: the Liberty's default_max_fanout, which sign-off's electrical check reads.
+# Loads a net may have with its diodes: the Liberty's default_max_fanout. OpenSTA counts each diode as a load (the
+# ECO's own figures and a chip team's timing read 16 on place20269/X of top-14's first round); sign-off's fanout
+# check leaves diodes out and read 7 there.
 export ECO_MAX_FANOUT = 8
 export ECO_GLOBAL_ROUTE_ROUNDS = 8
 # scan_en's tree: leaf cell, upper cell and fanout.
