@@ -95,7 +95,8 @@ SIGNOFF_TILE = build/signoff/ifp_tile
 FINAL_TOP = $(SIGNOFF_TOP)/layout/final.v
 FINAL_TILE = $(SIGNOFF_TILE)/layout/final.v
 FLAT_VIEWS = --top-netlist $(FINAL_TOP) --tile-netlist $(FINAL_TILE) \
-             --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --tile-spef '$(SIGNOFF_TILE)/parasitics/{corner}.spef'
+             --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --tile-spef '$(SIGNOFF_TILE)/parasitics/{corner}.spef' \
+             --top-sdc '$(SIGNOFF_TOP)/timing/{mode}/{corner}/effective.sdc'
 CHECKS = $(CURDIR)/build/own_checks
 
 scan-sim-final:

@@ -90,7 +90,7 @@ def main():
     if unknown:
         raise SystemExit(f"FAIL unknown corners {', '.join(unknown)}, wanted some of {', '.join(flat_sta.CORNERS)}")
 
-    failures = flat_sta.missing_inputs(args, args.corners)
+    failures = flat_sta.missing_inputs(args, args.corners, ["func"])
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")

@@ -74,7 +74,21 @@ puts "unannotated loaded drivers $loaded"
 
 # CONSTRAINTS
 # The SDC is read from the project root, as sign-off reads it. With the tree built it propagates the clocks itself and
-# takes the port budgets from the mean register arrival, here over the tiles' registers as well.
+# takes the port budgets from the clk register nearest the mean arrival. Read flat, that mean takes in the tiles'
+# registers too, so with FLAT_CLOCK_REFERENCE (sign-off's own reference register, see flat_sta.py) at_mean_arrival
+# returns that register once sign-off's SDC helpers are sourced.
+if {[info exists ::env(FLAT_CLOCK_REFERENCE)]} {
+  proc ::flat_reference {command code result operation} {
+    if {![string match */signoff/sdc.tcl [lindex $command end]]} return
+    proc ::at_mean_arrival {clock} {
+      if {$clock ne "clk"} { error "flat timing has a reference register for clk only, not $clock" }
+      set pin [get_pins $::env(FLAT_CLOCK_REFERENCE)]
+      puts "port reference for clk: $::env(FLAT_CLOCK_REFERENCE)"
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  trace add execution source leave ::flat_reference
+}
 cd $::env(FLAT_ROOT)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -23,6 +23,9 @@ def add_design_arguments(parser, work):
                         help="{corner} stands for sign-off's corner name, such as slow_1p08V_125C")
     parser.add_argument("--tile-netlist", default=os.path.join(TILE_RESULTS, "6_final.v"))
     parser.add_argument("--tile-spef", default=os.path.join(TILE_RESULTS, "6_final.spef"))
+    parser.add_argument("--top-sdc", help="sign-off's effective SDC of each mode and corner, from which the port "
+                        "budgets take sign-off's reference register for clk; {mode} and {corner} stand for the mode "
+                        "and sign-off's corner name")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "scripts_dev", "sta", work))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one sta session")
 
@@ -37,9 +40,29 @@ def inputs(args, corner):
     return {key: os.path.abspath(path.replace("{corner}", CORNERS[corner])) for key, path in paths.items()}
 
 
-def missing_inputs(args, corners):
-    paths = sorted({path for corner in corners for path in inputs(args, corner).values()})
-    return [f"missing input {path}" for path in paths if not os.path.isfile(path)]
+def missing_inputs(args, corners, modes=()):
+    paths = {path for corner in corners for path in inputs(args, corner).values()}
+    if args.top_sdc:
+        paths |= {effective_sdc(args, mode, corner) for corner in corners for mode in modes}
+    return [f"missing input {path}" for path in sorted(paths) if not os.path.isfile(path)]
+
+
+# PORT REFERENCE
+# The project's SDC counts the port budgets from the clk register nearest the mean arrival. Read flat, that mean
+# would take in the tiles' registers as well, where sign-off and the hand-off views, with the tile as a block, count
+# only the top's own registers. With --top-sdc the session takes the reference register that sign-off chose for the
+# mode and corner from its effective SDC.
+def effective_sdc(args, mode, corner):
+    return os.path.abspath(args.top_sdc.replace("{mode}", mode).replace("{corner}", CORNERS[corner]))
+
+
+def reference_pin(args, mode, corner):
+    path = effective_sdc(args, mode, corner)
+    with open(path) as handle:
+        found = re.search(r"-clock \[get_clocks \{clk\}\] .*-reference_pin \[get_pins \{([^}]+)\}\]", handle.read())
+    if found is None:
+        raise SystemExit(f"FAIL no reference pin for clk in {path}")
+    return found.group(1)
 
 
 def mode_constraints(mode):
@@ -57,6 +80,9 @@ def run_session(script, corner, mode, args, reports):
     environment = dict(os.environ)
     environment.update(inputs(args, corner))
     environment.update({"FLAT_CORNER": corner, "FLAT_SDC": mode_constraints(mode), "FLAT_ROOT": ROOT, "FLAT_REPORTS": reports})
+    environment.pop("FLAT_CLOCK_REFERENCE", None)
+    if args.top_sdc:
+        environment["FLAT_CLOCK_REFERENCE"] = reference_pin(args, mode, corner)
     log = os.path.join(reports, "sta.log")
     command = ["sta", "-threads", "2", "-no_init", "-no_splash", "-exit", os.path.join(ROOT, "scripts", script)]
     try:

@@ -26,7 +26,7 @@ def main():
     flat_sta.add_design_arguments(parser, "flat_timing")
     args = parser.parse_args()
 
-    failures = flat_sta.missing_inputs(args, [args.corner])
+    failures = flat_sta.missing_inputs(args, [args.corner], args.modes)
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
