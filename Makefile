@@ -131,7 +131,7 @@ own-checks-final-negative: own-checks-final
 	! BUILD_DIR=$(CHECKS)/power_negative tests/power/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
 	! BUILD_DIR=$(CHECKS)/power_reset_negative tests/power/run.sh --negative-reset $(FINAL_TOP) $(FINAL_TILE)
 	! $(PYTHON) scripts/check_clamps.py --negative --work $(CHECKS)/clamps_negative $(FINAL_TOP)
-	! $(PYTHON) scripts/flat_timing.py slow func $(FLAT_VIEWS) --work $(CHECKS)/flat_negative --negative
+	! $(PYTHON) scripts/flat_timing.py fast func $(FLAT_VIEWS) --work $(CHECKS)/flat_negative --negative
 	! $(PYTHON) scripts/clock_tree.py slow $(FLAT_VIEWS) --work $(CHECKS)/clock_negative --negative
 	! openroad -python -exit scripts/check_outline.py --negative
 

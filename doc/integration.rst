@@ -13,9 +13,12 @@ plan in *Image-formation array: specification*.
 
 Figures come from several runs, and each figure names its run:
 
-* top-13, the routed top on the current outline, and its two scripted ECO
-  rounds (variants ``eco`` and ``eco2``, the final one). Pins, outline,
-  grid and taps are read from its databases.
+* top-14, the top rebuilt on the current outline, and its two scripted ECO
+  rounds (variants ``eco`` and ``eco2``, the final one): the clock, drop and
+  power figures that name it.
+* top-13, the routed top before it on the same floorplan, and its two
+  scripted ECO rounds. Pins, outline, grid and taps are read from its
+  databases, and top-14 shares its floorplan.
 * top-6, the last top with a whole sign-off run before top-13, on the
   earlier outline of 4,275 by 2,850 um with the 1,600 by 1,200 um tile of
   tile-r4. Figures still taken from it say so.
@@ -451,34 +454,34 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - fast
      - run
    * - mean ``clk`` arrival at the top's registers (ns)
-     - 4.287
-     - 2.765
-     - 1.908
-     - top-13 after its second ECO round, hand-off views
+     - 4.353
+     - 2.800
+     - 1.932
+     - top-14 after its second ECO round, sign-off (func)
    * - mean ``clk_axil`` arrival (ns)
-     - 4.584
-     - 2.851
-     - 1.888
-     - top-6, sign-off
+     - 4.339
+     - 2.687
+     - 1.752
+     - the same
    * - ``axil_aclk`` at its pin, after ``clk`` at its pin (ns)
      - 2.928
      - 1.787
      - 1.155
      - top-6, sign-off
    * - ``clk`` insertion, flat over every register and SRAM clock pin (ns)
-     - 4.068 to 4.850
-     - 2.683 to 3.225
-     - 1.859 to 2.311
-     - top-13 after its second ECO round with tile-r5, ``scripts/clock_tree.py``
+     - 4.203 to 4.846
+     - 2.694 to 3.217
+     - 1.845 to 2.313
+     - top-14 after its second ECO round with tile-r5, ``scripts/clock_tree.py``
    * - ``clk`` skew, flat (ns)
-     - 0.782
-     - 0.542
-     - 0.453
+     - 0.643
+     - 0.523
+     - 0.468
      - the same
    * - ``clk_axil`` insertion and skew, flat (ns)
-     - 5.618 to 6.313, 0.696
-     - 3.405 to 3.960, 0.556
-     - 2.206 to 2.585, 0.379
+     - 4.258 to 4.441, 0.183
+     - 2.601 to 2.789, 0.188
+     - 1.684 to 1.846, 0.162
      - the same
    * - port registers from the mean, ``clk`` and ``clk_axil`` (ns)
      - 0.152, 0.050
@@ -492,23 +495,16 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - tile-r5, ``eco2`` abstract
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew,
-flat, of which 0.4 ns belong to the tile. After its second ECO round top-13
-misses the ``clk`` skew at the slow corner by 0.082 ns, because the tile
-pins arrive 0.28 ns apart (tile 3 first, tile 0 last), and the ``clk_axil``
-insertion by 1.213 ns. The ECO delayed the ungated ``clk_axil`` registers by
-about 1 ns to the gated ones, which took the ``clk_axil`` skew from 1.251 to
-0.696 ns and its port skew into the limit, and raised the insertion. The tile of tile-r5 read 0.396 ns of
+flat, of which 0.4 ns belong to the tile. Top-14 after its second ECO round
+meets both at every corner. The divider flop, its buffer and the test clock
+mux stand among the ``clk_axil`` registers beside the register file, and
+the ECO evens the tile clock pins with delay cells ahead of the early
+tiles' clock gates (2.460 to 2.470 ns at slow after the second round, from
+2.142 to 2.479 ns before the ECO). The tile of tile-r5 read 0.396 ns of
 internal skew at sign-off. The divider flop is clocked early by design and
 is left out of the flat figures. The rows that name top-6 were not measured
-again on top-13.
-
-On top-14 the divider flop, its buffer and the test clock mux stand among
-the ``clk_axil`` registers beside the register file, and the ECO evens the
-tile clock pins with delay cells ahead of the early tiles' clock gates.
-After the tree, at placement parasitics and the slow corner, the
-``clk_axil`` registers reach 4.24 to 4.37 ns and the latest sink 4.82 ns.
-These are estimates. The routed top-14 had no flat clock figures when these
-notes were last revised.
+again on top-14; the ``axil_aclk`` row comes from before the divider was
+moved.
 
 Port budgets
 ------------

@@ -588,6 +588,151 @@ round is there to clear, as on top-13.
 The round's route session then ran the antenna rounds (474 nets and 532
 diodes in the first, 38 nets and 75 diodes in the second, 8 nets and 14
 diodes in the third), each followed by a detailed route of 20 to 40
-minutes beside the other runs. When this record was written the round was
-in its third antenna route, 2 hours 20 minutes after it started, so
-neither ECO round of top-14 has a result or a sign-off here.
+minutes beside the other runs. The round was stopped in its fourth antenna
+route, 2 hours 20 minutes in, when the machine's session ended.
+
+Of the 474 nets over the ratio after the first route, 457 were the routed
+base's own, which the ECO had not touched, so they cost a detailed route of
+their own. The round was run again from the same routed base at 0aca50d,
+with the first antenna round before the first detailed route: the base's
+violating nets get their diodes with the ECO's edits, and one route lays
+both. Its rounds, from ``6_eco_5_route.log``::
+
+    eco antenna round 1: 428 nets over the ratio
+    eco antenna round 1: 484 diodes
+    eco antenna round 2: 86 nets over the ratio
+    eco antenna round 2: 147 diodes
+    eco antenna round 3: 14 nets over the ratio
+    eco antenna round 3: 20 diodes
+    eco antenna round 4: 0 nets over the ratio
+    eco routed         antennas 0
+
+The round took 2 hours 16 minutes on eight threads, from the copy of the
+routed base to the GDS, with three detailed routes; the later iterations of
+each route (the router's guide and stubborn tiles) ran on one thread for up
+to 15 minutes each. In round 2, 25 of the 86 nets had a diode beside the
+gate that violated in round 1 and now violated at another, because a net
+with a new diode is routed again from scratch. Every gate of a violating
+net now gets a diode in its first round (4a9f155), as long as the net stays
+within the Liberty's fanout of 8 with them (98a3ebe); sign-off's fanout
+check leaves diodes out, where OpenSTA counts them.
+
+Sign-off of round one
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ifp_array.toml -j 6 -D variant=eco --out
+build/signoff/ifp_array.eco`` took 47 minutes (``drc`` 30 of them) beside
+the second round. It passed 27 checks, among them ``drc``, ``lvs``,
+``antenna`` (no net over its ratio), ``gatesim``, ``equiv``, ``rtl``,
+hold at every corner (+0.049 ns), every clock check (clock slew 97.5 ps at
+typ, where ``m_axis_tlast`` had read 192 ps before the ECO) and ``ir``
+(VDD_ARRAY 0.783% at ``u_tile2``, VSS 0.615%, VDD_AON 0.444%, at 392.9 mW).
+It left::
+
+    fail setup/func/slow_1p08V_125C: -0.44885 ns (at least 0), u_corner_turn.fifo_read[2]$_DFFE_PN0P_/Q to u_corner_turn.g_half[1].u_sram.a_write_data[25]$_DFFE_PP_/D; 3 of 15961 endpoints miss, by 0.5632 ns in all
+    fail slew/func/slow_1p08V_125C: 25 pins over; worst wire25095/A 3.91 ns (at most 2.507), fanout23061/A 3.277 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 8 pins over; worst u_stream_in.g_tile[2].fifo[0][34]$_DFFE_PP_/Q 425.9 fF (at most 300), place18363/X 329.8 fF (at most 300)
+
+and the same in the off mode. The worst path runs through a ``nand2_1``
+driving 234 fF (2.17 ns of slew) and the buffer ``place18363`` driving
+330 fF, on nets that were routed again after the repair. Eleven of the 25
+slew pins are diodes of the antenna rounds, on nets whose new route and
+diodes came after the repair session had judged them. These are the
+misses that the second round, on the extraction of the first, is there to
+repair; its own extraction read the same setup (-0.449 ns on 3 endpoints),
+25 slew and 8 capacitance pins.
+
+The project's own checks on the round's sign-off netlists with tile-r5:
+the flat clock check passed at every corner for the first time on the new
+outline (``clk`` insertion 4.209 to 4.849 ns and skew 0.640 ns at slow,
+0.521 ns at typ, 0.468 ns at fast; ``clk_axil`` 4.260 to 4.447 ns, skew
+0.188 ns), where top-13 after its second round read 0.782 ns of skew and
+6.313 ns of ``clk_axil`` insertion. The power bench with the core reset
+pulse passed on these netlists (7,169 registers and outputs watched).
+
+Flat timing on the first round's netlists first read output hold at fast
+0.045 ns short on 14 ``m_axis_tdata`` ports. The project's SDC counts the
+port budgets from the ``clk`` register nearest the mean arrival, and read
+flat that mean took in the tiles' 18,576 registers, which the ECO's delay
+cells in front of the early tiles had made later. Sign-off and the hand-off
+views count only the top's own registers, with the tile as a block, so the
+flat check was judging a reference that nothing publishes. The flat
+sessions now take sign-off's own reference register for each mode and
+corner from its effective SDC (9c461dc); on the same netlists flat timing
+at fast then passed (hold +0.019 ns, into ``u_tile1``), and at slow it
+read sign-off's setup miss (-0.449 ns on 3 endpoints). Scan shift (all 20
+chains), reset, the power cycle with the core reset pulse and the clamp
+check (205 clamps) passed on these netlists.
+
+ECO round two
+~~~~~~~~~~~~~
+
+The second round (``make array-eco ARRAY_ECO_SOURCE_VARIANT=eco
+ARRAY_ECO_VARIANT=eco2``) ran beside the first round's sign-off and took
+1 hour 20 minutes. Its own extraction of the first round agreed with
+sign-off (-0.449 ns on 3 endpoints, 25 slew and 8 capacitance pins), and
+its repair pass judged the top clean on placement estimates for the 127
+nets it changed::
+
+    eco start          slow setup  -0.449 ns (TNS   -0.563, 3 endpoints), hold   0.119 ns (0 endpoints)
+    eco start          slew 25, capacitance 8, fanout 18
+    eco pass_1_setup   slow setup   0.039 ns (TNS    0.000, 0 endpoints), hold   0.119 ns (0 endpoints)
+    eco pass_1_setup   slew 0, capacitance 0, fanout 0
+
+The tile clock pins read 2.460 to 2.470 ns at slow, so no delay cell was
+added. The first antenna round found no net over the ratio, the second 8
+nets (20 diodes), the third none.
+
+Sign-off's timing and electrical checks on the routed second round
+(``--only slack,electrical,clocks``, 2 minutes) read::
+
+    fail setup/func/slow_1p08V_125C: -0.23499 ns (at least 0), step_index[0]$_DFFE_PN0P_/Q to u_sequencer.kernel_valid[0]$_DFF_PN0_/D; 5 of 15961 endpoints miss, by 0.6555 ns in all
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst wire25285/A 2.913 ns (at most 2.507), place18438/A 2.775 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout25325/X 340.4 fF (at most 300), _15086_/X 304.7 fF (at most 300)
+
+with hold +0.044 ns and every clock check passing. The worst path runs
+through ``fanout25326`` (``buf_1``, 144 fF), ``wire25327`` (``buf_8``,
+365 fF) and ``place18441`` (``buf_2``, 427 fF, 1.32 ns of slew): buffers
+that the round added or kept on nets it had estimated from placement,
+which routing then made longer. The round's estimate (+0.039 ns) was
+0.27 ns better than the routed result, and the routed slew and
+capacitance came out up to 16% and 13% over the limits that the round's
+margins of 10% had met. So each round leaves misses of its own on the nets
+it routes again: setup -0.428, -0.449 and -0.235 ns before the ECO and
+after each round, slew pins 103, 25 and 9, capacitance pins 74, 8 and 2.
+
+The whole sign-off of the second round (``signoff run
+signoff/ifp_array.toml -j 6 --record`` at 9c461dc, 47 minutes beside the
+third round) gave SIGNOFF OPEN: 28 checks pass, among them ``drc`` (30
+minutes), ``lvs``, ``antenna``, ``gatesim``, ``equiv``, ``rtl``, ``ir``
+(VDD_ARRAY 0.783% at ``u_tile2``, VSS 0.615%, VDD_AON 0.442%, at
+392.9 mW), the die area goal, every clock check and hold at every corner
+(+0.044 ns in shift at slow, +0.050 ns at fast), and it leaves the setup,
+slew and capacitance misses above under their pending rows. The run
+recorded its figures in the run table's sign-off file.
+
+The project's own checks on its netlists with tile-r5 (``make
+own-checks-final``, then the negative runs by hand, since the target stops
+at the failing flat timing): scan shift (all 20 chains), reset, the power
+cycle with the core reset pulse, the clamps (205), flat timing at fast,
+the flat clock check and the outline check pass; flat timing at slow reads
+the setup miss (-0.235 ns on 5 endpoints). The flat clock figures at slow:
+``clk`` 4.203 to 4.846 ns, skew 0.643 ns; ``clk_axil`` 4.258 to 4.441 ns,
+skew 0.183 ns (0.523 and 0.468 ns of ``clk`` skew at typ and fast). Every
+negative run failed: scan 3,532 bits wrong, reset 422 outputs, power 107
+and 91 bits, clamps 1 output, flat timing -93.7 ns at fast, the clock check
+7.046 ns of insertion, the outline check a channel of 56.48 um. The
+Makefile's negative flat timing run now uses the fast corner, where the
+intact run passes, so that its failure shows the damage.
+
+A third round on ``eco2`` with wider margins was started (``make array-eco
+ARRAY_ECO_SOURCE_VARIANT=eco2 ARRAY_ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.3
+ECO_SLEW_MARGIN=25 ECO_CAP_MARGIN=20``), since the second round's estimate
+was 0.27 ns better than its routed setup and its routed slew came out up to
+16% over. Its repair pass read::
+
+    eco start          slow setup  -0.235 ns (TNS   -0.656, 5 endpoints), hold   0.116 ns (0 endpoints)
+    eco pass_1_setup   slow setup   0.310 ns (TNS    0.000, 0 endpoints), hold   0.009 ns (0 endpoints)
+
+with 410 nets to route again. It was still in its first detailed route
+when this record was written and has no result here.

@@ -377,6 +377,39 @@ Physical runs
      - 
      - 
      - *Top on the new outline*, Top-14
+   * - top-14-eco
+     - ECO round one on the routed top-14, run again at 0aca50d with the first antenna round before the first detailed route
+     - repairs one corner a session, three detailed routes (428, 86 and 14 nets over the antenna ratio), GDS in 2 h 16 min; whole sign-off ``-D variant=eco``
+     - -0.449 (sign-off, 3 endpoints)
+     - -0.563
+     - +0.049 at fast
+     - 
+     - sign-off ``drc`` pass, no antenna net; 25 slew and 8 capacitance pins at slow
+     - 809,206
+     - 
+     - *Top on the new outline*, ECO round one
+   * - top-14-eco2
+     - second round on the ECO's own extraction of ``eco``
+     - routed, two antenna rounds (8 nets), GDS in 1 h 20 min; whole sign-off with ``--record`` (SIGNOFF OPEN, 28 checks pass)
+     - -0.235 (sign-off, 5 endpoints)
+     - -0.656
+     - +0.044 (shift, slow), +0.050 at fast
+     - 
+     - sign-off ``drc`` pass, no antenna net; 9 slew and 2 capacitance pins at slow
+     - 810,434
+     - 
+     - *Top on the new outline*, ECO round two
+   * - top-14-eco3
+     - third round on ``eco2`` with margins of 0.3 ns (setup), 25% (slew) and 20% (capacitance)
+     - running when this table was last revised; no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Top on the new outline*, ECO round two
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

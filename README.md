@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-14 before its ECO](runs/img/ifp_array_route.png)
+![routed array, top-14 after its second ECO round](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
@@ -30,22 +30,26 @@ from an empty build folder).
 The top was rebuilt as top-14 from an empty build folder on the same
 machine, with the corner turn and the output stream on the south core reset
 copy (7348db8), the divider flop among its `clk_axil` registers (8d5302d)
-and the ECO's tile clock balance (c68041d). Sign-off's timing checks on
-the routed top before its ECO found no recovery miss, where top-13 missed
-it by 1.583 ns, and left setup -0.428 ns on 9 endpoints (`s_axil_rdata`),
-hold -0.014 ns on one endpoint at fast, and the slew and capacitance misses
-that the ECO's repair round clears (*Top on the new outline*, Top-14).
-Its ECO rounds (`make array-eco`, variants `eco` and `eco2`) and its whole
-sign-off were still running when this state was recorded, so the top has
-no whole sign-off run on top-14.
-
-The last whole sign-off of the top is that of top-13 after its second ECO
-round (at b728b5f), which passed 26 checks, among them `drc`, `lvs`,
+and the ECO's tile clock balance (c68041d), and went through two scripted
+ECO rounds (`make array-eco`, variants `eco` and `eco2`). The whole
+sign-off of the second round (`signoff run signoff/ifp_array.toml -j 6
+--record`, at 9c461dc with the pending rows of this state) gives SIGNOFF
+OPEN: 28 checks pass, among them `drc`, `lvs`, `antenna` (no net),
 `gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
-(10.69 mm2), every antenna and clock check, hold at every corner and the
-whole shift mode, and left recovery -1.583 ns on 35 endpoints, setup
--0.371 ns on 2 and 3 electrical pins at slow. The pending rows give the
-figures of the latest run of each check.
+(10.69 mm2), every clock check, hold at every corner (+0.044 ns) and the
+whole shift mode, and it leaves setup -0.235 ns on 5 endpoints at slow (func
+and off), 9 slew and 2 capacitance pins at slow (*Top on the new outline*,
+ECO round two). Each ECO round repairs on placement estimates for the nets
+it changes, and routing those nets again leaves new, smaller misses
+(setup -0.428, -0.449, -0.235 ns; slew pins 103, 25, 9). A third round
+with wider margins (setup 0.3 ns, slew 25%, capacitance 20%) was running
+when this state was recorded; it has no result here. So the top is not
+signed off.
+
+The project's own checks on the second round's sign-off netlists with
+tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
+clamps, flat timing at fast, the flat clock check and the outline check
+pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
 
 ## RTL freeze
 
@@ -93,14 +97,14 @@ changes.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
 | tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | routed, before the ECO: setup -0.428 ns (9 endpoints) at slow, no recovery miss, hold -0.014 ns (1 endpoint) at fast. After two ECO rounds of top-13: recovery -1.583 ns (35 endpoints), setup -0.371 ns (2 endpoints), hold +0.053 ns, the shift mode passes | top-14 before its ECO, sign-off `--only slack,electrical,clocks`; top-13 `eco2`, sign-off |
+| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-13 after two ECO rounds: `clk` insertion at most 4.850 ns, skew 0.782 ns at slow (0.542 at typ, 0.453 at fast); `clk_axil` insertion up to 6.313 ns, skew 0.696 ns. Top-14 after the tree, at placement parasitics (estimate): latest sink 4.82 ns, `clk_axil` 4.24 to 4.37 ns; routed tile clock pins 0.337 ns apart, 0.059 ns after the ECO's delay cells (its own estimate) | top-13 `eco2`, `scripts/clock_tree.py`; top-14 probe of `4_cts.odb` and ECO round one log |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
-| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-13, sign-off `die_area_um2` |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
 | channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 and top-13 floorplan, `scripts/check_outline.py` on top-8 |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.52% (VDD_AON), 0.78% (VDD_ARRAY), 0.63% (VSS) at 391.6 mW | tile-r5, top-13 before its ECO, sign-off `ir` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r5, top-14 `eco2`, sign-off `ir` |
 | scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-13 after its second ECO round |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
@@ -137,19 +141,17 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
-- The top of top-14 has no whole sign-off run yet. Its ECO rounds and its
-  sign-off were still running when this state was recorded. Before its
-  ECO it misses setup by 0.428 ns on 9 endpoints from the register file to
-  `s_axil_rdata` and hold by 0.014 ns on one coefficient SRAM input, with
-  103 slew and 74 capacitance pins over at slow and one clock pin over its
-  slew at typical (`m_axis_tlast`). On top-13 the ECO's repair round
-  cleared all of these classes but the east core reset's, which the south
-  reset copy has now removed.
-- Flat clock figures of top-13 after its second round miss the 0.7 ns skew
-  at slow (0.782 ns on `clk`, the tile pins arriving 0.28 ns apart) and the
-  5.1 ns insertion on `clk_axil` (6.313 ns). On top-14 the divider stands
-  among its registers and the ECO evens the tile clock pins, but the flat
-  figures of the routed top-14 are not measured yet.
+- The top of top-14 misses setup by 0.235 ns on 5 endpoints at slow
+  (from `step_index[0]` into the sequencer and the control answers) and
+  the slew limit on 9 pins and the capacitance limit on 2 at slow, after
+  its second ECO round. Each round judges the nets it changes on placement
+  estimates with margins of 10%, and their routed figures came out 0.27 ns
+  worse in setup and up to 16% over in slew. The third round with wider
+  margins (`ARRAY_ECO_VARIANT=eco3`, setup 0.3 ns, slew 25%, capacitance
+  20%) has no result here, and `make signoff` still runs two rounds.
+- Every ECO round's detailed route takes 40 minutes or more on the top,
+  most of it in the router's last iterations on one thread, so a round
+  takes 1 hour 20 minutes to 2 hours 16 minutes.
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
   strips at most about 204 um wide. The top routes in them with light layer
   adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
@@ -178,10 +180,14 @@ project's own checks under keys without a colon.
   proof (`equiv_induct`) showed that change leaves `MULTS` = 5 unchanged. It
   is not applied, because the signed-off tile was built from the RTL
   without it.
-- The project's own checks ran on sign-off's netlists of top-13 after its
-  second ECO round with tile-r5: scan shift, reset, power cycle, clamps and
-  the outline check pass, and flat timing and the flat clock check fail as
-  above (*Project scripts*).
+- The project's own checks ran on sign-off's netlists of top-14 after its
+  second ECO round with tile-r5: scan shift, reset, the power cycle with
+  the core reset pulse, clamps, flat timing at fast, the flat clock check
+  and the outline check pass; flat timing at slow reads sign-off's setup
+  miss (*Project scripts*). Flat timing now counts the port budgets from
+  sign-off's own reference register (9c461dc); with the mean over the
+  tiles' registers as well it had read output hold 0.045 ns short at fast
+  on 14 `m_axis_tdata` ports of the first round.
 - The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
   uses the tile's whole share of the flat 0.7 ns.
 - Six mutants survive on the top's RTL with the registered crossings. The
@@ -210,16 +216,16 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | routed top-13 after its second ECO round, before its ECO, and top-6: pass, 205 clamps; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | RTL with the reset pulse: pass, and both negative runs fail. Sign-off netlists before the reset pulse was added (tile-r5 with top-13 after its second ECO round and before its ECO; tile-r4 with top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-13 after its second ECO round and before its ECO: all 20 chains pass (15,154 bits); tile-r4 and top-6: all 20 pass in 212 s, and the negative run fails (2,704 bits wrong); before the divider kept its Q delay in this bench, chain 17 read one flop short |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | sign-off netlist of top-14 after its second ECO round: pass, 205 clamps, and the negative run fails; top-13 and top-6: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6): pass; the negative run fails on top-14 (422 outputs) |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with the floorplan of top-8: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2; tile-r4 and top-6: fail, 53.7% |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with top-14: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-13 after its second ECO round: fail, recovery -1.583 ns (TNS -45.69 ns, with setup -0.371 ns) in func at slow; shift, and every check at fast, pass. Before its ECO: setup -1.260 ns in func and -50.62 ns in shift at slow |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-13 after its second ECO round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow; `clk_axil` skew 0.696, 0.556 and 0.379 ns at slow, typ and fast (1.251 ns at slow before the ECO) |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-14 after its second ECO round: fail at slow, setup -0.235 ns on 5 endpoints in func, as sign-off; fast and shift pass, and the negative run at fast fails (-93.7 ns). Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail the loop check, with every word right |
