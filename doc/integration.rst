@@ -93,6 +93,17 @@ pin from a copy of the LEF and must fail.
      - pass: 269 signal pins, clean ``check_setup`` in all six sessions,
        worst port setup +1.234 ns (``ul_ready``, slow), worst hold
        +0.061 ns (``ul_data[20]``, fast); the negative run fails
+   * - tile (tile-r5, ``eco3``), views written again at 0aca50d
+     - pass, with the same worst figures as above; the negative run fails
+   * - array (top-14 after its second ECO round, ``eco2``)
+     - fails: every ``clk`` port passes (worst setup +0.354 ns at
+       ``m_axis_tready``, slow; worst hold +0.008 ns at
+       ``m_axis_tdata[4]``, fast), and shift-mode ``scan_en`` passes
+       (+21.1 ns setup at slow), but the Liberty has no arcs for the
+       AXI4-Lite ports, and five shift-mode endpoints are unconstrained
+       (among them ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` and
+       ``s_axil_rresp[1]``). The negative run was not run, since the
+       intact run already fails
    * - array (routed top-13 before its ECO)
      - fails: every ``clk`` port passes (worst setup +0.994 ns at
        ``s_axis_tvalid``, slow; worst hold +0.044 ns at
@@ -822,7 +833,10 @@ We measured or read for these notes:
   ``scripts/clock_tree.py`` on the second round's netlists with tile-r5.
   Rows that name top-6 come from top-6's sign-off.
 * The hand-off views of tile-r5, of top-13 before its ECO and of its second
-  ECO round, loaded by ``scripts/handoff_check.py``.
+  ECO round, and of top-14 after its second ECO round, loaded by
+  ``scripts/handoff_check.py``.
+* The flat clock figures of top-14 after its second ECO round
+  (``scripts/clock_tree.py`` on sign-off's netlists and parasitics).
 * The tile's clock tree path from its views, and the handshake cycles from
   ``rtl/ifp_power_ctrl.sv``, against top-6's bench run ``power``.
 
