@@ -103,9 +103,9 @@ changes.
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
-| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-8 and top-13 floorplan, `scripts/check_outline.py` on top-8 |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-14 (the floorplan of top-8 and top-13), `scripts/check_outline.py` |
 | static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r5, top-14 `eco2`, sign-off `ir` |
-| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-13 after its second ECO round |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-14 after its second ECO round |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
