@@ -33,7 +33,7 @@ copy (7348db8), the divider flop among its `clk_axil` registers (8d5302d)
 and the ECO's tile clock balance (c68041d), and went through two scripted
 ECO rounds (`make array-eco`, variants `eco` and `eco2`). The whole
 sign-off of the second round (`signoff run signoff/ifp_array.toml -j 6
---record`, at 9c461dc with the pending rows of this state) gives SIGNOFF
+--record`, at 9c461dc with the pending rows of 62177e1) gives SIGNOFF
 OPEN: 28 checks pass, among them `drc`, `lvs`, `antenna` (no net),
 `gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
 (10.69 mm2), every clock check, hold at every corner (+0.044 ns) and the
