@@ -73,11 +73,14 @@ clean:
 # OWN CHECKS
 # The checks that sign-off does not make. The RTL runs need no layout. The final runs read the views that sign-off
 # wrote of each level (its netlist with the antenna diodes and its SPEF per corner), so they follow make signoff-tile
-# and signoff-array. Each negative run damages a copy and must fail, and waits for the intact run, so that a failure
-# on the intact design is never taken for the expected one.
+# and signoff-array. Each negative run damages a copy and must fail, and waits for its own intact run, so that a
+# failure on the intact design is never taken for the expected one. Run with -k, a failing check then stops only
+# its own negative run.
 .PHONY: reset-sim power-sim clamp-check own-checks-rtl
 .PHONY: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
-.PHONY: own-checks-final own-checks-final-negative
+.PHONY: own-checks-final own-checks-final-negative flat-timing-slow flat-timing-fast
+.PHONY: scan-sim-final-negative reset-sim-final-negative power-sim-final-negative clamp-check-final-negative
+.PHONY: flat-timing-negative flat-clock-negative outline-check-negative
 
 reset-sim:
 	tests/reset/run.sh
@@ -111,11 +114,10 @@ power-sim-final:
 clamp-check-final:
 	$(PYTHON) scripts/check_clamps.py --work $(CHECKS)/clamps $(FINAL_TOP)
 
-flat-timing:
-	status=0; \
-	$(PYTHON) scripts/flat_timing.py slow func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_slow || status=1; \
-	$(PYTHON) scripts/flat_timing.py fast func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_fast || status=1; \
-	exit $$status
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	$(PYTHON) scripts/flat_timing.py $* func shift $(FLAT_VIEWS) --work $(CHECKS)/flat_$*
+
+flat-timing: flat-timing-slow flat-timing-fast
 
 flat-clock:
 	$(PYTHON) scripts/clock_tree.py $(FLAT_VIEWS) --work $(CHECKS)/clock
@@ -125,15 +127,31 @@ outline-check:
 
 own-checks-final: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
 
-own-checks-final-negative: own-checks-final
+# NEGATIVE RUNS
+scan-sim-final-negative: scan-sim-final
 	! BUILD_DIR=$(CHECKS)/scan_negative tests/scan/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
+
+reset-sim-final-negative: reset-sim-final
 	! BUILD_DIR=$(CHECKS)/reset_negative tests/reset/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
+
+power-sim-final-negative: power-sim-final
 	! BUILD_DIR=$(CHECKS)/power_negative tests/power/run.sh --negative $(FINAL_TOP) $(FINAL_TILE)
 	! BUILD_DIR=$(CHECKS)/power_reset_negative tests/power/run.sh --negative-reset $(FINAL_TOP) $(FINAL_TILE)
+
+clamp-check-final-negative: clamp-check-final
 	! $(PYTHON) scripts/check_clamps.py --negative --work $(CHECKS)/clamps_negative $(FINAL_TOP)
+
+flat-timing-negative: flat-timing-fast
 	! $(PYTHON) scripts/flat_timing.py fast func $(FLAT_VIEWS) --work $(CHECKS)/flat_negative --negative
+
+flat-clock-negative: flat-clock
 	! $(PYTHON) scripts/clock_tree.py slow $(FLAT_VIEWS) --work $(CHECKS)/clock_negative --negative
+
+outline-check-negative: outline-check
 	! openroad -python -exit scripts/check_outline.py --negative
+
+own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative power-sim-final-negative \
+  clamp-check-final-negative flat-timing-negative flat-clock-negative outline-check-negative
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, sign-off on each and the project's own checks. The tile goes first,
@@ -166,7 +184,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-array || status=1; \
-	$(MAKE) own-checks-final-negative || status=1; \
+	$(MAKE) -k own-checks-final-negative || status=1; \
 	exit $$status
 
 include flow/handoff.mk
