@@ -154,9 +154,11 @@ own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative powe
   clamp-check-final-negative flat-timing-negative flat-clock-negative outline-check-negative
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, sign-off on each and the project's own checks. The tile goes first,
-# because the top's views and its levels check come from the routed tile. A failing step does not stop the rest,
-# and the target fails at the end if any step failed.
+# Both levels from a clean checkout to GDS, sign-off on each and the project's own checks. The tile's flow goes
+# first, because the top's views and its levels check come from the routed tile. The top's flow follows it at once
+# and the tile's sign-off runs after the top's, since the top takes most of the time. A failing step does not stop
+# the rest, and the target fails at the end if any step failed. The tile's stages and both levels' ECO rounds stand
+# when their inputs' content is unchanged, so a build that stopped resumes where it stopped.
 .PHONY: signoff signoff-tile signoff-array array-views-final tile-final-eco
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
@@ -178,12 +180,14 @@ signoff-array: array-views-final
 	$(MAKE) array-gds
 	$(MAKE) array-eco
 	$(MAKE) array-eco ARRAY_ECO_SOURCE_VARIANT=eco ARRAY_ECO_VARIANT=eco2
+	$(MAKE) array-eco ARRAY_ECO_SOURCE_VARIANT=eco2 ARRAY_ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.3 ECO_SLEW_MARGIN=25 \
+	  ECO_CAP_MARGIN=20
 	$(SIGNOFF) run signoff/ifp_array.toml -j $(JOBS)
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-array || status=1; \
+	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) -k own-checks-final-negative || status=1; \
 	exit $$status
 

@@ -17,14 +17,29 @@ ARRAY_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_array/c
 TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp_tile/config.mk \
                      WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
 
-.PHONY: array-tile-abstract array-synth array-floorplan array-global-place array-place array-report-paths \
+.PHONY: array-tile-abstract array-tile-abstract-run array-synth array-floorplan array-global-place array-place array-report-paths \
         array-trial-route array-report-congestion array-image array-early array-clean
 
 # TILE ABSTRACT
 # Views of the tile, written in one session per corner so that the fast view keeps its own clock-to-output. The
 # clock port's driving cell is left out, because the timing model would count it into every arc. The routed tile's
 # views propagate its own clock tree. The placed tile has none yet, so its planned 2 ns insertion delay stands in.
+# The views are written again only when the content of their source or the tile's configuration changed, so that a
+# build that stopped keeps the top's stages that followed them.
+TILE_ABSTRACT_INPUTS = $(wildcard $(addprefix $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).,odb sdc spef)) \
+  $(ARRAY_DIR)/flow/ifp_tile/config.mk
+
 array-tile-abstract:
+	test -f $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).odb
+	stamp=$$(set -o pipefail; (sha256sum $(TILE_ABSTRACT_INPUTS) | cut -d' ' -f1 && echo '$(TILE_ABSTRACT_SOURCE)') | \
+	  sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(TILE_VIEWS)/ifp_tile_slow.lib ] && [ "$$(cat $(TILE_VIEWS)/abstract_stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "array-tile-abstract: the tile's views stand for their inputs"; \
+	else \
+	  $(MAKE) array-tile-abstract-run && echo $$stamp > $(TILE_VIEWS)/abstract_stamp; \
+	fi
+
+array-tile-abstract-run:
 	rm -rf $(TILE_VIEWS)
 	mkdir -p $(TILE_VIEWS)
 	cp $(TILE_ABSTRACT_DIR)/$(TILE_ABSTRACT_SOURCE).odb $(TILE_VIEWS)/$(TILE_ABSTRACT_SOURCE).odb
@@ -121,7 +136,7 @@ array-cts-image:
 	convert $(ARRAY_DIR)/runs/img/ifp_array_cts.png -colors 16 -strip $(ARRAY_DIR)/runs/img/ifp_array_cts.png
 
 # The picture of the routed top is drawn from its final ECO round.
-ARRAY_IMAGE_VARIANT ?= eco2
+ARRAY_IMAGE_VARIANT ?= eco3
 
 array-route-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/$(ARRAY_IMAGE_VARIANT)/6_final.odb IMAGE_WIDTH=1200 IMAGE_ROUTING=1 \
@@ -154,9 +169,30 @@ ARRAY_ECO_FOLDERS = $(foreach kind,results logs reports objects,$(ARRAY_WORK)/$(
 ARRAY_ECO_ORFS = $(ARRAY_ORFS) FLOW_VARIANT=$(ARRAY_ECO_VARIANT)
 ARRAY_ECO_SCRIPTS = $(ARRAY_DIR)/flow/scripts
 
-.PHONY: array-eco
+.PHONY: array-eco array-eco-run
+
+# A round is skipped when its result exists and its stamp matches: the content of its source database, the scripts
+# and configuration it reads, any given parasitics, and the values of the ARRAY_ECO_ and ECO_ variables given on the
+# command line.
+# So a build that stopped resumes with the first round that has no result.
+ARRAY_ECO_STAMP_INPUTS = $(ARRAY_ECO_SOURCE)/6_final.odb $(ARRAY_ECO_SOURCE)/6_final.sdc \
+  $(sort $(wildcard $(ARRAY_ECO_SCRIPTS)/array_eco*.tcl)) \
+  $(addprefix $(ARRAY_ECO_SCRIPTS)/,array_buffer_tree.tcl array_legalize.tcl array_route_layers.tcl eco_extract.tcl) \
+  $(ARRAY_DIR)/flow/ifp_array/config.mk $(ARRAY_DIR)/constraints/ifp_array_shift.sdc \
+  $(if $(ARRAY_ECO_SPEF_DIR),$(foreach corner,slow fast,$(wildcard $(ARRAY_ECO_SPEF_DIR)/$(corner)_*.spef)))
+ARRAY_ECO_STAMP_VALUES = $(strip $(foreach var,$(sort $(filter ARRAY_ECO_% ECO_%,$(.VARIABLES))),$(if $(filter command line,$(origin $(var))),$(var)=$($(var)))))
 
 array-eco:
+	test -f $(ARRAY_ECO_SOURCE)/6_final.odb
+	stamp=$$(set -o pipefail; (sha256sum $(ARRAY_ECO_STAMP_INPUTS) | cut -d' ' -f1 && echo '$(ARRAY_ECO_STAMP_VALUES)') | \
+	  sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -f $(ARRAY_ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ARRAY_ECO_RESULTS)/eco_stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "array-eco: $(ARRAY_ECO_VARIANT) stands for its inputs"; \
+	else \
+	  $(MAKE) array-eco-run && echo $$stamp > $(ARRAY_ECO_RESULTS)/eco_stamp; \
+	fi
+
+array-eco-run:
 	test -n "$(ARRAY_ECO_VARIANT)" -a "$(ARRAY_ECO_VARIANT)" != "$(ARRAY_ECO_SOURCE_VARIANT)"
 	test -f $(ARRAY_ECO_SOURCE)/6_final.odb
 	rm -rf $(ARRAY_ECO_FOLDERS)

@@ -5,7 +5,7 @@
 HANDOFF ?= $(ARRAY_DIR)/build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CORNERS = fast typ slow
-ARRAY_FINAL ?= $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/eco2
+ARRAY_FINAL ?= $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/eco3
 # An earlier stage's database can stand in for a trial of the views (HANDOFF_STAGE=4_cts). Without a SPEF of its own
 # the views then rest on placement parasitics.
 HANDOFF_STAGE ?= 6_final

@@ -3,10 +3,10 @@ design = "design.json"
 # The array is four tiles flat in the layout checks, so every tool gets three times its time-out.
 patience = 3
 
-# The routed top after its second ECO round is the final one. A stage's database can stand in for it:
+# The routed top after its third ECO round is the final one. A stage's database can stand in for it:
 # signoff run ... -D variant=base -D stage=3_place
 [vars]
-variant = "eco2"
+variant = "eco3"
 stage = "6_final"
 
 [files]
