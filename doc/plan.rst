@@ -285,7 +285,7 @@ Butterfly loop and schedule
 ---------------------------
 
 The multiplier array has ``MULTS`` real 16 by 18 multipliers (parameter of
-``ifp_mult_array`` and ``ifp_tile``, 6 by default, 4 to 8 allowed), so it
+``ifp_mult_array`` and ``ifp_tile``, 5 in this design, 4 to 8 allowed), so it
 completes ``MULTS / 3`` complex products a cycle. A butterfly with
 twiddles needs three complex products, which is nine real multiplies.
 Interpolation needs 16 real multiplies an output, so at ``MULTS`` = 5 it
@@ -339,8 +339,11 @@ margin and ``MULTS`` = 4 leaves none. The coefficient bus gives two
 coefficients a cycle, exactly what stages with twiddles use at ``MULTS`` =
 6, so more multipliers gain nothing on the transform.
 
-At ``MULTS`` = 4 the products of a group of butterflies spread far enough
-that the loop grows to 14 cycles, so 4 does not keep the loop. ``MULTS`` is
+At ``MULTS`` = 4 the products of a group of four butterflies spread over
+nine phases, while the tile controller reads the four on consecutive phases,
+so the loop grows to 11 to 14 cycles and 4 does not keep it as built.
+Reading each butterfly in the phase of its first multiply would keep 11
+cycles at 4, but that schedule is not in the RTL. ``MULTS`` is
 5 (a loop of 11 cycles and about 5,370 cycles a group), the value nearest
 the cell estimate that does.
 

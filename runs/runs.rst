@@ -401,7 +401,7 @@ Physical runs
      - *Top on the new outline*, ECO round two
    * - top-14-eco3
      - third round on ``eco2`` with margins of 0.3 ns (setup), 25% (slew) and 20% (capacitance)
-     - running when this table was last revised; no result
+     - repair pass only (estimate +0.310 ns, 410 nets to route again); stopped by the end of a session in its first detailed route, and again soon after its restart when the machine and its build folder were lost, so no result
      - 
      - 
      - 

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-mults=${1:-6}
+mults=${1:-5}
 build=build/tile_unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 sources="rtl/ifp_tile_pkg.sv rtl/ifp_sram_2p.sv rtl/ifp_clock_gate.sv rtl/ifp_mbist.sv rtl/ifp_kernel_table.sv
