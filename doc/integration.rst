@@ -104,6 +104,17 @@ pin from a copy of the LEF and must fail.
        (among them ``s_axil_bresp[0]``, ``s_axil_rresp[0]`` and
        ``s_axil_rresp[1]``). The negative run was not run, since the
        intact run already fails
+   * - array (the release build's top after the tree, ``4_cts``, a trial
+       without GDS or SPEF, check of this commit)
+     - fails on the AXI4-Lite ports alone: 111 ports without an arc at
+       each corner in ``func``, and ``check_setup`` lists the AXI4-Lite
+       outputs as unconstrained endpoints. The three constant response
+       bits pass as tied, every ``clk`` port passes (worst setup +0.588 ns
+       at ``m_axis_tready``, slow; worst hold +0.025 ns at
+       ``m_axis_tdata[13]``, fast), and the shift mode is clean at every
+       corner (worst hold +0.359 ns at ``scan_out[17]``, fast). The
+       negative run (pin ``s_axil_rdata[9]`` removed) and the tie negative
+       run (the tie cell of ``s_axil_bresp[0]`` disconnected) both fail
    * - array (routed top-13 before its ECO)
      - fails: every ``clk`` port passes (worst setup +0.994 ns at
        ``s_axis_tvalid``, slow; worst hold +0.044 ns at
@@ -112,11 +123,23 @@ pin from a copy of the LEF and must fail.
        slow), and five shift-mode endpoints are unconstrained; the negative
        run fails
 
-The AXI4-Lite gap is a limit of the timing model: ``clk_axil`` is generated
-inside the block, so ``write_timing_model`` writes no arc for the ports that
-it times, and ``axil_aclk`` only an arc to itself. The chip must time the
-AXI4-Lite interface from the block's SDC and the budgets under Port budgets
-below. Checked against the tile's own flat timing, the tile's Liberty read
+The AXI4-Lite gap is a limit of the timing model. ``clk_axil`` is divided
+from ``clk`` on a pin inside the block, and ``write_timing_model`` writes
+arcs only against clocks that start on a port, so it writes none for the
+ports that ``clk_axil`` times, and ``axil_aclk`` (created on its own output
+port) gets only an arc from itself. A trial on a small design with the same
+clocks found no form of the clock definitions that gives functional arcs.
+With the port added to ``clk_axil``'s sources, arcs against ``clk`` come
+out, but the chip pairs them with the next ``clk`` edge, 8.695 ns after
+launch instead of 17.39 ns. OpenSTA neither writes nor reads a Liberty
+``generated_clock`` group, which could carry the division. The chip must
+therefore time the AXI4-Lite master against ``axil_aclk`` at the block's
+pin, from the block's SDC and the budgets under Port budgets below, with
+the forwarded clock's insertion delay from Clocks. ``s_axil_bresp[0]`` and
+``s_axil_rresp[1:0]`` are tied to 0 and need no timing. The load check
+accepts a port without an arc only where the views' netlist shows a tie
+cell driving it, and accepts the ``STA-1062`` warning on ``axil_aclk`` only
+in the shift mode, where every AXI4-Lite budget is cut by a false path. Checked against the tile's own flat timing, the tile's Liberty read
 inputs up to 0.47 ns optimistic and outputs about 0.1 ns pessimistic,
 because the model carries no OCV derate on the tile's inner clock path.
 

@@ -27,7 +27,7 @@ HANDOFF_CAP_fast = 0.88
 
 .PHONY: handoff handoff-ifp_tile handoff-ifp_array handoff-views-ifp_tile handoff-views-ifp_array
 .PHONY: handoff-check handoff-check-ifp_tile handoff-check-ifp_array
-.PHONY: handoff-check-negative-ifp_tile handoff-check-negative-ifp_array
+.PHONY: handoff-check-negative-ifp_tile handoff-check-negative-ifp_array handoff-check-negative-tie-ifp_array
 
 # VIEWS
 # One OpenROAD session for each corner and mode, with that corner's SPEF and the mode's own SDC, so that every
@@ -99,8 +99,14 @@ handoff-check-ifp_tile handoff-check-ifp_array: handoff-check-%:
 handoff-check-negative-ifp_tile handoff-check-negative-ifp_array: handoff-check-negative-%: handoff-check-%
 	! $(HANDOFF_CHECK_$*) --work $(HANDOFF_WORK)/check_$*_negative --negative
 
+# The array's constant response outputs pass without an arc only because a tie cell drives them, so a copy of the
+# netlist with one of those tie cells disconnected must fail as well.
+handoff-check-negative-tie-ifp_array: handoff-check-ifp_array
+	! $(HANDOFF_CHECK_ifp_array) --work $(HANDOFF_WORK)/check_ifp_array_negative_tie --negative-tie
+
 handoff-check:
 	status=0; \
 	$(MAKE) handoff-check-negative-ifp_tile || status=1; \
 	$(MAKE) handoff-check-negative-ifp_array || status=1; \
+	$(MAKE) handoff-check-negative-tie-ifp_array || status=1; \
 	exit $$status

@@ -107,6 +107,67 @@ def read_clock_file(path):
     return arrivals
 
 
+# CONSTANT OUTPUTS
+# Cells whose every pin is an output with a constant function, as {cell: {pin: value}}.
+def read_tie_cells(path):
+    cells, cell, pin = {}, None, None
+    with open(path) as handle:
+        for line in handle:
+            opened = re.match(r'^\s*(cell|pin)\s*\(\s*"?([^")]*)"?\s*\)\s*\{', line)
+            if opened:
+                if opened.group(1) == "cell":
+                    cell, pin = opened.group(2), None
+                    cells[cell] = {}
+                else:
+                    pin = opened.group(2)
+                    cells[cell][pin] = {}
+                continue
+            attribute = re.match(r'^\s*(direction|function)\s*:\s*"?([^";]*)"?\s*;', line)
+            if cell and pin and attribute:
+                cells[cell][pin][attribute.group(1)] = attribute.group(2).strip()
+    ties = {}
+    for name, pins in cells.items():
+        if pins and all(pin.get("direction") == "output" and pin.get("function") in ("0", "1") for pin in pins.values()):
+            ties[name] = {pin: attributes["function"] for pin, attributes in pins.items()}
+    return ties
+
+
+# Output ports of the views' netlist that a tie cell drives, directly or through assignments, as
+# {port: (instance, cell, value)}.
+def read_tied_outputs(path, ties):
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+    outputs = []
+    for width, names in re.findall(r"^\s*output\s+(?:wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", text, re.M):
+        bounds = [int(bound) for bound in re.findall(r"\d+", width)] if width else None
+        for name in names.replace(",", " ").split():
+            if bounds:
+                low, high = min(bounds), max(bounds)
+                outputs += [f"{name}[{index}]" for index in range(low, high + 1)]
+            else:
+                outputs.append(name)
+    drivers = {}
+    instance = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;", re.M | re.S)
+    for statement in re.findall(r"[^;]*;", text):
+        found = instance.match(statement)
+        if not found or found.group(1) not in ties:
+            continue
+        cell, name = found.group(1), found.group(2)
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)", found.group(3)):
+            if pin in ties[cell]:
+                drivers[net] = (name, cell, ties[cell][pin])
+    sources = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
+    tied = {}
+    for port in outputs:
+        net, seen = port, set()
+        while net in sources and net not in seen:
+            seen.add(net)
+            net = sources[net]
+        if net in drivers:
+            tied[port] = drivers[net]
+    return tied
+
+
 # GDS
 def check_gds(path, design, size, cells):
     import klayout.db as db
@@ -165,12 +226,12 @@ def run_session(args, corner, mode, sdc, lef, liberty, stub, work):
     return status, text, log, written
 
 
-# Ports with an external delay, ports that a false path starts or ends at, and ports bounded by a maximum delay, in the
-# SDC as the session wrote it back.
+# Ports with an external delay, the ports that each clock's external delays name, ports that a false path starts or ends
+# at, and ports bounded by a maximum delay, in the SDC as the session wrote it back.
 def read_exceptions(path):
-    delayed, cut, bounded = set(), set(), set()
+    delayed, budgets, cut, bounded = set(), {}, set(), set()
     if not os.path.isfile(path):
-        return delayed, cut, bounded
+        return delayed, budgets, cut, bounded
     with open(path) as handle:
         text = handle.read().replace("\\\n", " ")
     for line in text.splitlines():
@@ -179,14 +240,16 @@ def read_exceptions(path):
             names.update(group.split())
         if line.startswith(("set_input_delay", "set_output_delay")):
             delayed.update(names)
+            for clock in re.findall(r"-clock \[get_clocks \{([^}]*)\}\]", line):
+                budgets.setdefault(clock, set()).update(names)
         elif line.startswith("set_false_path") and "-hold" not in line and "-setup" not in line:
             cut.update(names)
         elif line.startswith("set_max_delay"):
             bounded.update(names)
-    return delayed, cut, bounded
+    return delayed, budgets, cut, bounded
 
 
-def judge_session(text, arrivals, written, views):
+def judge_session(text, arrivals, written, views, tied):
     problems, rows = [], []
 
     # SDC commands that the stub cannot take, because they name objects inside the block
@@ -201,10 +264,16 @@ def judge_session(text, arrivals, written, views):
 
     # check_setup
     # An asynchronous input that the SDC bounds by set_max_delay has no input delay by design, and the Liberty pin that
-    # it reaches counts as unconstrained. A clock port has no external delay either. These items are excused.
-    delayed, cut, bounded = read_exceptions(written)
-    clock_ports = set(re.findall(r"^CLOCKPORT (\S+)$", text, re.M))
+    # it reaches counts as unconstrained. A clock port has no external delay either. These items are excused, and so is
+    # an output that a tie cell drives in the views' netlist, which has no arc to end at.
+    delayed, budgets, cut, bounded = read_exceptions(written)
+    sources = re.findall(r"^CLOCKPORT (\S+) (\S+)$", text, re.M)
+    clock_ports = {port for port, clock in sources}
     excused = bounded | {f"u_block/{name}" for name in bounded} | clock_ports
+    # A clock whose every external delay is cut by a false path times nothing in the mode. A latency that the chip
+    # cannot derive for it (STA-1062) is excused, and so is its block pin where the model clocks that pin by itself.
+    idle = {clock for clock, names in budgets.items() if names <= cut}
+    unclocked = {f"u_block/{port}" for port, clock in sources if clock in idle}
     setup_text = text.split("CHECK SETUP BEGIN")[-1].split("CHECK SETUP END")[0] if "CHECK SETUP END" in text else None
     if setup_text is None:
         problems.append("check_setup did not run")
@@ -218,7 +287,16 @@ def judge_session(text, arrivals, written, views):
             else:
                 sections.append((line.strip(), []))
         for header, items in sections:
-            kept = [item for item in items if item not in excused]
+            underived = re.search(r"STA-1062\] generated clock (\S+) ", header)
+            if underived and underived.group(1) in idle and not items:
+                print(f"   check_setup: {header} (excused, every budget against {underived.group(1)} is cut)")
+                continue
+            allowed = excused
+            if "unconstrained endpoint" in header:
+                allowed = excused | set(tied)
+            elif "unclocked register/latch pin" in header:
+                allowed = excused | unclocked
+            kept = [item for item in items if item not in allowed]
             if items and not kept:
                 print(f"   check_setup: {header} ({', '.join(items)}, excused)")
                 continue
@@ -269,6 +347,8 @@ def judge_session(text, arrivals, written, views):
         if not worst:
             if name in delayed and name in cut:
                 rows.append((name, port["direction"], "budget cut by a false path", "", "", ""))
+            elif name in tied:
+                rows.append((name, port["direction"], f"tied to {tied[name][2]} by {tied[name][1]}", "", "", ""))
             else:
                 rows.append((name, port["direction"], "not timed", "", "", ""))
                 problems.append(f"port {name} has no timed path")
@@ -282,6 +362,19 @@ def judge_session(text, arrivals, written, views):
             if figure and figure[0] < 0:
                 problems.append(f"{name} {label} slack {figure[0]:.3f} ns against {figure[1]}")
     return problems, rows, pin_arrival
+
+
+def damage_netlist(source, target, tied):
+    victim = sorted(tied)[0]
+    instance, cell = tied[victim][:2]
+    with open(source) as handle:
+        text = handle.read()
+    start = re.search(rf"\b{re.escape(cell)}\s+{re.escape(instance)}\s*\(", text).start()
+    end = text.index(";", start)
+    statement = re.sub(r"(\.\w+\s*\()\s*[^()\s]+\s*\)", r"\1)", text[start:end])
+    with open(target, "w") as handle:
+        handle.write(text[:start] + statement + text[end:])
+    return victim, instance
 
 
 def damage_lef(source, target, lef_pins):
@@ -306,6 +399,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--work", required=True)
     parser.add_argument("--negative", action="store_true", help="load a copy of the LEF with one signal pin removed")
+    parser.add_argument("--negative-tie", action="store_true",
+                        help="read a copy of the netlist with the tie cell of one constant output disconnected")
     args = parser.parse_args()
     args.views = os.path.abspath(args.views)
     problems = []
@@ -314,9 +409,10 @@ def main():
     lef = os.path.join(args.views, f"{args.design}.lef")
     gds = os.path.join(args.views, f"{args.design}.gds")
     clock_file = os.path.join(args.views, f"{args.design}_clock.txt")
+    netlist = os.path.join(args.views, f"{args.design}.v")
     liberty = {(mode, corner): os.path.join(args.views, f"{args.design}_{mode}_{corner}.lib")
                for mode in modes for corner in args.corners}
-    needed = [lef, clock_file, TECH_LEF] + list(liberty.values()) + [CELL_LIBERTY[c] for c in args.corners] + \
+    needed = [lef, clock_file, netlist, TECH_LEF] + list(liberty.values()) + [CELL_LIBERTY[c] for c in args.corners] + \
         [os.path.join(args.views, sdc) for sdc in modes.values()]
     missing = [path for path in needed if not os.path.isfile(path)]
     if missing:
@@ -351,6 +447,22 @@ def main():
         print(f"GDS {gds} missing")
         problems.append(f"missing {gds}")
 
+    # NETLIST
+    ties = read_tie_cells(CELL_LIBERTY[args.corners[0]])
+    tied = read_tied_outputs(netlist, ties)
+    if args.negative_tie:
+        if not tied:
+            print("negative: no output is tied, so there is nothing to disconnect")
+            sys.exit(0)
+        damaged = os.path.join(args.work, f"{args.design}_damaged.v")
+        victim, instance = damage_netlist(netlist, damaged, tied)
+        print(f"negative: tie cell {instance} of {victim} disconnected in {damaged}")
+        netlist = damaged
+        tied = read_tied_outputs(netlist, ties)
+    print(f"netlist {netlist}: tie cells {' '.join(sorted(ties))}; outputs tied: "
+          + (", ".join(f"{port} to {value} by {instance}" for port, (instance, cell, value) in sorted(tied.items()))
+             or "none"))
+
     # LIBERTY
     arrivals = read_clock_file(clock_file)
     stub = os.path.join(args.work, f"{args.design}_chip.v")
@@ -377,7 +489,7 @@ def main():
             if status != 0 or "HANDOFF SESSION COMPLETE" not in text:
                 problems.append(f"{mode} {corner}: the session ended with status {status} before its end")
                 continue
-            session_problems, rows, pin_arrival = judge_session(text, means, written, args.views)
+            session_problems, rows, pin_arrival = judge_session(text, means, written, args.views, tied)
             print(f"   clock at the block's clock pin: late {pin_arrival.get('max')}, early {pin_arrival.get('min')} ns; "
                   "mean arrival inside: " + ", ".join(f"{clock} {value:.3f}" for clock, value in sorted(means.items())))
             problems += [f"{mode} {corner}: {line}" for line in session_problems]

@@ -28,7 +28,7 @@ set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
-    puts "CLOCKPORT [get_full_name $source]"
+    puts "CLOCKPORT [get_full_name $source] [get_name $clock]"
   }
 }
 
