@@ -106,10 +106,11 @@ pin from a copy of the LEF and must fail.
        intact run already fails
    * - array (the release build's top after the tree, ``4_cts``, a trial
        without GDS or SPEF, check of this commit)
-     - fails on the AXI4-Lite ports alone: 111 ports without an arc at
-       each corner in ``func``, and ``check_setup`` lists the AXI4-Lite
-       outputs as unconstrained endpoints. The three constant response
-       bits pass as tied, every ``clk`` port passes (worst setup +0.588 ns
+     - fails in ``func`` on the AXI4-Lite interface alone: 111 ports
+       without an arc at each corner, the AXI4-Lite outputs among 44
+       unconstrained endpoints, and ``axil_aclk``, whose only arc is from
+       itself, as an unclocked pin with ``STA-1062``. The three constant
+       response bits pass as tied, every ``clk`` port passes (worst setup +0.588 ns
        at ``m_axis_tready``, slow; worst hold +0.025 ns at
        ``m_axis_tdata[13]``, fast), and the shift mode is clean at every
        corner (worst hold +0.359 ns at ``scan_out[17]``, fast). The

@@ -146,9 +146,10 @@ project's own checks under keys without a colon.
   the slew limit on 9 pins and the capacitance limit on 2 at slow, after
   its second ECO round. Each round judges the nets it changes on placement
   estimates with margins of 10%, and their routed figures came out 0.27 ns
-  worse in setup and up to 16% over in slew. The third round with wider
+  worse in setup and up to 16% over in slew. A third round with wider
   margins (`ARRAY_ECO_VARIANT=eco3`, setup 0.3 ns, slew 25%, capacitance
-  20%) has no result here, and `make signoff` still runs two rounds.
+  20%) is now the last of the three rounds that `make signoff` runs, and
+  has no result yet.
 - Every ECO round's detailed route takes 40 minutes or more on the top,
   most of it in the router's last iterations on one thread, so a round
   takes 1 hour 20 minutes to 2 hours 16 minutes.
@@ -156,14 +157,17 @@ project's own checks under keys without a colon.
   strips at most about 204 um wide. The top routes in them with light layer
   adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
 - The array's Liberty views carry no arcs for the AXI4-Lite ports, because
-  `clk_axil` is generated inside the block (*Image-formation array:
-  integration notes*, hand-off views).
+  `clk_axil` is divided from `clk` inside the block and the timing model
+  writes arcs only against clocks that start on a port, so the array's
+  hand-off load check fails on those 111 ports (*Image-formation array:
+  integration notes*, Hand-off views). The chip times them from the SDC
+  budgets against `axil_aclk`.
 - The scripted ECO on the routed top (`make array-eco`) runs a full global
   route of its changed nets with eight rounds against overflow, because the
   incremental global route did not end on this top and sixty rounds sent 46
   nets round the die (*Top on the new outline*, ECO rounds on top-13).
-  `make signoff` runs two rounds, the second on the extraction of the
-  first.
+  `make signoff` runs three rounds, each on the extraction of the one
+  before.
 - The corner turn's fill and drain, the window requests and answers, the
   group count and the top MBIST still cross the die with logic on the
   wires. Registering them needs the corner-turn changes that the review of
