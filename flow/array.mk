@@ -92,7 +92,8 @@ array-clean:
 
 # TOP BACK END
 # Scan stitching, the tree and global routing on the configuration's four threads. Detailed routing, fill and GDS
-# run on eight, since the router takes most of the back end's time.
+# run on fourteen of the machine's fifteen cores, since the router takes most of the back end's time and nothing
+# else runs beside it in make signoff.
 ARRAY_STAGE_REPORT = $(ARRAY_ORFS) run RUN_SCRIPT=$(ARRAY_DIR)/flow/scripts/report_stage.tcl
 
 .PHONY: array-cts array-report-cts array-grt array-report-grt array-route array-report-route array-final array-gds \
@@ -118,17 +119,17 @@ array-report-grt:
 	  REPORT_PARASITICS=global_route
 
 array-route: array-grt
-	$(ARRAY_ORFS) NUM_CORES=8 route
+	$(ARRAY_ORFS) NUM_CORES=14 route
 
 array-report-route:
 	$(ARRAY_STAGE_REPORT) RUN_LOG_NAME_STEM=report_route REPORT_DATABASE=5_route.odb REPORT_SDC=5_route.sdc \
 	  REPORT_PARASITICS=extracted
 
 array-final: array-route
-	$(ARRAY_ORFS) NUM_CORES=8 finish
+	$(ARRAY_ORFS) NUM_CORES=14 finish
 
 array-gds: array-final
-	$(ARRAY_ORFS) NUM_CORES=8 gds
+	$(ARRAY_ORFS) NUM_CORES=14 gds
 
 array-cts-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/4_cts.odb IMAGE_WIDTH=1200 \
@@ -158,7 +159,7 @@ array-report-clock:
 # loaded clk_axil takes the slow corner's latency up to its divider at the fast corner too: electrical limits and
 # setup at the slow corner, then hold at the fast and at the slow corner, and hold in the shift mode at the fast
 # corner, where the test clock mux hands clk straight to the AXI4-Lite registers. Detailed routing and the antenna rounds run
-# on eight threads. ARRAY_ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for
+# on fourteen threads. ARRAY_ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for
 # each corner, in place of the ECO's own extraction.
 ARRAY_ECO_SOURCE_VARIANT ?= base
 ARRAY_ECO_VARIANT ?= eco
@@ -173,8 +174,7 @@ ARRAY_ECO_SCRIPTS = $(ARRAY_DIR)/flow/scripts
 
 # A round is skipped when its result exists and its stamp matches: the content of its source database, the scripts
 # and configuration it reads, any given parasitics, and the values of the ARRAY_ECO_ and ECO_ variables given on the
-# command line.
-# So a build that stopped resumes with the first round that has no result.
+# command line. So a build that stopped resumes with the first round that has no result.
 ARRAY_ECO_STAMP_INPUTS = $(ARRAY_ECO_SOURCE)/6_final.odb $(ARRAY_ECO_SOURCE)/6_final.sdc \
   $(sort $(wildcard $(ARRAY_ECO_SCRIPTS)/array_eco*.tcl)) \
   $(addprefix $(ARRAY_ECO_SCRIPTS)/,array_buffer_tree.tcl array_legalize.tcl array_route_layers.tcl eco_extract.tcl) \
@@ -216,7 +216,7 @@ endif
 	$(ARRAY_ECO_ORFS) CORNERS=fast run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_4_hold_shift ECO_INPUT=6_eco_3_hold_slow.odb ECO_OUTPUT=6_eco_4_hold_shift.odb \
 	  ECO_SDC=6_shift.sdc ECO_STAGE=shift
-	$(ARRAY_ECO_ORFS) CORNERS=slow NUM_CORES=8 run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_route.tcl \
+	$(ARRAY_ECO_ORFS) CORNERS=slow NUM_CORES=14 run RUN_SCRIPT=$(ARRAY_ECO_SCRIPTS)/array_eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_5_route ECO_INPUT=6_eco_4_hold_shift.odb
 	cp $(ARRAY_ECO_RESULTS)/6_1_fill.sdc $(ARRAY_ECO_RESULTS)/6_final.sdc
-	$(ARRAY_ECO_ORFS) NUM_CORES=8 do-6_report do-gds
+	$(ARRAY_ECO_ORFS) NUM_CORES=14 do-6_report do-gds

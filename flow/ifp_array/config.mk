@@ -123,7 +123,10 @@ export SKIP_PIN_SWAP = 1
 # that the placer still sees the configuration's 0.3.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
 # Thirty rounds against overflow left top-13 with four gcells over by one track at the top of tile 2's pin band.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Sixty rounds on the release build's placement swung between 19 and 99 gcells over and ended with 26, each over by
+# one track, at the west mouth of the channel between the tile rows and in the west strip. Such a remainder is left
+# to the detailed router, as the ECO's global route leaves its overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 export ARRAY_DIODE = sg13g2_antennanp A
 # The flow's antenna round after global routing stopped on diodes that legalization could not place (DPL-0036), so
 # array_post_global_route.tcl runs it with the top's legalization, and a round after detailed routing could stop the
