@@ -127,6 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
 # one track, at the west mouth of the channel between the tile rows and in the west strip. Such a remainder is left
 # to the detailed router, as the ECO's global route leaves its overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With overflow left, the incremental route after the flow's repair gives up the clock nets' non-default rules one
+# net at a time and routes again after each, as it did in top-13's ECO, and did not end. The repair after global
+# routing is skipped, and the scripted ECO on the routed top repairs on extracted parasitics instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export ARRAY_DIODE = sg13g2_antennanp A
 # The flow's antenna round after global routing stopped on diodes that legalization could not place (DPL-0036), so
 # array_post_global_route.tcl runs it with the top's legalization, and a round after detailed routing could stop the
