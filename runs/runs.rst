@@ -410,6 +410,28 @@ Physical runs
      - 
      - 
      - *Top on the new outline*, ECO round two
+   * - tile-r5 (release build)
+     - tile-r5 from a fresh clone of 7b886d5 with an empty build folder on a new machine (``make signoff``)
+     - synthesis to GDS, three ECO rounds, views; ``signoff run --release`` (SIGNOFF PASS, 30 checks)
+     - +0.123 (sign-off)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 676,067
+     - 51.6%
+     - *Release build*
+   * - top-15
+     - top of the release build, 7b886d5, views of tile-r5 (release build)
+     - global routing failed (GRT-0116); resumed at f4ead70 with the overflow left to the detailed router, stopped in the incremental route after repair; resumed at f401667 without that repair
+     -
+     -
+     -
+     - 26 gcells after sixty rounds
+     -
+     -
+     -
+     - *Release build*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

@@ -1,0 +1,120 @@
+Release build
+=============
+
+The release build is ``make signoff`` from a fresh clone of commit 7b886d5
+with an empty build folder, on a new machine whose build folders had all
+been lost. It rebuilds both levels to GDS with every ECO round (three on the
+tile, three on the top), runs ``signoff run`` at each level and the
+project's own checks with their negative runs. The clone and its build
+folder sit together under the machine's cache, so that a build stopped by
+the end of a session keeps its results and their dates, and ``make
+signoff`` started again in the same clone resumes. The tile's stages, both
+levels' ECO rounds and the tile's views for the top stand when the content
+of their inputs is unchanged.
+
+Tile
+----
+
+The tile came out as tile-r5 did. Its stage times, from the logs' dates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended (UTC)
+     - took
+   * - start
+     - 04:40
+     -
+   * - synthesis to detailed placement
+     - 04:51
+     - 11 min
+   * - tree, global and detailed routing
+     - 05:48
+     - 57 min
+   * - fill and GDS
+     - 05:54
+     - 5 min
+   * - ECO round one (``eco``)
+     - 06:34
+     - 41 min
+   * - ECO round two (``eco2``)
+     - 06:55
+     - 21 min
+   * - ECO round three (``eco3``)
+     - 07:21
+     - 26 min
+   * - the tile's views for the top, three corners
+     - 07:23
+     - 2 min
+
+The first round's log reads as tile-r5's did::
+
+    eco start      slow  max worst  -0.382 ns, 72 endpoints below 0
+    eco first      slow  max worst   0.010 ns, 0 endpoints below 0
+    eco first      fast  min worst   0.051 ns, 0 endpoints below 0
+
+and the third ends at +0.123 ns (slow, setup) and +0.051 ns (fast, hold).
+The CI dry run of 7b886d5 ran beside the tile's first hour and passed in
+33 minutes.
+
+With nothing pending at the tile, ``signoff run signoff/ifp_tile.toml -j 6
+--release`` ran on the release build's tile from a worktree of 7b886d5
+(22 minutes, beside the top's flow)::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... synth_cells=40259 die_area_um2=1.9829e+06 ... cell_area_um2=6.7607e+05
+      power_mw=78.909 period_ns=8.695 setup_slack_ns=0.12261 hold_slack_ns=0.050717
+
+These are tile-r5's figures.
+
+Top
+---
+
+The top's synthesis started at 07:23, placement ended at 07:39 and hold
+repair after the tree at 07:44 (1,963 hold buffers at the fast corner,
+3 at the slow). Global routing then failed after its sixty rounds against
+overflow, at 08:14::
+
+    Metal2          442557        144864           32.73%             0 /  1 /  6
+    Metal3          625464        276148           44.15%             1 /  0 / 12
+    Metal5          649429        184449           28.40%             1 /  0 /  8
+    Total          2235121        730342           32.68%             2 /  1 / 26
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow did not converge. Counted every five rounds it read 98, 99,
+96, 90, 68, 33, 39, 19, 21, 59, 43 and 35 gcells, and the 26 left, each
+over by one track, lie at the west mouth of the channel between the tile
+rows (x = 187 to 252 um, y = 1,512 to 1,584 um) and in the west strip at
+y = 1,058 to 1,094 um. Top-14, from the same committed inputs up to the
+tree, had ended its sixty rounds with no overflow. This placement is not
+top-14's: the trunk step moved the divider to (372.0, 355.0) um, the
+middle of the same 59 ``clk_axil`` sinks, against (373.0, 356.0) on
+top-14. So the top's flow does not repeat exactly from run to run. We did
+not trace whether the placer's threads or the tile's views make the
+difference.
+
+The failed ``make signoff`` went on with the tile's sign-off and the own
+checks, and every own check failed on its missing inputs, as it should
+(``FAIL missing input ...``). The tile's sign-off was stopped, since the
+``--release`` run above had covered it.
+
+Global routing now leaves such a remainder to the detailed router
+(``-allow_congestion``), as the ECO's global route already does, and
+detailed routing, fill, GDS and the ECO's route sessions run on fourteen
+threads (f4ead70). ``make signoff`` was started again in the same clone
+at f4ead70 at 08:30. The tile's stages and its three ECO rounds stood for
+their inputs (only the final report ran again), the tile's views stood,
+and the top's stages up to the tree stood by their dates, so the build
+resumed at global routing.
+
+Global routing again ended with 26 gcells over after its sixty rounds, and
+after a second set of sixty with one clock net's non-default rule given up
+(``GRT-0273``), and went on into the flow's repair. Its incremental route
+after ``repair_design`` then gave up the non-default rule of
+``clknet_0_clk_tap_west_strip_1_registers`` and routed again, the pattern
+that had not ended on top-13's ECO (three nets in 17 minutes), so the step
+was stopped 52 minutes in. The repair after global routing is now skipped
+(``SKIP_INCREMENTAL_REPAIR``, f401667), and the ECO rounds repair on
+extracted parasitics after detailed routing. ``make signoff`` was started
+again in the same clone at f401667 at 09:26.
