@@ -118,3 +118,9 @@ was stopped 52 minutes in. The repair after global routing is now skipped
 (``SKIP_INCREMENTAL_REPAIR``, f401667), and the ECO rounds repair on
 extracted parasitics after detailed routing. ``make signoff`` was started
 again in the same clone at f401667 at 09:26.
+
+At 10:02 the resumed build was in the top's global routing (round 49 of its
+first sixty). The top's detailed routing, its three ECO rounds, both
+levels' sign-off runs and the own checks had not run, so this record has no
+verdict for the top yet. A CI dry run of f401667 from a fresh clone with an
+empty home passed in 33 minutes beside the global route.

@@ -25,7 +25,9 @@ utilization 51.6% (*Tile on the new outline*). It was built again from an
 empty build folder on a new machine (from commit 51d71e7) and signed off at
 b6ba7f2, and `signoff run --release` at c68041d gave SIGNOFF PASS with 30
 checks and the same recorded figures (*Tile on the new outline*, Rebuilt
-from an empty build folder).
+from an empty build folder). The release build below rebuilt it once more
+and `signoff run --release` at 7b886d5 gave SIGNOFF PASS with 30 checks and
+the same figures (*Release build*).
 
 The top was rebuilt as top-14 from an empty build folder on the same
 machine, with the corner turn and the output stream on the south core reset
@@ -42,9 +44,24 @@ and off), 9 slew and 2 capacitance pins at slow (*Top on the new outline*,
 ECO round two). Each ECO round repairs on placement estimates for the nets
 it changes, and routing those nets again leaves new, smaller misses
 (setup -0.428, -0.449, -0.235 ns; slew pins 103, 25, 9). A third round
-with wider margins (setup 0.3 ns, slew 25%, capacitance 20%) was running
-when this state was recorded; it has no result here. So the top is not
-signed off.
+with wider margins (setup 0.3 ns, slew 25%, capacitance 20%) is now part
+of `make signoff` and has no result yet. So the top is not signed off.
+
+Release build. `make signoff` from a fresh clone of 7b886d5 with an empty
+build folder started on a new machine at 04:40 UTC on 2026-12-23
+(*Release build*). Its tile came out as tile-r5 and gave SIGNOFF PASS at
+`--release`. Its top's global routing failed with 26 gcells over by one
+track after sixty rounds, on a placement that is not top-14's although the
+inputs are the same. Global routing now leaves that remainder to the
+detailed router (f4ead70). The build resumed in the same clone, and its
+incremental route after the flow's repair then gave up clock non-default
+rules one net at a time and did not end, so that repair is now skipped and
+the ECO rounds repair on extracted parasitics (f401667). The build resumed
+again at f401667 and was in the top's global routing when this state was
+recorded, with the top's detailed routing, its three ECO rounds, its
+sign-off, the tile's sign-off and the own checks still to run. The build
+folder sits with its clone, so `make signoff` started again there resumes
+at the first step without a result. Release 1.0 waits for its verdicts.
 
 The project's own checks on the second round's sign-off netlists with
 tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
@@ -129,8 +146,8 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) |
 | `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
 | `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
-| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs |
+| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs; started again in the same checkout it resumes, since the tile's stages, the tile's views and both levels' ECO rounds stand by the content of their inputs and the top's stages by their dates |
 | `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
 
