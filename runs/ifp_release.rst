@@ -119,8 +119,17 @@ was stopped 52 minutes in. The repair after global routing is now skipped
 extracted parasitics after detailed routing. ``make signoff`` was started
 again in the same clone at f401667 at 09:26.
 
-At 10:02 the resumed build was in the top's global routing (round 49 of its
-first sixty). The top's detailed routing, its three ECO rounds, both
-levels' sign-off runs and the own checks had not run, so this record has no
-verdict for the top yet. A CI dry run of f401667 from a fresh clone with an
+The resumed global route ended as before (26 gcells over, 28 minutes),
+and the step then failed in the flow's incremental route after power
+recovery, which changes nothing here but ends in an error on any overflow,
+because only the first global route takes ``GLOBAL_ROUTE_ARGS``::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+So the release build has no routed top. Its detailed routing, three ECO
+rounds and sign-off, and the own checks, have not run, and this record has
+no verdict for the top. A CI dry run of f401667 from a fresh clone with an
 empty home passed in 33 minutes beside the global route.

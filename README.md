@@ -56,10 +56,12 @@ inputs are the same. Global routing now leaves that remainder to the
 detailed router (f4ead70). The build resumed in the same clone, and its
 incremental route after the flow's repair then gave up clock non-default
 rules one net at a time and did not end, so that repair is now skipped and
-the ECO rounds repair on extracted parasitics (f401667). The build resumed
-again at f401667 and was in the top's global routing when this state was
-recorded, with the top's detailed routing, its three ECO rounds, its
-sign-off, the tile's sign-off and the own checks still to run. The build
+the ECO rounds repair on extracted parasitics (f401667). Resumed again at
+f401667, global routing ended with the same 26 gcells over and then failed
+(GRT-0116) in the flow's empty incremental route after power recovery,
+which does not take `-allow_congestion`. So the top has no routed database
+from the release build, and its detailed routing, three ECO rounds and
+sign-off, and the own checks, have not run. The build
 folder sits with its clone, so `make signoff` started again there resumes
 at the first step without a result. Release 1.0 waits for its verdicts.
 
