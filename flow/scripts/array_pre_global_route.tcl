@@ -52,3 +52,16 @@ rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
   ::repair_timing_helper_stock -setup {*}$args
 }
+
+# OVERFLOW LEFT TO THE DETAILED ROUTER
+# The flow's global route takes -allow_congestion from GLOBAL_ROUTE_ARGS, but its incremental routes after power
+# recovery do not, and the command sets the option afresh on each call. On the release build's placement the
+# incremental route after power recovery, with no net changed, stopped on the 26 gcells that the main route had left
+# over by one track (GRT-0116). Every incremental route therefore keeps the main route's option.
+rename ::global_route ::global_route_stock
+proc ::global_route {args} {
+  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+    lappend args -allow_congestion
+  }
+  uplevel 1 [list ::global_route_stock {*}$args]
+}
