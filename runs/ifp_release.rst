@@ -129,7 +129,49 @@ because only the first global route takes ``GLOBAL_ROUTE_ARGS``::
     global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
     [ERROR GRT-0116] Global routing finished with congestion.
 
-So the release build has no routed top. Its detailed routing, three ECO
-rounds and sign-off, and the own checks, have not run, and this record has
-no verdict for the top. A CI dry run of f401667 from a fresh clone with an
-empty home passed in 33 minutes beside the global route.
+A CI dry run of f401667 from a fresh clone with an empty home passed in 33
+minutes beside the global route.
+
+The pre-route script now adds ``-allow_congestion`` to every incremental
+route (148da46), and ``make signoff`` resumed in the clone at 12:40. The
+global route gave the same 26 gcells (30 minutes), the incremental route
+after power recovery passed, and the antenna jumpers of
+``array_post_global_route.tcl`` then ran (454 nets in violation, 283
+jumpers on 229 nets, 235 nets left), but the estimate after them found no
+global routes::
+
+    [INFO GRT-0302] Inserted 283 jumpers for 229 nets.
+    [INFO ANT-0002] Found 235 net violations.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+On top-14, with no overflow, the same script had passed. We did not find
+why the jumpers leave no routes behind when overflow remains, since the
+router's source is not on this machine.
+
+The congestion report of that route shows what the 26 gcells are. 13 of
+them carry one net, ``net21850``, the buffered ``scan_in[3]`` of
+``u_tile0`` from (52, 81) um to its pin at (194.3, 1,990.4) um. Its route
+turns east into tile 0's south-west corner at y = 1,584 um, where the
+gcells have no capacity, and down into the channel at x = 252 um: a detour
+round the crowded mouth. Eleven horizontal ones at that mouth (x = 187 to
+245 um, y = 1,512 to 1,555 um) are one track over at 28 to 31 tracks, with
+the input stream's data (``u_stream_in.pin_data``), ``kernel_data`` and
+``kernel_valid`` among their nets. Two upright ones in the west strip (x =
+130 to 151 um, y = 1,073 um) are one over at 26 and 18 tracks. The layer
+adjustments held back 0.1 of Metal3 and 0.05 of Metal4 and Metal5 there,
+one or two tracks a gcell. Metal3 to Metal5 now give all their tracks to
+the global router and Metal2 keeps 0.2 for pin access (99ad528), and
+``make signoff`` resumed at 99ad528 at 13:30. Two global routes of the
+same placement ran beside it in folders of their own, one with no
+adjustment on any layer and one with 0.1, 0.05, 0 and 0 on Metal2 to
+Metal5. All three routed with no overflow, and each whole step passed
+(``5_1_grt.log`` of each)::
+
+    adjustments (Metal2..5)  route   overflow  wirelength   jumpers (nets)  antenna nets left  step
+    0.2, 0, 0, 0 (release)   188 s   0         5,799,045 um 257 (201)       206                10 min 54 s
+    0, 0, 0, 0               37 s    0         5,680,008 um 303 (229)       168                9 min 5 s
+    0.1, 0.05, 0, 0          93 s    0         5,733,784 um 306 (235)       222                10 min 4 s
+
+against 26 gcells over, 6,079,096 um and 30 minutes with 0.2, 0.1, 0.05
+and 0.05. The release build kept its own route and went on into detailed
+routing at 13:44.
