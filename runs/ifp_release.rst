@@ -175,3 +175,13 @@ Metal5. All three routed with no overflow, and each whole step passed
 against 26 gcells over, 6,079,096 um and 30 minutes with 0.2, 0.1, 0.05
 and 0.05. The release build kept its own route and went on into detailed
 routing at 13:44.
+
+To find where the top's flow stops repeating, its global placement was run
+again in a folder of its own from the release build's
+``3_2_place_iop.odb`` (``make do-3_3_place_gp``, four threads, 11
+minutes). The database it wrote has the same SHA-1 as the release build's
+``3_3_place_gp.odb``, and no instance moved. So the global placer repeats
+exactly from the same input, and the difference from top-14 lies in what
+comes before it: synthesis, the floorplan and pin placement, or the
+tile's views. Top-14's build folder is gone with the earlier machine, so
+we could not compare them.
