@@ -176,6 +176,32 @@ against 26 gcells over, 6,079,096 um and 30 minutes with 0.2, 0.1, 0.05
 and 0.05. The release build kept its own route and went on into detailed
 routing at 13:44.
 
+The detailed route (fourteen threads, ``-droute_end_iter 64``) is much
+slower than top-14's, which took 85 minutes on eight threads with the
+earlier adjustments. Its violations after each iteration, with the
+iteration's time (``5_2_route.log``)::
+
+    iteration   0       1       2       3      4      5      6      7     8     9     10    11
+    violations  48,303  23,304  20,784  5,091  2,605  1,575  1,038  666   503   413   124   106
+    minutes     11      11      12      18     17     15     11     10    23    15    19    31
+
+From the fourth iteration on, few of the fourteen threads were busy (load
+about 2). The router's report after the tenth iteration
+(``5_route_drc.rpt-10.rpt``) puts 83 of the 124 violations in the
+south-west corner where the south strip meets the west strip (x = 150 to
+200 um, y = 385 to 420 um, at ``u_tile2``'s corner, whose pins start at
+x = 193.9 um), with the sequencer's configuration, ``interp_step``, the
+MBIST done signal and ``clk_tile_0_gate`` among their nets, and 25 in the
+matching south-east corner (x = 3,810 to 3,860 um), with the corner turn's
+queue and clock nets. After the fifth iteration, 1,575 violations were
+spread over both side strips. With no adjustment on Metal3 to Metal5, the
+global router fills those corners to the last track, where the earlier
+adjustments held one or two tracks a gcell back. Whether the adjustments
+or this placement's crowding at the corners cause the slow route was not
+tested; a blockage or lower placement density over the two corners is the
+next candidate, since their cells sit where every wire between the south
+and side strips turns.
+
 To find where the top's flow stops repeating, its global placement was run
 again in a folder of its own from the release build's
 ``3_2_place_iop.odb`` (``make do-3_3_place_gp``, four threads, 11

@@ -50,20 +50,22 @@ of `make signoff` and has no result yet. So the top is not signed off.
 Release build. `make signoff` from a fresh clone of 7b886d5 with an empty
 build folder started on a new machine at 04:40 UTC on 2026-12-23
 (*Release build*). Its tile came out as tile-r5 and gave SIGNOFF PASS at
-`--release`. Its top's global routing failed with 26 gcells over by one
-track after sixty rounds, on a placement that is not top-14's although the
-inputs are the same. Global routing now leaves that remainder to the
-detailed router (f4ead70). The build resumed in the same clone, and its
-incremental route after the flow's repair then gave up clock non-default
-rules one net at a time and did not end, so that repair is now skipped and
-the ECO rounds repair on extracted parasitics (f401667). Resumed again at
-f401667, global routing ended with the same 26 gcells over and then failed
-(GRT-0116) in the flow's empty incremental route after power recovery,
-which does not take `-allow_congestion`. So the top has no routed database
-from the release build, and its detailed routing, three ECO rounds and
-sign-off, and the own checks, have not run. The build
-folder sits with its clone, so `make signoff` started again there resumes
-at the first step without a result. Release 1.0 waits for its verdicts.
+`--release`. Its top's global routing, on a placement that is not top-14's
+although the committed inputs are the same, left 26 gcells over by one
+track after sixty rounds, at the west mouth of the channel between the
+tile rows and in the west strip, and the flow's later steps stopped on that
+remainder four times: at the end of the route, in the incremental route
+after the flow's repair, in the incremental route after power recovery,
+and in the estimate after the antenna jumpers (f4ead70, f401667, 148da46).
+With Metal3 to Metal5 giving all their tracks to the global router
+(99ad528), the same placement routes globally with no overflow in 188 s,
+and the build went on into detailed routing at 13:44. That detailed route
+was still running when this state was recorded (124 violations after its
+tenth iteration, at the south ends of the side strips), so the release
+build has no routed top yet, and its three ECO rounds, the top's sign-off
+and the own checks have not run. The build folder sits with its clone, so
+`make signoff` started again there resumes at the first step without a
+result. Release 1.0 waits for its verdicts.
 
 The project's own checks on the second round's sign-off netlists with
 tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
@@ -173,8 +175,18 @@ project's own checks under keys without a colon.
   most of it in the router's last iterations on one thread, so a round
   takes 1 hour 20 minutes to 2 hours 16 minutes.
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
-  strips at most about 204 um wide. The top routes in them with light layer
-  adjustments (0.2, 0.1, 0.05 and 0.05) after sixty rounds against overflow.
+  strips at most about 204 um wide. Top-14 routed globally in them with
+  light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
+  the release build's placement needed 0.2, 0, 0 and 0, and its detailed
+  route then spent over three hours on fourteen threads in the corners
+  where the south strip meets the side strips, against 85 minutes on eight
+  for top-14 (*Release build*). Whether the missing adjustments cause that
+  was not tested.
+- The top's flow does not repeat exactly from a clean checkout: the release
+  build placed the top differently from top-14 from the same committed
+  inputs. Its global placement repeats bit for bit from the same input, so
+  the difference lies in synthesis, the floorplan or the tile's views; it
+  was not traced further.
 - The array's Liberty views carry no arcs for the AXI4-Lite ports, because
   `clk_axil` is divided from `clk` inside the block and the timing model
   writes arcs only against clocks that start on a port, so the array's
