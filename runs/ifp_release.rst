@@ -181,9 +181,9 @@ slower than top-14's, which took 85 minutes on eight threads with the
 earlier adjustments. Its violations after each iteration, with the
 iteration's time (``5_2_route.log``)::
 
-    iteration   0       1       2       3      4      5      6      7     8     9     10    11
-    violations  48,303  23,304  20,784  5,091  2,605  1,575  1,038  666   503   413   124   106
-    minutes     11      11      12      18     17     15     11     10    23    15    19    31
+    iteration   0       1       2       3      4      5      6      7     8     9     10    11    12
+    violations  48,303  23,304  20,784  5,091  2,605  1,575  1,038  666   503   413   124   106   95
+    minutes     11      11      12      18     17     15     11     10    23    15    19    31    14
 
 From the fourth iteration on, few of the fourteen threads were busy (load
 about 2). The router's report after the tenth iteration
@@ -201,6 +201,11 @@ or this placement's crowding at the corners cause the slow route was not
 tested; a blockage or lower placement density over the two corners is the
 next candidate, since their cells sit where every wire between the south
 and side strips turns.
+
+At 17:52, four hours after it began, the route was in its fourteenth
+iteration with 95 violations left, and the release build's top still had
+no routed database when this record was written. A CI dry run of 1dc6f38
+from a fresh clone with an empty home passed in 30 minutes beside it.
 
 To find where the top's flow stops repeating, its global placement was run
 again in a folder of its own from the release build's

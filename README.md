@@ -60,8 +60,9 @@ and in the estimate after the antenna jumpers (f4ead70, f401667, 148da46).
 With Metal3 to Metal5 giving all their tracks to the global router
 (99ad528), the same placement routes globally with no overflow in 188 s,
 and the build went on into detailed routing at 13:44. That detailed route
-was still running when this state was recorded (124 violations after its
-tenth iteration, at the south ends of the side strips), so the release
+was still running four hours later, when this state was recorded (95
+violations after its thirteenth iteration, most at the south ends of the
+side strips), so the release
 build has no routed top yet, and its three ECO rounds, the top's sign-off
 and the own checks have not run. The build folder sits with its clone, so
 `make signoff` started again there resumes at the first step without a
@@ -178,7 +179,7 @@ project's own checks under keys without a colon.
   strips at most about 204 um wide. Top-14 routed globally in them with
   light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
   the release build's placement needed 0.2, 0, 0 and 0, and its detailed
-  route then spent over three hours on fourteen threads in the corners
+  route then spent over four hours on fourteen threads in the corners
   where the south strip meets the side strips, against 85 minutes on eight
   for top-14 (*Release build*). Whether the missing adjustments cause that
   was not tested.
