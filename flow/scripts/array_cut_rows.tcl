@@ -22,3 +22,24 @@ set start [expr {($left + $right) / 2 - 400 * [$block getDbUnitsPerMicron]}]
 odb::dbBlockage_create $block $start $bottom $right $top
 utl::info FLW 905 [format "Placement blockage between the tile rows from x = %.1f um, %.2f um tall." \
   [expr {double($start) / [$block getDbUnitsPerMicron]}] [expr {double($top - $bottom) / [$block getDbUnitsPerMicron]}]]
+
+# SOUTH CORNERS
+# The bus between the south strip and each side strip turns at the outer corner of the south tile, and the
+# timing-driven placer had packed the cells of those nets into the same corner: they covered 83% of the 60 x 80 um
+# beside u_tile3's south-east corner. The release build's detailed route ran twelve rounds in three and a half hours,
+# and after them 108 of its 124 violations lay at the two corners. A placement blockage 70 um wide and 60 um tall
+# keeps the corner for the turning wires; it stays through legalization and the later stages.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ifp_tile" || [$inst getName] ni {u_tile2 u_tile3}} continue
+  set box [$inst getBBox]
+  if {[$inst getName] eq "u_tile2"} {
+    set x0 [expr {[$box xMin] - 50 * $dbu}]
+  } else {
+    set x0 [expr {[$box xMax] - 20 * $dbu}]
+  }
+  set y0 [expr {[$box yMin] - 40 * $dbu}]
+  odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + 70 * $dbu}] [expr {$y0 + 60 * $dbu}]
+  utl::info FLW 946 [format "Placement blockage at the south corner of %s from (%.2f, %.2f) um, 70 x 60 um." \
+    [$inst getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+}

@@ -267,8 +267,12 @@ foreach inst [lsort -unique $channel_cells] {
 }
 set channel_cells $kept
 
+# Only the channel's blockage goes; those at the south corners stay.
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  set box [$blockage getBBox]
+  if {[$box yMin] >= $::channel_low && [$box yMax] <= $::channel_high} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 set region [odb::dbRegion_create $block channel_between_tile_rows]
 $region setRegionType EXCLUSIVE
