@@ -95,6 +95,9 @@ pin from a copy of the LEF and must fail.
        +0.061 ns (``ul_data[20]``, fast); the negative run fails
    * - tile (tile-r5, ``eco3``), views written again at 0aca50d
      - pass, with the same worst figures as above; the negative run fails
+   * - tile (tile-r5, ``eco3``) of the release build, views written at
+       af80565
+     - pass, with the same worst figures as above; the negative run fails
    * - array (top-14 after its second ECO round, ``eco2``)
      - fails: every ``clk`` port passes (worst setup +0.354 ns at
        ``m_axis_tready``, slow; worst hold +0.008 ns at

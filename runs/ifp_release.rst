@@ -189,8 +189,8 @@ From the fourth iteration on, few of the fourteen threads were busy (load
 about 2). The router's report after the tenth iteration
 (``5_route_drc.rpt-10.rpt``) puts 83 of the 124 violations in the
 south-west corner where the south strip meets the west strip (x = 150 to
-200 um, y = 385 to 420 um, at ``u_tile2``'s corner, whose pins start at
-x = 193.9 um), with the sequencer's configuration, ``interp_step``, the
+200 um, y = 385 to 420 um, at ``u_tile2``'s outer corner, (193.92,
+412.02) um; the tile's pins are far north of it, at y = 839 to 1,084 um), with the sequencer's configuration, ``interp_step``, the
 MBIST done signal and ``clk_tile_0_gate`` among their nets, and 25 in the
 matching south-east corner (x = 3,810 to 3,860 um), with the corner turn's
 queue and clock nets. After the fifth iteration, 1,575 violations were
@@ -216,3 +216,64 @@ exactly from the same input, and the difference from top-14 lies in what
 comes before it: synthesis, the floorplan and pin placement, or the
 tile's views. Top-14's build folder is gone with the earlier machine, so
 we could not compare them.
+
+The session ended with the route in that iteration, and the run stopped
+with it. The router keeps no state between sessions, so the next ``make
+signoff`` would have begun the detailed route again from the start.
+
+Corners
+-------
+
+The route's guides (``route.guide``, 7.2 um gcells) and the placed
+database show what the two corners hold. In the gcell row just below
+``u_tile2`` (y = 403.2 to 410.4 um) at x = 165.6 to 194.4 um, 24 and 25
+nets have guides on Metal3, which has 17 tracks a gcell, and 21 to 25 on
+Metal2, which has 15, against 15 to 20 a gcell further from the corner.
+These counts take every net with a guide in the gcell, so they include
+nets that only change layer there. Across the strips there is room: 265
+nets cross y = 420 um in the west strip on Metal2 and 274 on Metal4, of
+404 tracks on each, and 320 cross x = 200 um in the south strip on Metal3
+and 268 on Metal5, of 981. Cells covered 54% of the 64 x 80 um beside
+``u_tile2``'s corner (203 cells) and 83% of the 60 x 80 um beside
+``u_tile3``'s (155 cells, four of them ``sg13g2_buf_16`` of one clock
+tree). The violations' nets include repair buffers' wires from the south
+strip into the west strip, such as ``net18301`` from (1,041, 393) um to
+(155, 518) um. Every monotone path between the two strips has the same
+length, so nothing but the placer's pull and the global router's pattern
+routes puts the turns at the tile's corner.
+
+Two changes act on that cause (af80565). A placement blockage of 70 x 60
+um at each corner (from 50 um west of ``u_tile2`` to 20 um east of it,
+and mirrored at ``u_tile3``, from 40 um below the tile to 20 um above its
+lower edge) keeps the cells out; the placement script that removes the
+channel's blockage before legalization now leaves these in place. Global
+routing keeps 0.4 of Metal2 to Metal5 back within 40 um of each corner,
+in regions that leave out the gcells the tile reaches into. A first trial
+of the region on the release build's placement, 0.5 within 30 um with the
+region over the tile's edge, routed with no overflow, but 27 nets then
+had guides over the tiles' corners, most of them in the gcell row at y =
+439.2 um over ``u_tile2``: a region's capacity is taken from its tracks
+alone, and the tile's obstruction no longer counts there. A second trial
+with the regions as committed (0.4 within 40 um, outside the tiles), still
+on that placement with its cells in the corners, left 10 gcells over by
+one track after 23 minutes, five of them inside the regions, where the
+cells' own pins must be reached.
+
+``make signoff`` was started again in the same clone at af80565 at 19:01,
+with the top's results from the tap cells on removed, so that the top's
+flow ran again from its floorplan's third step.
+
+The floorplan's third step placed the two blockages (``FLW-0946``: from
+(143.92, 372.02) um and (3,791.20, 372.02) um). Placement ended at 19:24
+with WNS 0.00 at slow, and the 64 x 80 um beside ``u_tile2``'s corner now
+holds 936 um2 of cells (2,747 before) and the 60 x 80 um beside
+``u_tile3``'s 1,070 um2 (3,977). Hold repair after the tree put in 1,976
+buffers at fast (-0.955 to -0.018 ns) and 2 at slow. The global route
+needed 32 rounds against overflow (counted every five rounds: 48, 18, 18,
+18, 6 and 7 gcells, each one track over, at the corners' regions and at
+the die's west edge) and ended with none, in 7 min 23 s; the whole step,
+with 270 antenna jumpers on 219 nets and 226 nets left for the ECO's
+diodes, took 17 min 34 s and ended at 19:48. In the gcell row below
+``u_tile2`` at x = 151.2 to 187.2 um, 1 to 3 nets now have guides on
+Metal2 and 1 to 4 on Metal3, against 21 to 25 before. Detailed routing
+began at 19:48.

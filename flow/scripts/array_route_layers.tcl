@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment Metal5 0
 # of u_tile2's south-west corner and 25 at u_tile3's south-east one. Within 40 um of each corner
 # the strips keep 0.4 of every layer back, so the turns spread over the strips' overlap. The regions leave out the
 # gcells that the tile reaches into, because a region's capacity is taken from the tracks alone: in a trial whose
-# region reached over the tile, 38 nets had guides across it.
+# regions reached over the tiles' corners, 27 nets had guides across them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gcell [expr {7.2 * $dbu}]
