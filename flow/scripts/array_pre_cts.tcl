@@ -1,8 +1,9 @@
 source $::env(PROJECT_FLOW)/array_scan_stitch.tcl
 
 # CHANNEL FENCE
-# Repair buffers of later stages may use the channel between the tile rows, so the fence is opened to other cells
-# before the tree is built. They are few.
+# The fence between the tile rows becomes INCLUSIVE before the tree is built, meant to let the later stages' repair
+# buffers into the channel. The legalizer still keeps other cells out of an INCLUSIVE region (seen in the top's ECO,
+# see array_eco_repair.tcl), so in effect the channel stays closed to them until the ECO takes the region off.
 foreach region [[ord::get_db_block] getRegions] {
   $region setRegionType INCLUSIVE
 }

@@ -17,6 +17,29 @@ registers (*Image-formation array: interface*), the review of the plan
 (*Design review*) and the notes for chip integration (*Image-formation
 array: integration notes*) are in doc/.
 
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
+| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
+| tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
+| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-14 `eco2`, sign-off |
+| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
+| tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
+| tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-14 (the floorplan of top-8 and top-13), `scripts/check_outline.py` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r5, top-14 `eco2`, sign-off `ir` |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-14 after its second ECO round |
+
+Runs are listed in the run table (*Runs*, in runs/) with a record of each.
+Every figure above comes from the run named beside it.
+
 ## Status
 
 Not signed off. The tile of tile-r5 gives SIGNOFF PASS with `signoff` 1.6d:
@@ -72,91 +95,6 @@ The project's own checks on the second round's sign-off netlists with
 tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
 clamps, flat timing at fast, the flat clock check and the outline check
 pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
-
-## RTL freeze
-
-The RTL is frozen at commit f415208 ("Add the swap bench run, exclude the
-points no input reaches at MULTS = 5, and drop the tile controller's dead
-issue delay counter"). A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
-
-The first pass called for four changes, which are in:
-
-| change | reason |
-|---|---|
-| The `clk` domain's answers to the register file (window and control acknowledge, control error) are registered and change only on a `clk` edge at which `clk_axil` falls. | The top's gate-level `registers` run failed on both netlists from a zero-delay order at edges shared by `clk` and `clk_axil` (*Sign-off of the first pass*). |
-| `read_done` and `write_done` wait for `s_axil_aresetn`. | The same trace found `COEF_RHI` and `COEF_ADDR` changing while `s_axil_aresetn` was low, against the interface notes. |
-| Bit 0 of each corner-turn SRAM address is the port's own number, no longer a register bit. | The top's `rtl` check read the tie that synthesis made of it as a change. |
-| The tile controller's issue delay counter is gone. | It only ever held 0 and 1, so coverage found a branch that could never be taken (*Coverage closure*). |
-
-Changes after the freeze:
-
-| change | reason |
-|---|---|
-| `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
-| The tile controller's `stage_phases` register is gone, and the address and coefficient registers that held equal bits store them once. | The tile's `rtl` check could not pair 135 registers that synthesis recoded or merged, so their cones rested on random runs (*Tile from a clean checkout*). Without them `rtl` passes with no `[[retimed]]` entry (*Tile on the new outline*). |
-| One issue set drives the four tiles' command drivers, the sequencer reads `clk` copies of LINE_LEN, PROG_LEN and STEPk, strip registers read the `cmd_done`, `ld_full` and MBIST clamps, each region takes its own copy of the core reset, and the load queues sit beside their tiles behind credits. Commands and done take two cycles more a swap or step (5,368 cycles a group). | The top of the third pass missed setup by 0.943 ns on wires across the die with logic on them, and the trial placement on the new outline by 8.05 ns (*Top on the new outline*). The change was reviewed before it was written (*Design review*, registered crossings). The bench's 12 runs pass, coverage is 100%, and the unit bench's new assertions and the proof of the configuration copies pass, each seen to fail on its negative run. |
-| The corner turn and the output stream take the south core reset copy in place of the east one (7348db8). | Sign-off of top-13 after its second ECO round missed recovery by 1.583 ns on 35 endpoints, because the east copy drove 240 clears over the whole die (*Top on the new outline*, The east core reset at placement). The unit bench, the bench's 12 runs, coverage and the mutants pass as before, and the routed top-14 has no recovery miss before its ECO. |
-
-On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
-100% of lines and branches at both levels with five points excluded that no
-input reaches at `MULTS` = 5, and the top's mutants reach 27 of 30 and 18 of
-20 (*Testbench mutants*). The top was synthesized again from the RTL before the counter change,
-which touched only the tile. Its gate-level runs then passed all 11 bench
-runs of the time on that netlist, and its `rtl` and `equiv` checks passed
-(*Sign-off of the first pass*, RTL changes).
-
-The tile of tile-r5 and the top of top-8 are built from the RTL with these
-changes.
-
-## Targets and results
-
-| target | specification | measured | run |
-|---|---|---|---|
-| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
-| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
-| tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-14 `eco2`, sign-off |
-| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
-| tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
-| tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
-| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
-| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-14 (the floorplan of top-8 and top-13), `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r5, top-14 `eco2`, sign-off `ir` |
-| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-14 after its second ECO round |
-
-Runs are listed in the run table (*Runs*, in runs/) with a record of each.
-Every figure above comes from the run named beside it.
-
-## Building and testing
-
-Tools needed on the machine: the `signoff` command (the project's sign-off),
-Verilator 5, Yosys with read_slang, SymbiYosys with Yices, OpenROAD-flow-scripts in `$FLOW_HOME`,
-the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
-
-| command | what it does |
-|---|---|
-| `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
-| `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
-| `make proofs` | the proofs behind the hold exception on the window answers and the `clk` copies of the configuration registers, with their negative tasks |
-| `make unit-bench` | the top's unit bench: latencies and lockstep of the crossings, each assertion with its negative run |
-| `make mutants` | sign-off's mutant check of the testbench |
-| `make tile-place`, `make array-place` | the flows through placement |
-| `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) |
-| `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
-| `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
-| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs; started again in the same checkout it resumes, since the tile's stages, the tile's views and both levels' ECO rounds stand by the content of their inputs and the top's stages by their dates |
-| `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
-
-`build/` holds every result and is not committed.
 
 ## Open items
 
@@ -242,6 +180,68 @@ project's own checks under keys without a colon.
 - The early sign-off of the top is open on `endpoints/shift`: the views that
   CI makes come from the placed tile, whose scan pins carry no arcs before
   the chains are stitched.
+
+## RTL freeze
+
+The RTL is frozen at commit f415208 ("Add the swap bench run, exclude the
+points no input reaches at MULTS = 5, and drop the tile controller's dead
+issue delay counter"). A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The first pass called for four changes, which are in:
+
+| change | reason |
+|---|---|
+| The `clk` domain's answers to the register file (window and control acknowledge, control error) are registered and change only on a `clk` edge at which `clk_axil` falls. | The top's gate-level `registers` run failed on both netlists from a zero-delay order at edges shared by `clk` and `clk_axil` (*Sign-off of the first pass*). |
+| `read_done` and `write_done` wait for `s_axil_aresetn`. | The same trace found `COEF_RHI` and `COEF_ADDR` changing while `s_axil_aresetn` was low, against the interface notes. |
+| Bit 0 of each corner-turn SRAM address is the port's own number, no longer a register bit. | The top's `rtl` check read the tie that synthesis made of it as a change. |
+| The tile controller's issue delay counter is gone. | It only ever held 0 and 1, so coverage found a branch that could never be taken (*Coverage closure*). |
+
+Changes after the freeze:
+
+| change | reason |
+|---|---|
+| `mbist_start` reaches each tile through one more register, placed beside that tile's pins. | The top's flow missed setup on `mbist_start[1]` and `[3]` by 1.33 ns after the tree (*Top, second pass*): the sequencer's refusal logic and the wire to the east tiles shared one cycle. With the register the bench's 12 runs and coverage pass, and the mutants keep 27 of 30 and 18 of 20. |
+| The tile controller's `stage_phases` register is gone, and the address and coefficient registers that held equal bits store them once. | The tile's `rtl` check could not pair 135 registers that synthesis recoded or merged, so their cones rested on random runs (*Tile from a clean checkout*). Without them `rtl` passes with no `[[retimed]]` entry (*Tile on the new outline*). |
+| One issue set drives the four tiles' command drivers, the sequencer reads `clk` copies of LINE_LEN, PROG_LEN and STEPk, strip registers read the `cmd_done`, `ld_full` and MBIST clamps, each region takes its own copy of the core reset, and the load queues sit beside their tiles behind credits. Commands and done take two cycles more a swap or step (5,368 cycles a group). | The top of the third pass missed setup by 0.943 ns on wires across the die with logic on them, and the trial placement on the new outline by 8.05 ns (*Top on the new outline*). The change was reviewed before it was written (*Design review*, registered crossings). The bench's 12 runs pass, coverage is 100%, and the unit bench's new assertions and the proof of the configuration copies pass, each seen to fail on its negative run. |
+| The corner turn and the output stream take the south core reset copy in place of the east one (7348db8). | Sign-off of top-13 after its second ECO round missed recovery by 1.583 ns on 35 endpoints, because the east copy drove 240 clears over the whole die (*Top on the new outline*, The east core reset at placement). The unit bench, the bench's 12 runs, coverage and the mutants pass as before, and the routed top-14 has no recovery miss before its ECO. |
+
+On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
+100% of lines and branches at both levels with five points excluded that no
+input reaches at `MULTS` = 5, and the top's mutants reach 27 of 30 and 18 of
+20 (*Testbench mutants*). The top was synthesized again from the RTL before the counter change,
+which touched only the tile. Its gate-level runs then passed all 11 bench
+runs of the time on that netlist, and its `rtl` and `equiv` checks passed
+(*Sign-off of the first pass*, RTL changes).
+
+The tile of tile-r5 and the top of top-8 are built from the RTL with these
+changes.
+
+## Building and testing
+
+Tools needed on the machine: the `signoff` command (the project's sign-off),
+Verilator 5, Yosys with read_slang, SymbiYosys with Yices, OpenROAD-flow-scripts in `$FLOW_HOME`,
+the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
+| `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
+| `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
+| `make proofs` | the proofs behind the hold exception on the window answers and the `clk` copies of the configuration registers, with their negative tasks |
+| `make unit-bench` | the top's unit bench: latencies and lockstep of the crossings, each assertion with its negative run |
+| `make mutants` | sign-off's mutant check of the testbench |
+| `make tile-place`, `make array-place` | the flows through placement |
+| `make early-tile`, `make early-array` | `signoff run --early` at both levels |
+| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) |
+| `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
+| `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
+| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs; started again in the same checkout it resumes, since the tile's stages, the tile's views and both levels' ECO rounds stand by the content of their inputs and the top's stages by their dates |
+| `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
+
+`build/` holds every result and is not committed.
 
 ## Project scripts
 
