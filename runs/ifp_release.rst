@@ -277,3 +277,31 @@ diodes, took 17 min 34 s and ended at 19:48. In the gcell row below
 ``u_tile2`` at x = 151.2 to 187.2 um, 1 to 3 nets now have guides on
 Metal2 and 1 to 4 on Metal3, against 21 to 25 before. Detailed routing
 began at 19:48.
+
+This detailed route's first iterations match the earlier one's
+(``5_2_route.log``)::
+
+    iteration   0       1       2       3      4      5
+    violations  51,018  23,877  21,661  4,812  2,354  1,485
+    minutes     14      15      14      18     20     13
+
+The report after the fifth iteration (``5_route_drc.rpt-5.rpt``) shows
+where the violations went. Of 1,485, 382 lie at the west mouth of the
+channel between the tile rows (x = 100 to 200 um, y = 1,500 to 1,600 um;
+the input stream's entries and pin data, ``tile_mbist_fail[2]``,
+``kernel_data``, the corner turn's capture data), and 309 just south and
+west of the south-west blockage (x = 100 to 200 um, y = 300 to 400 um;
+the AXI4-Lite register file's ``w_data`` and ``irq_enable`` among their
+nets), 239 of those on Metal2; none lie inside either blockage. At the
+mouth the fixed crossing registers fill their rows: cells cover 105% of
+the 80 x 60 um there (cells reaching across the window's edge count
+whole), and 81% of the 70 x 90 um west of the south-west blockage, where
+the placement density aims at 55%. So the corners' cells moved to the
+next free rows, and the violations followed them; the rows that the
+script fills at the channel's mouth were crowded before. Lower density
+at those rows (the crossing registers stacked with gaps, and the strip's
+cells spread from the blockage) is the next candidate; it changes the
+placement, so it waits for a build of its own.
+
+A CI dry run of 930878d from a fresh clone with an empty home passed in
+33 minutes beside the route.

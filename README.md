@@ -75,21 +75,23 @@ build folder started on a new machine at 04:40 UTC on 2026-12-23
 (*Release build*). Its tile came out as tile-r5 and gave SIGNOFF PASS at
 `--release`. Its top's global routing, on a placement that is not top-14's
 although the committed inputs are the same, left 26 gcells over by one
-track after sixty rounds, at the west mouth of the channel between the
-tile rows and in the west strip, and the flow's later steps stopped on that
-remainder four times: at the end of the route, in the incremental route
-after the flow's repair, in the incremental route after power recovery,
-and in the estimate after the antenna jumpers (f4ead70, f401667, 148da46).
-With Metal3 to Metal5 giving all their tracks to the global router
-(99ad528), the same placement routes globally with no overflow in 188 s,
-and the build went on into detailed routing at 13:44. That detailed route
-was still running four hours later, when this state was recorded (95
-violations after its thirteenth iteration, most at the south ends of the
-side strips), so the release
-build has no routed top yet, and its three ECO rounds, the top's sign-off
-and the own checks have not run. The build folder sits with its clone, so
-`make signoff` started again there resumes at the first step without a
-result. Release 1.0 waits for its verdicts.
+track, and the flow's later steps stopped on that remainder four times
+(f4ead70, f401667, 148da46). With Metal3 to Metal5 giving all their tracks
+to the global router (99ad528) it routed globally with no overflow, but
+its detailed route ran over four hours and ended with the session, with
+95 violations left, 108 of the last 124 at the two south corners where
+the bus between the strips turns. A placement blockage and a global
+routing region with 0.4 of the tracks held back at each corner (af80565)
+keep those corners clear, and the top was built again from its floorplan
+at 19:01: it placed with WNS 0.00 and routed globally with no overflow.
+Its detailed route began at 19:48; its violations fell to 735 after seven
+iterations (1,038 before), now gathered at the west mouth of the channel
+between the tile rows and next to the south-west blockage, where the rows
+are fuller than the placement density aims. The release build's top has
+no routed result yet, so its three ECO rounds, the top's sign-off and the
+own checks have not run. The build folder sits with its clone, so `make
+signoff` started again there resumes at the first step without a result.
+Release 1.0 waits for its verdicts.
 
 The project's own checks on the second round's sign-off netlists with
 tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
@@ -117,10 +119,13 @@ project's own checks under keys without a colon.
   strips at most about 204 um wide. Top-14 routed globally in them with
   light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
   the release build's placement needed 0.2, 0, 0 and 0, and its detailed
-  route then spent over four hours on fourteen threads in the corners
-  where the south strip meets the side strips, against 85 minutes on eight
-  for top-14 (*Release build*). Whether the missing adjustments cause that
-  was not tested.
+  route is slow: each of its first iterations takes 13 to 20 minutes on
+  fourteen threads, against 85 minutes in all on eight for top-14
+  (*Release build*). The last violations gather where rows are full: at
+  the south corners before af80565, and since then at the west mouth of
+  the channel between the tile rows, whose crossing registers the
+  placement script packs row by row, and next to the south-west
+  blockage. Spreading those rows is untried.
 - The top's flow does not repeat exactly from a clean checkout: the release
   build placed the top differently from top-14 from the same committed
   inputs. Its global placement repeats bit for bit from the same input, so
