@@ -305,3 +305,34 @@ placement, so it waits for a build of its own.
 
 A CI dry run of 930878d from a fresh clone with an empty home passed in
 33 minutes beside the route.
+
+The detailed route ended with no violation at 23:02, after 3 h 14 min
+(iterations 9 to 19: 309, 87, 77, 77, 18, 17, 17, 12, 12, 11, 11, then
+single figures down to 0; the later iterations took seconds each). Fill
+and GDS followed by 23:05. The earlier route of the same flow without the
+corner fix had 95 violations after 3 h 30 min.
+
+Sign-off's timing, electrical, clock and antenna checks ran on the routed
+top before its ECO (``signoff run signoff/ifp_array.toml -j 3 -D
+variant=base -D stage=5_route --only slack,electrical,clocks,antenna``,
+581 s, from a worktree of 930878d; a partial run, so no sign-off)::
+
+    SIGNOFF FAIL ifp_array (not signed off): 0 passed; failed: antenna, clocks; open: slack, electrical
+    setup func slow  -3.0492 ns, step_index[1] to control_error; 66 of 15961 endpoints
+    hold  func slow  -0.72372 ns, u_power_ctrl.off_pulse[1] to u_axil_regs.irq_status[1]; 39 endpoints
+    hold  shift fast -0.22479 ns, scan_in[16] to control_entry[1]; 93 endpoints
+    slew  slow 192 pins (worst 5.75 ns), capacitance slow 118 pins (worst 1,268 fF)
+    clock slew typ 216.19 ps at m_axis_tlast's clock pin (at most 150), 1 pin
+    antenna 528 nets
+
+These are the figures the ECO rounds start from. The rounds' own logs
+(``6_eco_1_repair.log``, on each round's extraction at slow) read::
+
+    round  ended  start of the round (the result of the one before)
+    eco    23:57  setup -3.049 ns (71 endpoints), hold -0.242 ns, slew 192, cap 120, antennas 528
+    eco2   00:23  setup -1.346 ns (28 endpoints), hold +0.134 ns, slew 16, cap 8, antennas 0
+    eco3   running setup -1.145 ns (11 endpoints), hold +0.109 ns, slew 2, cap 1, antennas 0
+
+Each round took 26 to 52 minutes, against 1 h 20 min to 2 h 16 min on
+top-14. The third round, the top's whole sign-off, the tile's and the own
+checks were still to run when this was written.

@@ -423,7 +423,7 @@ Physical runs
      - *Release build*
    * - top-15
      - top of the release build, 7b886d5, views of tile-r5 (release build)
-     - global routing failed (GRT-0116); resumed at f4ead70 with the overflow left to the detailed router, stopped in the incremental route after repair; resumed at f401667 without that repair, failed again (GRT-0116) in the empty incremental route after power recovery; resumed at 148da46, failed in the estimate after the antenna jumpers (EST-0005); resumed at 99ad528 with no adjustment on Metal3 to Metal5, global routing passed and detailed routing ran (95 violations after thirteen iterations, over four hours on fourteen threads, stopped at the session's end); rebuilt from the floorplan at af80565 with a placement blockage and a global routing region at each south corner: global routing passed, detailed routing running (735 violations after seven iterations)
+     - global routing failed (GRT-0116); resumed at f4ead70 with the overflow left to the detailed router, stopped in the incremental route after repair; resumed at f401667 without that repair, failed again (GRT-0116) in the empty incremental route after power recovery; resumed at 148da46, failed in the estimate after the antenna jumpers (EST-0005); resumed at 99ad528 with no adjustment on Metal3 to Metal5, global routing passed and detailed routing ran (95 violations after thirteen iterations, over four hours on fourteen threads, stopped at the session's end); rebuilt from the floorplan at af80565 with a placement blockage and a global routing region at each south corner: global routing passed, detailed routing ended with no violation (3 h 14 min); before the ECO setup -3.049 ns (66 endpoints) and hold -0.724 ns at slow, 528 antenna nets (partial sign-off); ECO rounds eco and eco2 left setup -1.346 and -1.145 ns by their own logs; eco3 and sign-off not yet run
      - 0.00 (placement at af80565)
      -
      -

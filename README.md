@@ -84,13 +84,16 @@ the bus between the strips turns. A placement blockage and a global
 routing region with 0.4 of the tracks held back at each corner (af80565)
 keep those corners clear, and the top was built again from its floorplan
 at 19:01: it placed with WNS 0.00 and routed globally with no overflow.
-Its detailed route began at 19:48; its violations fell to 735 after seven
-iterations (1,038 before), now gathered at the west mouth of the channel
-between the tile rows and next to the south-west blockage, where the rows
-are fuller than the placement density aims. The release build's top has
-no routed result yet, so its three ECO rounds, the top's sign-off and the
-own checks have not run. The build folder sits with its clone, so `make
-signoff` started again there resumes at the first step without a result.
+Its detailed route began at 19:48 and ended with no violation at 23:02
+(3 h 14 min). Before its ECO, sign-off's timing checks read setup
+-3.049 ns on 66 endpoints and hold -0.724 ns at slow, with 192 slew pins,
+118 capacitance pins, one clock slew pin and 528 antenna nets (a partial
+run, *Release build*). The first two ECO rounds took the setup miss to
+-1.346 and -1.145 ns (28 and 11 endpoints), the slew pins to 16 and 2
+and the antennas to none, by their own logs; the third round was
+running, and the top's sign-off and the own checks had not run, when this
+was written. The build folder sits with its clone, so `make signoff`
+started again there resumes at the first step without a result.
 Release 1.0 waits for its verdicts.
 
 The project's own checks on the second round's sign-off netlists with
