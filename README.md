@@ -122,8 +122,8 @@ project's own checks under keys without a colon.
   strips at most about 204 um wide. Top-14 routed globally in them with
   light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
   the release build's placement needed 0.2, 0, 0 and 0, and its detailed
-  route is slow: each of its first iterations takes 13 to 20 minutes on
-  fourteen threads, against 85 minutes in all on eight for top-14
+  route is slow: 3 h 14 min on fourteen threads, with its first iterations
+  at 13 to 20 minutes each, against 85 minutes in all on eight for top-14
   (*Release build*). The last violations gather where rows are full: at
   the south corners before af80565, and since then at the west mouth of
   the channel between the tile rows, whose crossing registers the
