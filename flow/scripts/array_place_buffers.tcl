@@ -249,13 +249,22 @@ proc crosses_strips {inst} {
   return [expr {min($source_x, [tcl::mathfunc::min {*}$xs]) < $::left && \
                 max($source_x, [tcl::mathfunc::max {*}$xs]) > $::right}]
 }
+# Cells are taken in name order and judged before any of them moves, since a move changes what the next cell's
+# source and loads look like. Sorted by their handles, which hold addresses, they came out differently in each run.
+set channel_cells [lmap pair [lsort -unique -index 0 [lmap inst $channel_cells {list [$inst getName] $inst}]] {
+  lindex $pair 1
+}]
 set kept {}
-set moved_out 0
-foreach inst [lsort -unique $channel_cells] {
+set leaving {}
+foreach inst $channel_cells {
   if {[crosses_strips $inst]} {
     lappend kept $inst
-    continue
+  } else {
+    lappend leaving $inst
   }
+}
+set moved_out 0
+foreach inst $leaving {
   lassign [centre $inst] x y
   set options [list [list [expr {$x - $::left}] [expr {$::west_x}] $y] \
                     [list [expr {$::right - $x}] [expr {$::east_x}] $y] \
@@ -284,9 +293,9 @@ set fence_left [expr {$origin + int(ceil(($::left - $origin) / double($site_widt
 set fence_right [expr {$origin + int(floor(($::right - $origin) / double($site_width))) * $site_width}]
 odb::dbBox_create $region $fence_left $::channel_low $fence_right $::channel_high
 set group [odb::dbGroup_create $region channel_between_tile_rows]
-foreach inst [lsort -unique $channel_cells] {
+foreach inst $channel_cells {
   $group addInst $inst
 }
 utl::info FLW 908 "Moved [llength $moves] buffers from over the tiles onto routes around them,\
  $moved_to_channel into the channel, and $moved_out cells out of it. The channel now holds\
- [llength [lsort -unique $channel_cells]] cells."
+ [llength $channel_cells] cells."

@@ -183,7 +183,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # EMPTY TIES
 # A tie net that kept a port's name is renamed, so that the netlist does not join it to the port again.
-foreach net [lsort -unique $tie_nets] {
+foreach net [lmap name [lsort -unique [lmap net $tie_nets {$net getName}]] {$block findNet $name}] {
   if {[$block findBTerm [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_tie"
   }
