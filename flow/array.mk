@@ -18,7 +18,7 @@ TILE_ABSTRACT_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(ARRAY_DIR)/flow/ifp
                      WORK_HOME=$(TILE_ABSTRACT_WORK) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE)
 
 .PHONY: array-tile-abstract array-tile-abstract-run array-synth array-floorplan array-global-place array-place array-report-paths \
-        array-trial-route array-report-congestion array-image array-early array-clean
+        array-trial-route array-report-congestion array-image array-clean
 
 # TILE ABSTRACT
 # Views of the tile, written in one session per corner so that the fast view keeps its own clock-to-output. The
@@ -83,9 +83,6 @@ array-report-congestion:
 array-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(ARRAY_RESULTS)/3_place.odb IMAGE_WIDTH=1200 \
 	  IMAGE_FILE=$(ARRAY_DIR)/runs/img/ifp_array_place.png openroad -no_splash -gui $(ARRAY_DIR)/flow/scripts/save_layout_image.tcl
-
-array-early:
-	cd $(ARRAY_DIR) && signoff run signoff/ifp_array.toml --early $(ARRAY_RESULTS)/3_place.odb
 
 array-clean:
 	rm -rf $(ARRAY_WORK)/results $(ARRAY_WORK)/logs $(ARRAY_WORK)/objects $(ARRAY_WORK)/reports

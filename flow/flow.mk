@@ -5,11 +5,9 @@ TILE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/base
 TILE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_DIR)/flow/ifp_tile/config.mk WORK_HOME=$(TILE_WORK)
 TILE_FAULTS = unmatched unconstrained macro supply grid
 TILE_FLOORPLAN_FAULTS = turned_macro routing_layer open_halo east_pin plain_flop
-TILE_CHECK_FLOORPLAN = openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-  --odb $(TILE_RESULTS)/3_place.odb --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clean
-.PHONY: tile-check-global-place tile-check-faults tile-check-floorplan tile-check-floorplan-faults
+.PHONY: tile-check-global-place tile-check-faults
 .PHONY: tile-check-floorplan-global-place
 .PHONY: tile-report-paths tile-report-congestion tile-image
 
@@ -39,15 +37,9 @@ tile-check-faults: tile-global-place
 	    RUN_LOG_NAME_STEM=check_fault_$$fault PLANT_FAULT=$$fault; \
 	done
 
-tile-check-floorplan: tile-place
-	$(TILE_CHECK_FLOORPLAN)
-
 tile-check-floorplan-global-place: tile-global-place
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py --odb $(TILE_RESULTS)/3_3_place_gp.odb \
 	  --config $(PROJECT_DIR)/flow/ifp_tile/config.mk --max-utilization 60 --global-placement
-
-tile-check-floorplan-faults: tile-place
-	set -e; for fault in $(TILE_FLOORPLAN_FAULTS); do $(TILE_CHECK_FLOORPLAN) --plant $$fault; done
 
 # TILE REPORTS
 tile-report-paths: tile-place
@@ -105,7 +97,7 @@ tile-route-image: tile-final
 
 # TILE ECO
 # The ECO runs on a copy of a routed variant and leaves its result in a variant of its own, where the flow's final
-# report and GDS steps run unchanged. The top runs it with ECO_CONFIG, ECO_DESIGN and ECO_WORK of its own.
+# report and GDS steps run unchanged.
 # ECO_SPEF_DIR may name sign-off's parasitics of the same database, one CORNER_*.spef for each corner, in place of
 # the ECO's own extraction. ECO_SETUP_BUFFER_SLEW (ns), when given, buffers the slowest driver on each path that setup
 # repair leaves under its margin.

@@ -1,7 +1,7 @@
 Tile ECO
 ========
 
-The first route of the tile (``MULTS`` = 4, *Tile route, first pass*)
+The first route of the tile (``MULTS`` = 4, *Tile route*)
 ended with a router-clean layout and a few timing and electrical misses.
 We wrote an ECO stage that mends such misses on the routed database,
 developed it on a copy of that layout, and then ran a second version of it
@@ -164,7 +164,7 @@ Not checked
 ~~~~~~~~~~~
 
 * Sign-off was not run on the result. The before figures of sign-off are
-  in *Tile route, first pass*.
+  in *Tile route*.
 * The fallback for DRT-1231 (every signal net routed again along its
   guides) did not trigger here and is untested.
 * This layout belongs to the ``MULTS`` = 4 netlist.

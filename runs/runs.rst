@@ -90,7 +90,7 @@ Physical runs
      - 0 (router)
      - 
      - 
-     - *Tile route, first pass*
+     - *Tile route*
    * - tile-r2
      - tile, 1,600 x 1,200, ``MULTS`` = 5 (tile-5)
      - scan stitching, tree, routing, fill, GDS, whole sign-off run

@@ -44,15 +44,6 @@ check_placement -verbose
 
 source $::env(PROJECT_FLOW)/array_route_layers.tcl
 
-# SETUP REPAIR ONLY
-# The flow's repair after global routing holds both corners, where clk_axil reads the slow corner's latency up to its
-# divider at the fast corner too, so its hold repair would pad paths that meet hold there. It repairs setup only, and
-# hold misses are left to the ECO on the routed top, which takes one corner a session.
-rename ::repair_timing_helper ::repair_timing_helper_stock
-proc ::repair_timing_helper {args} {
-  ::repair_timing_helper_stock -setup {*}$args
-}
-
 # OVERFLOW LEFT TO THE DETAILED ROUTER
 # The flow's global route takes -allow_congestion from GLOBAL_ROUTE_ARGS, but its incremental routes after power
 # recovery do not, and the command sets the option afresh on each call. On the release build's placement the

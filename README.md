@@ -264,7 +264,7 @@ seen to fail.
 | `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6): pass; the negative run fails on top-14 (422 outputs) |
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
 | `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
-| `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | placed tile: pass (CI) |
+| `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | the tile after global placement: pass (CI) |
 | `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with top-14: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
