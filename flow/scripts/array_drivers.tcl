@@ -231,11 +231,13 @@ proc stack_cells {insts edge y_middle east} {
       }
       break
     }
+    # Each register leaves a gap of its own width. Packed edge to edge, the rows at the channel's west mouth held
+    # more cell area than they have and kept the detailed router's last violations.
     if {$east} {
-      dict set next_free [list $east $y] [expr {$x + $width}]
+      dict set next_free [list $east $y] [expr {$x + 2 * $width}]
     } else {
       set x [expr {$x - $width}]
-      dict set next_free [list $east $y] $x
+      dict set next_free [list $east $y] [expr {$x - $width}]
     }
     $inst setOrient [dict get $row_orient $y]
     $inst setLocation $x $y

@@ -6,8 +6,10 @@ load_design $::env(REPORT_DATABASE) $::env(REPORT_SDC)
 # effort. Nothing is written back.
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_FLOW)/array_route_layers.tcl
+set report_file $::env(REPORTS_DIR)/trial_route_$::env(REPORT_DATABASE).rpt
+file delete -force $report_file
 global_route -allow_congestion -congestion_iterations $::env(TRIAL_ROUTE_ROUNDS) -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/trial_route_$::env(REPORT_DATABASE).rpt
+  -congestion_report_file $report_file
 
 # OVERFLOW BY REGION
 # Side strips west and east of the tiles, the south strip below them, the channels between the tiles, and the
@@ -32,9 +34,13 @@ foreach inst [$block getInsts] {
   set column_low [expr {min($column_low, [$box xMax] / double($dbu))}]
   set column_high [expr {max($column_high, [$box xMin] / double($dbu))}]
 }
-set report [open $::env(REPORTS_DIR)/trial_route_$::env(REPORT_DATABASE).rpt]
-set text [read $report]
-close $report
+# The router writes its congestion report only when overflow is left.
+set text {}
+if {[file exists $report_file]} {
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+}
 set overflow {}
 foreach {match direction amount x y} [regexp -all -inline \
     {violation type: (\w+) congestion\n\tsrcs:[^\n]*\n\tcomment: capacity:\d+ usage:\d+ overflow:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\)} $text] {
