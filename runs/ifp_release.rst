@@ -336,3 +336,74 @@ These are the figures the ECO rounds start from. The rounds' own logs
 Each round took 26 to 52 minutes, against 1 h 20 min to 2 h 16 min on
 top-14. The third round, the top's whole sign-off, the tile's and the own
 checks were still to run when this was written.
+
+Second release build
+--------------------
+
+The machine was replaced before the third ECO round of the top had ended,
+and its build folders went with it, so no verdict of the first release
+build exists. ``make signoff`` was started again from a fresh clone of
+145f2ca with an empty build folder at 01:12 UTC on 2026-12-24.
+
+Repeatability
+~~~~~~~~~~~~~
+
+While the tile ran, we built the top twice through placement from the
+placed tile's views, in two clones of the same commit with build folders
+of their own, and compared every stage's result byte for byte. Synthesis
+(apart from the source paths in its attributes), the floorplan, global
+placement and resizing came out the same, the detailed placement did not
+(28,617 cells against 28,616). Its hook moved one cell more out of the
+channel between the tile rows in one of the two::
+
+    [INFO FLW-0908] Moved 554 buffers ..., 390 into the channel, and 65 cells out of it. The channel now holds 355 cells.
+    [INFO FLW-0908] Moved 554 buffers ..., 390 into the channel, and 66 cells out of it. The channel now holds 354 cells.
+
+``array_place_buffers.tcl`` sorted the channel's cells by their odb
+handles, whose text holds addresses, and judged each cell after moving the
+ones before it, so the order of the list changed the result. With the
+cells in name order and all judged before any moves (1765697), the two
+builds gave the same ``3_place.odb`` and ``4_cts.odb``. Hold repair after
+the tree stops on the placed tile's views (``RSZ-0060``, since they carry
+a planned 2 ns insertion delay in place of the tree), so the comparison
+ends at the tree. This is why the first release build did not place as
+top-14 had.
+
+Gaps between the crossing registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release build's last detailed-route violations sat in the rows
+at the west mouth of the channel between the tile rows, where the
+placement script stacks the crossing registers edge to edge. With a gap of
+each register's own width (3445994), the same placement from the placed
+tile's views compares as follows (trial route of ten rounds on
+``3_place.odb``, and cell area in 40 um bins outside the macros):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - registers stacked edge to edge
+     - with gaps
+   * - WNS after placement
+     - 0.00 ns
+     - 0.00 ns
+   * - trial route overflow
+     - 7 gcells (4 west horizontal, 1 west vertical, 1 east, 1 south)
+     - none
+   * - trial route wirelength
+     - 4,888,166 um
+     - 4,853,988 um
+   * - bins over 90% and 80% of their area
+     - 23 and 41
+     - 17 and 34
+   * - bins at the mouths (x 120 to 160 and 3,880 to 3,920 um, y 1,520 to 1,560 um)
+     - 116% and 105%
+     - 85% and 81%
+
+The bins at the west edge of the cluster read over 100% because cells
+whose middle lies in a bin reach into the next one, which a tile covers.
+Both changes are in the top's flow only, so the release clone took
+3445994 while the tile was in its detailed route. The tile's inputs are
+the same at both commits, so its stages and views stand for 3445994, from
+which the top is built.

@@ -235,6 +235,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 |---|---|
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make model-check` | model accuracy against a floating-point transform, and the model's own tests |
+| `make vectors` | the bench's cases written again from the model (`tests/cases`) |
 | `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make proofs` | the proofs behind the hold exception on the window answers and the `clk` copies of the configuration registers, with their negative tasks |
 | `make unit-bench` | the top's unit bench: latencies and lockstep of the crossings, each assertion with its negative run |
@@ -246,8 +247,10 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
 | `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs; started again in the same checkout it resumes, since the tile's stages, the tile's views and both levels' ECO rounds stand by the content of their inputs and the top's stages by their dates |
+| `make own-checks-rtl`, `make clamp-check` | the reset and power-cycle simulations on the RTL, and the clamp check on the synthesized top |
 | `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
+| `make handoff-check` | the hand-off views loaded as an integrator would, each level with its negative runs |
 
 `build/` holds every result and is not committed.
 
