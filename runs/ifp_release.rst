@@ -407,3 +407,49 @@ Both changes are in the top's flow only, so the release clone took
 3445994 while the tile was in its detailed route. The tile's inputs are
 the same at both commits, so its stages and views stand for 3445994, from
 which the top is built.
+
+Tile
+~~~~
+
+The tile came out as tile-r5 again, in 2 h 26 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended (UTC)
+   * - placement
+     - 01:24
+   * - detailed routing
+     - 02:15
+   * - fill and GDS
+     - 02:19
+   * - ECO rounds ``eco``, ``eco2``, ``eco3``
+     - 02:57, 03:19, 03:37
+   * - the tile's views for the top, three corners
+     - 03:38
+
+Its first ECO round's log reads ``-0.382 ns, 72 endpoints`` at its start
+and ``0.010 ns`` after its first repair, as before. ``signoff run
+signoff/ifp_tile.toml -j 6 --release`` ran on this tile from a worktree of
+3445994 beside the top's placement (1,524 s)::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... synth_cells=40259 die_area_um2=1.9829e+06 ... cell_area_um2=6.7607e+05
+      power_mw=78.909 period_ns=8.695 setup_slack_ns=0.12261 hold_slack_ns=0.050717
+
+Its ``rtl`` check passes with a note that it is not a full proof::
+
+    note: not a full proof: 67 of 15328 compare points rest on 20000 random cycles
+      (u_mult.g_lane[0].partial_high[10], u_mult.g_lane[0].partial_high[11], ...)
+
+The 67 points are bits 7 to 21 of the five multiplier lanes'
+``partial_high`` registers (12 to 15 bits a lane), which the equivalence
+engine left undecided within its conflict limit (``points.txt`` lists
+each as ``undecided registers``).
+These registers hold the upper partial products, and a multiplier's cone
+is a hard case for SAT. Every one of the 67 is listed as undecided, none
+as unmatched.
+
+A CI dry run of 3445994 from a fresh clone with an empty home passed in
+1,936 s beside the tile's first ECO round.
