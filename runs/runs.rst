@@ -432,6 +432,39 @@ Physical runs
      -
      -
      - *Release build*
+   * - tile-r5 (second release build)
+     - tile-r5 from a fresh clone of 145f2ca with an empty build folder on a replaced machine (``make signoff``)
+     - synthesis to GDS, three ECO rounds, views in 2 h 26 min; ``signoff run --release`` at 3445994 (SIGNOFF PASS, 30 checks)
+     - +0.123 (sign-off)
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net
+     - 676,067
+     - 51.6%
+     - *Release build*, Second release build
+   * - top trials, repeatability and gaps
+     - two builds of the top at 145f2ca from the placed tile's views, compared stage by stage; then with the channel hook in name order (1765697), and with gaps between the crossing registers (3445994)
+     - placement and the tree (hold repair stops on the placed tile's views, RSZ-0060); trial route of ten rounds
+     - 0.00 (placement, every build)
+     -
+     -
+     - trial route 7 gcells without gaps, none with them
+     -
+     -
+     -
+     - *Release build*, Second release build
+   * - top-16
+     - top of the second release build, 3445994, views of tile-r5 (second release build)
+     - placement (03:56), tree and hold repair (1,909 buffers at fast, 2 at slow), global routing with no overflow after 43 rounds (04:20); detailed routing running
+     - 0.00 (placement)
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - *Release build*, Second release build
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

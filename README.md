@@ -44,60 +44,52 @@ Every figure above comes from the run named beside it.
 
 Not signed off. The tile of tile-r5 gives SIGNOFF PASS with `signoff` 1.6d:
 setup +0.123 ns at the slow corner, hold +0.051 ns at the fast corner,
-utilization 51.6% (*Tile on the new outline*). It was built again from an
-empty build folder on a new machine (from commit 51d71e7) and signed off at
-b6ba7f2, and `signoff run --release` at c68041d gave SIGNOFF PASS with 30
-checks and the same recorded figures (*Tile on the new outline*, Rebuilt
-from an empty build folder). The release build below rebuilt it once more
-and `signoff run --release` at 7b886d5 gave SIGNOFF PASS with 30 checks and
-the same figures (*Release build*).
+utilization 51.6% (*Tile on the new outline*). Each release build below
+rebuilt it from an empty build folder with the same figures, and
+`signoff run --release` gave SIGNOFF PASS with 30 checks on each (at
+7b886d5 and at 3445994, *Release build*). Its `rtl` check leaves 67
+compare points of the multiplier lanes undecided by the proof and
+settled by random cycles only (see the open items).
 
-The top was rebuilt as top-14 from an empty build folder on the same
-machine, with the corner turn and the output stream on the south core reset
-copy (7348db8), the divider flop among its `clk_axil` registers (8d5302d)
-and the ECO's tile clock balance (c68041d), and went through two scripted
-ECO rounds (`make array-eco`, variants `eco` and `eco2`). The whole
-sign-off of the second round (`signoff run signoff/ifp_array.toml -j 6
---record`, at 9c461dc with the pending rows of 62177e1) gives SIGNOFF
-OPEN: 28 checks pass, among them `drc`, `lvs`, `antenna` (no net),
-`gatesim`, `equiv`, `rtl`, `ir` (at most 0.78%), the die area goal
-(10.69 mm2), every clock check, hold at every corner (+0.044 ns) and the
-whole shift mode, and it leaves setup -0.235 ns on 5 endpoints at slow (func
-and off), 9 slew and 2 capacitance pins at slow (*Top on the new outline*,
-ECO round two). Each ECO round repairs on placement estimates for the nets
-it changes, and routing those nets again leaves new, smaller misses
-(setup -0.428, -0.449, -0.235 ns; slew pins 103, 25, 9). A third round
-with wider margins (setup 0.3 ns, slew 25%, capacitance 20%) is now part
-of `make signoff` and has no result yet. So the top is not signed off.
+The last complete sign-off of the top is that of top-14 after its second
+scripted ECO round (`make array-eco`, variants `eco` and `eco2`, sign-off
+at 9c461dc with the pending rows of 62177e1): SIGNOFF OPEN. 28 checks
+pass, among them `drc`, `lvs`, `antenna` (no net), `gatesim`, `equiv`,
+`rtl`, `ir` (at most 0.78%), the die area goal (10.69 mm2), every clock
+check, hold at every corner (+0.044 ns) and the whole shift mode, and it
+leaves setup -0.235 ns on 5 endpoints at slow (func and off), 9 slew and
+2 capacitance pins at slow (*Top on the new outline*, ECO round two).
+Each ECO round repairs on placement estimates for the nets it changes, and
+routing those nets again leaves new, smaller misses (setup -0.428, -0.449,
+-0.235 ns; slew pins 103, 25, 9). A third round with wider margins
+(setup 0.3 ns, slew 25%, capacitance 20%) is part of `make signoff` and
+has no sign-off result yet.
 
-Release build. `make signoff` from a fresh clone of 7b886d5 with an empty
-build folder started on a new machine at 04:40 UTC on 2026-12-23
-(*Release build*). Its tile came out as tile-r5 and gave SIGNOFF PASS at
-`--release`. Its top's global routing, on a placement that is not top-14's
-although the committed inputs are the same, left 26 gcells over by one
-track, and the flow's later steps stopped on that remainder four times
-(f4ead70, f401667, 148da46). With Metal3 to Metal5 giving all their tracks
-to the global router (99ad528) it routed globally with no overflow, but
-its detailed route ran over four hours and ended with the session, with
-95 violations left, 108 of the last 124 at the two south corners where
-the bus between the strips turns. A placement blockage and a global
-routing region with 0.4 of the tracks held back at each corner (af80565)
-keep those corners clear, and the top was built again from its floorplan
-at 19:01: it placed with WNS 0.00 and routed globally with no overflow.
-Its detailed route began at 19:48 and ended with no violation at 23:02
-(3 h 14 min). Before its ECO, sign-off's timing checks read setup
--3.049 ns on 66 endpoints and hold -0.724 ns at slow, with 192 slew pins,
-118 capacitance pins, one clock slew pin and 528 antenna nets (a partial
-run, *Release build*). The first two ECO rounds took the setup miss to
--1.346 and -1.145 ns (28 and 11 endpoints), the slew pins to 16 and 2
-and the antennas to none, by their own logs; the third round was
-running, and the top's sign-off and the own checks had not run, when this
-was written. The build folder sits with its clone, so `make signoff`
-started again there resumes at the first step without a result.
-Release 1.0 waits for its verdicts.
+Release build. `make signoff` from a fresh clone with an empty build
+folder is the release build (*Release build*). The first one (7b886d5 to
+af80565) routed the top with no violation after a fix at the south corners
+and reached the top's third ECO round, but the machine was replaced before
+that round ended, and its build folders were lost with it, so it gave no
+verdict. The second one started from a fresh clone of 145f2ca at 01:12
+UTC on 2026-12-24. Its tile came out as tile-r5 in 2 h 26 min. While it
+ran, two builds of the top from the same inputs were compared stage by
+stage: they parted at the detailed placement, whose hook sorted the
+channel's cells by their handles, which hold addresses. With that fixed
+(1765697) the two builds gave identical databases through the tree. The
+crossing registers at the channel's mouths now stand with gaps
+(3445994), which took a trial route of the placed top from 7 gcells of
+overflow to none. The release clone took 3445994 before the top began,
+since the tile's inputs are the same at both commits. The top placed with
+WNS 0.00, hold repair added 1,909 buffers at fast and 2 at slow, and
+global routing ended with no overflow after 43 rounds (8 min 56 s). Its
+detailed route began at 04:23 (50,913 violations after the first
+iteration, in 16 minutes). The ECO rounds, the top's sign-off and the own
+checks follow it. The build folder sits with its clone under the machine's
+cache, so `make signoff` started again there resumes at the first step
+without a result. Release 1.0 waits for its verdicts.
 
-The project's own checks on the second round's sign-off netlists with
-tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
+The project's own checks on the sign-off netlists of top-14's second round
+with tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
 clamps, flat timing at fast, the flat clock check and the outline check
 pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
 
@@ -121,19 +113,25 @@ project's own checks under keys without a colon.
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
   strips at most about 204 um wide. Top-14 routed globally in them with
   light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
-  the release build's placement needed 0.2, 0, 0 and 0, and its detailed
-  route is slow: 3 h 14 min on fourteen threads, with its first iterations
-  at 13 to 20 minutes each, against 85 minutes in all on eight for top-14
-  (*Release build*). The last violations gather where rows are full: at
-  the south corners before af80565, and since then at the west mouth of
-  the channel between the tile rows, whose crossing registers the
-  placement script packs row by row, and next to the south-west
-  blockage. Spreading those rows is untried.
-- The top's flow does not repeat exactly from a clean checkout: the release
-  build placed the top differently from top-14 from the same committed
-  inputs. Its global placement repeats bit for bit from the same input, so
-  the difference lies in synthesis, the floorplan or the tile's views; it
-  was not traced further.
+  the release builds' placements needed 0.2, 0, 0 and 0, and the first
+  one's detailed route took 3 h 14 min on fourteen threads, with its first
+  iterations at 13 to 20 minutes each, against 85 minutes in all on eight
+  for top-14 (*Release build*). Its last violations gathered where rows
+  are full: at the south corners before af80565, and after that at the
+  west mouth of the channel between the tile rows and next to the
+  south-west blockage. The crossing registers at the mouths now stand with
+  gaps (3445994); whether that shortens the detailed route is not known
+  yet, and the rows beside the south-west blockage are unchanged.
+- The top's flow did not repeat from a clean checkout, because a
+  placement hook sorted cells by their handles (fixed in 1765697). Two
+  builds from the same inputs now give identical databases through the
+  tree. Hold repair, global and detailed routing were not compared, since
+  hold repair stops on the placed tile's views that such a comparison can
+  use before the tile is routed.
+- The tile's `rtl` check passes with 67 of 15,328 compare points undecided
+  by its proof and settled by 20,000 random cycles: bits 7 to 21 of the
+  multiplier lanes' `partial_high` registers, whose cones the equivalence
+  engine does not decide within its conflict limit (*Release build*).
 - The array's Liberty views carry no arcs for the AXI4-Lite ports, because
   `clk_axil` is divided from `clk` inside the block and the timing model
   writes arcs only against clocks that start on a port, so the array's
