@@ -453,3 +453,27 @@ as unmatched.
 
 A CI dry run of 3445994 from a fresh clone with an empty home passed in
 1,936 s beside the tile's first ECO round.
+
+Top
+~~~
+
+The top (top-16) began at 03:38, from 3445994 and the tile's views. Its
+synthesis and floorplan ended at 03:40 and its placement at 03:56, with
+WNS 0.00 and the hooks reading::
+
+    [INFO FLW-0916] Placed 483 crossing, issue lane and sequencer registers at the mouths of the channel ...
+    [INFO FLW-0908] Moved 558 buffers from over the tiles onto routes around them, 393 into the channel,
+      and 78 cells out of it. The channel now holds 349 cells.
+
+The tree ended at 04:02, and hold repair in one session a corner added
+1,909 buffers at fast and 2 at slow. After the tree, with placement
+parasitics and both corners in one session (``make array-report-cts``),
+setup read -0.438 ns on one endpoint at slow. Global routing ended at
+04:20 with no overflow after 43 of its 60 rounds (8 min 56 s). Its
+overflow, counted every five rounds, read 61, 31, 28, 28, 13, 9, 3 and 1
+gcells; at round 20 they lay at the south-west corner (x 150 to 210 um,
+y 367 to 417 um) and in one gcell row of the east strip (y 842 um). The
+antenna step then put 239 jumpers on 208 nets and left 223 nets to the
+diodes. The detailed route began at 04:23 and read 50,913 violations
+after its first iteration (16 minutes), against 51,018 in the first
+release build.
