@@ -473,7 +473,7 @@ setup read -0.438 ns on one endpoint at slow. Global routing ended at
 overflow, counted every five rounds, read 61, 31, 28, 28, 13, 9, 3 and 1
 gcells; at round 20 they lay at the south-west corner (x 150 to 210 um,
 y 367 to 417 um) and in one gcell row of the east strip (y 842 um). The
-antenna step then put 239 jumpers on 208 nets and left 223 nets to the
-diodes. The detailed route began at 04:23 and read 50,913 violations
+antenna step then put 239 jumpers on 208 nets and left 223 nets, which
+the ECO rounds repair with diodes after detailed routing. The detailed route began at 04:23 and read 50,913 violations
 after its first iteration (16 minutes), against 51,018 in the first
 release build.
