@@ -477,3 +477,40 @@ antenna step then put 239 jumpers on 208 nets and left 223 nets, which
 the ECO rounds repair with diodes after detailed routing. The detailed route began at 04:23 and read 50,913 violations
 after its first iteration (16 minutes), against 51,018 in the first
 release build.
+
+Its iterations compare with the first release build's as follows (each
+from the route log, ``DRT-0199``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - first release build (af80565)
+     - 51,018
+     - 23,877
+     - 21,661
+     - 4,812
+     - 2,354
+     - 1,485
+   * - second release build (3445994)
+     - 50,913
+     - 23,273
+     - 22,340
+     - 4,327
+     - 2,117
+     - 1,371
+
+The fifth iteration ended at 06:06, 1 h 43 min into the route. Its
+report (``5_route_drc.rpt-5.rpt``) puts 313 of the 1,371 violations in
+x 100 to 200 um, y 300 to 400 um and 201 more in x 0 to 100 um at the same
+height, beside the south-west blockage, and 292 at the west mouth of the
+channel between the tile rows (x 100 to 200 um, y 1,500 to 1,600 um),
+against 309 and 382 in the first release build. The gaps between the
+crossing registers took the mouth's share down by about a quarter, and
+the rows beside the south-west blockage gained.
