@@ -471,12 +471,12 @@ parasitics and both corners in one session (``make array-report-cts``),
 setup read -0.438 ns on one endpoint at slow. Global routing ended at
 04:20 with no overflow after 43 of its 60 rounds (8 min 56 s). Its
 overflow, counted every five rounds, read 61, 31, 28, 28, 13, 9, 3 and 1
-gcells; at round 20 they lay at the south-west corner (x 150 to 210 um,
-y 367 to 417 um) and in one gcell row of the east strip (y 842 um). The
-antenna step then put 239 jumpers on 208 nets and left 223 nets, which
-the ECO rounds repair with diodes after detailed routing. The detailed route began at 04:23 and read 50,913 violations
-after its first iteration (16 minutes), against 51,018 in the first
-release build.
+gcells; at round 20 they lay at the south-west corner (x 150 to 210 um, y
+367 to 417 um) and in one gcell row of the east strip (y 842 um). The
+antenna step then put 239 jumpers on 208 nets and left 223 nets, which the
+ECO rounds repair with diodes after detailed routing. The detailed route
+began at 04:21 and read 50,913 violations after its first iteration (16
+minutes), against 51,018 in the first release build.
 
 Its iterations compare with the first release build's as follows (each
 from the route log, ``DRT-0199``):
@@ -506,7 +506,7 @@ from the route log, ``DRT-0199``):
      - 2,117
      - 1,371
 
-The fifth iteration ended at 06:06, 1 h 43 min into the route. Its
+Iteration 5 ended at 06:09, 1 h 48 min into the route. Its
 report (``5_route_drc.rpt-5.rpt``) puts 313 of the 1,371 violations in
 x 100 to 200 um, y 300 to 400 um and 201 more in x 0 to 100 um at the same
 height, beside the south-west blockage, and 292 at the west mouth of the

@@ -82,8 +82,8 @@ overflow to none. The release clone took 3445994 before the top began,
 since the tile's inputs are the same at both commits. The top placed with
 WNS 0.00, hold repair added 1,909 buffers at fast and 2 at slow, and
 global routing ended with no overflow after 43 rounds (8 min 56 s). Its
-detailed route began at 04:23 and read 50,913 violations after its first
-iteration and 1,371 after its sixth, at 06:06, slightly fewer than the
+detailed route began at 04:21 and read 50,913 violations after its first
+iteration and 1,371 after iteration 5, at 06:09, slightly fewer than the
 first release build at each iteration, with the last ones beside the
 south-west blockage and at the west mouth of the channel between the tile
 rows. The ECO rounds, the top's sign-off and the own checks follow it. The build folder sits with its clone under the machine's
