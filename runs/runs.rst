@@ -456,7 +456,7 @@ Physical runs
      - *Release build*, Second release build
    * - top-16
      - top of the second release build, 3445994, views of tile-r5 (second release build)
-     - placement (03:56), tree and hold repair (1,909 buffers at fast, 2 at slow), global routing with no overflow after 43 rounds (04:20); detailed routing from 04:21, 1,371 violations after iteration 5 (06:09), running
+     - placement (03:56), tree and hold repair (1,909 buffers at fast, 2 at slow), global routing with no overflow after 43 rounds (04:20); detailed routing from 04:21, 1,371 violations after iteration 5 (06:09) and 16 after iteration 16 (08:18), running
      - 0.00 (placement)
      -
      -

@@ -84,9 +84,11 @@ WNS 0.00, hold repair added 1,909 buffers at fast and 2 at slow, and
 global routing ended with no overflow after 43 rounds (8 min 56 s). Its
 detailed route began at 04:21 and read 50,913 violations after its first
 iteration and 1,371 after iteration 5, at 06:09, slightly fewer than the
-first release build at each iteration, with the last ones beside the
+first release build up to there, with the last ones beside the
 south-west blockage and at the west mouth of the channel between the tile
-rows. The ECO rounds, the top's sign-off and the own checks follow it. The build folder sits with its clone under the machine's
+rows. From iteration 6 it converged more slowly than the first build (860,
+669, 625, 517, 236, 73, 42, 41, 40, 40 and 16 violations), and it was
+still running at 08:18, four hours in, when this was written. The ECO rounds, the top's sign-off and the own checks follow it. The build folder sits with its clone under the machine's
 cache, so `make signoff` started again there resumes at the first step
 without a result. Release 1.0 waits for its verdicts.
 
