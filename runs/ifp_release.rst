@@ -516,7 +516,7 @@ crossing registers took the mouth's share down by about a quarter, and
 the rows beside the south-west blockage gained.
 
 Iterations 6 to 16 read 860, 669, 625, 517, 236, 73, 42, 41, 40, 40 and
-16 violations, against 735, 575, 472, 309, 87, 77, 77, 18, 17 and 17 in the
+16 violations, against 735, 575, 472, 309, 87, 77, 77, 18, 17, 17 and 12 in the
 first release build, whose route ended with none 3 h 14 min in. At 08:18,
 3 h 57 min in, the route was still running, and the session ended before
 the fill, the GDS, the ECO rounds and the sign-off had run.
