@@ -177,6 +177,7 @@ module ifp_tile_ctrl
   logic [3:0] issue_phase;
   logic [9:0] issue_unit;
   logic       issue_first;
+  logic       issue_first_d;
   logic       gap_active;
   logic [4:0] gap_count;
   logic       gap_final;
@@ -242,13 +243,15 @@ module ifp_tile_ctrl
   // ISSUE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_first <= 1'b0;
-      coef_req    <= 1'b0;
+      issue_valid   <= 1'b0;
+      issue_first   <= 1'b0;
+      issue_first_d <= 1'b0;
+      coef_req      <= 1'b0;
     end else begin
-      issue_valid <= issue_active && (issue_phase < 4'(stage_group));
-      issue_first <= issue_active && (issue_phase == 4'd0) && (issue_unit == 10'd0);
-      coef_req    <= request_active && request_phase_of(issue_class, request_phase);
+      issue_valid   <= issue_active && (issue_phase < 4'(stage_group));
+      issue_first   <= issue_active && (issue_phase == 4'd0) && (issue_unit == 10'd0);
+      issue_first_d <= issue_first;
+      coef_req      <= request_active && request_phase_of(issue_class, request_phase);
     end
   end
 
@@ -361,6 +364,10 @@ module ifp_tile_ctrl
   end
 
   // PASS PARAMETERS
+  // The last result of a transform stage reaches the width register in the cycle of the next stage's first issue.
+  // The shift and the exponent of a butterfly or multiply pass are therefore taken one cycle later (issue_first_d),
+  // from the width with any result of that cycle merged in, so that every write of the pass before counts. The first
+  // issue reaches the block shift two cycles after issue_first_d, and the pass's own first result six or more.
   logic [1:0] width_shift;
   logic [14:0] compute_magnitude;
 
@@ -376,12 +383,20 @@ module ifp_tile_ctrl
       pass_class   <= CLASS_TWIDDLE;
       pass_stage   <= 3'd1;
       pass_inverse <= 1'b0;
-      pass_shift   <= 2'd0;
     end else if (pass_latch) begin
       pass_class   <= interp_start ? CLASS_INTERP : issue_class;
       pass_stage   <= issue_stage;
       pass_inverse <= issue_inverse;
-      pass_shift   <= interp_start ? 2'd0 : width_shift;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_shift <= 2'd0;
+    end else if (interp_start) begin
+      pass_shift <= 2'd0;
+    end else if (issue_first_d) begin
+      pass_shift <= width_shift;
     end
   end
 
@@ -389,7 +404,7 @@ module ifp_tile_ctrl
   logic [7:0]  exponent [2];
   logic [14:0] magnitude [2];
 
-  assign compute_magnitude = magnitude[compute_buffer];
+  assign compute_magnitude = magnitude[compute_buffer] | (result_valid ? result_magnitude : 15'd0);
 
   logic [8:0] exponent_sum;
   assign exponent_sum = {exponent[compute_buffer][7], exponent[compute_buffer]} + {7'd0, width_shift};
@@ -418,7 +433,7 @@ module ifp_tile_ctrl
         if (load_valid && !swap) begin
           magnitude[!compute_buffer] <= magnitude[!compute_buffer] | load_magnitude;
         end
-        if (issue_first) begin
+        if (issue_first_d) begin
           magnitude[compute_buffer] <= '0;
         end else if (interp_start) begin
           magnitude[compute_buffer] <= '0;
@@ -430,7 +445,7 @@ module ifp_tile_ctrl
       if (load_exp_valid) begin
         exponent[!compute_buffer] <= load_exp;
       end
-      if (issue_first) begin
+      if (issue_first_d) begin
         exponent[compute_buffer] <= (!exponent_sum[8] && exponent_sum[7]) ? 8'd127 : exponent_sum[7:0];
       end
     end
