@@ -150,6 +150,19 @@ def cases(outdir):
     lines = [random_line(rng, L, "chirp")]
     write_case(os.path.join(outdir, "azimuth1024"), L, program, lines, [1], range_reference(L), kernel)
 
+    # Widest samples at the inputs of the last butterfly of stage 1, small
+    # values elsewhere. Its y0 is 15 bits wide, so stage 2 must shift by 2.
+    unity = model.words_from_entries([(model.UNITY, 0)] * model.TABLE_ENTRIES)
+    for L in (64, 256, 1024):
+        quarter = L // 4
+        for op, positions in (("forward", range(quarter - 1, L, quarter)), ("inverse", range(L - 4, L))):
+            lines = [model.as_list(rng.integers(-32, 32, size=(L, 2))) for _ in range(2)]
+            for line, widest in zip(lines, ((4095, 4095), (4095, -4096))):
+                for p in positions:
+                    line[p] = widest
+            program = [(op, False, 0) + no_shift, ("multiply", False, 0) + no_shift]
+            write_case(os.path.join(outdir, f"last_butterfly{L}_{op}"), L, program, lines, [0, 0], unity, kernel)
+
 
 def main():
     parser = argparse.ArgumentParser(description="Stimulus and expected results of the tile unit testbench")
