@@ -430,10 +430,10 @@ that first samples its new level (edge 0).
        waits on ``m_axis_tready``
      - from 1 until the array is empty
    * - power-down: clamps close
-     - 2 if the array is empty, else the edge after the drain ends
+     - 3 if the array is empty, else the edge after the drain ends
    * - power-down: tile reset asserted, tile clocks stop, ``pwr_off_ack``
        rises
-     - one, two and three edges after the clamps close (5 at the earliest)
+     - one, two and three edges after the clamps close (6 at the earliest)
    * - power-up: tile clocks start, tiles still in reset
      - 1
    * - power-up: tile reset released
@@ -615,11 +615,12 @@ Reset
      - behaviour
    * - ``rst_n`` (active low, may change at any time)
      - Sampled by two flops on ``clk``, so ``clk`` must run. Two edges after
-       it is sampled low, ``clk_axil`` and ``axil_aclk`` stop low, and on the
-       next edge the core is in reset. A low pulse that no rising edge of
-       ``clk`` samples has no effect. On release the core leaves reset first
-       and ``axil_aclk`` restarts two cycles later. The core reset reaches
-       the three regions of the floorplan from three equal registers.
+       it is sampled low, ``clk_axil`` and ``axil_aclk`` stop low and every
+       stream ``ready`` and ``valid`` falls, and on the next edge the core is
+       in reset. A low pulse that no rising edge of ``clk`` samples has no
+       effect. On release the core leaves reset first and ``axil_aclk``
+       restarts two cycles later. The core reset reaches the three regions
+       of the floorplan from three equal registers.
    * - ``s_axil_aresetn`` (active low, synchronous to ``axil_aclk``)
      - Resets the AXI4-Lite handshake only. It must be low at the first two
        rising edges of ``axil_aclk`` after power-on.

@@ -148,8 +148,9 @@ ignored apart from setting ``STATUS.TLAST_ERR`` when it disagrees with the
 count.
 
 ``s_axis_tready`` is 0 while the core is in reset, while ``CTRL.RUN`` is 0,
-while the array is off or draining, and while a tile's I/O buffer has no
-word free for the beat. Otherwise the input runs at one beat a cycle.
+while the array is off or draining, while an MBIST march runs, and while a
+tile's I/O buffer has no word free for the beat. Otherwise the input runs at
+one beat a cycle.
 
 Output stream
 -------------
@@ -169,20 +170,24 @@ Power port
 ``pwr_off_req`` and ``pwr_off_ack`` follow the order in the specification.
 The payload controller may switch VDD_ARRAY off only while
 ``pwr_off_ack`` is 1, and lowers ``pwr_off_req`` only once VDD_ARRAY is
-back. ``pwr_off_ack`` falls only after ``pwr_off_req`` has fallen.
+back. ``pwr_off_ack`` falls only after ``pwr_off_req`` has fallen. If
+``pwr_off_req`` rises again after ``pwr_off_ack`` has risen and before it has
+fallen, the power-up order completes and ``pwr_off_ack`` falls, and then the
+power-down order follows.
 
 AXI4-Lite port
 --------------
 
 The port is AXI4-Lite with 12-bit byte addresses and 32-bit data on
-``axil_aclk``. ``awprot``, ``arprot`` and ``wstrb`` are ignored (every
-write writes the whole register). Unmapped addresses read 0 and ignore
-writes, with OKAY. A write needs both its address and its data; the two may
-come in either order or together. The slave takes one write and one read at
-a time. A read and a write in the same cycle are both accepted, and the
-write takes effect first, so a read of the same register in that cycle
-returns the new value. A write response or read response that is not taken
-stays valid.
+``axil_aclk``. ``awprot``, ``arprot``, ``wstrb`` and the low two address
+bits are ignored (every write writes the whole register). Unmapped
+addresses read 0 and ignore writes, with OKAY. A write needs both its
+address and its data; the two may come in either order or together, and
+the write is accepted at the edge at which the later of them is taken. The
+slave takes one write and one read at a time. A read and a write in the
+same cycle are both accepted, and the write takes effect first, so a read
+of the same register in that cycle returns the new value. A write response
+or read response that is not taken stays valid.
 
 Registers
 ---------
@@ -213,7 +218,8 @@ Registers
      - bit 0 ``OFF`` (``pwr_off_ack``), bit 1 ``DRAIN``, bit 2 ``BUSY``
        (a program is running), bit 3 ``TLAST_ERR`` (sticky, write 1 to
        ``IRQ_STATUS`` bit 3 clears it), bits 6 to 4 current step, bits 31
-       to 16 beats of the last discarded partial group
+       to 16 beats of the partial group discarded by the last drain (0 if
+       it discarded none)
    * - 0x00C
      - ``LINE_LEN``
      - RW
@@ -235,8 +241,8 @@ Registers
      - RW
      - see text
      - bits 1 to 0 operation (0 forward, 1 inverse, 2 multiply, 3
-       interpolation), bit 4 reference multiply (forward only), bits 24 to
-       16 reference base word. Reset: ``STEP0`` = 0x0000_0010 (forward with
+       interpolation), bit 4 reference multiply (forward only, ignored
+       otherwise), bits 24 to 16 reference base word. Reset: ``STEP0`` = 0x0000_0010 (forward with
        reference), ``STEP1`` = 0x0000_0001 (inverse), others 0.
    * - 0x040 + 4t
      - ``INTERP_OFFSETt``
@@ -270,14 +276,15 @@ Registers
      - RO
      - 0
      - bit 0 top done, bit 1 top failed, bits 7 to 4 tile t done, bits 11
-       to 8 tile t failed
+       to 8 tile t failed. The tile bits clear when the array is turned off,
+       and the top bits stay.
    * - 0x080
      - ``COEF_ADDR``
      - RW
      - 0
      - bits 8 to 0 word, bit 9 table (0 twiddles, 1 reference); the word
        increments after each write of ``COEF_WHI`` and each read of
-       ``COEF_RHI``
+       ``COEF_RHI``, from 511 to 0 without changing the table bit
    * - 0x084
      - ``COEF_WLO``
      - RW
@@ -309,7 +316,11 @@ Registers
      - ``KT_DATA``
      - WO
      - 
-     - bits 11 to 0: writes the entry at ``KT_ADDR`` in that tile; reads 0
+     - bits 11 to 0: writes the entry at ``KT_ADDR`` in that tile
+
+Bits outside the listed fields read 0 and ignore writes. A write to a
+read-only register changes nothing and ends with OKAY, and a write-only
+register (``MBIST_CTRL``, ``COEF_WHI``, ``KT_DATA``) reads 0.
 
 Collisions and their outcomes
 -----------------------------
@@ -318,6 +329,18 @@ AXI4-Lite read and write of one register in one cycle
   Both are accepted; the write takes effect first and the read returns the
   new value. For ``IRQ_STATUS`` the read returns the value after the
   write's clearing and after any event of that cycle.
+
+``IRQ_STATUS`` write against an event
+  An event of bits 0, 1 and 4 belongs to the ``clk`` edge at which the ports
+  show it: the edge at which the last output beat of a group is taken, or at
+  which ``pwr_off_ack`` changes. A write of 1 to the bit accepted at that
+  edge or earlier leaves the bit set, and one accepted later clears it.
+
+``CTRL.RUN`` write against the start of a drain
+  A write of ``RUN`` accepted no later than one ``clk`` edge after the edge
+  that first samples ``pwr_off_req`` high is cleared with ``RUN``, and a
+  later write stands. In either case the input stays stopped until the
+  power-up order ends.
 
 ``LINE_LEN`` write while groups are in the array
   ``LINE_LEN`` may be written while the array is off (``STATUS.OFF`` is 1),
@@ -332,13 +355,18 @@ Coefficient window while a step runs
   so its response can be late by up to a stage (about 400 cycles). A write
   changes every broadcast read that comes after it, including reads of the
   step that is running, so software should change a table only while
-  ``STATUS.BUSY`` is 0.
+  ``STATUS.BUSY`` is 0. A ``COEF_RLO`` read reads the word at the address
+  that ``COEF_ADDR`` holds once every ``COEF_ADDR`` write accepted before
+  the read, or in the same cycle, has taken effect; a ``COEF_WHI`` write
+  whose response is still outstanding when the read is accepted has not
+  yet moved the address, and the read takes the word before it.
 
 Kernel-table writes during an interpolation
   A ``KT_DATA`` write that arrives while any tile runs an interpolation step
   is held until the step ends and is then applied; its write response comes
   after it is applied. An interpolation therefore always uses one table
-  from start to end.
+  from start to end. A write still held when a drain starts ends at once
+  with SLVERR and changes nothing.
 
 Kernel-table and tile MBIST access while off
   From the start of a drain until the clamps open again, writes of
@@ -350,6 +378,11 @@ MBIST start while busy
   not yet unloaded, ends with SLVERR and starts nothing. MBIST overwrites
   every SRAM it tests, so the tables and buffers must be written again
   afterwards.
+
+MBIST during a power-down
+  A power-down does not wait for a tile march. A march cut short by it sets
+  no tile done or failed bit and no MBIST interrupt, so software starts it
+  again after the power-up. The top march completes.
 
 Load and unload of one bank word
   The tile unloads a word before it loads it. A load that would overtake
@@ -365,25 +398,34 @@ Load and unload of one bank word
 
 ``rst_n`` alone
   Two ``clk`` edges after ``rst_n`` is sampled low, ``clk_axil`` and
-  ``axil_aclk`` stop low, and on the next edge the core is in reset: the
-  streams, the sequencer, the corner turn, the tables' addressing, the
-  registers (to their reset values) and the power sequencer (to the off
-  state) are cleared and every stream ``ready`` and ``valid`` is 0. Data in
-  flight is lost. The AXI4-Lite handshake is not reset: a transfer that was
-  accepted before completes after the reset with OKAY. No AXI4-Lite
-  transfer can happen in between, because its clock is stopped. On release
-  the core leaves reset first and ``axil_aclk`` restarts two cycles later.
-  The first AXI4-Lite access after that is served normally.
+  ``axil_aclk`` stop low and every stream ``ready`` and ``valid`` falls, so
+  that no beat is taken as the core resets. On the next edge the core is in
+  reset: the streams, the sequencer, the corner turn, the tables'
+  addressing, the registers (to their reset values, ``IRQ_STATUS`` to 0) and
+  the power sequencer (to the off state) are cleared, and the kernel tables
+  are cleared with the tiles. The coefficient tables keep their contents.
+  Data in flight is lost. The rise of ``pwr_off_ack`` that the reset causes
+  sets no ``IRQ_STATUS`` bit, and a power-up order that follows sets bit 4.
+
+  The AXI4-Lite handshake is not reset: a transfer that was accepted before
+  completes after the reset with OKAY, except that a ``KT_DATA`` or tile
+  MBIST write caught by the reset changes nothing and ends with OKAY or
+  SLVERR. A write accepted at the last rising edge of ``axil_aclk`` before
+  it stops takes effect when the clock restarts, after the reset, so its
+  register keeps the written value. No AXI4-Lite transfer can happen in
+  between, because its clock is stopped. On release the core leaves reset
+  first and ``axil_aclk`` restarts two cycles later. The first AXI4-Lite
+  access after that is served normally.
 
 ``s_axil_aresetn`` alone
   While it is low, ``awready``, ``wready``, ``arready``, ``bvalid`` and
   ``rvalid`` are 0, and a transfer in progress is dropped without a
-  response. Registers keep their values and the array goes on. The first
-  access in the cycle after the reset ends is accepted. At power-on the
-  handshake holds random values until it is cleared, and ``axil_aclk``
-  runs only once the core has left reset, so ``s_axil_aresetn`` must be
-  low at the first two rising edges of ``axil_aclk``. No register changes
-  while ``s_axil_aresetn`` is low.
+  response. Registers keep their values and the array goes on. An access
+  offered after the edge that first samples ``s_axil_aresetn`` high is
+  accepted at the next edge. At power-on the handshake holds random values
+  until it is cleared, and ``axil_aclk`` runs only once the core has left
+  reset, so ``s_axil_aresetn`` must be low at the first two rising edges of
+  ``axil_aclk``. No register changes while ``s_axil_aresetn`` is low.
 
 No port accepts a transfer while the logic behind it is in reset, and none
 does while its clock is stopped.
@@ -477,7 +519,7 @@ the same command to the four tiles in the same cycle.
    * - ``ul_exp``
      - out
      - 8
-     - exponent of the line being unloaded, static during the unload
+     - exponent of the line being unloaded (see below)
    * - ``coef_req``
      - out
      - 1
@@ -503,4 +545,16 @@ A swap exchanges the compute and I/O buffers, with their exponents and
 widths. If ``cmd_unload`` is 1, the new I/O buffer is unloaded in natural
 order and loads wait for it word by word; otherwise loads are free at once.
 ``cmd_done`` for a swap follows within four cycles. After ``rst_n`` the
-tile has no line loaded, nothing to unload and a cleared kernel table.
+tile has no line loaded, nothing to unload, a cleared kernel table, and
+``mbist_done`` and ``mbist_fail`` at 0.
+
+The top issues a swap with ``cmd_unload`` 1 only after the last sample of
+the previous unload has been taken. When it swaps results out early
+(``cmd_unload`` 1 with no next line loaded), it offers no load from before
+that swap until its ``cmd_done``.
+
+After a swap sends a line out, ``ul_exp`` holds that line's exponent until
+its first sample is taken. A later swap can change it while the line's last
+samples still wait at the port (a swap with ``cmd_unload`` 0 after an early
+swap-out, with the next line loaded behind the unload and the output
+stalled), so the top takes the exponent with a line's first sample.

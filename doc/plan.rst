@@ -95,7 +95,8 @@ write a word only after the result in that word has been unloaded. When the
 program has finished and the I/O buffer is either fully loaded or not yet
 touched by the next group, the sequencer swaps the two buffers in all four
 tiles at once. Results therefore leave as soon as their program is done,
-and do not wait for the next group.
+and do not wait for the next group. A swap that takes results out waits
+until the results swapped out before have left the tile.
 
 The unload side runs through the corner turn. One half fills from the four
 tiles while the other drains to the output stream, which carries, for each
