@@ -107,6 +107,7 @@ module ifp_array (
   logic             top_mbist_fail;
   logic [11:0]      mbist_status;
   logic             mbist_active;
+  logic             mbist_hold;
   logic             mbist_event;
 
   // STREAMS
@@ -360,6 +361,7 @@ module ifp_array (
     .top_mbist_fail(top_mbist_fail),
     .mbist_status(mbist_status),
     .mbist_active(mbist_active),
+    .mbist_hold(mbist_hold),
     .mbist_event(mbist_event),
     .coef_request(coef_request),
     .coef_address(coef_address),
@@ -452,7 +454,7 @@ module ifp_array (
   );
 
   // INPUT STREAM
-  assign input_enable = run & input_open & ~mbist_active & ~reset_pending;
+  assign input_enable = run & input_open & ~mbist_active & ~mbist_hold & ~reset_pending;
 
   ifp_stream_in u_stream_in (
     .clk(clk),

@@ -45,6 +45,7 @@ module ifp_sequencer (
   input  logic             top_mbist_fail,
   output logic [11:0]      mbist_status,
   output logic             mbist_active,
+  output logic             mbist_hold,
   output logic             mbist_event,
 
   // COEFFICIENTS
@@ -138,6 +139,8 @@ module ifp_sequencer (
   logic        control_pending;
   logic        kernel_blocked;
   logic        mbist_refused;
+  logic        mbist_request;
+  logic        mbist_closed;
   logic        top_running;
   logic        tiles_running;
   logic        tiles_done;
@@ -185,7 +188,7 @@ module ifp_sequencer (
 
   // PROGRAM CONTROL
   assign op = config_step_op[step_index];
-  assign last_step = ({1'b0, step_index} == config_prog_len - 4'd1);
+  assign last_step = ({1'b0, step_index} + 4'd1 >= config_prog_len);
   assign all_done = &(done_seen | done_in);
 
   always_ff @(posedge clk or negedge rst_west_n) begin
@@ -463,10 +466,26 @@ module ifp_sequencer (
 
   // CONTROL WINDOW
   // A kernel-table write waits while an interpolation step is issued or runs,
-  // so that one table serves the whole step.
+  // so that one table serves the whole step. It goes out in the cycle that
+  // sees the step done, one cycle ahead of the next command.
   assign control_pending = control_seen ^ control_ack;
-  assign kernel_blocked = interp_running | ((state == STEP) & (op == 2'd3));
+  assign kernel_blocked = (interp_running & ~all_done) | ((state == STEP) & (op == 2'd3));
   assign mbist_refused = ~pipeline_empty | mbist_active | (control_data[1] & ~array_on);
+
+  // An MBIST start first closes the input and is decided two cycles later.
+  // By then tready is low and the last beat it let in shows in input_idle,
+  // and the hold lasts until mbist_active takes over.
+  assign mbist_request = control_pending & control_kind & (control_data[1:0] != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_west_n) begin
+    if (!rst_west_n) begin
+      mbist_hold <= 1'b0;
+      mbist_closed <= 1'b0;
+    end else begin
+      mbist_hold <= mbist_request;
+      mbist_closed <= mbist_hold & mbist_request;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_west_n) begin
     if (!rst_west_n) begin
@@ -491,7 +510,7 @@ module ifp_sequencer (
           control_ack <= ~control_ack;
         end
       end
-      if (control_pending & control_kind) begin
+      if (control_pending & control_kind & (~mbist_request | mbist_closed)) begin
         control_ack <= ~control_ack;
         if ((control_data[1:0] != 2'd0) & mbist_refused) begin
           control_error <= 1'b1;
