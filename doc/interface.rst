@@ -230,7 +230,9 @@ Registers
      - ``PROG_LEN``
      - RW
      - 2
-     - bits 3 to 0: number of steps, 1 to 8 (0 reads as 1, more as 8)
+     - bits 3 to 0: number of steps, 1 to 8 (0 reads as 1, more as 8). A
+       group ends after the first step k for which k + 1 >= ``PROG_LEN``,
+       so a write takes effect at the next step of the running group.
    * - 0x014
      - ``GROUPS``
      - RO
@@ -375,7 +377,12 @@ Kernel-table and tile MBIST access while off
 
 MBIST start while busy
   A start while ``STATUS.BUSY`` is 1, or while a group is partly loaded or
-  not yet unloaded, ends with SLVERR and starts nothing. MBIST overwrites
+  not yet unloaded, ends with SLVERR and starts nothing. A write of
+  ``MBIST_CTRL`` with bit 0 or 1 set holds ``s_axis_tready`` low from the
+  fifth ``clk`` edge after the later of its address and data handshakes;
+  a beat taken up to that edge counts in the decision. A refused start
+  holds it for three edges, and a start that is taken holds it until the
+  marches end. MBIST overwrites
   every SRAM it tests, so the tables and buffers must be written again
   afterwards.
 
