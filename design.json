@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=azimuth",
-      "+test=lengths",
+      "+test=lengths,block_shift",
       "+test=backpressure +seed=3",
-      "+test=registers",
+      "+test=registers,prog_len",
       "+test=resets +seed=5",
       "+test=power",
-      "+test=kernel",
-      "+test=mbist",
+      "+test=kernel,kernel_hold",
+      "+test=mbist,mbist_start",
       "+test=backpressure +seed=11",
       "+test=resets +seed=2",
       "+test=swap"

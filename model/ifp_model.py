@@ -649,6 +649,34 @@ def vectors(outdir):
     write_case(os.path.join(outdir, "chirp256"), length, program, groups, ref_words, plain_kernels,
                no_offsets, no_offsets)
     print("wrote chirp256")
+
+    # WIDE INPUTS TO THE LAST BUTTERFLY OF A STAGE
+    # Samples 15, 31, 47 and 63 feed butterfly (0, 15), the last that forward stage 1 issues. Its y0 is 15 bits
+    # wide, so stage 2 must shift by 2.
+    length = 64
+    pulse = chirp(length // 4, 0.8)
+    spectrum = digit_reversed_values(reference_spectrum(pulse, length))
+    groups = []
+    for corner in ((4095, 4095), (4095, -4096)):
+        lines = [random_line(rng, length, 32) for _ in range(4)]
+        for n in range(15, length, 16):
+            lines[0][n] = corner
+            lines[3][n] = (corner[1], corner[0])
+        groups.append((lines, [0, 0, 0, 0]))
+    program = [step_word(OP_FORWARD), step_word(OP_INVERSE)]
+    write_case(os.path.join(outdir, "shift64"), length, program, groups, reference_words([spectrum]), plain_kernels,
+               no_offsets, no_offsets)
+    print("wrote shift64")
+
+    # ONE INPUT UNDER PROGRAMS OF ONE TO THREE STEPS
+    ref_words = reference_words([spectrum, np.exp(1j * np.linspace(0.0, 2.0 * math.pi, 2 * length))])
+    groups = range_groups(rng, length, pulse, 1, [[32767, 2000, 600, 32767]], [[0, 3, -5, 1]])
+    program = [step_word(OP_FORWARD, True, 0), step_word(OP_INVERSE), step_word(OP_MULTIPLY, base=7)]
+    for steps in range(1, len(program) + 1):
+        name = f"steps64_{steps}"
+        write_case(os.path.join(outdir, name), length, program[:steps], groups, ref_words, plain_kernels,
+                   no_offsets, no_offsets)
+        print(f"wrote {name}")
     return 0
 
 

@@ -45,7 +45,7 @@ module ifp_array_tb;
   localparam int MAX_GROUPS       = 64;
   localparam int WINDOW_CYCLES    = 8192;
   localparam int AXIL_TIMEOUT     = 20000;      // axil_aclk cycles, longer than a held kernel-table write
-  localparam int WATCHDOG_CYCLES  = 300000;
+  localparam int WATCHDOG_CYCLES  = 300000;     // for each test of a run
   localparam int NEVER            = 32'h7FFF_FFFF;
 
   // March C- over 512 words takes ten accesses a word at one a cycle, on port A and then port B
@@ -57,7 +57,10 @@ module ifp_array_tb;
   localparam int INTERP_DRAIN         = 40;     // pipeline, command and done registers of one step
 
   // SETTINGS
+  string       run_tests = "workload";
   string       test_name = "workload";
+  longint      test_start = 0;
+  int          watchdog_cycles = WATCHDOG_CYCLES;
   int unsigned seed = 1;
   real         period_ns = 8.695;
   real         drive_ns = 2.0;
@@ -357,6 +360,9 @@ module ifp_array_tb;
   int          input_stall [0:MAX_GROUPS-1];
   int          input_stall_runs [0:MAX_GROUPS-1];
   logic        input_stalled = 1'b0;
+  longint      source_offer_cycle = -1;
+  longint      source_take_cycle = -1;
+  longint      source_last_cycle = -1;
 
   // output stream
   logic        sink_enable = 1'b0;
@@ -371,6 +377,8 @@ module ifp_array_tb;
   int          model_from_group = NEVER;
   longint      group_last_cycle [0:MAX_GROUPS-1];
   int          output_stall [0:MAX_GROUPS-1];
+  logic        sink_capture = 1'b0;
+  logic [80:0] captured_beats [0:MAX_BEATS-1];
 
   // pre-edge view of the ports
   logic        input_fire = 1'b0;
@@ -557,6 +565,12 @@ module ifp_array_tb;
     end
     else
       input_stalled = 1'b0;
+    if (s_axis_tvalid && source_offer_cycle < 0)
+      source_offer_cycle = cycle;
+    if (input_fire && source_sent == 0)
+      source_take_cycle = cycle;
+    if (input_fire)
+      source_last_cycle = cycle;
     if (input_fire)
       source_sent = source_sent + 1;
   endtask
@@ -609,8 +623,10 @@ module ifp_array_tb;
       sink_received = sink_received + 1;
       return;
     end
+    if (sink_capture)
+      captured_beats[sink_received] = {seen_output_last, seen_output_user, seen_output_data};
     expected = expected_beat(sink_received);
-    if ({seen_output_last, seen_output_user, seen_output_data} != expected[80:0]) begin
+    if (!sink_capture && {seen_output_last, seen_output_user, seen_output_data} != expected[80:0]) begin
       sink_mismatches = sink_mismatches + 1;
       if (sink_mismatches <= 8)
         fail($sformatf("group %0d beat %0d (sample %0d, lines %0d and %0d): expected tlast %b tuser %h tdata %h, seen %b %h %h",
@@ -647,6 +663,9 @@ module ifp_array_tb;
     source_sent = 0;
     sink_received = 0;
     sink_mismatches = 0;
+    source_offer_cycle = -1;
+    source_take_cycle = -1;
+    source_last_cycle = -1;
     source_limit = groups * group_beats;
     source_hold = source_limit;
     sink_limit = groups * group_beats;
@@ -668,6 +687,7 @@ module ifp_array_tb;
     source_tlast_error = -1;
     sink_ready_percent = 100;
     sink_pause_percent = 0;
+    sink_capture = 1'b0;
     model_from_group = NEVER;
   endtask
 
@@ -755,6 +775,7 @@ module ifp_array_tb;
   longint      last_w_tick = 0;
   longint      last_ar_tick = 0;
   longint      last_aw_cycle = 0;
+  longint      last_w_cycle = 0;
   longint      last_b_cycle = 0;
   longint      last_ar_cycle = 0;
   longint      last_r_cycle = 0;
@@ -796,6 +817,7 @@ module ifp_array_tb;
         data_done = 1'b1;
         s_axil_wvalid = 1'b0;
         last_w_tick = axil_ticks;
+        last_w_cycle = cycle;
       end
       if (!address_done && ticks >= address_delay)
         s_axil_awvalid = 1'b1;
@@ -1022,6 +1044,9 @@ module ifp_array_tb;
   endfunction
 
   // INTERPOLATION MODEL
+  // A case group below 0 takes its input from pass_line, the output of an earlier pass
+  logic [31:0] pass_line [0:3][0:1023];
+
   function automatic logic [15:0] saturate16(longint value);
     if (value > 32767)
       return 16'h7FFF;
@@ -1058,7 +1083,7 @@ module ifp_array_tb;
       else
         coefficient = longint'($signed(kernel_shadow[line][phase * 8 + t]));
       if (m >= 0 && m < case_length) begin
-        sample = input_sample(case_group, line, int'(m));
+        sample = (case_group < 0) ? pass_line[line][m] : input_sample(case_group, line, int'(m));
         sum_i = sum_i + coefficient * longint'($signed(sample[31:16]));
         sum_q = sum_q + coefficient * longint'($signed(sample[15:0]));
       end
@@ -2180,28 +2205,400 @@ module ifp_array_tb;
       fail($sformatf("STATUS %h after the trials, expected idle", status));
   endtask
 
+  // TEST: WIDE INPUTS TO THE LAST BUTTERFLY OF A STAGE
+  // In shift64 samples 15, 31, 47 and 63 of line 0 are (4095, 4095) and feed the last butterfly that forward stage 1
+  // issues. Its result alone sets the width for stage 2, which must shift by 2.
+  task automatic test_block_shift();
+    load_case("shift64");
+    for (int n = 15; n < 64; n += 16)
+      if (input_sample(0, 0, n) != 32'h0FFF_0FFF)
+        fail($sformatf("shift64: sample %0d of line 0 is %h, expected 0fff0fff", n, input_sample(0, 0, n)));
+    run_case("shift64", 0);
+  endtask
+
+  // TEST: PROG_LEN LOWERED WHILE A GROUP RUNS
+  // Copies the outputs of another case, which must have the same input, into a group of model_outputs
+  task automatic load_outputs(string name, int slot);
+    logic [31:0] meta [0:7];
+    logic [75:0] inputs [0:MAX_BEATS-1];
+    int          beats;
+    for (int i = 0; i < 8; i++)
+      meta[i] = '0;
+    $readmemh({"tests/cases/", name, "/meta.hex"}, meta);
+    beats = int'(meta[1]);
+    if (beats != group_beats || int'(meta[2]) != group_beats) begin
+      fail($sformatf("case %s has %0d input and %0d output beats, expected one group of %0d", name, beats, meta[2],
+                     group_beats));
+      return;
+    end
+    $readmemh({"tests/cases/", name, "/in.hex"}, inputs, 0, beats - 1);
+    $readmemh({"tests/cases/", name, "/out.hex"}, model_outputs, slot * group_beats, (slot + 1) * group_beats - 1);
+    for (int b = 0; b < beats; b++)
+      if (inputs[b] != case_inputs[b]) begin
+        fail($sformatf("case %s: input beat %0d differs from case %s", name, b, case_name));
+        return;
+      end
+  endtask
+
+  // Number of steps whose model output equals the captured group, or 0 for none
+  function automatic int matching_steps();
+    for (int steps = 1; steps <= 3; steps++) begin
+      logic same;
+      same = 1'b1;
+      for (int b = 0; b < group_beats && same; b++)
+        same = captured_beats[b] == model_outputs[(steps - 1) * group_beats + b][80:0];
+      if (same)
+        return steps;
+    end
+    return 0;
+  endfunction
+
+  // Sends one group under a program of three steps and writes PROG_LEN with new_length some cycles after the
+  // group's last input beat. A group ends after the first step k for which k + 1 >= PROG_LEN, so the group runs
+  // at least new_length steps and at most three. A STATUS read right after the write response that shows step k
+  // running fixes the outcome at max(k + 1, new_length) steps. Returns the steps that the output shows.
+  task automatic cut_trial(int new_length, int delay, output int steps);
+    logic [31:0] status;
+    longint      timeout;
+    int          expected;
+    int          mismatched;
+    start_stream(1);
+    sink_capture = 1'b1;
+    timeout = cycle + group_cycles_estimate();
+    while (source_sent < group_beats && cycle < timeout)
+      @(clk_tick);
+    wait_cycles(delay);
+    write_register(ADDR_PROG_LEN, 32'(new_length));
+    read_status(status);
+    expected = 0;
+    if ((status & STATUS_BUSY) != 0)
+      expected = (status_step(status) + 1 > new_length) ? status_step(status) + 1 : new_length;
+    finish_stream(group_cycles_estimate() + 4000);
+    steps = (sink_received == group_beats) ? matching_steps() : 0;
+    $display("PROG_LEN %0d written %0d cycles after the last input beat, response after %0d: STATUS %h, %0d steps",
+             new_length, delay, last_b_cycle - source_last_cycle, status[15:0], steps);
+    if (steps == 0) begin
+      mismatched = 0;
+      for (int b = 0; b < group_beats; b++)
+        if (captured_beats[b] != model_outputs[2 * group_beats + b][80:0])
+          mismatched = mismatched + 1;
+      fail($sformatf("PROG_LEN %0d after %0d cycles: no program of 1 to 3 steps gives this group (%0d of %0d %s)",
+                     new_length, delay, mismatched, group_beats, "beats differ from 3 steps"));
+    end
+    else if (steps < new_length)
+      fail($sformatf("PROG_LEN %0d written %0d cycles after the last input beat: the group ran %0d steps", new_length,
+                     delay, steps));
+    else if (expected != 0 && steps != expected)
+      fail($sformatf("PROG_LEN %0d written after %0d cycles while step %0d ran: the group ran %0d steps, expected %0d",
+                     new_length, delay, status_step(status), steps, expected));
+    wait_until_idle(1000);
+    write_register(ADDR_PROG_LEN, 32'd3);
+  endtask
+
+  task automatic test_prog_len();
+    int steps;
+    int previous;
+    int groups;
+    int count [0:3];
+
+    load_case("steps64_3");
+    if (program_length != 3 || step_shadow[0] != 32'h0000_0010 || step_shadow[1] != 32'h0000_0001
+        || step_shadow[2] != 32'h0007_0002)
+      fail("steps64_3 does not hold the program 0x10, 0x1, 0x0007_0002");
+    for (int b = 0; b < group_beats; b++)
+      model_outputs[2 * group_beats + b] = case_outputs[b];
+    load_outputs("steps64_1", 0);
+    load_outputs("steps64_2", 1);
+    reset_array(1'b0);
+    configure_case();
+
+    groups = 0;
+    for (int new_length = 1; new_length <= 2; new_length++) begin
+      for (int s = 0; s < 4; s++)
+        count[s] = 0;
+      previous = 1;
+      for (int delay = 0; delay <= 420; delay += 12) begin
+        cut_trial(new_length, delay, steps);
+        groups = groups + 1;
+        count[steps] = count[steps] + 1;
+        if (steps != 0 && steps < previous)
+          fail($sformatf("PROG_LEN %0d written after %0d cycles: %0d steps, after %0d for an earlier write", new_length,
+                         delay, steps, previous));
+        if (steps != 0)
+          previous = steps;
+      end
+      $display("PROG_LEN %0d: groups of 1, 2 and 3 steps: %0d, %0d, %0d; matching none: %0d", new_length, count[1],
+               count[2], count[3], count[0]);
+      // the sweep must reach both ends, or it proves less than it claims
+      if (count[new_length] == 0 || count[3] == 0)
+        fail($sformatf("PROG_LEN %0d: the sweep did not show both the new and the old length", new_length));
+    end
+    expect_register(ADDR_GROUPS, 32'(groups));
+  endtask
+
+  // TEST: MBIST START AGAINST THE NEXT GROUP
+  // Rewrites the coefficient words that a 64-point range program reads, after a top march has overwritten them
+  task automatic rewrite_short_tables();
+    write_register(ADDR_COEF_ADDR, 32'd480);
+    for (int w = 480; w < 512; w++) begin
+      write_register(ADDR_COEF_WLO, twiddle_shadow[w][31:0]);
+      write_register(ADDR_COEF_WHI, twiddle_shadow[w][63:32]);
+    end
+    write_register(ADDR_COEF_ADDR, 32'h0000_0200);
+    for (int w = 0; w < 32; w++) begin
+      write_register(ADDR_COEF_WLO, reference_shadow[w][31:0]);
+      write_register(ADDR_COEF_WHI, reference_shadow[w][63:32]);
+    end
+  endtask
+
+  // The group's first beat is offered offset cycles after the edge at which MBIST_CTRL's address and data are
+  // taken. The start must be refused with SLVERR and show nothing, or the group must wait for the whole march.
+  task automatic mbist_trial(logic [31:0] start_bits, int offset);
+    logic [31:0] previous_status;
+    logic [31:0] march_status;
+    logic [31:0] irq_status;
+    logic [1:0]  response;
+    longint      presented;
+    longint      handshake;
+    longint      timeout;
+    int          latency;
+
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
+    read_register(ADDR_MBIST_STATUS, previous_status);
+
+    // the address and data handshakes of this write show the latency that the start will have
+    axil_align();
+    presented = cycle;
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0004);
+    latency = int'(last_aw_cycle - presented);
+
+    // A source_hold set now drives tvalid in the next cycle, and the beat is taken one edge later
+    start_stream(1);
+    source_hold = 0;
+    axil_align();
+    presented = cycle;
+    fork
+      axil_write(ADDR_MBIST_CTRL, start_bits, response);
+      begin
+        wait_cycles(latency + offset - 2);
+        source_hold = group_beats;
+      end
+    join
+    handshake = last_aw_cycle;
+    while (source_offer_cycle < 0 && cycle < handshake + offset + 2)
+      @(clk_tick);
+    if (last_w_cycle != handshake || handshake - presented != latency)
+      fail($sformatf("MBIST_CTRL %0d: address taken %0d and data %0d cycles after they were presented, expected %0d",
+                     start_bits, handshake - presented, last_w_cycle - presented, latency));
+    if (source_offer_cycle - handshake != offset)
+      fail($sformatf("MBIST_CTRL %0d: first beat offered %0d cycles after the handshake, expected %0d", start_bits,
+                     source_offer_cycle - handshake, offset));
+
+    if (response == OKAY) begin
+      // the group waits for the march, and a top march needs the tables written again before the group runs
+      if (start_bits[0])
+        source_hold = (source_sent > 1) ? source_sent : 1;
+      timeout = cycle + 4 * MARCH_CYCLES;
+      while (!seen_irq && cycle < timeout)
+        @(clk_tick);
+      if (!seen_irq)
+        fail($sformatf("MBIST_CTRL %0d accepted: no interrupt within %0d cycles", start_bits, 4 * MARCH_CYCLES));
+      forever begin
+        read_register(ADDR_MBIST_STATUS, march_status);
+        if ((!start_bits[0] || march_status[0]) && (!start_bits[1] || march_status[7:4] == 4'hF) || cycle >= timeout)
+          break;
+        wait_cycles(100);
+      end
+      if ((start_bits[0] && march_status[1:0] != 2'b01) || (start_bits[1] && march_status[11:4] != 8'h0F))
+        fail($sformatf("MBIST_CTRL %0d accepted: MBIST_STATUS %h after the march", start_bits, march_status));
+      if (start_bits[0])
+        rewrite_short_tables();
+      source_hold = group_beats;
+    end
+    else if (response != SLVERR)
+      fail($sformatf("MBIST_CTRL %0d ended with response %0d", start_bits, response));
+
+    finish_stream(group_cycles_estimate() + 4000);
+    wait_until_idle(1000);
+    read_register(ADDR_MBIST_STATUS, march_status);
+    read_register(ADDR_IRQ_STATUS, irq_status);
+    $display("MBIST_CTRL %0d, beat offered %0d cycles after the handshake: response %0d, taken after %0d, %s %h to %h",
+             start_bits, offset, response, source_take_cycle - handshake, "MBIST_STATUS", previous_status[11:0],
+             march_status[11:0]);
+    if (response == OKAY && source_take_cycle - handshake < MARCH_CYCLES)
+      fail($sformatf("MBIST_CTRL %0d accepted: the first beat was taken %0d cycles after the start, during the march",
+                     start_bits, source_take_cycle - handshake));
+    if (response == SLVERR && (march_status != previous_status || irq_status[2]))
+      fail($sformatf("MBIST_CTRL %0d refused: MBIST_STATUS went from %h to %h, IRQ_STATUS %h", start_bits,
+                     previous_status, march_status, irq_status));
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0000);
+  endtask
+
+  task automatic test_mbist_start();
+    load_case("range64");
+    reset_array(1'b0);
+    configure_case();
+    watchdog_cycles = 2 * 22 * (MARCH_CYCLES + 2000) + 100000;
+    for (int bits = 2; bits <= 3; bits++)
+      for (int offset = 0; offset <= 10; offset++)
+        mbist_trial(32'(bits), offset);
+    expect_register(ADDR_GROUPS, 32'd22);
+  endtask
+
+  // TEST: KERNEL-TABLE WRITE BETWEEN TWO INTERPOLATIONS
+  // Fills one group of model_outputs for two interpolation passes over case group 0, the second of which has entry
+  // (phase times 8 plus tap) of tile changed to entry_value. A negative tile leaves both passes on one table.
+  task automatic model_two_passes(int slot, int tile, int entry, logic [11:0] entry_value, int first_tile);
+    logic [31:0] first [0:3][0:1023];
+    logic [7:0]  exponent [0:3];
+    for (int t = 0; t < 4; t++) begin
+      exponent[t] = case_inputs[4 * (case_length / 2 - 1) + t][71:64];
+      for (int n = 0; n < case_length; n++)
+        first[t][n] = interpolate(0, t, n, offset_shadow[t], excess_shadow[t], t == first_tile ? entry : -1,
+                                  entry_value);
+    end
+    pass_line = first;
+    for (int n = 0; n < case_length; n++) begin
+      logic [31:0] sample [0:3];
+      for (int t = 0; t < 4; t++)
+        sample[t] = interpolate(-1, t, n, offset_shadow[t], excess_shadow[t], t == tile ? entry : -1, entry_value);
+      model_outputs[slot * group_beats + 2 * n] = {3'b0, 1'b0, exponent[1], exponent[0], sample[1], sample[0]};
+      model_outputs[slot * group_beats + 2 * n + 1] = {3'b0, n == case_length - 1, exponent[3], exponent[2], sample[3],
+                                                       sample[2]};
+    end
+  endtask
+
+  localparam int KERNEL_RESPONSE_CYCLES = 64;   // held write released, applied and answered
+
+  task automatic test_kernel_hold();
+    int          tile;
+    int          entry;
+    int          delay;
+    int          changed;
+    logic [11:0] new_value;
+    logic [1:0]  response;
+    longint      running_seen;
+    longint      last_running;
+    longint      end_seen;
+    longint      presented;
+    longint      timeout;
+
+    load_case("range256");
+    reset_array(1'b0);
+    configure_case();
+    write_register(ADDR_PROG_LEN, 32'd2);
+    write_register(ADDR_STEP0, OP_INTERPOLATION);
+    write_register(ADDR_STEP0 + 12'h004, OP_INTERPOLATION);
+    step_shadow[0] = OP_INTERPOLATION;
+    step_shadow[1] = OP_INTERPOLATION;
+    program_length = 2;
+
+    for (int trial = 0; trial < 4; trial++) begin
+      // offsets below four samples and a step of 1 + 1/8 sample, so that every phase is used
+      for (int t = 0; t < 4; t++) begin
+        offset_shadow[t] = 26'h0_8000 + 26'(t * 26'h0_9A3B) + 26'(trial * 26'h0_1234);
+        excess_shadow[t] = 16'h2000 + 16'(4 * t + trial);
+        write_register(ADDR_INTERP_OFFSET0 + 12'(4 * t), {6'd0, offset_shadow[t]});
+        write_register(ADDR_INTERP_STEP0 + 12'(4 * t), {16'd0, excess_shadow[t]});
+      end
+      tile = trial;
+      entry = 8 * ((3 * trial + 1) % 8) + 3 + trial % 2;
+      new_value = kernel_shadow[tile][entry] ^ 12'h400;
+      delay = 200 + 200 * trial;
+
+      // slot 0 has the change between the steps, slot 1 none, slot 2 the change before the first step
+      model_two_passes(0, tile, entry, new_value, -1);
+      model_two_passes(1, -1, entry, new_value, -1);
+      model_two_passes(2, tile, entry, new_value, tile);
+      changed = 0;
+      for (int b = 0; b < group_beats; b++)
+        if (model_outputs[b] != model_outputs[group_beats + b]
+            && model_outputs[b] != model_outputs[2 * group_beats + b])
+          changed = changed + 1;
+      if (changed == 0)
+        fail($sformatf("trial %0d: no output tells the new entry from the old table and from an early write", trial));
+
+      write_register(ADDR_KT_ADDR, 32'((tile << 8) | entry));
+      model_from_group = 0;
+      start_stream(1);
+      running_seen = 0;
+      last_running = 0;
+      end_seen = 0;
+      presented = 0;
+      fork
+        begin
+          timeout = cycle + group_cycles_estimate();
+          while (source_sent < group_beats && cycle < timeout)
+            @(clk_tick);
+          wait_cycles(delay);
+          axil_align();
+          presented = cycle;
+          axil_write(ADDR_KT_DATA, {20'd0, new_value}, response);
+        end
+        begin
+          wait_for_step(0, group_cycles_estimate(), running_seen);
+          wait_for_step_end(0, group_cycles_estimate(), last_running);
+          end_seen = last_r_cycle;
+        end
+      join
+      $display("trial %0d: KT_DATA sent %0d cycles after the last beat, %s %0d to %0d, over at %0d, answered at %0d",
+               trial, presented - source_last_cycle, "step 0 seen from", running_seen, last_running, end_seen,
+               last_b_cycle);
+      if (response != OKAY)
+        fail($sformatf("trial %0d: KT_DATA write ended with response %0d", trial, response));
+      if (presented <= running_seen || presented >= last_running)
+        fail($sformatf("trial %0d: KT_DATA was presented at %0d, outside step 0 (seen from %0d to %0d)", trial,
+                       presented, running_seen, last_running));
+      if (last_b_cycle <= last_running)
+        fail($sformatf("trial %0d: the KT_DATA response came at %0d, while step 0 still ran", trial, last_b_cycle));
+      if (last_b_cycle > end_seen + KERNEL_RESPONSE_CYCLES)
+        fail($sformatf("trial %0d: the KT_DATA response came %0d cycles after step 0 was seen over, not within %0d",
+                       trial, last_b_cycle - end_seen, KERNEL_RESPONSE_CYCLES));
+      finish_stream(2 * group_cycles_estimate() + 4000);
+      wait_until_idle(1000);
+      kernel_shadow[tile][entry] = new_value;
+    end
+    expect_register(ADDR_GROUPS, 32'd4);
+  endtask
+
   // MAIN
+  // A run names one test or several separated by commas, which follow each other in one simulation
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    int first;
+    if (!$value$plusargs("test=%s", run_tests))
+      run_tests = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    $display("test %s, seed %0d", test_name, seed);
+    $display("test %s, seed %0d", run_tests, seed);
     wait_cycles(4);
-    case (test_name)
-      "workload":     test_workload();
-      "azimuth":      test_azimuth();
-      "lengths":      test_lengths();
-      "backpressure": test_backpressure();
-      "registers":    test_registers();
-      "resets":       test_resets();
-      "power":        test_power();
-      "kernel":       test_kernel();
-      "mbist":        test_mbist();
-      "swap":         test_swap();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-    $display("test %s ended at cycle %0d", test_name, cycle);
+    first = 0;
+    for (int i = 0; i <= run_tests.len(); i++) begin
+      if (i < run_tests.len() && run_tests.getc(i) != ",")
+        continue;
+      test_name = run_tests.substr(first, i - 1);
+      first = i + 1;
+      test_start = cycle;
+      watchdog_cycles = WATCHDOG_CYCLES;
+      case (test_name)
+        "workload":     test_workload();
+        "azimuth":      test_azimuth();
+        "lengths":      test_lengths();
+        "backpressure": test_backpressure();
+        "registers":    test_registers();
+        "resets":       test_resets();
+        "power":        test_power();
+        "kernel":       test_kernel();
+        "mbist":        test_mbist();
+        "swap":         test_swap();
+        "block_shift":  test_block_shift();
+        "prog_len":     test_prog_len();
+        "mbist_start":  test_mbist_start();
+        "kernel_hold":  test_kernel_hold();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("test %s ended at cycle %0d with %0d errors so far", test_name, cycle, failures);
+    end
+    test_name = run_tests;
     finish_run();
   end
 
@@ -2209,8 +2606,8 @@ module ifp_array_tb;
   initial begin
     forever begin
       @(clk_tick);
-      if (cycle >= WATCHDOG_CYCLES) begin
-        fail($sformatf("watchdog: no verdict after %0d cycles", WATCHDOG_CYCLES));
+      if (cycle - test_start >= watchdog_cycles) begin
+        fail($sformatf("watchdog: no verdict after %0d cycles", watchdog_cycles));
         finish_run();
       end
     end
