@@ -81,6 +81,7 @@ clean:
 .PHONY: own-checks-final own-checks-final-negative flat-timing-slow flat-timing-fast
 .PHONY: scan-sim-final-negative reset-sim-final-negative power-sim-final-negative clamp-check-final-negative
 .PHONY: flat-timing-negative flat-clock-negative outline-check-negative
+.PHONY: antenna-check antenna-deck-test
 
 reset-sim:
 	tests/reset/run.sh
@@ -124,6 +125,19 @@ flat-clock:
 
 outline-check:
 	openroad -python -exit scripts/check_outline.py
+
+# The kit's antenna rules in their strict form on the merged GDS, tiles and SRAMs included, since sign-off's antenna
+# check sees each tile as its abstract. ANTENNA_GDS and ANTENNA_TOP can name another layout, such as the tile's.
+ANTENNA_GDS ?= $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/eco3/6_final.gds
+ANTENNA_TOP ?= ifp_array
+ANTENNA_THREADS ?= 4
+
+antenna-check:
+	$(PYTHON) tests/antenna/check.py $(ANTENNA_GDS) --top $(ANTENNA_TOP) --work $(CHECKS)/antenna_$(ANTENNA_TOP) \
+	  --threads $(ANTENNA_THREADS)
+
+antenna-deck-test:
+	BUILD_DIR=$(CHECKS)/antenna_cases PYTHON=$(PYTHON) tests/antenna/run.sh
 
 own-checks-final: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
 

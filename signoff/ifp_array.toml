@@ -27,6 +27,12 @@ sdc = ["constraints/ifp_array_off.sdc"]
 name = "shift"
 sdc = ["constraints/ifp_array_shift.sdc"]
 
+# LAYOUT DECKS
+# The tile's abstract carries no antenna values, so the antenna check sees only the top's side of each net that
+# crosses a tile's edge. The kit's antenna rules also run on the merged GDS, in their strict form.
+[decks]
+own = ["signoff/decks/antenna_strict.drc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
