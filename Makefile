@@ -6,7 +6,7 @@ JOBS ?= 8
 include flow/flow.mk
 include flow/array.mk
 
-.PHONY: ci model-check vectors function proofs unit-bench mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
+.PHONY: ci model-check vectors function proofs unit-bench tile-unit mutants early-tile early-array array-views flow-ci tile-check-floorplan-global-place-faults clean
 
 # MODEL
 model-check:
@@ -32,6 +32,11 @@ mutants:
 # The top's unit bench: internal timing of the crossings, each assertion with its negative run.
 unit-bench:
 	tests/top/run.sh
+
+# The tile alone against the model, at the built MULTS and at the widest.
+tile-unit:
+	tests/tile/run_tile_unit.sh 5
+	tests/tile/run_tile_unit.sh 8
 
 # EARLY SIGN-OFF
 early-tile: tile-global-place
@@ -65,7 +70,7 @@ tile-check-floorplan-global-place-faults: tile-global-place
 
 flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
 
-ci: model-check function proofs unit-bench mutants flow-ci early-tile array-views array-synth early-array
+ci: model-check function proofs unit-bench tile-unit mutants flow-ci early-tile array-views array-synth early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array
@@ -177,12 +182,13 @@ own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative powe
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
 # third for a bank output that the ECO's own figures put under its 64 fF limit and sign-off read at 64.56 fF
-# (tile-r5).
+# (tile-r5). A last round (eco4) puts an antenna diode beside the first gate of each input.
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco2 ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6 \
 	  'ECO_BUFFER_PINS=u_banks.g_bank*0*.u_bank.u_macro/A_DOUT?25?'
+	$(MAKE) tile-input-diodes
 
 signoff-tile: tile-final-eco
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS)

@@ -4,7 +4,7 @@ ARRAY_WORK ?= $(ARRAY_DIR)/build/ifp_array
 ARRAY_RESULTS = $(ARRAY_WORK)/results/ihp-sg13g2/ifp_array/base
 
 TILE_PLACED ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/base
-TILE_FINAL ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco3
+TILE_FINAL ?= $(ARRAY_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4
 TILE_ABSTRACT_WORK = $(ARRAY_WORK)/tile_abstract
 TILE_VIEWS ?= $(TILE_ABSTRACT_WORK)/results/ihp-sg13g2/ifp_tile/base
 # The routed tile after its ECO gives the views once it exists, the placed tile until then (as in CI, which does not

@@ -6,7 +6,7 @@ import sys
 import odb
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TILE_RESULTS = os.path.join(ROOT, "build", "ifp_tile", "results", "ihp-sg13g2", "ifp_tile", "eco3")
+TILE_RESULTS = os.path.join(ROOT, "build", "ifp_tile", "results", "ihp-sg13g2", "ifp_tile", "eco4")
 ARRAY_RESULTS = os.path.join(ROOT, "build", "ifp_array", "results", "ihp-sg13g2", "ifp_array", "base")
 TILES = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
 

@@ -5,7 +5,7 @@ import subprocess
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TILE_RESULTS = os.path.join(ROOT, "build", "ifp_tile", "results", "ihp-sg13g2", "ifp_tile", "eco3")
+TILE_RESULTS = os.path.join(ROOT, "build", "ifp_tile", "results", "ihp-sg13g2", "ifp_tile", "eco4")
 ARRAY_RESULTS = os.path.join(ROOT, "build", "ifp_array", "results", "ihp-sg13g2", "ifp_array", "base")
 # Sign-off's names of the corners, which its parasitics files carry.
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}

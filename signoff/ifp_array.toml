@@ -43,7 +43,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "ifp_tile"
 lef = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile.lef"
-gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco3/6_final.gds"
+gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.gds"
 lib = { slow = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_slow.lib", typical = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_typ.lib", fast = "build/ifp_array/tile_abstract/results/ihp-sg13g2/ifp_tile/base/ifp_tile_fast.lib" }
 
 # SCAN

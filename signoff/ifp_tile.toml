@@ -21,8 +21,8 @@ load_ff = 10
 # The final layout is the ECO variant, the routed tile after its scripted repairs.
 [files]
 synth = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/1_2_yosys.v"
-odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco3/6_final.odb"
-gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco3/6_final.gds"
+odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.odb"
+gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.gds"
 
 # MODES
 [[mode]]

@@ -21,7 +21,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(TILE_VIEWS)/ifp_tile.lef
 # The routed tile's own GDS is merged at the end of the flow.
-TILE_GDS ?= $(PROJECT_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco3/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.gds
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(TILE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(TILE_VIEWS)/ifp_tile_slow.lib
