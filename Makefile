@@ -87,6 +87,7 @@ clean:
 .PHONY: scan-sim-final-negative reset-sim-final-negative power-sim-final-negative clamp-check-final-negative
 .PHONY: flat-timing-negative flat-clock-negative outline-check-negative
 .PHONY: antenna-check antenna-deck-test
+.PHONY: antenna-tile-pins
 
 reset-sim:
 	tests/reset/run.sh
@@ -144,6 +145,16 @@ antenna-check:
 antenna-deck-test:
 	BUILD_DIR=$(CHECKS)/antenna_cases PYTHON=$(PYTHON) tests/antenna/run.sh
 
+# The tile's GDS with a 1,500 um wire and no diode on each input of its abstract, against the same deck. The tile's
+# abstract has no antenna values, so the top's flow never sees the gate behind an input, and the top joins wires of
+# over 1 mm to the north tiles' inputs.
+TILE_PINS_GDS ?= $(TILE_FINAL)/6_final.gds
+TILE_PINS_LEF ?= $(TILE_VIEWS)/ifp_tile.lef
+
+antenna-tile-pins:
+	$(PYTHON) tests/antenna/tile_pins.py $(TILE_PINS_GDS) $(TILE_PINS_LEF) --work $(CHECKS)/antenna_tile_pins \
+	  --threads $(ANTENNA_THREADS)
+
 own-checks-final: scan-sim-final reset-sim-final power-sim-final clamp-check-final flat-timing flat-clock outline-check
 
 # NEGATIVE RUNS
@@ -182,13 +193,14 @@ own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative powe
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
 # third for a bank output that the ECO's own figures put under its 64 fF limit and sign-off read at 64.56 fF
-# (tile-r5). A last round (eco4) puts an antenna diode beside the first gate of each input.
+# (tile-r5). A last round (eco4) puts a clock buffer beside clock sinks over a slew limit and an antenna diode beside
+# the first gate of each input.
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco2 ECO_VARIANT=eco3 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6 \
 	  'ECO_BUFFER_PINS=u_banks.g_bank*0*.u_bank.u_macro/A_DOUT?25?'
-	$(MAKE) tile-input-diodes
+	$(MAKE) tile-last-round
 
 signoff-tile: tile-final-eco
 	$(SIGNOFF) run signoff/ifp_tile.toml -j $(JOBS)

@@ -147,34 +147,38 @@ endif
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
-# TILE INPUT DIODES
-# The last round on the routed tile: a diode beside the first gate of each input (flow/scripts/tile_input_diodes.tcl),
-# in a variant of its own. It stands while its source database, script and configuration are unchanged.
-TILE_DIODE_SOURCE ?= eco3
-TILE_DIODE_VARIANT ?= eco4
+# TILE LAST ROUND
+# The last round on the routed tile (flow/scripts/tile_last_round.tcl), in a variant of its own: a clock buffer beside
+# the clock sinks over TILE_CLOCK_SLEW (ns, at slow), and a diode beside the first gate of each input. It stands while
+# its source database, script, configuration and settings are unchanged.
+TILE_LAST_SOURCE ?= eco3
+TILE_LAST_VARIANT ?= eco4
 TILE_DIODE ?= sg13g2_antennanp A
-TILE_DIODE_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_DIODE_VARIANT)
-TILE_DIODE_INPUTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_DIODE_SOURCE)/6_final.odb \
-  $(PROJECT_DIR)/flow/scripts/tile_input_diodes.tcl $(PROJECT_DIR)/flow/ifp_tile/config.mk
+TILE_CLOCK_BUFFER ?= sg13g2_buf_8
+TILE_CLOCK_SLEW ?= 0.15
+TILE_LAST_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_LAST_VARIANT)
+TILE_LAST_INPUTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_LAST_SOURCE)/6_final.odb \
+  $(PROJECT_DIR)/flow/scripts/tile_last_round.tcl $(PROJECT_DIR)/flow/ifp_tile/config.mk
+TILE_LAST_SETTINGS = $(TILE_DIODE) $(TILE_CLOCK_BUFFER) $(TILE_CLOCK_SLEW)
 
-.PHONY: tile-input-diodes tile-input-diodes-run
-tile-input-diodes:
-	stamp=$$(set -o pipefail; (sha256sum $(TILE_DIODE_INPUTS) | cut -d' ' -f1 && echo '$(TILE_DIODE)') | \
+.PHONY: tile-last-round tile-last-round-run
+tile-last-round:
+	stamp=$$(set -o pipefail; (sha256sum $(TILE_LAST_INPUTS) | cut -d' ' -f1 && echo '$(TILE_LAST_SETTINGS)') | \
 	  sha256sum | cut -d' ' -f1) || exit 1; \
-	if [ -f $(TILE_DIODE_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_DIODE_RESULTS)/diode_stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "tile-input-diodes: $(TILE_DIODE_VARIANT) stands for its inputs"; \
+	if [ -f $(TILE_LAST_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_LAST_RESULTS)/last_stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "tile-last-round: $(TILE_LAST_VARIANT) stands for its inputs"; \
 	else \
-	  $(MAKE) tile-input-diodes-run ECO_SOURCE_VARIANT=$(TILE_DIODE_SOURCE) ECO_VARIANT=$(TILE_DIODE_VARIANT) && \
-	  echo $$stamp > $(TILE_DIODE_RESULTS)/diode_stamp; \
+	  $(MAKE) tile-last-round-run ECO_SOURCE_VARIANT=$(TILE_LAST_SOURCE) ECO_VARIANT=$(TILE_LAST_VARIANT) && \
+	  echo $$stamp > $(TILE_LAST_RESULTS)/last_stamp; \
 	fi
 
-tile-input-diodes-run:
+tile-last-round-run:
 	test -f $(ECO_SOURCE)/6_final.odb
 	rm -rf $(ECO_FOLDERS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_routed.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/tile_input_diodes.tcl RUN_LOG_NAME_STEM=6_diodes \
-	  TILE_DIODE='$(TILE_DIODE)'
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/tile_last_round.tcl RUN_LOG_NAME_STEM=6_last \
+	  TILE_DIODE='$(TILE_DIODE)' TILE_CLOCK_BUFFER=$(TILE_CLOCK_BUFFER) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
