@@ -23,8 +23,14 @@ Figures come from several runs, and each figure names its run:
   earlier outline of 4,275 by 2,850 um with the 1,600 by 1,200 um tile of
   tile-r4. Figures still taken from it say so.
 * tile-r5, the tile on the current outline (1,790.4 by 1,107.54 um), with
-  its third ECO round (``eco3``, the tile that the top's flow and sign-off
-  use).
+  its third ECO round (``eco3``, the tile that top-14 used).
+* tile-r6, the tile of the current RTL on the same outline, with its last
+  round (``eco4``, the tile that the top's flow and sign-off now use).
+
+The top of the current RTL has no routed layout, so the top's figures
+below come from layouts built from the RTL before the mends of the block
+shift, ``PROG_LEN``, the MBIST start and held kernel writes; the ports and
+floorplan are the same.
 
 Outline
 -------
@@ -846,7 +852,7 @@ instead, and sign-off's DRC runs on the tiles' GDS flat in the die.
 What was checked and what was not
 ---------------------------------
 
-We measured or read for these notes:
+Measured or read for these notes:
 
 * Pins, tile and SRAM positions, supply straps and pins, and the top's
   TopMetal1 and TopMetal2 areas, from top-8's placed database, whose
@@ -869,6 +875,21 @@ We measured or read for these notes:
   ``rtl/ifp_power_ctrl.sv``, against top-6's bench run ``power``.
 
 Not measured, or not yet possible:
+
+* Antennas on the nets that cross a tile's edge. Sign-off's antenna check
+  sees each tile as its abstract, which carries no antenna values. The
+  kit's antenna rules in a strict form run on the top's merged GDS as an
+  own deck of the top's sign-off, but no top layout has been through it,
+  so these nets are unchecked on every top so far. On tile-r6 alone, with
+  a 1,500 um wire on each input, 3 of 217 inputs are over the limit and
+  rest on the top's diodes beside the tile pins; three nets inside the
+  tile (two SRAM inputs and one flop input, ratios 200.9 to 266.7) are
+  over the limit in the strict form and are not repaired.
+* The sign-off misses of the last top judged (top-14 after its second ECO
+  round): setup -0.235 ns on 5 endpoints at slow in func and off, 9 slew
+  pins and 2 capacitance pins at slow.
+* The flat clock skew with tile-r6, whose own skew is 0.557 ns against
+  its 0.4 ns share of the flat 0.7 ns.
 
 * The pins, grid and metal density of top-13 after its ECO rounds, which
   add cells but move no pin or strap.

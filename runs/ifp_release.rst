@@ -520,3 +520,107 @@ Iterations 6 to 16 read 860, 669, 625, 517, 236, 73, 42, 41, 40, 40 and
 first release build, whose route ended with none 3 h 14 min in. At 08:18,
 3 h 57 min in, the route was still running, and the session ended before
 the fill, the GDS, the ECO rounds and the sign-off had run.
+
+Third release build
+-------------------
+
+The second release build's folders were lost with its machine. The third
+one is a fresh clone of 7c535be (the block-shift mend in the tile
+controller) with an empty build folder, started at 18:05 UTC on
+2026-12-24 with ``make array-views-final``, so that the tile and its views
+came first while the top's mends were written. The clone took 6a7e3c5
+(the sequencer's mends) and then 1cb8449 and 6ad70a1 (the tile's last
+round) before the top began; the tile's stages and first three ECO rounds
+stand for each of them by their stamps.
+
+Tile
+~~~~
+
+From the stage logs: synthesis 52 s, global placement 3 min 5 s, the tree
+1 min 34 s, global route 4 min 34 s, detailed route 18 min 42 s. The
+three ECO rounds ended at 18:51, 19:02 and 19:14, and the views at 19:14
+(4,175 s from the start). The first round's log reads::
+
+    eco start      slow  max worst  -0.169 ns, 2 endpoints below 0
+    eco start      slew 11, capacitance 10, fanout 2
+    eco second     slow  max worst   0.120 ns, 0 endpoints below 0
+
+and the second and third rounds start and end at +0.076 and +0.086 ns with
+no slew, capacitance or fanout miss.
+
+The strict antenna deck (``make antenna-check``) on the base variant's
+GDS alone took 7.2 minutes on four threads and found three nets over 200
+that the flow's own check passes: an input of bank 3's SRAM at 266.7,
+joined to its driver only through a piece of Metal5; an input of bank 2's
+SRAM at 201.2 (220.2 on the later variants), mostly the SRAM's own Metal2;
+and ``u_banks.port_b_data[1][26]`` at 200.9.
+
+A first last round (``eco4``, ``tile_input_diodes.tcl`` of 1cb8449)
+placed 217 diodes, one beside the gate nearest each input, 34 of
+them legalized more than 10 um from their gate, and routed clean in 593 s.
+``signoff run --release`` on it (924 s) failed ``clocks`` alone::
+
+    fail slew/func/typ_1p20V_25C: 178.47 ps (at most 150), u_banks.ul_data[31]$_DFFE_PP_/CLK; 4 of 4645 pins over
+
+with setup +0.099 ns, hold +0.063 ns and the other 29 checks passing. The
+four registers (``u_banks.ul_data[29]`` to ``[31]`` and ``ul_last``) were
+the only sinks of a leaf net driven by an ``sg13g2_buf_16`` about 1 mm
+away (0.200 ns of slew at slow). The same sign-off of ``eco3`` (``--only
+clocks``) read the same miss and the same ``clock_skew_ns`` of 0.557 ns,
+so the miss and the skew come from the tile's tree, not from the round.
+
+The last round of 6ad70a1 (``tile_last_round.tcl``) gives that net one
+``sg13g2_buf_8`` at the centre of its four sinks, then places the diodes,
+and routed clean in 717 s. Timed with its extraction at slow, the
+registers' clock arrives 0.172 ns later (2.513 to 2.685 ns) and their
+outputs about 0.09 ns later; at typical the worst clock-pin slew of the
+tile is 0.103 ns. The round's own closing estimate from placement still
+counts the four sinks over 0.15 ns; the extraction does not.
+
+``signoff run signoff/ifp_tile.toml -j 6 --release`` at 6ad70a1 from a
+worktree under the project's parent folder (so that the lock is compared)
+took about 15 minutes::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.0987 ns, hold +0.0628 ns, 31,338 logic cells, 78.74 mW,
+IR drop 0.065%, clock skew 0.557 ns and clock latency 2.425 ns at slow.
+The skew is over the tile's 0.4 ns share of the flat 0.7 ns that the
+specification plans (tile-r5: 0.396 ns). Its ``rtl`` check notes::
+
+    note: not a full proof: 68 of 15331 compare points rest on 20000 random cycles (u_mult.g_lane[0].partial_high[10], u_mult.g_lane[0].partial_high[11], u_mult.g_lane[0].partial_high[12] and 65 more)
+
+``make antenna-tile-pins`` (594 s) on that tile, with a 1,500 um Metal3
+wire and no diode on each of the 217 inputs, reads::
+
+    TILE PINS FAIL: 3 of 217 inputs over the limit: cmd_offset[6] coef_data[23] ld_exp[7]
+
+with the three inner nets above. The three inputs' diodes were legalized
+about 10 um from their gates and are joined only through Metal4. Without
+the last round (``eco3``) the same check finds 151 of 217 inputs over,
+up to 2,877.7 on ``scan_in[0]``.
+
+Top
+~~~
+
+The top (top-17) began at 20:39 from 6ad70a1 and tile-r6's views.
+Placement ended at 20:52 with WNS -0.37 ns (TNS -0.65 ns) after the
+placement hook's setup repair, where top-16 had 0.00, and the hooks read
+484 crossing registers at the mouths (483 on top-16) and::
+
+    [INFO FLW-0908] Moved 562 buffers from over the tiles onto routes around them, 392 into the channel, and 81 cells out of it. The channel now holds 348 cells.
+
+The tree ended at 20:56 (report: WNS -0.57 ns) and hold repair at 20:57.
+Global routing ran 37 of its 60 rounds in 13 minutes and stopped when its
+overflow kept rising (69 gcells after 5 rounds, 21 after 20, 30 after 35;
+GRT-0230), with 58 gcells over: 13 on Metal2, 26 on Metal3, 5 on Metal4
+and 14 on Metal5. 43 of them lie at the west mouth of the channel between
+the tile rows (x 150 to 250 um, y 1,450 to 1,600 um), where the input
+stream's pin registers, the kernel and issue values and the west strip's
+clock leaves cross into the channel, 13 beside the south-west blockage
+(x 0 to 250 um, y 350 to 450 um), and 2 at the west edge (y 800 to
+850 um). The first two are the places where the
+second release build's detailed route spent its last iterations. The
+flow's incremental route after power recovery then stopped with
+EST-0005, and ``make signoff`` went on to the tile's sign-off; the run was
+stopped there. The top has no detailed route on the current RTL.

@@ -465,6 +465,28 @@ Physical runs
      -
      -
      - *Release build*, Second release build
+   * - tile-r6
+     - tile-r5's outline and flow from the RTL with the block-shift mend, in the third release build (fresh clone of 1cb8449 with an empty build folder on a replaced machine), with the last round (``eco4``: one clock buffer beside four output registers, 217 input diodes) of 6ad70a1
+     - synthesis to GDS, four ECO rounds, views; ``signoff run --release`` at 6ad70a1 (SIGNOFF PASS, 30 checks)
+     - +0.099 (sign-off)
+     - 0
+     - +0.063 at fast
+     - 0
+     - 0 (sign-off drc and routing), no antenna net; strict deck on the tile with 1,500 um input wires: 3 of 217 inputs and 3 inner nets over
+     - 674,423
+     - 
+     - *Release build*, Third release build
+   * - top-17
+     - top of the third release build, 6ad70a1 (RTL with the four mends), views of tile-r6
+     - placement (20:52), tree and hold repair (20:57); global routing stopped after 37 rounds with 58 gcells over, 43 of them at the west mouth of the channel between the tile rows, and the flow then failed (EST-0005)
+     - -0.37 (placement); -0.57 after the tree
+     -
+     -
+     - 58 gcells
+     -
+     -
+     -
+     - *Release build*, Third release build
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

@@ -21,20 +21,20 @@ array: integration notes*) are in doc/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r5 sign-off |
-| function | bit-exact with the model | all 12 bench runs pass on the RTL at both levels, and on the synthesized and final netlists of tile-r5 | `make function`, sign-off `gatesim` of tile-r5 |
+| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r6 sign-off |
+| function | bit-exact with the model | all 12 bench runs (with the tests of the four mends) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r6 | sign-off `bench` and `gatesim` of tile-r6 at 6ad70a1 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
-| tile size | about 17,000 cells (estimate) | 31,384 logic cells at `MULTS` = 5 | tile-r5, sign-off `size` |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.123 ns, hold +0.051 ns at fast | tile-r5, sign-off |
-| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-14 `eco2`, sign-off |
-| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.396 ns, insertion 2.48 ns at slow | tile-r5, sign-off `clocks` |
+| tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6, sign-off |
+| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes; the top of the current RTL has no result yet | top-14 `eco2` (RTL before the four mends), sign-off |
+| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
 | channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-14 (the floorplan of top-8 and top-13), `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.071% at 78.9 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r5, top-14 `eco2`, sign-off `ir` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.7 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r6, top-14 `eco2`, sign-off `ir` |
 | scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-14 after its second ECO round |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
@@ -42,66 +42,73 @@ Every figure above comes from the run named beside it.
 
 ## Status
 
-Not signed off. The tile of tile-r5 gives SIGNOFF PASS with `signoff` 1.6d:
-setup +0.123 ns at the slow corner, hold +0.051 ns at the fast corner,
-utilization 51.6% (*Tile on the new outline*). Each release build below
-rebuilt it from an empty build folder with the same figures, and
-`signoff run --release` gave SIGNOFF PASS with 30 checks on each (at
-7b886d5 and at 3445994, *Release build*). Its `rtl` check leaves 67
-compare points of the multiplier lanes undecided by the proof and
-settled by random cycles only (see the open items).
+Not signed off. The RTL holds four mends that the tile unit bench and the
+top bench each show failing before and passing after (*RTL freeze*,
+changes after the freeze): the block shift after a stage's last
+butterfly, `PROG_LEN` lowered in a running group, an MBIST start against
+an arriving group, and `KT_DATA` writes held between interpolations. The
+block is laid out again from them in the third release build (*Release
+build*, Third release build), a fresh clone of 7c535be that took
+6ad70a1 before the top began.
 
-The last complete sign-off of the top is that of top-14 after its second
-scripted ECO round (`make array-eco`, variants `eco` and `eco2`, sign-off
-at 9c461dc with the pending rows of 62177e1): SIGNOFF OPEN. 28 checks
-pass, among them `drc`, `lvs`, `antenna` (no net), `gatesim`, `equiv`,
-`rtl`, `ir` (at most 0.78%), the die area goal (10.69 mm2), every clock
-check, hold at every corner (+0.044 ns) and the whole shift mode, and it
-leaves setup -0.235 ns on 5 endpoints at slow (func and off), 9 slew and
-2 capacitance pins at slow (*Top on the new outline*, ECO round two).
-Each ECO round repairs on placement estimates for the nets it changes, and
-routing those nets again leaves new, smaller misses (setup -0.428, -0.449,
--0.235 ns; slew pins 103, 25, 9). A third round with wider margins
-(setup 0.3 ns, slew 25%, capacitance 20%) is part of `make signoff` and
-has no sign-off result yet.
+Tile. The third release build's tile (tile-r6) gives SIGNOFF PASS with
+`signoff run --release` at 6ad70a1 (30 checks): setup +0.099 ns at slow,
+hold +0.063 ns at fast, 78.7 mW. Its last round (`eco4`) buffers one
+clock leaf net whose four output registers sat 1 mm from its driver
+(0.178 ns of clock slew at typical against 0.150 before it) and puts an
+antenna diode beside the first gate of each of its 217 inputs. Its `rtl`
+check, like tile-r5's, settles some multiplier-lane points by random
+cycles (see the open items).
 
-Release build. `make signoff` from a fresh clone with an empty build
-folder is the release build (*Release build*). The first one (7b886d5 to
-af80565) routed the top with no violation after a fix at the south corners
-and reached the top's third ECO round, but the machine was replaced before
-that round ended, and its build folders were lost with it, so it gave no
-verdict. The second one started from a fresh clone of 145f2ca at 01:12
-UTC on 2026-12-24. Its tile came out as tile-r5 in 2 h 26 min. While it
-ran, two builds of the top from the same inputs were compared stage by
-stage: they parted at the detailed placement, whose hook sorted the
-channel's cells by their handles, which hold addresses. With that fixed
-(1765697) the two builds gave identical databases through the tree. The
-crossing registers at the channel's mouths now stand with gaps
-(3445994), which took a trial route of the placed top from 7 gcells of
-overflow to none. The release clone took 3445994 before the top began,
-since the tile's inputs are the same at both commits. The top placed with
-WNS 0.00, hold repair added 1,909 buffers at fast and 2 at slow, and
-global routing ended with no overflow after 43 rounds (8 min 56 s). Its
-detailed route began at 04:21 and read 50,913 violations after its first
-iteration and 1,371 after iteration 5, at 06:09, slightly fewer than the
-first release build up to there, with the last ones beside the
-south-west blockage and at the west mouth of the channel between the tile
-rows. From iteration 6 it converged more slowly than the first build (860,
-669, 625, 517, 236, 73, 42, 41, 40, 40 and 16 violations), and it was
-still running at 08:18, four hours in, when this was written. The ECO rounds, the top's sign-off and the own checks follow it. The build folder sits with its clone under the machine's
-cache, so `make signoff` started again there resumes at the first step
-without a result. Release 1.0 waits for its verdicts.
+Top. The top of the current RTL (top-17) has no routed layout. It placed
+with WNS -0.37 ns, and its global route stopped after 37 rounds with 58
+gcells of overflow, 43 of them at the west mouth of the channel between
+the tile rows and 13 beside the south-west blockage, where the earlier
+release builds' detailed routes spent their last iterations; the flow
+then failed (*Release build*, Third release build). The last top that sign-off
+judged is top-14 after its second ECO round, built from the RTL before
+the four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow
+in func and off, 9 slew pins and 2 capacitance pins at slow, each listed
+in signoff/pending under the item it stands for, and hold at every corner
+(+0.044 ns), recovery, removal, the shift mode, `drc`, `lvs`, `gatesim`,
+`equiv`, `rtl`, `ir` and the die area passing. Its `antenna` check passed,
+but that check sees each tile as its abstract, so top-14's nets into the
+tiles were never held to the rule (see the open items).
 
 The project's own checks on the sign-off netlists of top-14's second round
-with tile-r5: scan shift, reset, the power cycle with the core reset pulse, the
-clamps, flat timing at fast, the flat clock check and the outline check
+with tile-r5: scan shift, reset, the power cycle with the core reset pulse,
+the clamps, flat timing at fast, the flat clock check and the outline check
 pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
+They have not run on tile-r6.
 
 ## Open items
 
 signoff/pending lists every sign-off miss with its figure, and the
 project's own checks under keys without a colon.
 
+- Antennas on nets that cross a tile's edge. Sign-off's `antenna` check
+  sees each tile as its abstract, which has no antenna values, so it does
+  not compare a gate inside a tile with the top wire that reaches it. The
+  kit's antenna rules in a strict form now run on the top's merged GDS as
+  an own deck of the top's sign-off (`own/antenna_strict`) and by `make
+  antenna-check`; no top layout has been through them yet, so these nets
+  of every top so far are unchecked. On tile-r6 with a 1,500 um wire and no
+  diode on each input (`make antenna-tile-pins`), 3 of 217 inputs are
+  still over the limit (`cmd_offset[6]`, `coef_data[23]`, `ld_exp[7]`:
+  their diodes were legalized about 10 um away and are joined only through
+  Metal4), against 151 without the last round's diodes, so those three rest
+  on the top's diodes beside the tile pins. The same deck finds three nets
+  inside the tile over 200 that the flow's own check passes: two SRAM
+  inputs (ratios 266.7 and 220.2, inside the kit's SRAM cells) and one
+  flop input (200.9). They appear in every tile of the top's GDS and are
+  not repaired.
+- The top of the current RTL does not route: top-17's global route
+  stopped with 58 gcells of overflow, 43 at the west mouth of the channel
+  between the tile rows, after placing with WNS -0.37 ns (top-16, from the
+  RTL before the mends and tile-r5's views, reached no overflow after 43
+  rounds). The input stream's pin registers, the kernel and issue values
+  and the west strip's clock leaves all cross into the channel there. No
+  change to the top's floorplan or flow has been tried for it yet.
 - The top of top-14 misses setup by 0.235 ns on 5 endpoints at slow
   (from `step_index[0]` into the sequencer and the control answers) and
   the slew limit on 9 pins and the capacitance limit on 2 at slow, after
@@ -109,8 +116,8 @@ project's own checks under keys without a colon.
   estimates with margins of 10%, and their routed figures came out 0.27 ns
   worse in setup and up to 16% over in slew. A third round with wider
   margins (`ARRAY_ECO_VARIANT=eco3`, setup 0.3 ns, slew 25%, capacitance
-  20%) is now the last of the three rounds that `make signoff` runs, and
-  has no result yet.
+  20%) is the last of the three rounds that `make signoff` runs, and has
+  no result yet.
 - Every ECO round's detailed route takes 40 minutes or more on the top,
   most of it in the router's last iterations on one thread, so a round
   takes 1 hour 20 minutes to 2 hours 16 minutes.
@@ -132,10 +139,11 @@ project's own checks under keys without a colon.
   tree. Hold repair, global and detailed routing were not compared, since
   hold repair stops on the placed tile's views that such a comparison can
   use before the tile is routed.
-- The tile's `rtl` check passes with 67 of 15,328 compare points undecided
-  by its proof and settled by 20,000 random cycles: bits 7 to 21 of the
-  multiplier lanes' `partial_high` registers, whose cones the equivalence
-  engine does not decide within its conflict limit (*Release build*).
+- The tile's `rtl` check passes with compare points undecided by its
+  proof and settled by 20,000 random cycles: 68 of 15,331 on tile-r6
+  (67 of 15,328 on tile-r5), bits of the multiplier lanes'
+  `partial_high` registers, whose cones the equivalence engine does not
+  decide within its conflict limit (*Release build*).
 - The array's Liberty views carry no arcs for the AXI4-Lite ports, because
   `clk_axil` is divided from `clk` inside the block and the timing model
   writes arcs only against clocks that start on a port, so the array's
@@ -153,17 +161,17 @@ project's own checks under keys without a colon.
   wires. Registering them needs the corner-turn changes that the review of
   the registered crossings found faulty (*Design review*, findings 22 and
   23).
-- At `MULTS` = 4 the tile's unit bench fails five transform cases (range64,
-  range256, range1024, chirp256, azimuth1024) on its butterfly-loop check
-  alone: every sample and exponent equals the model, but butterflies 1 to 3
-  of a group of four are written back 12 to 14 cycles after their reads, as
-  the specification's choice of `MULTS` says. The tile controller reads the
+- At `MULTS` = 4 the tile's unit bench fails its transform cases
+  (range64, range256, range1024, chirp256, azimuth1024 and the six
+  last-butterfly cases) on its butterfly-loop check; in the first five
+  every sample and exponent equals the model. Butterflies 1 to 3 of a group of four
+  are written back 12 to 14 cycles after their reads, as the
+  specification's choice of `MULTS` says. The tile controller reads the
   four butterflies on consecutive phases while their products fall in
-  phases 2i to 2i + 2. Reading butterfly i in phase 2i keeps the loop at 11
-  cycles at 4 (all ten cases then pass at 4 to 8), and a Yosys equivalence
-  proof (`equiv_induct`) showed that change leaves `MULTS` = 5 unchanged. It
-  is not applied, because the signed-off tile was built from the RTL
-  without it.
+  later phases. Reading butterfly i in the phase of its first multiply,
+  9i / RATE, keeps the loop at 11 cycles at 4 with every case passing at
+  4 to 8 in a trial copy, and leaves the reads at 5 to 8 unchanged. It is
+  not applied.
 - The project's own checks ran on sign-off's netlists of top-14 after its
   second ECO round with tile-r5: scan shift, reset, the power cycle with
   the core reset pulse, clamps, flat timing at fast, the flat clock check
@@ -172,8 +180,12 @@ project's own checks under keys without a colon.
   sign-off's own reference register (9c461dc); with the mean over the
   tiles' registers as well it had read output hold 0.045 ns short at fast
   on 14 `m_axis_tdata` ports of the first round.
-- The tile's own skew grew from 0.30 to 0.40 ns with the wider tile, which
-  uses the tile's whole share of the flat 0.7 ns.
+- The tile's own skew (sign-off's `clock_skew_ns` at slow) is 0.557 ns on
+  tile-r6, over its 0.4 ns share of the flat 0.7 ns; tile-r5 read 0.396 ns
+  on the RTL before the block-shift mend. The last round's clock buffer
+  does not change it (0.557 ns before the round too). The flat figure
+  waits for the top of the current RTL (`scripts/clock_tree.py`); the
+  tile's tree is not repaired.
 - Six mutants survive on the top's RTL with the registered crossings. The
   record (*Testbench mutants*, registered crossings) gives for each why no
   port can show it, from port traces of the mutated netlists over 24 runs
@@ -215,6 +227,10 @@ Changes after the freeze:
 | The tile controller's `stage_phases` register is gone, and the address and coefficient registers that held equal bits store them once. | The tile's `rtl` check could not pair 135 registers that synthesis recoded or merged, so their cones rested on random runs (*Tile from a clean checkout*). Without them `rtl` passes with no `[[retimed]]` entry (*Tile on the new outline*). |
 | One issue set drives the four tiles' command drivers, the sequencer reads `clk` copies of LINE_LEN, PROG_LEN and STEPk, strip registers read the `cmd_done`, `ld_full` and MBIST clamps, each region takes its own copy of the core reset, and the load queues sit beside their tiles behind credits. Commands and done take two cycles more a swap or step (5,368 cycles a group). | The top of the third pass missed setup by 0.943 ns on wires across the die with logic on them, and the trial placement on the new outline by 8.05 ns (*Top on the new outline*). The change was reviewed before it was written (*Design review*, registered crossings). The bench's 12 runs pass, coverage is 100%, and the unit bench's new assertions and the proof of the configuration copies pass, each seen to fail on its negative run. |
 | The corner turn and the output stream take the south core reset copy in place of the east one (7348db8). | Sign-off of top-13 after its second ECO round missed recovery by 1.583 ns on 35 endpoints, because the east copy drove 240 clears over the whole die (*Top on the new outline*, The east core reset at placement). The unit bench, the bench's 12 runs, coverage and the mutants pass as before, and the routed top-14 has no recovery miss before its ECO. |
+| A pass's block shift, its exponent and the clearing of its width register follow its first issue by one cycle, with a result of that cycle counted (7c535be). | The last butterfly of a transform stage reached the width register in the cycle in which the next stage took its shift, and was counted in neither stage: a line whose widest samples enter that butterfly overflowed in the next stage with the wrong exponent. Six tile unit-bench cases (64 to 1,024 points, forward and inverse) and the top bench's `block_shift` fail on the RTL before and pass after, at `MULTS` = 5 to 8. |
+| A group ends after the first step k with k + 1 >= `PROG_LEN` (6a7e3c5). | A `PROG_LEN` lowered below the running step was never matched, so the group ran on through `STEP7` and wrapped to `STEP0`. The top bench's `prog_len` fails before (22 of 72 groups) and passes after. |
+| An MBIST start closes the input first and is decided two cycles later, counting every beat taken (6a7e3c5). | A start decided from flags several cycles late let the first beats of a group in 4 to 6 cycles after the write, and the march overwrote them. The top bench's `mbist_start` fails before and passes after. |
+| A held `KT_DATA` write goes out in the cycle that sees its interpolation step done (6a7e3c5). | It was held through every following interpolation step too. The top bench's `kernel_hold` fails before and passes after. |
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
@@ -224,8 +240,9 @@ which touched only the tile. Its gate-level runs then passed all 11 bench
 runs of the time on that netlist, and its `rtl` and `equiv` checks passed
 (*Sign-off of the first pass*, RTL changes).
 
-The tile of tile-r5 and the top of top-8 are built from the RTL with these
-changes.
+The tile of tile-r5 and the tops of top-8 to top-16 are built from the RTL
+before the last four changes; the third release build (tile-r6, top-17) is built with
+them.
 
 ## Building and testing
 
@@ -241,10 +258,11 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make function` | `signoff run --only lock,design,bench,coverage` at both levels |
 | `make proofs` | the proofs behind the hold exception on the window answers and the `clk` copies of the configuration registers, with their negative tasks |
 | `make unit-bench` | the top's unit bench: latencies and lockstep of the crossings, each assertion with its negative run |
+| `make tile-unit` | the tile's unit bench against the model at `MULTS` = 5 and 8 |
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) |
+| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`) and a last round that puts a clock buffer beside clock sinks over a slew limit and an antenna diode beside the first gate of each input (`eco4`, `make tile-last-round`) |
 | `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
 | `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
 | `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
@@ -253,6 +271,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlists, SPEF, SDC by mode and UPF of both levels in `build/handoff` |
 | `make handoff-check` | the hand-off views loaded as an integrator would, each level with its negative runs |
+| `make antenna-check`, `make antenna-deck-test`, `make antenna-tile-pins` | the kit's antenna rules in a strict form on the top's merged GDS; the same deck on nine small layouts that must pass or fail; and on the tile's GDS with a 1,500 um wire on each input |
 
 `build/` holds every result and is not committed.
 
@@ -277,7 +296,9 @@ seen to fail.
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
-| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 (ten cases); at 4 five transform cases fail the loop check, with every word right |
+| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of the top's sign-off | the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); no top yet. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
+| `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
+| `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 and 8 (15 cases each, CI); at 4 the eleven transform cases fail the loop check |
 
 The scan bench simulates the scan cone of the netlists: every cell that
 drives a scan output, or a scan data, scan enable, clock or reset pin of a
