@@ -24,7 +24,7 @@ array: integration notes*) are in doc/.
 | range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r6 sign-off |
 | function | bit-exact with the model | all 12 bench runs (with the tests of the four mends) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r6 | sign-off `bench` and `gatesim` of tile-r6 at 6ad70a1 |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL of 7348db8); 28 of 30, 19 of 20 (tile, bench of b6ba7f2) | sign-off `--only mutants` at each level |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of 6ad70a1, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at 6ad70a1) | sign-off `--only mutants` in the CI dry run of 6ad70a1 (top), tile-r6 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6, sign-off |
 | clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes; the top of the current RTL has no result yet | top-14 `eco2` (RTL before the four mends), sign-off |
