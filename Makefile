@@ -70,7 +70,7 @@ tile-check-floorplan-global-place-faults: tile-global-place
 
 flow-ci: tile-check-global-place tile-check-faults tile-check-floorplan-global-place tile-check-floorplan-global-place-faults
 
-ci: model-check function proofs unit-bench tile-unit mutants flow-ci early-tile array-views array-synth early-array
+ci: model-check function proofs unit-bench tile-unit antenna-deck-test mutants flow-ci early-tile array-views array-synth early-array
 
 clean:
 	rm -rf build/signoff build/ifp_tile build/ifp_array

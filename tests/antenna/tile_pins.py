@@ -9,10 +9,9 @@ from xml.etree import ElementTree
 import klayout.db as db
 
 HERE = Path(__file__).resolve().parent
-CUMULATIVE = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
-              "Metal5": "sum_m1_m5", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2", "Via1": "sum_v1",
-              "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4", "TopVia1": "sum_v1_tv1",
-              "TopVia2": "sum_v1_tv2"}
+sys.path.insert(0, str(HERE))
+from check import read_marker  # noqa: E402
+
 LAYERS = {"Metal1": (8, 0), "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
           "TopMetal1": (126, 0), "TopMetal2": (134, 0)}
 STACK = [("GatPoly", (5, 0)), ("Cont", (6, 0)), ("Metal1", (8, 0)), ("Via1", (19, 0)), ("Metal2", (10, 0)),
@@ -153,21 +152,10 @@ except (OSError, ElementTree.ParseError) as error:
     fail(f"no readable report: {error}")
 markers = []
 for item in root.iterfind("items/item"):
-    rule = item.findtext("category", "").strip("'\"")
-    cell = (item.findtext("cell") or args.top).split(":")[0]
-    ratios, shape = {}, None
-    for value in item.iterfind("values/value"):
-        entry = value.text or ""
-        if ratio := re.match(r"\[#(\w+)\] float: (\S+)", entry):
-            ratios[ratio.group(1)] = float(ratio.group(2))
-        elif not entry.startswith("["):
-            shape = entry
-    points = [(float(x), float(y)) for x, y in re.findall(r"(-?[\d.]+),(-?[\d.]+)", shape or "")]
-    if not points or layout.cell(cell) is None:
+    marker = read_marker(item, args.top)
+    if not marker["points"] or layout.cell(marker["cell"]) is None:
         fail(f"unreadable marker in {report}: {ElementTree.tostring(item, encoding='unicode')[:200]}")
-    layers = tuple(sorted((key, value) for key, value in ratios.items() if key.endswith("_ratio")))
-    markers.append({"rule": rule, "cell": cell, "points": points, "layers": layers,
-                    "ratio": ratios.get(CUMULATIVE.get(rule.split("_", 1)[-1]))})
+    markers.append(marker)
 if not markers:
     fail(f"the deck reported nets over the limit, but {report} holds no marker")
 
