@@ -371,13 +371,15 @@ Kernel-table writes during an interpolation
   with SLVERR and changes nothing.
 
 Kernel-table and tile MBIST access while off
-  From the start of a drain until the clamps open again, writes of
-  ``KT_DATA`` and of ``MBIST_CTRL`` bit 1 end with SLVERR and change
-  nothing. Reads are unaffected.
+  From the start of a drain until the power-up order ends (``pwr_off_ack``
+  falls, one edge after the clamps open), writes of ``KT_DATA`` and of
+  ``MBIST_CTRL`` bit 1 end with SLVERR and change nothing. Reads are
+  unaffected.
 
 MBIST start while busy
-  A start while ``STATUS.BUSY`` is 1, or while a group is partly loaded or
-  not yet unloaded, ends with SLVERR and starts nothing. A write of
+  A start while ``STATUS.BUSY`` is 1, while a march runs, or while a group
+  is partly loaded or not yet unloaded, ends with SLVERR and starts
+  nothing. A write of
   ``MBIST_CTRL`` with bit 0 or 1 set holds ``s_axis_tready`` low from the
   fifth ``clk`` edge after the later of its address and data handshakes;
   a beat taken up to that edge counts in the decision. A refused start
