@@ -69,7 +69,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
 
 # MACROS, PINS AND GRID
 # Row pieces narrower than ROW_MIN_WIDTH are dropped, which empties the channel between the tile columns.
-# array_cut_rows.tcl keeps the global placer out of most of the channel between the tile rows.
+# array_cut_rows.tcl keeps the global placer out of the whole channel between the tile rows.
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/array_macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_FLOW)/array_pins.tcl
 export MACRO_PLACE_HALO = 10 10

@@ -1,10 +1,12 @@
 source $::env(PROJECT_FLOW)/cut_rows.tcl
 
 # CHANNEL BETWEEN THE TILE ROWS
-# A placement blockage keeps the global placer's cells out of this channel from 400 um west of the column channel to
-# its east end. Repair buffers of nets that run from the south strip to the east tiles had been legalized into the
-# channel from the straight line between driver and load, which pinned those nets to it and overflowed it. Before
-# legalization array_place_buffers.tcl takes the blockage away and makes the channel a fence.
+# A placement blockage keeps the global placer's cells out of this channel over its whole length. Repair buffers of
+# nets that run from the south strip to the east tiles had been legalized into the channel from the straight line
+# between driver and load, which pinned those nets to it and overflowed it. At its west mouth about 186 Metal3 and
+# Metal5 tracks carry some 150 nets that cross the die; input-stream pin registers that the placer had put in the
+# channel's west end added 46 more and overflowed it. Before legalization array_place_buffers.tcl takes the blockage
+# away and makes the channel a fence.
 set block [ord::get_db_block]
 set left 1e12
 set right 0
@@ -18,7 +20,7 @@ foreach inst [$block getInsts] {
   set bottom [expr {min($bottom, [$box yMax])}]
   set top [expr {max($top, [$box yMin])}]
 }
-set start [expr {($left + $right) / 2 - 400 * [$block getDbUnitsPerMicron]}]
+set start $left
 odb::dbBlockage_create $block $start $bottom $right $top
 utl::info FLW 905 [format "Placement blockage between the tile rows from x = %.1f um, %.2f um tall." \
   [expr {double($start) / [$block getDbUnitsPerMicron]}] [expr {double($top - $bottom) / [$block getDbUnitsPerMicron]}]]
