@@ -611,10 +611,10 @@ placement hook's setup repair, where top-16 had 0.00, and the hooks read
     [INFO FLW-0908] Moved 562 buffers from over the tiles onto routes around them, 392 into the channel, and 81 cells out of it. The channel now holds 348 cells.
 
 The tree ended at 20:56 (report: WNS -0.57 ns) and hold repair at 20:57.
-Global routing ran 37 of its 60 rounds in 13 minutes and stopped when its
-overflow kept rising (69 gcells after 5 rounds, 21 after 20, 30 after 35;
-GRT-0230), with 58 gcells over: 13 on Metal2, 26 on Metal3, 5 on Metal4
-and 14 on Metal5. 43 of them lie at the west mouth of the channel between
+Global routing took 8 min 56 s (the step 13 min) and ended with its
+overflow rising again (GRT-0230): 58 tracks over in 45 gcells, 13 on
+Metal2, 26 on Metal3, 5 on Metal4 and 14 on Metal5. Its reports every five
+rounds listed 69, 21 and 30 congested gcells after 5, 20 and 35 rounds. 43 of the tracks lie at the west mouth of the channel between
 the tile rows (x 150 to 250 um, y 1,450 to 1,600 um), where the input
 stream's pin registers, the kernel and issue values and the west strip's
 clock leaves cross into the channel, 13 beside the south-west blockage
@@ -623,4 +623,33 @@ clock leaves cross into the channel, 13 beside the south-west blockage
 second release build's detailed route spent its last iterations. The
 flow's incremental route after power recovery then stopped with
 EST-0005, and ``make signoff`` went on to the tile's sign-off; the run was
-stopped there. The top has no detailed route on the current RTL.
+stopped there.
+
+The west mouth
+~~~~~~~~~~~~~~
+
+Read from the route's guides on ``4_cts.odb`` with the pre-route hook
+applied (the tiles' west edge is at x = 193.92 um): 198 nets cross the
+mouth on Metal3 and Metal5 in the channel's rows, against about 186 free
+tracks there once the tiles' obstructions and the via stacks of the
+channel's first two straps are counted. 138 of them run on across the
+die (76 input-stream pin registers to the east copy, 26 sequencer
+commands and kernel writes, 11 load-queue flags and discards, 8 east-strip
+status registers and others). 52 of the rest serve 14 of the input
+stream's pin registers (``u_stream_in.pin_data``), which the global placer
+had put into the channel's west end at x 210 to 425 um, because the
+channel's placement blockage began only 400 um west of the column channel.
+A trial global route of that database with only those 14 registers moved
+into the west strip ended with no overflow after 45 rounds, against 68
+tracks over for the same route as placed; it also took 22 nets off the
+south-west corner.
+
+The blockage now covers the whole channel (37bcc34). The release clone
+took that commit and ran the top again from the floorplan's tap-cell step
+(21:51). Placement ended with WNS -0.48 ns, and the channel held 269 cells
+after the buffer hook (348 before). The global route's reports every five
+rounds show no track over at the west mouth, but 56 to 300 tracks over
+beside the south-west blockage (x 0 to 300 um, y 300 to 500 um), where
+the bus from the south strip turns into the west strip; the placement of
+that corner was not read. At 22:45 the route was still in its rounds.
+The top has no detailed route on the current RTL.

@@ -478,11 +478,11 @@ Physical runs
      - *Release build*, Third release build
    * - top-17
      - top of the third release build, 6ad70a1 (RTL with the four mends), views of tile-r6
-     - placement (20:52), tree and hold repair (20:57); global routing stopped after 37 rounds with 58 gcells over, 43 of them at the west mouth of the channel between the tile rows, and the flow then failed (EST-0005)
+     - placement (20:52), tree and hold repair (20:57); global routing stopped with 58 tracks over, 43 of them at the west mouth of the channel between the tile rows, and the flow then failed (EST-0005); again from the tap-cell step with the whole channel blocked (37bcc34): placement WNS -0.48, no track over at the mouth and 56 to 300 beside the south-west blockage in the route's reports, route unfinished
      - -0.37 (placement); -0.57 after the tree
      -
      -
-     - 58 gcells
+     - 58 tracks; then 56 to 300 (south-west)
      -
      -
      -

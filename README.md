@@ -61,11 +61,14 @@ check, like tile-r5's, settles some multiplier-lane points by random
 cycles (see the open items).
 
 Top. The top of the current RTL (top-17) has no routed layout. It placed
-with WNS -0.37 ns, and its global route stopped after 37 rounds with 58
-gcells of overflow, 43 of them at the west mouth of the channel between
-the tile rows and 13 beside the south-west blockage, where the earlier
-release builds' detailed routes spent their last iterations; the flow
-then failed (*Release build*, Third release build). The last top that sign-off
+with WNS -0.37 ns, and its global route ended with 58 tracks of
+overflow, 43 of them at the west mouth of the channel between the tile
+rows and 13 beside the south-west blockage, where the earlier release
+builds' detailed routes spent their last iterations; the flow then
+failed. With the channel's placement blockage over its whole length
+(37bcc34), the route's reports show no overflow at the mouth but 56 to
+300 tracks beside the south-west blockage, and the route had not ended
+when this was written (*Release build*, Third release build). The last top that sign-off
 judged is top-14 after its second ECO round, built from the RTL before
 the four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow
 in func and off, 9 slew pins and 2 capacitance pins at slow, each listed
@@ -102,13 +105,16 @@ project's own checks under keys without a colon.
   inputs (ratios 266.7 and 220.2, inside the kit's SRAM cells) and one
   flop input (200.9). They appear in every tile of the top's GDS and are
   not repaired.
-- The top of the current RTL does not route: top-17's global route
-  stopped with 58 gcells of overflow, 43 at the west mouth of the channel
-  between the tile rows, after placing with WNS -0.37 ns (top-16, from the
-  RTL before the mends and tile-r5's views, reached no overflow after 43
-  rounds). The input stream's pin registers, the kernel and issue values
-  and the west strip's clock leaves all cross into the channel there. No
-  change to the top's floorplan or flow has been tried for it yet.
+- The top of the current RTL does not route. Top-17's global route ended
+  with 58 tracks over, 43 at the west mouth of the channel between the
+  tile rows, where 14 input-stream pin registers that the placer had put
+  into the channel's west end brought 46 nets through a mouth of about
+  186 free tracks. With the channel blocked over its whole length
+  (37bcc34) the mouth is clear, and the overflow moves to the corner
+  beside the south-west blockage (56 to 300 tracks in the route's
+  reports), where the bus from the south strip turns into the west strip.
+  Top-16, from the RTL before the mends and tile-r5's views, reached no
+  overflow after 43 rounds.
 - The top of top-14 misses setup by 0.235 ns on 5 endpoints at slow
   (from `step_index[0]` into the sequencer and the control answers) and
   the slew limit on 9 pins and the capacitance limit on 2 at slow, after
