@@ -651,5 +651,8 @@ after the buffer hook (348 before). The global route's reports every five
 rounds show no track over at the west mouth, but 56 to 300 tracks over
 beside the south-west blockage (x 0 to 300 um, y 300 to 500 um), where
 the bus from the south strip turns into the west strip; the placement of
-that corner was not read. At 22:45 the route was still in its rounds.
+that corner was not read. At 22:42 the route was still in its rounds.
 The top has no detailed route on the current RTL.
+
+CI dry runs from fresh clones with an empty home: 6ad70a1 passed in
+1,339 s, 658b78f in 1,434 s and 37bcc34 in 1,452 s.
