@@ -53,7 +53,8 @@ build*, Third release build), a fresh clone of 7c535be that took
 
 Tile. The third release build's tile (tile-r6) gives SIGNOFF PASS with
 `signoff run --release` at 6ad70a1 (30 checks): setup +0.099 ns at slow,
-hold +0.063 ns at fast, 78.7 mW. Its last round (`eco4`) buffers one
+hold +0.063 ns at fast, 78.7 mW; its own clock skew, 0.557 ns, is over
+the 0.4 ns share that the specification plans for it. Its last round (`eco4`) buffers one
 clock leaf net whose four output registers sat 1 mm from its driver
 (0.178 ns of clock slew at typical against 0.150 before it) and puts an
 antenna diode beside the first gate of each of its 217 inputs. Its `rtl`
@@ -68,8 +69,8 @@ builds' detailed routes spent their last iterations; the flow then
 failed. With the channel's placement blockage over its whole length
 (37bcc34), the route's reports show no overflow at the mouth but 56 to
 300 tracks beside the south-west blockage, and the route had not ended
-when this was written (*Release build*, Third release build). The last top that sign-off
-judged is top-14 after its second ECO round, built from the RTL before
+when this was written (*Release build*, Third release build). The last
+top that sign-off judged is top-14 after its second ECO round, built from the RTL before
 the four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow
 in func and off, 9 slew pins and 2 capacitance pins at slow, each listed
 in signoff/pending under the item it stands for, and hold at every corner
