@@ -163,10 +163,11 @@ Bus bits ascend northward on the west and east edges and eastward on the
 south edge, 1.68 to 2.10 um apart on the west and east edges and 3.84 to
 4.32 um apart on the south edge. The input stream's pins are centred on the
 west mouth of the channel between the tile rows, and the AXI4-Lite pins sit
-just above the clock and reset pins. The table gives pin centres from the
-placed database of top-13, which equal those of its floorplan.
+above the clock and reset pins and end below the south-west corner of tile
+2. The table gives pin centres from the placed database of top-17 with the
+AXI4-Lite pins lowered, which equal those of its floorplan.
 
-.. list-table:: Signal pins (top-13, from scripts/pin_table.tcl)
+.. list-table:: Signal pins (top-17 with the AXI4-Lite pins lowered, from scripts/pin_table.tcl)
    :header-rows: 1
 
    * - pins
@@ -186,70 +187,70 @@ placed database of top-13, which equal those of its floorplan.
      - y = 31.92
    * - ``axil_aclk``
      - west, Metal3
-     - y = 249.90
+     - y = 60.06
    * - ``s_axil_aresetn``
      - west, Metal3
-     - y = 252.00
+     - y = 62.16
    * - ``s_axil_awaddr[0]`` to ``[11]``
      - west, Metal3
-     - y = 254.10 to 275.94
+     - y = 63.84 to 86.10
    * - ``s_axil_awprot[0]`` to ``[2]``
      - west, Metal3
-     - y = 278.04 to 281.82
+     - y = 88.20 to 91.98
    * - ``s_axil_awready``
      - west, Metal3
-     - y = 283.92
+     - y = 94.08
    * - ``s_axil_awvalid``
      - west, Metal3
-     - y = 286.02
+     - y = 96.18
    * - ``s_axil_wdata[0]`` to ``[31]``
      - west, Metal3
-     - y = 288.12 to 349.86
+     - y = 97.86 to 160.02
    * - ``s_axil_wready``
      - west, Metal3
-     - y = 351.96
+     - y = 162.12
    * - ``s_axil_wstrb[0]`` to ``[3]``
      - west, Metal3
-     - y = 354.06 to 359.94
+     - y = 163.80 to 170.10
    * - ``s_axil_wvalid``
      - west, Metal3
-     - y = 362.04
+     - y = 172.20
    * - ``s_axil_bready``
      - west, Metal3
-     - y = 364.14
+     - y = 173.88
    * - ``s_axil_bresp[0]`` to ``[1]``
      - west, Metal3
-     - y = 365.82 to 367.92
+     - y = 175.98 to 178.08
    * - ``s_axil_bvalid``
      - west, Metal3
-     - y = 370.02
+     - y = 180.18
    * - ``s_axil_araddr[0]`` to ``[11]``
      - west, Metal3
-     - y = 372.12 to 393.96
+     - y = 181.86 to 204.12
    * - ``s_axil_arprot[0]`` to ``[2]``
      - west, Metal3
-     - y = 396.06 to 399.84
+     - y = 205.80 to 210.00
    * - ``s_axil_arvalid``
      - west, Metal3
-     - y = 401.94
+     - y = 212.10
    * - ``s_axil_arready``
      - west, Metal3
-     - y = 404.04
+     - y = 214.20
    * - ``s_axil_rdata[0]`` to ``[31]``
      - west, Metal3
-     - y = 406.14 to 467.88
+     - y = 215.88 to 278.04
    * - ``s_axil_rready``
      - west, Metal3
-     - y = 469.98
+     - y = 280.14
    * - ``s_axil_rresp[0]`` to ``[1]``
      - west, Metal3
-     - y = 472.08 to 474.18
+     - y = 281.82 to 283.92
    * - ``s_axil_rvalid``
      - west, Metal3
-     - y = 475.86
+     - y = 286.02
    * - ``s_axil_irq``
      - west, Metal3
-     - y = 477.96
+     - y = 288.12
    * - ``s_axis_tdata[0]`` to ``[63]``
      - west, Metal3
      - y = 1464.12 to 1590.12

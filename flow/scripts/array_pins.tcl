@@ -55,8 +55,14 @@ place_along $stream west $stream_start 2.0
 # Above the clock and reset pins, beside the register file, whose largest loads (the sequencer and the coefficient
 # window) lie in the southwest. The read-address pattern is spelt out, because s_axil_ar* also matches
 # s_axil_aresetn.
+# The pins end below the south-west corner of tile 2, where every wire between the south strip and the west strip
+# crosses the 190 um of the west strip. From y = 250 um they reached to y = 476 um: the hold buffers of the input
+# ports then stood in the corner beside the crossing (about 250 of 2,081), the corner's cells came to 80 to 100% of
+# the area, and the global route of top-17 after the tree stayed 56 to 300 tracks over there and gave up the clock
+# nets' non-default rules one at a time. From y = 60 um the hold buffers stand in the empty corner square below
+# and a trial route of the same effort (ten rounds) after the tree ended with no overflow.
 place_along [ports axil_aclk s_axil_aresetn s_axil_aw* s_axil_w* s_axil_b* s_axil_araddr* s_axil_arprot* \
-  s_axil_arvalid s_axil_arready s_axil_r* s_axil_irq] west 250.0 2.0
+  s_axil_arvalid s_axil_arready s_axil_r* s_axil_irq] west 60.0 2.0
 
 # OUTPUT STREAM
 # In the lower east strip, beside corner turn 1 and above the end of the SRAM row.
