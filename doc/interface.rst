@@ -148,8 +148,9 @@ ignored apart from setting ``STATUS.TLAST_ERR`` when it disagrees with the
 count.
 
 ``s_axis_tready`` is 0 while the core is in reset, while ``CTRL.RUN`` is 0,
-while the array is off or draining, while an MBIST march runs, and while a
-tile's I/O buffer has no word free for the beat. Otherwise the input runs at
+while the array is off or draining, while an MBIST start is decided or a
+march runs (see MBIST start while busy), and while a tile's I/O buffer has
+no word free for the beat. Otherwise the input runs at
 one beat a cycle.
 
 Output stream
@@ -361,7 +362,8 @@ Coefficient window while a step runs
   that ``COEF_ADDR`` holds once every ``COEF_ADDR`` write accepted before
   the read, or in the same cycle, has taken effect; a ``COEF_WHI`` write
   whose response is still outstanding when the read is accepted has not
-  yet moved the address, and the read takes the word before it.
+  yet moved the address, so the read returns the word that this write
+  stored.
 
 Kernel-table writes during an interpolation
   A ``KT_DATA`` write that arrives while any tile runs an interpolation step
