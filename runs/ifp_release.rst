@@ -654,5 +654,36 @@ the bus from the south strip turns into the west strip; the placement of
 that corner was not read. At 22:42 the route was still in its rounds.
 The top has no detailed route on the current RTL.
 
+The south-west corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The route of that placement had not ended when the machine's session ended.
+Read from its ``4_cts.odb``: 532 nets join cells of the west strip above
+tile 2's south-west corner (y = 410 um) to cells below it, and every one
+crosses the 190 um of the west strip there. The AXI4-Lite pins ran from
+y = 250 to 476 um, so their input ports' hold buffers (about 250 of the
+2,081 that the fast corner's hold repair put in) stood in the corner, where
+cells came to 80 to 100% of the area, while the corner square below
+(x 0 to 250 um, y 0 to 200 um) held almost none. The global route's reports
+after 20 and 55 rounds put 149 and 71 tracks over there, and the router
+gave up clock nets' non-default rules one at a time and began its rounds
+again after each. A trial route of ten rounds (``array-trial-route`` on
+``4_cts.odb``) gave up 15 of them and had not ended after 25 minutes; on
+``3_place.odb``, before the tree and hold repair, the same trial left one
+track over.
+
+The AXI4-Lite pins now run from y = 60 um (dd1f14f), so the input ports'
+hold buffers stand in the empty corner square. The top was built again
+from synthesis on that commit, with tile-r6's views and GDS (top-18):
+placement ended with no setup miss, the tree and hold repair with -0.01 ns
+at slow (2,139 hold buffers at fast, 36 at slow), the same ten-round trial
+route on ``4_cts.odb`` with no overflow, and the flow's global route with
+no overflow and no non-default rule given up. Its estimate at global route
+is -1.52 ns of setup (TNS -6.77 ns): from ``u_sequencer.results`` to
+``top_mbist_start`` through a repair buffer driving 0.67 pF with a 3.8 ns
+slew, then AXI4-Lite port paths (-1.29 ns from ``s_axil_rready``, -0.89 ns
+to ``s_axil_irq``) and a path into the reference SRAM (-0.49 ns). The
+scripted ECO rounds repair on extracted parasitics after the route.
+
 CI dry runs from fresh clones with an empty home: 6ad70a1 passed in
 1,339 s, 658b78f in 1,434 s and 37bcc34 in 1,452 s.

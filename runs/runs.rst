@@ -478,7 +478,7 @@ Physical runs
      - *Release build*, Third release build
    * - top-17
      - top of the third release build, 6ad70a1 (RTL with the four mends), views of tile-r6
-     - placement (20:52), tree and hold repair (20:57); global routing stopped with 58 tracks over, 43 of them at the west mouth of the channel between the tile rows, and the flow then failed (EST-0005); again from the tap-cell step with the whole channel blocked (37bcc34): placement WNS -0.48, no track over at the mouth and 56 to 300 beside the south-west blockage in the route's reports, route unfinished
+     - placement (20:52), tree and hold repair (20:57); global routing stopped with 58 tracks over, 43 of them at the west mouth of the channel between the tile rows, and the flow then failed (EST-0005); again from the tap-cell step with the whole channel blocked (37bcc34): placement WNS -0.48, no track over at the mouth and 56 to 300 beside the south-west blockage in the route's reports, where the AXI4-Lite input ports' hold buffers stood beside the crossing between the south and west strips; the route gave up clock nets' non-default rules one at a time and was still in its rounds when the machine's session ended
      - -0.37 (placement); -0.57 after the tree
      -
      -
@@ -487,6 +487,17 @@ Physical runs
      -
      -
      - *Release build*, Third release build
+   * - top-18
+     - dd1f14f (the AXI4-Lite pins from y = 60 um instead of 250 um), views and GDS of tile-r6; built in a worktree with its own build folder
+     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow; detailed routing from 00:11 on 2026-12-25
+     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate)
+     -
+     -
+     - 0
+     -
+     -
+     -
+     - *Release build*, The south-west corner
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
