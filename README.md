@@ -282,6 +282,14 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 
 `build/` holds every result and is not committed.
 
+Scripts of repairs that the current layout no longer needs stay in
+flow/retired/, outside the build and CI, each with the commit at which it
+runs:
+
+| script | ran as | at commit |
+|---|---|---|
+| `flow/retired/tile_input_diodes.tcl` | `make tile-input-diodes`: the tile's first last round (`eco4` from `eco3`), an antenna diode beside the first gate of each input; `flow/scripts/tile_last_round.tcl` now places the same diodes after its clock buffer | 1cb8449 |
+
 ## Project scripts
 
 Sign-off does not trace scan chains, simulate a power-down or check the
