@@ -405,7 +405,8 @@ Load and unload of one bank word
   number of its beats that were taken is kept in ``STATUS``. A group whose
   last beat was taken is computed and sent in full before ``pwr_off_ack``
   rises. If ``pwr_off_req`` falls during the drain, the drain still
-  completes, ``pwr_off_ack`` rises, and the power-up order follows.
+  completes and ``pwr_off_ack`` rises; the power-up order then starts as
+  soon as ``pwr_off_req`` is low, at once if it has stayed low.
 
 ``rst_n`` alone
   Two ``clk`` edges after ``rst_n`` is sampled low, ``clk_axil`` and
