@@ -685,5 +685,66 @@ slew, then AXI4-Lite port paths (-1.29 ns from ``s_axil_rready``, -0.89 ns
 to ``s_axil_irq``) and a path into the reference SRAM (-0.49 ns). The
 scripted ECO rounds repair on extracted parasitics after the route.
 
+Top-18's detailed route ended with no violation after 25 iterations
+(49,690 at the first) in 1 hour 22 minutes on fourteen threads. Its three
+ECO rounds (``make signoff``'s ``eco`` to ``eco3``) read, from their logs::
+
+    eco   start  slow setup -1.002 ns (22 endpoints), hold -0.346 ns,
+                 slew 99, capacitance 49, antenna nets 559; after repair +0.031 ns
+    eco2  start  slow setup -0.151 ns (1 endpoint), slew 20, capacitance 3,
+                 fanout 14; after repair +0.124 ns
+    eco3  start  slow setup +0.153 ns, slew 4, capacitance 2, fanout 1;
+                 after repair hold +0.001 ns at fast, setup +0.328 ns at slow
+
+and ``eco3`` routed with no violation and no antenna net. ``signoff run``
+on it had passed every check but three when the machine's session ended:
+``electrical`` and ``slack`` failed only because their four pending rows
+(setup at slow in func and off, slew and capacitance at slow) had nothing
+left to stand for, and ``drc``, ``lvs`` and the strict antenna deck had
+not ended. The machine was then replaced, and top-18's databases and logs
+went with it; the figures above were read from the logs before that.
+
 CI dry runs from fresh clones with an empty home: 6ad70a1 passed in
 1,339 s, 658b78f in 1,434 s and 37bcc34 in 1,452 s.
+
+Fourth release build
+--------------------
+
+The third release build's folders and top-18's were lost with their
+machine. The fourth release build is a fresh clone of c32399c (top-18's
+pins) with an empty build folder on the replaced machine, started at 03:32
+UTC on 2026-12-25 with ``make signoff``. A CI dry run of c32399c from a
+fresh clone with an empty home passed beside the tile's first hour in
+2,199 s.
+
+Tile
+~~~~
+
+From the stage logs: synthesis 1 min 20 s, global placement 5 min 53 s,
+the tree 3 min 0 s, global route 7 min 45 s and detailed route 35 min 38 s
+(the CI dry run shared the machine for the first 37 minutes). The three
+ECO rounds ended at 04:57, 05:20 and 05:40, the last round at 06:05 and
+the views at 06:07. The rounds read as tile-r6's did: the first starts at
+-0.169 ns on 2 endpoints with 11 slew, 10 capacitance and 2 fanout misses
+and ends at +0.120 ns, the second and third start and end at +0.076 and
++0.086 ns.
+
+``signoff run signoff/ifp_tile.toml -j 6`` from a worktree of 002d25a
+under the project's parent folder, with the release build's tile linked
+in, took 2,254 s beside the top's flow::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... bench_range_cycles=5368 synth_cells=40254 die_area_um2=1.9829e+06 ...
+      cell_area_um2=6.7442e+05 power_mw=78.742 period_ns=8.695 setup_slack_ns=0.098716 hold_slack_ns=0.062811
+
+Setup, hold, cell area (674,423 um2), power, IR drop (0.065%), clock skew
+(0.557 ns) and the mutants (28 of 30, 19 of 20) are tile-r6's to the
+figure, so the tile's flow repeated on the new machine.
+
+Top
+~~~
+
+The top (top-19) began at 06:07 from the tile's views. Placement, the
+tree and hold repair ended by 06:35, and its global route ended with no
+overflow and the same estimate as top-18's, -1.52 ns of setup; detailed
+routing began at 06:45.

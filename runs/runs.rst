@@ -489,15 +489,26 @@ Physical runs
      - *Release build*, Third release build
    * - top-18
      - dd1f14f (the AXI4-Lite pins from y = 60 um instead of 250 um), views and GDS of tile-r6; built in a worktree with its own build folder
-     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow; detailed routing from 00:11 on 2026-12-25
-     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate)
+     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow, detailed routing with no violation (1 h 22 min on fourteen threads), three ECO rounds (``eco`` to ``eco3``); ``signoff run`` on ``eco3`` passed every check but ``drc``, ``lvs`` and the strict antenna deck, which had not ended when the machine was replaced, and ``electrical`` and ``slack``, failed only on pending rows with nothing left to stand for; databases and logs lost with the machine
+     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate); -1.002 routed, +0.328 after ``eco3`` (the round's own figure)
      -
-     -
+     - -0.346 routed; +0.001 at fast after ``eco3`` (the round's own figure)
      - 0
-     -
+     - 0 (detailed route of ``eco3``), no antenna net
      -
      -
      - *Release build*, The south-west corner
+   * - tile-r6 again
+     - tile-r6's commit and flow in the fourth release build (fresh clone of c32399c with an empty build folder on a replaced machine)
+     - synthesis to GDS, four ECO rounds, views; ``signoff run signoff/ifp_tile.toml -j 6`` from a worktree of 002d25a (SIGNOFF PASS, 30 checks)
+     - +0.099 (sign-off)
+     - 0
+     - +0.063 at fast
+     - 0
+     - 0 (sign-off drc and routing)
+     - 674,423
+     -
+     - *Release build*, Fourth release build
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
