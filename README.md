@@ -26,10 +26,10 @@ array: integration notes*) are in doc/.
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of 6ad70a1, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at 6ad70a1) | sign-off `--only mutants` in the CI dry run of 6ad70a1 (top), tile-r6 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6, sign-off |
-| clock, top | as above | setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes; the top of the current RTL has no result yet | top-14 `eco2` (RTL before the four mends), sign-off |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
+| clock, top | as above | current RTL: setup +0.328 ns at slow and hold +0.001 ns at fast by the third ECO round's own figures, and no `slack` miss in a sign-off run that did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
@@ -61,19 +61,23 @@ antenna diode beside the first gate of each of its 217 inputs. Its `rtl`
 check, like tile-r5's, settles some multiplier-lane points by random
 cycles (see the open items).
 
-Top. The top of the current RTL (top-17) has no routed layout. It placed
-with WNS -0.37 ns, and its global route ended with 58 tracks of
-overflow, 43 of them at the west mouth of the channel between the tile
-rows and 13 beside the south-west blockage, where the earlier release
-builds' detailed routes spent their last iterations; the flow then
-failed. With the channel's placement blockage over its whole length
-(37bcc34), the route's reports show no overflow at the mouth but 56 to
-300 tracks beside the south-west blockage, and the route had not ended
-when this was written (*Release build*, Third release build). The last
-top that sign-off judged is top-14 after its second ECO round, built from the RTL before
-the four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow
-in func and off, 9 slew pins and 2 capacitance pins at slow, each listed
-in signoff/pending under the item it stands for, and hold at every corner
+Top. Top-18, the top of the current RTL with the AXI4-Lite pins lowered
+below tile 2's south-west corner (dd1f14f), routed with no violation, and
+its third ECO round ended at setup +0.328 ns at slow and hold +0.001 ns at
+fast by the round's own figures. Its sign-off run had passed every check
+but `drc`, `lvs` and the strict antenna deck, which had not ended, and
+`electrical` and `slack`, which failed only because their pending rows had
+nothing left to stand for, when its machine was replaced; its databases
+went with it (*Release build*, The south-west corner). The fourth release
+build, a fresh clone of c32399c on the new machine, rebuilt the tile to
+tile-r6's figures and SIGNOFF PASS, and its top (top-19) matches top-18
+through global route (no overflow, the same hold buffers and estimates);
+its detailed route and ECO rounds had not ended when this was written
+(*Release build*, Fourth release build). The last top whose sign-off run
+ended is top-14 after its second ECO round, built from the RTL before the
+four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
+func and off, 9 slew pins and 2 capacitance pins at slow, each listed in
+signoff/pending under the item it stands for, and hold at every corner
 (+0.044 ns), recovery, removal, the shift mode, `drc`, `lvs`, `gatesim`,
 `equiv`, `rtl`, `ir` and the die area passing. Its `antenna` check passed,
 but that check sees each tile as its abstract, so top-14's nets into the
@@ -83,7 +87,7 @@ The project's own checks on the sign-off netlists of top-14's second round
 with tile-r5: scan shift, reset, the power cycle with the core reset pulse,
 the clamps, flat timing at fast, the flat clock check and the outline check
 pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
-They have not run on tile-r6.
+They have not run on tile-r6 or on a top of the current RTL.
 
 ## Open items
 
@@ -106,25 +110,20 @@ project's own checks under keys without a colon.
   inputs (ratios 266.7 and 220.2, inside the kit's SRAM cells) and one
   flop input (200.9). They appear in every tile of the top's GDS and are
   not repaired.
-- The top of the current RTL does not route. Top-17's global route ended
-  with 58 tracks over, 43 at the west mouth of the channel between the
-  tile rows, where 14 input-stream pin registers that the placer had put
-  into the channel's west end brought 46 nets through a mouth of about
-  186 free tracks. With the channel blocked over its whole length
-  (37bcc34) the mouth is clear, and the overflow moves to the corner
-  beside the south-west blockage (56 to 300 tracks in the route's
-  reports), where the bus from the south strip turns into the west strip.
-  Top-16, from the RTL before the mends and tile-r5's views, reached no
-  overflow after 43 rounds.
-- The top of top-14 misses setup by 0.235 ns on 5 endpoints at slow
-  (from `step_index[0]` into the sequencer and the control answers) and
-  the slew limit on 9 pins and the capacitance limit on 2 at slow, after
-  its second ECO round. Each round judges the nets it changes on placement
-  estimates with margins of 10%, and their routed figures came out 0.27 ns
-  worse in setup and up to 16% over in slew. A third round with wider
-  margins (`ARRAY_ECO_VARIANT=eco3`, setup 0.3 ns, slew 25%, capacitance
-  20%) is the last of the three rounds that `make signoff` runs, and has
-  no result yet.
+- The top of the current RTL has no ended sign-off run. Top-18 routed
+  once the AXI4-Lite pins ended below tile 2's south-west corner: they had
+  run from y = 250 um, so their input ports' hold buffers stood where 532
+  nets cross the west strip, and top-17's global route reported 56 to
+  300 tracks over there in its rounds. Top-18's sign-off run was cut short with its
+  machine before `drc`, `lvs` and the strict antenna deck ended, and the
+  fourth release build's top (top-19) had not reached sign-off when this
+  was written. signoff/pending keeps top-14's four rows until a run on a
+  top of the current RTL ends.
+- Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
+  endpoints and hold by 0.346 ns, with 99 slew, 49 capacitance and 559
+  antenna misses; the first two rounds left setup -0.151 ns on one
+  endpoint after routing, and the third, with the wider margins
+  (setup 0.3 ns, slew 25%, capacitance 20%), started at +0.153 ns.
 - Every ECO round's detailed route takes 40 minutes or more on the top,
   most of it in the router's last iterations on one thread, so a round
   takes 1 hour 20 minutes to 2 hours 16 minutes.
@@ -137,9 +136,10 @@ project's own checks under keys without a colon.
   for top-14 (*Release build*). Its last violations gathered where rows
   are full: at the south corners before af80565, and after that at the
   west mouth of the channel between the tile rows and next to the
-  south-west blockage. The crossing registers at the mouths now stand with
-  gaps (3445994); whether that shortens the detailed route is not known
-  yet, and the rows beside the south-west blockage are unchanged.
+  south-west blockage. With the crossing registers at the mouths stacked
+  with gaps (3445994), the whole channel blocked (37bcc34) and the
+  AXI4-Lite pins lowered (dd1f14f), top-18's detailed route ended with no
+  violation after 25 iterations in 1 h 22 min on fourteen threads.
 - The top's flow did not repeat from a clean checkout, because a
   placement hook sorted cells by their handles (fixed in 1765697). Two
   builds from the same inputs now give identical databases through the
