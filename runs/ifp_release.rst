@@ -713,9 +713,10 @@ Fourth release build
 The third release build's folders and top-18's were lost with their
 machine. The fourth release build is a fresh clone of c32399c (top-18's
 pins) with an empty build folder on the replaced machine, started at 03:32
-UTC on 2026-12-25 with ``make signoff``. A CI dry run of c32399c from a
-fresh clone with an empty home passed beside the tile's first hour in
-2,199 s.
+UTC on 2026-12-25 with ``make signoff``. CI dry runs from fresh clones
+with an empty home passed beside it: c32399c in 2,199 s (beside the
+tile's first hour) and 99c5de4 in 2,632 s (beside the top's detailed
+route).
 
 Tile
 ~~~~
@@ -731,7 +732,7 @@ and ends at +0.120 ns, the second and third start and end at +0.076 and
 
 ``signoff run signoff/ifp_tile.toml -j 6`` from a worktree of 002d25a
 under the project's parent folder, with the release build's tile linked
-in, took 2,254 s beside the top's flow::
+in, took 2,777 s (06:06 to 06:52) beside the top's flow::
 
     SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
     figures: ... bench_range_cycles=5368 synth_cells=40254 die_area_um2=1.9829e+06 ...
@@ -740,6 +741,12 @@ in, took 2,254 s beside the top's flow::
 Setup, hold, cell area (674,423 um2), power, IR drop (0.065%), clock skew
 (0.557 ns) and the mutants (28 of 30, 19 of 20) are tile-r6's to the
 figure, so the tile's flow repeated on the new machine.
+
+.. image:: img/ifp_tile_r6_route.png
+
+The routed tile after its last round (``eco4``), drawn by
+``flow/scripts/save_layout_image.tcl`` as ``make tile-route-image`` draws
+the base variant, with ``IMAGE_DATABASE`` set to ``eco4/6_final.odb``.
 
 Top
 ~~~
