@@ -753,5 +753,17 @@ Top
 
 The top (top-19) began at 06:07 from the tile's views. Placement, the
 tree and hold repair ended by 06:35, and its global route ended with no
-overflow and the same estimate as top-18's, -1.52 ns of setup; detailed
-routing began at 06:45.
+overflow and the same estimate as top-18's, -1.52 ns of setup: the same
+figures as top-18 at every stage so far (2,139 hold buffers at fast and 36
+at slow, -0.01 ns after the tree). Detailed routing began at 06:45 on
+fourteen threads and read the same 49,690 violations after its first
+iteration, then 22,439, 21,104, 5,585, 2,904, 1,811, 1,086, 758 and 563
+after the ninth, at 08:50; from the sixth iteration on the machine's load
+stood near one thread. Top-18's route had ended after 25 iterations in
+1 hour 22 minutes; this one had taken 2 hours 5 minutes to its ninth, the
+first hour beside a CI dry run.
+
+The build was stopped there, with the session, so top-19 has no routed
+database, ECO round or sign-off run. Its stages before the detailed route
+stand by their dates in the release build's folder, where they are kept
+for the next run of ``make signoff``.

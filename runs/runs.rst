@@ -509,6 +509,17 @@ Physical runs
      - 674,423
      -
      - *Release build*, Fourth release build
+   * - top-19
+     - top of the fourth release build, c32399c (top-18's pins), views of tile-r6 from the same build
+     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow (06:43); detailed routing from 06:45, 563 violations after its ninth iteration (08:50), stopped with the session
+     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate)
+     -
+     -
+     - 0
+     - 563 (detailed route, ninth iteration)
+     -
+     -
+     - *Release build*, Fourth release build
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

@@ -72,8 +72,9 @@ went with it (*Release build*, The south-west corner). The fourth release
 build, a fresh clone of c32399c on the new machine, rebuilt the tile to
 tile-r6's figures and SIGNOFF PASS, and its top (top-19) matches top-18
 through global route (no overflow, the same hold buffers and estimates);
-its detailed route and ECO rounds had not ended when this was written
-(*Release build*, Fourth release build). The last top whose sign-off run
+its detailed route had 563 violations left after nine iterations when the
+build was stopped, so it has no ECO round or sign-off run (*Release
+build*, Fourth release build). The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
 func and off, 9 slew pins and 2 capacitance pins at slow, each listed in
@@ -116,8 +117,9 @@ project's own checks under keys without a colon.
   nets cross the west strip, and top-17's global route reported 56 to
   300 tracks over there in its rounds. Top-18's sign-off run was cut short with its
   machine before `drc`, `lvs` and the strict antenna deck ended, and the
-  fourth release build's top (top-19) had not reached sign-off when this
-  was written. signoff/pending keeps top-14's four rows until a run on a
+  fourth release build's top (top-19) was stopped in its detailed route
+  (563 violations after nine iterations in 2 h 5 min, against top-18's 25
+  iterations to none in 1 h 22 min). signoff/pending keeps top-14's four rows until a run on a
   top of the current RTL ends.
 - Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
   endpoints and hold by 0.346 ns, with 99 slew, 49 capacitance and 559
