@@ -763,7 +763,39 @@ stood near one thread. Top-18's route had ended after 25 iterations in
 1 hour 22 minutes; this one had taken 2 hours 5 minutes to its ninth, the
 first hour beside a CI dry run.
 
-The build was stopped there, with the session, so top-19 has no routed
-database, ECO round or sign-off run. Its stages before the detailed route
-stand by their dates in the release build's folder, where they are kept
-for the next run of ``make signoff``.
+The build was stopped there, with its session. From 09:40 the same steps
+ran on in the release build's folder from the global route (``make
+array-gds`` and the three ``make array-eco`` rounds of ``make signoff``,
+in its order, by hand). Detailed routing started again from iteration 0
+on fourteen threads and read the same counts after each of the first nine
+iterations, then 225, 75, 55, 45, 43, 43, 43, 4, 4, 4 and 2 to none after
+its 27th (iteration 22 skipped), at 12:47: 3 hours 5 minutes. The
+machine's load read 1.6 to 2.8 at four readings during iterations 3 to 8,
+whose last tenth one worker held for minutes at a time. The route has 297,655 vias.
+
+The ECO rounds read, from their logs::
+
+    eco   start  slow setup -1.002 ns (22 endpoints), hold -0.346 ns (11),
+                 slew 99, capacitance 49, antenna nets 559; after repair
+                 +0.031 ns; ended 14:00 with one antenna net left
+    eco2  start  slow setup -0.151 ns (1 endpoint), slew 20, capacitance 3,
+                 fanout 14, antenna nets 1
+    eco3  start  slow setup +0.153 ns, slew 4, capacitance 2, fanout 1,
+                 no antenna net; after repair +0.328 ns at slow; hold at
+                 fast +0.001 ns before its hold pass and +0.051 ns after
+
+as top-18's did. The rounds ended at 14:00 (one antenna net left), 14:38
+(none) and 15:15 (none), each routed with no violation, so a round took
+73, 38 and 37 minutes. ``signoff run signoff/ifp_array.toml -j 8`` on
+``eco3`` started at 15:15 from a worktree of f5a0bb1 under the project's
+parent folder, with the release build's folders linked in and the four
+``ifp_array`` rows taken out of signoff/pending in that worktree only, so
+that ``slack`` and ``electrical`` report any miss instead of failing on rows
+with nothing to stand for. It had passed ``lock`` and ``design`` and was
+running when this was written; the project's own checks are to follow it
+on its netlists.
+
+.. image:: img/ifp_array_route.png
+
+The routed top-19 after its third round (``eco3``), drawn by ``make
+array-route-image ARRAY_IMAGE_VARIANT=eco3``.

@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-14 after its second ECO round](runs/img/ifp_array_route.png)
+![routed array, top-19 after its third ECO round](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
@@ -27,7 +27,7 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of 6ad70a1, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at 6ad70a1) | sign-off `--only mutants` in the CI dry run of 6ad70a1 (top), tile-r6 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
-| clock, top | as above | current RTL: setup +0.328 ns at slow and hold +0.001 ns at fast by the third ECO round's own figures, and no `slack` miss in a sign-off run that did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: setup +0.328 ns at slow after the third ECO round's repair and hold +0.051 ns at fast after its hold pass (+0.001 ns before it), by the round's own figures on top-19 (top-18's log read the same +0.328 and +0.001 ns), and no `slack` miss in top-18's sign-off run, which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-19 `eco3` and its ECO logs; top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
@@ -64,17 +64,21 @@ cycles (see the open items).
 Top. Top-18, the top of the current RTL with the AXI4-Lite pins lowered
 below tile 2's south-west corner (dd1f14f), routed with no violation, and
 its third ECO round ended at setup +0.328 ns at slow and hold +0.001 ns at
-fast by the round's own figures. Its sign-off run had passed every check
+fast before its hold pass, by the round's own figures. Its sign-off run had passed every check
 but `drc`, `lvs` and the strict antenna deck, which had not ended, and
 `electrical` and `slack`, which failed only because their pending rows had
 nothing left to stand for, when its machine was replaced; its databases
 went with it (*Release build*, The south-west corner). The fourth release
 build, a fresh clone of c32399c on the new machine, rebuilt the tile to
-tile-r6's figures and SIGNOFF PASS, and its top (top-19) matches top-18
-through global route (no overflow, the same hold buffers and estimates);
-its detailed route had 563 violations left after nine iterations when the
-build was stopped, so it has no ECO round or sign-off run (*Release
-build*, Fourth release build). The last top whose sign-off run
+tile-r6's figures and SIGNOFF PASS, and its top (top-19) repeats top-18:
+the same figures through global route, a detailed route with no violation
+(3 h 5 min on fourteen threads), and ECO rounds that start and end at
+top-18's figures (the first at -1.002 ns, the second at -0.151 ns, the
+third at +0.153 ns, with +0.328 ns of setup at slow after its repair and
++0.051 ns of hold at fast after its hold pass, which started at +0.001
+ns). Its third round routed with no violation and no antenna net at 15:15 UTC on 2026-12-25; its sign-off run started then
+and had not ended when this was written, so top-19 has no verdict yet
+(*Release build*, Fourth release build). The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
 func and off, 9 slew pins and 2 capacitance pins at slow, each listed in
@@ -116,19 +120,22 @@ project's own checks under keys without a colon.
   run from y = 250 um, so their input ports' hold buffers stood where 532
   nets cross the west strip, and top-17's global route reported 56 to
   300 tracks over there in its rounds. Top-18's sign-off run was cut short with its
-  machine before `drc`, `lvs` and the strict antenna deck ended, and the
-  fourth release build's top (top-19) was stopped in its detailed route
-  (563 violations after nine iterations in 2 h 5 min, against top-18's 25
-  iterations to none in 1 h 22 min). signoff/pending keeps top-14's four rows until a run on a
+  machine before `drc`, `lvs` and the strict antenna deck ended. The
+  fourth release build's top (top-19) routed with no violation after 27
+  iterations in 3 h 5 min, against top-18's 1 h 22 min, and repeats
+  top-18's ECO figures; its third round routed with no violation and no
+  antenna net, and its sign-off run had not ended when this was written.
+  signoff/pending keeps top-14's four rows until a run on a
   top of the current RTL ends.
 - Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
   endpoints and hold by 0.346 ns, with 99 slew, 49 capacitance and 559
   antenna misses; the first two rounds left setup -0.151 ns on one
   endpoint after routing, and the third, with the wider margins
   (setup 0.3 ns, slew 25%, capacitance 20%), started at +0.153 ns.
-- Every ECO round's detailed route takes 40 minutes or more on the top,
+- Every ECO round's detailed route took 40 minutes or more on top-14,
   most of it in the router's last iterations on one thread, so a round
-  takes 1 hour 20 minutes to 2 hours 16 minutes.
+  took 1 hour 20 minutes to 2 hours 16 minutes; top-19's rounds took 37
+  to 73 minutes.
 - The die area goal (10.8 mm2), 3:2 and the tile's 52% leave the side
   strips at most about 204 um wide. Top-14 routed globally in them with
   light layer adjustments (0.2, 0.1, 0.05 and 0.05 on Metal2 to Metal5);
