@@ -791,9 +791,19 @@ as top-18's did. The rounds ended at 14:00 (one antenna net left), 14:38
 parent folder, with the release build's folders linked in and the four
 ``ifp_array`` rows taken out of signoff/pending in that worktree only, so
 that ``slack`` and ``electrical`` report any miss instead of failing on rows
-with nothing to stand for. It had passed ``lock`` and ``design`` and was
-running when this was written; the project's own checks are to follow it
-on its netlists.
+with nothing to stand for. By 15:27 it read::
+
+    PASS  lock, design, size, placement, structure, antenna (136 s),
+          parasitics, electrical 28 of 28, slack 60 of 60 (409 s),
+          corners, grid, crossings, bench (659 s)
+
+with the worst setup slack in its reports +0.244 ns at slow (func and off)
+and the worst hold +0.050 ns at fast (func, off and shift). ``drc``,
+``lvs``, the strict antenna deck and the other checks were still running
+when this was written, and the project's own checks were to follow on its
+netlists. A CI dry run of f5a0bb1 from a fresh clone with an empty home,
+with the same four rows taken out, passed in 2,227 s beside the ECO
+rounds.
 
 .. image:: img/ifp_array_route.png
 

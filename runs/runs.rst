@@ -511,10 +511,10 @@ Physical runs
      - *Release build*, Fourth release build
    * - top-19
      - top of the fourth release build, c32399c (top-18's pins), views of tile-r6 from the same build
-     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow (06:43); detailed routing from 06:45, stopped with its session at 563 violations after the ninth iteration; run again from iteration 0 at 09:42, no violation after 27 iterations (12:47, 3 h 5 min on fourteen threads); three ECO rounds (``eco`` 12:51 to 14:00, ``eco2`` to 14:38, ``eco3`` to 15:15), each routed with no violation, ``eco3`` with no antenna net; ``signoff run`` on ``eco3`` started at 15:15 and had not ended when this was recorded
-     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate); -1.002 routed; the rounds start at -1.002, -0.151 and +0.153, +0.328 after ``eco3``'s repair (the rounds' own figures)
+     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow (06:43); detailed routing from 06:45, stopped with its session at 563 violations after the ninth iteration; run again from iteration 0 at 09:42, no violation after 27 iterations (12:47, 3 h 5 min on fourteen threads); three ECO rounds (``eco`` 12:51 to 14:00, ``eco2`` to 14:38, ``eco3`` to 15:15), each routed with no violation, ``eco3`` with no antenna net; ``signoff run`` on ``eco3`` from 15:15: ``slack`` (60 items) and ``electrical`` (28) passed, ``drc``, ``lvs`` and the rest still running when this was recorded
+     - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate); -1.002 routed; the rounds start at -1.002, -0.151 and +0.153, +0.328 after ``eco3``'s repair (the rounds' own figures); +0.244 (sign-off)
      -
-     - -0.346 routed; +0.051 at fast after ``eco3``'s hold pass (the round's own figure)
+     - -0.346 routed; +0.051 at fast after ``eco3``'s hold pass (the round's own figure); +0.050 at fast (sign-off)
      - 0
      - 0 (detailed route and each round's route); no antenna net after ``eco3``
      -

@@ -27,7 +27,7 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of 6ad70a1, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at 6ad70a1) | sign-off `--only mutants` in the CI dry run of 6ad70a1 (top), tile-r6 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
-| clock, top | as above | current RTL: setup +0.328 ns at slow after the third ECO round's repair and hold +0.051 ns at fast after its hold pass (+0.001 ns before it), by the round's own figures on top-19 (top-18's log read the same +0.328 and +0.001 ns), and no `slack` miss in top-18's sign-off run, which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-19 `eco3` and its ECO logs; top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: sign-off `slack` passes on top-19 `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast) in a run that had not ended when this was written; setup +0.328 ns at slow after the third ECO round's repair and hold +0.051 ns at fast after its hold pass (+0.001 ns before it), by the round's own figures on top-19 (top-18's log read the same +0.328 and +0.001 ns), and no `slack` miss in top-18's sign-off run, which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-19 `eco3`, its sign-off `slack` and ECO logs; top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
@@ -76,13 +76,19 @@ the same figures through global route, a detailed route with no violation
 top-18's figures (the first at -1.002 ns, the second at -0.151 ns, the
 third at +0.153 ns, with +0.328 ns of setup at slow after its repair and
 +0.051 ns of hold at fast after its hold pass, which started at +0.001
-ns). Its third round routed with no violation and no antenna net at 15:15 UTC on 2026-12-25; its sign-off run started then
-and had not ended when this was written, so top-19 has no verdict yet
-(*Release build*, Fourth release build). The last top whose sign-off run
+ns). Its third round routed with no violation and no antenna net at 15:15 UTC
+on 2026-12-25. Its sign-off run had passed `slack` (60 items: worst setup
++0.244 ns at slow in func and off, worst hold +0.050 ns at fast),
+`electrical` (28 items), `antenna`, `parasitics`, `corners`, `grid`,
+`crossings`, `bench`, `structure`, `placement`, `size`, `design` and
+`lock` and was still running `drc`, `lvs` and the rest when this was
+written, so top-19 has no verdict yet; signoff/pending no longer lists the
+setup, slew and capacitance misses of top-14 (*Release build*, Fourth
+release build). The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
-func and off, 9 slew pins and 2 capacitance pins at slow, each listed in
-signoff/pending under the item it stands for, and hold at every corner
+func and off, 9 slew pins and 2 capacitance pins at slow, which
+signoff/pending listed until top-19's `slack` and `electrical` passed, and hold at every corner
 (+0.044 ns), recovery, removal, the shift mode, `drc`, `lvs`, `gatesim`,
 `equiv`, `rtl`, `ir` and the die area passing. Its `antenna` check passed,
 but that check sees each tile as its abstract, so top-14's nets into the
@@ -124,9 +130,8 @@ project's own checks under keys without a colon.
   fourth release build's top (top-19) routed with no violation after 27
   iterations in 3 h 5 min, against top-18's 1 h 22 min, and repeats
   top-18's ECO figures; its third round routed with no violation and no
-  antenna net, and its sign-off run had not ended when this was written.
-  signoff/pending keeps top-14's four rows until a run on a
-  top of the current RTL ends.
+  antenna net, and its sign-off run passed `slack` and `electrical` but
+  had not ended when this was written.
 - Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
   endpoints and hold by 0.346 ns, with 99 slew, 49 capacitance and 559
   antenna misses; the first two rounds left setup -0.151 ns on one
