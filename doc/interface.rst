@@ -286,8 +286,9 @@ Registers
      - RW
      - 0
      - bits 8 to 0 word, bit 9 table (0 twiddles, 1 reference); the word
-       increments after each write of ``COEF_WHI`` and each read of
-       ``COEF_RHI``, from 511 to 0 without changing the table bit
+       increments when the response of a ``COEF_WHI`` write is taken and
+       after each read of ``COEF_RHI``, from 511 to 0 without changing the
+       table bit
    * - 0x084
      - ``COEF_WLO``
      - RW
@@ -360,10 +361,13 @@ Coefficient window while a step runs
   step that is running, so software should change a table only while
   ``STATUS.BUSY`` is 0. A ``COEF_RLO`` read reads the word at the address
   that ``COEF_ADDR`` holds once every ``COEF_ADDR`` write accepted before
-  the read, or in the same cycle, has taken effect; a ``COEF_WHI`` write
-  whose response is still outstanding when the read is accepted has not
-  yet moved the address, so the read returns the word that this write
-  stored.
+  the read, or in the same cycle, has taken effect. A ``COEF_WHI`` write
+  moves the address at the edge at which its response is taken
+  (``s_axil_bvalid`` and ``s_axil_bready`` both high). A ``COEF_RLO``
+  read accepted with the write, or after it up to and including that edge,
+  returns the word that the write stored, and a read accepted later returns
+  the next word. A read of ``COEF_ADDR`` accepted up to that edge likewise
+  returns the address before the step.
 
 Kernel-table writes during an interpolation
   A ``KT_DATA`` write that arrives while any tile runs an interpolation step

@@ -113,7 +113,9 @@ module ifp_axil_regs (
   logic        coef_busy;
   logic        control_busy;
   logic        coef_step_write;
+  logic        coef_step_held;
   logic        coef_step_read;
+  logic        coef_response;
 
   logic [4:0]  irq_enable;
   logic [4:0]  irq_status;
@@ -265,8 +267,21 @@ module ifp_axil_regs (
 
   // REGISTER FILE
   assign irq_events = {event_on, event_tlast, event_mbist, event_off, event_group};
-  assign coef_step_write = write_done & write_coef;
   assign coef_step_read = read_go & (ar_address == ADDR_COEF_RHI);
+
+  // A COEF_WHI write moves the address when its response is taken. A read
+  // accepted at that edge takes its word one edge later, so the step is held
+  // for that edge to give it the address before the step.
+  assign coef_response = s_axil_aresetn & s_axil_bvalid & s_axil_bready & write_coef;
+  assign coef_step_write = (coef_response & ~(s_axil_arvalid & s_axil_arready)) | coef_step_held;
+
+  always_ff @(posedge clk_axil or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_step_held <= 1'b0;
+    end else begin
+      coef_step_held <= coef_response & s_axil_arvalid & s_axil_arready;
+    end
+  end
 
   always_ff @(posedge clk_axil or negedge rst_n) begin
     if (!rst_n) begin

@@ -2561,6 +2561,232 @@ module ifp_array_tb;
     expect_register(ADDR_GROUPS, 32'd4);
   endtask
 
+  // TEST: COEFFICIENT WINDOW AGAINST THE COEF_WHI RESPONSE
+  // Each trial rewrites word 0x027 and its neighbour 0x028 with distinct values, points COEF_ADDR back at 0x027 and
+  // then writes COEF_WHI edge by edge, with one read placed at a chosen edge around that write's response.
+  localparam logic [9:0]  STEP_WORD      = 10'h027;
+  localparam logic [63:0] STEP_VALUE     = 64'h946B_9A3F_55F7_2D83;
+  localparam logic [63:0] STEP_OLD_VALUE = 64'h0F3E_9C61_D2A4_5B07;
+  localparam logic [63:0] NEXT_VALUE     = 64'h6E19_C3B4_3A8D_07F2;
+
+  localparam int READ_NONE           = 0;
+  localparam int READ_AFTER_WRITE    = 1;   // a given number of edges after the write is accepted
+  localparam int READ_AT_RESPONSE    = 2;   // at the edge at which the held response is taken
+  localparam int READ_AFTER_RESPONSE = 3;   // one edge after the response is taken
+
+  // edges of the last trial, counted in axil_aclk edges
+  longint      step_write_edge;
+  longint      step_rise_edge;
+  longint      step_response_edge;
+  longint      step_read_edge;
+  logic [1:0]  step_response;
+  logic [31:0] step_read_data;
+
+  task automatic coef_step_prepare();
+    write_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD});
+    write_register(ADDR_COEF_WLO, STEP_OLD_VALUE[31:0]);
+    write_register(ADDR_COEF_WHI, STEP_OLD_VALUE[63:32]);
+    write_register(ADDR_COEF_WLO, NEXT_VALUE[31:0]);
+    write_register(ADDR_COEF_WHI, NEXT_VALUE[63:32]);
+    write_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD});
+    write_register(ADDR_COEF_WLO, STEP_VALUE[31:0]);
+  endtask
+
+  // The response is taken hold edges after the edge at which s_axil_bvalid rises. A read is presented one edge
+  // ahead of the edge at which it must be accepted, since s_axil_arready stays high while no read is outstanding.
+  task automatic coef_step_access(int hold, int read_mode, logic [11:0] read_address, int read_offset = 0);
+    longint start;
+    logic   read_over;
+    axil_align();
+    step_write_edge = -1;
+    step_rise_edge = -1;
+    step_response_edge = -1;
+    step_read_edge = -1;
+    step_response = 2'b11;
+    step_read_data = '0;
+    read_over = read_mode == READ_NONE;
+    s_axil_awaddr = ADDR_COEF_WHI;
+    s_axil_wdata = STEP_VALUE[63:32];
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = hold == 0;
+    s_axil_araddr = read_address;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    start = axil_ticks;
+    while (!(step_response_edge >= 0 && read_over) && axil_ticks - start < AXIL_TIMEOUT) begin
+      @(axil_tick);
+
+      // handshakes at this edge
+      if (aw_fire && w_fire)
+        step_write_edge = axil_ticks;
+      if (aw_fire)
+        s_axil_awvalid = 1'b0;
+      if (w_fire)
+        s_axil_wvalid = 1'b0;
+      if (seen_bvalid && step_rise_edge < 0)
+        step_rise_edge = axil_ticks - 1;
+      if (b_fire) begin
+        step_response_edge = axil_ticks;
+        step_response = seen_bresp;
+        s_axil_bready = 1'b0;
+      end
+      if (ar_fire) begin
+        step_read_edge = axil_ticks;
+        s_axil_arvalid = 1'b0;
+      end
+      if (r_fire) begin
+        step_read_data = seen_rdata;
+        read_over = 1'b1;
+      end
+
+      // requests for the next edge
+      if (step_rise_edge >= 0 && step_response_edge < 0 && axil_ticks == step_rise_edge + hold)
+        s_axil_bready = 1'b1;
+      if (step_read_edge < 0 && !s_axil_arvalid)
+        case (read_mode)
+          READ_AFTER_WRITE:
+            s_axil_arvalid = step_write_edge >= 0 && axil_ticks + 1 == step_write_edge + read_offset;
+          READ_AT_RESPONSE:
+            s_axil_arvalid = step_rise_edge >= 0 && step_response_edge < 0 && axil_ticks == step_rise_edge + hold;
+          READ_AFTER_RESPONSE:
+            s_axil_arvalid = step_response_edge >= 0;
+          default:
+            s_axil_arvalid = 1'b0;
+        endcase
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+
+    if (step_response_edge < 0 || !read_over)
+      fail($sformatf("COEF_WHI trial not over after %0d edges (response %0d, read %0d)", AXIL_TIMEOUT,
+                     step_response_edge, step_read_edge));
+    if (step_write_edge < 0)
+      fail("COEF_WHI address and data were not accepted at one edge");
+    if (step_response != OKAY)
+      fail($sformatf("COEF_WHI write ended with response %0d", step_response));
+  endtask
+
+  // Checks where the read was accepted, so that a read at the wrong edge cannot pass, and then what it returned
+  task automatic check_step_read(string what, longint expected_edge, logic [31:0] expected_data);
+    $display("%s: COEF_WHI at edge %0d, s_axil_bvalid rose %0d edges later, response at +%0d, read at +%0d: %h", what,
+             step_write_edge, step_rise_edge - step_write_edge, step_response_edge - step_write_edge,
+             step_read_edge - step_write_edge, step_read_data);
+    if (step_read_edge != expected_edge)
+      fail($sformatf("%s: read accepted at edge %0d, expected %0d (write %0d, s_axil_bvalid rose %0d, response %0d)",
+                     what, step_read_edge, expected_edge, step_write_edge, step_rise_edge, step_response_edge));
+    else if (step_read_data != expected_data)
+      fail($sformatf("%s: read returned %h, expected %h", what, step_read_data, expected_data));
+  endtask
+
+  // An RLO read and then the RHI half, which steps the address once more
+  task automatic check_step_word(string what, longint expected_edge, logic [63:0] expected_word);
+    check_step_read(what, expected_edge, expected_word[31:0]);
+    expect_register(ADDR_COEF_RHI, expected_word[63:32], 32'hFFFF_FFFF, what);
+    expect_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD} + 32'd2, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic test_coef_edge();
+    int          latency;
+    longint      running_seen;
+    logic [31:0] status;
+
+    load_case("range256");
+    if (find_step(OP_FORWARD) < 0)
+      fail("range256 has no forward step");
+
+    // IDLE
+    // With nothing else in the array the write takes the same number of edges every time, which the first trial
+    // measures for the others.
+    reset_array(1'b0);
+    configure_case();
+    coef_step_prepare();
+    coef_step_access(0, READ_NONE, ADDR_COEF_RLO);
+    latency = int'(step_rise_edge - step_write_edge);
+    expect_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD} + 32'd1, 32'hFFFF_FFFF, "after the timing write");
+
+    coef_step_prepare();
+    coef_step_access(0, READ_AFTER_WRITE, ADDR_COEF_RLO, latency);
+    check_step_word("idle, RLO at the rise of s_axil_bvalid", step_rise_edge, STEP_VALUE);
+    if (step_response_edge != step_rise_edge + 1)
+      fail("idle: the response was not taken at the edge after s_axil_bvalid rose");
+
+    coef_step_prepare();
+    coef_step_access(0, READ_AFTER_WRITE, ADDR_COEF_RLO, latency + 1);
+    check_step_word("idle, RLO at the response", step_response_edge, STEP_VALUE);
+
+    coef_step_prepare();
+    coef_step_access(0, READ_AFTER_WRITE, ADDR_COEF_ADDR, latency);
+    check_step_read("idle, COEF_ADDR at the rise of s_axil_bvalid", step_rise_edge, {22'd0, STEP_WORD});
+    expect_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD} + 32'd1, 32'hFFFF_FFFF, "after the idle COEF_ADDR read");
+
+    // WHILE THE FORWARD STEP RUNS
+    // The broadcast decides when the write ends, so the first pass times it and the second repeats everything from
+    // reset with the read presented for that edge. The simulation is deterministic, so both passes match up to it.
+    for (int pass = 0; pass < 2; pass++) begin
+      reset_array(1'b0);
+      configure_case();
+      start_stream(1);
+      wait_for_step(find_step(OP_FORWARD), group_cycles_estimate(), running_seen);
+      coef_step_prepare();
+      if (pass == 0) begin
+        coef_step_access(0, READ_NONE, ADDR_COEF_RLO);
+        latency = int'(step_rise_edge - step_write_edge);
+      end
+      else begin
+        coef_step_access(0, READ_AFTER_WRITE, ADDR_COEF_RLO, latency);
+        check_step_word("running, RLO at the rise of s_axil_bvalid", step_rise_edge, STEP_VALUE);
+        if (step_response_edge != step_rise_edge + 1)
+          fail("running: the response was not taken at the edge after s_axil_bvalid rose");
+      end
+      read_status(status);
+      if ((status & STATUS_BUSY) == 0 || status_step(status) != find_step(OP_FORWARD))
+        fail($sformatf("pass %0d: the forward step was over before the COEF_WHI trial ended (STATUS %h)", pass, status));
+      if (pass == 0) begin
+        finish_stream(group_cycles_estimate() + 4000);
+        wait_until_idle(1000);
+      end
+    end
+
+    // LATER TRIALS IN THE SAME GROUP
+    // read at the response edge after the response waited
+    coef_step_prepare();
+    coef_step_access(3, READ_AT_RESPONSE, ADDR_COEF_RLO);
+    check_step_word("RLO at the held response", step_response_edge, STEP_VALUE);
+    if (step_response_edge != step_rise_edge + 4)
+      fail("the response was not held for three edges");
+
+    // read one edge after the response
+    coef_step_prepare();
+    coef_step_access(0, READ_AFTER_RESPONSE, ADDR_COEF_RLO);
+    check_step_word("RLO after the response", step_response_edge + 1, NEXT_VALUE);
+
+    // read while the write waits
+    coef_step_prepare();
+    coef_step_access(0, READ_AFTER_WRITE, ADDR_COEF_RLO, 1);
+    check_step_word("RLO while the write waits", step_write_edge + 1, STEP_VALUE);
+    if (step_read_edge >= step_rise_edge)
+      fail("the read was not accepted before s_axil_bvalid rose");
+
+    // COEF_ADDR at and after the response edge
+    coef_step_prepare();
+    coef_step_access(2, READ_AT_RESPONSE, ADDR_COEF_ADDR);
+    check_step_read("COEF_ADDR at the held response", step_response_edge, {22'd0, STEP_WORD});
+    expect_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD} + 32'd1, 32'hFFFF_FFFF, "after the COEF_ADDR read");
+
+    coef_step_prepare();
+    coef_step_access(2, READ_AFTER_RESPONSE, ADDR_COEF_ADDR);
+    check_step_read("COEF_ADDR after the held response", step_response_edge + 1, {22'd0, STEP_WORD} + 32'd1);
+    read_status(status);
+    $display("STATUS %h after the later trials", status);
+
+    finish_stream(group_cycles_estimate() + 4000);
+    wait_until_idle(1000);
+    expect_register(ADDR_GROUPS, 32'd1);
+  endtask
+
   // MAIN
   // A run names one test or several separated by commas, which follow each other in one simulation
   initial begin
@@ -2594,6 +2820,7 @@ module ifp_array_tb;
         "prog_len":     test_prog_len();
         "mbist_start":  test_mbist_start();
         "kernel_hold":  test_kernel_hold();
+        "coef_edge":    test_coef_edge();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s ended at cycle %0d with %0d errors so far", test_name, cycle, failures);

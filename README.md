@@ -252,6 +252,7 @@ Changes after the freeze:
 | A group ends after the first step k with k + 1 >= `PROG_LEN` (6a7e3c5). | A `PROG_LEN` lowered below the running step was never matched, so the group ran on through `STEP7` and wrapped to `STEP0`. The top bench's `prog_len` fails before (22 of 72 groups) and passes after. |
 | An MBIST start closes the input first and is decided two cycles later, counting every beat taken (6a7e3c5). | A start decided from flags several cycles late let the first beats of a group in 4 to 6 cycles after the write, and the march overwrote them. The top bench's `mbist_start` fails before and passes after. |
 | A held `KT_DATA` write goes out in the cycle that sees its interpolation step done (6a7e3c5). | It was held through every following interpolation step too. The top bench's `kernel_hold` fails before and passes after. |
+| A `COEF_WHI` write moves `COEF_ADDR` at the edge at which its response is taken, and a read accepted at that edge takes the address before the step. | The address stepped at the edge at which the write ended, so a `COEF_RLO` read accepted at that edge returned the next word instead of the one just stored. The top bench's `coef_edge` fails before (10 errors) and passes after. |
 
 On the frozen RTL, the bench's 12 runs pass at both levels, coverage is
 100% of lines and branches at both levels with five points excluded that no
