@@ -805,7 +805,66 @@ netlists. A CI dry run of f5a0bb1 from a fresh clone with an empty home,
 with the same four rows taken out, passed in 2,227 s beside the ECO
 rounds.
 
-.. image:: img/ifp_array_route.png
+The sign-off run stopped with its session before ``drc``, ``lvs``, the
+strict antenna deck and the rest ended, and the machine was replaced
+before the next session, so top-19 has no verdict, and its databases and
+logs are lost.
+
+.. image:: img/ifp_array_top19_route.png
 
 The routed top-19 after its third round (``eco3``), drawn by ``make
 array-route-image ARRAY_IMAGE_VARIANT=eco3``.
+
+Fifth release build
+-------------------
+
+The fourth release build's folders and top-19's were lost with their
+machine before top-19's sign-off run ended. The fifth release build is a
+fresh clone of 46ec4e6 (the RTL of c32399c) with an empty build folder on
+the replaced machine, started at 23:53 UTC on 2026-12-25 with ``make
+tile-final-eco``. The tile's inputs are the same at dff4295, which
+changes only the top's AXI4-Lite registers, so the clone was brought
+forward to dff4295 after the tile's last round and before the top began,
+and the tile's stages stood by their stamps.
+
+Tile
+~~~~
+
+The tile took 1 hour on this machine, against 2 h 35 min on the last one:
+global placement 2 min 21 s, the tree 1 min 11 s, global route 3 min 5 s
+and detailed route 15 min 27 s, and the views were written at 01:03.
+``signoff run signoff/ifp_tile.toml -j 4`` from a worktree of dff4295
+under the project's parent folder, with the release build's tile linked
+in, took 28 minutes (01:08 to 01:36)::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... bench_range_cycles=5368 synth_cells=40254 die_area_um2=1.9829e+06 ...
+      cell_area_um2=6.7442e+05 power_mw=78.742 period_ns=8.695 setup_slack_ns=0.098716 hold_slack_ns=0.062811
+
+These are tile-r6's figures again, to the last digit.
+
+Top
+~~~
+
+The top of dff4295 (top-20) began at 01:03 from the tile's views.
+Placement, the tree and hold repair (1,990 hold buffers at fast, none at
+slow) ended by 01:14, and the global route ended with no overflow at an
+estimated -0.12 ns of setup at slow (TNS -0.14 ns). Detailed routing ran
+on fourteen threads from 01:19 to 04:00 (2 h 41 min) and read 48,290
+violations after iteration 0, 22,133 after the first, 4,351 after the
+third, 1,372 after the fifth, 318 after the eighth, 138 after the tenth
+and 28 after the twentieth, then 2 from the 32nd to the 41st, 1 from the
+42nd on, and none after the 53rd, a "stubborn tiles" iteration of 13
+minutes. The machine's load read 1.0 to 2.4 at six readings from 02:01
+to 02:52 (iterations 4 to 13), with nothing else running. The reports
+that the router writes every five iterations put the violations in the
+side strips: of 1,372 after the fifth, 957 lie west of x = 250 um and 415
+east of x = 3,750 um, and the last two were on clock nets in the west
+strip. The route has 292,317 vias.
+
+The first ECO round read, from its log::
+
+    eco start     slow setup  -1.245 ns (TNS -11.927, 27 endpoints)
+                  slew 99, capacitance 51, fanout 2, antenna nets 554
+    eco legalized_2  slow setup  +0.012 ns
+    eco start     fast hold  -0.103 ns (18 endpoints); 30 hold buffers, +0.053 ns

@@ -511,7 +511,7 @@ Physical runs
      - *Release build*, Fourth release build
    * - top-19
      - top of the fourth release build, c32399c (top-18's pins), views of tile-r6 from the same build
-     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow (06:43); detailed routing from 06:45, stopped with its session at 563 violations after the ninth iteration; run again from iteration 0 at 09:42, no violation after 27 iterations (12:47, 3 h 5 min on fourteen threads); three ECO rounds (``eco`` 12:51 to 14:00, ``eco2`` to 14:38, ``eco3`` to 15:15), each routed with no violation, ``eco3`` with no antenna net; ``signoff run`` on ``eco3`` from 15:15: ``slack`` (60 items) and ``electrical`` (28) passed, ``drc``, ``lvs`` and the rest still running when this was recorded
+     - placement, tree and hold repair (2,139 buffers at fast, 36 at slow), global routing with no overflow (06:43); detailed routing from 06:45, stopped with its session at 563 violations after the ninth iteration; run again from iteration 0 at 09:42, no violation after 27 iterations (12:47, 3 h 5 min on fourteen threads); three ECO rounds (``eco`` 12:51 to 14:00, ``eco2`` to 14:38, ``eco3`` to 15:15), each routed with no violation, ``eco3`` with no antenna net; ``signoff run`` on ``eco3`` from 15:15: ``slack`` (60 items) and ``electrical`` (28) passed, the run stopped with its session before ``drc``, ``lvs`` and the rest ended, and the databases were lost with the machine
      - 0.00 (placement); -0.01 after the tree and hold repair; -1.52 at global route (estimate); -1.002 routed; the rounds start at -1.002, -0.151 and +0.153, +0.328 after ``eco3``'s repair (the rounds' own figures); +0.244 (sign-off)
      -
      - -0.346 routed; +0.051 at fast after ``eco3``'s hold pass (the round's own figure); +0.050 at fast (sign-off)
@@ -520,6 +520,28 @@ Physical runs
      -
      -
      - *Release build*, Fourth release build
+   * - tile-r6, fifth build
+     - tile-r6's flow in the fifth release build (fresh clone of 46ec4e6, the same tile inputs as dff4295, with an empty build folder on a replaced machine)
+     - synthesis to GDS, four ECO rounds, views (1 hour); ``signoff run signoff/ifp_tile.toml -j 4`` from a worktree of dff4295 (SIGNOFF PASS, 30 checks)
+     - +0.099 (sign-off)
+     - 0
+     - +0.063 at fast
+     - 0
+     - 0 (sign-off drc and routing)
+     - 674,423
+     -
+     - *Release build*, Fifth release build
+   * - top-20
+     - top of the fifth release build, dff4295 (the ``COEF_ADDR`` step at the ``COEF_WHI`` response), views of tile-r6 from the same build
+     - placement, tree and hold repair (1,990 buffers at fast, none at slow), global routing with no overflow; detailed routing 01:19 to 04:00 (2 h 41 min on fourteen threads), no violation after 53 iterations; first ECO round from 04:04
+     - -0.12 at global route (estimate, TNS -0.14); -1.245 routed (27 endpoints), +0.012 after the first round's repair (its own figure)
+     -
+     - -0.103 at fast routed; +0.053 after the first round's hold pass (its own figure)
+     - 0
+     - 0 (detailed route)
+     -
+     -
+     - *Release build*, Fifth release build
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

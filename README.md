@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-19 after its third ECO round](runs/img/ifp_array_route.png)
+![routed array, top-20 after detailed routing, before its ECO rounds](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
@@ -22,12 +22,12 @@ array: integration notes*) are in doc/.
 | target | specification | measured | run |
 |---|---|---|---|
 | range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r6 sign-off |
-| function | bit-exact with the model | all 12 bench runs (with the tests of the four mends) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r6 | sign-off `bench` and `gatesim` of tile-r6 at 6ad70a1 |
+| function | bit-exact with the model | all 12 bench runs (with the tests of the five mends) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r6 | sign-off `bench` and `gatesim` of tile-r6 at dff4295 (fifth release build); the top's netlists of dff4295 not yet |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of 6ad70a1, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at 6ad70a1) | sign-off `--only mutants` in the CI dry run of 6ad70a1 (top), tile-r6 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of dff4295, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at dff4295) | sign-off `--only mutants` at dff4295 (top), tile-r6 sign-off in the fifth release build |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
-| clock, top | as above | current RTL: sign-off `slack` passes on top-19 `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast) in a run that had not ended when this was written; setup +0.328 ns at slow after the third ECO round's repair and hold +0.051 ns at fast after its hold pass (+0.001 ns before it), by the round's own figures on top-19 (top-18's log read the same +0.328 and +0.001 ns), and no `slack` miss in top-18's sign-off run, which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-19 `eco3`, its sign-off `slack` and ECO logs; top-18 `eco3`, its ECO log and sign-off (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: top-20 routed at setup -1.245 ns (27 endpoints) at slow and hold -0.103 ns at fast, +0.012 ns and +0.053 ns after its first ECO round's repair and hold pass by the round's own figures, no sign-off run yet; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 ECO log (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
@@ -42,14 +42,14 @@ Every figure above comes from the run named beside it.
 
 ## Status
 
-Not signed off. The RTL holds four mends that the tile unit bench and the
+Not signed off. The RTL holds five mends that the tile unit bench and the
 top bench each show failing before and passing after (*RTL freeze*,
 changes after the freeze): the block shift after a stage's last
 butterfly, `PROG_LEN` lowered in a running group, an MBIST start against
-an arriving group, and `KT_DATA` writes held between interpolations. The
-block is laid out again from them in the third release build (*Release
-build*, Third release build), a fresh clone of 7c535be that took
-6ad70a1 before the top began.
+an arriving group, `KT_DATA` writes held between interpolations, and the
+`COEF_ADDR` step of a `COEF_WHI` write at its response (dff4295). The
+last of them changes only the top. The fifth release build lays the
+block out again from dff4295 (*Release build*, Fifth release build).
 
 Tile. The third release build's tile (tile-r6) gives SIGNOFF PASS with
 `signoff run --release` at 6ad70a1 (30 checks): setup +0.099 ns at slow,
@@ -59,36 +59,28 @@ clock leaf net whose four output registers sat 1 mm from its driver
 (0.178 ns of clock slew at typical against 0.150 before it) and puts an
 antenna diode beside the first gate of each of its 217 inputs. Its `rtl`
 check, like tile-r5's, settles some multiplier-lane points by random
-cycles (see the open items).
+cycles (see the open items). The fifth release build rebuilt it
+from an empty build folder in 1 hour and gave SIGNOFF PASS again at
+dff4295 with the same figures.
 
-Top. Top-18, the top of the current RTL with the AXI4-Lite pins lowered
-below tile 2's south-west corner (dd1f14f), routed with no violation, and
-its third ECO round ended at setup +0.328 ns at slow and hold +0.001 ns at
-fast before its hold pass, by the round's own figures. Its sign-off run had passed every check
-but `drc`, `lvs` and the strict antenna deck, which had not ended, and
-`electrical` and `slack`, which failed only because their pending rows had
-nothing left to stand for, when its machine was replaced; its databases
-went with it (*Release build*, The south-west corner). The fourth release
-build, a fresh clone of c32399c on the new machine, rebuilt the tile to
-tile-r6's figures and SIGNOFF PASS, and its top (top-19) repeats top-18:
-the same figures through global route, a detailed route with no violation
-(3 h 5 min on fourteen threads), and ECO rounds that start and end at
-top-18's figures (the first at -1.002 ns, the second at -0.151 ns, the
-third at +0.153 ns, with +0.328 ns of setup at slow after its repair and
-+0.051 ns of hold at fast after its hold pass, which started at +0.001
-ns). Its third round routed with no violation and no antenna net at 15:15 UTC
-on 2026-12-25. Its sign-off run had passed `slack` (60 items: worst setup
-+0.244 ns at slow in func and off, worst hold +0.050 ns at fast),
-`electrical` (28 items), `antenna`, `parasitics`, `corners`, `grid`,
-`crossings`, `bench`, `structure`, `placement`, `size`, `design` and
-`lock` and was still running `drc`, `lvs` and the rest when this was
-written, so top-19 has no verdict yet; signoff/pending no longer lists the
-setup, slew and capacitance misses of top-14 (*Release build*, Fourth
-release build). The last top whose sign-off run
+Top. No top of the current RTL has a sign-off verdict. Top-18 (dd1f14f)
+and top-19 (c32399c), built from the RTL before the `COEF_ADDR` mend,
+routed with no violation, and their third ECO rounds ended at setup
++0.328 ns at slow by the rounds' own figures (top-19: hold +0.051 ns at
+fast after the hold pass). Their sign-off runs found no `slack` or
+`electrical` miss (top-19: worst setup +0.244 ns at slow, worst hold
++0.050 ns at fast) and passed every other check that had ended, but
+`drc`, `lvs`, the strict antenna deck and the rest had not ended when
+their sessions stopped, and both machines were replaced with their
+databases (*Release build*, Fourth release
+build). The fifth release build's top (top-20, dff4295) routed with no
+violation after 53 iterations (2 h 41 min on fourteen threads), started
+its first ECO round at -1.245 ns of setup on 27 endpoints at slow and
+-0.103 ns of hold at fast, and was in its ECO rounds when this was
+written. The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
-four mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
-func and off, 9 slew pins and 2 capacitance pins at slow, which
-signoff/pending listed until top-19's `slack` and `electrical` passed, and hold at every corner
+mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
+func and off, 9 slew pins and 2 capacitance pins at slow, and hold at every corner
 (+0.044 ns), recovery, removal, the shift mode, `drc`, `lvs`, `gatesim`,
 `equiv`, `rtl`, `ir` and the die area passing. Its `antenna` check passed,
 but that check sees each tile as its abstract, so top-14's nets into the
@@ -121,17 +113,20 @@ project's own checks under keys without a colon.
   inputs (ratios 266.7 and 220.2, inside the kit's SRAM cells) and one
   flop input (200.9). They appear in every tile of the top's GDS and are
   not repaired.
-- The top of the current RTL has no ended sign-off run. Top-18 routed
-  once the AXI4-Lite pins ended below tile 2's south-west corner: they had
-  run from y = 250 um, so their input ports' hold buffers stood where 532
-  nets cross the west strip, and top-17's global route reported 56 to
-  300 tracks over there in its rounds. Top-18's sign-off run was cut short with its
-  machine before `drc`, `lvs` and the strict antenna deck ended. The
-  fourth release build's top (top-19) routed with no violation after 27
-  iterations in 3 h 5 min, against top-18's 1 h 22 min, and repeats
-  top-18's ECO figures; its third round routed with no violation and no
-  antenna net, and its sign-off run passed `slack` and `electrical` but
-  had not ended when this was written.
+- The top of the current RTL has no ended sign-off run. Top-18 and top-19,
+  built from the RTL before the `COEF_ADDR` mend, routed with no violation
+  and passed `slack` and `electrical`, but both runs stopped with their
+  sessions before `drc`, `lvs` and the strict antenna deck ended, and
+  their machines were replaced. Top-20, the top of dff4295, is in its ECO
+  rounds (*Release build*, Fifth release build). Top-18 had routed once
+  the AXI4-Lite pins ended below tile 2's south-west corner: they had run
+  from y = 250 um, so their input ports' hold buffers stood where 532
+  nets cross the west strip.
+- The top's detailed route takes longer than it did: top-18's ended after
+  25 iterations in 1 h 22 min, top-19's after 27 in 3 h 5 min and
+  top-20's after 53 in 2 h 41 min on a faster machine, with one thread
+  busy for most of each iteration after the fourth and every late
+  violation in the side strips.
 - Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
   endpoints and hold by 0.346 ns, with 99 slew, 49 capacitance and 559
   antenna misses; the first two rounds left setup -0.151 ns on one
