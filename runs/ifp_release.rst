@@ -862,9 +862,55 @@ side strips: of 1,372 after the fifth, 957 lie west of x = 250 um and 415
 east of x = 3,750 um, and the last two were on clock nets in the west
 strip. The route has 292,317 vias.
 
-The first ECO round read, from its log::
+The ECO rounds read, from their logs (setup at slow, hold at fast)::
 
-    eco start     slow setup  -1.245 ns (TNS -11.927, 27 endpoints)
-                  slew 99, capacitance 51, fanout 2, antenna nets 554
-    eco legalized_2  slow setup  +0.012 ns
-    eco start     fast hold  -0.103 ns (18 endpoints); 30 hold buffers, +0.053 ns
+    eco   start  setup -1.245 ns (27 endpoints), hold -0.103 ns (18),
+                 slew 99, capacitance 51, fanout 2, antenna nets 554;
+                 after repair +0.012 ns, hold +0.053 ns after 30 buffers
+    eco2  start  setup -0.947 ns (12 endpoints), hold -0.047 ns (1),
+                 slew 10, capacitance 11, fanout 11, no antenna net;
+                 after repair -0.342 ns (4 endpoints), -0.193 ns in the
+                 slow hold session
+    eco3  start  setup -0.631 ns (6 endpoints), hold -0.007 ns (2);
+                 after repair -0.368 ns (5 endpoints), -0.218 ns (4) in
+                 the slow hold session; hold +0.054 ns after its pass
+
+The rounds ended at 04:22, 04:33 and 04:51, each routed with no violation
+and with no antenna net, so a round took 11 to 20 minutes here. Unlike
+top-19's, the second and third rounds left setup misses that their own
+repair could not mend (``RSZ-0062 Unable to repair all setup
+violations``).
+
+``signoff run signoff/ifp_array.toml -j 8`` on ``eco3`` started at 04:51
+from the worktree of dff4295, with the release build's folders linked in.
+By 05:01 it read::
+
+    PASS  lock, design, size, antenna, structure, placement, grid,
+          electrical 28 of 28, parasitics, corners, routing, equiv,
+          coverage, bench, crossings, exceptions, clocks, constrained, sdc
+    FAIL  slack  58 of 60 items passed, 333 s
+      fail setup/func/slow_1p08V_125C: -0.52631 ns (at least 0),
+        step_index[2]$_DFFE_PN0P_/Q to control_error$_DFFE_PN0P_/D;
+        8 of 15968 endpoints miss, by 1.959 ns in all
+      fail setup/off/slow_1p08V_125C: the same
+
+with the worst hold in its reports +0.020 ns at fast (func and off) and
+every other mode and corner meeting setup (shift at slow +3.158 ns).
+
+Both registers of the worst path hang on the west strip's clock tap, but
+the path from ``step_index[2]`` runs through a 604 fF net
+(``eco_drive25576``, a sg13g2_buf_4, to ``eco_load25565``: 1.96 ns) and
+a net of 526 fF that a
+sg13g2_buf_2 from placement drives with 1.57 ns of slew (0.84 ns, then
+1.58 ns in the NOR2 behind it), before the decode of ``control_error``.
+The other endpoints are ``control_ack``, ``u_power_ctrl.pass``,
+``top_mbist_start`` and ``mbist_start[2]``, the control answer and MBIST
+start logic that reads the running step. Top-14 missed on the same kind
+of path (``step_index[0]`` to ``u_sequencer.kernel_valid[0]``). The two
+rows stand in signoff/pending. The rest of the run and the project's own
+checks on its netlists had not ended when this was written.
+
+.. image:: img/ifp_array_route.png
+
+The routed top-20 after its third round (``eco3``), drawn by ``make
+array-route-image ARRAY_IMAGE_VARIANT=eco3``.

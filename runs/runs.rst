@@ -533,12 +533,12 @@ Physical runs
      - *Release build*, Fifth release build
    * - top-20
      - top of the fifth release build, dff4295 (the ``COEF_ADDR`` step at the ``COEF_WHI`` response), views of tile-r6 from the same build
-     - placement, tree and hold repair (1,990 buffers at fast, none at slow), global routing with no overflow; detailed routing 01:19 to 04:00 (2 h 41 min on fourteen threads), no violation after 53 iterations; first ECO round from 04:04
-     - -0.12 at global route (estimate, TNS -0.14); -1.245 routed (27 endpoints), +0.012 after the first round's repair (its own figure)
-     -
-     - -0.103 at fast routed; +0.053 after the first round's hold pass (its own figure)
+     - placement, tree and hold repair (1,990 buffers at fast, none at slow), global routing with no overflow; detailed routing 01:19 to 04:00 (2 h 41 min on fourteen threads), no violation after 53 iterations; three ECO rounds (``eco`` to 04:22, ``eco2`` to 04:33, ``eco3`` to 04:51), each routed with no violation and no antenna net; ``signoff run`` on ``eco3`` from 04:51: ``slack`` fails, ``lvs``, ``equiv``, ``rtl``, ``electrical``, ``ir`` and others pass
+     - -0.12 at global route (estimate, TNS -0.14); -1.245 routed (27 endpoints); the rounds start at -1.245, -0.947 and -0.631 and end at +0.012, -0.342 and -0.368 (their own figures); -0.526 on 8 endpoints (sign-off)
+     - -1.959 (sign-off)
+     - -0.103 at fast routed; +0.054 after ``eco3``'s hold pass (its own figure); +0.020 at fast (sign-off)
      - 0
-     - 0 (detailed route)
+     - 0 (detailed route and each round's route); no antenna net after each round
      -
      -
      - *Release build*, Fifth release build

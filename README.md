@@ -27,7 +27,7 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, RTL and bench of dff4295, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile, tile-r6 sign-off at dff4295) | sign-off `--only mutants` at dff4295 (top), tile-r6 sign-off in the fifth release build |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r6, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
-| clock, top | as above | current RTL: top-20 routed at setup -1.245 ns (27 endpoints) at slow and hold -0.103 ns at fast, +0.012 ns and +0.053 ns after its first ECO round's repair and hold pass by the round's own figures, no sign-off run yet; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 ECO log (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
 | tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
@@ -74,10 +74,16 @@ fast after the hold pass). Their sign-off runs found no `slack` or
 their sessions stopped, and both machines were replaced with their
 databases (*Release build*, Fourth release
 build). The fifth release build's top (top-20, dff4295) routed with no
-violation after 53 iterations (2 h 41 min on fourteen threads), started
-its first ECO round at -1.245 ns of setup on 27 endpoints at slow and
--0.103 ns of hold at fast, and was in its ECO rounds when this was
-written. The last top whose sign-off run
+violation after 53 iterations (2 h 41 min on fourteen threads), and its
+three ECO rounds each routed with no violation and no antenna net, but
+left setup misses that their repair could not mend. Its sign-off run on
+`eco3` fails `slack`: setup -0.526 ns at slow in func and off on 8
+endpoints (1.959 ns in all), from `step_index[2]` to `control_error` and
+the MBIST start and control answer logic beside it, through two nets of
+about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `electrical` (28
+items), `ir`, `bench`, `coverage`, `crossings`, `clocks` and the other
+checks that had ended when this was written (*Release build*, Fifth
+release build), and signoff/pending lists the two setup rows. The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
 func and off, 9 slew pins and 2 capacitance pins at slow, and hold at every corner
@@ -113,15 +119,16 @@ project's own checks under keys without a colon.
   inputs (ratios 266.7 and 220.2, inside the kit's SRAM cells) and one
   flop input (200.9). They appear in every tile of the top's GDS and are
   not repaired.
-- The top of the current RTL has no ended sign-off run. Top-18 and top-19,
-  built from the RTL before the `COEF_ADDR` mend, routed with no violation
-  and passed `slack` and `electrical`, but both runs stopped with their
-  sessions before `drc`, `lvs` and the strict antenna deck ended, and
-  their machines were replaced. Top-20, the top of dff4295, is in its ECO
-  rounds (*Release build*, Fifth release build). Top-18 had routed once
-  the AXI4-Lite pins ended below tile 2's south-west corner: they had run
-  from y = 250 um, so their input ports' hold buffers stood where 532
-  nets cross the west strip.
+- The top of the current RTL misses setup. Top-20 (dff4295) fails
+  sign-off's `slack` after its third ECO round by 0.526 ns on 8 endpoints
+  at slow, on paths from the sequencer's running step to the control
+  answer and MBIST start registers, through a 604 fF routed net between
+  two of the ECO's pin buffers (`eco_drive`, `eco_load`) and a 526 fF net
+  on a sg13g2_buf_2 from placement.
+  The three rounds' own repair ended at -0.218 ns and could not mend them.
+  Top-19, of the RTL before the `COEF_ADDR` mend, had no such miss, and
+  top-14 missed on the same kind of path. Top-18's and top-19's sign-off
+  runs stopped with their sessions, and their machines were replaced.
 - The top's detailed route takes longer than it did: top-18's ended after
   25 iterations in 1 h 22 min, top-19's after 27 in 3 h 5 min and
   top-20's after 53 in 2 h 41 min on a faster machine, with one thread
