@@ -907,8 +907,34 @@ The other endpoints are ``control_ack``, ``u_power_ctrl.pass``,
 ``top_mbist_start`` and ``mbist_start[2]``, the control answer and MBIST
 start logic that reads the running step. Top-14 missed on the same kind
 of path (``step_index[0]`` to ``u_sequencer.kernel_valid[0]``). The two
-rows stand in signoff/pending. The rest of the run and the project's own
-checks on its netlists had not ended when this was written.
+rows stand in signoff/pending. By 05:24 the run had also passed ``ir``
+(0.41% on VDD_AON, 0.78% on VDD_ARRAY, 0.64% on VSS at 392 mW), ``rtl``,
+``lvs`` (12 items, the tile as its own passed run), ``gatesim``,
+``power``, ``macros`` and ``mutants``, and was still running ``drc`` with
+the strict antenna deck, so it had no verdict yet.
+
+``make -k own-checks-final-negative`` and ``make flat-timing-slow`` from
+the same worktree on sign-off's netlists and parasitics of both levels
+read::
+
+    PASS 20 chains shift random patterns, 15167 bits compared, none unknown
+    PASS no unknown control output after the reset
+    PASS no top register or output went unknown over the power cycle (7172 watched)
+    PASS every tile output reaches the top through one of 205 clamps
+    PASS flat timing at fast in func and shift: setup and hold met, every endpoint constrained
+    FAIL slow func: setup WNS -0.526 ns, TNS -1.958 ns on 8 endpoints
+    FAIL slow: clk skew 0.775 ns, u_tile1/u_mult.g_lane[3].partial_low[25]$_DFFE_PP_/CLK
+         to u_sequencer.issue_offset[74]$_DFFE_PP_/CLK (at most 0.7)
+    PASS outline check: tile utilization 51.5% (at most 52%), channels at most 40 um, die 3:2
+
+and each negative run that follows a passing check failed as it should
+(3,536 scan bits wrong, 422 reset outputs, 107 and 91 power-cycle bits, 1
+unclamped output, -93.8 ns of flat setup, one channel of 56.48 um). The
+flat clock's negative run was not made. ``clk`` insertion at slow is
+4.184 to 4.959 ns against 5.1 ns, with 0.482 ns of skew at typical and
+0.407 ns at fast. A CI dry run of 4ae5bd7 from a fresh clone with an empty
+home passed in 1,161 s beside the sign-off run, and one of de9afe6 in
+1,203 s beside the ECO rounds.
 
 .. image:: img/ifp_array_route.png
 

@@ -29,13 +29,13 @@ array: integration notes*) are in doc/.
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.099 ns, hold +0.063 ns at fast | tile-r6 (third release build, and again in the fourth), sign-off |
 | clock, top | as above | current RTL: sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r6, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | not yet measured on a top of the current RTL; top-14: `clk` insertion 4.203 to 4.846 ns, skew 0.643 ns at slow (0.523 at typ, 0.468 at fast); `clk_axil` insertion 4.258 to 4.441 ns, skew 0.183 ns at slow | top-14 `eco2`, `scripts/clock_tree.py` |
-| tile utilization | at most 52% | 51.6% routed, by the specification's definition | tile-r5, `scripts/check_outline.py` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-20: `clk` insertion 4.184 to 4.959 ns, skew 0.775 ns at slow, over the limit (0.482 at typ, 0.407 at fast), between a tile 1 multiplier register and a sequencer register; `clk_axil` insertion 3.958 to 4.186 ns, skew 0.228 ns at slow; top-14: `clk` skew 0.643 ns at slow | top-20 `eco3` with tile-r6, `scripts/clock_tree.py`; top-14 `eco2` |
+| tile utilization | at most 52% | 51.5% routed, by the specification's definition | tile-r6, `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
-| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-14 `eco2`, sign-off `die_area_um2` |
-| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-14 (the floorplan of top-8 and top-13), `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.7 mW; top 0.44% (VDD_AON), 0.78% (VDD_ARRAY), 0.62% (VSS) at 392.9 mW | tile-r6, top-14 `eco2`, sign-off `ir` |
-| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 flops, 4 in the top of 1,787 and 1,788; all 20 shift in simulation | tile-r5, top-13 scan stitching, `tests/scan/run.sh` on top-14 after its second ECO round |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-20, `scripts/check_outline.py` |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-20, `scripts/check_outline.py` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.7 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r6, top-20 `eco3`, sign-off `ir` |
+| scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 and 1,162 flops, 4 in the top of 1,788 and 1,789; all 20 shift in simulation | tile-r6 and top-20 after its third ECO round, `tests/scan/run.sh` |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
 Every figure above comes from the run named beside it.
@@ -92,11 +92,13 @@ func and off, 9 slew pins and 2 capacitance pins at slow, and hold at every corn
 but that check sees each tile as its abstract, so top-14's nets into the
 tiles were never held to the rule (see the open items).
 
-The project's own checks on the sign-off netlists of top-14's second round
-with tile-r5: scan shift, reset, the power cycle with the core reset pulse,
-the clamps, flat timing at fast, the flat clock check and the outline check
-pass; flat timing at slow reads sign-off's setup miss (*Project scripts*).
-They have not run on tile-r6 or on a top of the current RTL.
+The project's own checks on the sign-off netlists of top-20's third round
+with tile-r6: scan shift through all 20 chains, reset, the power cycle
+with the core reset pulse, the clamps, flat timing at fast and the outline
+check pass, each negative run failing as it should. Flat timing at slow
+reads sign-off's setup miss, and the flat clock check fails at slow with
+0.775 ns of `clk` skew against 0.7 ns (*Project scripts*); signoff/pending
+lists both.
 
 ## Open items
 
@@ -195,20 +197,19 @@ project's own checks under keys without a colon.
   9i / RATE, keeps the loop at 11 cycles at 4 with every case passing at
   4 to 8 in a trial copy, and leaves the reads at 5 to 8 unchanged. It is
   not applied.
-- The project's own checks ran on sign-off's netlists of top-14 after its
-  second ECO round with tile-r5: scan shift, reset, the power cycle with
-  the core reset pulse, clamps, flat timing at fast, the flat clock check
-  and the outline check pass; flat timing at slow reads sign-off's setup
-  miss (*Project scripts*). Flat timing now counts the port budgets from
-  sign-off's own reference register (9c461dc); with the mean over the
-  tiles' registers as well it had read output hold 0.045 ns short at fast
-  on 14 `m_axis_tdata` ports of the first round.
+- The project's own checks on sign-off's netlists of top-20 after its
+  third ECO round with tile-r6 fail in two places: flat timing at slow
+  reads sign-off's setup miss, and the flat `clk` skew at slow is 0.775
+  ns against 0.7 ns. The flat clock check's negative run was not made,
+  because it follows a passing intact run. Flat timing counts the port
+  budgets from sign-off's own reference register (9c461dc).
 - The tile's own skew (sign-off's `clock_skew_ns` at slow) is 0.557 ns on
   tile-r6, over its 0.4 ns share of the flat 0.7 ns; tile-r5 read 0.396 ns
   on the RTL before the block-shift mend. The last round's clock buffer
-  does not change it (0.557 ns before the round too). The flat figure
-  waits for the top of the current RTL (`scripts/clock_tree.py`); the
-  tile's tree is not repaired.
+  does not change it (0.557 ns before the round too). The flat figure on
+  top-20 is 0.775 ns at slow, over the 0.7 ns limit, between a tile 1
+  multiplier register and a sequencer register (`scripts/clock_tree.py`);
+  the tile's tree is not repaired.
 - Six mutants survive on the top's RTL with the registered crossings. The
   record (*Testbench mutants*, registered crossings) gives for each why no
   port can show it, from port traces of the mutated netlists over 24 runs
@@ -316,16 +317,16 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | sign-off netlist of top-14 after its second ECO round: pass, 205 clamps, and the negative run fails; top-13 and top-6: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | RTL and sign-off netlists (tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6): pass; the negative run fails on top-14 (422 outputs) |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | sign-off netlist of top-20 after its third ECO round: pass, 205 clamps, and the negative run fails; top-14 after its second round, top-13 and top-6: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass, and the negative run fails (422 outputs); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6: pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r6 and top-20 after its third ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | the tile after global placement: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r5 with top-14: pass, utilization 51.6%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r4 and top-6: fail, 53.7% |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r5 and top-14 after its second ECO round: fail at slow, setup -0.235 ns on 5 endpoints in func, as sign-off; fast and shift pass, and the negative run at fast fails (-93.7 ns). Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r6 and top-20 after its third ECO round: fail at slow, setup -0.526 ns on 8 endpoints in func, as sign-off; shift at slow and both modes at fast pass (worst hold +0.020 ns at fast), and the negative run at fast fails (-93.8 ns); tile-r5 and top-14 after its second ECO round: fail at slow, -0.235 ns on 5 endpoints. Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
 | `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of the top's sign-off | the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); no top yet. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
