@@ -80,9 +80,10 @@ left setup misses that their repair could not mend. Its sign-off run on
 `eco3` fails `slack`: setup -0.526 ns at slow in func and off on 8
 endpoints (1.959 ns in all), from `step_index[2]` to `control_error` and
 the MBIST start and control answer logic beside it, through two nets of
-about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `electrical` (28
-items), `ir`, `bench`, `coverage`, `crossings`, `clocks` and the other
-checks that had ended when this was written (*Release build*, Fifth
+about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `gatesim`,
+`electrical` (28 items), `ir`, `bench`, `coverage`, `mutants`,
+`crossings`, `clocks` and the other checks that had ended when this was
+written, with `drc` and the strict antenna deck still running (*Release build*, Fifth
 release build), and signoff/pending lists the two setup rows. The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
@@ -266,8 +267,8 @@ runs of the time on that netlist, and its `rtl` and `equiv` checks passed
 (*Sign-off of the first pass*, RTL changes).
 
 The tile of tile-r5 and the tops of top-8 to top-16 are built from the RTL
-before the last four changes; the third release build (tile-r6, top-17) is built with
-them.
+before the last five changes. Tile-r6 and top-17 to top-19 are built with
+the first four of them, and top-20 with all five.
 
 ## Building and testing
 
