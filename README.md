@@ -82,8 +82,12 @@ endpoints (1.959 ns in all), from `step_index[2]` to `control_error` and
 the MBIST start and control answer logic beside it, through two nets of
 about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `gatesim`,
 `electrical` (28 items), `ir`, `bench`, `coverage`, `mutants`,
-`crossings`, `clocks` and the other checks that had ended when this was
-written, with `drc` and the strict antenna deck still running (*Release build*, Fifth
+`crossings`, `clocks` and every other check but `drc` and `record`, and
+ends SIGNOFF FAIL at 05:39 UTC on 2026-12-26: the kit's rules pass, but
+the strict antenna deck finds 2 nets inside the tile over the ratio of
+200 on Metal2 and 14 to 20 top nets on Metal3 to TopMetal2, and `record`
+read the new figures against the old ones in runs/signoff.csv, which now
+holds top-20's (*Release build*, Fifth
 release build), and signoff/pending lists the two setup rows. The last top whose sign-off run
 ended is top-14 after its second ECO round, built from the RTL before the
 mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
