@@ -84,8 +84,9 @@ about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `gatesim`,
 `electrical` (28 items), `ir`, `bench`, `coverage`, `mutants`,
 `crossings`, `clocks` and every other check but `drc` and `record`, and
 ends SIGNOFF FAIL at 05:39 UTC on 2026-12-26: the kit's rules pass, but
-the strict antenna deck finds 2 nets inside the tile over the ratio of
-200 on Metal2 and 14 to 20 top nets on Metal3 to TopMetal2, and `record`
+the strict antenna deck marks 2 places inside the tile over the ratio of
+200 on Metal2 and 14 to 20 in the top on Metal3 to TopMetal2, not yet
+traced to their nets, and `record`
 read the new figures against the old ones in runs/signoff.csv, which now
 holds top-20's (*Release build*, Fifth
 release build), and signoff/pending lists the two setup rows. The last top whose sign-off run
