@@ -66,7 +66,7 @@
       "+test=azimuth",
       "+test=lengths,block_shift",
       "+test=backpressure +seed=3",
-      "+test=registers,prog_len,coef_edge",
+      "+test=registers,prog_len,coef_edge,read_ahead",
       "+test=resets +seed=5",
       "+test=power",
       "+test=kernel,kernel_hold",

@@ -185,7 +185,10 @@ bits are ignored (every write writes the whole register). Unmapped
 addresses read 0 and ignore writes, with OKAY. A write needs both its
 address and its data; the two may come in either order or together, and
 the write is accepted at the edge at which the later of them is taken. The
-slave takes one write and one read at a time. A read and a write in the
+slave takes one write and one read at a time. A read address offered
+while a read is outstanding is taken at the edge after that read's
+response is taken, and the outstanding read still returns its own
+register. A read and a write in the
 same cycle are both accepted, and the write takes effect first, so a read
 of the same register in that cycle returns the new value. A write response
 or read response that is not taken stays valid.

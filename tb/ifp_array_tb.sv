@@ -2787,6 +2787,220 @@ module ifp_array_tb;
     expect_register(ADDR_GROUPS, 32'd1);
   endtask
 
+  // TEST: READ ADDRESS AHEAD OF THE RESPONSE
+  // Each trial offers a second read at the edge after the first read is accepted, while the slave still owes the
+  // first response. A write can go with the first read or one edge ahead of it.
+
+  // edges of the last trial, counted in axil_aclk edges
+  longint      ahead_start_edge;
+  longint      ahead_write_edge;
+  longint      ahead_write_rise_edge;
+  longint      ahead_write_response_edge;
+  longint      ahead_first_edge;
+  longint      ahead_first_rise_edge;
+  longint      ahead_first_response_edge;
+  longint      ahead_second_offer_edge;
+  longint      ahead_second_edge;
+  longint      ahead_second_response_edge;
+  logic [1:0]  ahead_write_response;
+  logic [33:0] ahead_first_value;        // {rresp, rdata}
+  logic [33:0] ahead_second_value;
+
+  // The first read is offered at once without a write, else read_offset edges after the write is accepted. Its
+  // response is taken hold edges after s_axil_rvalid rises.
+  task automatic read_ahead_access(logic with_write, logic [11:0] write_address, logic [31:0] write_data,
+                                   int read_offset, logic [11:0] first_address, logic [11:0] second_address,
+                                   int hold);
+    axil_align();
+    ahead_start_edge = axil_ticks;
+    ahead_write_edge = -1;
+    ahead_write_rise_edge = -1;
+    ahead_write_response_edge = -1;
+    ahead_first_edge = -1;
+    ahead_first_rise_edge = -1;
+    ahead_first_response_edge = -1;
+    ahead_second_offer_edge = -1;
+    ahead_second_edge = -1;
+    ahead_second_response_edge = -1;
+    ahead_write_response = 2'b11;
+    ahead_first_value = '1;
+    ahead_second_value = '1;
+    s_axil_awaddr = write_address;
+    s_axil_wdata = write_data;
+    s_axil_awvalid = with_write;
+    s_axil_wvalid = with_write;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = first_address;
+    s_axil_arvalid = !with_write || read_offset == 0;
+    s_axil_rready = hold == 0;
+    while (!(ahead_second_response_edge >= 0 && (!with_write || ahead_write_response_edge >= 0))
+           && axil_ticks - ahead_start_edge < AXIL_TIMEOUT) begin
+      @(axil_tick);
+
+      // handshakes at this edge
+      if (aw_fire && w_fire)
+        ahead_write_edge = axil_ticks;
+      if (aw_fire)
+        s_axil_awvalid = 1'b0;
+      if (w_fire)
+        s_axil_wvalid = 1'b0;
+      if (seen_bvalid && ahead_write_rise_edge < 0)
+        ahead_write_rise_edge = axil_ticks - 1;
+      if (b_fire) begin
+        ahead_write_response_edge = axil_ticks;
+        ahead_write_response = seen_bresp;
+        s_axil_bready = 1'b0;
+      end
+      if (seen_rvalid && ahead_first_rise_edge < 0)
+        ahead_first_rise_edge = axil_ticks - 1;
+      if (r_fire && ahead_first_response_edge < 0) begin
+        ahead_first_response_edge = axil_ticks;
+        ahead_first_value = {seen_rresp, seen_rdata};
+      end
+      else if (r_fire) begin
+        ahead_second_response_edge = axil_ticks;
+        ahead_second_value = {seen_rresp, seen_rdata};
+      end
+      if (ar_fire && ahead_first_edge < 0)
+        ahead_first_edge = axil_ticks;
+      else if (ar_fire)
+        ahead_second_edge = axil_ticks;
+      if (ar_fire)
+        s_axil_arvalid = 1'b0;
+
+      // requests for the next edge
+      if (ahead_first_edge < 0 && !s_axil_arvalid)
+        s_axil_arvalid = ahead_write_edge >= 0 && axil_ticks + 1 == ahead_write_edge + read_offset;
+      if (ahead_first_edge >= 0 && ahead_second_offer_edge < 0) begin
+        s_axil_araddr = second_address;
+        s_axil_arvalid = 1'b1;
+        ahead_second_offer_edge = axil_ticks + 1;
+      end
+      s_axil_rready = ahead_second_response_edge < 0
+                      && (hold == 0 || (ahead_first_rise_edge >= 0 && axil_ticks >= ahead_first_rise_edge + hold));
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+
+    if (ahead_second_response_edge < 0 || (with_write && ahead_write_response_edge < 0))
+      fail($sformatf("read-ahead trial not over after %0d edges (reads at %0d and %0d, write response %0d)",
+                     AXIL_TIMEOUT, ahead_first_edge, ahead_second_edge, ahead_write_response_edge));
+    if (with_write && ahead_write_edge != ahead_start_edge + 1)
+      fail($sformatf("write of %h to %h: address and data offered at edge %0d were not both accepted at it (%0d)",
+                     write_data, write_address, ahead_start_edge + 1, ahead_write_edge));
+    if (with_write && ahead_write_response != OKAY)
+      fail($sformatf("write of %h to %h ended with response %0d", write_data, write_address, ahead_write_response));
+  endtask
+
+  // Checks where each read was accepted before what it returned, so that a response given to the wrong read
+  // cannot pass. A free slave takes a read at the first edge that offers it, and it takes one read at a time.
+  task automatic check_read_ahead(string what, longint first_expected_edge, logic [31:0] first_expected,
+                                  logic [31:0] second_expected, logic served_late);
+    $display("%s: first read at edge %0d, served at +%0d, taken at +%0d, second offered at +%0d, %s +%0d: %h, %h",
+             what, ahead_first_edge, ahead_first_rise_edge - ahead_first_edge,
+             ahead_first_response_edge - ahead_first_edge, ahead_second_offer_edge - ahead_first_edge,
+             "accepted at", ahead_second_edge - ahead_first_edge, ahead_first_value[31:0], ahead_second_value[31:0]);
+    if (first_expected == second_expected)
+      fail($sformatf("%s: both reads expect %h, so swapped responses would pass", what, first_expected));
+    if (ahead_first_edge != first_expected_edge)
+      fail($sformatf("%s: first read accepted at edge %0d, expected %0d", what, ahead_first_edge, first_expected_edge));
+    if (served_late && ahead_second_offer_edge >= ahead_first_rise_edge)
+      fail($sformatf("%s: second read offered at edge %0d, not before the first was served at %0d", what,
+                     ahead_second_offer_edge, ahead_first_rise_edge));
+    if (ahead_second_offer_edge >= ahead_first_response_edge)
+      fail($sformatf("%s: second read offered at edge %0d, not before the first response was taken at %0d", what,
+                     ahead_second_offer_edge, ahead_first_response_edge));
+    if (ahead_second_edge != ahead_first_response_edge + 1)
+      fail($sformatf("%s: second read accepted at edge %0d, expected %0d, the edge after the first response", what,
+                     ahead_second_edge, ahead_first_response_edge + 1));
+    if (ahead_first_value != {OKAY, first_expected})
+      fail($sformatf("%s: first read returned %h with response %0d, expected %h", what, ahead_first_value[31:0],
+                     ahead_first_value[33:32], first_expected));
+    if (ahead_second_value != {OKAY, second_expected})
+      fail($sformatf("%s: second read returned %h with response %0d, expected %h", what, ahead_second_value[31:0],
+                     ahead_second_value[33:32], second_expected));
+  endtask
+
+  task automatic test_read_ahead();
+    logic [31:0] offset_value [0:3];
+    logic [31:0] enable_value;
+    logic [31:0] step_value;
+    logic [31:0] excess_value;
+    logic [31:0] expected_address;
+    int unsigned pattern;
+
+    pattern = seed * 2654435761 + 777;
+    reset_array(1'b0);
+    for (int t = 0; t < 4; t++) begin
+      pattern = next_random(pattern);
+      offset_value[t] = register_value(ADDR_INTERP_OFFSET0 + 12'(4 * t), pattern);
+      write_register(ADDR_INTERP_OFFSET0 + 12'(4 * t), pattern);
+    end
+
+    // READ WITH A WRITE
+    // The write takes effect first, so the read is served one edge late.
+    pattern = next_random(pattern);
+    enable_value = register_value(ADDR_IRQ_ENABLE, pattern);
+    read_ahead_access(1'b1, ADDR_IRQ_ENABLE, pattern, 0, ADDR_IRQ_ENABLE, ADDR_ID, 0);
+    check_read_ahead("IRQ_ENABLE with its write, then ID", ahead_start_edge + 1, enable_value, ID_VALUE, 1'b1);
+
+    pattern = next_random(pattern);
+    step_value = register_value(ADDR_STEP0 + 12'h014, pattern);
+    read_ahead_access(1'b1, ADDR_STEP0 + 12'h014, pattern, 0, ADDR_STEP0 + 12'h014, ADDR_INTERP_OFFSET0 + 12'h008, 0);
+    check_read_ahead("STEP5 with its write, then INTERP_OFFSET2", ahead_start_edge + 1, step_value, offset_value[2],
+                     1'b1);
+
+    pattern = next_random(pattern);
+    excess_value = register_value(ADDR_INTERP_STEP0 + 12'h00C, pattern);
+    read_ahead_access(1'b1, ADDR_INTERP_STEP0 + 12'h00C, pattern, 0, ADDR_INTERP_OFFSET0 + 12'h004,
+                      ADDR_INTERP_STEP0 + 12'h00C, 0);
+    check_read_ahead("INTERP_OFFSET1 with a write of INTERP_STEP3, then INTERP_STEP3", ahead_start_edge + 1,
+                     offset_value[1], excess_value, 1'b1);
+
+    // COEF_RLO WHILE COEF_WHI WAITS
+    // The write waits for the core clock domain, and the read waits for the write and then for its own word. A read
+    // accepted before the write's response returns the word that the write stored.
+    for (int trial = 0; trial < 3; trial++) begin
+      string what;
+      int    read_offset;
+      read_offset = (trial == 0) ? 0 : 1;
+      if (trial == 0)
+        what = "COEF_RLO with COEF_WHI, then ID";
+      else if (trial == 1)
+        what = "COEF_RLO one edge after COEF_WHI, then ID";
+      else
+        what = "COEF_RLO one edge after COEF_WHI, then COEF_ADDR";
+      coef_step_prepare();
+      read_ahead_access(1'b1, ADDR_COEF_WHI, STEP_VALUE[63:32], read_offset, ADDR_COEF_RLO,
+                        trial == 2 ? ADDR_COEF_ADDR : ADDR_ID, 0);
+      if (ahead_first_edge >= ahead_write_rise_edge)
+        fail($sformatf("%s: read accepted at edge %0d, not while the write waited (s_axil_bvalid rose at %0d)", what,
+                       ahead_first_edge, ahead_write_rise_edge));
+      expected_address = {22'd0, STEP_WORD} + ((ahead_second_edge <= ahead_write_response_edge) ? 32'd0 : 32'd1);
+      check_read_ahead(what, ahead_start_edge + 1 + read_offset, STEP_VALUE[31:0],
+                       trial == 2 ? expected_address : ID_VALUE, 1'b1);
+      expect_register(ADDR_COEF_RHI, STEP_VALUE[63:32], 32'hFFFF_FFFF, what);
+      expect_register(ADDR_COEF_ADDR, {22'd0, STEP_WORD} + 32'd2, 32'hFFFF_FFFF, what);
+    end
+
+    // BACK-TO-BACK READS WITH THE FIRST RESPONSE HELD
+    read_ahead_access(1'b0, '0, '0, 0, ADDR_INTERP_OFFSET0 + 12'h004, ADDR_ID, 3);
+    check_read_ahead("INTERP_OFFSET1 held for three edges, then ID", ahead_start_edge + 1, offset_value[1],
+                     ID_VALUE, 1'b0);
+
+    read_ahead_access(1'b0, '0, '0, 0, ADDR_STEP0 + 12'h014, ADDR_INTERP_OFFSET0 + 12'h00C, 5);
+    check_read_ahead("STEP5 held for five edges, then INTERP_OFFSET3", ahead_start_edge + 1, step_value,
+                     offset_value[3], 1'b0);
+
+    // the held COEF_RHI read steps the address before the next read is accepted
+    read_ahead_access(1'b0, '0, '0, 0, ADDR_COEF_RHI, ADDR_COEF_ADDR, 2);
+    check_read_ahead("COEF_RHI held for two edges, then COEF_ADDR", ahead_start_edge + 1, STEP_VALUE[63:32],
+                     {22'd0, STEP_WORD} + 32'd3, 1'b0);
+  endtask
+
   // MAIN
   // A run names one test or several separated by commas, which follow each other in one simulation
   initial begin
@@ -2821,6 +3035,7 @@ module ifp_array_tb;
         "mbist_start":  test_mbist_start();
         "kernel_hold":  test_kernel_hold();
         "coef_edge":    test_coef_edge();
+        "read_ahead":   test_read_ahead();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       $display("test %s ended at cycle %0d with %0d errors so far", test_name, cycle, failures);
