@@ -24,6 +24,12 @@ synth = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/base/1_2_yosys.v"
 odb = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.odb"
 gds = "build/ifp_tile/results/ihp-sg13g2/ifp_tile/eco4/6_final.gds"
 
+# LAYOUT DECKS
+# The kit's antenna rules also run in their strict form, which counts the metal inside the SRAMs and holds every
+# net to the limit until a diode joins it.
+[decks]
+own = ["signoff/decks/antenna_strict.drc"]
+
 # MODES
 [[mode]]
 name = "func"

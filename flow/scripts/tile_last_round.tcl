@@ -7,8 +7,13 @@
 # gets one buffer at the centre of its slow sinks, which then drives them alone.
 #
 # Input diodes. The tile's abstract carries no antenna values, so the top's router joins its long wires to a tile input
-# without seeing the gate behind it. A diode next to that gate, joined to it inside the tile, covers the net however
-# the top routes it.
+# without seeing the gate behind it. A diode next to each gate of the input, joined to it inside the tile, covers the
+# net however the top routes it.
+#
+# Bank diodes. The SRAM's own wire from each input pin to its gates takes a large share of the antenna limit, which
+# the router's check does not count in full, so every bank input gets a diode in the first row in front of its pin.
+# The SRAM's output drivers are joined to its pins through the macro's own metal, so each gate that a bank output
+# drives gets a diode beside it as well.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_routed.odb 6_routed.sdc
 set_propagated_clock [all_clocks]
@@ -66,9 +71,24 @@ if { $diode_master eq "NULL" } {
   error "last round: no master $diode_cell"
 }
 
-# Each input's gate nearest to its pin: the first that the top's wire reaches.
+set units [$block getDbUnitsPerMicron]
 set diodes {}
 set nets {}
+set diode_targets {}
+proc add_diode { block master pin net target x y } {
+  upvar diodes diodes nets nets diode_targets diode_targets
+  set diode [odb::dbInst_create $block $master "input_diode_[llength $diodes]"]
+  $diode setLocation [expr { int($x) }] [expr { int($y) }]
+  $diode setOrient R0
+  $diode setPlacementStatus PLACED
+  [$diode findITerm $pin] connect $net
+  lappend diodes $diode
+  lappend nets $net
+  lappend diode_targets $target
+}
+
+# TILE INPUTS
+set input_diodes 0
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   if { [$bterm getIoType] ne "INPUT" } {
     continue
@@ -77,37 +97,76 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  set pin_box [$bterm getBBox]
-  set px [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set py [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-  set nearest ""
-  set nearest_distance 0
+  set gates 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
-    set box [[$iterm getInst] getBBox]
-    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py) }]
-    if { $nearest eq "" || $distance < $nearest_distance } {
-      set nearest $iterm
-      set nearest_distance $distance
-    }
+    set location [[$iterm getInst] getLocation]
+    add_diode $block $diode_master $diode_pin $net $iterm [lindex $location 0] [lindex $location 1]
+    incr gates
+    incr input_diodes
   }
-  if { $nearest eq "" } {
+  if { $gates == 0 } {
     error "last round: input [$bterm getName] reaches no gate"
   }
-  set gate [$nearest getInst]
-  set name "input_diode_[llength $diodes]"
-  set diode [odb::dbInst_create $block $diode_master $name]
-  set location [$gate getLocation]
-  $diode setLocation [lindex $location 0] [lindex $location 1]
-  $diode setOrient [$gate getOrient]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm $diode_pin] connect $net
-  lappend diodes $diode
-  lappend nets $net
 }
-puts "last round: [llength $diodes] diodes on [llength $nets] input nets"
+puts "last round: $input_diodes diodes beside the gates of the tile inputs"
+
+# BANK INPUTS
+# The diode starts just outside the halo, straight in front of the pin, on the macro side that the pin faces.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set bank_diodes 0
+set output_diodes 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock] } {
+          set location [[$sink getInst] getLocation]
+          add_diode $block $diode_master $diode_pin $net $sink [lindex $location 0] [lindex $location 1]
+          incr output_diodes
+        }
+      }
+      continue
+    }
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set px [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+    set py [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set gaps [list [expr { $py - [$macro_box yMin] }] [expr { [$macro_box yMax] - $py }] \
+      [expr { $px - [$macro_box xMin] }] [expr { [$macro_box xMax] - $px }]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set diode_width [$diode_master getWidth]
+    set diode_height [$diode_master getHeight]
+    set x [expr { $px - $diode_width / 2 }]
+    set y [expr { $py - $diode_height / 2 }]
+    switch $side {
+      0 { set y [expr { [$macro_box yMin] - ($halo_y + 1.0) * $units - $diode_height }] }
+      1 { set y [expr { [$macro_box yMax] + ($halo_y + 1.0) * $units }] }
+      2 { set x [expr { [$macro_box xMin] - ($halo_x + 1.0) * $units - $diode_width }] }
+      3 { set x [expr { [$macro_box xMax] + ($halo_x + 1.0) * $units }] }
+    }
+    add_diode $block $diode_master $diode_pin $net $iterm $x $y
+    incr bank_diodes
+  }
+}
+if { $bank_diodes == 0 } {
+  error "last round: no bank input found"
+}
+puts "last round: $bank_diodes diodes in front of the bank inputs"
+puts "last round: $output_diodes diodes beside the gates of the bank outputs"
+puts "last round: [llength $diodes] diodes on [llength [lsort -unique $nets]] nets"
 
 # Every cell but the new ones is locked while they are legalized.
 set new_cells [concat $clock_buffers $diodes]
@@ -122,28 +181,48 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The new cells take the orientation of the row they landed in.
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+foreach inst $new_cells {
+  set y [[$inst getBBox] yMin]
+  if { ![dict exists $row_orient $y] } {
+    error "last round: [$inst getName] lies in no row"
+  }
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation {*}[$inst getLocation]
+}
 check_placement -verbose
 
-set far [expr { 10 * [$block getDbUnitsPerMicron] }]
+set far [expr { 10 * $units }]
 set moved 0
-foreach diode $diodes net $nets {
-  set gate_box ""
-  foreach iterm [$net getITerms] {
-    if { [$iterm getInst] ne $diode && [$iterm isInputSignal] } {
-      set box [[$iterm getInst] getBBox]
-      set d [expr { abs([$box xMin] - [[$diode getBBox] xMin]) + abs([$box yMin] - [[$diode getBBox] yMin]) }]
-      if { $gate_box eq "" || $d < $gate_box } {
-        set gate_box $d
-      }
-    }
+set farthest 0
+foreach diode $diodes target $diode_targets {
+  set diode_box [$diode getBBox]
+  if { [[[$target getInst] getMaster] isBlock] } {
+    set target_box [$target getBBox]
+    set allowed [expr { ($halo_y + 3.78) * $units }]
+  } else {
+    set target_box [[$target getInst] getBBox]
+    set allowed 0
   }
-  if { $gate_box > $far } {
+  set dx [expr { max(0, max([$target_box xMin] - [$diode_box xMax], [$diode_box xMin] - [$target_box xMax])) }]
+  set dy [expr { max(0, max([$target_box yMin] - [$diode_box yMax], [$diode_box yMin] - [$target_box yMax])) }]
+  set distance [expr { max(0, $dx + $dy - $allowed) }]
+  set farthest [expr { max($farthest, $distance) }]
+  if { $distance > $far } {
     incr moved
+    puts "last round: [$diode getName] on [[[$diode findITerm $diode_pin] getNet] getName] lies\
+      [format %.1f [expr { $distance / double($units) }]] um beyond [[$target getInst] getName]/[[$target getMTerm] getName]"
   }
 }
-puts "last round: $moved diodes legalized more than 10 um from their gate"
+puts "last round: farthest diode [format %.1f [expr { $farthest / double($units) }]] um from its gate or beyond its bank's halo"
+puts "last round: $moved diodes legalized more than 10 um from their gate or beyond their bank's halo"
 
-foreach net [concat $changed $nets] {
+foreach net [lsort -unique [concat $changed $nets]] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
