@@ -193,8 +193,8 @@ own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative powe
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
 # third for a bank output that the ECO's own figures put under its 64 fF limit and sign-off read at 64.56 fF
-# (tile-r5). A last round (eco4) puts a clock buffer beside clock sinks over a slew limit and an antenna diode beside
-# the first gate of each input.
+# (tile-r5). A last round (eco4) puts a clock buffer beside clock sinks over a slew limit, an antenna diode in front of
+# each bank input and one beside each gate of a tile input or a bank output.
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6

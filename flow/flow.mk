@@ -149,8 +149,9 @@ endif
 
 # TILE LAST ROUND
 # The last round on the routed tile (flow/scripts/tile_last_round.tcl), in a variant of its own: a clock buffer beside
-# the clock sinks over TILE_CLOCK_SLEW (ns, at slow), and a diode beside the first gate of each input. It stands while
-# its source database, script, configuration and settings are unchanged.
+# the clock sinks over TILE_CLOCK_SLEW (ns, at slow), a diode in front of each bank input, and one beside each gate of
+# a tile input or a bank output. It stands while its source database, script, configuration and settings are
+# unchanged.
 TILE_LAST_SOURCE ?= eco3
 TILE_LAST_VARIANT ?= eco4
 TILE_DIODE ?= sg13g2_antennanp A
