@@ -147,39 +147,42 @@ endif
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 
-# TILE LAST ROUND
-# The last round on the routed tile (flow/scripts/tile_last_round.tcl), in a variant of its own: a clock buffer beside
-# the clock sinks over TILE_CLOCK_SLEW (ns, at slow), a diode in front of each bank input, and one beside each gate of
-# a tile input or a bank output. It stands while its source database, script, configuration and settings are
-# unchanged.
-TILE_LAST_SOURCE ?= eco3
-TILE_LAST_VARIANT ?= eco4
+# TILE DIODE ROUND
+# A round on the routed tile (flow/scripts/tile_diode_round.tcl), in a variant of its own: a clock buffer beside the
+# clock sinks over TILE_CLOCK_SLEW (ns, at slow), a diode in front of each bank input, and one beside each gate of a
+# tile input or a bank output. It stands while its source database, script, configuration and settings are
+# unchanged. A last ECO round repairs the slew that the diodes' wires add.
+TILE_ROUND_SOURCE ?= eco3
+TILE_ROUND_VARIANT ?= diodes
 TILE_DIODE ?= sg13g2_antennanp A
 TILE_CLOCK_BUFFER ?= sg13g2_buf_8
 TILE_CLOCK_SLEW ?= 0.15
-TILE_LAST_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_LAST_VARIANT)
-TILE_LAST_INPUTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_LAST_SOURCE)/6_final.odb \
-  $(PROJECT_DIR)/flow/scripts/tile_last_round.tcl $(PROJECT_DIR)/flow/ifp_tile/config.mk
-TILE_LAST_SETTINGS = $(TILE_DIODE) $(TILE_CLOCK_BUFFER) $(TILE_CLOCK_SLEW)
+# A flop input whose driver the routed wire joins only through Metal5 (ratio 200.9 in the strict deck, tile-r7).
+TILE_DIODE_GATES ?= u_banks.port_b_data*1*26*/D
+TILE_ROUND_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_ROUND_VARIANT)
+TILE_ROUND_INPUTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_ROUND_SOURCE)/6_final.odb \
+  $(PROJECT_DIR)/flow/scripts/tile_diode_round.tcl $(PROJECT_DIR)/flow/ifp_tile/config.mk
+TILE_ROUND_SETTINGS = $(TILE_DIODE) $(TILE_CLOCK_BUFFER) $(TILE_CLOCK_SLEW) $(TILE_DIODE_GATES)
 
-.PHONY: tile-last-round tile-last-round-run
-tile-last-round:
-	stamp=$$(set -o pipefail; (sha256sum $(TILE_LAST_INPUTS) | cut -d' ' -f1 && echo '$(TILE_LAST_SETTINGS)') | \
+.PHONY: tile-diode-round tile-diode-round-run
+tile-diode-round:
+	stamp=$$(set -o pipefail; (sha256sum $(TILE_ROUND_INPUTS) | cut -d' ' -f1 && echo '$(TILE_ROUND_SETTINGS)') | \
 	  sha256sum | cut -d' ' -f1) || exit 1; \
-	if [ -f $(TILE_LAST_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_LAST_RESULTS)/last_stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "tile-last-round: $(TILE_LAST_VARIANT) stands for its inputs"; \
+	if [ -f $(TILE_ROUND_RESULTS)/6_final.gds ] && [ "$$(cat $(TILE_ROUND_RESULTS)/round_stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "tile-diode-round: $(TILE_ROUND_VARIANT) stands for its inputs"; \
 	else \
-	  $(MAKE) tile-last-round-run ECO_SOURCE_VARIANT=$(TILE_LAST_SOURCE) ECO_VARIANT=$(TILE_LAST_VARIANT) && \
-	  echo $$stamp > $(TILE_LAST_RESULTS)/last_stamp; \
+	  $(MAKE) tile-diode-round-run ECO_SOURCE_VARIANT=$(TILE_ROUND_SOURCE) ECO_VARIANT=$(TILE_ROUND_VARIANT) && \
+	  echo $$stamp > $(TILE_ROUND_RESULTS)/round_stamp; \
 	fi
 
-tile-last-round-run:
+tile-diode-round-run:
 	test -f $(ECO_SOURCE)/6_final.odb
 	rm -rf $(ECO_FOLDERS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_routed.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
-	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/tile_last_round.tcl RUN_LOG_NAME_STEM=6_last \
-	  TILE_DIODE='$(TILE_DIODE)' TILE_CLOCK_BUFFER=$(TILE_CLOCK_BUFFER) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW)
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/tile_diode_round.tcl RUN_LOG_NAME_STEM=6_diodes \
+	  TILE_DIODE='$(TILE_DIODE)' TILE_CLOCK_BUFFER=$(TILE_CLOCK_BUFFER) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
+	  TILE_DIODE_GATES='$(TILE_DIODE_GATES)'
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

@@ -1,6 +1,7 @@
 # Retired: no make target runs this script and CI does not read it. It is the tile's first last round, run by
-# 'make tile-input-diodes' (variant eco4 from eco3) at commit 1cb8449; flow/scripts/tile_last_round.tcl replaced it, placing
-# the same diodes after one clock buffer beside clock sinks over the slew limit. Kept as it ran, below.
+# 'make tile-input-diodes' (variant eco4 from eco3) at commit 1cb8449; the tile's last round replaced it, placing the same
+# diodes after one clock buffer beside clock sinks over the slew limit, and flow/scripts/tile_diode_round.tcl now places
+# diodes on every gate of each input and on the banks' pins. Kept as it ran, below.
 #
 # An antenna diode beside the first gate of each tile input, on the routed tile.
 # The tile's abstract carries no antenna values, so the top's router joins its long wires to a tile input without

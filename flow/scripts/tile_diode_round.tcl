@@ -1,6 +1,6 @@
-# The last round on the routed tile: a clock buffer beside clock sinks whose slew is over a limit, and an antenna diode
-# beside the first gate of each tile input. Only the new cells are placed, every other cell is locked, and only the
-# nets that they change are routed again.
+# A round on the routed tile: a clock buffer beside clock sinks whose slew is over a limit, and antenna diodes on the
+# tile inputs and the banks' pins. Only the new cells are placed, every other cell is locked, and only the nets that
+# they change are routed again.
 #
 # Clock sinks. The tree can leave a few registers far from the buffer that drives them (one leaf net of about 1 mm to
 # four output registers, 0.200 ns of slew at slow and 0.178 ns at typical against sign-off's 0.150). Each such leaf net
@@ -36,7 +36,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set clock_master [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
 if { $clock_master eq "NULL" } {
-  error "last round: no master $::env(TILE_CLOCK_BUFFER)"
+  error "diode round: no master $::env(TILE_CLOCK_BUFFER)"
 }
 set clock_buffers {}
 foreach net_name [lsort [dict keys $slow_sinks]] {
@@ -56,19 +56,19 @@ foreach net_name [lsort [dict keys $slow_sinks]] {
     -location $location -buffer_name $name -net_name "${name}_net"]]
   set source_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   if { $buffer eq "NULL" || $source_net eq "NULL" } {
-    error "last round: the buffer $name was not inserted"
+    error "diode round: the buffer $name was not inserted"
   }
   lappend clock_buffers $buffer
   lappend changed $source_net [[$buffer findITerm A] getNet]
-  puts "last round: [$buffer getName] drives [llength $pins] sinks of $net_name at $location um"
+  puts "diode round: [$buffer getName] drives [llength $pins] sinks of $net_name at $location um"
 }
-puts "last round: [llength $clock_buffers] clock buffers"
+puts "diode round: [llength $clock_buffers] clock buffers"
 
 # INPUT DIODES
 lassign $::env(TILE_DIODE) diode_cell diode_pin
 set diode_master [[ord::get_db] findMaster $diode_cell]
 if { $diode_master eq "NULL" } {
-  error "last round: no master $diode_cell"
+  error "diode round: no master $diode_cell"
 }
 
 set units [$block getDbUnitsPerMicron]
@@ -108,10 +108,26 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     incr input_diodes
   }
   if { $gates == 0 } {
-    error "last round: input [$bterm getName] reaches no gate"
+    error "diode round: input [$bterm getName] reaches no gate"
   }
 }
-puts "last round: $input_diodes diodes beside the gates of the tile inputs"
+puts "diode round: $input_diodes diodes beside the gates of the tile inputs"
+
+# NAMED GATES
+# TILE_DIODE_GATES names gate pins, by patterns that match one pin each, that the strict antenna deck found over the
+# limit although the router's check passed them, where the driver is joined only through a higher metal.
+if { [env_var_exists_and_non_empty TILE_DIODE_GATES] } {
+  foreach pattern $::env(TILE_DIODE_GATES) {
+    set pin [get_pins $pattern]
+    if { [llength $pin] != 1 } {
+      error "diode round: TILE_DIODE_GATES pattern $pattern matches [llength $pin] pins"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set location [[$iterm getInst] getLocation]
+    add_diode $block $diode_master $diode_pin [$iterm getNet] $iterm [lindex $location 0] [lindex $location 1]
+    puts "diode round: named gate [get_full_name $pin] gets a diode"
+  }
+}
 
 # BANK INPUTS
 # The diode starts just outside the halo, straight in front of the pin, on the macro side that the pin faces.
@@ -162,11 +178,11 @@ foreach inst [$block getInsts] {
   }
 }
 if { $bank_diodes == 0 } {
-  error "last round: no bank input found"
+  error "diode round: no bank input found"
 }
-puts "last round: $bank_diodes diodes in front of the bank inputs"
-puts "last round: $output_diodes diodes beside the gates of the bank outputs"
-puts "last round: [llength $diodes] diodes on [llength [lsort -unique $nets]] nets"
+puts "diode round: $bank_diodes diodes in front of the bank inputs"
+puts "diode round: $output_diodes diodes beside the gates of the bank outputs"
+puts "diode round: [llength $diodes] diodes on [llength [lsort -unique $nets]] nets"
 
 # Every cell but the new ones is locked while they are legalized.
 set new_cells [concat $clock_buffers $diodes]
@@ -190,7 +206,7 @@ foreach row [$block getRows] {
 foreach inst $new_cells {
   set y [[$inst getBBox] yMin]
   if { ![dict exists $row_orient $y] } {
-    error "last round: [$inst getName] lies in no row"
+    error "diode round: [$inst getName] lies in no row"
   }
   $inst setOrient [dict get $row_orient $y]
   $inst setLocation {*}[$inst getLocation]
@@ -215,12 +231,12 @@ foreach diode $diodes target $diode_targets {
   set farthest [expr { max($farthest, $distance) }]
   if { $distance > $far } {
     incr moved
-    puts "last round: [$diode getName] on [[[$diode findITerm $diode_pin] getNet] getName] lies\
+    puts "diode round: [$diode getName] on [[[$diode findITerm $diode_pin] getNet] getName] lies\
       [format %.1f [expr { $distance / double($units) }]] um beyond [[$target getInst] getName]/[[$target getMTerm] getName]"
   }
 }
-puts "last round: farthest diode [format %.1f [expr { $farthest / double($units) }]] um from its gate or beyond its bank's halo"
-puts "last round: $moved diodes legalized more than 10 um from their gate or beyond their bank's halo"
+puts "diode round: farthest diode [format %.1f [expr { $farthest / double($units) }]] um from its gate or beyond its bank's halo"
+puts "diode round: $moved diodes legalized more than 10 um from their gate or beyond their bank's halo"
 
 foreach net [lsort -unique [concat $changed $nets]] {
   if { [$net getWire] ne "NULL" } {
@@ -229,17 +245,17 @@ foreach net [lsort -unique [concat $changed $nets]] {
 }
 
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_last_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_diodes_congestion.rpt
 
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_last_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/last_maze.log -verbose 1]
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_diodes_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/diodes_maze.log -verbose 1]
 detailed_route {*}$route_arguments
 
 for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] > 0 } { incr round } {
   repair_antennas
   detailed_route {*}$route_arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_last_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/6_diodes_antennas.log
 
 estimate_parasitics -placement
 set over 0
@@ -248,7 +264,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     incr over
   }
 }
-puts "last round: $over clock sinks over $::env(TILE_CLOCK_SLEW) ns after the round (global-route estimate)"
+puts "diode round: $over clock sinks over $::env(TILE_CLOCK_SLEW) ns after the round (global-route estimate)"
 
 filler_placement $::env(FILL_CELLS)
 check_placement
