@@ -25,7 +25,10 @@ Figures come from several runs, and each figure names its run:
 * tile-r5, the tile on the current outline (1,790.4 by 1,107.54 um), with
   its third ECO round (``eco3``, the tile that top-14 used).
 * tile-r6, the tile of the current RTL on the same outline, with its last
-  round (``eco4``, the tile that the top's flow and sign-off now use).
+  round (``eco4``, the tile of top-20, the last top built).
+* tile-r7, tile-r6's flow with the diode round and a fourth ECO round
+  (``eco4``), the tile that the top's flow and sign-off now use. No top
+  has been built with it yet.
 
 The top of the current RTL has no routed layout, so the top's figures
 below come from layouts built from the RTL before the mends of the block
@@ -880,12 +883,13 @@ Not measured, or not yet possible:
 * Antennas on the nets that cross a tile's edge. Sign-off's antenna check
   sees each tile as its abstract, which carries no antenna values. The
   kit's antenna rules in a strict form run on the top's merged GDS as an
-  own deck of the top's sign-off, but no top layout has been through it,
-  so these nets are unchecked on every top so far. On tile-r6 alone, with
-  a 1,500 um wire on each input, 3 of 217 inputs are over the limit and
-  rest on the top's diodes beside the tile pins; three nets inside the
-  tile (two SRAM inputs and one flop input, ratios 200.9 to 266.7) are
-  over the limit in the strict form and are not repaired.
+  own deck of the top's sign-off, and on the tile's GDS as an own deck of
+  the tile's. Top-20's run, with tile-r6, marked 14 to 20 places in the
+  top over the limit, not yet traced to their nets. On tile-r7 alone,
+  with a 1,500 um wire on each input, 3 of 217 inputs are over the limit
+  (``cmd_offset[6]``, ``ld_exp[7]``, ``ld_valid``) and rest on the top's
+  diodes beside the tile pins. Inside tile-r7 the strict form finds no
+  net over the limit (tile-r6: two SRAM inputs and one flop input).
 * The sign-off misses of the last top judged (top-14 after its second ECO
   round): setup -0.235 ns on 5 endpoints at slow in func and off, 9 slew
   pins and 2 capacitance pins at slow.

@@ -542,6 +542,28 @@ Physical runs
      -
      -
      - *Release build*, Fifth release build
+   * - tile-r7, first diode round
+     - tile-r6's flow from an empty build folder on a replaced machine at 9ae2a8c, with the diode round as its last round (``eco4``: one clock buffer, 1,726 diodes on the tile inputs' gates, the bank inputs and the bank outputs' gates)
+     - synthesis to GDS, three ECO rounds, the diode round routed with no violation; ``signoff run signoff/ifp_tile.toml -j 6`` with the strict deck: SIGNOFF FAIL (28 passed; ``drc`` on one net through the strict deck, ``electrical`` on 39 bank input slews at slow)
+     - +0.103 (sign-off)
+     - 0
+     - +0.066 at fast
+     - 0
+     - 0 (router); strict deck on the tile: 1 net over (200.9), against 3 on tile-r6
+     - 682,637
+     - 52.1% (sign-off's cell area over the free core)
+     - *Tile antenna diodes*
+   * - tile-r7
+     - the same ``eco3`` with the diode round of 41f7f0e (variant ``diodes``: 1,727 diodes, one on a named flop input) and a fourth ECO round (``eco4``)
+     - diode round and ``eco4`` routed with no violation and no antenna net; ``signoff run signoff/ifp_tile.toml -j 6`` with the strict deck: SIGNOFF PASS (30 checks)
+     - +0.103 (sign-off)
+     - 0
+     - +0.066 at fast
+     - 0
+     - 0 (sign-off drc and routing); strict deck on the tile: no net over; with 1,500 um input wires: 3 of 217 inputs over
+     - 683,951
+     - 52.2% (over 52%)
+     - *Tile antenna diodes*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``
