@@ -11,7 +11,8 @@
 # net however the top routes it.
 #
 # Bank diodes. The SRAM's own wire from each input pin to its gates takes a large share of the antenna limit, which
-# the router's check does not count in full, so every bank input gets a diode in the first row in front of its pin.
+# the router's check does not count in full, so every bank input has a diode in the first row in front of it. Pins of
+# one net close together share one diode, since the diodes cost utilization.
 # The SRAM's output drivers are joined to its pins through the macro's own metal, so each gate that a bank output
 # drives gets a diode beside it as well.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -130,8 +131,12 @@ if { [env_var_exists_and_non_empty TILE_DIODE_GATES] } {
 }
 
 # BANK INPUTS
-# The diode starts just outside the halo, straight in front of the pin, on the macro side that the pin faces.
+# The diode starts just outside the halo, straight in front of the pin, on the macro side that the pin faces. Pins of
+# one net within TILE_BANK_DIODE_SHARE um of a diode's pin share that diode.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set share [expr { $::env(TILE_BANK_DIODE_SHARE) * $units }]
+set bank_diode_pins [dict create]
+set shared_pins 0
 set bank_diodes 0
 set output_diodes 0
 foreach inst [$block getInsts] {
@@ -160,6 +165,20 @@ foreach inst [$block getInsts] {
     set pin_box [$iterm getBBox]
     set px [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
     set py [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set key [list [$inst getName] [$net getName]]
+    set near 0
+    if { [dict exists $bank_diode_pins $key] } {
+      foreach {dx dy} [dict get $bank_diode_pins $key] {
+        if { abs($dx - $px) + abs($dy - $py) <= $share } {
+          set near 1
+        }
+      }
+    }
+    if { $near } {
+      incr shared_pins
+      continue
+    }
+    dict lappend bank_diode_pins $key $px $py
     set gaps [list [expr { $py - [$macro_box yMin] }] [expr { [$macro_box yMax] - $py }] \
       [expr { $px - [$macro_box xMin] }] [expr { [$macro_box xMax] - $px }]]
     set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
@@ -180,7 +199,7 @@ foreach inst [$block getInsts] {
 if { $bank_diodes == 0 } {
   error "diode round: no bank input found"
 }
-puts "diode round: $bank_diodes diodes in front of the bank inputs"
+puts "diode round: $bank_diodes diodes in front of the bank inputs, $shared_pins more inputs share one"
 puts "diode round: $output_diodes diodes beside the gates of the bank outputs"
 puts "diode round: [llength $diodes] diodes on [llength [lsort -unique $nets]] nets"
 
