@@ -26,7 +26,7 @@ Figures come from several runs, and each figure names its run:
   its third ECO round (``eco3``, the tile that top-14 used).
 * tile-r6, the tile of the current RTL on the same outline, with its last
   round (``eco4``, the tile of top-20, the last top built).
-* tile-r7, tile-r6's flow with the diode round and a fourth ECO round
+* tile-r8, tile-r6's flow with the diode round and a fourth ECO round
   (``eco4``), the tile that the top's flow and sign-off now use. No top
   has been built with it yet.
 
@@ -885,10 +885,10 @@ Not measured, or not yet possible:
   kit's antenna rules in a strict form run on the top's merged GDS as an
   own deck of the top's sign-off, and on the tile's GDS as an own deck of
   the tile's. Top-20's run, with tile-r6, marked 14 to 20 places in the
-  top over the limit, not yet traced to their nets. On tile-r7 alone,
+  top over the limit, not yet traced to their nets. On tile-r8 alone,
   with a 1,500 um wire on each input, 3 of 217 inputs are over the limit
   (``cmd_offset[6]``, ``ld_exp[7]``, ``ld_valid``) and rest on the top's
-  diodes beside the tile pins. Inside tile-r7 the strict form finds no
+  diodes beside the tile pins. Inside tile-r8 the strict form finds no
   net over the limit (tile-r6: two SRAM inputs and one flop input).
 * The sign-off misses of the last top judged (top-14 after its second ECO
   round): setup -0.235 ns on 5 endpoints at slow in func and off, 9 slew

@@ -18,15 +18,16 @@ The tile's sign-off now runs the strict deck as an own deck, as the top's
 does. The round after ``eco3`` (``flow/scripts/tile_diode_round.tcl``,
 variant ``diodes``) places, besides its clock buffer:
 
-* a diode in front of each of the 1,248 bank inputs, just outside the
-  bank's halo, since the pin edge itself lies in the halo,
+* diodes in front of the 1,248 bank inputs, just outside the bank's
+  halo, since the pin edge itself lies in the halo (one a pin on tile-r7,
+  shared by pins of one net within 20 um on tile-r8, below),
 * a diode beside each gate of a tile input (222, one beside the nearest
   gate only before) and beside each gate that a bank output drives (256),
 * a diode beside each gate pin named in ``TILE_DIODE_GATES``, for a net
   that the strict deck finds although the router's check passes it.
 
-Only the new cells are legalized, with every other cell locked. 460 of
-the 1,727 diodes landed more than 10 um from their gate, or further than
+Only the new cells are legalized, with every other cell locked. On
+tile-r7, 460 of the 1,727 diodes landed more than 10 um from their gate, or further than
 that beyond the bank's halo (52.1 um at most, in front of bank 0's
 address pins, where the first rows are full). Their wires add load to the
 bank inputs, so a fourth ECO round (``eco4``) with the third round's
@@ -132,7 +133,66 @@ has been built on this machine). The three tile inputs that the
 from their gates, joined through a higher metal, and rest on the top's
 diodes beside the tile pins. No top has been built with tile-r7.
 
-.. image:: img/ifp_tile_r7_route.png
+Shared bank diodes (tile-r8)
+----------------------------
 
-The routed tile-r7 (``eco4``), drawn by ``flow/scripts/save_layout_image.tcl``
+658 of the 1,248 bank inputs hang on tie nets, and many BIST nets reach
+neighbouring pins of both ports, so one diode can serve several pins of a
+net. The round of a0b927b gives a diode to a bank pin only when no diode
+of the same net stands within ``TILE_BANK_DIODE_SHARE`` (20 um) of a pin
+that already has one. It ran from the same ``eco3`` in a worktree of
+41f7f0e with that change (the committed script differs only in a
+comment)::
+
+    diode round: 732 diodes in front of the bank inputs, 516 more inputs share one
+    diode round: 1211 diodes on 882 nets
+    diode round: 249 diodes legalized more than 10 um from their gate or beyond their bank's halo
+
+The fourth ECO round started from fewer misses (``slew 4, capacitance 1,
+fanout 35``) and inserted 44 buffers in 49 nets; its router check found one
+antenna net, mended with 4 diodes. The tile part of
+``scripts/check_outline.py`` on ``eco4`` reads::
+
+    tile utilization  51.9% (680,498 um2 of cells in 1,310,471 um2 of core less 4 macros and halos)
+
+and the strict deck on its GDS::
+
+    ANTENNA PASS ifp_tile: no marker in 31 rules (6_final.gds, 13.9 min; report .../ifp_tile.lyrdb)
+
+``signoff run signoff/ifp_tile.toml -j 8`` in that worktree, with the strict
+deck, took 36 minutes::
+
+    PASS  drc          4 of 4 items passed, 2143 s
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.103 ns at slow, hold +0.066 ns at fast, 78.81 mW, clock skew
+0.557 ns and IR drop 0.065%. With a 1,500 um wire on each input, the same
+three inputs are over as on tile-r7 (``make antenna-tile-pins``, ratios
+1,668.7 to 1,683.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-r7
+     - tile-r8
+   * - diodes of the diode round
+     - 1,727
+     - 1,211
+   * - strict deck, nets over 200 inside the tile
+     - 0
+     - 0
+   * - setup at slow, hold at fast (sign-off)
+     - +0.103 ns, +0.066 ns
+     - +0.103 ns, +0.066 ns
+   * - cell area, utilization
+     - 683,951 um2, 52.2%
+     - 680,498 um2, 51.9%
+   * - power (workload)
+     - 78.87 mW
+     - 78.81 mW
+
+.. image:: img/ifp_tile_r8_route.png
+
+The routed tile-r8 (``eco4``), drawn by ``flow/scripts/save_layout_image.tcl``
 with ``IMAGE_DATABASE`` set to ``eco4/6_final.odb``.

@@ -564,6 +564,17 @@ Physical runs
      - 683,951
      - 52.2% (over 52%)
      - *Tile antenna diodes*
+   * - tile-r8
+     - tile-r7's ``eco3`` with the diode round of a0b927b (bank pins of one net within 20 um share a diode: 1,211 diodes) and a fourth ECO round (``eco4``), in a worktree
+     - diode round and ``eco4`` routed with no violation and no antenna net; ``signoff run signoff/ifp_tile.toml -j 8`` with the strict deck: SIGNOFF PASS (30 checks)
+     - +0.103 (sign-off)
+     - 0
+     - +0.066 at fast
+     - 0
+     - 0 (sign-off drc and routing); strict deck on the tile: no net over; with 1,500 um input wires: 3 of 217 inputs over
+     - 680,498
+     - 51.9%
+     - *Tile antenna diodes*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

@@ -21,20 +21,20 @@ array: integration notes*) are in doc/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r7 sign-off |
-| function | bit-exact with the model | all 12 bench runs (with the tests of the five mends and `read_ahead`) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r7 | sign-off `bench` and `gatesim` of tile-r7 at 41f7f0e; the top's netlists of the current RTL not yet |
+| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r8 sign-off |
+| function | bit-exact with the model | all 12 bench runs (with the tests of the five mends and `read_ahead`) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r8 | sign-off `bench` and `gatesim` of tile-r8; the top's netlists of the current RTL not yet |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r7 sign-off at 41f7f0e |
-| tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r7, sign-off `size` |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r7, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r8 sign-off |
+| tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r8, sign-off `size` |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r8, sign-off |
 | clock, top | as above | current RTL: sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
-| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.558 ns, insertion 2.43 ns at slow: over the tile's share (tile-r6: 0.557 ns, tile-r5: 0.396 ns) | tile-r7, sign-off `clocks` |
+| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r8, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-20: `clk` insertion 4.184 to 4.959 ns, skew 0.775 ns at slow, over the limit (0.482 at typ, 0.407 at fast), between a tile 1 multiplier register and a sequencer register; `clk_axil` insertion 3.958 to 4.186 ns, skew 0.228 ns at slow; top-14: `clk` skew 0.643 ns at slow | top-20 `eco3` with tile-r6, `scripts/clock_tree.py`; top-14 `eco2` |
-| tile utilization | at most 52% | 52.2% routed, by the specification's definition: over the limit, from 1,727 antenna diodes (tile-r6: 51.5%) | tile-r7, the tile part of `scripts/check_outline.py` |
+| tile utilization | at most 52% | 51.9% routed, by the specification's definition (tile-r7, with a diode on every bank pin: 52.2%, over the limit) | tile-r8, the tile part of `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-20, `scripts/check_outline.py` |
 | channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-20, `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.9 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r7, top-20 `eco3` (with tile-r6), sign-off `ir` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.8 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r8, top-20 `eco3` (with tile-r6), sign-off `ir` |
 | scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 and 1,162 flops, 4 in the top of 1,788 and 1,789; all 20 shift in simulation | tile-r6 and top-20 after its third ECO round, `tests/scan/run.sh` |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
@@ -51,25 +51,26 @@ an arriving group, `KT_DATA` writes held between interpolations, and the
 last of them changes only the top. The fifth release build lays the
 block out again from dff4295 (*Release build*, Fifth release build).
 
-Tile. The current tile (tile-r7, built at 41f7f0e from an empty build
-folder) gives SIGNOFF PASS with `signoff run` (30 checks), whose `drc`
-now also runs the kit's antenna rules in their strict form on the
-tile's GDS: setup +0.103 ns at slow, hold +0.066 ns at fast, 78.9 mW.
-After its three ECO rounds a diode round buffers one clock leaf net whose
-four output registers sat 1 mm from its driver and places 1,727
-antenna diodes: one in front of each of the 1,248 bank inputs, one beside
-each gate of a tile input or a bank output, and one on a flop input that
-the strict rules found over the limit. A fourth ECO round (`eco4`)
-repairs the slew that the diodes' wires add to the bank inputs (*Tile
-antenna diodes*). The strict rules had found two bank inputs and that
-flop input over the limit on tile-r6, whose sign-off did not run them.
-The diodes raise the tile's utilization to 52.2%, over the
-specification's 52% (see the open items). Its own clock skew, 0.558 ns,
-is over the 0.4 ns share that the specification plans for it. Its `rtl`
-check, like tile-r6's, settles some multiplier-lane points by random
-cycles (see the open items). Every top so far was built with tile-r6
-(third to fifth release builds, SIGNOFF PASS with `--release` at
-6ad70a1), and no top has been built with tile-r7.
+Tile. The current tile (tile-r8, the flow of a0b927b on the `eco3` of a
+build from an empty build folder) gives SIGNOFF PASS with `signoff run`
+(30 checks), whose `drc` now also runs the kit's antenna rules in their
+strict form on the tile's GDS: setup +0.103 ns at slow, hold +0.066 ns
+at fast, 78.8 mW, utilization 51.9%. After its three ECO rounds a diode
+round buffers one clock leaf net whose four output registers sat 1 mm
+from its driver and places 1,211 antenna diodes: in front of the 1,248
+bank inputs (pins of one net within 20 um share one), beside each gate of
+a tile input or a bank output, and on a flop input that the strict rules
+found over the limit. A fourth ECO round (`eco4`) repairs the slew that
+the diodes' wires add to the bank inputs (*Tile antenna diodes*). The
+strict rules had found two bank inputs and that flop input over the
+limit on tile-r6, whose sign-off did not run them. A diode on every bank
+pin (tile-r7) also passed sign-off but put the tile at 52.2%, over the
+specification's 52%. Its own clock skew, 0.557 ns, is over the 0.4 ns
+share that the specification plans for it. Its `rtl` check, like
+tile-r6's, settles some multiplier-lane points by random cycles (see the
+open items). Every top so far was built with tile-r6 (third to fifth
+release builds, SIGNOFF PASS with `--release` at 6ad70a1), and no top
+has been built with tile-r8.
 
 Top. No top of the current RTL has a sign-off verdict. Top-18 (dd1f14f)
 and top-19 (c32399c), built from the RTL before the `COEF_ADDR` mend,
@@ -126,18 +127,13 @@ project's own checks under keys without a colon.
   own deck of the top's sign-off (`own/antenna_strict`), on the tile's GDS
   as an own deck of the tile's, and by `make antenna-check`. Top-20's run,
   with tile-r6, marked 14 to 20 places in the top over the limit, not yet
-  traced to their nets. On tile-r7 with a 1,500 um wire and no diode on
+  traced to their nets. On tile-r8 with a 1,500 um wire and no diode on
   each input (`make antenna-tile-pins`), 3 of 217 inputs are still over
   the limit (`cmd_offset[6]`, `ld_exp[7]`, `ld_valid`: their diodes were
   legalized 11 to 15 um away and are joined through a higher metal),
   against 151 without the input diodes, so those three rest on the top's
-  diodes beside the tile pins. Inside tile-r7 the strict rules find no
+  diodes beside the tile pins. Inside tile-r8 the strict rules find no
   net over the limit.
-- Tile utilization is 52.2% on tile-r7, over the specification's 52%
-  (683,951 um2 of standard cells in 1,310,471 um2 of free core). The
-  1,727 antenna diodes of the diode round take about 9,400 um2 (0.7%);
-  tile-r6 read 51.5%. Only the tile part of `scripts/check_outline.py` ran
-  on tile-r7, since no top has been built with it.
 - The top of the current RTL misses setup. Top-20 (dff4295) fails
   sign-off's `slack` after its third ECO round by 0.526 ns on 8 endpoints
   at slow, on paths from the sequencer's running step to the control
@@ -220,8 +216,8 @@ project's own checks under keys without a colon.
   ns against 0.7 ns. The flat clock check's negative run was not made,
   because it follows a passing intact run. Flat timing counts the port
   budgets from sign-off's own reference register (9c461dc).
-- The tile's own skew (sign-off's `clock_skew_ns` at slow) is 0.558 ns on
-  tile-r7 and 0.557 ns on tile-r6, over its 0.4 ns share of the flat
+- The tile's own skew (sign-off's `clock_skew_ns` at slow) is 0.557 ns on
+  tile-r8 and on tile-r6, over its 0.4 ns share of the flat
   0.7 ns; tile-r5 read 0.396 ns on the RTL before the block-shift mend.
   The clock buffer of tile-r6's last round did not change it (0.557 ns
   before that round too). The flat figure on
@@ -305,7 +301,7 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`), a diode round that puts a clock buffer beside clock sinks over a slew limit, an antenna diode in front of each bank input and one beside each gate of a tile input or a bank output (variant `diodes`, `make tile-diode-round`), and a fourth ECO round (`eco4`) |
+| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`), a diode round that puts a clock buffer beside clock sinks over a slew limit, antenna diodes in front of the bank inputs and one beside each gate of a tile input or a bank output (variant `diodes`, `make tile-diode-round`), and a fourth ECO round (`eco4`) |
 | `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
 | `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
 | `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
@@ -340,15 +336,15 @@ seen to fail.
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
 | `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r6 and top-20 after its third ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | the tile after global placement: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r7 alone: the tile part reads 52.2%, over the limit, and the script then stops on the missing top database; tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r8 alone: the tile part reads 51.9%, and the script then stops on the missing top database (tile-r7: 52.2%, over); tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
 | `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r6 and top-20 after its third ECO round: fail at slow, setup -0.526 ns on 8 endpoints in func, as sign-off; shift at slow and both modes at fast pass (worst hold +0.020 ns at fast), and the negative run at fast fails (-93.8 ns); tile-r5 and top-14 after its second ECO round: fail at slow, -0.235 ns on 5 endpoints. Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
-| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r7 (`eco4`): pass, no marker in 31 rules; its first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
-| `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r7: fail, 3 of 217 inputs; tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
+| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
+| `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r8 and tile-r7: fail, 3 of 217 inputs; tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 and 8 (15 cases each, CI); at 4 the eleven transform cases fail the loop check |
 
 The scan bench simulates the scan cone of the netlists: every cell that
