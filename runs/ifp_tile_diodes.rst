@@ -27,8 +27,8 @@ variant ``diodes``) places, besides its clock buffer:
   that the strict deck finds although the router's check passes it.
 
 Only the new cells are legalized, with every other cell locked. On
-tile-r7, 460 of the 1,727 diodes landed more than 10 um from their gate, or further than
-that beyond the bank's halo (52.1 um at most, in front of bank 0's
+tile-r7, 460 of the 1,727 diodes landed more than 10 um from their gate,
+or further than that beyond the bank's halo (52.1 um at most, in front of bank 0's
 address pins, where the first rows are full). Their wires add load to the
 bank inputs, so a fourth ECO round (``eco4``) with the third round's
 margins repairs slew, capacitance and fanout and routes again.
@@ -55,15 +55,15 @@ deck (``own/antenna_strict/Ant.b_Metal4`` to ``Ant.b_TopMetal2``, at
 
 A BIST data net drives several pins of a bank on both ports (net11561
 reaches ``A_BIST_DIN[0]`` to ``[2]`` and ``B_BIST_DIN[0]`` to ``[2]`` of
-bank 3), and each of those pins now has a diode's wire as well. Setup was +0.103 ns at slow and hold +0.066 ns
-at fast, both as before the round. The named gate and the fourth ECO round
-came from these two failures.
+bank 3), and each of those pins now has a diode's wire as well. Setup
+was +0.103 ns at slow and hold +0.066 ns at fast. The named gate and the
+fourth ECO round came from these two failures.
 
 Result (tile-r7)
 ----------------
 
 The diode round of 41f7f0e placed 1,727 diodes on 882 nets, the named
-flop input among them, and routed clean in four iterations. The fourth
+flop input among them, and routed clean. The fourth
 ECO round started with the bank inputs over their limits and no timing
 miss (from ``eco4/6_eco.log``)::
 
@@ -160,7 +160,7 @@ and the strict deck on its GDS::
     ANTENNA PASS ifp_tile: no marker in 31 rules (6_final.gds, 13.9 min; report .../ifp_tile.lyrdb)
 
 ``signoff run signoff/ifp_tile.toml -j 8`` in that worktree, with the strict
-deck, took 36 minutes::
+deck, took 37 minutes::
 
     PASS  drc          4 of 4 items passed, 2143 s
     SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
