@@ -65,7 +65,7 @@ the diodes' wires add to the bank inputs (*Tile antenna diodes*). The
 strict rules had found two bank inputs and that flop input over the
 limit on tile-r6, whose sign-off did not run them. A diode on every bank
 pin (tile-r7) also passed sign-off but put the tile at 52.2%, over the
-specification's 52%. Its own clock skew, 0.557 ns, is over the 0.4 ns
+specification's 52%. Tile-r8's own clock skew, 0.557 ns, is over the 0.4 ns
 share that the specification plans for it. Its `rtl` check, like
 tile-r6's, settles some multiplier-lane points by random cycles (see the
 open items). Every top so far was built with tile-r6 (third to fifth
