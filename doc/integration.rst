@@ -30,10 +30,10 @@ Figures come from several runs, and each figure names its run:
   (``eco4``), the tile that the top's flow and sign-off now use. No top
   has been built with it yet.
 
-The top of the current RTL has no routed layout, so the top's figures
-below come from layouts built from the RTL before the mends of the block
-shift, ``PROG_LEN``, the MBIST start and held kernel writes; the ports and
-floorplan are the same.
+The top's figures below come from the tops listed above, built from the
+RTL before the mends of the block shift, ``PROG_LEN``, the MBIST start and
+held kernel writes, with the same ports and floorplan; top-20, of the
+current RTL, is routed but not signed off.
 
 Outline
 -------
