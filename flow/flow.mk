@@ -148,8 +148,9 @@ endif
 	$(ECO_ORFS) do-6_report do-gds
 
 # TILE DIODE ROUND
-# A round on the routed tile (flow/scripts/tile_diode_round.tcl), in a variant of its own: a clock buffer beside the
-# clock sinks over TILE_CLOCK_SLEW (ns, at slow), diodes in front of the bank inputs, and one beside each gate of a
+# A round on the routed tile (flow/scripts/tile_diode_round.tcl), in a variant of its own: a clock buffer in front of
+# the clock sinks more than TILE_CLOCK_WINDOW (ns, at slow) ahead of the latest, one beside the clock sinks over
+# TILE_CLOCK_SLEW (ns, at slow), diodes in front of the bank inputs, and one beside each gate of a
 # tile input or a bank output. It stands while its source database, script, configuration and settings are
 # unchanged. A last ECO round repairs the slew that the diodes' wires add.
 TILE_ROUND_SOURCE ?= eco3
@@ -157,6 +158,9 @@ TILE_ROUND_VARIANT ?= diodes
 TILE_DIODE ?= sg13g2_antennanp A
 TILE_CLOCK_BUFFER ?= sg13g2_buf_8
 TILE_CLOCK_SLEW ?= 0.15
+# Wider than the leaves' spread below the latest sink, about 0.51 ns at slow with the 5% late derate on tile-r8,
+# and narrower than the 0.63 ns of the register that its tree hung on a branch buffer.
+TILE_CLOCK_WINDOW ?= 0.55
 # A flop input whose driver the routed wire joins only through Metal5 (ratio 200.9 in the strict deck, tile-r7).
 TILE_DIODE_GATES ?= u_banks.port_b_data*1*26*/D
 # Bank pins of one net within this distance (um) of a diode's pin share it.
@@ -164,7 +168,8 @@ TILE_BANK_DIODE_SHARE ?= 20
 TILE_ROUND_RESULTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_ROUND_VARIANT)
 TILE_ROUND_INPUTS = $(TILE_WORK)/results/ihp-sg13g2/ifp_tile/$(TILE_ROUND_SOURCE)/6_final.odb \
   $(PROJECT_DIR)/flow/scripts/tile_diode_round.tcl $(PROJECT_DIR)/flow/ifp_tile/config.mk
-TILE_ROUND_SETTINGS = $(TILE_DIODE) $(TILE_CLOCK_BUFFER) $(TILE_CLOCK_SLEW) $(TILE_DIODE_GATES) $(TILE_BANK_DIODE_SHARE)
+TILE_ROUND_SETTINGS = $(TILE_DIODE) $(TILE_CLOCK_BUFFER) $(TILE_CLOCK_SLEW) $(TILE_CLOCK_WINDOW) $(TILE_DIODE_GATES) \
+  $(TILE_BANK_DIODE_SHARE)
 
 .PHONY: tile-diode-round tile-diode-round-run
 tile-diode-round:
@@ -183,8 +188,10 @@ tile-diode-round-run:
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_routed.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_routed.sdc
+	cp $(ECO_SOURCE)/6_final.spef $(ECO_RESULTS)/6_routed.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/tile_diode_round.tcl RUN_LOG_NAME_STEM=6_diodes \
 	  TILE_DIODE='$(TILE_DIODE)' TILE_CLOCK_BUFFER=$(TILE_CLOCK_BUFFER) TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
+	  TILE_CLOCK_WINDOW=$(TILE_CLOCK_WINDOW) \
 	  TILE_DIODE_GATES='$(TILE_DIODE_GATES)' TILE_BANK_DIODE_SHARE=$(TILE_BANK_DIODE_SHARE)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

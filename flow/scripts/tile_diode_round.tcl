@@ -1,6 +1,11 @@
-# A round on the routed tile: a clock buffer beside clock sinks whose slew is over a limit, and antenna diodes on the
-# tile inputs and the banks' pins. Only the new cells are placed, every other cell is locked, and only the nets that
-# they change are routed again.
+# A round on the routed tile: a clock buffer in front of clock sinks far ahead of the others, a clock buffer beside
+# clock sinks whose slew is over a limit, and antenna diodes on the tile inputs and the banks' pins. Only the new cells
+# are placed, every other cell is locked, and only the nets that they change are routed again.
+#
+# Early sinks. The tree builder can hang a register on a branch buffer above the leaves, where it takes the clock a
+# leaf level (about 0.1 ns) before the others and widens the tile's skew, which the top's flat skew includes in full.
+# Every register or SRAM clock pin more than TILE_CLOCK_WINDOW ahead of the latest one, on the routed parasitics at
+# the slow corner, gets a buffer in front of it, shared by the early pins of one net.
 #
 # Clock sinks. The tree can leave a few registers far from the buffer that drives them (one leaf net of about 1 mm to
 # four output registers, 0.200 ns of slew at slow and 0.178 ns at typical against sign-off's 0.150). Each such leaf net
@@ -25,6 +30,55 @@ global_route -start_incremental
 
 set block [ord::get_db_block]
 set changed {}
+set clock_master [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
+if { $clock_master eq "NULL" } {
+  error "diode round: no master $::env(TILE_CLOCK_BUFFER)"
+}
+set clock_buffers {}
+
+# Inserts a clock buffer at the centre of the given sinks, which it then drives alone.
+proc clock_buffer { block pins name } {
+  upvar clock_buffers clock_buffers changed changed
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
+  set source_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TILE_CLOCK_BUFFER) -load_pins $pins \
+    -location $location -buffer_name $name -net_name "${name}_net"]]
+  if { $buffer eq "NULL" || $source_net eq "NULL" } {
+    error "diode round: the buffer $name was not inserted"
+  }
+  lappend clock_buffers $buffer
+  lappend changed $source_net [[$buffer findITerm A] getNet]
+  puts "diode round: [$buffer getName] drives [llength $pins] sinks of [$source_net getName] at $location um"
+}
+
+# EARLY SINKS
+# Read with the constraints' derates, 5% late at the slow corner.
+read_spef $::env(RESULTS_DIR)/6_routed.spef
+set latest 0
+foreach pin [all_registers -clock_pins] {
+  set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+}
+set early_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival < $latest - $::env(TILE_CLOCK_WINDOW) } {
+    dict lappend early_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    puts [format "diode round: %s takes the clock at %.3f ns, %.3f ns before the latest sink" [get_full_name $pin] \
+      $arrival [expr { $latest - $arrival }]]
+  }
+}
+foreach net_name [lsort [dict keys $early_sinks]] {
+  clock_buffer $block [dict get $early_sinks $net_name] "clock_early_buffer_[llength $clock_buffers]"
+}
+puts "diode round: [llength $clock_buffers] clock buffers in front of early sinks"
 
 # CLOCK SINKS
 estimate_parasitics -placement
@@ -35,35 +89,11 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend slow_sinks [get_full_name $net] $pin
   }
 }
-set clock_master [[ord::get_db] findMaster $::env(TILE_CLOCK_BUFFER)]
-if { $clock_master eq "NULL" } {
-  error "diode round: no master $::env(TILE_CLOCK_BUFFER)"
-}
-set clock_buffers {}
+set early_buffers [llength $clock_buffers]
 foreach net_name [lsort [dict keys $slow_sinks]] {
-  set pins [dict get $slow_sinks $net_name]
-  set x 0
-  set y 0
-  foreach pin $pins {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set box [$inst getBBox]
-    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
-    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
-  }
-  set units [$block getDbUnitsPerMicron]
-  set location [list [expr { $x / [llength $pins] / $units }] [expr { $y / [llength $pins] / $units }]]
-  set name "clock_sink_buffer_[llength $clock_buffers]"
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(TILE_CLOCK_BUFFER) -load_pins $pins \
-    -location $location -buffer_name $name -net_name "${name}_net"]]
-  set source_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  if { $buffer eq "NULL" || $source_net eq "NULL" } {
-    error "diode round: the buffer $name was not inserted"
-  }
-  lappend clock_buffers $buffer
-  lappend changed $source_net [[$buffer findITerm A] getNet]
-  puts "diode round: [$buffer getName] drives [llength $pins] sinks of $net_name at $location um"
+  clock_buffer $block [dict get $slow_sinks $net_name] "clock_sink_buffer_[expr { [llength $clock_buffers] - $early_buffers }]"
 }
-puts "diode round: [llength $clock_buffers] clock buffers"
+puts "diode round: [expr { [llength $clock_buffers] - $early_buffers }] clock buffers beside slow sinks"
 
 # INPUT DIODES
 lassign $::env(TILE_DIODE) diode_cell diode_pin
