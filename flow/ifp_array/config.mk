@@ -168,9 +168,11 @@ export ECO_GLOBAL_ROUTE_ROUNDS = 8
 export ECO_SCAN_ENABLE_TREE = sg13g2_buf_4 sg13g2_buf_8 8
 # Delay cells for the clk_axil register tap, each added while the tap is still more than the figure ahead (ns, slow).
 export ECO_AXIL_TAP_DELAYS = sg13g2_dlygate4sd3_1 0.45 sg13g2_dlygate4sd2_1 0.25 sg13g2_dlygate4sd1_1 0.12
-# Delay cells in front of an early tile's clock gate, each added while the tile pin is more than the figure ahead of
-# the latest one (ns, slow), about half the cell's own delay there.
-export ECO_TILE_CLOCK_DELAYS = sg13g2_dlygate4sd1_1 0.2 sg13g2_buf_2 0.09
+# Delay cells in front of an early group of clk sinks, each added while the group's latest sink is more than the
+# figure ahead of the latest sink of all (ns, slow): about the delay cells' own delay there, so that no group passes
+# the latest by more than half a buffer's.
+export ECO_CLOCK_GROUP_DELAYS = sg13g2_dlygate4sd3_1 0.72 sg13g2_dlygate4sd2_1 0.44 sg13g2_dlygate4sd1_1 0.35 \
+                                sg13g2_buf_2 0.09
 # Clock slew at the slow corner above which a clock gate gets a buffer, about 1.4 times the typical corner's limit.
 export ECO_CLOCK_SLEW = 0.2
 export ECO_CLOCK_LEAF_CELL = sg13g2_buf_8

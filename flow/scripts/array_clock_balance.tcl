@@ -98,58 +98,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # TILE TREES
 # The tile view gives the tile's own tree from its clk pin at the slow corner.
-foreach lib [concat $::env(SLOW_LIB_FILES)] {
-  if {[string match *ifp_tile_slow.lib $lib]} {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-  }
-}
-set start [string first {pin("clk")} $text]
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set at [string first "timing_type : $type" $text $start]
-  regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> tile_tree($type)
-}
-
-# Register, latch and SRAM clock pins below a net, through the tree's buffers, inverters and delay cells, and the
-# pins below it where delay can be added on its own: clock gates' clock pins and tap buffers' inputs.
-proc below {net gate_master} {
-  set registers {}
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq $gate_master || [string match clk_tap_* [$inst getName]]} {
-      lappend points $iterm
-    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [below [$output getNet] $gate_master] more_registers more_points
-          lappend registers {*}$more_registers
-          lappend points {*}$more_points
-        }
-      }
-    } elseif {[regexp {^(sg13g2_.*df|sg13g2_dl|RM_)} $master]} {
-      lappend registers $iterm
-    }
-  }
-  return [list $registers $points]
-}
-
-proc spread {iterms} {
-  if {![llength $iterms]} {
-    return {}
-  }
-  set early 1e9
-  set late -1e9
-  foreach iterm $iterms {
-    set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-    set early [expr {min($early, $arrival)}]
-    set late [expr {max($late, $arrival)}]
-  }
-  return [list $early $late]
-}
+source $::env(PROJECT_FLOW)/array_clock_groups.tcl
+array set tile_tree [tile_tree_range]
 
 # Delay cells in front of a pin for a given time at the slow corner, longest first. Returns the cells added and the
 # delay that they stand for.
@@ -195,11 +145,7 @@ lappend tops [$::divider findITerm CLK]
 set ::tile_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ifp_tile"} {
-    set net [[$inst findITerm clk] getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] ne $gate_master} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set gate_pin [[$driver getInst] findITerm CLK]
+    set gate_pin [[tile_clock_gate $inst $gate_master] findITerm CLK]
     dict set ::tile_pins $gate_pin [$inst findITerm clk]
     lappend tops $gate_pin
   }
@@ -221,10 +167,10 @@ proc figure {pin gate_master tile_tree} {
   } else {
     set net [[$inst findITerm X] getNet]
   }
-  lassign [below $net $gate_master] registers points
+  lassign [clock_below $net $gate_master] registers points
   set latest -1e9
   if {[llength $registers]} {
-    lassign [spread $registers] early late
+    lassign [clock_spread $registers] early late
     set latest [expr {($early + $late) / 2}]
   }
   foreach point $points {

@@ -1,4 +1,5 @@
 set_propagated_clock [all_clocks]
+source $::env(CONSTRAINTS_DIR)/ifp_array_drive.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_FLOW)/array_legalize.tcl
 
@@ -213,14 +214,21 @@ proc eco_pins_over_limits {} {
 # PIN BUFFERS
 # repair_design judges a net by its own wire estimate, which falls short of the routed figure on a detoured net. A
 # pin still over its limit gets a buffer right beside it: a driver's buffer takes the routed wire, and a load's
-# buffer leaves the routed wire ending at a buffer input.
+# buffer leaves the routed wire ending at a buffer input. A buffer that drives a pin over its limit is sized up
+# instead, since a second buffer beside it would drive the same wire.
+set ::eco_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc eco_pin_buffers {} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set pins [eco_pins_over_limits]
+  set upsized 0
   dict for {name pin} $pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    if {[get_property $pin direction] eq "output"} {
+    set size [lsearch $::eco_buffer_sizes [get_property [$pin instance] ref_name]]
+    if {[get_property $pin direction] eq "output" && $size >= 0 && $size < [llength $::eco_buffer_sizes] - 1} {
+      replace_cell [$pin instance] [lindex [get_lib_cells */[lindex $::eco_buffer_sizes [expr {$size + 1}]]] 0]
+      incr upsized
+    } elseif {[get_property $pin direction] eq "output"} {
       insert_buffer -buffer_cell $::env(ECO_DRIVE_CELL) -net [get_nets -of_objects $pin] -location $location \
         -buffer_name eco_drive -net_name eco_drive_net
     } else {
@@ -228,7 +236,7 @@ proc eco_pin_buffers {} {
         -net_name eco_load_net
     }
   }
-  puts "eco: [dict size $pins] pins still over their limit get a buffer beside them"
+  puts "eco: [dict size $pins] pins still over their limit: $upsized buffers sized up, the others get a buffer beside them"
 }
 
 # HOLD CELLS

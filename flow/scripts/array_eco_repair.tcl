@@ -134,56 +134,126 @@ foreach {cell least} $::env(ECO_AXIL_TAP_DELAYS) {
   }
 }
 
-# TILE CLOCK PINS
-# The balance after the tree evens the tile clock pins at placement parasitics, but routed they spread by 0.28 ns
-# at the slow corner on top-13 (tile 3 first), which set the flat skew. Delay cells go in front of the clock gate
-# of each early tile while its pin is more than half a cell's delay ahead of the latest pin. The gate's clock pin is
-# a light load, so the cells do not add to the slew at the tile.
-proc tile_gate_pin {tile gate_master} {
-  set net [[$tile findITerm clk] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] ne $gate_master} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [[$driver getInst] findITerm CLK]
-}
-
-proc tile_pin_arrivals {tiles} {
-  set arrivals {}
-  foreach tile $tiles {
-    lappend arrivals [get_property [get_pins [$tile getName]/clk] arrival_max_rise]
-  }
-  return $arrivals
-}
-
+# CLOCK GROUPS
+# The balance after the tree sets the groups of clk sinks to the latest one at placement parasitics: each region tap
+# and SRAM tap with the clock gates below it, and each tile from its clk pin and its own tree, which the tile's view
+# gives. Routed, they drift apart, and the flat skew counts every sink. So each group's latest sink is measured here
+# on the routed parasitics at the slow corner, and delay cells go in front of each group while its latest sink is
+# more than about a cell's delay ahead of the latest sink of all: in front of a tap first, then in front of each clock
+# gate below it, and in front of a tile's clock gate, a light load, so that the cells do not add to the slew. The
+# latest sink stays where it is, so the insertion delay does not grow, and the sinks then span no more than the
+# widest group and the last cell's step.
+source $::env(PROJECT_FLOW)/array_clock_groups.tcl
 set gate_master [lindex $::env(CLOCK_GATE_CELL) 0]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set tiles {}
+set tile_tree [tile_tree_range]
+set ::eco_tile_late [dict get $tile_tree max_clock_tree_path]
+set ::eco_tile_gates [dict create]
+set clock_tops {}
 foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
   if {[[$inst getMaster] getName] eq "ifp_tile"} {
-    lappend tiles $inst
+    set gate_pin [[tile_clock_gate $inst $gate_master] findITerm CLK]
+    dict set ::eco_tile_gates [$gate_pin getName] [$inst findITerm clk]
+    lappend clock_tops $gate_pin
+  } elseif {[string match clk_sram_* $name] || ([string match clk_tap_* $name] && ![string match clk_tap_axil_* $name])} {
+    lappend clock_tops [$inst findITerm A]
   }
 }
-set arrivals [tile_pin_arrivals $tiles]
-puts "eco: tile clock pins at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
-set added 0
-foreach tile $tiles {
-  set gate_pin [tile_gate_pin $tile $gate_master]
-  lassign [[$gate_pin getInst] getLocation] x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  foreach {cell least} $::env(ECO_TILE_CLOCK_DELAYS) {
-    set count 0
-    while {[tcl::mathfunc::max {*}$arrivals] - [get_property [get_pins [$tile getName]/clk] arrival_max_rise] > $least
-           && $count < 4} {
-      incr count
-      incr added
-      insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate_pin getName]] -location $location \
-        -buffer_name eco_tile_clock -net_name eco_tile_clock_net
-      eco_estimate_changed
+
+# A group's figure: the latest arrival of its own registers and of the groups below it.
+proc eco_clock_figure {pin gate_master} {
+  if {[dict exists $::eco_tile_gates [$pin getName]]} {
+    set tile_pin [dict get $::eco_tile_gates [$pin getName]]
+    return [expr {[get_property [sta::find_pin [$tile_pin getName]] arrival_max_rise] + $::eco_tile_late}]
+  }
+  set inst [$pin getInst]
+  set output [expr {[[$inst getMaster] getName] eq $gate_master ? "GCLK" : "X"}]
+  lassign [clock_below [[$inst findITerm $output] getNet] $gate_master] registers points
+  set latest -1e9
+  if {[llength $registers]} {
+    lassign [clock_spread $registers] early latest
+  }
+  foreach point $points {
+    set latest [expr {max($latest, [eco_clock_figure $point $gate_master])}]
+  }
+  return $latest
+}
+
+# The earliest and latest sink of a group, a tile's from its view.
+proc eco_clock_window {pin gate_master tile_tree} {
+  if {[dict exists $::eco_tile_gates [$pin getName]]} {
+    set arrival [get_property [sta::find_pin [[dict get $::eco_tile_gates [$pin getName]] getName]] arrival_max_rise]
+    return [list [expr {$arrival + [dict get $tile_tree min_clock_tree_path]}] \
+                 [expr {$arrival + [dict get $tile_tree max_clock_tree_path]}]]
+  }
+  set inst [$pin getInst]
+  set output [expr {[[$inst getMaster] getName] eq $gate_master ? "GCLK" : "X"}]
+  lassign [clock_below [[$inst findITerm $output] getNet] $gate_master] registers points
+  lassign [concat [clock_spread $registers] 1e9 -1e9] early late
+  foreach point $points {
+    lassign [eco_clock_window $point $gate_master $tile_tree] point_early point_late
+    set early [expr {min($early, $point_early)}]
+    set late [expr {max($late, $point_late)}]
+  }
+  return [list $early $late]
+}
+
+proc eco_clock_report {tops gate_master tile_tree stage} {
+  set early 1e9
+  set late -1e9
+  foreach pin $tops {
+    lassign [eco_clock_window $pin $gate_master $tile_tree] pin_early pin_late
+    if {$pin_early < $early} {
+      set early $pin_early
+      set early_group [[$pin getInst] getName]
+    }
+    if {$pin_late > $late} {
+      set late $pin_late
+      set late_group [[$pin getInst] getName]
     }
   }
+  puts [format "eco: clk sinks %s from %.3f ns (below %s) to %.3f ns (below %s) at slow, tiles from their view, %.3f ns\
+    apart" $stage $early $early_group $late $late_group [expr {$late - $early}]]
 }
-set arrivals [tile_pin_arrivals $tiles]
-puts "eco: $added delay cells, tile clock pins at [join [lmap value $arrivals {format %.3f $value}] {, }] ns"
+
+proc eco_clock_settle {pin target gate_master} {
+  set inst [$pin getInst]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set added 0
+  foreach {cell least} $::env(ECO_CLOCK_GROUP_DELAYS) {
+    set count 0
+    while {$count < 4 && [set figure [eco_clock_figure $pin $gate_master]] > -1e8 && $target - $figure > $least} {
+      insert_buffer -buffer_cell $cell -load_pins [sta::find_pin [$pin getName]] -location $location \
+        -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+      eco_estimate_changed
+      incr count
+      incr added
+    }
+  }
+  if {![dict exists $::eco_tile_gates [$pin getName]]} {
+    set output [expr {[[$inst getMaster] getName] eq $gate_master ? "GCLK" : "X"}]
+    lassign [clock_below [[$inst findITerm $output] getNet] $gate_master] registers points
+    foreach point $points {
+      incr added [eco_clock_settle $point $target $gate_master]
+    }
+  }
+  return $added
+}
+
+eco_clock_report $clock_tops $gate_master $tile_tree before
+set target -1e9
+foreach pin $clock_tops {
+  set target [expr {max($target, [eco_clock_figure $pin $gate_master])}]
+}
+set added 0
+foreach pin $clock_tops {
+  incr added [eco_clock_settle $pin $target $gate_master]
+}
+puts [format "eco: %d delay cells bring the clk groups towards %.3f ns at slow" $added $target]
+eco_clock_report $clock_tops $gate_master $tile_tree after
+eco_report clock_groups
 
 # CLOCK GATE LEAVES
 # The tree builder gives a clock gate with only a few registers no buffer, and on top-13 the gate of m_axis_tlast

@@ -3,6 +3,7 @@
 # waits for the tree, because with ideal clocks it would pad every SRAM input for nothing.
 # Repair may put new buffers over the tiles, so the legalization after it takes the reach of placement.
 source $::env(PROJECT_FLOW)/array_legalize.tcl
+source $::env(CONSTRAINTS_DIR)/ifp_array_drive.sdc
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

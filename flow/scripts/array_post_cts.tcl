@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 source $::env(PROJECT_FLOW)/array_clock_balance.tcl
 read_sdc $::env(ARRAY_SDC)
+source $::env(CONSTRAINTS_DIR)/ifp_array_drive.sdc
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
