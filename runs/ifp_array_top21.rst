@@ -1,0 +1,109 @@
+Top-21 and tile-r9
+==================
+
+Top-20, the first top of the current RTL (dff4295), failed sign-off's
+``slack`` at slow by 0.526 ns on 8 endpoints, worse than the -0.235 ns on
+5 endpoints of top-14 before the mends, and its flat ``clk`` skew at slow
+was 0.775 ns against the 0.7 ns limit (0.643 ns on top-14). It held
+tile-r6. This record gives the causes, the changes to the flow, the tile
+with its antenna diodes built and signed off from a committed checkout
+(tile-r9), and the top laid out with it (top-21).
+
+Causes
+------
+
+Setup. The worst path of top-20 ran from ``u_sequencer`` ``step_index[2]``
+through a 604 fF routed net between two of the ECO's pin buffers
+(``eco_drive25576``, a sg13g2_buf_4, to ``eco_load25565``: 1.96 ns) and
+a 526 fF net that a sg13g2_buf_2 from placement drove with 1.57 ns of slew
+(0.84 ns in it, 1.58 ns in the NOR2 behind it). Both are legal under the
+Liberty's limits (2.5 ns of slew; 0.6 pF on a sg13g2_buf_2), so neither
+design repair nor the ECO's electrical repair touched them, and timing
+repair on the routed top could not rebuffer them. The ECO's pin buffers
+sit beside the pins of a net over its limit; when both ends of a long wire
+are over, the wire between the two buffers stays as long as before.
+
+Clock. Flat arrivals at slow ran from 4.184 ns at
+``u_tile1/u_mult.g_lane[3].partial_low[25]`` to 4.959 ns at
+``u_sequencer.issue_offset[74]``. The first is a tile register that the
+tile's tree builder hung on a branch buffer (``clkbuf_3_0_0``) above the
+leaves: on tile-r8's sign-off parasitics it took the clock at 2.134 ns,
+0.11 ns before every other register (2.243 to 2.691 ns, the bank clock
+pins at 2.731 ns), and it alone set the low end of the tile's own skew.
+The second is a top register. The balance after the tree sets the groups
+of sinks to the latest tile at placement parasitics, and the ECO then
+moved only the tile clock pins towards the latest tile pin, so nothing
+brought the top's groups and the tiles back together after routing.
+
+Changes
+-------
+
+* ``constraints/ifp_array_drive.sdc`` (flow only): every net at most
+  0.75 ns of slew, from the repair after global placement on, after the
+  tree and in the ECO. The global placer keeps the Liberty's limits: with
+  the tight one in the flow's SDC its own repair inside global placement
+  had not ended after 13 minutes on a trial placement.
+* The ECO sizes up a buffer that drives a pin over its limit (up to
+  sg13g2_buf_16) in place of putting a second buffer beside it.
+* The ECO's step for the tile clock pins becomes one for every group of
+  ``clk`` sinks: the region and SRAM taps with the clock gates below them,
+  and each tile from its clock pin and its view's latest register. On the
+  routed parasitics at slow each group is delayed while its latest sink is
+  more than about a cell's delay ahead of the latest sink of all
+  (``ECO_CLOCK_GROUP_DELAYS``), so the latest sink, and with it the
+  insertion delay, stays where it is. The balance and the ECO share the
+  group procedures (``flow/scripts/array_clock_groups.tcl``).
+* The tile's diode round reads the routed tile's parasitics and puts a
+  buffer in front of every register or SRAM clock pin more than
+  ``TILE_CLOCK_WINDOW`` (0.55 ns at slow, with the 5% late derate) ahead
+  of the latest sink.
+
+Trials
+------
+
+A top placed and clocked in a scratch folder with tile-r8's views gave:
+
+* the drive limit in the flow's SDC: global placement's timing-driven
+  repair had not ended after 13 minutes, so the limit moved to its own
+  file, read from the repair after global placement on;
+* with the limit from there: the repair after global placement found 1,640
+  slew violations and inserted 1,770 buffers in 1,642 nets;
+* the ECO's clock step run alone on that tree at placement parasitics,
+  with the groups set to their mid-range arrival: span 0.722 ns before
+  and 0.688 ns after 103 delay cells, the latest sink moved from 5.055 to
+  5.115 ns (derated), since a group wider than the latest one passes it;
+  set to each group's latest sink instead: 0.722 ns before, 0.650 ns
+  after 160 delay cells, latest sink 5.067 ns, every top group within
+  0.14 ns and the tiles 0.595 ns wide by tile-r8's view.
+
+Tile-r9
+-------
+
+Tile-r9 is the committed tile flow of 49a1e05 in the main build folder.
+Its stages through ``eco3`` stood by their stamps: they are those of the
+build from an empty folder at 9ae2a8c (tile-r7 and tile-r8 share that
+``eco3``). The diode round ran again with the early-sink step:
+
+.. code-block:: text
+
+    diode round: u_mult.g_lane[3].partial_low[25]$_DFFE_PP_/CLK takes the clock at 2.177 ns, 0.619 ns before the latest sink
+    diode round: 1 clock buffers in front of early sinks
+    diode round: 1 clock buffers beside slow sinks
+    diode round: 222 diodes beside the gates of the tile inputs
+    diode round: 732 diodes in front of the bank inputs, 516 more inputs share one
+    diode round: 256 diodes beside the gates of the bank outputs
+    diode round: 1211 diodes on 882 nets
+
+It routed with no violation and no antenna net, and ``eco4`` inserted 44
+buffers and routed with no violation. ``signoff run signoff/ifp_tile.toml
+-j 6`` from the main checkout at 02ac594 (clean, the tile's flow inputs
+as at 49a1e05) ran from 08:29 to 09:03 UTC::
+
+    SIGNOFF PASS ifp_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      setup_slack_ns=0.10315 hold_slack_ns=0.06555 power_mw=78.817 cell_area_um2=6.8052e+05
+      clock_skew_ns=0.448 (tile-r8: 0.557), clock_latency_ns=2.433, ir_drop_pct=0.065
+      drc: own/antenna_strict pass
+
+The tile part of ``scripts/check_outline.py`` reads 51.9% (680,522 um2 of
+cells). The tile's slow view gives its own tree from 1.941 to 2.429 ns
+(tile-r8's: 1.834 to 2.428 ns).
