@@ -193,9 +193,10 @@ own-checks-final-negative: scan-sim-final-negative reset-sim-final-negative powe
 
 # Three ECO rounds: the first from the routed tile, the second with a setup margin that covers routing, and the
 # third for a bank output that the ECO's own figures put under its 64 fF limit and sign-off read at 64.56 fF
-# (tile-r5). A diode round (variant diodes) then puts a clock buffer beside clock sinks over a slew limit, antenna
-# diodes in front of the bank inputs and one beside each gate of a tile input or a bank output, and a fourth ECO
-# round (eco4) repairs the slew that their wires add to the bank inputs.
+# (tile-r5). A diode round (variant diodes) then puts a clock buffer in front of clock sinks far ahead of the latest
+# and beside clock sinks over a slew limit, antenna diodes in front of the bank inputs and one beside each gate of a
+# tile input or a bank output, and a fourth ECO round (eco4) repairs the slew that their wires add to the bank
+# inputs.
 tile-final-eco: tile-gds
 	$(MAKE) tile-eco
 	$(MAKE) tile-eco ECO_SOURCE_VARIANT=eco ECO_VARIANT=eco2 ECO_SETUP_MARGIN=0.07 ECO_SETUP_BUFFER_SLEW=0.6

@@ -761,10 +761,10 @@ Derived sizes
   * Clock: insertion at most 5.1 ns and skew at most 0.7 ns, measured flat
     over every register and SRAM clock pin at each corner, planned as
     about 2.5 ns in the top and 2 ns in the tile. The 0.7 ns of skew are
-    shared as 0.4 ns inside the tile, from its clock pin to its registers
+    shared as 0.45 ns inside the tile, from its clock pin to its registers
     and bank clock pins (sign-off's ``clock_skew_ns`` of the tile), and
-    0.3 ns between the top's registers and the tiles' mean insertion, which
-    the top's tree balances. The divider flop's own clock pin is the one sink
+    0.25 ns between the top's registers and the tiles' sinks, which the
+    top's tree and its ECO balance. The divider flop's own clock pin is the one sink
     left out of the skew figure, because it is early by design.
 
 Clock plan

@@ -301,10 +301,10 @@ the IHP SG13G2 kit in `$PDK_ROOT`, KLayout and Python 3 with NumPy.
 | `make mutants` | sign-off's mutant check of the testbench |
 | `make tile-place`, `make array-place` | the flows through placement |
 | `make early-tile`, `make early-array` | `signoff run --early` at both levels |
-| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`), a diode round that puts a clock buffer beside clock sinks over a slew limit, antenna diodes in front of the bank inputs and one beside each gate of a tile input or a bank output (variant `diodes`, `make tile-diode-round`), and a fourth ECO round (`eco4`) |
+| `make tile-gds`, `make tile-final-eco` | the tile through the tree, routing and GDS, then three rounds of scripted repairs on the routed tile (variants `eco` to `eco3`), a diode round that puts a clock buffer in front of clock sinks far ahead of the latest and beside clock sinks over a slew limit, antenna diodes in front of the bank inputs and one beside each gate of a tile input or a bank output (variant `diodes`, `make tile-diode-round`), and a fourth ECO round (`eco4`) |
 | `make array-tile-abstract` | the tile's LEF and Liberty at each corner, one session a corner, from the routed tile once it exists |
 | `make array-cts array-grt array-route array-gds` | the top's back end, with hold repaired after the tree in one session per corner |
-| `make array-eco` | the scripted repairs on the routed top, one corner a session, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
+| `make array-eco` | the scripted repairs on the routed top, one corner a session: delay cells in front of early groups of clock sinks, electrical limits (0.75 ns of slew in the flow), setup and hold, with antenna rounds (variant `eco`; `make signoff` runs three rounds, `eco` to `eco3`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, and the project's own checks with their negative runs; started again in the same checkout it resumes, since the tile's stages, the tile's views and both levels' ECO rounds stand by the content of their inputs and the top's stages by their dates |
 | `make own-checks-rtl`, `make clamp-check` | the reset and power-cycle simulations on the RTL, and the clamp check on the synthesized top |
 | `make own-checks-final` | the project's own checks on sign-off's final netlists and parasitics |
