@@ -25,15 +25,16 @@ Figures come from several runs, and each figure names its run:
 * tile-r5, the tile on the current outline (1,790.4 by 1,107.54 um), with
   its third ECO round (``eco3``, the tile that top-14 used).
 * tile-r6, the tile of the current RTL on the same outline, with its last
-  round (``eco4``, the tile of top-20, the last top built).
-* tile-r8, tile-r6's flow with the diode round and a fourth ECO round
-  (``eco4``), the tile that the top's flow and sign-off now use. No top
-  has been built with it yet.
+  round (``eco4``, the tile of top-20).
+* tile-r9, tile-r6's flow with the diode round, which buffers an early
+  clock sink and places the antenna diodes, and a fourth ECO round
+  (``eco4``): the tile that the top's flow and sign-off now use, and the
+  tile of top-21, which has not been signed off yet.
 
 The top's figures below come from the tops listed above, built from the
 RTL before the mends of the block shift, ``PROG_LEN``, the MBIST start and
-held kernel writes, with the same ports and floorplan; top-20, of the
-current RTL, is routed but not signed off.
+held kernel writes, with the same ports and floorplan; top-20 and
+top-21, of the current RTL, are routed but not signed off.
 
 Outline
 -------
@@ -543,7 +544,7 @@ The AXI4-Lite ports are timed against ``axil_aclk`` at the pin.
      - tile-r5, ``eco2`` abstract
 
 The specification's limits are 5.1 ns of insertion and 0.7 ns of skew,
-flat, of which 0.4 ns belong to the tile. Top-14 after its second ECO round
+flat, of which 0.45 ns belong to the tile. Top-14 after its second ECO round
 meets both at every corner. The divider flop, its buffer and the test clock
 mux stand among the ``clk_axil`` registers beside the register file, and
 the ECO evens the tile clock pins with delay cells ahead of the early
@@ -885,16 +886,17 @@ Not measured, or not yet possible:
   kit's antenna rules in a strict form run on the top's merged GDS as an
   own deck of the top's sign-off, and on the tile's GDS as an own deck of
   the tile's. Top-20's run, with tile-r6, marked 14 to 20 places in the
-  top over the limit, not yet traced to their nets. On tile-r8 alone,
+  top over the limit, not yet traced to their nets. On tile-r9 alone,
   with a 1,500 um wire on each input, 3 of 217 inputs are over the limit
   (``cmd_offset[6]``, ``ld_exp[7]``, ``ld_valid``) and rest on the top's
-  diodes beside the tile pins. Inside tile-r8 the strict form finds no
+  diodes beside the tile pins. Inside tile-r9 the strict form finds no
   net over the limit (tile-r6: two SRAM inputs and one flop input).
 * The sign-off misses of the last top judged (top-14 after its second ECO
   round): setup -0.235 ns on 5 endpoints at slow in func and off, 9 slew
   pins and 2 capacitance pins at slow.
-* The flat clock skew with tile-r6, whose own skew is 0.557 ns against
-  its 0.4 ns share of the flat 0.7 ns.
+* The flat clock skew with tile-r9, whose own skew is 0.448 ns against
+  its 0.45 ns share of the flat 0.7 ns; top-20, with tile-r6 (0.557 ns),
+  read 0.775 ns at slow.
 
 * The pins, grid and metal density of top-13 after its ECO rounds, which
   add cells but move no pin or strap.

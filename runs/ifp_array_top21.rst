@@ -107,3 +107,84 @@ as at 49a1e05) ran from 08:29 to 09:03 UTC::
 The tile part of ``scripts/check_outline.py`` reads 51.9% (680,522 um2 of
 cells). The tile's slow view gives its own tree from 1.941 to 2.429 ns
 (tile-r8's: 1.834 to 2.428 ns).
+
+Top-21
+------
+
+Top-21 is the top of the current RTL laid out with the flow of 02ac594
+and tile-r9's views in the main build folder, from an empty top folder
+(the views at 08:29 UTC, synthesis on).
+
+* Placement: the repair after global placement found 1,633 slew
+  violations under the 0.75 ns limit and inserted 1,778 buffers in 1,636
+  nets; the repair after detailed placement inserted 359 more in 215
+  nets. Setup at placement (ideal clocks): WNS 0.00, TNS 0.00.
+* Tree: the balance set the groups to 4.807 ns at slow (target set by
+  tile 0's clock gate) with 208, 103, 95 and 5 delay cells in its four
+  rounds; hold repair after the tree inserted 2,130 buffers at fast
+  (1,680 endpoints) and none at slow.
+* Global route (09:03): no overflow on any layer; setup at slow +0.416 ns
+  with no failing endpoint by the stage report's estimate. The same
+  report, with both corners in one session, reads hold misses at both
+  corners (-1.127 ns at slow, -0.718 ns at fast), where ``clk_axil``
+  takes the slow corner's latency up to its divider at the fast corner
+  too; the flow repairs hold one corner a session.
+* Detailed route: 09:05 to 12:39 UTC (3 h 34 min on fourteen threads,
+  the machine's load 3 to 12), 45 iterations, no violation at the end:
+  58,566 violations after iteration 0, 26,348 after the first, 3,162
+  after the fourth, 646 after the eighth, 54 from the 13th to the 15th, 8
+  after the 16th, 3 from the 28th (Metal2 spacing in the east strip at
+  about (3,903, 437) um) and none after the 45th. Of the 1,994 left after
+  the fifth, 1,692 lay in the west strip (x below 250 um), 221 in the
+  east strip and 81 in the south strip. The route has 332,103 vias.
+* Routed timing (the flow's final report, both corners in one session):
+  setup at slow -5.528 ns on 377 endpoints (TNS -452.3 ns), where global
+  routing had read +0.416 ns; its stage report could not estimate from
+  the guides (GRT-0008) and fell back to placement parasitics. The worst
+  path, ``step_index[0]`` to ``u_sequencer.kernel_valid[3]``, runs
+  through ``place18608``, a sg13g2_buf_2 from placement, on a net of
+  1.44 pF (3.67 ns of slew, then 4.39 ns of wire to ``wire23376``).
+
+Detoured nets
+-------------
+
+The routed top has 78 nets over 0.5 pF and 256 over 0.3 pF in its SPEF.
+The 28 largest (1.32 to 1.68 pF) all lie in the west strip, between x =
+15 and 410 um, and join 2 to 9 pins at 480 to 1,070 um of half-perimeter,
+most of them upright along the strip: about ten times the wire that
+their pins need. Their drivers are placement's own buffers
+(``place*``: sg13g2_buf_2 and sg13g2_buf_4) and the long-wire buffers of
+design repair (``wire*``: sg13g2_buf_8), which were sized for the
+estimate along the pins. So the drive limit in placement cannot reach
+them: the wire that the router lays in the crowded west strip is many
+times the one that placement estimates, as on top-20, whose worst nets
+(604 and 526 fF) were of the same kind. The ECO starts from the routed
+parasitics: ``eco start slow setup -6.654 ns (TNS -689.876, 444
+endpoints)``, with 3,820 pins over the 0.75 ns slew limit.
+
+The clock groups at the start of the first ECO round, on the routed
+parasitics at slow with the 5% derate and the tiles from tile-r9's view,
+span 4.228 ns (tile 3's earliest register) to 4.854 ns (below
+``clk_tap_west_strip_1_gates``), 0.627 ns. The round's clock step added
+145 delay cells, after which they span 4.299 to 4.868 ns, 0.569 ns (the
+round's own figures, before its repairs and routing).
+
+First ECO round
+---------------
+
+The round's repair session reads, at slow with the routed parasitics
+scaled as sign-off scales them (its own figures, estimates for the nets
+it changes)::
+
+    eco start          slow setup  -6.654 ns (TNS -689.876, 444 endpoints), hold  -0.067 ns (1 endpoints)
+    eco start          slew 3820, capacitance 26, fanout 1
+    eco unpadded       slow setup  -6.094 ns (TNS -696.888, 443 endpoints), hold   0.063 ns (0 endpoints)
+    eco pass_1_limits  slow setup  -0.344 ns (TNS   -0.482, 3 endpoints), hold  -0.118 ns (2 endpoints)
+    eco pass_1_limits  slew 2, capacitance 0, fanout 0
+    eco pass_1_setup   slow setup   0.052 ns (TNS    0.000, 0 endpoints), hold  -0.118 ns (2 endpoints)
+    eco legalized_2    slow setup   0.003 ns (TNS    0.000, 0 endpoints), hold  -0.153 ns (2 endpoints)
+
+Design repair under the 0.75 ns limit took the detoured nets from
+-6.094 ns to -0.344 ns in one pass, and setup repair closed the rest on
+the round's estimates. Whether the routed result holds it is for the
+round's own route and sign-off to show.

@@ -575,6 +575,28 @@ Physical runs
      - 680,498
      - 51.9%
      - *Tile antenna diodes*
+   * - tile-r9
+     - the committed tile flow of 49a1e05 on tile-r7's ``eco3``: the diode round with its early-sink buffer (one register, 0.619 ns before the latest sink) and ``eco4``
+     - diode round and ``eco4`` routed with no violation and no antenna net; ``signoff run signoff/ifp_tile.toml -j 6`` from the main checkout at 02ac594 with the strict deck: SIGNOFF PASS (30 checks), own skew 0.448 ns (tile-r8: 0.557)
+     - +0.103 (sign-off)
+     - 0
+     - +0.066 at fast
+     - 0
+     - 0 (sign-off drc and routing); strict deck on the tile: no net over; with 1,500 um input wires: 3 of 217 inputs over
+     - 680,522
+     - 51.9%
+     - *Top-21 and tile-r9*
+   * - top-21
+     - top of 02ac594 (the 0.75 ns drive limit from placement on, the ECO's clock groups and its buffer sizing), views of tile-r9, in the main build folder
+     - placement (1,778 and 359 repair buffers), tree and hold repair (2,130 buffers at fast, none at slow), global routing with no overflow (09:03); detailed routing 09:05 to 12:39 (3 h 34 min on fourteen threads), no violation after 45 iterations; the first ECO round started at 12:46 and had not ended when the record was written
+     - 0.00 (placement); +0.416 at global route (placement parasitics, GRT-0008); -5.528 routed (377 endpoints, the flow's report); -6.654 at the ECO's start (444 endpoints)
+     - -452.3 routed
+     - -0.067 at slow at the ECO's start
+     - 0
+     - 0 (detailed route); 416 antenna nets at the ECO's start
+     -
+     -
+     - *Top-21 and tile-r9*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

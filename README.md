@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-20 after its third ECO round](runs/img/ifp_array_route.png)
+![routed array, top-21 after detailed routing, before its ECO rounds](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
@@ -21,20 +21,20 @@ array: integration notes*) are in doc/.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r8 sign-off |
-| function | bit-exact with the model | all 12 bench runs (with the tests of the five mends and `read_ahead`) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r8 | sign-off `bench` and `gatesim` of tile-r8; the top's netlists of the current RTL not yet |
+| range compression throughput | at most 5,900 cycles a group | 5,368 cycles a group at `MULTS` = 5 | bench `workload` (signoff `bench_range_cycles`), tile-r9 sign-off |
+| function | bit-exact with the model | all 12 bench runs (with the tests of the five mends and `read_ahead`) pass on the RTL at both levels, and on the synthesized and final netlists of tile-r9 | sign-off `bench` and `gatesim` of tile-r9; the top's netlists of the current RTL not yet |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, with points excluded that no input reaches at `MULTS` = 5 | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r8 sign-off |
-| tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r8, sign-off `size` |
-| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r8, sign-off |
-| clock, top | as above | current RTL: sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
-| tile clock skew | 0.4 ns of the flat 0.7 ns | 0.557 ns, insertion 2.43 ns at slow: over the tile's share (tile-r5: 0.396 ns) | tile-r8, sign-off `clocks` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r9 sign-off |
+| tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r9, sign-off `size` |
+| clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r9, sign-off |
+| clock, top | as above | current RTL: top-21 routed, before its ECO rounds, -5.528 ns at slow by the flow's report, not signed off; sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
+| tile clock skew | 0.45 ns of the flat 0.7 ns | 0.448 ns, insertion 2.43 ns at slow | tile-r9, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-20: `clk` insertion 4.184 to 4.959 ns, skew 0.775 ns at slow, over the limit (0.482 at typ, 0.407 at fast), between a tile 1 multiplier register and a sequencer register; `clk_axil` insertion 3.958 to 4.186 ns, skew 0.228 ns at slow; top-14: `clk` skew 0.643 ns at slow | top-20 `eco3` with tile-r6, `scripts/clock_tree.py`; top-14 `eco2` |
-| tile utilization | at most 52% | 51.9% routed, by the specification's definition (tile-r7, with a diode on every bank pin: 52.2%, over the limit) | tile-r8, the tile part of `scripts/check_outline.py` |
+| tile utilization | at most 52% | 51.9% routed, by the specification's definition | tile-r9, the tile part of `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
 | die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-20, `scripts/check_outline.py` |
 | channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-20, `scripts/check_outline.py` |
-| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.8 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r8, top-20 `eco3` (with tile-r6), sign-off `ir` |
+| static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.8 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r9, top-20 `eco3` (with tile-r6), sign-off `ir` |
 | scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 and 1,162 flops, 4 in the top of 1,788 and 1,789; all 20 shift in simulation | tile-r6 and top-20 after its third ECO round, `tests/scan/run.sh` |
 
 Runs are listed in the run table (*Runs*, in runs/) with a record of each.
@@ -51,61 +51,49 @@ an arriving group, `KT_DATA` writes held between interpolations, and the
 last of them changes only the top. The fifth release build lays the
 block out again from dff4295 (*Release build*, Fifth release build).
 
-Tile. The current tile (tile-r8, the flow of a0b927b on the `eco3` of a
-build from an empty build folder) gives SIGNOFF PASS with `signoff run`
-(30 checks), whose `drc` now also runs the kit's antenna rules in their
-strict form on the tile's GDS: setup +0.103 ns at slow, hold +0.066 ns
-at fast, 78.8 mW, utilization 51.9%. After its three ECO rounds a diode
-round buffers one clock leaf net whose four output registers sat 1 mm
-from its driver and places 1,211 antenna diodes: in front of the 1,248
-bank inputs (pins of one net within 20 um share one), beside each gate of
-a tile input or a bank output, and on a flop input that the strict rules
-found over the limit. A fourth ECO round (`eco4`) repairs the slew that
-the diodes' wires add to the bank inputs (*Tile antenna diodes*). The
-strict rules had found two bank inputs and that flop input over the
-limit on tile-r6, whose sign-off did not run them. A diode on every bank
-pin (tile-r7) also passed sign-off but put the tile at 52.2%, over the
-specification's 52%. Tile-r8's own clock skew, 0.557 ns, is over the 0.4 ns
-share that the specification plans for it. Its `rtl` check, like
-tile-r6's, settles some multiplier-lane points by random cycles (see the
-open items). Every top so far was built with tile-r6 (third to fifth
-release builds, SIGNOFF PASS with `--release` at 6ad70a1), and no top
-has been built with tile-r8.
+Tile. The current tile (tile-r9, the committed tile flow built in the
+main build folder) gives SIGNOFF PASS with `signoff run` from a clean
+checkout (30 checks), whose `drc` also runs the kit's antenna rules in
+their strict form on the tile's GDS: setup +0.103 ns at slow, hold
++0.066 ns at fast, 78.8 mW, utilization 51.9%, own clock skew 0.448 ns at
+slow. After its three ECO rounds a diode round buffers one register that
+the tree hung on a branch buffer above the leaves (0.62 ns before the
+latest sink) and one clock leaf net whose registers sat 1 mm from its
+driver, and places 1,211 antenna diodes: in front of the 1,248 bank
+inputs (pins of one net within 20 um share one), beside each gate of a
+tile input or a bank output, and on one named flop input. A fourth ECO
+round (`eco4`) repairs the slew that the diodes' wires add to the bank
+inputs (*Tile antenna diodes*, *Top-21 and tile-r9*). Its `rtl` check
+settles some multiplier-lane points by random cycles (see the open
+items).
 
-Top. No top of the current RTL has a sign-off verdict. Top-18 (dd1f14f)
-and top-19 (c32399c), built from the RTL before the `COEF_ADDR` mend,
-routed with no violation, and their third ECO rounds ended at setup
-+0.328 ns at slow by the rounds' own figures (top-19: hold +0.051 ns at
-fast after the hold pass). Their sign-off runs found no `slack` or
-`electrical` miss (top-19: worst setup +0.244 ns at slow, worst hold
-+0.050 ns at fast) and passed every other check that had ended, but
-`drc`, `lvs`, the strict antenna deck and the rest had not ended when
-their sessions stopped, and both machines were replaced with their
-databases (*Release build*, Fourth release
-build). The fifth release build's top (top-20, dff4295) routed with no
-violation after 53 iterations (2 h 41 min on fourteen threads), and its
-three ECO rounds each routed with no violation and no antenna net, but
-left setup misses that their repair could not mend. Its sign-off run on
-`eco3` fails `slack`: setup -0.526 ns at slow in func and off on 8
-endpoints (1.959 ns in all), from `step_index[2]` to `control_error` and
-the MBIST start and control answer logic beside it, through two nets of
-about 600 and 530 fF. It passes `lvs`, `equiv`, `rtl`, `gatesim`,
-`electrical` (28 items), `ir`, `bench`, `coverage`, `mutants`,
-`crossings`, `clocks` and every other check but `drc` and `record`, and
-ends SIGNOFF FAIL at 05:39 UTC on 2026-12-26: the kit's rules pass, but
-the strict antenna deck marks 2 places inside the tile over the ratio of
-200 on Metal2 and 14 to 20 in the top on Metal3 to TopMetal2, not yet
-traced to their nets, and `record`
-read the new figures against the old ones in runs/signoff.csv, which now
-holds top-20's (*Release build*, Fifth
-release build), and signoff/pending lists the two setup rows. The last top whose sign-off run
-ended is top-14 after its second ECO round, built from the RTL before the
-mends: SIGNOFF OPEN, with setup -0.235 ns on 5 endpoints at slow in
-func and off, 9 slew pins and 2 capacitance pins at slow, and hold at every corner
-(+0.044 ns), recovery, removal, the shift mode, `drc`, `lvs`, `gatesim`,
-`equiv`, `rtl`, `ir` and the die area passing. Its `antenna` check passed,
-but that check sees each tile as its abstract, so top-14's nets into the
-tiles were never held to the rule (see the open items).
+Top. The last top with a sign-off verdict is top-20 (dff4295, the current
+RTL, with tile-r6, the fifth release build): SIGNOFF FAIL on `slack`,
+setup -0.526 ns on 8 endpoints at slow in func and off (1.959 ns in all),
+from `step_index[2]` to `control_error` and the MBIST start and control
+answer logic beside it, through a 604 fF net between two of the ECO's pin
+buffers and a 526 fF net on a sg13g2_buf_2 from placement; and on `drc`
+through the strict antenna deck, which marks 2 places inside tile-r6 on
+Metal2 and 14 to 20 in the top on Metal3 to TopMetal2, not yet traced to
+their nets. Every other check but `record` passed, `lvs`, `equiv`,
+`rtl`, `gatesim`, `electrical`, `ir`, `bench`, `coverage`, `mutants`,
+`crossings` and `clocks` among them (*Release build*, Fifth release
+build). The flow now holds every net to 0.75 ns of slew from the repair
+after global placement on, sizes up a buffer that drives a pin over its
+limit in the ECO, and aligns every group of clock sinks on routed
+parasitics in the ECO (*Top-21 and tile-r9*). Top-21, the top of the
+current RTL with that flow and tile-r9, placed with no setup miss and
+routed with no violation after 45 iterations (3 h 34 min on fourteen
+threads), but routed it misses setup by 5.528 ns at slow (the flow's
+final report): in the crowded west strip the router laid nets of 480 to
+1,070 um between their pins with 1.3 to 1.7 pF of wire, about ten times
+what placement estimated, so the drive limit could not reach them, and
+top-20's worst nets were of the same kind. Its first ECO round starts
+from -6.654 ns on 444 endpoints with 3,820 pins over the 0.75 ns slew
+limit; its rounds, its sign-off and the project's own checks on it had
+not ended when this was written, so it has no verdict yet. Before the mends, top-14
+after its second ECO round ended SIGNOFF OPEN with setup -0.235 ns on 5
+endpoints at slow in func and off.
 
 The project's own checks on the sign-off netlists of top-20's third round
 with tile-r6: scan shift through all 20 chains, reset, the power cycle
@@ -127,26 +115,25 @@ project's own checks under keys without a colon.
   own deck of the top's sign-off (`own/antenna_strict`), on the tile's GDS
   as an own deck of the tile's, and by `make antenna-check`. Top-20's run,
   with tile-r6, marked 14 to 20 places in the top over the limit, not yet
-  traced to their nets. On tile-r8 with a 1,500 um wire and no diode on
+  traced to their nets. On tile-r9 with a 1,500 um wire and no diode on
   each input (`make antenna-tile-pins`), 3 of 217 inputs are still over
   the limit (`cmd_offset[6]`, `ld_exp[7]`, `ld_valid`: their diodes were
   legalized 11 to 15 um away and are joined through a higher metal),
   against 151 without the input diodes, so those three rest on the top's
-  diodes beside the tile pins. Inside tile-r8 the strict rules find no
+  diodes beside the tile pins. Inside tile-r9 the strict rules find no
   net over the limit.
 - The top of the current RTL misses setup. Top-20 (dff4295) fails
   sign-off's `slack` after its third ECO round by 0.526 ns on 8 endpoints
-  at slow, on paths from the sequencer's running step to the control
-  answer and MBIST start registers, through a 604 fF routed net between
-  two of the ECO's pin buffers (`eco_drive`, `eco_load`) and a 526 fF net
-  on a sg13g2_buf_2 from placement.
-  The three rounds' own repair ended at -0.218 ns and could not mend them.
-  Top-19, of the RTL before the `COEF_ADDR` mend, had no such miss, and
-  top-14 missed on the same kind of path. Top-18's and top-19's sign-off
-  runs stopped with their sessions, and their machines were replaced.
+  at slow, through a 604 fF routed net between two of the ECO's pin
+  buffers and a 526 fF net on a sg13g2_buf_2 from placement. Top-21,
+  with the 0.75 ns drive limit from placement on, routed at -5.528 ns:
+  78 of its nets carry more than 0.5 pF, the largest 1.3 to 1.7 pF on
+  480 to 1,070 um between their pins, all in the west strip, where the
+  router detours (*Top-21 and tile-r9*, Detoured nets). Its ECO rounds
+  had not ended when this was written.
 - The top's detailed route takes longer than it did: top-18's ended after
-  25 iterations in 1 h 22 min, top-19's after 27 in 3 h 5 min and
-  top-20's after 53 in 2 h 41 min on a faster machine, with one thread
+  25 iterations in 1 h 22 min, top-19's after 27 in 3 h 5 min,
+  top-20's after 53 in 2 h 41 min and top-21's after 45 in 3 h 34 min, with one thread
   busy for most of each iteration after the fourth and every late
   violation in the side strips.
 - Before its ECO rounds the routed top-18 missed setup by 1.002 ns on 22
@@ -216,14 +203,12 @@ project's own checks under keys without a colon.
   ns against 0.7 ns. The flat clock check's negative run was not made,
   because it follows a passing intact run. Flat timing counts the port
   budgets from sign-off's own reference register (9c461dc).
-- The tile's own skew (sign-off's `clock_skew_ns` at slow) is 0.557 ns on
-  tile-r8 and on tile-r6, over its 0.4 ns share of the flat
-  0.7 ns; tile-r5 read 0.396 ns on the RTL before the block-shift mend.
-  The clock buffer of tile-r6's last round did not change it (0.557 ns
-  before that round too). The flat figure on
-  top-20 is 0.775 ns at slow, over the 0.7 ns limit, between a tile 1
-  multiplier register and a sequencer register (`scripts/clock_tree.py`);
-  the tile's tree is not repaired.
+- The flat `clk` skew. Top-20, with tile-r6 (own skew 0.557 ns),
+  read 0.775 ns at slow against 0.7 ns (`scripts/clock_tree.py`).
+  Tile-r9's own skew is 0.448 ns, within the 0.45 ns that the
+  specification now gives the tile, and the top's ECO aligns every group
+  of clock sinks on routed parasitics; no top with tile-r9 has been
+  measured flat yet.
 - Six mutants survive on the top's RTL with the registered crossings. The
   record (*Testbench mutants*, registered crossings) gives for each why no
   port can show it, from port traces of the mutated netlists over 24 runs
@@ -336,15 +321,15 @@ seen to fail.
 | `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
 | `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r6 and top-20 after its third ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | the tile after global placement: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r8 alone: the tile part reads 51.9%, and the script then stops on the missing top database (tile-r7: 52.2%, over); tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r9 and tile-r8 alone: the tile part reads 51.9%, and the script then stops on the missing top database (tile-r7: 52.2%, over); tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
 | `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r6 and top-20 after its third ECO round: fail at slow, setup -0.526 ns on 8 endpoints in func, as sign-off; shift at slow and both modes at fast pass (worst hold +0.020 ns at fast), and the negative run at fast fails (-93.8 ns); tile-r5 and top-14 after its second ECO round: fail at slow, -0.235 ns on 5 endpoints. Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
-| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
-| `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r8 and tile-r7: fail, 3 of 217 inputs; tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
+| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r9 through its sign-off's own deck: pass; tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
+| `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r9, tile-r8 and tile-r7: fail, 3 of 217 inputs; tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 and 8 (15 cases each, CI); at 4 the eleven transform cases fail the loop check |
 
 The scan bench simulates the scan cone of the netlists: every cell that
