@@ -186,5 +186,9 @@ it changes)::
 
 Design repair under the 0.75 ns limit took the detoured nets from
 -6.094 ns to -0.344 ns in one pass, and setup repair closed the rest on
-the round's estimates. Whether the routed result holds it is for the
-round's own route and sign-off to show.
+the round's estimates. Its hold sessions left hold at +0.051 ns at fast
+and +0.085 ns at slow (their own figures), and 5,356 nets went to the
+route session, whose detailed route read 54,178 violations after
+iteration 0 and 7,934 after the second at 13:12 UTC, when this record
+was last written. Whether the routed result holds the repair is for the
+round's route, the later rounds and sign-off to show.
