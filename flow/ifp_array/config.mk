@@ -122,14 +122,15 @@ export SKIP_PIN_SWAP = 1
 # Diodes at the tile pins are placed just before global routing, and the layer adjustments are set there too, so
 # that the placer still sees the configuration's 0.3.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/array_pre_global_route.tcl
-# Thirty rounds against overflow left top-13 with four gcells over by one track at the top of tile 2's pin band.
-# Sixty rounds on the release build's placement swung between 19 and 99 gcells over and ended with 26, each over by
-# one track, at the west mouth of the channel between the tile rows and in the west strip. Such a remainder is left
-# to the detailed router, as the ECO's global route leaves its overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The rounds against overflow send nets round the crowded strips. On top-21's placement, sixty rounds cleared the
+# overflow after 55 and left setup at -8.79 ns at slow on the global route's parasitics, through nets of 1.3 to 1.7
+# pF that detailed routing then followed; eight rounds left 106 gcells over and setup at -0.056 ns, and twenty
+# -1.344 ns. The remainder is left to the detailed router, as the ECO's global route leaves its overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 8 -allow_congestion -verbose
 # With overflow left, the incremental route after the flow's repair gives up the clock nets' non-default rules one
-# net at a time and routes again after each, as it did in top-13's ECO, and did not end. The repair after global
-# routing is skipped, and the scripted ECO on the routed top repairs on extracted parasitics instead.
+# net at a time and routes again after each, as it did in top-13's ECO, and did not end. The flow's repair after
+# global routing is skipped; array_post_global_route.tcl repairs on the global route's parasitics and routes the
+# whole top again, and the scripted ECO on the routed top repairs on extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export ARRAY_DIODE = sg13g2_antennanp A
 # The flow's antenna round after global routing stopped on diodes that legalization could not place (DPL-0036), so

@@ -8,7 +8,8 @@ switch $::env(REPORT_PARASITICS) {
     estimate_parasitics -placement
   }
   global_route {
-    read_guides $::env(RESULTS_DIR)/route.guide
+    # The database holds the global route. read_guides would leave the estimator without it (GRT-0008), and the
+    # figures would silently be placement's.
     estimate_parasitics -global_routing
   }
   extracted {
