@@ -41,13 +41,10 @@ estimate_parasitics -global_routing
 grt_report rerouted
 
 # ANTENNAS
-# Jumpers need no placement, so they are the flow's only antenna repair here. In top-13 the diode round stopped on
-# a diode that no row reached (DPL-0036); legalized with the top's reach it moved 1.1 mm, and the incremental route
-# after it ran for over twenty minutes without an end. The remaining antennas are left to the scripted ECO on the
-# routed top, which repairs them with diodes after detailed routing.
-repair_antennas -jumper_only
-check_placement -verbose
+# Antennas are left to the scripted ECO on the routed top, which repairs them with diodes after detailed routing.
+# Jumpers, the flow's only antenna repair here before, need a route without overflow: on one with overflow left they
+# take the route from the estimator (EST-0005) and from the database, and detailed routing stops at once (top-22).
+# In top-13 a diode round at this point stopped on a diode that no row reached (DPL-0036); legalized with the top's
+# reach it moved 1.1 mm, and the incremental route after it ran for over twenty minutes without an end.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-# After jumpers on a global route with overflow left, the estimator no longer takes the route (EST-0005), so the
-# figures of the repair above are the stage's last.
 write_guides $::env(RESULTS_DIR)/route.guide
