@@ -123,8 +123,13 @@ and tile-r9's views in the main build folder, from an empty top folder
   tile 0's clock gate) with 208, 103, 95 and 5 delay cells in its four
   rounds; hold repair after the tree inserted 2,130 buffers at fast
   (1,680 endpoints) and none at slow.
-* Global route (09:03): no overflow on any layer; setup at slow +0.416 ns
-  with no failing endpoint by the stage report's estimate. The same
+* Global route (09:03): no overflow on any layer after 55 of its sixty
+  rounds. The flow's own report at the end of the stage
+  (``5_global_route.rpt``, estimated from the route in the same session)
+  reads setup -8.79 ns at slow (TNS -1,388 ns). The project's stage
+  report read +0.416 ns with no failing endpoint: it read the guides
+  file, which left the estimator without the route (GRT-0008), and its
+  figures were placement's (corrected in fe053c2). The same
   report, with both corners in one session, reads hold misses at both
   corners (-1.127 ns at slow, -0.718 ns at fast), where ``clk_axil``
   takes the slow corner's latency up to its divider at the fast corner
@@ -138,9 +143,8 @@ and tile-r9's views in the main build folder, from an empty top folder
   the fifth, 1,692 lay in the west strip (x below 250 um), 221 in the
   east strip and 81 in the south strip. The route has 332,103 vias.
 * Routed timing (the flow's final report, both corners in one session):
-  setup at slow -5.528 ns on 377 endpoints (TNS -452.3 ns), where global
-  routing had read +0.416 ns; its stage report could not estimate from
-  the guides (GRT-0008) and fell back to placement parasitics. The worst
+  setup at slow -5.528 ns on 377 endpoints (TNS -452.3 ns), against
+  -8.79 ns on the global route's own estimate. The worst
   path, ``step_index[0]`` to ``u_sequencer.kernel_valid[3]``, runs
   through ``place18608``, a sg13g2_buf_2 from placement, on a net of
   1.44 pF (3.67 ns of slew, then 4.39 ns of wire to ``wire23376``).
@@ -158,7 +162,9 @@ design repair (``wire*``: sg13g2_buf_8), which were sized for the
 estimate along the pins. So the drive limit in placement cannot reach
 them: the wire that the router lays in the crowded west strip is many
 times the one that placement estimates, as on top-20, whose worst nets
-(604 and 526 fF) were of the same kind. The ECO starts from the routed
+(604 and 526 fF) were of the same kind. The detours were already in the
+global route, whose rounds against overflow laid them and whose own
+estimate read -8.79 ns (*Global route detours and top-22*). The ECO starts from the routed
 parasitics: ``eco start slow setup -6.654 ns (TNS -689.876, 444
 endpoints)``, with 3,820 pins over the 0.75 ns slew limit.
 
@@ -188,7 +194,18 @@ Design repair under the 0.75 ns limit took the detoured nets from
 -6.094 ns to -0.344 ns in one pass, and setup repair closed the rest on
 the round's estimates. Its hold sessions left hold at +0.051 ns at fast
 and +0.085 ns at slow (their own figures), and 5,356 nets went to the
-route session, whose detailed route read 54,178 violations after
-iteration 0 and 7,934 after the second at 13:12 UTC, when this record
-was last written. Whether the routed result holds the repair is for the
-round's route, the later rounds and sign-off to show.
+route session. That session was stopped when the machine's session
+ended at 13:12 UTC, and was run again from the hold sessions' database
+(the same inputs) from 13:39 UTC. Its global route of the 5,550 changed
+nets, with eight rounds, left 1,841 gcells over. Its first detailed
+route went from 54,178 violations after iteration 0 to none after 39
+iterations (1 h 19 min on fourteen threads). The antenna check then found
+174 nets over the ratio, of which one had violated before, and the
+second antenna round placed 263 diodes; the detailed route after it
+started at 6,560 violations, spent iterations 46 to 62 at 3 to 6 shorts
+on Metal2 and Metal3, the stubborn-tile iterations taking about 15
+minutes each, and ended after its 64th iteration with 3 shorts left (2 h
+36 min). The third antenna round found 5 nets and placed 7 diodes, and its
+detailed route was running at 17:49 UTC, when this record was last
+written. No timing of the routed round has been read, and no sign-off has
+run on it.

@@ -588,8 +588,8 @@ Physical runs
      - *Top-21 and tile-r9*
    * - top-21
      - top of 02ac594 (the 0.75 ns drive limit from placement on, the ECO's clock groups and its buffer sizing), views of tile-r9, in the main build folder
-     - placement (1,778 and 359 repair buffers), tree and hold repair (2,130 buffers at fast, none at slow), global routing with no overflow (09:03); detailed routing 09:05 to 12:39 (3 h 34 min on fourteen threads), no violation after 45 iterations; the first ECO round started at 12:46 and had not ended when the record was written
-     - 0.00 (placement); +0.416 at global route (placement parasitics, GRT-0008); -5.528 routed (377 endpoints, the flow's report); -6.654 at the ECO's start (444 endpoints)
+     - placement (1,778 and 359 repair buffers), tree and hold repair (2,130 buffers at fast, none at slow), global routing with no overflow after 55 of sixty rounds (09:03); detailed routing 09:05 to 12:39 (3 h 34 min on fourteen threads), no violation after 45 iterations; the first ECO round's route session had run two detailed routes (1 h 19 min, then 2 h 36 min ending with 3 shorts) and was in its third when the record was written
+     - 0.00 (placement); -8.79 at global route (the flow's own report; the stage report's +0.416 was placement's, GRT-0008); -5.528 routed (377 endpoints, the flow's report); -6.654 at the ECO's start (444 endpoints)
      - -452.3 routed
      - -0.067 at slow at the ECO's start
      - 0
@@ -597,6 +597,17 @@ Physical runs
      -
      -
      - *Top-21 and tile-r9*
+   * - top-22
+     - top-21 through the tree, with the global route of fe053c2: eight rounds against overflow, repair on the route's parasitics and a second route
+     - global routing with 102 gcells over, repair (setup +0.639), second route with 128 gcells over and 322 antenna nets (no jumpers, b02634a); detailed routing from 17:55 UTC, not ended when the record was written
+     - -0.099 at global route, +0.226 after the repair and second route (the stage's own figures)
+     - -0.140 at global route, 0 after
+     -
+     - 128
+     -
+     -
+     -
+     - *Global route detours and top-22*
    * - top-6-eco
      - top-6 with the top's scripted ECO (``make array-eco``)
      - ECO repairs one corner a session, detailed route, four antenna rounds, GDS; sign-off ``--only antenna,slack,electrical``

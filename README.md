@@ -27,7 +27,7 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r9 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r9, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r9, sign-off |
-| clock, top | as above | current RTL: top-21 routed, before its ECO rounds, -5.528 ns at slow by the flow's report, not signed off; sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: top-22 +0.226 ns at slow after its global route (the stage's own estimate), not yet routed; top-21 routed, before its ECO rounds, -5.528 ns at slow by the flow's report; neither signed off; sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-22 `base` (global route session); top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.45 ns of the flat 0.7 ns | 0.448 ns, insertion 2.43 ns at slow | tile-r9, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-20: `clk` insertion 4.184 to 4.959 ns, skew 0.775 ns at slow, over the limit (0.482 at typ, 0.407 at fast), between a tile 1 multiplier register and a sequencer register; `clk_axil` insertion 3.958 to 4.186 ns, skew 0.228 ns at slow; top-14: `clk` skew 0.643 ns at slow | top-20 `eco3` with tile-r6, `scripts/clock_tree.py`; top-14 `eco2` |
 | tile utilization | at most 52% | 51.9% routed, by the specification's definition | tile-r9, the tile part of `scripts/check_outline.py` |
@@ -85,15 +85,22 @@ parasitics in the ECO (*Top-21 and tile-r9*). Top-21, the top of the
 current RTL with that flow and tile-r9, placed with no setup miss and
 routed with no violation after 45 iterations (3 h 34 min on fourteen
 threads), but routed it misses setup by 5.528 ns at slow (the flow's
-final report): in the crowded west strip the router laid nets of 480 to
-1,070 um between their pins with 1.3 to 1.7 pF of wire, about ten times
-what placement estimated, so the drive limit could not reach them, and
-top-20's worst nets were of the same kind. Its first ECO round starts
-from -6.654 ns on 444 endpoints with 3,820 pins over the 0.75 ns slew
-limit; its rounds, its sign-off and the project's own checks on it had
-not ended when this was written, so it has no verdict yet. Before the mends, top-14
-after its second ECO round ended SIGNOFF OPEN with setup -0.235 ns on 5
-endpoints at slow in func and off.
+final report): in the crowded west strip nets of 480 to 1,070 um between
+their pins carry 1.3 to 1.7 pF of wire, about ten times what placement
+estimated, and top-20's worst nets were of the same kind. The detours
+come from the global route's sixty rounds against overflow, whose own
+estimate read -8.79 ns; the project's stage report had read placement's
+figures there (*Global route detours and top-22*). Top-21's first ECO
+round repairs setup to +0.056 ns on its own estimates, but its route
+session, three detailed routes with antenna rounds between them, had not
+ended after more than four hours, and it has no routed figure and no
+verdict. The flow now routes globally with eight rounds, repairs on the
+route's parasitics and routes again (fe053c2, b02634a):
+top-22, from top-21's tree, reads +0.226 ns at slow after that with 128
+gcells over, and its detailed routing had not ended when this was
+written. Before the mends, top-14 after its second ECO round ended
+SIGNOFF OPEN with setup -0.235 ns on 5 endpoints at slow in func and
+off.
 
 The project's own checks on the sign-off netlists of top-20's third round
 with tile-r6: scan shift through all 20 chains, reset, the power cycle
@@ -128,9 +135,16 @@ project's own checks under keys without a colon.
   buffers and a 526 fF net on a sg13g2_buf_2 from placement. Top-21,
   with the 0.75 ns drive limit from placement on, routed at -5.528 ns:
   78 of its nets carry more than 0.5 pF, the largest 1.3 to 1.7 pF on
-  480 to 1,070 um between their pins, all in the west strip, where the
-  router detours (*Top-21 and tile-r9*, Detoured nets). Its ECO rounds
-  had not ended when this was written.
+  480 to 1,070 um between their pins, all in the west strip, laid by the
+  global route's sixty rounds against overflow (*Top-21 and tile-r9*,
+  Detoured nets; *Global route detours and top-22*). Its first ECO
+  round's route had not ended when this was written. Top-22, with eight
+  rounds and a repair on the global route's parasitics, is being routed;
+  no figure after its global route is known.
+- The global route now leaves about a hundred gcells over (128 on
+  top-22) to the detailed router, and no longer places antenna jumpers,
+  which need a route without overflow: every antenna net after global
+  routing goes to the ECO's diode rounds.
 - The top's detailed route takes longer than it did: top-18's ended after
   25 iterations in 1 h 22 min, top-19's after 27 in 3 h 5 min,
   top-20's after 53 in 2 h 41 min and top-21's after 45 in 3 h 34 min, with one thread
