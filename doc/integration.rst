@@ -29,12 +29,15 @@ Figures come from several runs, and each figure names its run:
 * tile-r9, tile-r6's flow with the diode round, which buffers an early
   clock sink and places the antenna diodes, and a fourth ECO round
   (``eco4``): the tile that the top's flow and sign-off now use, and the
-  tile of top-21, which has not been signed off yet.
+  tile of top-21.
 
 The top's figures below come from the tops listed above, built from the
 RTL before the mends of the block shift, ``PROG_LEN``, the MBIST start and
-held kernel writes, with the same ports and floorplan; top-20 and
-top-21, of the current RTL, are routed but not signed off.
+held kernel writes, with the same ports and floorplan. Top-20 and
+top-21, of the current RTL, are routed and their sign-off runs fail
+(top-21 after its first ECO round: setup -0.656 ns on 4 endpoints at
+slow, hold misses up to 0.067 ns, 10 shorts at tile 2's edge); the top's
+flow has changed since, and its next layout (top-22) is not yet routed.
 
 Outline
 -------
@@ -895,8 +898,9 @@ Not measured, or not yet possible:
   round): setup -0.235 ns on 5 endpoints at slow in func and off, 9 slew
   pins and 2 capacitance pins at slow.
 * The flat clock skew with tile-r9, whose own skew is 0.448 ns against
-  its 0.45 ns share of the flat 0.7 ns; top-20, with tile-r6 (0.557 ns),
-  read 0.775 ns at slow.
+  its 0.45 ns share of the flat 0.7 ns: top-21 after its first ECO round
+  reads 0.664 ns at slow (0.427 at typ, 0.408 at fast); top-20, with
+  tile-r6 (0.557 ns), read 0.775 ns at slow.
 
 * The pins, grid and metal density of top-13 after its ECO rounds, which
   add cells but move no pin or strap.

@@ -205,7 +205,51 @@ second antenna round placed 263 diodes; the detailed route after it
 started at 6,560 violations, spent iterations 46 to 62 at 3 to 6 shorts
 on Metal2 and Metal3, the stubborn-tile iterations taking about 15
 minutes each, and ended after its 64th iteration with 3 shorts left (2 h
-36 min). The third antenna round found 5 nets and placed 7 diodes, and its
-detailed route was running at 17:49 UTC, when this record was last
-written. No timing of the routed round has been read, and no sign-off has
-run on it.
+36 min). The third antenna round found 5 nets and placed 7 diodes; its
+detailed route ended with 10 shorts left (3 on Metal3 and 7 on Metal4),
+and the fourth antenna check found no net over the ratio. The session
+ended at 17:59 UTC, and the final report and GDS at 18:01.
+
+``signoff run signoff/ifp_array.toml -D variant=eco --out
+build/signoff/ifp_array.eco -j 6`` from the main checkout at e0cda61
+(the top's RTL, constraints and ECO scripts as at 02ac594) started at
+18:02 UTC. By 18:40 its checks read (``drc`` and ``record`` still
+running):
+
+* ``slack`` FAIL: setup -0.656 ns at slow in func and off on 4 of 15,968
+  endpoints (1.748 ns in all), ``u_stream_in.push_index[1]`` to
+  ``mbist_start[2]``, through the MBIST start decision and long-wire
+  buffers across the die; hold -0.067 ns at fast on 4 endpoints
+  (``u_corner_turn`` half 0 SRAM ``B_DIN[19]``), -0.051 ns at typ on 1
+  and -0.015 ns at slow on 2 (``u_tile2/ul_data[7]`` to
+  ``u_corner_turn.capture_data[71]``).
+* ``routing`` FAIL: 7 shorts on Metal4 between top nets and tile 2
+  (``inst:u_tile2``) at x = 1,165.44 um; ``lvs`` FAIL: 10 places where a
+  top wire touches tile 2's inner Metal4, on the same edge. They are the
+  shorts that the round's last detailed route left.
+* ``clocks`` FAIL: clock slew 176.82 ps at typ (at most 150) on 4 pins,
+  the worst at ``discard_beats[9]``; every other clock item passes.
+* Passing: ``lock``, ``design``, ``size``, ``structure``, ``placement``,
+  ``crossings``, ``bench``, ``grid``, ``antenna``, ``parasitics``,
+  ``electrical``, ``corners``, ``coverage``, ``macros``, ``equiv``,
+  ``power``, ``constrained``, ``exceptions``, ``sdc``, ``gatesim``,
+  ``rtl``, ``ir`` and ``mutants``.
+
+The project's own checks on that run's netlists and parasitics (``make
+-k own-checks-final-negative SIGNOFF_TOP=build/signoff/ifp_array.eco``,
+then ``make flat-timing-slow`` and ``scripts/check_outline.py
+--top-odb`` on the round's database):
+
+* Flat clock (``scripts/clock_tree.py``): pass at every corner. ``clk``
+  insertion 4.159 to 4.823 ns and skew 0.664 ns at slow (top registers
+  4.310 to 4.823, tiles 4.159 to 4.706, SRAM clock pins 4.345 to 4.747);
+  0.427 ns at typ and 0.408 ns at fast; ``clk_axil`` 3.880 to 4.136 ns,
+  skew 0.257 ns at slow. The negative run fails (2.316 ns).
+* Flat timing: setup -0.656 ns on 4 endpoints in func at slow, hold
+  -0.013 ns on 1 endpoint at slow and -0.067 ns on 4 at fast, as
+  sign-off.
+* Scan shift (20 chains, 15,167 bits), reset, the power cycle with the
+  core reset pulse (7,172 registers and outputs watched), the clamps (205)
+  and the outline (tile utilization 51.9%, channels 36.48 and 37.80 um,
+  die 3:2): pass, and each negative run fails. The flat timing negative
+  run was not made, since make runs it only after a passing run at fast.

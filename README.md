@@ -27,13 +27,13 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r9 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r9, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r9, sign-off |
-| clock, top | as above | current RTL: top-22 +0.226 ns at slow after its global route (the stage's own estimate), not yet routed; top-21 routed, before its ECO rounds, -5.528 ns at slow by the flow's report; neither signed off; sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-22 `base` (global route session); top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: top-22 +0.226 ns at slow after its global route (the stage's own estimate), not yet routed; top-21 after its first ECO round (`eco`, tile-r9): sign-off `slack` fails, setup -0.656 ns on 4 endpoints at slow in func and off (`u_stream_in.push_index[1]` to `mbist_start[2]`), hold -0.067 ns on 4 endpoints at fast (a corner-turn SRAM data input) and -0.015 ns at slow; top-21 before its ECO: -5.528 ns routed (the flow's report); sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-22 `base` (global route session); top-21 `eco`, sign-off (`drc` not ended) and flat timing; top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.45 ns of the flat 0.7 ns | 0.448 ns, insertion 2.43 ns at slow | tile-r9, sign-off `clocks` |
-| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-20: `clk` insertion 4.184 to 4.959 ns, skew 0.775 ns at slow, over the limit (0.482 at typ, 0.407 at fast), between a tile 1 multiplier register and a sequencer register; `clk_axil` insertion 3.958 to 4.186 ns, skew 0.228 ns at slow; top-14: `clk` skew 0.643 ns at slow | top-20 `eco3` with tile-r6, `scripts/clock_tree.py`; top-14 `eco2` |
+| clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-21 with tile-r9: `clk` insertion 4.159 to 4.823 ns, skew 0.664 ns at slow (0.427 at typ, 0.408 at fast), within the limit at every corner; `clk_axil` insertion 3.880 to 4.136 ns, skew 0.257 ns at slow; top-20 with tile-r6: `clk` skew 0.775 ns at slow, over | top-21 `eco` with tile-r9, `scripts/clock_tree.py` on its sign-off run's netlists; top-20 `eco3` |
 | tile utilization | at most 52% | 51.9% routed, by the specification's definition | tile-r9, the tile part of `scripts/check_outline.py` |
 | tile outline | at most 2.0 mm2 | 1,790.4 x 1,107.54 um (1.98 mm2) | tile-r5, sign-off `die_area_um2` |
-| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-20, `scripts/check_outline.py` |
-| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-20, `scripts/check_outline.py` |
+| die outline | 3:2, at most 10.8 mm2 | 4,005 x 2,670 um (10.69 mm2), routed | top-21 `eco`, `scripts/check_outline.py` |
+| channels between tiles | at most 40 um | 36.48 um between columns, 37.80 um between rows | top-21 `eco`, `scripts/check_outline.py` |
 | static IR drop | 2% at 1.25x peak (0.3% tile, 1.3% top) | tile 0.065% at 78.8 mW; top 0.41% (VDD_AON), 0.78% (VDD_ARRAY), 0.64% (VSS) at 392 mW | tile-r9, top-20 `eco3` (with tile-r6), sign-off `ir` |
 | scan chains | 20 chains, balanced at each level | 4 a tile of 1,161 and 1,162 flops, 4 in the top of 1,788 and 1,789; all 20 shift in simulation | tile-r6 and top-20 after its third ECO round, `tests/scan/run.sh` |
 
@@ -91,10 +91,18 @@ estimated, and top-20's worst nets were of the same kind. The detours
 come from the global route's sixty rounds against overflow, whose own
 estimate read -8.79 ns; the project's stage report had read placement's
 figures there (*Global route detours and top-22*). Top-21's first ECO
-round repairs setup to +0.056 ns on its own estimates, but its route
-session, three detailed routes with antenna rounds between them, had not
-ended after more than four hours, and it has no routed figure and no
-verdict. The flow now routes globally with eight rounds, repairs on the
+round (`eco`) repaired setup to +0.056 ns on its own estimates, and its
+route session, run again from its hold sessions'
+database, took 4 h 20 min: three detailed routes with antenna
+rounds between them, the last ending with 10 shorts against tile 2's
+edge. Its sign-off (`-D variant=eco`; `drc` had not ended when this was
+written) fails `slack` with setup -0.656 ns on 4 endpoints at slow, from
+`u_stream_in.push_index[1]` to `mbist_start[2]` through the MBIST start
+decision and long-wire buffers across the die, and hold misses of 0.015
+to 0.067 ns on a corner-turn SRAM input and a tile 2 output; `routing`
+and `lvs` on the 10 shorts; and `clocks` on clock slew at typ (176.82 ps
+against 150 on 4 pins). The other 23 checks pass (*Top-21 and tile-r9*,
+First ECO round). The flow now routes globally with eight rounds, repairs on the
 route's parasitics and routes again (fe053c2, b02634a):
 top-22, from top-21's tree, reads +0.226 ns at slow after that with 128
 gcells over, and its detailed routing had not ended when this was
@@ -102,13 +110,13 @@ written. Before the mends, top-14 after its second ECO round ended
 SIGNOFF OPEN with setup -0.235 ns on 5 endpoints at slow in func and
 off.
 
-The project's own checks on the sign-off netlists of top-20's third round
-with tile-r6: scan shift through all 20 chains, reset, the power cycle
-with the core reset pulse, the clamps, flat timing at fast and the outline
-check pass, each negative run failing as it should. Flat timing at slow
-reads sign-off's setup miss, and the flat clock check fails at slow with
-0.775 ns of `clk` skew against 0.7 ns (*Project scripts*); signoff/pending
-lists both.
+The project's own checks on the sign-off netlists of top-21's first ECO
+round with tile-r9: scan shift through all 20 chains, reset, the power
+cycle with the core reset pulse, the clamps, the outline check and the
+flat clock check pass, each negative run failing as it should; flat `clk`
+skew is 0.664 ns at slow, within 0.7 ns at every corner. Flat timing reads
+sign-off's setup and hold misses at slow and at fast, so its negative
+run was not made (*Project scripts*); signoff/pending lists it.
 
 ## Open items
 
@@ -211,18 +219,14 @@ project's own checks under keys without a colon.
   9i / RATE, keeps the loop at 11 cycles at 4 with every case passing at
   4 to 8 in a trial copy, and leaves the reads at 5 to 8 unchanged. It is
   not applied.
-- The project's own checks on sign-off's netlists of top-20 after its
-  third ECO round with tile-r6 fail in two places: flat timing at slow
-  reads sign-off's setup miss, and the flat `clk` skew at slow is 0.775
-  ns against 0.7 ns. The flat clock check's negative run was not made,
-  because it follows a passing intact run. Flat timing counts the port
-  budgets from sign-off's own reference register (9c461dc).
-- The flat `clk` skew. Top-20, with tile-r6 (own skew 0.557 ns),
-  read 0.775 ns at slow against 0.7 ns (`scripts/clock_tree.py`).
-  Tile-r9's own skew is 0.448 ns, within the 0.45 ns that the
-  specification now gives the tile, and the top's ECO aligns every group
-  of clock sinks on routed parasitics; no top with tile-r9 has been
-  measured flat yet.
+- The project's own checks on sign-off's netlists of top-21 after its
+  first ECO round fail in flat timing only, which reads sign-off's setup
+  and hold misses. Flat timing counts the port budgets from sign-off's own
+  reference register (9c461dc).
+- The flat `clk` skew is within 0.7 ns on top-21's first ECO round
+  (0.664 ns at slow), with tile-r9 (own skew 0.448 ns) and the ECO's
+  alignment of the clock groups; top-20, with tile-r6, read 0.775 ns.
+  Top-22 has not been measured.
 - Six mutants survive on the top's RTL with the registered crossings. The
   record (*Testbench mutants*, registered crossings) gives for each why no
   port can show it, from port traces of the mutated netlists over 24 runs
@@ -330,16 +334,16 @@ seen to fail.
 
 | script | checks | run so far |
 |---|---|---|
-| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | sign-off netlist of top-20 after its third ECO round: pass, 205 clamps, and the negative run fails; top-14 after its second round, top-13 and top-6: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
-| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass, and the negative run fails (422 outputs); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6: pass |
-| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | sign-off netlists of tile-r6 with top-20 after its third ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
-| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r6 and top-20 after its third ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
+| `scripts/check_clamps.py NETLIST` | every tile output reaches the top through a clamp, with no cell ahead of it | sign-off netlist of top-21 after its first ECO round: pass, 205 clamps, and the negative run fails; top-20 after its third ECO round: pass, 205 clamps, and the negative run fails; top-14 after its second round, top-13 and top-6: pass; placed top before the clamp nets were kept out of repair: fail, 5 to 16 outputs pass a placement buffer |
+| `tests/reset/run.sh [TOP TILE]` | four-state reset simulation in Icarus: no control output unknown after reset | sign-off netlists of tile-r9 with top-21 after its first ECO round: pass, and the negative run fails (422 outputs); tile-r6 with top-20 after its third ECO round: pass, and the negative run fails (422 outputs); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, and with top-13; tile-r4 with top-6: pass |
+| `tests/power/run.sh [TOP TILE]` | power-down and power-up with the tile outputs unknown while off and a core reset pulse while off: no top register or output that was known before goes unknown, the clamps stay closed and `pwr_off_ack` high through the reset, and the registers read their reset values after it; `--negative-reset` opens the clamps at the core reset and must fail | sign-off netlists of tile-r9 with top-21 after its first ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); sign-off netlists of tile-r6 with top-20 after its third ECO round: pass (7,172 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); RTL and sign-off netlists of tile-r5 with top-14 after its first and second ECO rounds, with the reset pulse: pass (7,169 registers and outputs watched), and both negative runs fail (107 and 91 bits unknown); earlier netlists before the reset pulse was added (top-13, top-6): pass |
+| `tests/scan/run.sh TOP TILE` | random patterns through every chain of the netlists: each output is its input delayed by the traced chain length, and never unknown once the chain is filled | sign-off netlists of tile-r9 and top-21 after its first ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r6 and top-20 after its third ECO round: all 20 chains pass (15,167 bits), and the negative run fails (3,536 bits wrong); tile-r5 and top-14 after its first and second ECO rounds: all 20 chains pass (15,154 bits), and the negative run fails (3,532 bits wrong); top-13 and top-6: pass; before the divider kept its Q delay in this bench, chain 17 read one flop short |
 | `scripts/check_floorplan.py` | utilization by the specification's definition, halos, pin sides, macro orientation, scan flops, routing layers | the tile after global placement: pass (CI) |
-| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r9 and tile-r8 alone: the tile part reads 51.9%, and the script then stops on the missing top database (tile-r7: 52.2%, over); tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
+| `scripts/check_outline.py` | tile utilization on the routed tile, the tile and die outlines, the channels between the tiles | tile-r9 with top-21 after its first ECO round (`--top-odb` on its database): pass, utilization 51.9%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r9 and tile-r8 alone: the tile part reads 51.9%, and the script then stops on the missing top database (tile-r7: 52.2%, over); tile-r6 with top-20: pass, utilization 51.5%, channels 36.48 and 37.80 um, die 3:2, and the negative run fails; tile-r5 with top-14: pass, 51.6%; tile-r4 and top-6: fail, 53.7% |
 | `scripts/power_taps.py ODB RAIL:EDGE:FRACTION ...` | the tap points of sign-off's power sources on each rail's outermost TopMetal2 strap | the floorplan of top-8 (the taps in signoff/ifp_array.toml); fails on a rail without a strap |
 | `scripts/metal_density.py GDS` | metal density by layer against the kit's limits, for the integration notes | tile-r5 (*Image-formation array: integration notes*) |
-| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r6 and top-20 after its third ECO round: fail at slow, setup -0.526 ns on 8 endpoints in func, as sign-off; shift at slow and both modes at fast pass (worst hold +0.020 ns at fast), and the negative run at fast fails (-93.8 ns); tile-r5 and top-14 after its second ECO round: fail at slow, -0.235 ns on 5 endpoints. Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
-| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
+| `scripts/flat_timing.py CORNER [MODES]` | setup and hold of the whole array in sta, both levels' netlists and SPEFs, with unlinked cells and unconstrained endpoints | tile-r9 and top-21 after its first ECO round: fail, setup -0.656 ns on 4 endpoints in func at slow, hold -0.013 ns on 1 endpoint at slow and -0.067 ns on 4 at fast, as sign-off; the negative run was not made, since it follows a passing run at fast; tile-r6 and top-20 after its third ECO round: fail at slow, setup -0.526 ns on 8 endpoints in func, as sign-off; shift at slow and both modes at fast pass (worst hold +0.020 ns at fast), and the negative run at fast fails (-93.8 ns); tile-r5 and top-14 after its second ECO round: fail at slow, -0.235 ns on 5 endpoints. Port budgets count from sign-off's reference register since 9c461dc. Top-13 after its second round: recovery -1.583 ns at slow |
+| `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r9 and top-21 after its first ECO round: pass at every corner, `clk` skew 0.664 ns at slow (insertion 4.159 to 4.823 ns), 0.427 at typ and 0.408 at fast, `clk_axil` 0.257 ns, and the negative run fails (2.316 ns); tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
 | `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r9 through its sign-off's own deck: pass; tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
