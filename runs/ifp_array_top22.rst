@@ -146,6 +146,8 @@ In that first session 173 jumpers went on 150 nets and 174 nets stayed
 over the antenna ratio, and detailed routing stopped at once. The stage
 ran again without jumpers from 17:49 UTC (about 8 minutes). It left 322
 nets over the antenna ratio for the ECO's diode rounds. Detailed routing
-started at 17:55 UTC on fourteen threads and had not ended when this
-record was last written, so top-22 has no routed figure, no ECO round and
-no sign-off yet.
+started at 17:55 UTC on fourteen threads: 54,764 violations after
+iteration 0 (8 min 51 s; top-21: 58,566 after 15 min 54 s) and 3,348
+after the fourth, at 18:36 UTC. It had not ended when this record was
+last written, so top-22 has no routed figure, no ECO round and no
+sign-off yet.

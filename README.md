@@ -10,7 +10,7 @@ and clamps, the AXI4-Lite registers, the step sequencer, the twiddle and
 reference tables, the corner-turn buffer and the two 64-bit AXI4-Stream
 ports.
 
-![routed array, top-21 after detailed routing, before its ECO rounds](runs/img/ifp_array_route.png)
+![routed array, top-21 after its first ECO round](runs/img/ifp_array_route.png)
 
 The specification (*Image-formation array: specification*), the ports and
 registers (*Image-formation array: interface*), the review of the plan
