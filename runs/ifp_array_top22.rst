@@ -145,7 +145,12 @@ reads (its own lines)::
 In that first session 173 jumpers went on 150 nets and 174 nets stayed
 over the antenna ratio, and detailed routing stopped at once. The stage
 ran again without jumpers from 17:49 UTC (about 8 minutes). It left 322
-nets over the antenna ratio for the ECO's diode rounds. Detailed routing
+nets over the antenna ratio for the ECO's diode rounds. The stage report on its database (``make
+array-report-grt``, now estimating from the route) reads setup +0.226 ns
+at slow with no failing endpoint, as the session did, and hold misses at
+both corners (-1.030 ns on 153 endpoints at slow, -0.758 ns on 276 at
+fast) of the kind that top-21's report read with both corners in one
+session (-1.127 and -0.718 ns, *Top-21 and tile-r9*). Detailed routing
 started at 17:55 UTC on fourteen threads: 54,764 violations after
 iteration 0 (8 min 51 s; top-21: 58,566 after 15 min 54 s) and 3,348
 after the fourth, at 18:36 UTC. It had not ended when this record was
