@@ -98,7 +98,7 @@ rounds between them, the last ending with 10 shorts against tile 2's
 edge. Its sign-off (`-D variant=eco`; `drc` had not ended when this was
 written) fails `slack` with setup -0.656 ns on 4 endpoints at slow, from
 `u_stream_in.push_index[1]` to `mbist_start[2]` through the MBIST start
-decision and long-wire buffers across the die, and hold misses of 0.015
+decision and long-wire buffers across the die, and hold misses of 0.013
 to 0.067 ns on a corner-turn SRAM input and a tile 2 output; `routing`
 and `lvs` on the 10 shorts; and `clocks` on clock slew at typ (176.82 ps
 against 150 on 4 pins). The other 23 checks pass (*Top-21 and tile-r9*,
