@@ -213,8 +213,9 @@ ended at 17:59 UTC, and the final report and GDS at 18:01.
 ``signoff run signoff/ifp_array.toml -D variant=eco --out
 build/signoff/ifp_array.eco -j 6`` from the main checkout at e0cda61
 (the top's RTL, constraints and ECO scripts as at 02ac594) started at
-18:02 UTC. By 18:40 its checks read (``drc`` and ``record`` still
-running):
+18:02 UTC and ended at 18:47 UTC with SIGNOFF FAIL (25 checks passed;
+``routing``, ``drc``, ``lvs``, ``slack``, ``clocks`` and ``record``
+failed):
 
 * ``slack`` FAIL: setup -0.656 ns at slow in func and off on 4 of 15,968
   endpoints (1.748 ns in all), ``u_stream_in.push_index[1]`` to
@@ -229,6 +230,13 @@ running):
   shorts that the round's last detailed route left.
 * ``clocks`` FAIL: clock slew 176.82 ps at typ (at most 150) on 4 pins,
   the worst at ``discard_beats[9]``; every other clock item passes.
+* ``drc`` FAIL on the strict antenna deck only: 8 markers over the ratio
+  of 200 on cumulative Metal3 and 16 on each of Metal4 to TopMetal2, all
+  in ``ifp_array`` and none inside the tile (top-20: 14 to 20, and 2 inside
+  tile-r6 on Metal2, whose pending row the check now finds stale).
+* ``record`` FAIL: cell area 882,038 um2, wire 5,390,473 um and 2,547
+  excepted endpoints, against top-20's recorded 816,371, 5,229,960 and
+  2,541.
 * Passing: ``lock``, ``design``, ``size``, ``structure``, ``placement``,
   ``crossings``, ``bench``, ``grid``, ``antenna``, ``parasitics``,
   ``electrical``, ``corners``, ``coverage``, ``macros``, ``equiv``,

@@ -588,7 +588,7 @@ Physical runs
      - *Top-21 and tile-r9*
    * - top-21
      - top of 02ac594 (the 0.75 ns drive limit from placement on, the ECO's clock groups and its buffer sizing), views of tile-r9, in the main build folder
-     - placement (1,778 and 359 repair buffers), tree and hold repair (2,130 buffers at fast, none at slow), global routing with no overflow after 55 of sixty rounds (09:03); detailed routing 09:05 to 12:39 (3 h 34 min on fourteen threads), no violation after 45 iterations; the first ECO round (``eco``): repair, three detailed routes with antenna rounds between them (1 h 19 min, 2 h 36 min, then a short one ending with 10 shorts), GDS at 18:01; sign-off ``-D variant=eco`` fails ``slack``, ``routing``, ``lvs`` and ``clocks`` (``drc`` not ended when the record was written); flat ``clk`` skew 0.664 ns at slow, pass at every corner
+     - placement (1,778 and 359 repair buffers), tree and hold repair (2,130 buffers at fast, none at slow), global routing with no overflow after 55 of sixty rounds (09:03); detailed routing 09:05 to 12:39 (3 h 34 min on fourteen threads), no violation after 45 iterations; the first ECO round (``eco``): repair, three detailed routes with antenna rounds between them (1 h 19 min, 2 h 36 min, then a short one ending with 10 shorts), GDS at 18:01; sign-off ``-D variant=eco``: SIGNOFF FAIL on ``slack``, ``routing``, ``lvs``, ``clocks``, ``drc`` (strict antenna deck: 8 to 16 markers in the top, none in the tile) and ``record``; flat ``clk`` skew 0.664 ns at slow, pass at every corner
      - 0.00 (placement); -8.79 at global route (the flow's own report; the stage report's +0.416 was placement's, GRT-0008); -5.528 routed (377 endpoints, the flow's report); -6.654 at the ECO's start (444 endpoints); -0.656 after the first round (sign-off, 4 endpoints)
      - -452.3 routed; -1.748 after the first round
      - -0.067 at slow at the ECO's start; -0.067 at fast after the first round (sign-off, 4 endpoints)

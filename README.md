@@ -27,7 +27,7 @@ array: integration notes*) are in doc/.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (top, with the `read_ahead` test at e45eafd, the same six survivors as on 7348db8); 28 of 30, 19 of 20 (tile) | sign-off `--only mutants` at e45eafd (top), tile-r9 sign-off |
 | tile size | about 17,000 cells (estimate) | 31,338 logic cells at `MULTS` = 5 | tile-r9, sign-off `size` |
 | clock, tile | 115 MHz (8.695 ns) at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns uncertainty | setup +0.103 ns, hold +0.066 ns at fast | tile-r9, sign-off |
-| clock, top | as above | current RTL: top-22 +0.226 ns at slow after its global route (the stage's own estimate), not yet routed; top-21 after its first ECO round (`eco`, tile-r9): sign-off `slack` fails, setup -0.656 ns on 4 endpoints at slow in func and off (`u_stream_in.push_index[1]` to `mbist_start[2]`), hold -0.067 ns on 4 endpoints at fast (a corner-turn SRAM data input) and -0.015 ns at slow; top-21 before its ECO: -5.528 ns routed (the flow's report); sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-22 `base` (global route session); top-21 `eco`, sign-off (`drc` not ended) and flat timing; top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
+| clock, top | as above | current RTL: top-22 +0.226 ns at slow after its global route (the stage's own estimate), not yet routed; top-21 after its first ECO round (`eco`, tile-r9): sign-off `slack` fails, setup -0.656 ns on 4 endpoints at slow in func and off (`u_stream_in.push_index[1]` to `mbist_start[2]`), hold -0.067 ns on 4 endpoints at fast (a corner-turn SRAM data input) and -0.015 ns at slow; top-21 before its ECO: -5.528 ns routed (the flow's report); sign-off `slack` fails on top-20 `eco3`, setup -0.526 ns on 8 endpoints at slow in func and off (`step_index[2]` to `control_error`), worst hold +0.020 ns at fast; RTL before the `COEF_ADDR` mend: no `slack` miss in top-19's sign-off run on `eco3` (worst setup +0.244 ns at slow, worst hold +0.050 ns at fast), which did not end; RTL before the four mends: setup -0.235 ns (5 endpoints) at slow in func and off, hold +0.044 ns (shift, slow; +0.050 ns at fast), no recovery miss, the shift mode passes | top-22 `base` (global route session); top-21 `eco`, sign-off and flat timing; top-21 `base` (flow's final report); top-20 `eco3`, sign-off (fifth release build); top-19 `eco3`, its sign-off `slack` (lost with its machine); top-14 `eco2`, sign-off |
 | tile clock skew | 0.45 ns of the flat 0.7 ns | 0.448 ns, insertion 2.43 ns at slow | tile-r9, sign-off `clocks` |
 | clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | top-21 with tile-r9: `clk` insertion 4.159 to 4.823 ns, skew 0.664 ns at slow (0.427 at typ, 0.408 at fast), within the limit at every corner; `clk_axil` insertion 3.880 to 4.136 ns, skew 0.257 ns at slow; top-20 with tile-r6: `clk` skew 0.775 ns at slow, over | top-21 `eco` with tile-r9, `scripts/clock_tree.py` on its sign-off run's netlists; top-20 `eco3` |
 | tile utilization | at most 52% | 51.9% routed, by the specification's definition | tile-r9, the tile part of `scripts/check_outline.py` |
@@ -67,8 +67,9 @@ inputs (*Tile antenna diodes*, *Top-21 and tile-r9*). Its `rtl` check
 settles some multiplier-lane points by random cycles (see the open
 items).
 
-Top. The last top with a sign-off verdict is top-20 (dff4295, the current
-RTL, with tile-r6, the fifth release build): SIGNOFF FAIL on `slack`,
+Top. The last top with a sign-off verdict is top-21 after its first ECO
+round, below. Before it, top-20 (dff4295, the current RTL, with tile-r6,
+the fifth release build) ended SIGNOFF FAIL on `slack`,
 setup -0.526 ns on 8 endpoints at slow in func and off (1.959 ns in all),
 from `step_index[2]` to `control_error` and the MBIST start and control
 answer logic beside it, through a 604 fF net between two of the ECO's pin
@@ -95,14 +96,15 @@ round (`eco`) repaired setup to +0.056 ns on its own estimates, and its
 route session, run again from its hold sessions'
 database, took 4 h 20 min: three detailed routes with antenna
 rounds between them, the last ending with 10 shorts against tile 2's
-edge. Its sign-off (`-D variant=eco`; `drc` had not ended when this was
-written) fails `slack` with setup -0.656 ns on 4 endpoints at slow, from
+edge. Its sign-off (`-D variant=eco`) ends SIGNOFF FAIL. It fails `slack` with setup -0.656 ns on 4 endpoints at slow, from
 `u_stream_in.push_index[1]` to `mbist_start[2]` through the MBIST start
 decision and long-wire buffers across the die, and hold misses of 0.013
 to 0.067 ns on a corner-turn SRAM input and a tile 2 output; `routing`
 and `lvs` on the 10 shorts; and `clocks` on clock slew at typ (176.82 ps
-against 150 on 4 pins). The other 23 checks pass (*Top-21 and tile-r9*,
-First ECO round). The flow now routes globally with eight rounds, repairs on the
+against 150 on 4 pins); `drc` on the strict antenna deck, with 8 to 16
+places over the limit in the top and none inside the tile; and `record`,
+whose figures are top-20's. The other 25 checks pass (*Top-21 and
+tile-r9*, First ECO round). The flow now routes globally with eight rounds, repairs on the
 route's parasitics and routes again (fe053c2, b02634a):
 top-22, from top-21's tree, reads +0.226 ns at slow after that with 128
 gcells over, and its detailed routing had not ended when this was
@@ -128,9 +130,10 @@ project's own checks under keys without a colon.
   not compare a gate inside a tile with the top wire that reaches it. The
   kit's antenna rules in a strict form run on the top's merged GDS as an
   own deck of the top's sign-off (`own/antenna_strict`), on the tile's GDS
-  as an own deck of the tile's, and by `make antenna-check`. Top-20's run,
-  with tile-r6, marked 14 to 20 places in the top over the limit, not yet
-  traced to their nets. On tile-r9 with a 1,500 um wire and no diode on
+  as an own deck of the tile's, and by `make antenna-check`. Top-21's first
+  ECO round, with tile-r9, has no marker inside the tile and 8 to 16
+  places in the top over the limit (top-20: 14 to 20, and 2 inside
+  tile-r6), not yet traced to their nets. On tile-r9 with a 1,500 um wire and no diode on
   each input (`make antenna-tile-pins`), 3 of 217 inputs are still over
   the limit (`cmd_offset[6]`, `ld_exp[7]`, `ld_valid`: their diodes were
   legalized 11 to 15 um away and are joined through a higher metal),
@@ -346,7 +349,7 @@ seen to fail.
 | `scripts/clock_tree.py [CORNERS]` | flat insertion delay and skew at every register and SRAM clock pin, the divider flop left out as planned | tile-r9 and top-21 after its first ECO round: pass at every corner, `clk` skew 0.664 ns at slow (insertion 4.159 to 4.823 ns), 0.427 at typ and 0.408 at fast, `clk_axil` 0.257 ns, and the negative run fails (2.316 ns); tile-r6 and top-20 after its third ECO round: fail at slow, `clk` skew 0.775 ns (insertion at most 4.959 ns), typ and fast pass, and the negative run was not made, since it follows a passing run; tile-r5 and top-14 after its second ECO round: pass at every corner, `clk` skew 0.643 ns and insertion at most 4.846 ns at slow, `clk_axil` at most 4.441 ns, and the negative run fails; top-13 after its second round: fail, `clk` skew 0.782 ns and `clk_axil` insertion 6.313 ns at slow |
 | `tests/formal/run.sh` | k-induction proofs (SymbiYosys) on the real `ifp_clkrst`: the window answers never change at a rising edge of `clk_axil`, and a `clk` copy of a register written at `clk_axil` edges equals it at every `clk_axil` edge; each negative task fails | both proofs pass and both negative tasks fail (CI) |
 | `tests/top/run.sh` | the top's unit bench: regional resets, lockstep, command and done latencies, the five-cycle broadcast at every tile, configuration copies, LINE_LEN over a group, the HOLD window, done pulses and credits | all pass, and each of the 10 negative runs fails its assertion (CI) |
-| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r9 through its sign-off's own deck: pass; tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
+| `tests/antenna/check.py GDS` (`make antenna-check`) | the kit's antenna deck in a strict form (a metal counts until a diode reaches the gate through that layer or a lower one) on a merged GDS, each net over the limit with its gate's cell path; the same deck is an own deck of both levels' sign-off | tile-r9 through its sign-off's own deck: pass; tile-r8 and tile-r7 (`eco4`): pass, no marker in 31 rules; the first diode round: fail, 1 net (200.9); the base variant of tile-r6 alone: fail, 3 nets inside the tile (200.9 to 266.7); top-21 after its first ECO round through its sign-off: fail, no marker inside the tile and 8 to 16 in the top; top-20 through its sign-off: fail, 2 markers inside the tile and 14 to 20 in the top. `tests/antenna/run.sh` (`make antenna-deck-test`): 14 small layouts, each passing or failing as it should |
 | `tests/antenna/tile_pins.py GDS LEF` (`make antenna-tile-pins`) | the tile's GDS with a 1,500 um wire and no diode on each input of its LEF, through the strict deck | tile-r9, tile-r8 and tile-r7: fail, 3 of 217 inputs; tile-r6: fail, 3 of 217 inputs and the 3 inner nets; its `eco3` variant without the input diodes: 151 of 217 |
 | `tests/tile/run_tile_unit.sh MULTS` | the tile alone against the model, with the butterfly loop held to 11 cycles, at `MULTS` = 4 to 8 | pass at 5 and 8 (15 cases each, CI); at 4 the eleven transform cases fail the loop check |
 
